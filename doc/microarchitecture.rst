@@ -1,0 +1,106 @@
+poulton-rml microarchitecture
+=============================
+
+This page lists the units of both levels and the signals between them. The
+behaviour that the ports must show is in :doc:`specification` and
+:doc:`interface`. Every unit has its own file in ``rtl/``, with the module
+named as the file.
+
+Shared wrappers
+---------------
+
+.. table:: Wrappers (rtl/common)
+
+   ================ ===============================================================
+   module           contents
+   ================ ===============================================================
+   rml_sram_2p      RM_IHPSG13_2P_256x32_c2_bm_bist; port A reads, port B writes;
+                    A_DLY and B_DLY tied to 1, BIST inputs inactive
+   rml_sram_1p      RM_IHPSG13_1P_512x64_c2_bm_bist with bit mask; A_DLY tied to
+                    1, BIST inputs inactive
+   rml_clock_gate   sg13g2_slgcp_1; enable, test enable (scan_en), clock in,
+                    gated clock out
+   rml_clock_mux    sg13g2_mux2_1 on a clock; selects clk for pclk in test mode
+   rml_sync         two-flop synchronizer for one bit (sg13g2_dfrbp_1 pair in
+                    RTL flops), with asynchronous clear
+   rml_reset_sync   asynchronous assert, synchronous release, bypassed when
+                    test_mode is 1
+   ================ ===============================================================
+
+Partition units
+---------------
+
+.. table:: rml_vote units
+
+   ============== ================================================================
+   unit           job
+   ============== ================================================================
+   rml_vote       port registers, reset synchronizer, the units below, the mux
+                  that gives the bank queues to the retire unit while it works
+   rml_vote_link  broadcast input register and FIFO of 8, credit return after the
+                  clear sweep; candidate FIFO of 4 and the candidate credit
+                  counter
+   rml_raster     step table, DDA at 8 steps a cycle, stripe and guard filter,
+                  window drop rule, word merge, bank steering, guard votes
+   rml_bank       queue of 8, read-modify-write pipeline with forwarding, clear
+                  sweep after reset (four instances)
+   rml_retire     window control, retire operations, guard store, two line
+                  buffers, peak test, candidates, end-of-frame, frame parity
+   ============== ================================================================
+
+Signals between partition units:
+
+.. table:: rml_vote internal interfaces
+
+   ====================== ============ =========================================
+   signal                 from, to     meaning
+   ====================== ============ =========================================
+   msg_valid, msg_flush,  link, raster next broadcast message; msg_ready pops it
+   msg_data[31:0],
+   msg_ready
+   win_req, win_row[9:0], raster,      raster asks for the window to reach row
+   win_flush              retire       e (retire rows up to e - 17), or for a
+                                       flush; held until win_ack
+   win_ack                retire,      all retire operations for the request
+                          raster       are queued (for a flush, all rows are
+                                       tested and the end-of-frame is queued)
+   op_valid[b], op_kind,  raster or    one bank operation; kind 0 adds one to
+   op_addr[7:0],          retire, bank each masked lane, kind 1 returns the
+   op_mask[3:0],                       word and clears the masked lanes
+   op_ready[b]
+   rd_valid, rd_addr,     bank, retire word read by a retire operation, before
+   rd_word[31:0]                       the clear, after forwarding
+   clear_done             bank, link   the reset sweep is finished
+   guard_lo[31:0],        raster,      one vote for each set bit, by row slot,
+   guard_hi[31:0]         retire       in guard column -1 or 128
+   drop_pulse             raster       one vote dropped by the window rule
+   cand_push, cand_eof,   retire, link candidate or end-of-frame into the FIFO
+   cand_word[27:0],
+   cand_full
+   ====================== ============ =========================================
+
+Top units
+---------
+
+.. table:: poulton_rml units
+
+   ================ ==============================================================
+   unit             job
+   ================ ==============================================================
+   poulton_rml      reset synchronizers for each domain, clock mux, port
+                    registers, the units below and u_vote0 to u_vote3
+   rml_edge_in      input skid buffer of 2
+   rml_normalize    zero-gradient drop, vote vector, CORDIC, edge record
+   rml_broadcast    frame detection and flush, frame parity, credit counters for
+                    four partitions, frame-completion hold, store-full hold
+   rml_edge_store   four single-port macros, write buffer, write count, frame
+                    counts and ends, read port for the collector
+   rml_collect      receive buffers of 2 for each partition, candidate queue of
+                    8 with scan ranges, COLLECT_LANES distance lanes, frame
+                    completion
+   rml_histogram    2 by 32 saturating counters, cleared for each candidate
+   rml_decode       ring search and marker record
+   rml_mark_out     output FIFO of 4 records
+   rml_apb_bridge   APB3 slave on pclk, request and acknowledge handshake
+   rml_regs         register file and statistics on clk
+   ================ ==============================================================

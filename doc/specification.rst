@@ -1,0 +1,416 @@
+poulton-rml specification
+=========================
+
+poulton-rml finds concentric-ring markers in the edge stream of a camera's
+vision ASIC. It accepts edge points on a valid/ready stream, lets every edge
+vote for the centres that its gradient line points at, finds the local maxima
+of those votes, checks each maximum against the stored edges around it, and
+sends a 64-bit marker record for each ring marker that it decodes. Control is
+an APB3 slave on its own clock.
+
+The design is closed on IHP SG13G2 at 118 MHz (8.474 ns) as two levels. The
+voting partition ``rml_vote`` is hardened once and placed four times
+(``u_vote0`` to ``u_vote3``). The top ``poulton_rml`` holds the normalizer,
+the broadcast, the edge store, the collector, the decoder, the output FIFO and
+the APB bridge.
+
+This document is the reference for the RTL, the reference model in
+``model/`` and the testbench. Every number that verification needs is given
+here once. The ports and registers, and the outcome wherever requests meet on
+one resource, are in :doc:`interface`.
+
+Data flow
+---------
+
+An edge enters on the west edge at most once every 4 cycles. The top drops an
+edge whose gradient is zero, turns the gradient into a 7-bit vote direction,
+and forms a 32-bit edge record. The record is written to the edge store and
+broadcast to the four partitions. Each partition steps 16 bins from the edge
+along the vote direction and adds one to every bin that it passes in its own
+stripe of columns. As bin rows retire, each partition finds the local maxima,
+and sends each one at or above the programmed threshold to the top as a
+candidate. The collector tests the stored edges of the candidate's frame
+against the candidate, bins the supporting edges by radius and polarity, and
+the decoder reads the ring pattern from that histogram.
+
+.. table:: Records
+
+   ============== ==== ===========================================================
+   record         bits fields, low bit first
+   ============== ==== ===========================================================
+   edge input     48   x [10:0], y [22:11], gx [34:23] signed, gy [46:35] signed,
+                       polarity [47]
+   edge record    32   x [10:0], y [22:11], direction [29:23], polarity [30],
+                       frame parity [31]
+   candidate      28   bin column [8:0], bin row [18:9], count [26:19],
+                       frame parity [27]
+   marker record  64   see `Marker record`_
+   ============== ==== ===========================================================
+
+Coordinates
+-----------
+
+A pixel is addressed by x (0 to 2,047) and y (0 to 4,095). The accumulator
+works on bins of 4 by 4 pixels: bin column ``bc = x >> 2`` (0 to 511) and bin
+row ``br = y >> 2`` (0 to 1,023). The centre of bin (bc, br) is the pixel
+position (4 bc + 2, 4 br + 2).
+
+Partition ``s`` (0 to 3, west to east) owns bin columns 128 s to 128 s + 127.
+Inside the partition a column is ``bx = bc - 128 s``. It also keeps the guard
+columns bx = -1 and bx = 128, which belong to its neighbours, so that the peak
+test at a stripe boundary sees the same counts on both sides. Partition 0 has
+no column -1 and partition 3 no column 128 in the image, so those guard
+columns stay at zero.
+
+Normalizer
+----------
+
+The normalizer drops an edge with gx = 0 and gy = 0 and counts it. For any
+other edge it forms the vote vector ``(vx, vy) = (gx, gy)`` when polarity is 1
+and ``(-gx, -gy)`` when polarity is 0, in 13 bits so that negating -2,048 does
+not overflow. The vote direction is the angle of (vx, vy), measured from the
++x axis towards +y, in units of 1/128 of a turn.
+
+The angle is computed by a CORDIC in integer arithmetic, which the model
+repeats bit for bit:
+
+1. Fold into the first octant: ``a = |vx|``, ``b = |vy|``,
+   ``swap = b > a``; then ``X = max(a, b) << 3`` and ``Y = min(a, b) << 3``.
+2. Run 12 vectoring iterations, i = 0 to 11, starting with Z = 0. If Y >= 0:
+   ``X, Y, Z = X + (Y >>> i), Y - (X >>> i), Z + A[i]``; otherwise
+   ``X, Y, Z = X - (Y >>> i), Y + (X >>> i), Z - A[i]``. ``>>>`` is an
+   arithmetic shift (floor), and ``A[i] = round(atan(2^-i) * 65536 / (2 pi))``
+   in units of 1/65,536 of a turn (8,192, 4,836, 2,555, 1,297, 651, 326, 163,
+   81, 41, 20, 10, 5). X and Y fit in 18 bits with sign.
+3. Unfold: ``P = 16384 - Z`` if swap, else ``P = Z``. Then by quadrant:
+   vx >= 0 and vy >= 0 gives ``Q = P``; vx < 0 and vy >= 0 gives
+   ``Q = 32768 - P``; vx < 0 and vy < 0 gives ``Q = 32768 + P``; vx >= 0 and
+   vy < 0 gives ``Q = 65536 - P``.
+4. The direction is ``d = ((Q + 256) >> 9) mod 128``.
+
+The edge record carries x, y, d, the polarity and the frame parity of the
+current frame.
+
+Frames and flush
+----------------
+
+Edges arrive in raster order within a frame. The top keeps the y of the last
+edge that it accepted. A frame ends when an accepted edge has a smaller y than
+that, or when software writes 1 to ``CTRL.FLUSH``. The top then broadcasts a
+flush command ahead of the next edge and sets the last y to 0, so a software
+flush followed by a decrease of y gives one flush, not two. A dropped
+zero-gradient edge takes no part in this.
+
+Each partition toggles its frame parity at each flush, after it has retired
+all rows of the frame. The top toggles the parity that it writes into edge
+records when it broadcasts the flush. Both start at 0 after rst_n.
+
+The top holds back the flush that would start frame N + 2 while frame N is not
+complete. Frame N is complete when each of the four partitions has sent the
+end-of-frame message for it and the collector has finished its last candidate.
+edge_ready is low while the flush is held. This keeps at most two frames, of
+different parity, in the partitions, the candidate queues and the collector at
+any time.
+
+Rasterizer
+----------
+
+Each direction d has a step table, computed once from the angle
+``t = 2 pi d / 128`` with ``c = cos t`` and ``s = sin t``:
+
+.. table:: Step table
+
+   ============ =============================================================
+   entry        value
+   ============ =============================================================
+   major axis   x when ``(d + 16) mod 64 <= 32``, else y
+   slope m      ``round(256 |s / c|)`` for an x-major direction,
+                ``round(256 |c / s|)`` for a y-major one (0 to 256)
+   sign x, y    +1 where c (or s) > 1e-9, -1 where it is below -1e-9,
+                else +1
+   ============ =============================================================
+
+The table is a constant of the RTL (``rml_raster``) and of the model. Python's
+``round`` (half to even) gives the reference values, and the model writes them
+into the RTL's package.
+
+An edge at pixel (x, y) votes in 16 bins, k = 1 to 16. For an x-major
+direction:
+
+- ``bc_k = (x >> 2) + sign_x * k``
+- ``br_k = (256 y + 128 + sign_y * 4 k m) >> 10``
+
+and for a y-major direction:
+
+- ``br_k = (y >> 2) + sign_y * k``
+- ``bc_k = (256 x + 128 + sign_x * 4 k m) >> 10``
+
+where ``>>`` is a floor shift. Each step moves exactly one bin along the major
+axis, and the minor axis follows the line from the edge pixel's centre.
+
+A vote is dropped, with no count, when its bin lies outside the image
+(bc outside 0 to 511, br outside 0 to 1,023) or outside the partition's
+columns and guard columns. A vote whose row is ``br_k >= e + 16``, where
+``e = y >> 2`` is the edge's own bin row, is dropped and counted in
+``stat_dropped``. Only the 16th step of a y-major direction that points down
+can land there, and it only affects centres 61 to 64 pixels below an edge.
+
+Accumulator
+-----------
+
+The accumulator of a partition holds 130 columns by 32 rows of saturating
+8-bit counts. The 128 owned columns lie in four banks of 256 words of 32 bits.
+Guard columns -1 and 128 lie in a flop store of 2 by 32 counts. Bin row br
+lives in slot ``by = br mod 32``.
+
+A word holds a tile of 2 by 2 bins:
+
+.. table:: Word and bank map
+
+   ============= ===========================================================
+   quantity      value
+   ============= ===========================================================
+   tile column   ``tx = bx >> 1`` (0 to 63)
+   tile row      ``ty = by >> 1`` (0 to 15)
+   lane          ``2 by[0] + bx[0]``; the count sits in word bits
+                 [8 lane + 7 : 8 lane]
+   bank          ``(tx + 2 ty) mod 4``, that is ``{tx[1] ^ ty[0], tx[0]}``
+   word address  ``{ty[3:0], tx[5:2]}``
+   ============= ===========================================================
+
+The bank function was chosen by the sweep in `Bank map sweep`_. It keeps the
+busiest bank's load per edge at the level of the plan's first choice and
+spreads each bin row over all four banks, so that retiring a row costs 16
+operations in each bank instead of 32 in two.
+
+The votes of one edge that fall in one word are merged into one update with a
+4-bit lane mask. Each bank adds one to every masked lane, saturating at 255.
+All counts are sums of increments, so the order of updates to different words,
+and the merging, never change a count.
+
+After rst_n each bank writes zero to all of its 256 words, one per cycle, and
+the guard store is reset. The partition returns no broadcast credit until its
+four sweeps are done.
+
+Vote loop
+---------
+
+Each bank has a queue of 8 operations and its own read-modify-write pipeline.
+Port A of the macro reads and port B writes.
+
+.. table:: Bank pipeline
+
+   ===== =================================================================
+   cycle stage
+   ===== =================================================================
+   0     the operation leaves the queue and its address is registered onto
+         port A
+   1     the macro reads
+   2     the read word is registered, the forwarding select picks the newest
+         in-flight copy of the same word, and each masked lane is incremented
+         with saturation (or cleared, for a retire operation)
+   3     the new word is registered onto port B and written at the edge that
+         ends the cycle
+   ===== =================================================================
+
+A count is written 4 cycles after its vote left the queue, within the limit
+of 5. The bench measures this at the macro pins as ``vote_loop_cycles``. The
+macro returns an undefined word when it reads a word at the same edge as it
+writes it, so the three operations ahead of an operation are compared by
+address and the newest match is forwarded.
+
+Windows and retirement
+----------------------
+
+An edge in bin row e keeps rows e - 16 to e + 15 live. A partition tracks
+``e_cur``, the highest bin row of the frame so far, and ``next_retire``, the
+lowest row not yet retired, both 0 at the start of a frame.
+
+Before the votes of an edge in row e are queued, the partition retires rows
+``next_retire`` up to ``e - 17`` in order. At a flush it retires rows up to
+``e_cur + 16``. Retiring row r reads and clears the 64 words that hold its
+lanes (16 in each bank), through the same queues and behind the updates of
+earlier edges, and reads and clears the two guard counts of row r. A clear
+therefore never overtakes a vote to its row, and a vote to the reused slot
+never overtakes the clear. A row above ``e_cur + 16`` has received no vote, so
+its retirement needs no bank operation, and a jump of many rows costs at most
+33 row retirements.
+
+Peak rule
+---------
+
+A row's counts are final when it retires. The peak test of row r runs when
+row r + 1 retires, with rows r - 1 and r in two line buffers and row r + 1 just
+read, so every count in the 3 by 3 neighbourhood is final on both sides of a
+stripe boundary. A row outside the image (r - 1 < 0, or a row never voted)
+reads as zero.
+
+Bin (r, c) of an owned column is a candidate when its count is at least
+``PEAK_THRESHOLD`` and it is:
+
+- greater than its neighbours to the north-west, north, north-east and west,
+- and at least equal to those to the east, south-west, south and south-east.
+
+The rule is strict towards the bins that come earlier in raster order. A 1 by
+2 tie, a 2 by 2 tie and a rectangular plateau of 255 therefore give exactly
+one candidate, at their north-west corner. Two neighbouring bins can never
+both be candidates. A plateau whose shape is not convex (a U, say) can give
+one candidate for each of its north-west corners.
+
+Candidates of one partition leave in the order of the tests: by row, then by
+column, west to east. The candidate carries the global bin column, the bin
+row, the count and the frame parity of the frame that voted for it.
+
+At a flush the partition tests every remaining row, then sends the
+end-of-frame message with the parity of the finished frame, and then toggles
+its parity.
+
+Edge store
+----------
+
+The store is a ring of 4,096 edge records in four single-port 512 by 64
+macros. Record n (counted from rst_n, modulo 8,192) lies at ring index
+``n mod 4096``, in word ``w = index >> 1`` (half ``index[0]``), in macro
+``w mod 4`` at address ``w >> 2``. A new record waits in a one-entry buffer
+for a cycle in which the collector does not read its macro, and is written
+with the bit mask of its half.
+
+The store keeps the write count ``wp`` (records written since rst_n, modulo
+8,192), the record count of the current frame and of the previous frame, each
+saturating at 4,096, and the write count at the end of the previous frame.
+
+Collector
+---------
+
+Candidates from the four partitions enter a queue of 8 at the top. When a
+candidate enters the queue it takes its scan range from the store:
+
+- for a candidate of the current frame, the newest
+  ``min(current count, 4096)`` records, ending at ``wp``;
+- for a candidate of the previous frame, its newest records that are still
+  stored: ``min(previous count, 4096 - (wp - previous end))`` records ending
+  at the previous end.
+
+The scan ends at ``wp`` as it stands when the scan starts, for a candidate of
+the current frame, so it also sees edges written while it waited. The store
+never overwrites a record inside the range of a queued or active candidate:
+edge_ready is low while the next write would do so. A candidate's range is
+kept until it is done.
+
+The collector reads one 64-bit word a cycle (two records) and tests them in
+``COLLECT_LANES`` = 2 lanes, so a full range takes 2,048 cycles. For each
+record (x, y, d, p) and the candidate centre ``cx = 4 bc + 2``,
+``cy = 4 br + 2``:
+
+- ``vx = cx - x``, ``vy = cy - y``
+- ``(ux, uy) = (round(128 cos t), round(128 sin t))`` with
+  ``t = 2 pi d / 128``, from a table of 128 entries
+- ``along = vx ux + vy uy`` and ``perp = vx uy - vy ux``
+
+The record supports the candidate when ``|perp| <= DIST_TOL * 128`` and
+``0 <= along < 64 * 128``. It then adds one to bin ``along >> 8`` (2 pixels a
+bin, 0 to 31) of the radial histogram of its polarity, saturating at 255, and
+one to the support count, which saturates at 4,095. A word half outside the
+range is not tested.
+
+Decoder
+-------
+
+The decoder reads the histogram of a finished candidate from bin 0 outwards.
+A bin is active when the larger of its two counts is at least ``RING_MIN``;
+its polarity is that of the larger count, and polarity 0 on a tie. Runs of
+active bins of one polarity form a boundary, whose radius is the run's first
+bin. The marker is valid when:
+
+- successive boundaries alternate in polarity (an active bin of the same
+  polarity as the last boundary, after an inactive gap, is an error),
+- and there are at least ``MIN_RINGS`` boundaries.
+
+The ring count is the number of boundaries, saturating at 15. Code bit i
+(i = 0 to 7) is 1 when the gap between boundary i + 1 and boundary i is more
+than ``CODE_SPLIT`` bins; bits past the last boundary are 0. A valid marker
+gives one marker record. An invalid one is counted in ``STAT_REJECTED``.
+
+Marker record
+-------------
+
+.. table:: Marker record
+
+   ======= ================================================================
+   bits    field
+   ======= ================================================================
+   [8:0]   bin column of the centre
+   [18:9]  bin row of the centre
+   [26:19] peak count of the candidate
+   [30:27] ring count
+   [38:31] code
+   [50:39] support count
+   [51]    frame parity
+   [52]    polarity of the innermost boundary
+   [57:53] radius bin of the innermost boundary
+   [63:58] zero
+   ======= ================================================================
+
+Records leave through a FIFO of 4 on mark_valid and mark_ready.
+
+Throughput
+----------
+
+One edge every 4 cycles is the sustained input rate. A partition makes up to
+4 word updates a cycle, one in each bank. An edge takes at least one cycle in
+the rasterizer, and two when it reaches the partition's columns (8 steps a
+cycle). A retired row takes 16 operations in each bank.
+
+`Bank map sweep`_ gives the busiest bank's updates per edge for every
+direction and start position. The bench's workload prints
+``edge_interval_x100``, which must be at most 400.
+
+Bank map sweep
+--------------
+
+The model sweeps all 128 directions and the 16 start positions inside a bin,
+and counts the words that an edge updates in each bank after merging.
+
+.. table:: Busiest bank, updates per edge
+
+   ============================== ======= ======= ===============================
+   bank function                  average worst   directions with a worst over 4
+   ============================== ======= ======= ===============================
+   ``{ty[0], tx[0]}`` (plan)      3.42    5       11
+   ``(tx + 2 ty) mod 4`` (chosen) 3.41    5       12
+   ``(tx + ty) mod 4``            3.57    8       15
+   ============================== ======= ======= ===============================
+
+An edge updates 10.15 words on average. The directions whose worst case is 5
+are listed in the model's sweep report (``make sweep``).
+
+Resets
+------
+
+``rst_n`` resets the core (clk) side of both levels and ``presetn`` the APB
+side. Both are asserted asynchronously and released through a synchronizer of
+their own domain at each level. In test mode the synchronizers are bypassed.
+
+.. table:: Resets
+
+   ========== ==================== ===========================================
+   reset      minimum length       what it does alone
+   ========== ==================== ===========================================
+   rst_n      6 pclk cycles        clears the partitions, the store pointers,
+              (120 ns)             the queues and the registers; edge_ready and
+                                   mark_valid are low while it is asserted and
+                                   until the clear sweep (256 clk cycles) ends;
+                                   an APB access meanwhile ends with PSLVERR
+   presetn    3 pclk cycles        resets the APB bridge; the core keeps its
+              (60 ns)              registers and keeps running
+   ========== ==================== ===========================================
+
+The rst_n length covers the pclk synchronizer and the two further pclk flops
+that carry the core-in-reset flag to the bridge, so the bridge always sees a
+reset that has been asserted.
+
+Registers
+---------
+
+The register map, the handshake between pclk and clk, and the outcome of an
+access during a reset are in :doc:`interface`.
