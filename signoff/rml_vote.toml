@@ -1,0 +1,36 @@
+# rml_vote: the voting partition, hardened once and placed four times
+include = "signoff/rml_vote.limits.toml"
+design = "designs/rml_vote.json"
+
+[files]
+synth = "build/rml_vote/1_synth.v"
+def = "build/rml_vote/6_final.def"
+gds = "build/rml_vote/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rml_vote.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rml_vote.sdc"]
+vars = { MODE = "shift" }
+
+# the reset pin is asynchronous to clk and reaches the flops only through the level's own reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset input, released through the partition's reset synchronizer"
+
+# scan chains and their ports are added in layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after the floorplan"
