@@ -95,7 +95,9 @@ Frames and flush
 ----------------
 
 Edges arrive in raster order within a frame. The top keeps the y of the last
-edge that it accepted. A frame ends when an accepted edge has a smaller y than
+edge that it accepted. A software flush is ordered after every edge that was
+accepted at the port before the register write that requests it, and before
+every edge accepted after that write has completed on APB. A frame ends when an accepted edge has a smaller y than
 that, or when software writes 1 to ``CTRL.FLUSH``. The top then broadcasts a
 flush command ahead of the next edge and sets the last y to 0, so a software
 flush followed by a decrease of y gives one flush, not two. A dropped
@@ -152,8 +154,10 @@ A vote is dropped, with no count, when its bin lies outside the image
 (bc outside 0 to 511, br outside 0 to 1,023) or outside the partition's
 columns and guard columns. A vote whose row is ``br_k >= e + 16``, where
 ``e = y >> 2`` is the edge's own bin row, is dropped and counted in
-``stat_dropped``. Only the 16th step of a y-major direction that points down
-can land there, and it only affects centres 61 to 64 pixels below an edge.
+``stat_dropped`` by every partition that holds its column, guard columns
+included. Only the 16th step of a direction that points down can land there
+(a y-major one, or an x-major one at exactly 45 degrees), and it only affects
+centres 61 to 64 pixels below an edge.
 
 Accumulator
 -----------
@@ -291,8 +295,9 @@ candidate enters the queue it takes its scan range from the store:
   stored: ``min(previous count, 4096 - (wp - previous end))`` records ending
   at the previous end.
 
-The scan ends at ``wp`` as it stands when the scan starts, for a candidate of
-the current frame, so it also sees edges written while it waited. The store
+The scan of a candidate of the current frame ends at ``wp`` as it stands
+when the scan starts, so it also sees edges written while it waited. If its
+frame has ended by then, the scan ends at that frame's end. The store
 never overwrites a record inside the range of a queued or active candidate:
 edge_ready is low while the next write would do so. A candidate's range is
 kept until it is done.
@@ -368,21 +373,26 @@ direction and start position. The bench's workload prints
 Bank map sweep
 --------------
 
-The model sweeps all 128 directions and the 16 start positions inside a bin,
-and counts the words that an edge updates in each bank after merging.
+The model sweeps all 128 directions and 64 start positions for each, covering
+the four bins of a tile and every pixel inside a bin. It applies the window
+drop, and counts the words that an edge updates in each bank after merging.
 
 .. table:: Busiest bank, updates per edge
 
    ============================== ======= ======= ===============================
    bank function                  average worst   directions with a worst over 4
    ============================== ======= ======= ===============================
-   ``{ty[0], tx[0]}`` (plan)      3.42    5       11
-   ``(tx + 2 ty) mod 4`` (chosen) 3.41    5       12
-   ``(tx + ty) mod 4``            3.57    8       15
+   ``{ty[0], tx[0]}`` (plan)      3.38    5       23
+   ``(tx + 2 ty) mod 4`` (chosen) 3.37    5       23
+   ``(tx + ty) mod 4``            3.54    9       15
    ============================== ======= ======= ===============================
 
-An edge updates 10.15 words on average. The directions whose worst case is 5
-are listed in the model's sweep report (``make sweep``).
+An edge updates 10.00 words on average. With the chosen function, directions
+8 to 11, 14, 50, 53 to 56, 73 to 75, 78, 94 to 98, 114 and 117 to 119 need 5
+updates in one bank for some start position, and no direction needs more.
+Such an edge takes 5 cycles of that bank, so a stream made only of those
+directions cannot keep one edge every 4 cycles. ``make sweep`` prints the
+table.
 
 Resets
 ------

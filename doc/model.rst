@@ -1,0 +1,200 @@
+poulton-rml reference model
+===========================
+
+The reference model in ``model/`` is a bit-exact Python description of
+:doc:`specification`. It takes the same edge stream as the design and gives
+the broadcast messages, the candidates of each partition, the marker records
+and the statistics. It has no notion of cycles. Every output that it writes is
+one that the RTL must give for any legal timing, and the case generator checks
+that this holds for each case (see `Timing`_). The model needs Python 3 and
+its standard library only.
+
+Running it
+----------
+
+Run every command from the top of the repository.
+
+.. table:: Commands
+
+   ================================ ==============================================
+   command                          what it does
+   ================================ ==============================================
+   ``python3 model/gen_tables.py``  writes the direction tables
+                                    (``rtl/common/rml_tables_pkg.sv``)
+   ``python3 model/gen_cases.py``   writes every case folder under
+                                    ``tests/cases/`` and checks each case's own
+                                    expectations; give case names to build a few
+   ``python3 model/rml_model.py``   runs the model on the case folders given and
+   ``tests/cases/NAME``             compares it with their files
+   ``make sweep``                   runs ``model/sweep.py``, the bank map sweep
+   ``python3 model/test_model.py``  the model's self-tests (``python3 -m pytest
+                                    model`` runs them too, where pytest exists)
+   ================================ ==============================================
+
+The generator uses fixed seeds, so it writes the same files on every run. A
+case whose own expectation fails in the model stops the generator with an
+error, and no file of that case is written. Change the case, not the check.
+
+The direction tables are the step table, the unit vectors and the CORDIC
+angles of the specification's Rasterizer, Collector and Normalizer sections.
+Never edit the package by hand.
+
+Case files
+----------
+
+A case is a folder of ``$readmemh`` files. The first entry of each file is the
+number of entries that follow it, at most 65,536.
+
+.. table:: Case files
+
+   ================= ===== ===================================================
+   file              bits  entries
+   ================= ===== ===================================================
+   config.hex        32    PEAK_THRESHOLD, DIST_TOL, RING_MIN, MIN_RINGS,
+                           CODE_SPLIT, written over APB before the first edge
+   edges.hex         64    [47:0] edge input record, [63:48] idle cycles before
+                           the edge; 16'hFFFF in [63:48] is a software flush
+                           (write CTRL.FLUSH and wait for the access to end)
+   markers.hex       64    expected marker records, compared as a multiset
+   bcast.hex         33    broadcast messages in order: [32] flush, [31:0] edge
+                           record (zero for a flush)
+   cands_p0.hex to   29    candidate-link messages of each partition in order:
+   cands_p3.hex            [28] end-of-frame, [27:0] candidate
+   stats.hex         32    STAT_EDGES, STAT_ZERO, STAT_CANDIDATES,
+                           STAT_MARKERS, STAT_REJECTED, STAT_DROPPED after the
+                           case has drained
+   ================= ===== ===================================================
+
+Every case ends with a software flush, so that the last frame's candidates are
+tested and its end-of-frame messages are sent.
+
+Cases
+-----
+
+Marker edges are drawn as rings: the pixels within half a pixel of the circle,
+with a gradient of magnitude 200 to 1,000 whose vote vector points at the
+centre, and a direction error of at most 0.23 degrees. Successive boundaries
+alternate in polarity. Radii are odd, so that a ring centred on a bin centre
+falls in one radial bin, ``(r - 1) / 2``. Most markers keep about 200 of their
+ring pixels, because a full marker saturates its centre bin. Clutter edges
+have random positions and directions, and keep at least 72 px away from every
+centre, where they can never support a candidate.
+
+The registers keep their reset values (DIST_TOL 3, RING_MIN 4, MIN_RINGS 3,
+CODE_SPLIT 3), except PEAK_THRESHOLD, which is 40 in ``workload``, ``plateau``
+and ``crowded`` to keep clutter and ring crossings from becoming candidates.
+
+For every designed marker the generator checks that exactly one candidate lies
+within one bin of its centre, that it decodes, that it has one boundary per
+ring with the right inner polarity, and that each boundary lies within two
+radial bins of its ring. It also checks that no other candidate appears. The
+frames column counts the flushes, the final one included.
+
+.. table:: Cases
+
+   ============ ======= ====== ========== ======= ===============================================
+   case         records frames candidates markers what it checks
+   ============ ======= ====== ========== ======= ===============================================
+   workload     6,569   3      12         12      Three frames changed by a drop of y, each with
+                                                  four markers (3 to 6 boundaries, radii 17 to
+                                                  63 px) over all four stripes, 1,400 clutter
+                                                  edges and 12 zero-gradient edges, and no idle
+                                                  cycles. The first marker votes only inside
+                                                  stripe 0.
+   directions   2,048   1      0          0       Every direction at each of the 16 pixel
+                                                  offsets inside a bin, over all stripes, with
+                                                  up to 3 idle cycles and 8 zero-gradient
+                                                  edges.
+   boundaries   657     1      4          3       Markers centred on bin columns 128 (at pixel
+                                                  512, on the boundary itself), 255 and 384.
+                                                  Diagonal lines tie bins (220, 128) and
+                                                  (221, 127) at 45 and give one candidate at
+                                                  (220, 128), which is rejected.
+   plateau      1,011   1      2          2       A 1 by 2 tie at 139, topped up by lines that
+                                                  end in the east bin, gives its west bin. A 2
+                                                  by 2 plateau at 255 gives its north-west
+                                                  corner.
+   frames       4,559   5      25         25      A marker 33 px above the end of its frame is
+                                                  found only at the flush. Five frames of under
+                                                  4,096 records follow each other, one ended by
+                                                  a software flush and a drop of y (one flush).
+                                                  A frame of three edges lies between two frames
+                                                  of ten markers each, at the same centres and
+                                                  of the same parity.
+   ring64       226     1      1          1       A marker with boundaries at 27 to 63 px is
+                                                  centred on the boundary between bin rows 79
+                                                  and 80. Its outer boundary is in radial bin 30
+                                                  or 31, and its top arc loses votes to the
+                                                  window rule.
+   crowded      5,060   1      10         10      Ten markers are centred in bin row 110 of a
+                                                  frame of 5,060 records. Their oldest records
+                                                  lie 204 records into the newest 4,096 when the
+                                                  candidates are queued, and 700 edges follow.
+                                                  The records are only right if the store holds
+                                                  edge_ready instead of overwriting them.
+   ============ ======= ====== ========== ======= ===============================================
+
+Timing
+------
+
+The specification leaves a few results to timing. The generator computes, for
+each candidate, the stored records that some legal timing could add to its
+scan or take from it, and fails the case when any of them would support the
+candidate. These records are:
+
+- the oldest records of its frame, when the frame holds more than 4,096
+  records by the time the candidate is queued;
+- the records of its frame from the edge that triggered it onwards, since the
+  scan of a current-frame candidate ends at the write count when it starts;
+- every record of the next frame, since the frame after that is held back.
+
+The bound on the queueing time assumes that a candidate reaches the
+collector's queue within 64 records of the edge that triggered it, that a scan
+takes at most 2,100 cycles, and that at most one record is accepted a cycle.
+While the queue is full, the bound also uses the store's hold on edge_ready.
+The model then scans each candidate's frame from the newest 4,096 records at
+its trigger to the end of the frame.
+
+The generator also keeps every edge in bin rows up to 1,007, so that the
+retirement at a flush, which reaches 16 rows below the last edge, never passes
+the last row of the image. The cases use rows up to 247.
+
+Readings of the specification
+-----------------------------
+
+The model reads the specification as follows where it leaves a choice:
+
+- STAT_EDGES counts every edge accepted at the port, zero-gradient edges
+  included.
+- A vote dropped by the window rule is counted by every partition that holds
+  its column, owned or guard, so a drop in a column next to a stripe boundary
+  counts twice in STAT_DROPPED.
+- Directions 16 and 48 (x-major, slope 256) also reach row ``e + 16`` on their
+  16th step, so their last vote is dropped as well.
+- A software flush is broadcast at once, whether or not an edge follows. The
+  cases never write two flushes without an edge between them.
+- The data of a flush message is zero in ``bcast.hex``.
+
+Bank map sweep
+--------------
+
+The sweep runs every direction from 64 start positions: the 16 pixels of a
+bin, for each of the four bins of a 2 by 2 tile, because the bin's place in
+its tile changes how votes merge into words. It counts the word updates of one
+edge in each bank after merging, with the window rule applied. The edges start
+in the middle of a stripe, so that every vote is owned.
+
+.. table:: Busiest bank, updates per edge
+
+   ============================== ======= ===== ===== =========================
+   bank function                  average worst words directions with a worst
+                                                      over 4
+   ============================== ======= ===== ===== =========================
+   ``{ty[0], tx[0]}`` (plan)      3.38    5     10.00 23
+   ``(tx + 2 ty) mod 4`` (chosen) 3.37    5     10.00 23
+   ``(tx + ty) mod 4``            3.54    9     10.00 15
+   ============================== ======= ===== ===== =========================
+
+With the chosen function, directions 8 to 11, 14, 50, 53 to 56, 73 to 75, 78,
+94 to 98, 114 and 117 to 119 reach 5 updates in one bank for some start
+position, and none reaches more.

@@ -1,0 +1,552 @@
+#!/usr/bin/env python3
+"""poulton-rml test case generator"""
+
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import rml_model as rml  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASE_ROOT = os.path.join(ROOT, "tests", "cases")
+
+# Bounds behind the timing check: records that the top can take between an
+# edge and the arrival of the candidate that it triggers, and the cycles of
+# one collector scan (at most one record is accepted a cycle).
+PIPELINE_RECORDS = 64
+SCAN_CYCLES = 2100
+QUEUE_DEPTH = 8
+
+
+class CaseError(Exception):
+    pass
+
+
+# edges
+
+def gradient(angle, magnitude, polarity):
+    vx = round(magnitude * math.cos(angle))
+    vy = round(magnitude * math.sin(angle))
+    return (vx, vy) if polarity else (-vx, -vy)
+
+
+def ring_pixels(cx, cy, radius):
+    pixels = []
+    for y in range(math.floor(cy - radius - 1), math.ceil(cy + radius + 2)):
+        for x in range(math.floor(cx - radius - 1), math.ceil(cx + radius + 2)):
+            if abs(math.hypot(x - cx, y - cy) - radius) < 0.5 and 0 <= x < 2048 and 0 <= y < 4096:
+                pixels.append((x, y))
+    return pixels
+
+
+def marker_edges(cx, cy, radii, inner_polarity, rng, target=None):
+    """Ring edges of one marker, with alternating polarity, thinned to about target."""
+    rings = [ring_pixels(cx, cy, radius) for radius in radii]
+    total = sum(len(pixels) for pixels in rings)
+    keep = 1.0 if target is None else min(1.0, target / total)
+    edges = []
+    for number, pixels in enumerate(rings):
+        polarity = inner_polarity ^ (number & 1)
+        for x, y in pixels:
+            if rng.random() >= keep:
+                continue
+            angle = math.atan2(cy - y, cx - x) + rng.uniform(-0.004, 0.004)
+            gx, gy = gradient(angle, rng.uniform(200, 1000), polarity)
+            edges.append((x, y, gx, gy, polarity))
+    return edges
+
+
+def line_edge(x, y, d, polarity, rng):
+    """An edge whose vote direction is exactly d."""
+    angle = 2 * math.pi * d / 128
+    for _ in range(20):
+        gx, gy = gradient(angle + rng.uniform(-0.002, 0.002), rng.uniform(300, 1000), polarity)
+        if rml.normalize(gx, gy, polarity) == d:
+            return (x, y, gx, gy, polarity)
+    raise CaseError(f"no gradient found for direction {d}")
+
+
+def clutter_edges(count, x_range, y_range, keep_out, rng):
+    """Random edges, none within keep_out (cx, cy, distance) circles."""
+    edges = []
+    taken = set()
+    attempts = 0
+    while len(edges) < count:
+        attempts += 1
+        if attempts > 50 * count + 1000:
+            raise CaseError("no room for clutter edges")
+        x = rng.randrange(*x_range)
+        y = rng.randrange(*y_range)
+        if (x, y) in taken:
+            continue
+        if any(math.hypot(x - cx, y - cy) < distance for cx, cy, distance in keep_out):
+            continue
+        taken.add((x, y))
+        polarity = rng.randrange(2)
+        gx, gy = gradient(rng.uniform(0, 2 * math.pi), rng.uniform(200, 1000), polarity)
+        edges.append((x, y, gx, gy, polarity))
+    return edges
+
+
+# case assembly
+
+class Marker:
+    def __init__(self, frame, cx, cy, radii, inner_polarity, tolerance=1):
+        self.frame = frame
+        self.cx = cx
+        self.cy = cy
+        self.radii = radii
+        self.inner_polarity = inner_polarity
+        self.tolerance = tolerance
+
+
+class Case:
+    def __init__(self, name, config, seed):
+        self.name = name
+        self.config = config
+        self.rng = random.Random(seed)
+        self.frames = []
+        self.frame_ends = []
+        self.markers = []
+        self.max_idle = 0
+        self.result = None
+        self.entries = None
+        self.notes = []
+
+    def new_frame(self, end="drop"):
+        """Start a frame; end is how it finishes: drop, flush or flush_drop."""
+        self.frames.append([])
+        self.frame_ends.append(end)
+        return len(self.frames) - 1
+
+    def add_marker(self, frame, cx, cy, radii, inner_polarity=0, target=200, tolerance=1):
+        edges = marker_edges(cx, cy, radii, inner_polarity, self.rng, target)
+        self.frames[frame].extend(edges)
+        marker = Marker(frame, cx, cy, radii, inner_polarity, tolerance)
+        marker.edges = edges
+        self.markers.append(marker)
+        return edges
+
+    def add_edges(self, frame, edges):
+        self.frames[frame].extend(edges)
+
+    def build(self):
+        entries = []
+        last_y = None
+        for number, edges in enumerate(self.frames):
+            ordered = sorted(edges, key=lambda edge: (edge[1], edge[0]))
+            if number > 0 and ordered:
+                end = self.frame_ends[number - 1]
+                if end in ("drop", "flush_drop") and not ordered[0][1] < last_y:
+                    raise CaseError(f"{self.name}: frame {number} does not start with a drop of y")
+            if ordered and ordered[-1][1] >> 2 > rml.BIN_ROWS - 1 - rml.WINDOW_ROWS:
+                raise CaseError(f"{self.name}: frame {number} reaches bin row "
+                                f"{ordered[-1][1] >> 2}, where a flush would retire past the image")
+            for edge in ordered:
+                idle = self.rng.randint(0, self.max_idle) if self.max_idle else 0
+                entries.append(("edge", rml.pack_edge(*edge), idle))
+            if ordered:
+                last_y = ordered[-1][1]
+            if self.frame_ends[number] in ("flush", "flush_drop") or number == len(self.frames) - 1:
+                entries.append(("flush",))
+        self.entries = entries
+        self.result = rml.simulate(self.config, entries)
+        return self.result
+
+    def expect(self, condition, message):
+        if not condition:
+            raise CaseError(f"{self.name}: {message}")
+
+    # expectation helpers
+
+    def marker_candidates(self, marker):
+        bc = int(marker.cx) >> 2
+        br = int(marker.cy) >> 2
+        return [c for c in self.result.candidates if c.frame == marker.frame
+                and abs(c.bc - bc) <= marker.tolerance and abs(c.br - br) <= marker.tolerance]
+
+    def check_markers(self):
+        """Every designed marker gives exactly one candidate and one valid record."""
+        for marker in self.markers:
+            found = self.marker_candidates(marker)
+            where = f"marker at ({marker.cx}, {marker.cy}) in frame {marker.frame}"
+            self.expect(len(found) == 1, f"{where} gives {len(found)} candidates")
+            candidate = found[0]
+            self.expect(candidate.valid, f"{where} does not decode: {candidate.boundaries}")
+            self.expect(len(candidate.boundaries) == len(marker.radii),
+                        f"{where} has {len(candidate.boundaries)} boundaries, "
+                        f"not {len(marker.radii)}")
+            self.expect(candidate.boundaries[0][0] == marker.inner_polarity,
+                        f"{where} has the wrong inner polarity")
+            for (_, radial), radius in zip(candidate.boundaries, marker.radii):
+                self.expect(abs(radial - (radius - 1) // 2) <= 2,
+                            f"{where} boundary at bin {radial} for radius {radius}")
+
+    def check_only_markers(self, extra=0):
+        expected = len(self.markers) + extra
+        self.expect(len(self.result.candidates) == expected,
+                    f"{len(self.result.candidates)} candidates, expected {expected}")
+
+    def check_timing(self):
+        """Fail when a legal timing of the design could change a result."""
+        result = self.result
+        frames = result.frames
+        ordered = sorted(result.candidates, key=lambda c: (c.trigger, c.frame, c.br, c.bc))
+        finish = []
+        limit = []
+        for number, candidate in enumerate(ordered):
+            frame = frames[candidate.frame]
+            enqueue = candidate.trigger + PIPELINE_RECORDS
+            waiting = [j for j in range(number) if finish[j] > candidate.trigger]
+            if len(waiting) >= QUEUE_DEPTH:
+                enqueue = max(enqueue, finish[waiting[len(waiting) - QUEUE_DEPTH]])
+                # queued candidates hold the store, which bounds the write count
+                held = max(min(limit[j] for j in waiting[k:k + QUEUE_DEPTH])
+                           for k in range(len(waiting) - QUEUE_DEPTH + 1))
+                enqueue = min(enqueue, max(held, candidate.trigger + PIPELINE_RECORDS))
+            previous = finish[-1] if finish else 0
+            finish.append(max(enqueue, previous) + SCAN_CYCLES)
+            low_first = max(frame.start, candidate.trigger - rml.STORE_RECORDS)
+            low_last = max(frame.start, enqueue - rml.STORE_RECORDS)
+            limit.append(low_last + rml.STORE_RECORDS)
+
+            # records that a legal timing may add to the scan or take from it
+            doubtful = list(range(low_first, min(low_last, frame.end)))
+            if not candidate.at_flush:
+                doubtful += range(max(low_first, candidate.trigger), frame.end)
+            if candidate.frame + 1 < len(frames):
+                following = frames[candidate.frame + 1]
+                doubtful += range(following.start, following.end)
+            for index in doubtful:
+                if rml.support_bin(result.records[index], candidate.bc, candidate.br,
+                                   self.config.dist_tol) is not None:
+                    raise CaseError(
+                        f"{self.name}: record {index} may or may not support candidate "
+                        f"({candidate.bc}, {candidate.br}) of frame {candidate.frame}")
+
+    # output
+
+    def write(self):
+        folder = os.path.join(CASE_ROOT, self.name)
+        os.makedirs(folder, exist_ok=True)
+        result = self.result
+        rml.write_hex(os.path.join(folder, "config.hex"), list(self.config.values()), 32)
+        words = []
+        for entry in self.entries:
+            if entry[0] == "flush":
+                words.append(rml.FLUSH_IDLE << 48)
+            else:
+                words.append(entry[2] << 48 | entry[1])
+        rml.write_hex(os.path.join(folder, "edges.hex"), words, 64)
+        rml.write_hex(os.path.join(folder, "markers.hex"), result.markers, 64)
+        rml.write_hex(os.path.join(folder, "bcast.hex"),
+                      [flush << 32 | record for flush, record in result.broadcast], 33)
+        for part in range(rml.PARTITIONS):
+            rml.write_hex(os.path.join(folder, f"cands_p{part}.hex"),
+                          [eof << 28 | word for eof, word in result.links[part]], 29)
+        rml.write_hex(os.path.join(folder, "stats.hex"), result.stats, 32)
+
+    def summary(self):
+        result = self.result
+        flushes = sum(flush for flush, _ in result.broadcast)
+        return (f"{self.name:11} entries {len(self.entries):6d}  records {len(result.records):6d}"
+                f"  frames {flushes:2d}  candidates {len(result.candidates):3d}"
+                f"  markers {len(result.markers):3d}  "
+                + " ".join(f"{name[5:].lower()}={value}"
+                           for name, value in zip(rml.STAT_NAMES, result.stats)))
+
+
+# cases
+
+def bin_centre(position):
+    return 4 * (position >> 2) + 2
+
+
+def case_workload():
+    case = Case("workload", rml.Config(threshold=40), seed=101)
+    layouts = [
+        [(240, 180, (17, 23, 35, 41), 0), (702, 330, (21, 33, 39, 51, 57), 1),
+         (1150, 150, (17, 29, 41), 1), (1790, 260, (25, 31, 43, 49, 61, 63), 0)],
+        [(430, 210, (19, 31, 37, 49, 55, 63), 1), (1020, 120, (17, 23, 29), 0),
+         (1400, 300, (23, 35, 47, 53), 0), (1930, 140, (17, 29, 41, 53, 59), 1)],
+        [(130, 290, (21, 27, 39, 45), 1), (640, 110, (17, 29, 35, 47, 59), 0),
+         (1282, 250, (19, 25, 37, 49, 61), 1), (1660, 130, (17, 23, 35), 0)],
+    ]
+    keep_out_all = [[(bin_centre(cx), bin_centre(cy), 72) for cx, cy, _, _ in layout]
+                    for layout in layouts]
+    for number, layout in enumerate(layouts):
+        frame = case.new_frame("drop")
+        for cx, cy, radii, polarity in layout:
+            case.add_marker(frame, bin_centre(cx), bin_centre(cy), radii, polarity, target=200)
+
+        # clutter kept away from this frame's and the neighbouring frames' centres
+        keep_out = list(keep_out_all[number])
+        if number > 0:
+            keep_out += keep_out_all[number - 1]
+        if number + 1 < len(layouts):
+            keep_out += keep_out_all[number + 1]
+        case.add_edges(frame, clutter_edges(1400, (0, 2048), (20, 420), keep_out, case.rng))
+        case.add_edges(frame, [(case.rng.randrange(2048), case.rng.randrange(20, 420), 0, 0,
+                                case.rng.randrange(2)) for _ in range(12)])
+    case.build()
+    case.check_markers()
+    case.check_only_markers()
+
+    # one marker votes inside stripe 0 alone, guard columns included
+    marker = case.markers[0]
+    columns = set()
+    for x, y, gx, gy, polarity in marker.edges:
+        votes, _ = rml.edge_votes(x, y, rml.normalize(gx, gy, polarity))
+        columns.update(bc for bc, _ in votes)
+    case.expect(max(columns) < rml.STRIPE_COLUMNS - 1, "the stripe marker votes outside stripe 0")
+    return case
+
+
+def case_directions():
+    case = Case("directions", rml.Config(), seed=202)
+    case.max_idle = 3
+    frame = case.new_frame()
+    for number in range(128 * 16):
+        d = number % 128
+        offset = number // 128
+        bin_column = number * 37 % 512
+        bin_row = case.rng.randrange(8, 248)
+        x = 4 * bin_column + offset % 4
+        y = 4 * bin_row + offset // 4
+        case.add_edges(frame, [line_edge(x, y, d, case.rng.randrange(2), case.rng)])
+    for _ in range(8):
+        case.add_edges(frame, [(case.rng.randrange(2048), case.rng.randrange(32, 960), 0, 0, 1)])
+    case.build()
+    covered = {(d, x % 4, y % 4) for x, y, d, _, _ in case.result.records}
+    case.expect(len(covered) == 128 * 16, f"{len(covered)} direction and offset pairs, not 2048")
+    case.expect(case.result.stats[1] == 8, "zero-gradient edges are not all dropped")
+    return case
+
+
+def frame_counts(case, frame_number):
+    frame = case.result.frames[frame_number]
+    counts = {}
+    for x, y, d, _, _ in case.result.records[frame.start:frame.end]:
+        for key in rml.edge_votes(x, y, d)[0]:
+            counts[key] = min(255, counts.get(key, 0) + 1)
+    return counts
+
+
+def tie_lines(frame_edges, rng, row, column, repeats):
+    """Diagonal lines through bins (row + 1, column - 1) and (row, column), direction 112."""
+    for reach in range(1, 16):
+        for _ in range(repeats):
+            start_column = column - 1 - reach
+            start_row = row + 1 + reach
+            x = 4 * start_column + rng.randrange(4)
+            y = 4 * start_row + rng.randrange(4)
+            frame_edges.append(line_edge(x, y, 112, rng.randrange(2), rng))
+
+
+def case_boundaries():
+    case = Case("boundaries", rml.Config(), seed=303)
+    case.max_idle = 2
+    frame = case.new_frame()
+    case.add_marker(frame, 512, 202, (15, 27, 39), 0, tolerance=1)
+    case.add_marker(frame, 4 * 255 + 2, 402, (17, 29, 41, 47), 1, tolerance=1)
+    case.add_marker(frame, 4 * 384 + 2, 602, (13, 25, 31), 0, tolerance=1)
+    tie_row = 220
+    lines = []
+    tie_lines(lines, case.rng, tie_row, 128, 3)
+    case.add_edges(frame, lines)
+    case.build()
+    case.check_markers()
+    case.check_only_markers(extra=1)
+
+    # the diagonal tie across the boundary
+    counts = frame_counts(case, 0)
+    east = counts.get((128, tie_row), 0)
+    west = counts.get((127, tie_row + 1), 0)
+    case.expect(east == west and east >= case.config.threshold, f"tie counts {east} and {west}")
+    tie = [c for c in case.result.candidates if abs(c.br - tie_row) <= 2]
+    case.expect(len(tie) == 1 and (tie[0].bc, tie[0].br) == (128, tie_row),
+                f"tie gives {[(c.bc, c.br) for c in tie]}")
+    case.notes.append(f"tie at rows {tie_row}/{tie_row + 1}: count {east}")
+    return case
+
+
+def case_plateau():
+    case = Case("plateau", rml.Config(threshold=40), seed=404)
+    case.max_idle = 1
+    frame = case.new_frame()
+
+    # 1 by 2 tie: a marker centred 1 px west of the edge between bins (100, 60) and (101, 60)
+    tie_row, tie_column = 60, 100
+    case.add_marker(frame, 4 * tie_column + 3, 4 * tie_row + 2, (15, 27, 39), 1, target=180)
+
+    # saturated 2 by 2 plateau: a dense marker centred on a bin corner
+    plateau_row, plateau_column = 150, 300
+    case.add_marker(frame, 4 * plateau_column + 4, 4 * plateau_row + 4, (13, 25, 37, 49), 0,
+                    target=900)
+    case.build()
+
+    # top up the east bin with lines from the east that end in it
+    counts = frame_counts(case, 0)
+    west = counts.get((tie_column, tie_row), 0)
+    east = counts.get((tie_column + 1, tie_row), 0)
+    case.expect(west >= east, f"tie marker favours the east bin ({west} and {east})")
+    extra = []
+    for _ in range(west - east):
+        x = 4 * (tie_column + 17) + case.rng.randrange(4)
+        extra.append(line_edge(x, 4 * tie_row + case.rng.randrange(4), 64, 1, case.rng))
+    case.add_edges(frame, extra)
+    case.build()
+
+    counts = frame_counts(case, 0)
+    west = counts.get((tie_column, tie_row), 0)
+    east = counts.get((tie_column + 1, tie_row), 0)
+    case.expect(west == east, f"tie counts {west} and {east}")
+    plateau = sorted(key for key, value in counts.items() if value == 255)
+    case.expect(plateau == [(plateau_column, plateau_row), (plateau_column, plateau_row + 1),
+                            (plateau_column + 1, plateau_row), (plateau_column + 1, plateau_row + 1)],
+                f"plateau bins {plateau}")
+    case.check_markers()
+    case.check_only_markers()
+    tie = case.marker_candidates(case.markers[0])[0]
+    case.expect((tie.bc, tie.br) == (tie_column, tie_row), "tie candidate is not the west bin")
+    top = case.marker_candidates(case.markers[1])[0]
+    case.expect((top.bc, top.br, top.count) == (plateau_column, plateau_row, 255),
+                "plateau candidate is not its north-west corner")
+    case.notes.append(f"tie count {west}, plateau of {len(plateau)} bins at 255")
+    return case
+
+
+def case_frames():
+    case = Case("frames", rml.Config(), seed=505)
+    case.max_idle = 2
+
+    # frame 0: a marker in the last 68 px, found only at the flush
+    frame = case.new_frame("drop")
+    case.add_marker(frame, 300, 150, (15, 27, 39), 0)
+    case.add_marker(frame, 1300, 202, (13, 19, 31, 43), 1)
+    case.add_marker(frame, 900, 420, (15, 21, 33), 1)
+    last_marker_y = 420
+
+    # frame 1: ended by a software flush, then a drop of y (one flush)
+    frame = case.new_frame("flush_drop")
+    case.add_marker(frame, 600, 120, (17, 29, 41), 1)
+    case.add_marker(frame, 1700, 240, (15, 21, 33), 0)
+
+    # frame 2: many candidates
+    crowd = [(130, 150), (430, 150), (730, 150), (1030, 150), (1330, 150), (1630, 150),
+             (1930, 150), (280, 330), (880, 330), (1480, 330)]
+    frame = case.new_frame("drop")
+    for number, (cx, cy) in enumerate(crowd):
+        case.add_marker(frame, cx, cy, (13, 25, 37), number & 1, target=170)
+
+    # frame 3: three edges, away from every centre
+    frame = case.new_frame("drop")
+    case.add_edges(frame, [line_edge(1180, 250, 3, 1, case.rng), line_edge(1190, 252, 70, 0, case.rng),
+                           line_edge(2040, 250, 100, 1, case.rng)])
+
+    # frame 4: the same centres again, with the parity of frame 2
+    frame = case.new_frame("flush")
+    for number, (cx, cy) in enumerate(crowd):
+        case.add_marker(frame, cx, cy, (13, 25, 37), (number + 1) & 1, target=170)
+    case.build()
+    case.check_markers()
+    case.check_only_markers()
+
+    result = case.result
+    case.expect(sum(flush for flush, _ in result.broadcast) == 5, "frames do not give five flushes")
+    case.expect(result.frames[0].end - result.frames[0].start < 4096, "frame 0 is too long")
+    late = case.marker_candidates(case.markers[2])[0]
+    case.expect(late.at_flush, "the late marker is found before the flush")
+    case.expect(result.records[result.frames[0].end - 1][1] - last_marker_y < 68,
+                "the late marker is not in the last 68 px")
+    case.expect(result.frames[2].parity == result.frames[4].parity, "frames 2 and 4 differ in parity")
+    case.expect(all(frame.end - frame.start < 4096 for frame in result.frames), "a frame is too long")
+    case.expect(result.frames[3].end - result.frames[3].start == 3, "frame 3 does not hold three edges")
+    return case
+
+
+def case_ring64():
+    case = Case("ring64", rml.Config(), seed=606)
+    case.max_idle = 1
+    frame = case.new_frame()
+    case.add_marker(frame, 4 * 200 + 2, 4 * 80, (27, 39, 51, 63), 0, target=220)
+    case.build()
+    case.check_markers()
+    case.check_only_markers()
+    candidate = case.marker_candidates(case.markers[0])[0]
+    case.expect(candidate.boundaries[-1][1] >= 30, "the 64 px boundary is missing")
+    case.expect(case.result.stats[5] > 0, "no vote is dropped by the window rule")
+    return case
+
+
+def case_crowded():
+    case = Case("crowded", rml.Config(threshold=40), seed=707)
+    frame = case.new_frame()
+    centre_y = 4 * 110 + 2
+    centres = [(100 + 205 * number, centre_y) for number in range(10)]
+    for number, (cx, cy) in enumerate(centres):
+        case.add_marker(frame, cx, cy, (9, 19, 29), number & 1, target=180)
+    keep_out = [(cx, cy, 72) for cx, cy in centres]
+
+    # band rows up to the trigger row, so that the markers are the oldest records in range
+    band_top = centre_y - 32
+    trigger_y = centre_y + 70
+    band_size = 3960 - sum(len(frame_edges) for frame_edges in [case.frames[frame]])
+    case.add_edges(frame, clutter_edges(band_size, (0, 2048), (band_top, trigger_y), keep_out,
+                                        case.rng))
+    case.add_edges(frame, clutter_edges(400, (0, 2048), (40, band_top - 40), keep_out, case.rng))
+    case.add_edges(frame, clutter_edges(700, (0, 2048), (trigger_y, trigger_y + 160), keep_out,
+                                        case.rng))
+    case.build()
+    case.check_markers()
+    case.check_only_markers()
+
+    result = case.result
+    first = min(c.trigger for c in result.candidates)
+    oldest = first - rml.STORE_RECORDS
+    marker_start = min(index for index, record in enumerate(result.records)
+                       if record[1] >= centre_y - 30 and
+                       any(math.hypot(record[0] - cx, record[1] - cy) < 31 for cx, cy in centres))
+    case.expect(result.frames[0].end > 4096, "the frame is not longer than 4,096 edges")
+    case.expect(0 < marker_start - oldest < 400,
+                f"the oldest marker record is {marker_start - oldest} records into the range")
+    case.notes.append(f"trigger at record {first}, oldest marker record {marker_start - oldest} "
+                      "into the range")
+    return case
+
+
+CASES = (case_workload, case_directions, case_boundaries, case_plateau, case_frames,
+         case_ring64, case_crowded)
+CASE_NAMES = [builder.__name__[5:] for builder in CASES]
+
+
+def main():
+    selected = sys.argv[1:]
+    failures = 0
+    for builder in CASES:
+        name = builder.__name__[5:]
+        if selected and name not in selected:
+            continue
+        print(f"gen_cases: building {name}", flush=True)
+        try:
+            case = builder()
+            case.check_timing()
+        except CaseError as error:
+            print(f"gen_cases: ERROR {error}")
+            failures += 1
+            continue
+        case.write()
+        print("gen_cases: " + case.summary())
+        for note in case.notes:
+            print(f"gen_cases:   {note}")
+    if failures:
+        print(f"gen_cases: {failures} case(s) failed their own expectations")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
