@@ -1,0 +1,18 @@
+// Clock multiplexer
+
+module rml_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  // the kit has no dedicated clock mux, so a plain mux2 is kept by name
+  sg13g2_mux2_1 u_cell (
+    .A0 (clk0),
+    .A1 (clk1),
+    .S  (select),
+    .X  (clk_out)
+  );
+
+endmodule

@@ -1,0 +1,123 @@
+// APB bridge
+
+module rml_apb_bridge (
+  input  logic        pclk,
+  input  logic        rst_n,
+  input  logic        core_rst_n,
+  input  logic        psel,
+  input  logic        penable,
+  input  logic        pwrite,
+  input  logic [11:0] paddr,
+  input  logic [31:0] pwdata,
+  output logic [31:0] prdata,
+  output logic        pready,
+  output logic        pslverr,
+  output logic        req,
+  output logic        req_write,
+  output logic [9:0]  req_addr,
+  output logic [7:0]  req_wdata,
+  input  logic        ack,
+  input  logic [31:0] rsp_rdata,
+  input  logic        rsp_error
+);
+
+  logic ack_sync;
+  logic core_up_sync;
+  logic core_up_delay;
+  logic core_up;
+  logic pending;
+  logic waiting;
+  logic setup;
+  logic start;
+  logic [25:0] unused_bits;
+
+  // The acknowledge and the core-up flag are cleared by the core reset and
+  // never by presetn, so that the bridge still sees an acknowledge from
+  // before its own reset.
+  rml_sync u_ack_sync (
+    .clk   (pclk),
+    .rst_n (core_rst_n),
+    .d     (ack),
+    .q     (ack_sync)
+  );
+
+  rml_sync u_core_up_sync (
+    .clk   (pclk),
+    .rst_n (core_rst_n),
+    .d     (1'b1),
+    .q     (core_up_sync)
+  );
+
+  // two more stages, so that the acknowledge of a reset core has fallen
+  // before the flag is released
+  always_ff @(posedge pclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_up_delay <= 1'b0;
+      core_up <= 1'b0;
+    end else begin
+      core_up_delay <= core_up_sync;
+      core_up <= core_up_delay;
+    end
+  end
+
+  // No register takes more than eight data bits, and the byte offset is
+  // ignored.
+  assign unused_bits = {pwdata[31:8], paddr[1:0]};
+
+  // take the transfer in its setup phase
+  assign setup = psel & ~penable & ~pending & ~waiting;
+
+  always_ff @(posedge pclk) begin
+    if (setup) begin
+      req_write <= pwrite;
+      req_addr <= paddr[11:2];
+      req_wdata <= pwdata[7:0];
+    end
+  end
+
+  // a new request waits for the acknowledge of the last one to fall
+  assign start = pending & core_up & ~ack_sync;
+
+  // handshake, with the core reset ending any access in an error
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      req <= 1'b0;
+      pending <= 1'b0;
+      waiting <= 1'b0;
+      pready <= 1'b0;
+      pslverr <= 1'b0;
+      prdata <= 32'd0;
+    end else begin
+      pready <= 1'b0;
+      pslverr <= 1'b0;
+      if (setup) begin
+        pending <= 1'b1;
+      end
+      if (waiting) begin
+        if (!core_up) begin
+          req <= 1'b0;
+          waiting <= 1'b0;
+          pready <= 1'b1;
+          pslverr <= 1'b1;
+          prdata <= 32'd0;
+        end else if (ack_sync) begin
+          req <= 1'b0;
+          waiting <= 1'b0;
+          pready <= 1'b1;
+          pslverr <= rsp_error;
+          prdata <= rsp_rdata;
+        end
+      end else if (pending && !core_up) begin
+        pending <= 1'b0;
+        pready <= 1'b1;
+        pslverr <= 1'b1;
+        prdata <= 32'd0;
+      end else if (start) begin
+        pending <= 1'b0;
+        req <= 1'b1;
+        waiting <= 1'b1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,69 @@
+// Edge input buffer
+
+module rml_edge_in (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        enable,
+  input  logic        edge_valid,
+  output logic        edge_ready,
+  input  logic [47:0] edge_data,
+  output logic        accepted,
+  output logic        out_valid,
+  output logic [47:0] out_data,
+  input  logic        out_ready
+);
+
+  logic [47:0] entry [2];
+  logic [1:0]  entry_clk;
+  logic        write_index;
+  logic        read_index;
+  logic [1:0]  count;
+  logic [1:0]  count_next;
+  logic        push;
+  logic        pop;
+
+  assign push = edge_valid & edge_ready;
+  assign pop = out_valid & out_ready;
+  assign count_next = count + {1'b0, push} - {1'b0, pop};
+
+  // entries load straight from the pins
+  for (genvar index = 0; index < 2; index++) begin : g_entry
+    localparam logic INDEX = index == 1;
+    rml_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push & (write_index == INDEX)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[index])
+    );
+
+    logic [47:0] data_q;
+
+    always_ff @(posedge entry_clk[index]) begin
+      data_q <= edge_data;
+    end
+
+    assign entry[index] = data_q;
+  end
+
+  // pointers and ready
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_index <= 1'b0;
+      read_index <= 1'b0;
+      count <= 2'd0;
+      edge_ready <= 1'b0;
+      accepted <= 1'b0;
+    end else begin
+      write_index <= write_index ^ push;
+      read_index <= read_index ^ pop;
+      count <= count_next;
+      edge_ready <= enable & (count_next != 2'd2);
+      accepted <= push;
+    end
+  end
+
+  assign out_valid = count != 2'd0;
+  assign out_data = entry[read_index];
+
+endmodule

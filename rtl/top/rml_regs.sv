@@ -1,0 +1,253 @@
+// Control and status registers
+
+module rml_regs (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           scan_en,
+
+  input  logic           req,
+  input  logic           req_write,
+  input  logic [9:0]     req_addr,
+  input  logic [7:0]     req_wdata,
+  output logic           ack,
+  output logic [31:0]    rsp_rdata,
+  output logic           rsp_error,
+
+  output logic           soft_flush,
+  output logic [7:0]     peak_threshold,
+  output logic [3:0]     dist_tol,
+  output logic [7:0]     ring_min,
+  output logic [3:0]     min_rings,
+  output logic [4:0]     code_split,
+
+  input  logic           edge_accepted,
+  input  logic           zero_dropped,
+  input  logic           checked,
+  input  logic           marker_sent,
+  input  logic           rejected,
+  input  logic [3:0][3:0] dropped_low,
+  input  logic           frame_parity,
+  input  logic           sweep_done,
+  input  logic           collector_busy
+);
+
+  import rml_pkg::*;
+
+  // word addresses
+  localparam logic [9:0] ADDR_CTRL = 10'h000;
+  localparam logic [9:0] ADDR_PEAK_THRESHOLD = 10'h001;
+  localparam logic [9:0] ADDR_DIST_TOL = 10'h002;
+  localparam logic [9:0] ADDR_RING_MIN = 10'h003;
+  localparam logic [9:0] ADDR_MIN_RINGS = 10'h004;
+  localparam logic [9:0] ADDR_CODE_SPLIT = 10'h005;
+  localparam logic [9:0] ADDR_STAT_EDGES = 10'h008;
+  localparam logic [9:0] ADDR_STAT_ZERO = 10'h009;
+  localparam logic [9:0] ADDR_STAT_CANDIDATES = 10'h00A;
+  localparam logic [9:0] ADDR_STAT_MARKERS = 10'h00B;
+  localparam logic [9:0] ADDR_STAT_REJECTED = 10'h00C;
+  localparam logic [9:0] ADDR_STAT_DROPPED = 10'h00D;
+  localparam logic [9:0] ADDR_STATUS = 10'h00E;
+  localparam logic [9:0] ADDR_ID = 10'h03F;
+
+  logic        req_sync;
+  logic        req_seen;
+  logic        req_rise;
+  logic        ack_pending;
+  logic        write_access;
+  logic [31:0] read_value;
+  logic        known;
+  logic        response_clk;
+
+  logic [4:0] config_write;
+  logic [4:0] config_clk;
+
+  logic [31:0] stat_edges;
+  logic [31:0] stat_zero;
+  logic [31:0] stat_candidates;
+  logic [31:0] stat_markers;
+  logic [31:0] stat_rejected;
+  logic [31:0] stat_dropped;
+  logic [3:0][3:0] dropped_seen;
+  logic [5:0]  dropped_step;
+
+  // The history starts at 1, so that a request held across a core reset
+  // is never taken for a new one.
+  rml_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (req),
+    .q     (req_sync)
+  );
+
+  assign req_rise = req_sync & ~req_seen;
+  assign write_access = req_rise & req_write;
+
+  // read data settles a cycle before the acknowledge rises
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_seen <= 1'b1;
+      ack_pending <= 1'b0;
+      ack <= 1'b0;
+      soft_flush <= 1'b0;
+    end else begin
+      req_seen <= req_sync;
+      ack_pending <= req_rise;
+      ack <= req_sync & (ack | ack_pending);
+      soft_flush <= write_access & (req_addr == ADDR_CTRL) & req_wdata[0];
+    end
+  end
+
+  // register map
+  always_comb begin
+    known = 1'b1;
+    read_value = 32'd0;
+    case (req_addr)
+      ADDR_CTRL: begin
+        read_value = 32'd0;
+      end
+      ADDR_PEAK_THRESHOLD: begin
+        read_value = {24'd0, peak_threshold};
+      end
+      ADDR_DIST_TOL: begin
+        read_value = {28'd0, dist_tol};
+      end
+      ADDR_RING_MIN: begin
+        read_value = {24'd0, ring_min};
+      end
+      ADDR_MIN_RINGS: begin
+        read_value = {28'd0, min_rings};
+      end
+      ADDR_CODE_SPLIT: begin
+        read_value = {27'd0, code_split};
+      end
+      ADDR_STAT_EDGES: begin
+        read_value = stat_edges;
+      end
+      ADDR_STAT_ZERO: begin
+        read_value = stat_zero;
+      end
+      ADDR_STAT_CANDIDATES: begin
+        read_value = stat_candidates;
+      end
+      ADDR_STAT_MARKERS: begin
+        read_value = stat_markers;
+      end
+      ADDR_STAT_REJECTED: begin
+        read_value = stat_rejected;
+      end
+      ADDR_STAT_DROPPED: begin
+        read_value = stat_dropped;
+      end
+      ADDR_STATUS: begin
+        read_value = {29'd0, collector_busy, sweep_done, frame_parity};
+      end
+      ADDR_ID: begin
+        read_value = ID_VALUE;
+      end
+      default: begin
+        known = 1'b0;
+      end
+    endcase
+  end
+
+  rml_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (req_rise),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    rsp_rdata <= read_value;
+    rsp_error <= ~known;
+  end
+
+  // configuration, one clock gate for each register
+  assign config_write[0] = write_access & (req_addr == ADDR_PEAK_THRESHOLD);
+  assign config_write[1] = write_access & (req_addr == ADDR_DIST_TOL);
+  assign config_write[2] = write_access & (req_addr == ADDR_RING_MIN);
+  assign config_write[3] = write_access & (req_addr == ADDR_MIN_RINGS);
+  assign config_write[4] = write_access & (req_addr == ADDR_CODE_SPLIT);
+
+  for (genvar index = 0; index < 5; index++) begin : g_config_gate
+    rml_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (config_write[index]),
+      .test_enable (scan_en),
+      .gated_clk   (config_clk[index])
+    );
+  end
+
+  always_ff @(posedge config_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_threshold <= PEAK_THRESHOLD_RESET;
+    end else begin
+      peak_threshold <= req_wdata[7:0];
+    end
+  end
+
+  always_ff @(posedge config_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      dist_tol <= DIST_TOL_RESET;
+    end else begin
+      dist_tol <= req_wdata[3:0];
+    end
+  end
+
+  always_ff @(posedge config_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_min <= RING_MIN_RESET;
+    end else begin
+      ring_min <= req_wdata[7:0];
+    end
+  end
+
+  always_ff @(posedge config_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      min_rings <= MIN_RINGS_RESET;
+    end else begin
+      min_rings <= req_wdata[3:0];
+    end
+  end
+
+  always_ff @(posedge config_clk[4] or negedge rst_n) begin
+    if (!rst_n) begin
+      code_split <= CODE_SPLIT_RESET;
+    end else begin
+      code_split <= req_wdata[4:0];
+    end
+  end
+
+  // Each partition counts its drops in 16 bits. The low four bits are
+  // enough to follow its steps, since it drops at most one vote a cycle.
+  always_comb begin
+    dropped_step = 6'd0;
+    for (int part = 0; part < 4; part++) begin
+      dropped_step = dropped_step + {2'd0, 4'(dropped_low[part] - dropped_seen[part])};
+    end
+  end
+
+  // statistics
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_edges <= 32'd0;
+      stat_zero <= 32'd0;
+      stat_candidates <= 32'd0;
+      stat_markers <= 32'd0;
+      stat_rejected <= 32'd0;
+      stat_dropped <= 32'd0;
+      dropped_seen <= '0;
+    end else begin
+      stat_edges <= stat_edges + {31'd0, edge_accepted};
+      stat_zero <= stat_zero + {31'd0, zero_dropped};
+      stat_candidates <= stat_candidates + {31'd0, checked};
+      stat_markers <= stat_markers + {31'd0, marker_sent};
+      stat_rejected <= stat_rejected + {31'd0, rejected};
+      stat_dropped <= stat_dropped + {26'd0, dropped_step};
+      dropped_seen <= dropped_low;
+    end
+  end
+
+endmodule

@@ -1,0 +1,223 @@
+// Voting partition
+
+module rml_vote (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic [7:0]  scan_in,
+  output logic [7:0]  scan_out,
+  input  logic [1:0]  part_id,
+  input  logic        bc_valid,
+  input  logic        bc_flush,
+  input  logic [31:0] bc_data,
+  output logic        bc_credit,
+  output logic        cand_valid,
+  output logic        cand_eof,
+  output logic [27:0] cand_data,
+  input  logic        cand_credit,
+  input  logic [7:0]  cfg_threshold,
+  output logic [15:0] stat_dropped,
+  output logic [15:0] stat_candidates
+);
+
+  import rml_pkg::*;
+
+  logic rst_sync_n;
+
+  logic        bc_valid_q;
+  logic        bc_flush_q;
+  logic [31:0] bc_data_q;
+  logic        cand_credit_q;
+  logic [1:0]  part_id_q;
+  logic [7:0]  threshold_q;
+
+  logic        msg_valid;
+  logic        msg_flush;
+  logic [31:0] msg_data;
+  logic        msg_ready;
+
+  logic       win_req;
+  logic [9:0] win_row;
+  logic       win_flush;
+  logic       win_ack;
+
+  logic [BANKS-1:0]       raster_op_valid;
+  logic [BANKS-1:0][7:0]  raster_op_addr;
+  logic [BANKS-1:0][3:0]  raster_op_mask;
+  logic [BANKS-1:0]       raster_op_ready;
+  logic [BANKS-1:0]       retire_op_valid;
+  logic [BANKS-1:0][7:0]  retire_op_addr;
+  logic [BANKS-1:0][3:0]  retire_op_mask;
+  logic [BANKS-1:0]       retire_op_ready;
+  logic [BANKS-1:0]       bank_op_valid;
+  logic [BANKS-1:0][7:0]  bank_op_addr;
+  logic [BANKS-1:0][3:0]  bank_op_mask;
+  logic                   bank_op_kind;
+  logic [BANKS-1:0]       bank_op_ready;
+
+  logic [BANKS-1:0]       rd_valid;
+  logic [BANKS-1:0][7:0]  rd_addr;
+  logic [BANKS-1:0][31:0] rd_word;
+  logic [BANKS-1:0]       bank_clear_done;
+
+  logic [31:0] guard_lo;
+  logic [31:0] guard_hi;
+  logic        drop_pulse;
+
+  logic        cand_push;
+  logic        cand_push_eof;
+  logic [27:0] cand_word;
+  logic        cand_full;
+
+  logic        send_valid;
+  logic        send_eof;
+  logic [27:0] send_data;
+
+  // reset synchronizer
+  rml_reset_sync u_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (rst_sync_n)
+  );
+
+  // input port registers
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      bc_valid_q <= 1'b0;
+      bc_flush_q <= 1'b0;
+      cand_credit_q <= 1'b0;
+      part_id_q <= 2'd0;
+      threshold_q <= PEAK_THRESHOLD_RESET;
+    end else begin
+      bc_valid_q <= bc_valid;
+      bc_flush_q <= bc_flush;
+      cand_credit_q <= cand_credit;
+      part_id_q <= part_id;
+      threshold_q <= cfg_threshold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bc_data_q <= bc_data;
+  end
+
+  // links
+  rml_vote_link u_link (
+    .clk         (clk),
+    .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
+    .bc_valid    (bc_valid_q),
+    .bc_flush    (bc_flush_q),
+    .bc_data     (bc_data_q),
+    .bc_credit   (bc_credit),
+    .clear_done  (&bank_clear_done),
+    .msg_valid   (msg_valid),
+    .msg_flush   (msg_flush),
+    .msg_data    (msg_data),
+    .msg_ready   (msg_ready),
+    .cand_push   (cand_push),
+    .cand_eof    (cand_push_eof),
+    .cand_word   (cand_word),
+    .cand_full   (cand_full),
+    .cand_credit (cand_credit_q),
+    .send_valid  (send_valid),
+    .send_eof    (send_eof),
+    .send_data   (send_data)
+  );
+
+  assign cand_valid = send_valid;
+  assign cand_eof = send_eof;
+  assign cand_data = send_data;
+
+  // rasterizer
+  rml_raster u_raster (
+    .clk        (clk),
+    .rst_n      (rst_sync_n),
+    .part_id    (part_id_q),
+    .msg_valid  (msg_valid),
+    .msg_flush  (msg_flush),
+    .msg_data   (msg_data),
+    .msg_ready  (msg_ready),
+    .win_req    (win_req),
+    .win_row    (win_row),
+    .win_flush  (win_flush),
+    .win_ack    (win_ack),
+    .op_valid   (raster_op_valid),
+    .op_addr    (raster_op_addr),
+    .op_mask    (raster_op_mask),
+    .op_ready   (raster_op_ready),
+    .guard_lo   (guard_lo),
+    .guard_hi   (guard_hi),
+    .drop_pulse (drop_pulse)
+  );
+
+  // retire unit
+  rml_retire u_retire (
+    .clk           (clk),
+    .rst_n         (rst_sync_n),
+    .part_id       (part_id_q),
+    .cfg_threshold (threshold_q),
+    .win_req       (win_req),
+    .win_row       (win_row),
+    .win_flush     (win_flush),
+    .win_ack       (win_ack),
+    .op_valid      (retire_op_valid),
+    .op_addr       (retire_op_addr),
+    .op_mask       (retire_op_mask),
+    .op_ready      (retire_op_ready),
+    .rd_valid      (rd_valid),
+    .rd_addr       (rd_addr),
+    .rd_word       (rd_word),
+    .guard_lo      (guard_lo),
+    .guard_hi      (guard_hi),
+    .cand_push     (cand_push),
+    .cand_eof      (cand_push_eof),
+    .cand_word     (cand_word),
+    .cand_full     (cand_full)
+  );
+
+  // The retire unit owns the bank queues for as long as the window request
+  // is up. The rasterizer queues nothing in that time, so the select needs
+  // no handshake of its own.
+  assign bank_op_kind = win_req;
+  assign bank_op_valid = win_req ? retire_op_valid : raster_op_valid;
+  assign bank_op_addr = win_req ? retire_op_addr : raster_op_addr;
+  assign bank_op_mask = win_req ? retire_op_mask : raster_op_mask;
+  assign raster_op_ready = win_req ? '0 : bank_op_ready;
+  assign retire_op_ready = win_req ? bank_op_ready : '0;
+
+  // accumulator banks
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    rml_bank u_bank (
+      .clk        (clk),
+      .rst_n      (rst_sync_n),
+      .scan_en    (scan_en),
+      .op_valid   (bank_op_valid[bank]),
+      .op_kind    (bank_op_kind),
+      .op_addr    (bank_op_addr[bank]),
+      .op_mask    (bank_op_mask[bank]),
+      .op_ready   (bank_op_ready[bank]),
+      .rd_valid   (rd_valid[bank]),
+      .rd_addr    (rd_addr[bank]),
+      .rd_word    (rd_word[bank]),
+      .clear_done (bank_clear_done[bank])
+    );
+  end
+
+  // status counters
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      stat_dropped <= 16'd0;
+      stat_candidates <= 16'd0;
+    end else begin
+      stat_dropped <= stat_dropped + {15'd0, drop_pulse};
+      stat_candidates <= stat_candidates + {15'd0, send_valid & ~send_eof};
+    end
+  end
+
+  // scan chains are stitched in layout
+  assign scan_out = 8'd0;
+
+endmodule
