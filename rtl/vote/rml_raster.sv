@@ -30,51 +30,51 @@ module rml_raster
   localparam int BANKS = 4;
 
   // gated stage clocks
-  logic        a_clk;
-  logic        b_clk;
-  logic        w_clk;
-  logic        c_clk;
-  logic        d_clk;
+  logic        input_clk;
+  logic        lookup_clk;
+  logic        window_clk;
+  logic        offset_clk;
+  logic        slot_clk;
 
   // message stage
   logic        running;
-  logic        a_valid;
-  logic        a_flush;
-  logic [29:0] a_record;
-  logic        a_advance;
-  logic        a_load;
+  logic        input_valid;
+  logic        input_flush;
+  logic [29:0] input_record;
+  logic        input_advance;
+  logic        input_load;
 
   // table stage
-  logic        b_valid;
-  logic        b_flush;
-  logic [10:0] b_x;
-  logic [11:0] b_y;
-  logic        b_x_major;
-  logic [8:0]  b_slope;
-  logic        b_neg_x;
-  logic        b_neg_y;
-  logic        b_ready;
-  logic        b_advance;
+  logic        lookup_valid;
+  logic        lookup_flush;
+  logic [10:0] lookup_x;
+  logic [11:0] lookup_y;
+  logic        lookup_x_major;
+  logic [8:0]  lookup_slope;
+  logic        lookup_neg_x;
+  logic        lookup_neg_y;
+  logic        lookup_ready;
+  logic        lookup_advance;
 
   // window stage
-  logic        w_valid;
-  logic        w_flush;
-  logic        w_reach;
-  logic [9:0]  w_row;
-  logic [9:0]  w_major;
-  logic [9:0]  w_minor;
-  logic        w_x_major;
-  logic        w_neg_major;
-  logic        w_neg_minor;
-  logic [8:0]  w_slope;
-  logic [1:0]  w_frac;
-  logic [13:0] w_base;
-  logic        w_ready;
-  logic        w_advance;
-  logic        w_guard;
-  logic        w_pass;
-  logic        w_need_window;
-  logic        w_request;
+  logic        window_valid;
+  logic        window_flush;
+  logic        window_reach;
+  logic [9:0]  window_row;
+  logic [9:0]  window_major;
+  logic [9:0]  window_minor;
+  logic        window_x_major;
+  logic        window_neg_major;
+  logic        window_neg_minor;
+  logic [8:0]  window_slope;
+  logic [1:0]  window_frac;
+  logic [13:0] window_base;
+  logic        window_ready;
+  logic        window_advance;
+  logic        window_guard;
+  logic        window_pass;
+  logic        window_needed;
+  logic        window_request;
   logic        win_req_q;
   logic [9:0]  win_row_q;
   logic        win_flush_q;
@@ -82,35 +82,35 @@ module rml_raster
   logic [9:0]  row_high;
 
   // step stage
-  logic        c_valid;
-  logic        c_half;
-  logic [9:0]  c_major;
-  logic [9:0]  c_minor;
-  logic        c_x_major;
-  logic        c_neg_major;
-  logic        c_neg_minor;
-  logic        c_guard;
-  logic [8:0]  c_slope;
-  logic [1:0]  c_frac;
-  logic [13:0] c_base;
-  logic        c_ready;
-  logic        c_load;
-  logic        c_step;
-  logic [13:0] c_start;
-  logic [5:0]  c_offset [SPAN];
+  logic        offset_valid;
+  logic        offset_half;
+  logic [9:0]  offset_major;
+  logic [9:0]  offset_minor;
+  logic        offset_x_major;
+  logic        offset_neg_major;
+  logic        offset_neg_minor;
+  logic        offset_guard;
+  logic [8:0]  offset_slope;
+  logic [1:0]  offset_frac;
+  logic [13:0] offset_base;
+  logic        offset_ready;
+  logic        offset_load;
+  logic        offset_step;
+  logic [13:0] offset_start;
+  logic [5:0]  offset_steps [SPAN];
 
   // slot stage
-  logic        d_valid;
-  logic        d_half;
-  logic [5:0]  d_offset [SPAN];
-  logic [9:0]  d_major;
-  logic [9:0]  d_minor;
-  logic        d_x_major;
-  logic        d_neg_major;
-  logic        d_neg_minor;
-  logic        d_guard;
-  logic        d_ready;
-  logic        d_advance;
+  logic        slot_valid;
+  logic        slot_half;
+  logic [5:0]  slot_offsets [SPAN];
+  logic [9:0]  slot_major;
+  logic [9:0]  slot_minor;
+  logic        slot_x_major;
+  logic        slot_neg_major;
+  logic        slot_neg_minor;
+  logic        slot_guard;
+  logic        slot_ready;
+  logic        slot_advance;
 
   // slot stage results
   logic signed [11:0] step_col [SPAN];
@@ -163,144 +163,155 @@ module rml_raster
     end
   end
 
-  assign msg_ready = running && (!a_valid || a_advance);
-  assign a_load = msg_valid && msg_ready;
-  assign a_advance = a_valid && b_ready;
+  assign msg_ready = running && (!input_valid || input_advance);
+  assign input_load = msg_valid && msg_ready;
+  assign input_advance = input_valid && lookup_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_valid <= 1'b0;
+      input_valid <= 1'b0;
     end else if (msg_ready) begin
-      a_valid <= msg_valid;
+      input_valid <= msg_valid;
     end
   end
 
   rml_clock_gate u_a_gate (
     .clk         (clk),
-    .enable      (a_load),
+    .enable      (input_load),
     .test_enable (scan_en),
-    .gated_clk   (a_clk)
+    .gated_clk   (input_clk)
   );
 
-  always_ff @(posedge a_clk) begin
-    a_flush <= msg_flush;
-    a_record <= msg_data[29:0];
+  always_ff @(posedge input_clk) begin
+    input_flush <= msg_flush;
+    input_record <= msg_data[29:0];
   end
 
   // table stage
-  assign b_ready = !b_valid || b_advance;
-  assign b_advance = b_valid && w_ready;
+  assign lookup_ready = !lookup_valid || lookup_advance;
+  assign lookup_advance = lookup_valid && window_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      b_valid <= 1'b0;
-    end else if (b_ready) begin
-      b_valid <= a_valid;
+      lookup_valid <= 1'b0;
+    end else if (lookup_ready) begin
+      lookup_valid <= input_valid;
     end
   end
 
   rml_clock_gate u_b_gate (
     .clk         (clk),
-    .enable      (a_advance),
+    .enable      (input_advance),
     .test_enable (scan_en),
-    .gated_clk   (b_clk)
+    .gated_clk   (lookup_clk)
   );
 
-  always_ff @(posedge b_clk) begin
-    b_flush <= a_flush;
-    b_x <= a_record[10:0];
-    b_y <= a_record[22:11];
-    b_x_major <= step_x_major(a_record[29:23]);
-    b_slope <= step_slope(a_record[29:23]);
-    b_neg_x <= step_neg_x(a_record[29:23]);
-    b_neg_y <= step_neg_y(a_record[29:23]);
+  always_ff @(posedge lookup_clk) begin
+    lookup_flush <= input_flush;
+    lookup_x <= input_record[10:0];
+    lookup_y <= input_record[22:11];
+    lookup_x_major <= step_x_major(input_record[29:23]);
+    lookup_slope <= step_slope(input_record[29:23]);
+    lookup_neg_x <= step_neg_x(input_record[29:23]);
+    lookup_neg_y <= step_neg_y(input_record[29:23]);
   end
 
-  // reach of the edge's 16 columns
-  logic               b_neg_major;
-  logic               b_neg_minor;
-  logic [1:0]         b_frac;
-  logic signed [13:0] b_frac_start;
-  logic signed [13:0] b_first;
-  logic signed [13:0] b_last;
-  logic signed [13:0] b_half_base;
-  logic signed [11:0] b_column;
-  logic signed [11:0] b_near;
-  logic signed [11:0] b_far;
-  logic signed [11:0] b_low;
-  logic signed [11:0] b_high;
-  logic               b_reach;
-  logic               b_guard;
+  // reach of the edge's 16 columns, as offsets from its own column
+  logic               lookup_neg_major;
+  logic               lookup_neg_minor;
+  logic [1:0]         lookup_frac;
+  logic signed [13:0] lookup_frac_start;
+  logic signed [13:0] lookup_first;
+  logic signed [13:0] lookup_last;
+  logic signed [13:0] lookup_half_base;
+  logic signed [11:0] lookup_column;
+  logic signed [11:0] lookup_near;
+  logic signed [11:0] lookup_far;
+  logic signed [11:0] lookup_low;
+  logic signed [11:0] lookup_high;
+  logic signed [11:0] lookup_to_first;
+  logic signed [11:0] lookup_to_last;
+  logic signed [11:0] lookup_to_guard_lo;
+  logic signed [11:0] lookup_to_guard_hi;
+  logic               lookup_reach;
+  logic               lookup_guard;
 
   always_comb begin
-    b_neg_major = b_x_major ? b_neg_x : b_neg_y;
-    b_neg_minor = b_x_major ? b_neg_y : b_neg_x;
-    b_frac = b_x_major ? b_y[1:0] : b_x[1:0];
-    b_frac_start = $signed({6'd0, b_frac, 6'd32});
+    lookup_neg_major = lookup_x_major ? lookup_neg_x : lookup_neg_y;
+    lookup_neg_minor = lookup_x_major ? lookup_neg_y : lookup_neg_x;
+    lookup_frac = lookup_x_major ? lookup_y[1:0] : lookup_x[1:0];
+    lookup_frac_start = $signed({6'd0, lookup_frac, 6'd32});
 
     // first and last minor offsets, and the start of the second half
-    if (b_neg_minor) begin
-      b_first = b_frac_start - $signed({5'd0, b_slope});
-      b_last = b_frac_start - $signed({1'b0, b_slope, 4'd0});
-      b_half_base = b_frac_start - $signed({2'd0, b_slope, 3'd0});
+    if (lookup_neg_minor) begin
+      lookup_first = lookup_frac_start - $signed({5'd0, lookup_slope});
+      lookup_last = lookup_frac_start - $signed({1'b0, lookup_slope, 4'd0});
+      lookup_half_base = lookup_frac_start - $signed({2'd0, lookup_slope, 3'd0});
     end else begin
-      b_first = b_frac_start + $signed({5'd0, b_slope});
-      b_last = b_frac_start + $signed({1'b0, b_slope, 4'd0});
-      b_half_base = b_frac_start + $signed({2'd0, b_slope, 3'd0});
+      lookup_first = lookup_frac_start + $signed({5'd0, lookup_slope});
+      lookup_last = lookup_frac_start + $signed({1'b0, lookup_slope, 4'd0});
+      lookup_half_base = lookup_frac_start + $signed({2'd0, lookup_slope, 3'd0});
     end
 
-    // column span of steps 1 and 16
-    b_column = $signed({3'd0, b_x[10:2]});
-    if (b_x_major) begin
-      b_near = b_neg_x ? b_column - 12'sd1 : b_column + 12'sd1;
-      b_far = b_neg_x ? b_column - 12'sd16 : b_column + 12'sd16;
+    // column offsets of steps 1 and 16
+    if (lookup_x_major) begin
+      lookup_near = lookup_neg_x ? -12'sd1 : 12'sd1;
+      lookup_far = lookup_neg_x ? -12'sd16 : 12'sd16;
     end else begin
-      b_near = b_column + 12'(b_first >>> 8);
-      b_far = b_column + 12'(b_last >>> 8);
+      lookup_near = 12'(lookup_first >>> 8);
+      lookup_far = 12'(lookup_last >>> 8);
     end
-    b_low = b_neg_x ? b_far : b_near;
-    b_high = b_neg_x ? b_near : b_far;
-    b_reach = (b_high >= stripe_first) && (b_low <= stripe_last);
-    b_guard = ((b_low <= guard_lo_col) && (b_high >= guard_lo_col))
-           || ((b_low <= guard_hi_col) && (b_high >= guard_hi_col));
+    lookup_low = lookup_neg_x ? lookup_far : lookup_near;
+    lookup_high = lookup_neg_x ? lookup_near : lookup_far;
+
+    // the stripe and guard columns as offsets, formed beside the sums above
+    lookup_column = $signed({3'd0, lookup_x[10:2]});
+    lookup_to_first = stripe_first - lookup_column;
+    lookup_to_last = stripe_last - lookup_column;
+    lookup_to_guard_lo = guard_lo_col - lookup_column;
+    lookup_to_guard_hi = guard_hi_col - lookup_column;
+    lookup_reach = (lookup_high >= lookup_to_first) && (lookup_low <= lookup_to_last);
+    lookup_guard = ((lookup_low <= lookup_to_guard_lo) && (lookup_high >= lookup_to_guard_lo))
+           || ((lookup_low <= lookup_to_guard_hi) && (lookup_high >= lookup_to_guard_hi));
   end
 
   // window stage
-  assign w_need_window = w_flush || !row_any || (w_row > row_high);
-  assign w_pass = w_valid && !w_need_window;
-  assign w_request = w_valid && w_need_window && drained && !win_req_q;
-  assign w_advance = (w_valid && w_flush && win_ack && win_flush_q) || (w_pass && (!w_reach || c_ready));
-  assign w_ready = !w_valid || w_advance;
-  assign c_load = w_pass && w_reach && c_ready;
+  assign window_needed = window_flush || !row_any || (window_row > row_high);
+  assign window_pass = window_valid && !window_needed;
+  assign window_request = window_valid && window_needed && drained && !win_req_q;
+  assign window_advance = (window_valid && window_flush && win_ack && win_flush_q)
+                       || (window_pass && (!window_reach || offset_ready));
+  assign window_ready = !window_valid || window_advance;
+  assign offset_load = window_pass && window_reach && offset_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      w_valid <= 1'b0;
-    end else if (w_ready) begin
-      w_valid <= b_valid;
+      window_valid <= 1'b0;
+    end else if (window_ready) begin
+      window_valid <= lookup_valid;
     end
   end
 
   rml_clock_gate u_w_gate (
     .clk         (clk),
-    .enable      (b_advance),
+    .enable      (lookup_advance),
     .test_enable (scan_en),
-    .gated_clk   (w_clk)
+    .gated_clk   (window_clk)
   );
 
-  always_ff @(posedge w_clk) begin
-    w_flush <= b_flush;
-    w_reach <= b_reach;
-    w_guard <= b_guard;
-    w_row <= b_y[11:2];
-    w_major <= b_x_major ? {1'b0, b_x[10:2]} : b_y[11:2];
-    w_minor <= b_x_major ? b_y[11:2] : {1'b0, b_x[10:2]};
-    w_x_major <= b_x_major;
-    w_neg_major <= b_neg_major;
-    w_neg_minor <= b_neg_minor;
-    w_slope <= b_slope;
-    w_frac <= b_frac;
-    w_base <= b_half_base;
+  always_ff @(posedge window_clk) begin
+    window_flush <= lookup_flush;
+    window_reach <= lookup_reach;
+    window_guard <= lookup_guard;
+    window_row <= lookup_y[11:2];
+    window_major <= lookup_x_major ? {1'b0, lookup_x[10:2]} : lookup_y[11:2];
+    window_minor <= lookup_x_major ? lookup_y[11:2] : {1'b0, lookup_x[10:2]};
+    window_x_major <= lookup_x_major;
+    window_neg_major <= lookup_neg_major;
+    window_neg_minor <= lookup_neg_minor;
+    window_slope <= lookup_slope;
+    window_frac <= lookup_frac;
+    window_base <= lookup_half_base;
   end
 
   // Raise the request only once the pipeline behind is empty, so that the
@@ -312,10 +323,10 @@ module rml_raster
       win_req_q <= 1'b0;
       win_row_q <= '0;
       win_flush_q <= 1'b0;
-    end else if (w_request) begin
+    end else if (window_request) begin
       win_req_q <= 1'b1;
-      win_row_q <= w_row;
-      win_flush_q <= w_flush;
+      win_row_q <= window_row;
+      win_flush_q <= window_flush;
     end else if (win_ack) begin
       win_req_q <= 1'b0;
     end
@@ -326,9 +337,9 @@ module rml_raster
     if (!rst_n) begin
       row_any <= 1'b0;
       row_high <= 10'd0;
-    end else if (w_request) begin
-      row_any <= !w_flush;
-      row_high <= w_flush ? 10'd0 : w_row;
+    end else if (window_request) begin
+      row_any <= !window_flush;
+      row_high <= window_flush ? 10'd0 : window_row;
     end
   end
 
@@ -337,83 +348,82 @@ module rml_raster
   assign win_flush = win_flush_q;
 
   // step stage, two half-edges
-  assign c_step = c_valid && d_ready;
-  assign c_ready = !c_valid || (c_half && c_step);
+  assign offset_step = offset_valid && slot_ready;
+  assign offset_ready = !offset_valid || (offset_half && offset_step);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      c_valid <= 1'b0;
-      c_half <= 1'b0;
-    end else if (c_load) begin
-      c_valid <= 1'b1;
-      c_half <= 1'b0;
-    end else if (c_step) begin
-      c_valid <= !c_half;
-      c_half <= !c_half;
+      offset_valid <= 1'b0;
+      offset_half <= 1'b0;
+    end else if (offset_load) begin
+      offset_valid <= 1'b1;
+      offset_half <= 1'b0;
+    end else if (offset_step) begin
+      offset_valid <= !offset_half;
+      offset_half <= !offset_half;
     end
   end
 
   rml_clock_gate u_c_gate (
     .clk         (clk),
-    .enable      (c_load),
+    .enable      (offset_load),
     .test_enable (scan_en),
-    .gated_clk   (c_clk)
+    .gated_clk   (offset_clk)
   );
 
-  always_ff @(posedge c_clk) begin
-    c_major <= w_major;
-    c_minor <= w_minor;
-    c_x_major <= w_x_major;
-    c_neg_major <= w_neg_major;
-    c_neg_minor <= w_neg_minor;
-    c_guard <= w_guard;
-    c_slope <= w_slope;
-    c_frac <= w_frac;
-    c_base <= w_base;
+  always_ff @(posedge offset_clk) begin
+    offset_major <= window_major;
+    offset_minor <= window_minor;
+    offset_x_major <= window_x_major;
+    offset_neg_major <= window_neg_major;
+    offset_neg_minor <= window_neg_minor;
+    offset_guard <= window_guard;
+    offset_slope <= window_slope;
+    offset_frac <= window_frac;
+    offset_base <= window_base;
   end
 
   // minor offsets of steps 8h to 8h + 9
   always_comb begin
     logic [11:0] product;
     logic [13:0] sum;
-    c_start = c_half ? c_base : {6'd0, c_frac, 6'd32};
+    offset_start = offset_half ? offset_base : {6'd0, offset_frac, 6'd32};
     for (int j = 0; j < SPAN; j++) begin
-      product = 12'(j) * {3'd0, c_slope};
-      sum = c_neg_minor ? c_start - {2'd0, product} : c_start + {2'd0, product};
-      c_offset[j] = 6'(sum >> 8);
+      product = 12'(j) * {3'd0, offset_slope};
+      sum = offset_neg_minor ? offset_start - {2'd0, product} : offset_start + {2'd0, product};
+      offset_steps[j] = 6'(sum >> 8);
     end
   end
 
-  // slot stage
-  assign d_ready = !d_valid || d_advance;
   // Edges behind a request go on into the pool, but hold their guard votes
   // until win_ack: a vote to row e + 15 shares its slot with row e - 17.
-  assign d_advance = d_valid && pool_space && !(win_req_q && d_guard);
+  assign slot_advance = slot_valid && pool_space && !(win_req_q && slot_guard);
+  assign slot_ready = !slot_valid || slot_advance;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      d_valid <= 1'b0;
-    end else if (d_ready) begin
-      d_valid <= c_valid;
+      slot_valid <= 1'b0;
+    end else if (slot_ready) begin
+      slot_valid <= offset_valid;
     end
   end
 
   rml_clock_gate u_d_gate (
     .clk         (clk),
-    .enable      (c_step),
+    .enable      (offset_step),
     .test_enable (scan_en),
-    .gated_clk   (d_clk)
+    .gated_clk   (slot_clk)
   );
 
-  always_ff @(posedge d_clk) begin
-    d_half <= c_half;
-    d_offset <= c_offset;
-    d_major <= c_major;
-    d_minor <= c_minor;
-    d_x_major <= c_x_major;
-    d_neg_major <= c_neg_major;
-    d_neg_minor <= c_neg_minor;
-    d_guard <= c_guard;
+  always_ff @(posedge slot_clk) begin
+    slot_half <= offset_half;
+    slot_offsets <= offset_steps;
+    slot_major <= offset_major;
+    slot_minor <= offset_minor;
+    slot_x_major <= offset_x_major;
+    slot_neg_major <= offset_neg_major;
+    slot_neg_minor <= offset_neg_minor;
+    slot_guard <= offset_guard;
   end
 
   // bins of the half's steps, with one step of context on each side
@@ -428,16 +438,16 @@ module rml_raster
     logic               guard_lo_hit;
     logic               guard_hi_hit;
     for (int j = 0; j < SPAN; j++) begin
-      step = d_half ? 5'(j + HALF_STEPS) : 5'(j);
+      step = slot_half ? 5'(j + HALF_STEPS) : 5'(j);
       counted = (step >= 5'd1) && (step <= 5'd16);
-      major = d_neg_major ? $signed({2'd0, d_major}) - $signed({7'd0, step})
-                          : $signed({2'd0, d_major}) + $signed({7'd0, step});
-      minor = $signed({2'd0, d_minor}) + 12'($signed(d_offset[j]));
-      step_col[j] = d_x_major ? major : minor;
-      step_row[j] = d_x_major ? minor : major;
+      major = slot_neg_major ? $signed({2'd0, slot_major}) - $signed({7'd0, step})
+                          : $signed({2'd0, slot_major}) + $signed({7'd0, step});
+      minor = $signed({2'd0, slot_minor}) + 12'($signed(slot_offsets[j]));
+      step_col[j] = slot_x_major ? major : minor;
+      step_row[j] = slot_x_major ? minor : major;
 
       // window rule: only a step 16 rows down is beyond the live rows
-      beyond = d_x_major ? (d_offset[j][5:4] == 2'b01) : (!d_neg_major && step[4]);
+      beyond = slot_x_major ? (slot_offsets[j][5:4] == 2'b01) : (!slot_neg_major && step[4]);
       in_image = (step_col[j][11:9] == 3'd0) && (step_row[j][11:10] == 2'd0);
       owned = step_col[j][11:7] == {3'd0, part_id};
       guard_lo_hit = (part_id != 2'd0) && (step_col[j] == guard_lo_col);
@@ -452,12 +462,12 @@ module rml_raster
     for (int j = 0; j < SPAN - 1; j++) begin
       logic same_major;
       logic same_minor;
-      if (d_x_major) begin
-        same_major = step_col[j][0] == d_neg_major;
-        same_minor = (step_row[j][0] == step_row[j+1][0]) || (step_row[j][0] == d_neg_minor);
+      if (slot_x_major) begin
+        same_major = step_col[j][0] == slot_neg_major;
+        same_minor = (step_row[j][0] == step_row[j+1][0]) || (step_row[j][0] == slot_neg_minor);
       end else begin
-        same_major = step_row[j][0] == d_neg_major;
-        same_minor = (step_col[j][0] == step_col[j+1][0]) || (step_col[j][0] == d_neg_minor);
+        same_major = step_row[j][0] == slot_neg_major;
+        same_minor = (step_col[j][0] == step_col[j+1][0]) || (step_col[j][0] == slot_neg_minor);
       end
       step_pair[j] = step_own[j] && step_own[j+1] && same_major && same_minor;
     end
@@ -493,9 +503,9 @@ module rml_raster
       guard_hi <= '0;
       drop_pulse <= 1'b0;
     end else begin
-      guard_lo <= (d_advance && !new_guard_hi) ? new_guard : '0;
-      guard_hi <= (d_advance && new_guard_hi) ? new_guard : '0;
-      drop_pulse <= d_advance && new_drop;
+      guard_lo <= (slot_advance && !new_guard_hi) ? new_guard : '0;
+      guard_hi <= (slot_advance && new_guard_hi) ? new_guard : '0;
+      drop_pulse <= slot_advance && new_drop;
     end
   end
 
@@ -510,14 +520,14 @@ module rml_raster
     for (int h = 0; h < HALVES; h++) begin
       pool_insert[h] = 1'b0;
       if (pool_empty[h] && !taken) begin
-        pool_insert[h] = d_advance && (|new_valid);
+        pool_insert[h] = slot_advance && (|new_valid);
         taken = 1'b1;
       end
     end
   end
 
   assign pool_space = |pool_empty;
-  assign drained = !c_valid && !d_valid && (&pool_empty);
+  assign drained = !offset_valid && !slot_valid && (&pool_empty);
 
   // each bank takes the first slot of the oldest half that has one
   always_comb begin

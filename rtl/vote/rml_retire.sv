@@ -42,16 +42,16 @@ module rml_retire (
   // window control
   state_t      state;
   logic        win_ack_q;
-  logic        req_flush;
-  logic [10:0] req_last;
+  logic        request_flush;
+  logic [10:0] request_last;
   logic [10:0] next_retire;
   logic [9:0]  e_cur;
   logic        has_edge;
   logic        parity;
   logic        rows_wanted;
   logic [11:0] edge_last;
-  logic        bank_row;
-  logic        test_row;
+  logic        voted_row;
+  logic        border_row;
   logic        row_start;
   logic        row_done;
   logic        row_last;
@@ -69,14 +69,14 @@ module rml_retire (
   logic [BANKS-1:0][3:0] return_count;
 
   // row waiting for its test
-  logic        pend_valid;
-  logic        pend_free;
-  logic        pend_load;
-  logic        pend_zero_source;
-  logic [9:0]  pend_row;
-  logic        pend_swap;
-  logic [7:0]  pend_guard_lo;
-  logic [7:0]  pend_guard_hi;
+  logic        pending_valid;
+  logic        pending_free;
+  logic        pending_load;
+  logic        pending_zero_source;
+  logic [9:0]  pending_row;
+  logic        pending_swap;
+  logic [7:0]  pending_guard_lo;
+  logic [7:0]  pending_guard_hi;
 
   // staging of returned lane pairs
   logic [BANKS-1:0][STAGE_DEPTH-1:0][15:0] stage_word;
@@ -107,13 +107,13 @@ module rml_retire (
   logic                    row_end_clk;
 
   // test sequencer
-  logic        t_active;
-  logic [3:0]  t_step;
-  logic        t_zero_source;
-  logic        t_swap;
-  logic [9:0]  t_row;
-  logic [7:0]  t_guard_lo;
-  logic [7:0]  t_guard_hi;
+  logic        test_active;
+  logic [3:0]  test_step;
+  logic        test_zero_source;
+  logic        test_swap;
+  logic [9:0]  test_row;
+  logic [7:0]  test_guard_lo;
+  logic [7:0]  test_guard_hi;
   logic [7:0]  west_older;
   logic [7:0]  west_newer;
   logic [7:0]  west_below;
@@ -130,39 +130,49 @@ module rml_retire (
   logic [GROUP_BINS-1:0] peak;
 
   // candidate stage
-  logic [GROUP_BINS-1:0]      cs_flags;
-  logic [GROUP_BINS-1:0][7:0] cs_counts;
-  logic [3:0]                 cs_group;
-  logic [9:0]                 cs_row;
-  logic [2:0]                 cs_first;
-  logic                       cs_single;
-  logic                       cs_free;
-  logic                       cs_push;
+  logic [GROUP_BINS-1:0]      report_flags;
+  logic [GROUP_BINS-1:0][7:0] report_counts;
+  logic [3:0]                 report_group;
+  logic [9:0]                 report_row;
+  logic [2:0]                 report_first;
+  logic                       report_single;
+  logic                       report_free;
+  logic                       report_push;
 
   // row modes
-  assign bank_row = has_edge && (next_retire <= {1'b0, e_cur} + 11'd15);
-  assign test_row = has_edge && (next_retire == {1'b0, e_cur} + 11'd16);
+  assign voted_row = has_edge && (next_retire <= {1'b0, e_cur} + 11'd15);
+  assign border_row = has_edge && (next_retire == {1'b0, e_cur} + 11'd16);
   assign edge_last = {2'b00, win_row} - 12'd17;
   assign rows_wanted = win_flush ? has_edge : (!edge_last[11] && (edge_last[10:0] >= next_retire));
 
   // A row starts once its test can be queued. A row with no vote changes the
   // line buffers directly, so it waits until every test has finished.
-  assign test_start = !t_active && pend_valid;
-  assign pend_free = !pend_valid || test_start;
-  assign row_start = (state == START) && ((bank_row || test_row) ? pend_free : (!pend_valid && !t_active));
-  assign guard_take = row_start && bank_row;
-  assign issue_done = (issue_count[0][4] && issue_count[1][4] && issue_count[2][4] && issue_count[3][4]);
-  assign row_done = (row_start && test_row) || ((state == ISSUE) && issue_done);
-  assign row_last = next_retire == req_last;
-  assign eof_push = (state == FINISH) && req_flush && !t_active && !pend_valid && (cs_flags == '0) && !cand_full;
+  assign test_start = !test_active && pending_valid;
+  assign pending_free = !pending_valid || test_start;
+  assign row_start = (state == START)
+                  && ((voted_row || border_row) ? pending_free : (!pending_valid && !test_active));
+  assign guard_take = row_start && voted_row;
+
+  // the last operation of the row goes out in this cycle
+  always_comb begin
+    issue_done = 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      issue_done = issue_done && (issue_count[b][4] || ((issue_count[b] == 5'd15) && issue[b]));
+    end
+  end
+
+  assign row_done = (row_start && border_row) || ((state == ISSUE) && issue_done);
+  assign row_last = next_retire == request_last;
+  assign eof_push = (state == FINISH) && request_flush && !test_active && !pending_valid
+                 && (report_flags == '0) && !cand_full;
 
   // window control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       win_ack_q <= 1'b0;
-      req_flush <= 1'b0;
-      req_last <= '0;
+      request_flush <= 1'b0;
+      request_last <= '0;
       next_retire <= '0;
       e_cur <= '0;
       has_edge <= 1'b0;
@@ -172,8 +182,8 @@ module rml_retire (
       case (state)
         IDLE: begin
           if (win_req && !win_ack_q) begin
-            req_flush <= win_flush;
-            req_last <= win_flush ? {1'b0, e_cur} + 11'd16 : edge_last[10:0];
+            request_flush <= win_flush;
+            request_last <= win_flush ? {1'b0, e_cur} + 11'd16 : edge_last[10:0];
             if (rows_wanted) begin
               state <= START;
             end else if (win_flush) begin
@@ -186,17 +196,15 @@ module rml_retire (
           end
         end
         START: begin
-          if (row_start && !bank_row && !test_row) begin
-            next_retire <= req_last + 11'd1;
+          if (row_start && !voted_row && !border_row) begin
+            next_retire <= request_last + 11'd1;
             state <= FINISH;
-          end else if (row_start && bank_row) begin
+          end else if (row_start && voted_row) begin
             state <= ISSUE;
           end
         end
-        ISSUE: begin
-        end
         FINISH: begin
-          if (!req_flush) begin
+          if (!request_flush) begin
             win_ack_q <= 1'b1;
             e_cur <= win_row;
             has_edge <= 1'b1;
@@ -211,16 +219,16 @@ module rml_retire (
           end
         end
         default: begin
-          state <= IDLE;
         end
       endcase
 
-      // next row; the last row of an edge's request is acknowledged at once
+      // Leave ISSUE at the row's last operation. The last row of an edge's
+      // request is acknowledged in the same cycle.
       if (row_done) begin
         next_retire <= next_retire + 11'd1;
         if (!row_last) begin
           state <= START;
-        end else if (req_flush) begin
+        end else if (request_flush) begin
           state <= FINISH;
         end else begin
           win_ack_q <= 1'b1;
@@ -255,7 +263,7 @@ module rml_retire (
         end else if (issue[b]) begin
           issue_count[b] <= issue_count[b] + 5'd1;
         end
-        credit[b] <= credit[b] - (STAGE_BITS+1)'(issue[b]) + (STAGE_BITS+1)'(step_go && !t_zero_source);
+        credit[b] <= credit[b] - (STAGE_BITS+1)'(issue[b]) + (STAGE_BITS+1)'(step_go && !test_zero_source);
       end
     end
   end
@@ -289,23 +297,23 @@ module rml_retire (
   // test parameters of the row that has started, until its test starts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pend_valid <= 1'b0;
-    end else if (pend_load) begin
-      pend_valid <= 1'b1;
+      pending_valid <= 1'b0;
+    end else if (pending_load) begin
+      pending_valid <= 1'b1;
     end else if (test_start) begin
-      pend_valid <= 1'b0;
+      pending_valid <= 1'b0;
     end
   end
 
-  assign pend_load = row_start && (bank_row || test_row);
+  assign pending_load = row_start && (voted_row || border_row);
 
   always_ff @(posedge clk) begin
-    if (pend_load) begin
-      pend_zero_source <= test_row;
-      pend_row <= 10'(next_retire - 11'd1);
-      pend_swap <= next_retire[1];
-      pend_guard_lo <= test_row ? 8'd0 : guard_slot_lo;
-      pend_guard_hi <= test_row ? 8'd0 : guard_slot_hi;
+    if (pending_load) begin
+      pending_zero_source <= border_row;
+      pending_row <= 10'(next_retire - 11'd1);
+      pending_swap <= next_retire[1];
+      pending_guard_lo <= border_row ? 8'd0 : guard_slot_lo;
+      pending_guard_hi <= border_row ? 8'd0 : guard_slot_hi;
     end
   end
 
@@ -320,7 +328,7 @@ module rml_retire (
           stage_wr[b] <= stage_wr[b] + 1'b1;
         end
       end
-      if (step_go && !t_zero_source) begin
+      if (step_go && !test_zero_source) begin
         stage_rd <= stage_rd + 1'b1;
       end
     end
@@ -349,7 +357,8 @@ module rml_retire (
     assign stage_head[b] = stage_word[b][stage_rd[STAGE_BITS-1:0]];
 
     // returned words belong to the row being filled
-    assert property (@(posedge clk) disable iff (!rst_n) rd_valid[b] |-> (rd_addr[b] == {pair_queue[lane_tail[b]], return_count[b]}));
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     rd_valid[b] |-> (rd_addr[b] == {pair_queue[lane_tail[b]], return_count[b]}));
   end
 
   // Bank b holds tile column 4i + (b ^ 2 ty[0]) of the row, so the four
@@ -360,44 +369,51 @@ module rml_retire (
     logic [STAGE_BITS-1:0] next_entry;
     stage_ready = 1'b1;
     for (int b = 0; b < BANKS; b++) begin
-      stage_ready = stage_ready && (last_step ? (stage_count[b] != '0) : (stage_count[b] > (STAGE_BITS+1)'(1)));
+      if (last_step) begin
+        stage_ready = stage_ready && (stage_count[b] != '0);
+      end else begin
+        stage_ready = stage_ready && (stage_count[b] > (STAGE_BITS+1)'(1));
+      end
     end
     for (int t = 0; t < BANKS; t++) begin
-      source = 2'(t) ^ {t_swap, 1'b0};
-      group_below[16*t +: 16] = t_zero_source ? 16'd0 : stage_head[source];
+      source = 2'(t) ^ {test_swap, 1'b0};
+      group_below[16*t +: 16] = test_zero_source ? 16'd0 : stage_head[source];
     end
-    east_source = {t_swap, 1'b0};
+    east_source = {test_swap, 1'b0};
     next_entry = stage_rd[STAGE_BITS-1:0] + 1'b1;
     stage_east = stage_word[east_source][next_entry][7:0];
   end
 
-  // guard store, cleared when its row retires
+  // Guard store, cleared when its row retires. Columns -1 and 128 never take
+  // votes in the same cycle, so the two counts of a slot share one incrementer.
   assign guard_slot_lo = guard_count_lo[next_retire[4:0]];
   assign guard_slot_hi = guard_count_hi[next_retire[4:0]];
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_guard
-    logic clear;
-    logic lo_enable;
-    logic hi_enable;
-    logic lo_clk;
-    logic hi_clk;
+    logic       clear;
+    logic       open;
+    logic [7:0] count;
+    logic [7:0] write;
+    logic       lo_clk;
+    logic       hi_clk;
     logic [7:0] lo_q;
     logic [7:0] hi_q;
 
     assign clear = guard_take && (next_retire[4:0] == 5'(i));
-    assign lo_enable = clear || (guard_lo[i] && (lo_q != 8'hFF));
-    assign hi_enable = clear || (guard_hi[i] && (hi_q != 8'hFF));
+    assign count = guard_hi[i] ? hi_q : lo_q;
+    assign open = count != 8'hFF;
+    assign write = clear ? 8'd0 : count + 8'd1;
 
     rml_clock_gate u_gate_lo (
       .clk         (clk),
-      .enable      (lo_enable),
+      .enable      (clear || (guard_lo[i] && open)),
       .test_enable (scan_en),
       .gated_clk   (lo_clk)
     );
 
     rml_clock_gate u_gate_hi (
       .clk         (clk),
-      .enable      (hi_enable),
+      .enable      (clear || (guard_hi[i] && open)),
       .test_enable (scan_en),
       .gated_clk   (hi_clk)
     );
@@ -406,7 +422,7 @@ module rml_retire (
       if (!rst_n) begin
         lo_q <= '0;
       end else begin
-        lo_q <= clear ? 8'd0 : lo_q + 8'd1;
+        lo_q <= write;
       end
     end
 
@@ -414,7 +430,7 @@ module rml_retire (
       if (!rst_n) begin
         hi_q <= '0;
       end else begin
-        hi_q <= clear ? 8'd0 : hi_q + 8'd1;
+        hi_q <= write;
       end
     end
 
@@ -423,24 +439,25 @@ module rml_retire (
   end
 
   // test sequencer: one group of 8 columns a step, 16 steps a row
-  assign last_step = t_step == 4'd15;
-  assign step_go = t_active && (t_zero_source || stage_ready) && cs_free;
+  assign last_step = test_step == 4'd15;
+  assign step_go = test_active && (test_zero_source || stage_ready) && report_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      t_active <= 1'b0;
-      t_step <= '0;
-      t_zero_source <= 1'b0;
-      t_row <= '0;
+      test_active <= 1'b0;
+      test_step <= '0;
+      test_zero_source <= 1'b0;
+      test_swap <= 1'b0;
+      test_row <= '0;
     end else if (test_start) begin
-      t_active <= 1'b1;
-      t_step <= '0;
-      t_zero_source <= pend_zero_source;
-      t_swap <= pend_swap;
-      t_row <= pend_row;
+      test_active <= 1'b1;
+      test_step <= '0;
+      test_zero_source <= pending_zero_source;
+      test_swap <= pending_swap;
+      test_row <= pending_row;
     end else if (step_go) begin
-      t_active <= !last_step;
-      t_step <= t_step + 4'd1;
+      test_active <= !last_step;
+      test_step <= test_step + 4'd1;
     end
   end
 
@@ -453,11 +470,11 @@ module rml_retire (
 
   always_ff @(posedge west_clk) begin
     if (test_start) begin
-      t_guard_lo <= pend_guard_lo;
-      t_guard_hi <= pend_guard_hi;
+      test_guard_lo <= pending_guard_lo;
+      test_guard_hi <= pending_guard_hi;
       west_older <= older_zero ? 8'd0 : older_guard_lo;
       west_newer <= newer_zero ? 8'd0 : newer_guard_lo;
-      west_below <= pend_guard_lo;
+      west_below <= pending_guard_lo;
     end else begin
       west_older <= group_older[63:56];
       west_newer <= group_newer[63:56];
@@ -472,11 +489,11 @@ module rml_retire (
     if (last_step) begin
       east_older = older_zero ? 8'd0 : older_guard_hi;
       east_newer = newer_zero ? 8'd0 : newer_guard_hi;
-      east_below = t_guard_hi;
+      east_below = test_guard_hi;
     end else begin
       east_older = older_zero ? 8'd0 : older_bins[1][7:0];
       east_newer = newer_zero ? 8'd0 : newer_bins[1][7:0];
-      east_below = t_zero_source ? 8'd0 : stage_east;
+      east_below = test_zero_source ? 8'd0 : stage_east;
     end
   end
 
@@ -539,8 +556,8 @@ module rml_retire (
   always_ff @(posedge row_end_clk) begin
     older_guard_lo <= newer_guard_lo;
     older_guard_hi <= newer_guard_hi;
-    newer_guard_lo <= t_guard_lo;
-    newer_guard_hi <= t_guard_hi;
+    newer_guard_lo <= test_guard_lo;
+    newer_guard_hi <= test_guard_hi;
   end
 
   // Rows that were never voted read as zero: a flag masks each buffer
@@ -549,7 +566,7 @@ module rml_retire (
     if (!rst_n) begin
       older_zero <= 1'b1;
       newer_zero <= 1'b1;
-    end else if (row_start && !bank_row && !test_row) begin
+    end else if (row_start && !voted_row && !border_row) begin
       older_zero <= 1'b1;
       newer_zero <= 1'b1;
     end else if (eof_push) begin
@@ -563,37 +580,38 @@ module rml_retire (
 
   // candidate stage, one candidate a cycle
   always_comb begin
-    cs_first = '0;
+    report_first = '0;
     for (int c = GROUP_BINS - 1; c >= 0; c--) begin
-      if (cs_flags[c]) begin
-        cs_first = 3'(c);
+      if (report_flags[c]) begin
+        report_first = 3'(c);
       end
     end
   end
 
-  assign cs_single = (cs_flags & (cs_flags - 8'd1)) == 8'd0;
-  assign cs_free = cs_single && ((cs_flags == 8'd0) || !cand_full);
-  assign cs_push = (cs_flags != 8'd0) && !cand_full;
+  assign report_single = (report_flags & (report_flags - 8'd1)) == 8'd0;
+  assign report_free = report_single && ((report_flags == 8'd0) || !cand_full);
+  assign report_push = (report_flags != 8'd0) && !cand_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cs_flags <= '0;
+      report_flags <= '0;
     end else if (step_go) begin
-      cs_flags <= peak;
-    end else if (cs_push) begin
-      cs_flags[cs_first] <= 1'b0;
+      report_flags <= peak;
+    end else if (report_push) begin
+      report_flags[report_first] <= 1'b0;
     end
   end
 
   always_ff @(posedge shift_clk) begin
-    cs_counts <= group_newer;
-    cs_group <= t_step;
-    cs_row <= t_row;
+    report_counts <= group_newer;
+    report_group <= test_step;
+    report_row <= test_row;
   end
 
-  assign cand_push = cs_push || eof_push;
+  assign cand_push = report_push || eof_push;
   assign cand_eof = eof_push;
   assign cand_word = eof_push ? {parity, 27'd0}
-                              : {parity, cs_counts[cs_first], cs_row, part_id, cs_group, cs_first};
+                              : {parity, report_counts[report_first], report_row,
+                                 part_id, report_group, report_first};
 
 endmodule
