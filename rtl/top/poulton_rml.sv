@@ -39,10 +39,12 @@ module poulton_rml #(
   // edge path
   logic        edge_accepted;
   logic        norm_in_valid;
+  logic        norm_in_flush;
   logic [47:0] norm_in_data;
   logic        norm_in_ready;
   logic        zero_dropped;
   logic        norm_valid;
+  logic        norm_flush;
   logic [10:0] norm_x;
   logic [11:0] norm_y;
   logic [6:0]  norm_direction;
@@ -151,11 +153,13 @@ module poulton_rml #(
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
     .enable     (sweep_done),
+    .soft_flush (soft_flush),
     .edge_valid (edge_valid),
     .edge_ready (edge_ready),
     .edge_data  (edge_data),
     .accepted   (edge_accepted),
     .out_valid  (norm_in_valid),
+    .out_flush  (norm_in_flush),
     .out_data   (norm_in_data),
     .out_ready  (norm_in_ready)
   );
@@ -165,10 +169,12 @@ module poulton_rml #(
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .in_valid      (norm_in_valid),
+    .in_flush      (norm_in_flush),
     .in_data       (norm_in_data),
     .in_ready      (norm_in_ready),
     .zero_dropped  (zero_dropped),
     .out_valid     (norm_valid),
+    .out_flush     (norm_flush),
     .out_x         (norm_x),
     .out_y         (norm_y),
     .out_direction (norm_direction),
@@ -181,12 +187,12 @@ module poulton_rml #(
     .clk           (clk),
     .rst_n         (core_rst_n),
     .in_valid      (norm_valid),
+    .in_flush      (norm_flush),
     .in_x          (norm_x),
     .in_y          (norm_y),
     .in_direction  (norm_direction),
     .in_polarity   (norm_polarity),
     .in_ready      (norm_ready),
-    .soft_flush    (soft_flush),
     .credit_return (bc_credit_q),
     .store_ready   (store_ready),
     .frame_done    (frame_done),
@@ -304,24 +310,25 @@ module poulton_rml #(
 
   // APB bridge and registers
   rml_apb_bridge u_apb_bridge (
-    .pclk       (apb_clk),
-    .rst_n      (apb_rst_n),
-    .core_rst_n (core_rst_n),
-    .psel       (psel),
-    .penable    (penable),
-    .pwrite     (pwrite),
-    .paddr      (paddr),
-    .pwdata     (pwdata),
-    .prdata     (prdata),
-    .pready     (pready),
-    .pslverr    (pslverr),
-    .req        (req),
-    .req_write  (req_write),
-    .req_addr   (req_addr),
-    .req_wdata  (req_wdata),
-    .ack        (ack),
-    .rsp_rdata  (rsp_rdata),
-    .rsp_error  (rsp_error)
+    .pclk           (apb_clk),
+    .rst_n          (apb_rst_n),
+    .core_rst_n     (core_rst_n),
+    .core_rst_pin_n (rst_n),
+    .psel           (psel),
+    .penable        (penable),
+    .pwrite         (pwrite),
+    .paddr          (paddr),
+    .pwdata         (pwdata),
+    .prdata         (prdata),
+    .pready         (pready),
+    .pslverr        (pslverr),
+    .req            (req),
+    .req_write      (req_write),
+    .req_addr       (req_addr),
+    .req_wdata      (req_wdata),
+    .ack            (ack),
+    .rsp_rdata      (rsp_rdata),
+    .rsp_error      (rsp_error)
   );
 
   rml_regs u_regs (

@@ -4,6 +4,7 @@ module rml_apb_bridge (
   input  logic        pclk,
   input  logic        rst_n,
   input  logic        core_rst_n,
+  input  logic        core_rst_pin_n,
   input  logic        psel,
   input  logic        penable,
   input  logic        pwrite,
@@ -27,9 +28,11 @@ module rml_apb_bridge (
   logic core_up;
   logic pending;
   logic waiting;
-  logic setup;
+  logic take;
   logic start;
-  logic [25:0] unused_bits;
+  logic core_seen_up;
+  logic access_clean;
+  logic [26:0] unused_bits;
 
   // The acknowledge and the core-up flag are cleared by the core reset and
   // never by presetn, so that the bridge still sees an acknowledge from
@@ -61,14 +64,15 @@ module rml_apb_bridge (
   end
 
   // No register takes more than eight data bits, and the byte offset is
-  // ignored.
-  assign unused_bits = {pwdata[31:8], paddr[1:0]};
+  // ignored. Every transfer has wait states, so a transfer is taken on psel
+  // in either phase, also when its setup phase fell in the bridge's reset.
+  assign unused_bits = {pwdata[31:8], paddr[1:0], penable};
 
-  // take the transfer in its setup phase
-  assign setup = psel & ~penable & ~pending & ~waiting;
+  // take a new transfer
+  assign take = psel & ~pready & ~pending & ~waiting;
 
   always_ff @(posedge pclk) begin
-    if (setup) begin
+    if (take) begin
       req_write <= pwrite;
       req_addr <= paddr[11:2];
       req_wdata <= pwdata[7:0];
@@ -77,6 +81,23 @@ module rml_apb_bridge (
 
   // a new request waits for the acknowledge of the last one to fall
   assign start = pending & core_up & ~ack_sync;
+
+  // A transfer is clean when rst_n has stayed high since the pclk edge
+  // before it was taken. One taken just after rst_n rises is clean and waits
+  // for the flag to release, and one that meets the reset at any point ends
+  // in an error. These two flops watch the pin itself, because the core's
+  // own synchronizer releases up to two clk cycles later.
+  always_ff @(posedge pclk or negedge core_rst_pin_n) begin
+    if (!core_rst_pin_n) begin
+      core_seen_up <= 1'b0;
+      access_clean <= 1'b0;
+    end else begin
+      core_seen_up <= 1'b1;
+      if (take) begin
+        access_clean <= core_seen_up;
+      end
+    end
+  end
 
   // handshake, with the core reset ending any access in an error
   always_ff @(posedge pclk or negedge rst_n) begin
@@ -90,11 +111,11 @@ module rml_apb_bridge (
     end else begin
       pready <= 1'b0;
       pslverr <= 1'b0;
-      if (setup) begin
+      if (take) begin
         pending <= 1'b1;
       end
       if (waiting) begin
-        if (!core_up) begin
+        if (!access_clean) begin
           req <= 1'b0;
           waiting <= 1'b0;
           pready <= 1'b1;
@@ -107,7 +128,7 @@ module rml_apb_bridge (
           pslverr <= rsp_error;
           prdata <= rsp_rdata;
         end
-      end else if (pending && !core_up) begin
+      end else if (pending && !access_clean) begin
         pending <= 1'b0;
         pready <= 1'b1;
         pslverr <= 1'b1;

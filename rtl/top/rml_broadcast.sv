@@ -4,12 +4,12 @@ module rml_broadcast (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        in_valid,
+  input  logic        in_flush,
   input  logic [10:0] in_x,
   input  logic [11:0] in_y,
   input  logic [6:0]  in_direction,
   input  logic        in_polarity,
   output logic        in_ready,
-  input  logic        soft_flush,
   input  logic [3:0]  credit_return,
   input  logic        store_ready,
   input  logic        frame_done,
@@ -23,7 +23,6 @@ module rml_broadcast (
   logic [3:0][3:0] credits;
   logic [3:0]      returned;
   logic [11:0]     last_y;
-  logic            flush_pending;
   logic            frame_open;
   logic            credits_ok;
   logic            y_drop;
@@ -41,15 +40,16 @@ module rml_broadcast (
     end
   end
 
-  // a frame ends on a drop of y or a software flush, once for both
-  assign y_drop = in_valid & (in_y < last_y);
-  assign flush_wanted = flush_pending | y_drop;
+  // a frame ends on a software flush or a drop of y, once for both
+  assign y_drop = in_valid & ~in_flush & (in_y < last_y);
+  assign flush_wanted = (in_valid & in_flush) | y_drop;
 
-  // the flush that would start the frame after next waits for frame_open
+  // a flush waits while the frame before the current one is incomplete
   assign flush_go = flush_wanted & credits_ok & store_ready & ~frame_open;
   assign edge_go = in_valid & ~flush_wanted & credits_ok & store_ready;
 
-  assign in_ready = edge_go;
+  // a flush token leaves with its flush, an edge that dropped y stays
+  assign in_ready = edge_go | (flush_go & in_flush);
   assign send_valid = flush_go | edge_go;
   assign send_flush = flush_go;
   assign send_data = flush_go ? 32'd0 : {parity, in_polarity, in_direction, in_y, in_x};
@@ -59,7 +59,6 @@ module rml_broadcast (
     if (!rst_n) begin
       last_y <= 12'd0;
       parity <= 1'b0;
-      flush_pending <= 1'b0;
       frame_open <= 1'b0;
     end else begin
       if (flush_go) begin
@@ -68,7 +67,6 @@ module rml_broadcast (
         last_y <= in_y;
       end
       parity <= parity ^ flush_go;
-      flush_pending <= (flush_pending | soft_flush) & ~flush_go;
       if (flush_go) begin
         frame_open <= 1'b1;
       end else if (frame_done) begin

@@ -88,7 +88,7 @@ module rml_collect #(
   entry_t                   push_entry;
   entry_t                   head_entry;
   logic                     head_current;
-  logic                     head_is_current;
+  logic                     arrival_current;
 
   // frames
   logic [1:0][2:0] eof_count;
@@ -100,6 +100,7 @@ module rml_collect #(
   // active candidate and scan
   state_t      state;
   logic [27:0] active_candidate;
+  logic [3:0]  active_dist_tol;
   logic [12:0] active_start;
   logic        active_guard;
   logic [12:0] scan_end;
@@ -123,10 +124,23 @@ module rml_collect #(
 
   // receive buffers, two entries for each partition
   for (genvar part = 0; part < 4; part++) begin : g_receive
-    always_ff @(posedge clk) begin
-      if (cand_valid[part]) begin
-        receive_entry[part][receive_write[part]] <= {cand_eof[part], cand_data[part]};
+    for (genvar index = 0; index < 2; index++) begin : g_entry
+      localparam logic INDEX = index == 1;
+      logic        entry_clk;
+      logic [28:0] entry_q;
+
+      rml_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (cand_valid[part] & (receive_write[part] == INDEX)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_q <= {cand_eof[part], cand_data[part]};
       end
+
+      assign receive_entry[part][index] = entry_q;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -173,11 +187,11 @@ module rml_collect #(
   end
 
   // scan range fixed on entry
-  assign head_is_current = grant_data[27] == store_parity;
+  assign arrival_current = grant_data[27] == store_parity;
   assign push = grant_any & ~grant_eof;
   assign push_entry.candidate = grant_data;
-  assign push_entry.start = head_is_current ? current_start : previous_start;
-  assign push_entry.guard = head_is_current | (previous_start != previous_end);
+  assign push_entry.start = arrival_current ? current_start : previous_start;
+  assign push_entry.guard = arrival_current | (previous_start != previous_end);
 
   // candidate queue
   assign queue_full = &queue_valid;
@@ -349,6 +363,7 @@ module rml_collect #(
   always_ff @(posedge clk) begin
     if (pop) begin
       active_candidate <= head_entry.candidate;
+      active_dist_tol <= dist_tol;
       active_start <= head_entry.start;
       scan_word <= head_entry.start[12:1];
       scan_last <= scan_end_word;
@@ -410,7 +425,7 @@ module rml_collect #(
       .in_record    (lane_record[lane][30:0]),
       .center_x     ({active_candidate[8:0], 2'b10}),
       .center_y     ({active_candidate[18:9], 2'b10}),
-      .dist_tol     (dist_tol),
+      .dist_tol     (active_dist_tol),
       .hit          (hit[lane]),
       .hit_polarity (hit_polarity[lane]),
       .hit_bin      (hit_bin[lane])

@@ -30,6 +30,9 @@ module rml_decode (
   state_t      state;
   logic [27:0] candidate_q;
   logic [11:0] support_q;
+  logic [7:0]  ring_min_q;
+  logic [3:0]  min_rings_q;
+  logic [4:0]  code_split_q;
   logic [4:0]  bin;
   logic [3:0]  rings;
   logic        in_run;
@@ -49,7 +52,7 @@ module rml_decode (
 
   // one radial bin a cycle, from the centre outwards
   assign read_bin = bin;
-  assign active = (count0 >= ring_min) | (count1 >= ring_min);
+  assign active = (count0 >= ring_min_q) | (count1 >= ring_min_q);
   assign polarity = count1 > count0;
   assign boundary = active & (~in_run | (polarity != run_polarity));
   assign gap = bin - last_radius;
@@ -59,6 +62,9 @@ module rml_decode (
     if (start) begin
       candidate_q <= candidate;
       support_q <= support;
+      ring_min_q <= ring_min;
+      min_rings_q <= min_rings;
+      code_split_q <= code_split;
       bin <= 5'd0;
       rings <= 4'd0;
       in_run <= 1'b0;
@@ -78,7 +84,7 @@ module rml_decode (
           error <= 1'b1;
         end
         if (rings != 4'd0 && rings <= 4'd8) begin
-          code[code_index] <= gap > code_split;
+          code[code_index] <= gap > code_split_q;
         end
         if (rings == 4'd0) begin
           inner_polarity <= polarity;
@@ -116,7 +122,7 @@ module rml_decode (
           end
         end
         FINISH: begin
-          if (!error && rings >= min_rings) begin
+          if (!error && rings >= min_rings_q) begin
             state <= EMIT;
           end else begin
             state <= IDLE;

@@ -29,6 +29,7 @@ module rml_mark_out (
   logic             to_spare;
   logic             spare_pop;
   logic             output_clk;
+  logic [63:0]      spare_head;
 
   assign take = mark_valid & mark_ready;
   assign output_free = ~mark_valid | take;
@@ -73,6 +74,21 @@ module rml_mark_out (
     end
   end
 
+  // oldest spare place
+  always_comb begin
+    case (spare_read)
+      2'd1: begin
+        spare_head = spare_data[1];
+      end
+      2'd2: begin
+        spare_head = spare_data[2];
+      end
+      default: begin
+        spare_head = spare_data[0];
+      end
+    endcase
+  end
+
   // output register
   rml_clock_gate u_output_gate (
     .clk         (clk),
@@ -82,7 +98,7 @@ module rml_mark_out (
   );
 
   always_ff @(posedge output_clk) begin
-    mark_data <= from_spare ? spare_data[spare_read] : in_data;
+    mark_data <= from_spare ? spare_head : in_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

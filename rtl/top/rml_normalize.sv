@@ -5,10 +5,12 @@ module rml_normalize (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        in_valid,
+  input  logic        in_flush,
   input  logic [47:0] in_data,
   output logic        in_ready,
   output logic        zero_dropped,
   output logic        out_valid,
+  output logic        out_flush,
   output logic [10:0] out_x,
   output logic [11:0] out_y,
   output logic [6:0]  out_direction,
@@ -20,10 +22,12 @@ module rml_normalize (
 
   // Stage 1 folds the vector and runs iteration 0, stages 2 to 6 run two
   // iterations each, and stage 7 runs iteration 11 and unfolds the angle.
+  // A flush token passes through the stages in its place between the edges.
   localparam int STAGES = 7;
   localparam int ITERATIONS = 12;
 
   typedef struct packed {
+    logic        flush;
     logic [10:0] x;
     logic [11:0] y;
     logic        polarity;
@@ -92,7 +96,7 @@ module rml_normalize (
   assign grad_x = in_data[34:23];
   assign grad_y = in_data[46:35];
   assign polarity = in_data[47];
-  assign zero = (grad_x == 12'sd0) & (grad_y == 12'sd0);
+  assign zero = ~in_flush & (grad_x == 12'sd0) & (grad_y == 12'sd0);
   assign abs_x = grad_x[11] ? 12'd0 - grad_x : grad_x;
   assign abs_y = grad_y[11] ? 12'd0 - grad_y : grad_y;
   assign sum_ab = {1'b0, abs_x} + {1'b0, abs_y};
@@ -100,6 +104,7 @@ module rml_normalize (
   assign diff_ba = {1'b0, abs_y} - {1'b0, abs_x};
   assign min_minus_max = diff_ab[12] ? diff_ab : diff_ba;
 
+  assign fold_side.flush = in_flush;
   assign fold_side.x = in_data[10:0];
   assign fold_side.y = in_data[22:11];
   assign fold_side.polarity = polarity;
@@ -193,6 +198,7 @@ module rml_normalize (
   end
 
   always_ff @(posedge stage_clk[STAGES]) begin
+    out_flush <= side[STAGES-1].flush;
     out_x <= side[STAGES-1].x;
     out_y <= side[STAGES-1].y;
     out_polarity <= side[STAGES-1].polarity;

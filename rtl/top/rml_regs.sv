@@ -58,9 +58,6 @@ module rml_regs (
   logic        known;
   logic        response_clk;
 
-  logic [4:0] config_write;
-  logic [4:0] config_clk;
-
   logic [31:0] stat_edges;
   logic [31:0] stat_zero;
   logic [31:0] stat_candidates;
@@ -164,64 +161,39 @@ module rml_regs (
     rsp_error <= ~known;
   end
 
-  // configuration, one clock gate for each register
-  assign config_write[0] = write_access & (req_addr == ADDR_PEAK_THRESHOLD);
-  assign config_write[1] = write_access & (req_addr == ADDR_DIST_TOL);
-  assign config_write[2] = write_access & (req_addr == ADDR_RING_MIN);
-  assign config_write[3] = write_access & (req_addr == ADDR_MIN_RINGS);
-  assign config_write[4] = write_access & (req_addr == ADDR_CODE_SPLIT);
-
-  for (genvar index = 0; index < 5; index++) begin : g_config_gate
-    rml_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (config_write[index]),
-      .test_enable (scan_en),
-      .gated_clk   (config_clk[index])
-    );
-  end
-
-  always_ff @(posedge config_clk[0] or negedge rst_n) begin
+  // configuration
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_threshold <= PEAK_THRESHOLD_RESET;
-    end else begin
-      peak_threshold <= req_wdata[7:0];
-    end
-  end
-
-  always_ff @(posedge config_clk[1] or negedge rst_n) begin
-    if (!rst_n) begin
       dist_tol <= DIST_TOL_RESET;
-    end else begin
-      dist_tol <= req_wdata[3:0];
-    end
-  end
-
-  always_ff @(posedge config_clk[2] or negedge rst_n) begin
-    if (!rst_n) begin
       ring_min <= RING_MIN_RESET;
-    end else begin
-      ring_min <= req_wdata[7:0];
-    end
-  end
-
-  always_ff @(posedge config_clk[3] or negedge rst_n) begin
-    if (!rst_n) begin
       min_rings <= MIN_RINGS_RESET;
-    end else begin
-      min_rings <= req_wdata[3:0];
-    end
-  end
-
-  always_ff @(posedge config_clk[4] or negedge rst_n) begin
-    if (!rst_n) begin
       code_split <= CODE_SPLIT_RESET;
-    end else begin
-      code_split <= req_wdata[4:0];
+    end else if (write_access) begin
+      case (req_addr)
+        ADDR_PEAK_THRESHOLD: begin
+          peak_threshold <= req_wdata[7:0];
+        end
+        ADDR_DIST_TOL: begin
+          dist_tol <= req_wdata[3:0];
+        end
+        ADDR_RING_MIN: begin
+          ring_min <= req_wdata[7:0];
+        end
+        ADDR_MIN_RINGS: begin
+          min_rings <= req_wdata[3:0];
+        end
+        ADDR_CODE_SPLIT: begin
+          code_split <= req_wdata[4:0];
+        end
+        default: begin
+        end
+      endcase
     end
   end
 
-  // Each partition counts its drops in 16 bits. The low four bits are
-  // enough to follow its steps, since it drops at most one vote a cycle.
+  // Each partition counts its drops in 16 bits and drops at most one vote a
+  // cycle, so the low four bits of its count are enough to follow it.
   always_comb begin
     dropped_step = 6'd0;
     for (int part = 0; part < 4; part++) begin
