@@ -1,0 +1,51 @@
+# Tools of the flow
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+THREADS ?= 4
+SLOW_CELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SLOW_MACRO_LIBS = $(foreach macro,$(1),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+# Synthesis of the level named by BLOCK, with its RTL in RTL_FILES
+# $(call SYNTH_RUN,RESULTS)
+SYNTH_RUN = SYNTH_DIR=$(1) $(SYNTH) --run-record $(1)/run.json tools/synth.tcl
+
+# Place and route: one stage script, with the thread count pinned
+PNR_RUN = $(PNR) -no_splash -threads $(THREADS) -exit
+
+# Equivalence of a netlist with the RTL
+# $(call EQUIV_RUN,WORK,TOP,NETLIST,RTL,STAGES,MACROS,REMOVED_PORTS,CONSTANTS)
+# The checker refuses inputs in its own folder and paths through a link, so
+# the work folder is resolved and the inputs go one folder below it.
+define EQUIV_RUN
+	rm -rf $(1) && mkdir -p $(1)/in
+	cd $$(realpath $(1)) && \
+	  $(SYNTH) ref --top $(2) $(foreach lib,$(SLOW_CELL_LIB) $(call SLOW_MACRO_LIBS,$(6)),--lib $(abspath $(lib))) \
+	    $(foreach port,$(7),--remove-port $(port)) --findings in/findings.txt -o in/ref.v \
+	    $(foreach file,$(4),$(abspath $(file))) > ref.log 2>&1 || { tail -20 ref.log; exit 1; }
+	python3 tools/strip_ports.py $(3) $(1)/in/net.v $(7)
+	cp -r $(5) $(1)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(2)'"; \
+	  echo "verilog_design2_top: '$(2)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_CELL_LIB) $(call SLOW_MACRO_LIBS,$(6)),'$(abspath $(lib))'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {$(8)}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: report.json"; } > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; echo "equivalence: exit $$status"; exit $$status
+endef
+
+comma := ,
+space := $(empty) $(empty)
