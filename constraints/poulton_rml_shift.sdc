@@ -1,0 +1,51 @@
+# poulton_rml scan shift mode
+
+# Core clock
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Mode
+# Hold test_mode high so that the clock mux clocks the APB registers from clk and
+# rst_n and presetn bypass the reset synchronizers. pclk then reaches no register
+# and gets no clock. scan_en stays free, since the tester switches it between shift
+# and capture.
+set_case_analysis 1 [get_ports test_mode]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers, loads and fanout
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# Port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+
+# Every port is timed on clk in test mode, with the tester's budget.
+set tester_budget 10.0
+
+# Scan data and enable
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core_clock -max $tester_budget $scan_inputs
+set_input_delay {*}$core_clock -min 0.0 $scan_inputs
+set_output_delay {*}$core_clock -max $tester_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
+
+# Resets
+set resets [get_ports {rst_n presetn}]
+set_input_delay {*}$core_clock -max $tester_budget $resets
+set_input_delay {*}$core_clock -min 0.0 $resets
+
+# Functional ports
+set functional_inputs [get_ports {edge_valid edge_data[*] mark_ready psel penable pwrite paddr[*] pwdata[*]}]
+set_input_delay {*}$core_clock -max $tester_budget $functional_inputs
+set_input_delay {*}$core_clock -min 0.0 $functional_inputs
+set functional_outputs [get_ports {edge_ready mark_valid mark_data[*] prdata[*] pready pslverr}]
+set_output_delay {*}$core_clock -max $tester_budget $functional_outputs
+set_output_delay {*}$core_clock -min 0.0 $functional_outputs

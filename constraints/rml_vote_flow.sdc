@@ -1,0 +1,11 @@
+# rml_vote constraints for layout
+
+source [file dirname [info script]]/rml_vote_func.sdc
+
+# Scan enable
+# Layout frees the scan enable that the functional mode holds at 0, so that
+# repair buffers its tree and hold repair also sees the shift paths between
+# neighbouring flops. Sign-off times each mode by its own file.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$core_clock -max $port_budget [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]

@@ -1,0 +1,27 @@
+# Abstract of a placed level, one corner
+
+source flow/lib/common.tcl
+set corner $::env(CORNER)
+set stage 3_2_place_dp
+
+flow_read_lef
+flow_read_liberty $corner
+read_db $::results/$stage.odb
+
+# Read the constraints without the port drivers
+# The timing model would count the clock port's driver into every arc and
+# give the top too good a hold view, so the drivers are left out here.
+rename set_driving_cell flow_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $::sdc_file
+rename set_driving_cell {}
+rename flow_set_driving_cell set_driving_cell
+source $::platform/setRC.tcl
+
+estimate_parasitics -placement
+write_timing_model -library_name ${::design}_$corner -cell_name $::design $::results/${::design}_$corner.lib
+puts "abstract: wrote $::results/${::design}_$corner.lib"
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::results/$::design.lef
+    puts "abstract: wrote $::results/$::design.lef"
+}

@@ -1,0 +1,152 @@
+# Flow library shared steps
+
+set ::block $::env(BLOCK)
+set ::platform $::env(PLATFORM_DIR)
+set ::results build/$::block
+set ::corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set ::macro_corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+
+source flow/$::block/setup.tcl
+set_thread_count $::env(THREADS)
+
+# Read the technology, cells, macros and hardened blocks
+proc flow_read_lef {} {
+    read_lef $::platform/lef/sg13g2_tech.lef
+    read_lef $::platform/lef/sg13g2_stdcell.lef
+    foreach master $::macro_masters {
+        read_lef $::platform/lef/$master.lef
+    }
+    foreach name $::abstracts {
+        read_lef build/$name/$name.lef
+    }
+}
+
+# Read the Liberty of one corner, cells first
+proc flow_read_liberty {corner} {
+    read_liberty $::platform/lib/sg13g2_stdcell_[dict get $::corner_names $corner].lib
+    foreach master $::macro_masters {
+        read_liberty $::platform/lib/${master}_[dict get $::macro_corner_names $corner].lib
+    }
+    foreach name $::abstracts {
+        read_liberty build/$name/${name}_$corner.lib
+    }
+}
+
+# Bar the cells that layout must not add
+# lgcp_1 has no test enable, and the platform bars dfrbp_2 and sighold. Plain
+# flops are barred too, so that repair never turns a scan flop back.
+proc flow_dont_use {} {
+    set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfbbp_1}
+}
+
+# Read the main mode's constraints and stop on any name that matches nothing
+proc flow_read_sdc {} {
+    tee -variable messages [list read_sdc $::sdc_file]
+    set faults [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-\d+\].*$} $messages]
+    if {[llength $faults]} {
+        puts "flow: $::sdc_file does not read cleanly:"
+        puts [join $faults \n]
+        exit 1
+    }
+    source $::platform/setRC.tcl
+}
+
+# Open a saved stage at the slow corner with its constraints
+proc flow_load {stage} {
+    flow_read_lef
+    flow_read_liberty slow
+    read_db $::results/$stage.odb
+    flow_read_sdc
+    flow_dont_use
+}
+
+# Save a stage as a database and as DEF
+proc flow_save {stage} {
+    write_db $::results/$stage.odb
+    write_def $::results/$stage.def
+    write_verilog $::results/$stage.v
+    puts "flow: saved $::results/$stage.odb and .def"
+}
+
+# Connect every supply pin to its net
+proc flow_global_connect {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VDD -pin_pattern {^VDD!$}
+    add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    add_global_connection -net VSS -pin_pattern {^VSS!$}
+    global_connect
+}
+
+# Instances of the block's macros, found by master name
+proc flow_macros {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $::macro_masters || [[$inst getMaster] getName] in $::abstracts} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command flow_compare_names $found]
+}
+
+proc flow_compare_names {a b} {
+    string compare -nocase [$a getName] [$b getName]
+}
+
+# Count cells, with and without buffers and ties
+proc flow_report_cells {} {
+    set counts {all 0 buffers 0 ties 0 flops 0 macros 0}
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        dict incr counts all
+        if {[$master isBlock]} {
+            dict incr counts macros
+        } elseif {[regexp {^sg13g2_(buf|dlygate)} $name]} {
+            dict incr counts buffers
+        } elseif {[regexp {^sg13g2_tie} $name]} {
+            dict incr counts ties
+        } elseif {[regexp {^sg13g2_s?dfr} $name]} {
+            dict incr counts flops
+        }
+        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set logic [expr {[dict get $counts all] - [dict get $counts buffers] - [dict get $counts ties] - [dict get $counts macros]}]
+    puts "cells: [dict get $counts all] in all, $logic without buffers, ties and macros\
+        ([dict get $counts buffers] buffers, [dict get $counts ties] ties, [dict get $counts flops] flops,\
+        [dict get $counts macros] macros), area [format %.0f [expr {$area / $dbu / $dbu}]] um2"
+}
+
+# List the worst setup paths by start and end point
+proc flow_report_worst_paths {count} {
+    puts "worst setup paths:"
+    puts [format "%8s  %-60s %s" slack startpoint endpoint]
+    set rows {}
+    foreach path [find_timing_paths -path_delay max -group_path_count $count -sort_by_slack] {
+        lappend rows [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+    foreach row [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]] {
+        puts [format "%8.3f  %-60s %s" {*}$row]
+    }
+}
+
+# Report timing at the slow corner
+proc flow_report_timing {file} {
+    with_output_to_variable text {
+        flow_report_cells
+        report_checks -path_delay max -group_path_count 10 -format end
+        flow_report_worst_paths 10
+        report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout}
+        report_tns
+        report_wns
+        report_check_types -max_slew -max_capacitance -max_fanout -violators
+        report_design_area
+    }
+    puts $text
+    set channel [open $file w]
+    puts $channel $text
+    close $channel
+}

@@ -1,0 +1,20 @@
+# Detailed placement stage
+
+source flow/lib/common.tcl
+flow_load 3_1_place_gp
+set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
+
+# Repair slew, load and fanout, the scan enable's tree among them
+estimate_parasitics -placement
+repair_design
+
+# Legalize the cells
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+flow_report_timing $::results/3_2_place_dp.timing.rpt
+
+flow_save 3_2_place_dp

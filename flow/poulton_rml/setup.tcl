@@ -1,0 +1,52 @@
+# poulton_rml set-up
+
+set ::design poulton_rml
+set ::sdc_file constraints/poulton_rml_func.sdc
+
+# Hard macros
+set ::partition_master rml_vote
+set ::store_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set ::abstracts [list $::partition_master]
+set ::macro_masters [list $::store_master]
+
+# Floorplan, in microns
+# Vertical spaces are whole rows of 3.78 um.
+set ::place_site CoreSite
+set ::die_aspect 1.4
+set ::column_channel 60.0
+set ::edge_space 18.9
+set ::port_gap 30.24
+set ::store_channel 60.48
+set ::macro_halo {4.8 3.78}
+set ::partition_grid_halo 2.0
+set ::store_grid_halo 1.0
+
+# Power grid
+set ::top_strap_width 5.0
+set ::top_strap_pitch 50.4
+set ::core_strap_width 2.2
+set ::core_strap_pitch 37.8
+set ::store_strap_width 2.0
+set ::store_strap_pitch 20.16
+
+# Pins
+set ::clock_corner_span 40.0
+set ::pin_layers_horizontal {Metal3 Metal5}
+set ::pin_layers_vertical {Metal2 Metal4}
+
+# Routing
+set ::min_routing_layer Metal2
+set ::max_routing_layer TopMetal2
+
+# Placement
+set ::place_density 0.62
+
+# Scan
+# Chain i runs through the top's own flops into u_vote0's scan_in[i], and on
+# through the partitions to scan_out[i], as the RTL wires it.
+set ::scan_chains 8
+set ::scan_enable scan_en
+set ::scan_in_port scan_in
+set ::scan_out_port scan_out
+set ::scan_chain_end u_vote0
+set ::sync_first_stages {*.meta*}

@@ -1,0 +1,45 @@
+# rml_vote set-up
+
+set ::design rml_vote
+set ::sdc_file constraints/rml_vote_flow.sdc
+
+# Macros and hardened blocks
+set ::macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist}
+set ::abstracts {}
+
+# Outline
+# Rows of 3.78 um and sites of 0.48 um; margins bottom, top, left, right in um.
+set ::core_rows 350
+set ::core_sites 2118
+set ::core_margin {7.56 7.56 5.28 5.28}
+
+# Accumulator macros
+set ::bank_halo 10.0
+set ::bank_channel 120.96
+
+# Pins
+set ::pin_layer Metal4
+set ::pin_pitch 2.88
+set ::pin_group_gap 20.16
+
+# Power grid
+set ::rail_width 0.44
+set ::core_strap_width 2.2
+set ::core_strap_pitch 75.6
+set ::core_strap_offset 13.6
+set ::macro_strap_width 2.0
+set ::macro_strap_pitch 20.16
+
+# Routing
+set ::min_routing_layer Metal2
+set ::max_routing_layer TopMetal1
+
+# Placement
+set ::place_density 0.62
+
+# Scan
+set ::scan_chains 8
+set ::scan_enable scan_en
+set ::scan_in_port scan_in
+set ::scan_out_port scan_out
+set ::sync_first_stages {*sync*.meta*}
