@@ -7,7 +7,7 @@ module rml_clock_mux (
   output logic clk_out
 );
 
-  // the kit has no dedicated clock mux, so a plain mux2 is kept by name
+  // Use a plain mux2 cell, kept by name, because the kit has no clock mux.
   sg13g2_mux2_1 u_cell (
     .A0 (clk0),
     .A1 (clk1),

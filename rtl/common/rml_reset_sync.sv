@@ -21,7 +21,13 @@ module rml_reset_sync (
     end
   end
 
-  // hand the raw reset to the scan tester
-  assign rst_sync_n = test_mode ? rst_n : release_n;
+  // Bypass with a kept mux cell. A mux built of gates can pulse when its
+  // select and an input change together, which would glitch every clear.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (release_n),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_sync_n)
+  );
 
 endmodule

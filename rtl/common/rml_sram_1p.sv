@@ -10,7 +10,7 @@ module rml_sram_1p (
   output logic [63:0] rd_data
 );
 
-  // read when enable and not write, bit-masked write otherwise
+  // read, or write under the bit mask
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),

@@ -10,7 +10,7 @@ module rml_sram_2p (
   input  logic [31:0] wr_data
 );
 
-  // port A reads, port B writes whole words
+  // read on port A, write whole words on port B
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (rd_en),

@@ -11,6 +11,7 @@ module rml_sync #(
 
   logic meta;
 
+  // pass through two flops
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       meta <= RESET_VALUE;

@@ -21,7 +21,8 @@ module rml_vote (
   output logic [15:0] stat_candidates
 );
 
-  import rml_pkg::*;
+  import rml_pkg::BANKS;
+  import rml_pkg::PEAK_THRESHOLD_RESET;
 
   logic rst_sync_n;
 
@@ -74,7 +75,7 @@ module rml_vote (
   logic        send_eof;
   logic [27:0] send_data;
 
-  // reset synchronizer
+  // synchronize the reset
   rml_reset_sync u_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -82,7 +83,7 @@ module rml_vote (
     .rst_sync_n (rst_sync_n)
   );
 
-  // input port registers
+  // register the input ports
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       bc_valid_q <= 1'b0;
@@ -103,7 +104,7 @@ module rml_vote (
     bc_data_q <= bc_data;
   end
 
-  // links
+  // terminate both links
   rml_vote_link u_link (
     .clk         (clk),
     .rst_n       (rst_sync_n),
@@ -131,10 +132,11 @@ module rml_vote (
   assign cand_eof = send_eof;
   assign cand_data = send_data;
 
-  // rasterizer
+  // step the votes of each edge
   rml_raster u_raster (
     .clk        (clk),
     .rst_n      (rst_sync_n),
+    .scan_en    (scan_en),
     .part_id    (part_id_q),
     .msg_valid  (msg_valid),
     .msg_flush  (msg_flush),
@@ -153,10 +155,11 @@ module rml_vote (
     .drop_pulse (drop_pulse)
   );
 
-  // retire unit
+  // retire rows and test peaks
   rml_retire u_retire (
     .clk           (clk),
     .rst_n         (rst_sync_n),
+    .scan_en       (scan_en),
     .part_id       (part_id_q),
     .cfg_threshold (threshold_q),
     .win_req       (win_req),
@@ -178,9 +181,9 @@ module rml_vote (
     .cand_full     (cand_full)
   );
 
-  // The retire unit owns the bank queues for as long as the window request
-  // is up. The rasterizer queues nothing in that time, so the select needs
-  // no handshake of its own.
+  // Give the bank queues to the retire unit while the window request is up.
+  // Only the retire unit queues operations in that time, so the request
+  // serves as both the select and the operation kind.
   assign bank_op_kind = win_req;
   assign bank_op_valid = win_req ? retire_op_valid : raster_op_valid;
   assign bank_op_addr = win_req ? retire_op_addr : raster_op_addr;
@@ -188,7 +191,7 @@ module rml_vote (
   assign raster_op_ready = win_req ? '0 : bank_op_ready;
   assign retire_op_ready = win_req ? bank_op_ready : '0;
 
-  // accumulator banks
+  // count votes in four banks
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     rml_bank u_bank (
       .clk        (clk),
@@ -206,7 +209,7 @@ module rml_vote (
     );
   end
 
-  // status counters
+  // count drops and candidates
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       stat_dropped <= 16'd0;
@@ -217,7 +220,7 @@ module rml_vote (
     end
   end
 
-  // scan chains are stitched in layout
+  // leave scan chains to layout
   assign scan_out = 8'd0;
 
 endmodule
