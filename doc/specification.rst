@@ -220,8 +220,11 @@ Port A of the macro reads and port B writes.
 A count is written 4 cycles after its vote left the queue, within the limit
 of 5. The bench measures this at the macro pins as ``vote_loop_cycles``. The
 macro returns an undefined word when it reads a word at the same edge as it
-writes it, so the three operations ahead of an operation are compared by
-address and the newest match is forwarded.
+writes it. The word is therefore taken from the three pipeline slots ahead,
+counted in cycles with a valid bit for each, wherever their address matches,
+the newest match first, and from the macro only when none matches. An idle
+cycle between two operations to one word does not remove the hazard. A retire
+operation returns the word after this select and before its clear.
 
 Windows and retirement
 ----------------------
@@ -417,7 +420,11 @@ their own domain at each level. In test mode the synchronizers are bypassed.
 
 The rst_n length covers the pclk synchronizer and the two further pclk flops
 that carry the core-in-reset flag to the bridge, so the bridge always sees a
-reset that has been asserted.
+reset that has been asserted. The core's request synchronizer and its edge
+history both reset to 1, so a request held across a core reset of any length
+is never taken for a new one. With the synchronizer reset to 0, a request
+held across a reset shorter than one pclk cycle would be performed after the
+bridge had ended the access with PSLVERR.
 
 Registers
 ---------

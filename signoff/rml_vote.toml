@@ -13,13 +13,11 @@ model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rml_vote.sdc"]
-vars = { MODE = "func" }
+sdc = ["constraints/rml_vote_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/rml_vote.sdc"]
-vars = { MODE = "shift" }
+sdc = ["constraints/rml_vote_shift.sdc"]
 
 # the reset pin is asynchronous to clk and reaches the flops only through the level's own reset synchronizer
 [[crossing]]

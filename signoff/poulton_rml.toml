@@ -1,0 +1,44 @@
+# poulton_rml: the top, with four placed copies of rml_vote
+include = "signoff/poulton_rml.limits.toml"
+design = "designs/poulton_rml.json"
+
+[files]
+synth = "build/poulton_rml/1_synth.v"
+def = "build/poulton_rml/6_final.def"
+gds = "build/poulton_rml/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+
+[[macro]]
+name = "rml_vote"
+lef = "build/rml_vote/rml_vote.lef"
+gds = "build/rml_vote/6_final.gds"
+lib = { slow = "build/rml_vote/rml_vote_slow.lib", typical = "build/rml_vote/rml_vote_typ.lib", fast = "build/rml_vote/rml_vote_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/poulton_rml_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/poulton_rml_shift.sdc"]
+
+# the reset pins are asynchronous to their clocks and reach the flops only through each level's reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset inputs, released through their own domain's reset synchronizers"
+
+# scan chains and their ports are added in layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after the floorplan"
