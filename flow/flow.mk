@@ -118,6 +118,8 @@ build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_typ.lib build/$(1)/
 endef
 $(foreach block,$(BLOCKS),$(eval $(call block_targets,$(block))))
 
+include flow/lib/backend.mk
+
 # What CI runs of the flow
 .PHONY: flow-ci
 flow-ci: rml_vote_place_global rml_vote_check_floorplan rml_vote_eqcheck_place

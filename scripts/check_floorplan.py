@@ -45,6 +45,7 @@ ROW_HEIGHT = 3.78
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 SCAN_MASTERS = re.compile(r"^sg13g2_sdf")
 BUFFER_MASTERS = re.compile(r"^sg13g2_(buf|dlygate)")
+INVERTER_MASTERS = re.compile(r"^sg13g2_inv_")
 
 
 class Report:
@@ -250,35 +251,65 @@ def check_layers(report, layout, config, top_layer):
     report.item(not above, "layers used", f"nothing above {top_layer}" if not above else f"shapes on {above}")
 
 
+def next_hop(layout, net, index, in_port, out_port, boxes):
+    """The scan cell that a chain's net feeds, through buffers and inverter pairs that repair added."""
+    frontier = [(net, 0)]
+    seen = {net}
+    while frontier:
+        following = []
+        for current, inversions in frontier:
+            for inst, pin in layout.nets.get(current, []):
+                master = layout.components.get(inst, {}).get("master", "")
+                if inversions % 2 == 0 and pin == "SCD" and SCAN_MASTERS.match(master):
+                    return inst, layout.net_of.get((inst, "Q"))
+                if inversions % 2 == 0 and master in boxes and pin == f"{in_port}[{index}]":
+                    return inst, layout.net_of.get((inst, f"{out_port}[{index}]"))
+                if pin == "A" and (BUFFER_MASTERS.match(master) or INVERTER_MASTERS.match(master)):
+                    output = layout.net_of.get((inst, "X" if BUFFER_MASTERS.match(master) else "Y"))
+                    if output and output not in seen:
+                        seen.add(output)
+                        following.append((output, inversions + bool(INVERTER_MASTERS.match(master))))
+        frontier = following
+    return None, None
+
+
+def ends_at(layout, net, end):
+    """Whether the net reaches the chain's end, through buffers and inverter pairs."""
+    frontier = [(net, 0)]
+    seen = {net}
+    while frontier:
+        following = []
+        for current, inversions in frontier:
+            if current == end and inversions % 2 == 0:
+                return True
+            for inst, pin in layout.nets.get(current, []):
+                master = layout.components.get(inst, {}).get("master", "")
+                if pin == "A" and (BUFFER_MASTERS.match(master) or INVERTER_MASTERS.match(master)):
+                    output = layout.net_of.get((inst, "X" if BUFFER_MASTERS.match(master) else "Y"))
+                    if output and output not in seen:
+                        seen.add(output)
+                        following.append((output, inversions + bool(INVERTER_MASTERS.match(master))))
+        frontier = following
+    return False
+
+
 def trace_chains(layout, count, in_port, out_port, boxes):
     """Follow each chain from its scan input to its scan output."""
     chains = []
     for index in range(count):
-        start = layout.net_of.get(("PIN", f"{in_port}[{index}]"))
+        net = layout.net_of.get(("PIN", f"{in_port}[{index}]"))
         end = layout.net_of.get(("PIN", f"{out_port}[{index}]"))
         order = []
-        net = start
-        seen = set()
-        while net and net != end and net not in seen:
-            seen.add(net)
-            step = None
-            for inst, pin in layout.nets.get(net, []):
-                master = layout.components.get(inst, {}).get("master", "")
-                if pin == "SCD" and SCAN_MASTERS.match(master):
-                    step = (inst, layout.net_of.get((inst, "Q")))
-                elif master in boxes and pin == f"{in_port}[{index}]":
-                    step = (inst, layout.net_of.get((inst, f"{out_port}[{index}]")))
-                if step:
-                    order.append(step[0])
-                    step = step[1]
-                    break
-            # A buffer that repair put on the chain passes it on
-            for inst, pin in layout.nets.get(net, []) if step is None else []:
-                if pin == "A" and BUFFER_MASTERS.match(layout.components.get(inst, {}).get("master", "")):
-                    step = layout.net_of.get((inst, "X"))
-                    break
-            net = step
-        chains.append((order, net is not None and net == end))
+        done = False
+        while net and len(order) <= len(layout.components):
+            if ends_at(layout, net, end):
+                done = True
+                break
+            inst, net = next_hop(layout, net, index, in_port, out_port, boxes)
+            if inst is None or inst in order:
+                break
+            order.append(inst)
+        chains.append((order, done))
     return chains
 
 

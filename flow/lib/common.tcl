@@ -60,6 +60,24 @@ proc flow_load {stage} {
     flow_dont_use
 }
 
+# Open a saved stage with the slow and fast corners
+proc flow_load_corners {stage} {
+    define_corners slow fast
+    flow_read_lef
+    foreach corner {slow fast} {
+        read_liberty -corner $corner $::platform/lib/sg13g2_stdcell_[dict get $::corner_names $corner].lib
+        foreach master $::macro_masters {
+            read_liberty -corner $corner $::platform/lib/${master}_[dict get $::macro_corner_names $corner].lib
+        }
+        foreach name $::abstracts {
+            read_liberty -corner $corner build/$name/${name}_$corner.lib
+        }
+    }
+    read_db $::results/$stage.odb
+    flow_read_sdc
+    flow_dont_use
+}
+
 # Save a stage as a database and as DEF
 proc flow_save {stage} {
     write_db $::results/$stage.odb
@@ -95,14 +113,19 @@ proc flow_compare_names {a b} {
 
 # Count cells, with and without buffers and ties
 proc flow_report_cells {} {
-    set counts {all 0 buffers 0 ties 0 flops 0 macros 0}
+    set counts {all 0 buffers 0 ties 0 flops 0 macros 0 diodes 0}
     set area 0.0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+            continue
+        }
         dict incr counts all
         if {[$master isBlock]} {
             dict incr counts macros
+        } elseif {[regexp {^sg13g2_antenna} $name]} {
+            dict incr counts diodes
         } elseif {[regexp {^sg13g2_(buf|dlygate)} $name]} {
             dict incr counts buffers
         } elseif {[regexp {^sg13g2_tie} $name]} {
@@ -113,10 +136,11 @@ proc flow_report_cells {} {
         set area [expr {$area + [$master getWidth] * [$master getHeight]}]
     }
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set logic [expr {[dict get $counts all] - [dict get $counts buffers] - [dict get $counts ties] - [dict get $counts macros]}]
-    puts "cells: [dict get $counts all] in all, $logic without buffers, ties and macros\
-        ([dict get $counts buffers] buffers, [dict get $counts ties] ties, [dict get $counts flops] flops,\
-        [dict get $counts macros] macros), area [format %.0f [expr {$area / $dbu / $dbu}]] um2"
+    set logic [expr {[dict get $counts all] - [dict get $counts buffers] - [dict get $counts ties]
+        - [dict get $counts macros] - [dict get $counts diodes]}]
+    puts "cells: [dict get $counts all] in all without fill, $logic without buffers, ties, diodes and macros\
+        ([dict get $counts buffers] buffers, [dict get $counts ties] ties, [dict get $counts diodes] diodes,\
+        [dict get $counts flops] flops, [dict get $counts macros] macros), area [format %.0f [expr {$area / $dbu / $dbu}]] um2"
 }
 
 # List the worst setup paths by start and end point
@@ -142,6 +166,8 @@ proc flow_report_timing {file} {
         report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout}
         report_tns
         report_wns
+        report_worst_slack -max
+        report_worst_slack -min
         report_check_types -max_slew -max_capacitance -max_fanout -violators
         report_design_area
     }
@@ -150,3 +176,6 @@ proc flow_report_timing {file} {
     puts $channel $text
     close $channel
 }
+
+# Commands of the layout tool that OpenROAD lacks
+source tools/layout_hooks.tcl

@@ -13,8 +13,10 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
-# Report timing at the slow corner
+# Report timing at the slow corner, as layout sees it and in the functional mode
 estimate_parasitics -placement
 flow_report_timing $::results/3_2_place_dp.timing.rpt
+set_case_analysis 0 [get_ports $::scan_enable]
+flow_report_timing $::results/3_2_place_dp.func.rpt
 
 flow_save 3_2_place_dp

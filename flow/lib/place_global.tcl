@@ -3,6 +3,10 @@
 source flow/lib/common.tcl
 flow_load 2_2_scan
 
+# Give every tie load its own cell
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+
 # Place the cells around the fixed macros
 set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 global_placement -timing_driven -density $::place_density

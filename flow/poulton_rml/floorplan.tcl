@@ -93,6 +93,51 @@ foreach inst [concat $partitions $stores] {
 # Cut the rows under the macros and their keep-outs
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
+# Place the store's read registers under their macro pins
+# The macro's clock to output takes 6.5 ns of the period at the slow corner, and
+# each output may drive only 64 fF, so its register stands in the first two rows
+# outside the keep-out, beside the pin. Neighbouring bits alternate between the
+# two rows, which leaves room for the scan twin of every register.
+set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+foreach inst $stores {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set edge [expr {floor(([$box yMin] / double($dbu) - $halo_y - $core_y) / $row_height + 1e-6)}]
+    set register_rows [list [expr {$edge - 1}] [expr {$edge - 2}]]
+  } else {
+    set edge [expr {ceil(([$box yMax] / double($dbu) + $halo_y - $core_y) / $row_height - 1e-6)}]
+    set register_rows [list $edge [expr {$edge + 1}]]
+  }
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend outputs [list [expr {[[$iterm getBBox] xCenter] / double($dbu)}] $iterm]
+    }
+  }
+  set count 0
+  foreach entry [lsort -real -index 0 $outputs] {
+    lassign $entry pin_x iterm
+    set register ""
+    foreach sink [[$iterm getNet] getITerms] {
+      if {[$sink isInputSignal] && [[$sink getMTerm] getName] eq "D"} { set register [$sink getInst] }
+    }
+    if {$register eq ""} {
+      puts "floorplan: [$inst getName]/[[$iterm getMTerm] getName] drives no register directly"
+      continue
+    }
+    set width [expr {[[$register getMaster] getWidth] / double($dbu)}]
+    set x [expr {floor(($pin_x - $width / 2.0) / $site_width) * $site_width}]
+    set y [expr {$core_y + [lindex $register_rows [expr {$count % 2}]] * $row_height}]
+    set row_orient N
+    foreach row [$block getRows] {
+      if {abs([lindex [$row getOrigin] 1] / double($dbu) - $y) < 1e-3} { set row_orient [$row getOrient] }
+    }
+    place_inst -name [$register getName] -location [list $x $y] -orientation $row_orient -status FIRM
+    incr count
+  }
+  puts "floorplan: $count read registers placed beside [$inst getName]"
+}
+
 # Keep logic out of the channels between the partitions
 # They carry the APB and test wires, and their grid is sparse. A soft blockage still
 # takes the repeaters that those wires need.

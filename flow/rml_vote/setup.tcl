@@ -9,8 +9,8 @@ set ::abstracts {}
 
 # Outline
 # Rows of 3.78 um and sites of 0.48 um; margins bottom, top, left, right in um.
-set ::core_rows 350
-set ::core_sites 2118
+set ::core_rows 365
+set ::core_sites 2214
 set ::core_margin {7.56 7.56 5.28 5.28}
 
 # Accumulator macros

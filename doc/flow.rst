@@ -1,0 +1,127 @@
+Layout flow
+===========
+
+Back-end stages
+---------------
+
+After detailed placement, each level goes through the clock tree, routing,
+an ECO and the final stage, and its DEF is then streamed to GDS. Every stage
+starts from the database that the one before it saved, writes its own
+``.odb``, ``.def``, ``.v`` and ``.log`` in ``build/BLOCK/``, and runs again
+only when the content of one of its inputs changes. The tools that run each
+step are listed in ``tools/README.rst``.
+
+.. table:: Back-end stages
+
+   ============== ======================== ==================================================
+   stage          script                   result
+   ============== ======================== ==================================================
+   4_cts          ``flow/lib/cts.tcl``     clock tree, port budgets from the tree, setup and
+                                           hold repair at the slow and fast corners
+   5_1_grt        ``flow/lib/route.tcl``   boundary diodes, global route, repair on the
+                                           global routes, antenna repair
+   5_route        ``flow/lib/route.tcl``   fill, detailed route, antenna rounds
+   5_eco          ``flow/lib/eco.tcl``     the level's own edits from ``flow/BLOCK/eco.tcl``
+   6_final        ``flow/lib/finish.tcl``  final database and DEF, SPEF, reports at slow
+                                           and fast
+   6_final.gds    ``flow/lib/gds.py``      DEF streamed with the cell, SRAM and block GDS
+   ============== ======================== ==================================================
+
+You run a stage, and everything that it needs, with its make target, for
+example ``make -f flow/flow.mk THREADS=8 rml_vote_gds``. The targets are
+``BLOCK_cts``, ``BLOCK_route``, ``BLOCK_eco``, ``BLOCK_final``,
+``BLOCK_gds``, ``BLOCK_routed_abstract`` and ``BLOCK_routed_picture``.
+
+Clock tree
+----------
+
+The tree is built from the settings in ``flow/BLOCK/clock.tcl``. The kit's
+Liberty limits every output to a fanout of 8, clock buffers included, so no
+leaf cluster holds more than 8 sinks. The tree may not trade skew for slack:
+its skew bound covers the tree and a reserve for routing.
+
+.. table:: rml_vote clock settings
+
+   ======================== ========= ===================================================
+   setting                  value     reason
+   ======================== ========= ===================================================
+   clock_cluster_size       8         fanout limit of the kit
+   clock_cluster_diameter   60 um     short leaf nets inside a bank's pipeline channel
+   clock_buffer_distance    160 um    at least 40 rows (151.2 um), as the builder requires
+   clock_max_skew           0.3 ns    port registers within 300 ps of the mean arrival
+   setup_margin             0.1 ns    kept in hand for global routing
+   hold_margin              0.1 ns    SRAM data and mask inputs after extraction
+   ======================== ========= ===================================================
+
+The clock limit of the specification is 0.7 ns of skew over every register
+and macro clock pin. A bound of 0.3 ns on the tree leaves the rest for the
+SRAMs, which are clocked a little early for their hold, and for on-chip
+variation.
+
+Once the tree stands, the stage sets ``::clock_tree_built`` and reads the SDC
+again, so that the port budgets count from the mean clock arrival of the
+registers. It then repairs setup and hold with both corners loaded and
+legalizes the new cells. A clock gate that drives its flops without a buffer
+gets one. The stage fails if any net of the scan enable's buffer tree drives
+more than 8 loads.
+
+Routing
+-------
+
+A level that the top places as a block gets a diode (``sg13g2_antennanp``)
+beside each input pin and beside each gate that an input drives, because the
+top sees the block through an abstract that carries no antenna values. You
+turn this on with ``::boundary_antennas`` in ``flow/BLOCK/clock.tcl``.
+
+Global routing keeps 65% of Metal2 and 50% of Metal3 free for pin access, and
+15% of the layers above. The stage saves ``5_1_grt`` and stops when global
+routing overflows, or when setup misses by more than 0.1 ns at the slow
+corner, since detailed routing is the long step. Before it stops you get the
+congestion report (``5_1_grt.congestion.rpt``) and the worst paths
+(``5_1_grt.timing.rpt``). Otherwise the rows are filled, without decap
+cells, whose Metal1 breaks the kit's M1.b rule, and the design is routed in
+detail. Up to three rounds of antenna repair and routing follow.
+
+ECO
+---
+
+``flow/BLOCK/eco.tcl`` holds the edits that mend the last violations on the
+routed database. Every placed cell is locked while they run, so only new and
+resized cells move. The nets whose pins changed or moved lose their wires and
+are routed again, and the rows are filled anew. When sign-off's parasitics
+are at hand, set ``SIGNOFF_PARASITICS`` to their folder, and the edits are
+timed on them instead of on the flow's own extraction.
+
+.. table:: rml_vote ECO edits
+
+   ========================================= ================================================
+   edit                                      reason
+   ========================================= ================================================
+   a buffer on each output port that shares  sign-off wants a buffer between a port and logic
+   its net with logic (scan_out[5] to [7])
+   a delay cell on rst_n into the reset      removal in shift mode, which the functional
+   synchronizer's two flops                  constraints of the flow do not time
+   hold padding to 0.05 ns                   hold on extracted wires
+   ========================================= ================================================
+
+A level without ``flow/BLOCK/eco.tcl`` goes from ``5_route`` straight to the
+final stage.
+
+Final database and GDS
+----------------------
+
+The final stage writes ``6_final.odb`` and ``6_final.def`` before it extracts
+the wires, because extraction drops the router's patches. It then writes
+``6_final.spef`` and a report for each corner (``6_final.slow.rpt``,
+``6_final.fast.rpt``) with the clock latency and skew, the worst setup and
+hold paths and the limit violations.
+
+The GDS is streamed by KLayout. Every cell takes its layout from the kit's
+cell GDS, the SRAM GDS or the GDS of a hardened block, and the stream fails
+on a cell without a layout, except the SRAMs' empty placeholder cells, and on
+a pin without its shape and label. The check for the withdrawn SRAM then
+reads the result.
+
+The routed abstract (``rml_vote.lef`` and ``rml_vote_slow.lib``,
+``_typ.lib``, ``_fast.lib``) is written from ``6_final.odb`` one corner to a
+session, and replaces the placed one.

@@ -1,0 +1,234 @@
+Sign-off scripts
+================
+
+The sign-off command judges each level on its own: the partition with its
+macros, and the top with the partition as a hardened block timed by its
+Liberty view. The targets that span both levels, and a few that the command
+does not measure, are held by the project's own scripts in ``scripts/``.
+``make signoff`` runs them after the command has passed at both levels, and
+the design is signed off only when they pass too. A miss stands in
+``signoff/pending`` under the script's name until it is mended.
+
+Every script prints its progress as it runs and ends with one line that
+starts with ``PASS`` or ``FAIL`` and gives the figure that was judged. It
+exits with 0 when every target is met, 1 on a miss and 2 when it cannot run.
+A missing or unreadable input, a tool that stops, and a line that cannot be
+parsed all count as a failure to run, never as a pass.
+
+.. table:: Scripts and the targets that they hold
+
+   ========================== ============================================== ===================================
+   script                     target                                         limit
+   ========================== ============================================== ===================================
+   ``flat_timing.tcl``        setup and hold slack of both levels flat, in   no negative slack
+                              ``func`` and ``shift``, at the slow corner
+                              with maximum RC and the fast one with minimum
+                              RC
+   ``clock_tree_check.tcl``   insertion delay of ``clk`` from its port, and  5.1 ns and 0.7 ns
+                              skew, over every register and macro clock pin
+                              of both levels, at each corner
+   ``ir_em_check.py``         static IR drop of the partition and the top    3% of the supply, and the
+                              added up on each rail, and DC current density  technology LEF's DC limits
+                              of every supply segment and via
+   ``scan_shift_sim.sh``      a shift through all 8 chains of each level     every flop on one chain
+   ``xcheck_sim.sh``          no control output unknown after reset, in a    none unknown
+                              four-state simulation of each level
+   ``check_outline.py``       outlines, the partition's starting             1.3:1 and 1.4:1 within 1%, 54%
+                              utilization, and plain channels between        within 2 points, 60 um
+                              partitions
+   ========================== ============================================== ===================================
+
+The limits are the specification's: the clock targets from "Clocks, resets
+and test" (section Clock tree), the IR budget and the channels from "Top
+floorplan", and the scan structure from "Clocks, resets and test" (section
+Scan).
+
+Inputs
+------
+
+The scripts read what the flow and the sign-off runs leave in ``build/``. By
+default they take the sign-off runs' own exports, so that they judge exactly
+the layout that the command passed.
+
+.. table:: Default inputs
+
+   ===================================================== ==========================================
+   file                                                  used by
+   ===================================================== ==========================================
+   ``build/signoff/LEVEL/layout/final.v``                flat timing, clock tree, scan shift
+   ``build/signoff/LEVEL/parasitics/CORNER.spef``        flat timing, clock tree
+   ``build/signoff/LEVEL/layout/final.def``              current density
+   ``build/signoff/LEVEL/ir/NET.voltage.csv``,           IR drop and current density
+   ``NET.current.csv``
+   ``constraints/poulton_rml_MODE.sdc``                  flat timing, clock tree
+   ``build/rml_vote/2_1_floorplan.def``                  starting utilization
+   ``build/rml_vote/6_final.def``,                       outlines and channels
+   ``build/poulton_rml/6_final.def``
+   ``build/platform/``                                   Liberty, LEF and cell models of the kit
+   ===================================================== ==========================================
+
+LEVEL is ``rml_vote`` or ``poulton_rml``, CORNER is ``slow_1p08V_125C`` or
+``fast_1p32V_m40C``, and NET is each supply net that the ir check analysed.
+
+Flat timing
+-----------
+
+``flat_timing.tcl`` reads the final netlists of both levels, links the top
+with the partition as a module, and reads the top's SPEF and the partition's
+SPEF once for each of ``u_vote0`` to ``u_vote3`` (``read_spef -path``). It
+then sources the top's SDC of the mode with the clock tree built, propagates
+the clocks and reports setup and hold WNS and TNS. Each mode and corner runs
+in a session of its own, as in sign-off, because several corners in one
+session mix their latencies on generated clocks.
+
+.. code-block:: sh
+
+   tclsh scripts/flat_timing.tcl
+   MODES=func CORNERS=slow tclsh scripts/flat_timing.tcl
+
+You can start it from ``tclsh``, ``sta`` or ``openroad``. The sessions
+always run in ``sta`` (``TIMER`` names another), because its hierarchical
+network joins the parasitics of the two levels at the partition's pins. A
+session fails when a loaded driver has no parasitics or when a net is
+annotated on one side of a partition pin only, since the slack would then be
+optimistic. Each session prints the five worst endpoints of each check and
+the full worst path of a check that misses.
+
+Every input can be set from the environment: ``PARTITION_NETLIST``,
+``TOP_NETLIST``, ``PARTITION_SPEF`` and ``TOP_SPEF`` (the word ``CORNER`` in
+the path is replaced by the corner's name), ``SDC`` (the word ``MODE`` is
+replaced by the mode), ``MODES``, ``CORNERS`` (``slow``, ``typ`` and
+``fast``) and ``PLATFORM_DIR``. ``IDEAL_CLOCKS=1`` keeps the clocks ideal,
+which lets you try the script on a placed layout with estimated parasitics.
+
+Clock tree
+----------
+
+``clock_tree_check.tcl`` loads the design as flat timing does, in mode
+``func``, and measures the arrival of the rising edge of ``clk`` at every
+register and macro clock pin that it reaches, in both levels. Clock gates are
+not sinks. The OCV derates are removed for this measurement, so the figures
+are the tree's own delays at the corner. The insertion delay is the latest
+arrival, and the skew is the latest less the earliest. It runs each corner in
+its own session and takes the same environment settings, with ``CLOCK`` and
+``MODE`` in addition.
+
+.. code-block:: sh
+
+   tclsh scripts/clock_tree_check.tcl
+
+IR drop and current density
+---------------------------
+
+``ir_em_check.py`` reads the voltage files that the sign-off's ir check wrote
+for each level. For each rail it takes the drop inside the partition and adds
+the top's drop at the partitions' pins (its rows for ``u_vote*``), and
+compares the larger of that sum and the top's own worst drop with 3% of the
+supply. Where the top's file has no row for a partition, the top's worst drop
+is added instead. The supply is 1.2 V, the typical corner at which sign-off
+measures power (``--supply`` changes it).
+
+The current files give the current of every resistor of the solver's grid
+model. Each segment on one layer is matched to the widest supply wire or pin
+of the DEF that holds it, and its current over that width is compared with the
+layer's ``DCCURRENTDENSITY AVERAGE`` from the technology LEF, in mA/um. Each
+segment between two layers is matched to the via there, and its current
+divided by the number of cuts is compared with the cut layer's value, in mA a
+cut, as the kit's process specification states these figures (section
+Maximum Current Densities). Segments inside a cell, a macro or a block, which
+the solver adds along their own pins, are left to those views and counted. A
+segment that carries current and lies on no wire fails the check.
+
+.. code-block:: sh
+
+   python3 scripts/ir_em_check.py
+   python3 scripts/ir_em_check.py --partition-run build/signoff/rml_vote --top-run build/signoff/poulton_rml
+
+Scan shift
+----------
+
+``scan_shift_sim.sh`` simulates each level's final netlist in Verilator with
+cell models written from the kit's typical Liberty, the testbench's own model
+of the clock gate cell, and the memory models of ``tb/models``. The bench
+holds ``test_mode`` and ``scan_en`` high and ``rst_n`` inactive, starts from a
+random state, and drives a random pattern into each of the 8 scan inputs for
+longer than the longest possible chain. Each scan output must repeat its
+input exactly one chain length later. The check passes when all 8 chains
+shift and their lengths add up to the number of flops in the netlist, so that
+every flop is on exactly one chain. At the top the count includes the four
+copies of the partition, whose chains continue the top's.
+
+.. code-block:: sh
+
+   scripts/scan_shift_sim.sh
+   scripts/scan_shift_sim.sh --level rml_vote --netlist rml_vote=build/rml_vote/3_2_place_dp.v
+
+Four-state reset check
+----------------------
+
+``xcheck_sim.sh`` runs a short bench of each level in the four-state
+simulator, from the RTL or from netlists given with ``--netlist`` (with the
+kit's cell models and without timing). Registers and memories start unknown.
+The bench asserts the resets for longer than their minimum, releases them and
+checks every control output at every clock edge from the second cycle of reset
+on.
+
+.. table:: Control outputs checked
+
+   ============== ====================================================================
+   level          outputs
+   ============== ====================================================================
+   rml_vote       bc_credit, cand_valid, cand_eof
+   poulton_rml    edge_ready, mark_valid, pready, pslverr, and the three of each partition
+   ============== ====================================================================
+
+The partition's bench waits for the 8 broadcast credits of the clear sweep,
+sends one flush and returns a credit for each candidate message, and expects
+9 credits and one end-of-frame. The top's bench waits for ``edge_ready``,
+reads ``ID`` and writes ``CTRL.FLUSH`` over APB. A bench whose traffic does not
+complete fails as well. The simulator's command comes from the tools' make
+include (``SIM4_RUN``).
+
+.. code-block:: sh
+
+   scripts/xcheck_sim.sh
+   scripts/xcheck_sim.sh --level poulton_rml \
+       --netlist poulton_rml=build/poulton_rml/1_synth.v,build/rml_vote/1_synth.v
+
+Outlines and channels
+---------------------
+
+``check_outline.py`` reads the partition's floorplan DEF for its starting
+utilization (cells and macros over the rows' area, fill and decap left out),
+and the final DEFs of both levels for the outlines. It measures the gap
+between each pair of partitions that stand side by side, which is the plain
+channel between the columns. The band between the partition rows holds the
+top's logic and is reported, not judged. The placed CI check holds the same
+targets earlier in the flow.
+
+.. code-block:: sh
+
+   python3 scripts/check_outline.py
+
+Testing the scripts
+-------------------
+
+``tests/run_script_tests.sh`` runs every script on small inputs of its own in
+``tests/cases/``. Each has one input that must pass and one that must fail,
+and a missing input that must fail to run. It ends with ``N passed, N
+failed``. ``scan_shift_sim.sh`` and ``xcheck_sim.sh`` also take
+``--self-test``, which runs their negative test alone.
+
+.. table:: Cases
+
+   ==================== ============================================================================
+   folder               bad input
+   ==================== ============================================================================
+   check_outline        a top of 1.3:1 with an 80 um channel between two partitions
+   ir_em_check          a top whose drop at the partition adds up to 3.13%, and a rail and a via
+                        over their DC limits
+   flat_timing          a partition SPEF with a 9 pF net between two registers, in every copy
+   clock_tree_check     a partition SPEF with a 4 pF clock net, which puts its registers 5 ns late
+   scan_shift_sim       a partition whose chain 3 skips its first flop
+   xcheck_sim           a partition whose candidate valid comes from a register without reset
+   ==================== ============================================================================

@@ -1,0 +1,107 @@
+# Clock tree stage
+
+source flow/lib/common.tcl
+source flow/$::block/clock.tcl
+flow_load_corners 3_2_place_dp
+set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
+estimate_parasitics -placement
+
+# Build the tree
+# Liberty limits every output to a fanout of 8, clock cells too, so no leaf
+# cluster may hold more, and the root's way from the pin gets buffers.
+clock_tree_synthesis \
+    -sink_clustering_size $::clock_cluster_size \
+    -sink_clustering_max_diameter $::clock_cluster_diameter \
+    -distance_between_buffers $::clock_buffer_distance \
+    -root_buf $::clock_root_buffer \
+    -buf_list $::clock_buffers \
+    {*}[tool_clock_tree_options $::clock_max_skew]
+
+# Give each clock gate that drives its flops directly a buffer
+# The tree builder leaves a gated clock of a few sinks unbuffered, and such a
+# branch counts as a clock without a tree at sign-off.
+set layout [ord::get_db_block]
+foreach inst [$layout getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)} [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 1
+        }
+    }
+    if {!$buffered} {
+        insert_buffer -net [$net getName] -buffer_cell $::clock_root_buffer \
+            -buffer_name [$inst getName]_clkbuf -net_name [$inst getName]_gclk
+        puts "cts: buffered [$net getName]"
+    }
+}
+
+# Time the ports from the tree
+set ::clock_tree_built 1
+flow_read_sdc
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+report_clock_skew -hold
+
+# Report timing at both corners
+proc report_corners {step} {
+    foreach corner {slow fast} {
+        puts [format "%s %s: setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $step $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+}
+report_corners "cts: tree"
+
+# Repair setup and hold at both corners
+repair_timing -setup -setup_margin $::setup_margin
+repair_timing -hold -setup_margin $::setup_margin -hold_margin $::hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_corners "cts: repaired"
+
+# Check the scan enable's buffer tree
+# The functional mode holds scan_en, so only the flow's own constraints let
+# repair buffer it, and a net of more loads than the fanout limit stops shift.
+proc fanout_of {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+set pending [list [[$layout findBTerm $::scan_enable] getNet]]
+set buffers 0
+set widest 0
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set widest [expr {max($widest, [fanout_of $net])}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            incr buffers
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+}
+puts "cts: $::scan_enable tree of $buffers buffers, widest fanout $widest"
+if {$widest > 8} {
+    puts "cts: $::scan_enable drives more than 8 loads from one net"
+    exit 1
+}
+
+flow_report_cells
+flow_report_timing $::results/4_cts.timing.rpt
+flow_save 4_cts

@@ -1,0 +1,107 @@
+# ECO stage on the routed database
+
+source flow/lib/common.tcl
+source flow/$::block/clock.tcl
+set ::clock_tree_built 1
+flow_load_corners 5_route
+set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
+set layout [ord::get_db_block]
+set diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+proc report_corners {step} {
+    foreach corner {slow fast} {
+        puts [format "%s %s: setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $step $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+}
+
+# Time the routed wires
+# Sign-off's own parasitics are read where a run has left them, since the
+# flow's extraction reads each net a little differently.
+if {[info exists ::env(SIGNOFF_PARASITICS)]} {
+    foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+        read_spef -corner $corner $::env(SIGNOFF_PARASITICS)/$name.spef
+    }
+} else {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::results/5_eco.before.spef
+    read_spef $::results/5_eco.before.spef
+}
+report_corners "eco: before"
+
+# Note each net's pins and their places
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]
+    }
+    return [lsort $pins]
+}
+remove_fillers
+set before {}
+foreach net [$layout getNets] {
+    if {![$net isSpecial]} {
+        dict set before [$net getName] [net_pins $net]
+    }
+}
+
+# Hold every cell in place but those that the edits add or resize
+set held {}
+foreach inst [$layout getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+
+# Apply the level's edits
+global_route -start_incremental
+source flow/$::block/eco.tcl
+foreach inst $held {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+check_placement -verbose
+
+# Take the wires off every net whose pins changed or moved
+set rewired 0
+foreach net [$layout getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rewired
+    }
+}
+puts "eco: $rewired nets to route again"
+global_route -end_incremental
+
+# Route again, with the antenna repairs that long new wires need
+set violations $::results/5_eco.drc.rpt
+set antennas 1
+for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+    repair_antennas $diode
+    detailed_placement
+    detailed_route -output_drc $violations -bottom_routing_layer $::min_routing_layer \
+        -top_routing_layer $::max_routing_layer -verbose 1
+    set antennas [check_antennas -report_file $::results/5_eco.antenna.rpt]
+}
+puts "eco: $antennas antenna violations"
+filler_placement $fill_cells
+flow_global_connect
+check_placement -verbose
+flow_save 5_eco
+
+# Report on the new wires
+extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+write_spef $::results/5_eco.spef
+read_spef $::results/5_eco.spef
+report_corners "eco: after"

@@ -1,0 +1,38 @@
+# Final stage
+
+source flow/lib/common.tcl
+set ::clock_tree_built 1
+set stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "5_route"}]
+flow_load_corners $stage
+check_placement -verbose
+
+# Save the database and DEF before extraction, which drops the router's patches
+flow_save 6_final
+
+# Extract the wires
+extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+write_spef $::results/6_final.spef
+read_spef $::results/6_final.spef
+
+# Report each corner
+foreach corner {slow fast} {
+    set report $::results/6_final.$corner.rpt
+    with_output_to_variable text {
+        puts "corner $corner"
+        report_clock_latency -corner $corner
+        report_clock_skew -corner $corner
+        report_clock_skew -hold -corner $corner
+        report_checks -corner $corner -path_delay max -group_path_count 5 -format end
+        report_checks -corner $corner -path_delay max -fields {slew capacitance fanout}
+        report_checks -corner $corner -path_delay min -group_path_count 5 -format end
+        report_checks -corner $corner -path_delay min -fields {slew capacitance fanout}
+        report_check_types -corner $corner -max_slew -max_capacitance -max_fanout -violators
+    }
+    set channel [open $report w]
+    puts $channel $text
+    close $channel
+    puts [format "final %s: setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+flow_report_cells

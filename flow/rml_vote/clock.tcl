@@ -1,0 +1,27 @@
+# rml_vote clock tree and repair settings
+
+# Tree
+# The sinks are the flops and the four macros' clock pins. A cluster
+# diameter of 60 um keeps each leaf net short inside the rows of a bank's
+# pipeline channel.
+set ::clock_cluster_size 8
+set ::clock_cluster_diameter 60
+set ::clock_buffer_distance 160
+set ::clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set ::clock_root_buffer sg13g2_buf_16
+
+# Skew bound, tree and routing reserve together
+# Port registers must stay within 300 ps of the mean arrival, so the tree may
+# not trade skew for slack beyond that.
+set ::clock_max_skew 0.3
+
+# Repair margins
+# The macros' data and mask inputs take up to 1.2 ns of hold at the slow
+# corner, and a smaller margin left them short after extraction.
+set ::setup_margin 0.1
+set ::hold_margin 0.1
+
+# Routing
+# The top places this level as a block, whose abstract carries no antenna
+# values, so its inputs get diodes at the boundary.
+set ::boundary_antennas 1
