@@ -91,7 +91,10 @@ always run in ``sta`` (``TIMER`` names another), because its hierarchical
 network joins the parasitics of the two levels at the partition's pins. A
 session fails when a loaded driver has no parasitics or when a net is
 annotated on one side of a partition pin only, since the slack would then be
-optimistic. Each session prints the five worst endpoints of each check and
+optimistic. The one exception is a partition net that reaches two of its
+ports (a chain's last flop that also drives a functional output). The timer
+cannot join such a net at its second port, so the session lists these drivers
+in a note instead. Each session prints the five worst endpoints of each check and
 the full worst path of a check that misses.
 
 Every input can be set from the environment: ``PARTITION_NETLIST``,
@@ -107,7 +110,8 @@ Clock tree
 ``clock_tree_check.tcl`` loads the design as flat timing does, in mode
 ``func``, and measures the arrival of the rising edge of ``clk`` at every
 register and macro clock pin that it reaches, in both levels. Clock gates are
-not sinks. The OCV derates are removed for this measurement, so the figures
+not sinks, and the APB registers, which take ``pclk`` through the clock mux in
+``func``, are counted apart. The OCV derates are removed for this measurement, so the figures
 are the tree's own delays at the corner. The insertion delay is the latest
 arrival, and the skew is the latest less the earliest. It runs each corner in
 its own session and takes the same environment settings, with ``CLOCK`` and
@@ -135,7 +139,9 @@ layer's ``DCCURRENTDENSITY AVERAGE`` from the technology LEF, in mA/um. Each
 segment between two layers is matched to the via there, and its current
 divided by the number of cuts is compared with the cut layer's value, in mA a
 cut, as the kit's process specification states these figures (section
-Maximum Current Densities). Segments inside a cell, a macro or a block, which
+Maximum Current Densities). The solver joins a via to the nearest node of each
+layer, so where straps are far apart the via can lie up to 10 um from the
+segment's ends. Segments inside a cell, a macro or a block, which
 the solver adds along their own pins, are left to those views and counted. A
 segment that carries current and lies on no wire fails the check.
 

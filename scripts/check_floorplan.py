@@ -162,6 +162,13 @@ def utilization(layout, sizes):
     return cells / core
 
 
+def overlap(box, other):
+    """Whether two boxes share area, to the nearest nanometre."""
+    a = [round(v, 3) for v in box]
+    b = [round(v, 3) for v in other]
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
 def check_macros(report, layout, sizes, macro_masters, halo_needed):
     macros = [(name, c) for name, c in layout.components.items() if c["master"] in macro_masters]
     if not macros:
@@ -197,7 +204,7 @@ def check_macros(report, layout, sizes, macro_masters, halo_needed):
         left, bottom, right, top = c["halo"] or (0, 0, 0, 0)
         boxes.append((c["place"][0] - left, c["place"][1] - bottom, c["place"][0] + width + right, c["place"][1] + height + top))
     rows_inside = [f"{x:.2f} {y:.2f}" for x, y, width in layout.rows
-                   if any(x < b[2] and b[0] < x + width and y < b[3] and b[1] < y + ROW_HEIGHT for b in boxes)]
+                   if any(overlap((x, y, x + width, y + ROW_HEIGHT), b) for b in boxes)]
     report.item(not rows_inside, "keep-out rows", "no row under a macro or its halo" if not rows_inside
                 else f"{len(rows_inside)} rows reach into halos, such as {rows_inside[:3]}")
 
@@ -212,7 +219,7 @@ def check_macros(report, layout, sizes, macro_masters, halo_needed):
     for name, c in cells:
         x, y = c["place"][:2]
         width, height, _ = sizes[c["master"]]
-        if any(x < b[2] and b[0] < x + width and y < b[3] and b[1] < y + height for b in boxes):
+        if any(overlap((x, y, x + width, y + height), b) for b in boxes):
             intruders.append(name)
     report.item(not intruders, "keep-outs", "no cell inside a macro's halo" if not intruders
                 else f"{len(intruders)} cells inside halos, such as {intruders[:3]}")
@@ -354,8 +361,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--block", required=True, choices=sorted(TARGETS))
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--floorplan", help="DEF of the floorplan stage, for the starting utilization")
+    parser.add_argument("--floorplan", help="DEF of the floorplan stage, for the starting utilization; "
+                        "by default 2_1_floorplan.def beside the placed DEF")
     args = parser.parse_args()
+    if args.floorplan is None:
+        beside = Path(args.def_file).with_name("2_1_floorplan.def")
+        args.floorplan = str(beside) if beside.is_file() else None
     target = TARGETS[args.block]
     report = Report()
 

@@ -21,6 +21,7 @@ LIMIT_PCT = 3.0
 SUPPLY_V = 1.2
 BUCKET_UM = 50.0
 TOLERANCE_UM = 0.005
+VIA_REACH_UM = 10.0
 
 
 class InputError(Exception):
@@ -256,6 +257,20 @@ class Grid:
                 across = width if across is None else max(across, width)
         return across
 
+    def cuts_near(self, cut, start, end, reach):
+        """Cut count of the via nearest the box that the segment spans, within reach, or None."""
+        box = (min(start[0], end[0]) - reach, min(start[1], end[1]) - reach,
+               max(start[0], end[0]) + reach, max(start[1], end[1]) + reach)
+        best = None
+        for cell in self.cells(box):
+            for rect, count in self.vias.get((cut, *cell), []):
+                center = ((rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2)
+                distance = math.hypot(max(box[0] + reach - center[0], 0, center[0] - box[2] + reach),
+                                      max(box[1] + reach - center[1], 0, center[1] - box[3] + reach))
+                if distance <= reach and (best is None or distance < best[0]):
+                    best = (distance, count)
+        return None if best is None else best[1]
+
     def cuts_at(self, cut, point):
         """Cut count of the via nearest the point among those that hold it, or None."""
         key = (cut, math.floor(point[0] / BUCKET_UM), math.floor(point[1] / BUCKET_UM))
@@ -449,8 +464,9 @@ def current_density(level, net, current_file, grid, layers):
                 if bottom not in order or top not in order or abs(order.index(top) - order.index(bottom)) != 2:
                     raise InputError(f"{current_file}:{number}: {bottom} and {top} are not neighbours across one cut layer")
                 cut = order[(order.index(bottom) + order.index(top)) // 2]
-                # The solver may join the via to the nearest node of a layer, so either end can lie on it.
-                cuts = grid.cuts_at(cut, end) or grid.cuts_at(cut, start)
+                # The solver joins a via to the nearest node of each layer, so the via can lie at
+                # either end or only near the segment, where the straps are far apart.
+                cuts = grid.cuts_at(cut, end) or grid.cuts_at(cut, start) or grid.cuts_near(cut, start, end, VIA_REACH_UM)
                 if cuts is None:
                     if grid.in_instance(start):
                         in_blocks += 1

@@ -1,0 +1,26 @@
+// Top netlist of the flat timing tests, with four copies of the partition
+module poulton_rml (clk, din, dout);
+  input clk;
+  input din;
+  output dout;
+
+  wire clk_trunk;
+  wire tie;
+  wire low;
+  wire first_q;
+  wire link01;
+  wire link12;
+  wire link23;
+  wire link3;
+
+  sg13g2_buf_8 clock_buffer (.A(clk), .X(clk_trunk));
+  sg13g2_tiehi reset_tie (.L_HI(tie));
+  sg13g2_tielo store_tie (.L_LO(low));
+  sg13g2_dfrbpq_1 first_reg (.D(din), .CLK(clk_trunk), .RESET_B(tie), .Q(first_q));
+  rml_vote u_vote0 (.clk(clk_trunk), .din(first_q), .dout(link01));
+  rml_vote u_vote1 (.clk(clk_trunk), .din(link01), .dout(link12));
+  rml_vote u_vote2 (.clk(clk_trunk), .din(link12), .dout(link23));
+  rml_vote u_vote3 (.clk(clk_trunk), .din(link23), .dout(link3));
+  sg13g2_dfrbpq_1 last_reg (.D(link3), .CLK(clk_trunk), .RESET_B(tie), .Q(dout));
+  RM_IHPSG13_1P_512x64_c2_bm_bist store (.A_CLK(clk_trunk), .A_MEN(low), .A_WEN(low), .A_REN(low), .A_DLY(tie));
+endmodule

@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# Tests of the sign-off scripts on their own small cases
+
+set -u
+root="$(cd "$(dirname "$0")/.." && pwd)"
+cd "$root" || exit 2
+cases=tests/cases
+log_folder=build/checks/tests
+mkdir -p "$log_folder"
+passed=0
+failed=0
+
+# Run one command and compare its exit status with the expected one
+expect() {
+  local wanted="$1"
+  local name="$2"
+  shift 2
+  local log="$log_folder/$name.log"
+  echo "run_script_tests: $name, expecting exit $wanted"
+  "$@" > "$log" 2>&1
+  local status=$?
+  local verdict
+  verdict=$(grep -E ': (PASS|FAIL)' "$log" | tail -1)
+  if [ "$status" -eq "$wanted" ]; then
+    passed=$((passed + 1))
+    echo "run_script_tests: PASS $name (exit $status) ${verdict:+| $verdict}"
+  else
+    failed=$((failed + 1))
+    echo "run_script_tests: FAIL $name (exit $status, wanted $wanted), log in $log"
+    tail -5 "$log" | sed 's/^/  /'
+  fi
+}
+
+# Outline and channels
+outline=(python3 scripts/check_outline.py --lef $cases/check_outline/cells.lef
+         --partition-start $cases/check_outline/partition_start.def --partition $cases/check_outline/partition.def)
+expect 0 outline_good "${outline[@]}" --top $cases/check_outline/top_good.def
+expect 1 outline_bad "${outline[@]}" --top $cases/check_outline/top_bad.def
+expect 2 outline_missing "${outline[@]}" --top $cases/check_outline/no_such.def
+
+# IR drop over both levels and current density
+ir=(python3 scripts/ir_em_check.py --tech-lef $cases/ir_em_check/tech.lef --lef $cases/ir_em_check/cells.lef
+    --partition-run $cases/ir_em_check/partition)
+expect 0 ir_em_good "${ir[@]}" --top-run $cases/ir_em_check/top_good
+expect 1 ir_em_bad "${ir[@]}" --top-run $cases/ir_em_check/top_bad
+expect 2 ir_em_missing "${ir[@]}" --top-run $cases/ir_em_check/no_such
+
+# Flat timing and the clock tree, on a hand-made hierarchy
+export PARTITION_NETLIST=$cases/flat_timing/rml_vote.v
+export TOP_NETLIST=$cases/flat_timing/poulton_rml.v
+export TOP_SPEF=$cases/flat_timing/poulton_rml.spef
+export SDC=$cases/flat_timing/func.sdc
+export MODES=func
+export CORNERS="slow fast"
+PARTITION_SPEF=$cases/flat_timing/rml_vote.spef expect 0 flat_timing_good tclsh scripts/flat_timing.tcl
+PARTITION_SPEF=$cases/flat_timing/rml_vote_heavy_data.spef expect 1 flat_timing_bad tclsh scripts/flat_timing.tcl
+PARTITION_SPEF=$cases/flat_timing/no_such.spef expect 2 flat_timing_missing tclsh scripts/flat_timing.tcl
+PARTITION_SPEF=$cases/flat_timing/rml_vote.spef expect 0 clock_tree_good tclsh scripts/clock_tree_check.tcl
+PARTITION_SPEF=$cases/clock_tree_check/rml_vote_heavy_clock.spef expect 1 clock_tree_bad tclsh scripts/clock_tree_check.tcl
+unset PARTITION_NETLIST TOP_NETLIST TOP_SPEF SDC MODES CORNERS
+
+# Simulations, each with its own negative test
+expect 0 scan_shift_self_test scripts/scan_shift_sim.sh --self-test
+expect 0 xcheck_self_test scripts/xcheck_sim.sh --self-test
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
