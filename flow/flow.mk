@@ -20,7 +20,9 @@ poulton_rml_MACROS ?= RM_IHPSG13_1P_512x64_c2_bm_bist
 -include $(foreach block,$(BLOCKS),flow/$(block)/$(block).mk)
 
 .SECONDEXPANSION:
-.PRECIOUS: build/%.v build/%.odb build/%.def build/%.sha build/%.lef build/%.lib
+.PRECIOUS: build/%/1_synth.v build/%/2_1_floorplan.odb build/%/2_1_floorplan.def build/%/2_2_scan.odb build/%/2_2_scan.def \
+  build/%/3_1_place_gp.odb build/%/3_1_place_gp.def build/%/3_2_place_dp.odb build/%/3_2_place_dp.def build/%.sha \
+  build/%/abstract.done build/%/3_2_place_dp.png
 .PHONY: FORCE platform
 
 # Technology set-up, redone only when the kit's content changes
@@ -49,10 +51,13 @@ define pnr_stage
 	$(PYTHON) scripts/check_withdrawn.py build/$(1)/$(3).def
 endef
 
-# Synthesis
+# Synthesis, from a copy of the RTL that the equivalence check reads too
+snapshot = $(addprefix build/$(1)/1_synth/rtl/,$($(1)_RTL))
+
 build/%/1_synth.v: build/%/inputs/synth.sha $(PLATFORM_STAMP) $$($$*_DEPENDS)
-	@mkdir -p build/$*/1_synth
-	BLOCK=$* RTL_FILES="$($*_RTL)" $(call SYNTH_RUN,build/$*/1_synth) > build/$*/1_synth.log 2>&1 \
+	rm -rf build/$*/1_synth && mkdir -p build/$*/1_synth/rtl
+	cp --parents $($*_RTL) build/$*/1_synth/rtl/
+	BLOCK=$* RTL_FILES="$(call snapshot,$*)" $(call SYNTH_RUN,build/$*/1_synth) > build/$*/1_synth.log 2>&1 \
 	  || { tail -40 build/$*/1_synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack|total negative slack)' build/$*/1_synth.log
 	cp build/$*/1_synth/$*.v $@
@@ -89,16 +94,18 @@ build/%/3_2_place_dp.png: build/%/3_2_place_dp.def
 
 # Floorplan and scan targets of a placed level
 build/%/floorplan_check.txt: build/%/3_1_place_gp.def FORCE
-	$(PYTHON) scripts/check_floorplan.py --block $* --def build/$*/3_1_place_gp.def | tee $@.new
+	$(PYTHON) scripts/check_floorplan.py --block $* --def build/$*/3_1_place_gp.def \
+	  --floorplan build/$*/2_1_floorplan.def > $@.new || { cat $@.new; exit 1; }
+	cat $@.new
 	mv $@.new $@
 
 # Equivalence of the synthesized and the placed netlist with the RTL
 build/%/eqcheck_synth/passed: build/%/1_synth.v
-	$(call EQUIV_RUN,build/$*/eqcheck_synth,$*,build/$*/1_synth.v,$($*_RTL),build/$*/1_synth/stages,$($*_MACROS),,scan_en: 0)
+	$(call EQUIV_RUN,build/$*/eqcheck_synth,$*,build/$*/1_synth.v,$(call snapshot,$*),build/$*/1_synth/stages,$($*_MACROS),,scan_en: 0)
 	touch $@
 
 build/%/eqcheck_place/passed: build/%/3_1_place_gp.odb build/%/1_synth.v
-	$(call EQUIV_RUN,build/$*/eqcheck_place,$*,build/$*/3_1_place_gp.v,$($*_RTL),build/$*/1_synth/stages,$($*_MACROS),scan_out,scan_en: 0)
+	$(call EQUIV_RUN,build/$*/eqcheck_place,$*,build/$*/3_1_place_gp.v,$(call snapshot,$*),build/$*/1_synth/stages,$($*_MACROS),scan_out,scan_en: 0)
 	touch $@
 
 # Targets by level

@@ -9,7 +9,25 @@ gds = "build/rml_vote/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+
+# partition ports: every port is registered next to its pin on both sides, so each side of the boundary gets half the period
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.237]
+output_ns = [0.0, 4.237]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
 
 [[mode]]
 name = "func"

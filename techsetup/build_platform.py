@@ -25,8 +25,13 @@ PLATFORM = FLOW_HOME / "platforms" / "ihp-sg13g2"
 KIT = PDK_ROOT / "ihp-sg13g2" / "libs.ref"
 SRAM = KIT / "sg13g2_sram"
 
-# The flow platform comes first for every view that it holds, as in sign-off.
+# The flow platform comes first for every view that it holds, as in sign-off,
+# but for Liberty. Its copies of the single-port SRAMs' Liberty give A_DOUT a
+# max_capacitance of "6.4e-14" in a library whose unit is 1 pF, so repair
+# buffers every read output; the kit's own copies say 0.064 and differ in
+# nothing else.
 MACRO_FOLDERS = [PLATFORM, SRAM]
+LIBERTY_FOLDERS = [SRAM, PLATFORM]
 
 
 def log(text):
@@ -53,7 +58,8 @@ def cell_views():
 
 
 def first_found(relative):
-    for folder in MACRO_FOLDERS:
+    folders = LIBERTY_FOLDERS if relative.startswith("lib/") else MACRO_FOLDERS
+    for folder in folders:
         if (folder / relative).is_file():
             return folder / relative
     return None

@@ -83,7 +83,7 @@ proc flow_save {stage} {
     write_db $::results/$stage.odb
     write_def $::results/$stage.def
     write_verilog $::results/$stage.v
-    puts "flow: saved $::results/$stage.odb and .def"
+    puts "flow: saved $::results/$stage.odb, .def and .v"
 }
 
 # Connect every supply pin to its net

@@ -1,10 +1,4 @@
 # GDS of a routed level
-#
-# Run by KLayout:
-#   klayout -zz -r flow/lib/gds.py -rd design=NAME -rd def_file=DEF -rd tech=LYT \
-#       -rd lefs="LEF ..." -rd cells="GDS ..." -rd out=GDS
-# Every cell of the DEF takes its layout from the cell GDS files. A placeholder
-# cell of the SRAMs that has no layout of its own may stay empty.
 
 import os
 import re
@@ -12,6 +6,7 @@ import sys
 
 import pya
 
+# Cells of the SRAMs that have no layout of their own and may stay empty
 PLACEHOLDERS = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$")
 
 

@@ -70,6 +70,16 @@ for {set chain 0} {$chain < $::scan_chains} {incr chain} {
         set previous [scan_net [$flop findITerm Q] "[$flop getName]_scan_q"]
     }
 
+    # Give a scan output port a buffer of its own where the last flop also feeds logic
+    if {![info exists ::scan_chain_end] && [llength [$previous getITerms]] > 1} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
+        $buffer setLocation {*}[[lindex $order end] getLocation]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $previous
+        set previous [odb::dbNet_create $block "scan_out_buffered_$chain"]
+        [$buffer findITerm X] connect $previous
+    }
+
     # Hand the last output to the chain's end, and drop what drove that
     # A level whose chains go on through its hardened blocks names the first
     # block in ::scan_chain_end, and its chains end at that block's scan input.

@@ -17,7 +17,7 @@ set twins {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
-# Put the twin in place of each flop, on the same nets
+# Put the twin in place of each flop, on the same nets and at the same place
 # The twin has two more pins, so the master can't be swapped in place: the
 # flop is rebuilt under its own name.
 set swapped 0
@@ -27,6 +27,9 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
+    set status [$inst getPlacementStatus]
+    set orientation [$inst getOrient]
+    set location [$inst getLocation]
     set connections {}
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
@@ -37,6 +40,11 @@ foreach inst [$block getInsts] {
     set flop [odb::dbInst_create $block [$db findMaster [dict get $twins $plain]] $name]
     foreach {pin net} $connections {
         [$flop findITerm $pin] connect $net
+    }
+    if {$status ne "NONE"} {
+        $flop setOrient $orientation
+        $flop setLocation {*}$location
+        $flop setPlacementStatus $status
     }
     [$flop findITerm SCE] connect $scan_enable
     incr swapped

@@ -102,7 +102,9 @@ foreach group $east_groups {
 # Power grid
 # Metal1 rails and TopMetal1 straps cover the core, and the straps are the
 # partition's supply pins. Metal5 straps cross each macro's Metal4 supply pins
-# and join the TopMetal1 straps above them.
+# and join the TopMetal1 straps above them. The macro grid stops 1 um past the
+# macro, not at its halo, because its straps there would block the vias of
+# the first rails beside the macro.
 flow_global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
@@ -111,7 +113,7 @@ add_pdn_stripe -grid core_grid -layer Metal1 -width $::rail_width -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $::core_strap_width -pitch $::core_strap_pitch -offset $::core_strap_offset
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 
-define_pdn_grid -name bank_grid -macro -cells [join $::macro_masters |] -grid_over_boundary
+define_pdn_grid -name bank_grid -macro -cells [join $::macro_masters |] -grid_over_boundary -halo $::macro_grid_halo
 add_pdn_stripe -grid bank_grid -layer Metal5 -width $::macro_strap_width -pitch $::macro_strap_pitch -offset [expr {$::macro_strap_pitch / 2}]
 add_pdn_connect -grid bank_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid bank_grid -layers {Metal5 TopMetal1}

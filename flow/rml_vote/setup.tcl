@@ -8,7 +8,8 @@ set ::macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist}
 set ::abstracts {}
 
 # Outline
-# Rows of 3.78 um and sites of 0.48 um; margins bottom, top, left, right in um.
+# The core counts rows of 3.78 um and sites of 0.48 um, and its margins go
+# south, north, west and east, in um.
 set ::core_rows 365
 set ::core_sites 2214
 set ::core_margin {7.56 7.56 5.28 5.28}
@@ -29,6 +30,7 @@ set ::core_strap_pitch 75.6
 set ::core_strap_offset 13.6
 set ::macro_strap_width 2.0
 set ::macro_strap_pitch 20.16
+set ::macro_grid_halo 1.0
 
 # Routing
 set ::min_routing_layer Metal2
