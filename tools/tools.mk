@@ -25,10 +25,11 @@ export SIM4_RUN
 # $(call EQUIV_RUN,WORK,TOP,NETLIST,RTL,STAGES,MACROS,REMOVED_PORTS,CONSTANTS)
 # The checker refuses inputs in its own folder and paths through a link, so
 # the work folder is resolved and the inputs go one folder below it.
-# The kit has no flop with a set pin, so a register that resets to 1 is a
-# clear flop that stores the complement, and the control rule finds no partner
-# for it. The rule is turned off, and with it the check for new pulses on
-# clocks and clears; the clock gates and reset muxes stay kept cells.
+# The kit's Liberty bars its one flop with a set pin, so a register that
+# resets to 1 is a clear flop that stores the complement, and the control rule
+# finds no partner for it. The rule is turned off, and with it the check for
+# new pulses on clocks and clears; the clock gates and reset muxes stay kept
+# cells.
 define EQUIV_RUN
 	rm -rf $(1) && mkdir -p $(1)/in
 	cd $$(realpath $(1)) && \
