@@ -1,0 +1,253 @@
+Verification
+============
+
+Two self-checking testbenches are written from :doc:`specification` and
+:doc:`interface`, not from the RTL. ``poulton_rml_tb`` drives the top through
+its ports: the edge stream, the marker records and the APB registers, with
+``clk`` and ``pclk`` running asynchronously. ``rml_vote_tb`` drives one
+partition through its broadcast and candidate links. Both read the cases that
+the reference model writes to ``tests/cases/`` (see :doc:`model`) and compare
+the design's outputs with them. The SRAM macros are simulated by the bench's
+own models in ``tb/models/``.
+
+A run passes when its last line is ``BENCH PASS``. Every mismatch is printed
+with its time as an ``ERROR`` line, and the run then ends with
+``BENCH FAIL``. A broken port rule stops the run with a failed assertion.
+Every run has a watchdog (``+watchdog_us``, 3,000 us at the top and 2,000 us
+in the partition by default). A case file that is missing, or whose count
+disagrees with its entries, fails the run before the first edge.
+
+Running the benches
+-------------------
+
+Run the script from the top of the repository. It builds the bench in
+Verilator, runs every line of ``tb/NAME_tb.runs`` four at a time with
+``+period_ns=8.474`` added, prints each run's verdict, CPU time and figures,
+and closes with a line ``N passed, N failed``. It exits non-zero on any
+failure or a build error.
+
+.. code-block:: sh
+
+   tb/run_bench.sh poulton_rml
+   tb/run_bench.sh rml_vote
+   tb/run_bench.sh rml_vote part=2
+   tb/run_bench.sh --four-state poulton_rml reset_min
+
+A second argument keeps the runs whose plusargs contain it. ``--four-state``
+runs the same runs in the four-state simulator through the hook
+``tools/bench_four_state.sh``, which takes the file list, the bench's top,
+a seed, the design's top, 1 for a random start state, and the plusargs. A run
+that asks Verilator for a random start (``+verilator+rand+reset+2``) gets a
+random two-state start of the design there, with the seed of
+``+verilator+seed+N``. Logs are written to ``build/tb/NAME/``.
+
+To repeat one run, give its plusargs to the built bench, for example
+``build/tb/poulton_rml/verilator/obj/bench +test=case +case=plateau +period_ns=8.474``.
+``+cases=DIR`` reads the cases from another folder.
+
+The file lists ``tb/poulton_rml_tb.f`` and ``tb/rml_vote_tb.f`` serve both
+simulators. They name the packages and the bench files, and find the RTL
+modules by name in ``rtl/``. They also take models of the two kit cells that
+the RTL instantiates from ``tb/cells/``. Sign-off brings its own cell models,
+so its bench lists only ``tb/rml_tb_pkg.sv`` and the bench, and takes the
+macro models from ``tb/models/``. The plusargs of each design description
+must be the lines of its ``.runs`` file.
+
+Top-level runs
+--------------
+
+Each case run starts with both resets, writes ``config.hex`` over APB,
+drives the edges of the case with their idle cycles and software flushes,
+collects the marker records and waits for the design to drain. It then
+compares the records as a multiset with ``markers.hex``, reads the six
+statistics over APB and compares them with ``stats.hex``, and checks STATUS
+(frame parity from the case's flushes and drops of y, clear sweep done,
+collector idle). ``+backpressure`` drops mark_ready at random, with stalls of
+50 to 400 cycles now and then.
+
+The results were taken on the RTL of commit 99ab9bc, in Verilator and in the
+four-state simulator.
+
+.. table:: poulton_rml_tb runs
+
+   ========================================= ============================================ ================== =====================
+   run                                       what it checks                               covers             result
+   ========================================= ============================================ ================== =====================
+   ``+test=workload``                        The workload case with edges back to back.   Review 1.2, rate   pass,
+                                             Prints both figures and fails when the edge  and loop limits    edge_interval_x100
+                                             interval exceeds 400 or the loop 5 cycles.                      253,
+                                                                                                             vote_loop_cycles 4
+   ``+test=case +case=directions``           Every direction and start position.          Review 1.1, 2.1    pass
+   ``+test=case +case=boundaries``           Markers on the stripe boundaries, with       Review 1.5, 2.5,   fail (see below)
+   ``+backpressure``                         back-pressure, from a random start state.    1.3
+   ``+verilator+rand+reset+2``
+   ``+verilator+seed+3``
+   ``+test=case +case=plateau``              A tie and a saturated plateau, with          Review 1.6         pass
+   ``+backpressure``                         back-pressure.
+   ``+test=case +case=frames``               Frames of under 4,096 records, a marker      Review 1.4, 2.3    pass
+   ``+backpressure``                         found only at the flush, a software flush
+                                             on a drop of y, with back-pressure.
+   ``+test=case +case=ring64``               A 64 px ring on a bin-row boundary.          Review 1.8         pass
+   ``+test=case +case=crowded``              Ten candidates of one frame held in the      Review 2.2         pass
+   ``+backpressure``                         store, with back-pressure.
+   ``+test=registers``                       Reset values, read and write of each         Register map       pass
+                                             register, read-only registers, ignored
+                                             address bits [1:0], PSLVERR and zero on
+                                             unlisted addresses, CTRL.FLUSH and STATUS,
+                                             STAT_EDGES and STAT_ZERO.
+   ``+test=reset_core +case=frames``         rst_n alone in mid-traffic during a write    Resets, review 1.3 pass
+                                             (PSLVERR, no effect), a read and a flush
+                                             during rst_n (PSLVERR), then the case
+                                             again with the first edge and access in
+                                             the first cycle after release: exact
+                                             records and counters.
+   ``+test=reset_apb +case=plateau``         presetn alone in mid-traffic, three times    Resets             pass
+                                             during an access and once for 20 pclk
+                                             cycles: edges still flow, configuration is
+                                             kept, the first access after each pulse
+                                             completes, and the records and counters
+                                             are exact.
+   ``+test=reset_min +case=ring64``          From a random start: both resets at their    Resets             pass
+   ``+verilator+rand+reset+2``               minimum lengths together (released apart
+                                             and at once), then each alone, each followed
+                                             by an access and an edge in the first cycle
+                                             after it ends, then the case after a
+                                             minimum-length rst_n.
+   ``+test=reset_phases``                    rst_n of minimum length asserted at every    Review 1.7, 2.4    pass (207 accesses
+                                             5 ns step from before an access to 8 pclk                       met rst_n: 84
+                                             cycles after it ends, for a write, a flush                      PSLVERR, 123 OKAY)
+                                             and a read, each followed by an access in
+                                             the first cycle after rst_n. Then presetn
+                                             swept the same way over a write.
+   ========================================= ============================================ ================== =====================
+
+The boundaries run fails. From a random start, the guard store of a
+partition keeps random counts through rst_n. In this run ``u_vote1`` holds
+255 in guard column -1 of row slot 18 after the reset, so the marker at bin
+column 128, row 50 is never a candidate: the record
+``00c062819d106480`` is missing, and STAT_CANDIDATES reads 3 where 4 are
+expected. The guard counts are flops on gated clocks with an asynchronous
+reset, and the partition's synchronized reset can start low, so they see
+neither a reset edge nor a clock edge. The same run passes from the
+all-zero start. The four-state simulator fails it with random starts 2, 3, 5
+and 8 of 8.
+
+Partition runs
+--------------
+
+Each run resets the partition, counts the broadcast credits that it returns,
+and sends ``bcast.hex`` as the credits allow. It takes every candidate-link
+message, checks that the partition held a credit for it, returns the credit
+after a random delay of up to ``+credit_delay`` cycles, and compares the
+messages in order with ``cands_p<part>.hex``. At the end it checks that
+exactly 8 more credits than messages came back and that stat_candidates
+equals the candidates of the file. ``+gaps`` leaves random cycles out of the
+broadcast. ``+credit_hold`` keeps one candidate credit until the last message
+has come, so the partition must work with a single credit.
+
+.. table:: rml_vote_tb runs
+
+   ============================================== ================================ ================== ==========
+   run                                            what it checks                   covers             result
+   ============================================== ================================ ================== ==========
+   ``+test=workload +case=workload +part=0``      Workload on the stripe that      Loop limit         pass,
+                                                  holds a marker alone; prints                        vote_loop_
+                                                  the loop figure                                     cycles 4
+   ``+test=case +case=directions +part=3 +gaps``  Every direction, broadcast gaps  Review 1.1         pass
+   ``+test=case +case=boundaries +part=0``        Guard column 128, delayed        Review 1.5, 2.5    pass
+   ``+credit_delay=30``                           credits
+   ``+test=case +case=boundaries +part=1``        Guard columns -1 and 128         Review 1.5, 2.5    pass
+   ``+test=case +case=boundaries +part=2``        Guard columns, one credit        Review 1.5, 2.5    pass
+   ``+credit_hold``
+   ``+test=case +case=boundaries +part=3 +gaps``  Guard column -1                  Review 1.5, 2.5    pass
+   ``+test=case +case=plateau +part=0``           Peak rule, long credit delays    Review 1.6         pass
+   ``+credit_delay=60 +gaps``
+   ``+test=case +case=frames +part=2``            End-of-frame messages and        Review 1.4, 2.3    pass
+   ``+credit_delay=20``                           parity
+   ``+test=case +case=ring64 +part=1``            Window drop rule                 Review 1.8         pass
+   ``+test=case +case=crowded +part=0``           Candidate link held full         Candidate link     pass
+   ``+credit_delay=100``
+   ``+test=case +case=crowded +part=3``           One credit, broadcast gaps       Candidate link     pass
+   ``+credit_hold +gaps``
+   ``+test=reset_core +case=frames +part=1``      rst_n in mid-traffic, then the   Review 1.3         pass
+                                                  case again: 8 credits after the
+                                                  clear sweep, exact messages
+   ============================================== ================================ ================== ==========
+
+Port rules
+----------
+
+Both benches check these rules in every run. A flop whose reset net starts
+low from a random state is only reset at its next clock edge, so outputs are
+judged from the first clock edge of the first reset on.
+
+.. table:: Port rules
+
+   ================================================ ===================================================
+   rule                                             check
+   ================================================ ===================================================
+   edge_ready, mark_valid (top), bc_credit,         low while rst_n is low, at every clk edge
+   cand_valid and the statistics (partition)
+   edge_ready and bc_credit after rst_n             low for at least 256 clk cycles; the first edge is
+                                                    accepted in the first cycle that edge_ready is high
+   mark_valid and mark_data                         held until the record is taken (concurrent
+                                                    assertion)
+   pready and pslverr                               low while presetn is low
+   an APB access that meets rst_n                   ends with PSLVERR when rst_n was low at more than 5
+                                                    of its pclk edges, and has no effect
+   an APB access that does not meet rst_n           completes without PSLVERR, the first one after
+                                                    release included
+   control outputs                                  never unknown once their reset has acted
+   partition credits                                at most 8 broadcast credits held, no message
+                                                    without a candidate credit
+   ================================================ ===================================================
+
+An access that the core had already acknowledged when rst_n fell may still
+complete without an error, because the core-in-reset flag reaches the bridge
+through a synchronizer and two further pclk flops. The bench therefore asks
+for PSLVERR only from the sixth pclk edge of the reset on, which is its
+minimum length, or when the access spans the whole reset.
+
+Memory models
+-------------
+
+The models of ``RM_IHPSG13_2P_256x32_c2_bm_bist`` and
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` keep the kit's pins, enables, bit masks,
+write-through read and BIST multiplexers. Words that were never written read
+as unknown, and a read of a word at the same edge as a write to it on the
+other port returns an unknown word. A two-state simulator has no unknown
+value, so there the models return pseudo-random bits instead, which the
+design must never use.
+
+Figures
+-------
+
+.. table:: Figures
+
+   ====================== ======================================================== =====
+   figure                 how it is measured                                       limit
+   ====================== ======================================================== =====
+   ``edge_interval_x100`` 100 times the mean clk cycles between accepted edges of  400
+                          the workload, from the first accepted edge to the last
+   ``vote_loop_cycles``   the longest time from a read on port A of an             5
+                          accumulator macro to the write on port B of the same
+                          word, in clk cycles at the pins, plus the one cycle in
+                          which the bank registers the address
+   ====================== ======================================================== =====
+
+The two-port model pairs each write on port B with the oldest read on port A
+of the same word that has not yet been written back, so every operation of
+the read-modify-write pipeline is measured. A core reset drops the reads that
+it cut off.
+
+Checks of the benches
+---------------------
+
+Each check was seen to fail once on a bad input: a changed marker record, a
+changed statistic, a missing file and a wrong count in a copy of a case;
+lowered limits for both figures; a watchdog of 5 us; and copies of the RTL in
+which mark_data changes while held, the bridge never answers PSLVERR, a
+partition sends without a candidate credit or with one credit short, credits
+and edge_ready come before the clear sweep, edge_ready is high in reset, and
+STATUS reports the wrong parity. Not checked: stat_dropped of each partition
+on its own (only the sum, STAT_DROPPED, is in a case), and the scan ports.
