@@ -305,8 +305,12 @@ never overwrites a record inside the range of a queued or active candidate:
 edge_ready is low while the next write would do so. A candidate's range is
 kept until it is done.
 
-The collector reads one 64-bit word a cycle (two records) and tests them in
-``COLLECT_LANES`` = 2 lanes, so a full range takes 2,048 cycles. For each
+The collector tests ``COLLECT_LANES`` records a cycle, one in each distance
+lane, so a full range takes 4,096 cycles divided by the lane count. The
+parameter takes 1, 2 or 4, since the lanes then split the store's 64-bit words
+evenly. It is 1, which brings the four partitions and the top nearest the
+planned 77,000 cells (see the sizing record in ``runs/``), and a full range
+takes 4,096 cycles. For each
 record (x, y, d, p) and the candidate centre ``cx = 4 bc + 2``,
 ``cy = 4 br + 2``:
 

@@ -1,7 +1,7 @@
 // Ring marker locator top
 
 module poulton_rml #(
-  parameter int COLLECT_LANES = 2
+  parameter int COLLECT_LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,7 +1,7 @@
 // Candidate collector
 
 module rml_collect #(
-  parameter int COLLECT_LANES = 2,
+  parameter int COLLECT_LANES = 1,
   parameter int SLOTS = (COLLECT_LANES == 4) ? 2 : 1
 ) (
   input  logic                           clk,
