@@ -41,6 +41,7 @@ module rml_raster
   logic        input_valid;
   logic        input_flush;
   logic [29:0] input_record;
+  logic [1:0]  unused_record;
   logic        input_advance;
   logic        input_load;
 
@@ -61,8 +62,11 @@ module rml_raster
   logic        window_flush;
   logic        window_reach;
   logic [9:0]  window_row;
-  logic [9:0]  window_major;
-  logic [9:0]  window_minor;
+  logic [6:0]  window_column;
+  logic signed [5:0] window_to_guard_lo;
+  logic signed [5:0] window_to_guard_hi;
+  logic signed [5:0] window_to_top;
+  logic signed [5:0] window_to_bottom;
   logic        window_x_major;
   logic        window_neg_major;
   logic        window_neg_minor;
@@ -84,8 +88,12 @@ module rml_raster
   // step stage
   logic        offset_valid;
   logic        offset_half;
-  logic [9:0]  offset_major;
-  logic [9:0]  offset_minor;
+  logic [6:0]  offset_column;
+  logic [4:0]  offset_row;
+  logic signed [5:0] offset_to_guard_lo;
+  logic signed [5:0] offset_to_guard_hi;
+  logic signed [5:0] offset_to_top;
+  logic signed [5:0] offset_to_bottom;
   logic        offset_x_major;
   logic        offset_neg_major;
   logic        offset_neg_minor;
@@ -103,9 +111,13 @@ module rml_raster
   logic        slot_valid;
   logic        slot_half;
   logic [5:0]  slot_offsets [SPAN];
-  logic [9:0]  slot_major;
-  logic [9:0]  slot_minor;
-  logic        slot_x_major;
+  logic [6:0]  slot_column;
+  logic [4:0]  slot_row;
+  logic signed [5:0] slot_to_guard_lo;
+  logic signed [5:0] slot_to_guard_hi;
+  logic signed [5:0] slot_to_top;
+  logic signed [5:0] slot_to_bottom;
+  logic [SPAN-1:0] slot_x_major;
   logic        slot_neg_major;
   logic        slot_neg_minor;
   logic        slot_guard;
@@ -113,8 +125,8 @@ module rml_raster
   logic        slot_advance;
 
   // slot stage results
-  logic signed [11:0] step_col [SPAN];
-  logic signed [11:0] step_row [SPAN];
+  logic [6:0]         step_col [SPAN];
+  logic [4:0]         step_row [SPAN];
   logic [SPAN-1:0]    step_own;
   logic [SPAN-1:0]    step_guard_lo;
   logic [SPAN-1:0]    step_guard_hi;
@@ -154,6 +166,17 @@ module rml_raster
   assign stripe_first = (part_id == 2'd0) ? 12'sd0 : guard_lo_col;
   assign stripe_last = (part_id == 2'd3) ? 12'sd511 : guard_hi_col;
 
+  // A step lies at most 17 bins from its edge, so a limit further out than
+  // that can be held as 24 without changing a compare.
+  function automatic logic signed [5:0] near_limit(input logic signed [11:0] value);
+    if (value > 12'sd24) begin
+      return 6'sd24;
+    end else if (value < -12'sd24) begin
+      return -6'sd24;
+    end
+    return 6'(value);
+  endfunction
+
   // message stage, closed until the first cycle after reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -186,6 +209,9 @@ module rml_raster
     input_flush <= msg_flush;
     input_record <= msg_data[29:0];
   end
+
+  // polarity and frame parity are not needed for voting
+  assign unused_record = msg_data[31:30];
 
   // table stage
   assign lookup_ready = !lookup_valid || lookup_advance;
@@ -233,6 +259,8 @@ module rml_raster
   logic signed [11:0] lookup_to_last;
   logic signed [11:0] lookup_to_guard_lo;
   logic signed [11:0] lookup_to_guard_hi;
+  logic signed [11:0] lookup_to_top;
+  logic signed [11:0] lookup_to_bottom;
   logic               lookup_reach;
   logic               lookup_guard;
 
@@ -270,6 +298,8 @@ module rml_raster
     lookup_to_last = stripe_last - lookup_column;
     lookup_to_guard_lo = guard_lo_col - lookup_column;
     lookup_to_guard_hi = guard_hi_col - lookup_column;
+    lookup_to_top = -$signed({2'd0, lookup_y[11:2]});
+    lookup_to_bottom = 12'sd1023 - $signed({2'd0, lookup_y[11:2]});
     lookup_reach = (lookup_high >= lookup_to_first) && (lookup_low <= lookup_to_last);
     lookup_guard = ((lookup_low <= lookup_to_guard_lo) && (lookup_high >= lookup_to_guard_lo))
            || ((lookup_low <= lookup_to_guard_hi) && (lookup_high >= lookup_to_guard_hi));
@@ -304,8 +334,11 @@ module rml_raster
     window_reach <= lookup_reach;
     window_guard <= lookup_guard;
     window_row <= lookup_y[11:2];
-    window_major <= lookup_x_major ? {1'b0, lookup_x[10:2]} : lookup_y[11:2];
-    window_minor <= lookup_x_major ? lookup_y[11:2] : {1'b0, lookup_x[10:2]};
+    window_column <= lookup_x[8:2];
+    window_to_guard_lo <= near_limit(lookup_to_guard_lo);
+    window_to_guard_hi <= near_limit(lookup_to_guard_hi);
+    window_to_top <= near_limit(lookup_to_top);
+    window_to_bottom <= near_limit(lookup_to_bottom);
     window_x_major <= lookup_x_major;
     window_neg_major <= lookup_neg_major;
     window_neg_minor <= lookup_neg_minor;
@@ -372,8 +405,12 @@ module rml_raster
   );
 
   always_ff @(posedge offset_clk) begin
-    offset_major <= window_major;
-    offset_minor <= window_minor;
+    offset_column <= window_column;
+    offset_row <= window_row[4:0];
+    offset_to_guard_lo <= window_to_guard_lo;
+    offset_to_guard_hi <= window_to_guard_hi;
+    offset_to_top <= window_to_top;
+    offset_to_bottom <= window_to_bottom;
     offset_x_major <= window_x_major;
     offset_neg_major <= window_neg_major;
     offset_neg_minor <= window_neg_minor;
@@ -415,43 +452,54 @@ module rml_raster
     .gated_clk   (slot_clk)
   );
 
+  // The axis flag is held once for each step, so that no step waits for a
+  // buffer tree on a select that drives over a hundred pins.
   always_ff @(posedge slot_clk) begin
     slot_half <= offset_half;
     slot_offsets <= offset_steps;
-    slot_major <= offset_major;
-    slot_minor <= offset_minor;
-    slot_x_major <= offset_x_major;
+    slot_column <= offset_column;
+    slot_row <= offset_row;
+    slot_to_guard_lo <= offset_to_guard_lo;
+    slot_to_guard_hi <= offset_to_guard_hi;
+    slot_to_top <= offset_to_top;
+    slot_to_bottom <= offset_to_bottom;
+    slot_x_major <= {SPAN{offset_x_major}};
     slot_neg_major <= offset_neg_major;
     slot_neg_minor <= offset_neg_minor;
     slot_guard <= offset_guard;
   end
 
-  // bins of the half's steps, with one step of context on each side
+  // Bins of the half's steps, with one step of context on each side. Each
+  // step is tested by its offset from the edge's own bin against limits that
+  // the table stage worked out, and only the low bits of its bin are formed.
   always_comb begin
-    logic [4:0]         step;
-    logic signed [11:0] major;
-    logic signed [11:0] minor;
-    logic               counted;
-    logic               in_image;
-    logic               beyond;
-    logic               owned;
-    logic               guard_lo_hit;
-    logic               guard_hi_hit;
+    logic [4:0]        step;
+    logic              counted;
+    logic signed [5:0] along;
+    logic signed [5:0] across;
+    logic signed [5:0] to_col;
+    logic signed [5:0] to_row;
+    logic              in_image;
+    logic              beyond;
+    logic              owned;
+    logic              guard_lo_hit;
+    logic              guard_hi_hit;
     for (int j = 0; j < SPAN; j++) begin
       step = slot_half ? 5'(j + HALF_STEPS) : 5'(j);
       counted = (step >= 5'd1) && (step <= 5'd16);
-      major = slot_neg_major ? $signed({2'd0, slot_major}) - $signed({7'd0, step})
-                          : $signed({2'd0, slot_major}) + $signed({7'd0, step});
-      minor = $signed({2'd0, slot_minor}) + 12'($signed(slot_offsets[j]));
-      step_col[j] = slot_x_major ? major : minor;
-      step_row[j] = slot_x_major ? minor : major;
+      along = slot_neg_major ? -$signed({1'b0, step}) : $signed({1'b0, step});
+      across = $signed(slot_offsets[j]);
+      to_col = slot_x_major[j] ? along : across;
+      to_row = slot_x_major[j] ? across : along;
+      step_col[j] = slot_column + 7'(to_col);
+      step_row[j] = slot_row + 5'(to_row);
 
       // window rule: only a step 16 rows down is beyond the live rows
-      beyond = slot_x_major ? (slot_offsets[j][5:4] == 2'b01) : (!slot_neg_major && step[4]);
-      in_image = (step_col[j][11:9] == 3'd0) && (step_row[j][11:10] == 2'd0);
-      owned = step_col[j][11:7] == {3'd0, part_id};
-      guard_lo_hit = (part_id != 2'd0) && (step_col[j] == guard_lo_col);
-      guard_hi_hit = (part_id != 2'd3) && (step_col[j] == guard_hi_col);
+      beyond = to_row >= 6'sd16;
+      in_image = (to_row >= slot_to_top) && (to_row <= slot_to_bottom);
+      owned = (to_col > slot_to_guard_lo) && (to_col < slot_to_guard_hi);
+      guard_lo_hit = (part_id != 2'd0) && (to_col == slot_to_guard_lo);
+      guard_hi_hit = (part_id != 2'd3) && (to_col == slot_to_guard_hi);
       step_own[j] = counted && in_image && !beyond && owned;
       step_guard_lo[j] = counted && in_image && !beyond && guard_lo_hit;
       step_guard_hi[j] = counted && in_image && !beyond && guard_hi_hit;
@@ -462,7 +510,7 @@ module rml_raster
     for (int j = 0; j < SPAN - 1; j++) begin
       logic same_major;
       logic same_minor;
-      if (slot_x_major) begin
+      if (slot_x_major[j]) begin
         same_major = step_col[j][0] == slot_neg_major;
         same_minor = (step_row[j][0] == step_row[j+1][0]) || (step_row[j][0] == slot_neg_minor);
       end else begin
@@ -509,7 +557,9 @@ module rml_raster
     end
   end
 
-  // pool: a half-edge enters the first place that was empty
+  // Pool: a half-edge enters the first place that was empty. A half with no
+  // update is written too, so that the choice waits for no merge result. Its
+  // place stays empty, and the age of an empty place is never read.
   for (genvar h = 0; h < HALVES; h++) begin : g_empty
     assign pool_empty[h] = !(|pool_valid[h]);
   end
@@ -520,7 +570,7 @@ module rml_raster
     for (int h = 0; h < HALVES; h++) begin
       pool_insert[h] = 1'b0;
       if (pool_empty[h] && !taken) begin
-        pool_insert[h] = slot_advance && (|new_valid);
+        pool_insert[h] = slot_advance;
         taken = 1'b1;
       end
     end

@@ -44,8 +44,9 @@ module rml_retire (
   logic        win_ack_q;
   logic        request_flush;
   logic [10:0] request_last;
+  logic [10:0] request_end;
   logic [10:0] next_retire;
-  logic [9:0]  e_cur;
+  logic [10:0] e_border;
   logic        has_edge;
   logic        parity;
   logic        rows_wanted;
@@ -139,9 +140,10 @@ module rml_retire (
   logic                       report_free;
   logic                       report_push;
 
-  // row modes
-  assign voted_row = has_edge && (next_retire <= {1'b0, e_cur} + 11'd15);
-  assign border_row = has_edge && (next_retire == {1'b0, e_cur} + 11'd16);
+  // Row modes. The highest edge row e_cur is held as e_cur + 16, the row at
+  // the border of the live window, so that no sum sits before the compares.
+  assign voted_row = has_edge && (next_retire < e_border);
+  assign border_row = has_edge && (next_retire == e_border);
   assign edge_last = {2'b00, win_row} - 12'd17;
   assign rows_wanted = win_flush ? has_edge : (!edge_last[11] && (edge_last[10:0] >= next_retire));
 
@@ -166,15 +168,18 @@ module rml_retire (
   assign eof_push = (state == FINISH) && request_flush && !test_active && !pending_valid
                  && (report_flags == '0) && !cand_full;
 
-  // window control
+  // Window control. The row after the request's last is kept in a register
+  // of its own, so that the row count's increment is not shared with it
+  // behind the state decode.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       win_ack_q <= 1'b0;
       request_flush <= 1'b0;
       request_last <= '0;
+      request_end <= '0;
       next_retire <= '0;
-      e_cur <= '0;
+      e_border <= 11'd16;
       has_edge <= 1'b0;
       parity <= 1'b0;
     end else begin
@@ -183,21 +188,22 @@ module rml_retire (
         IDLE: begin
           if (win_req && !win_ack_q) begin
             request_flush <= win_flush;
-            request_last <= win_flush ? {1'b0, e_cur} + 11'd16 : edge_last[10:0];
+            request_last <= win_flush ? e_border : edge_last[10:0];
+            request_end <= win_flush ? e_border + 11'd1 : {1'b0, win_row} - 11'd16;
             if (rows_wanted) begin
               state <= START;
             end else if (win_flush) begin
               state <= FINISH;
             end else begin
               win_ack_q <= 1'b1;
-              e_cur <= win_row;
+              e_border <= {1'b0, win_row} + 11'd16;
               has_edge <= 1'b1;
             end
           end
         end
         START: begin
           if (row_start && !voted_row && !border_row) begin
-            next_retire <= request_last + 11'd1;
+            next_retire <= request_end;
             state <= FINISH;
           end else if (row_start && voted_row) begin
             state <= ISSUE;
@@ -206,14 +212,14 @@ module rml_retire (
         FINISH: begin
           if (!request_flush) begin
             win_ack_q <= 1'b1;
-            e_cur <= win_row;
+            e_border <= {1'b0, win_row} + 11'd16;
             has_edge <= 1'b1;
             state <= IDLE;
           end else if (eof_push) begin
             win_ack_q <= 1'b1;
             parity <= !parity;
             next_retire <= '0;
-            e_cur <= '0;
+            e_border <= 11'd16;
             has_edge <= 1'b0;
             state <= IDLE;
           end
@@ -232,7 +238,7 @@ module rml_retire (
           state <= FINISH;
         end else begin
           win_ack_q <= 1'b1;
-          e_cur <= win_row;
+          e_border <= {1'b0, win_row} + 11'd16;
           has_edge <= 1'b1;
           state <= IDLE;
         end
@@ -356,8 +362,11 @@ module rml_retire (
     assign stage_count[b] = stage_wr[b] - stage_rd;
     assign stage_head[b] = stage_word[b][stage_rd[STAGE_BITS-1:0]];
 
-    // returned words belong to the row being filled
-    assert property (@(posedge clk) disable iff (!rst_n)
+    // Returned words belong to the row being filled. The check samples at the
+    // falling edge, by which the reset synchronizer has acted. At the first
+    // rising edge after a random start with rst_n already low, the reset has
+    // not reached these flops yet, and a flag flop would be random too.
+    assert property (@(negedge clk) disable iff (!rst_n)
                      rd_valid[b] |-> (rd_addr[b] == {pair_queue[lane_tail[b]], return_count[b]}));
   end
 
@@ -386,6 +395,9 @@ module rml_retire (
 
   // Guard store, cleared when its row retires. Columns -1 and 128 never take
   // votes in the same cycle, so the two counts of a slot share one incrementer.
+  // The store is also cleared through its clock gates while the unit is in
+  // reset. A reset that is already low when the simulation starts gives these
+  // gated flops no edge, and they would keep their start values otherwise.
   assign guard_slot_lo = guard_count_lo[next_retire[4:0]];
   assign guard_slot_hi = guard_count_hi[next_retire[4:0]];
 
@@ -399,7 +411,7 @@ module rml_retire (
     logic [7:0] lo_q;
     logic [7:0] hi_q;
 
-    assign clear = guard_take && (next_retire[4:0] == 5'(i));
+    assign clear = !rst_n || (guard_take && (next_retire[4:0] == 5'(i)));
     assign count = guard_hi[i] ? hi_q : lo_q;
     assign open = count != 8'hFF;
     assign write = clear ? 8'd0 : count + 8'd1;
