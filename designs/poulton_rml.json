@@ -65,14 +65,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=case +case=directions",
-      "+test=case +case=boundaries +backpressure",
-      "+test=case +case=plateau +backpressure",
-      "+test=case +case=frames +backpressure",
-      "+test=case +case=ring64",
-      "+test=case +case=crowded +backpressure",
+      "+test=case +case=directions +verilator+rand+reset+2",
+      "+test=case +case=boundaries +backpressure +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=case +case=plateau +backpressure +verilator+rand+reset+2",
+      "+test=case +case=frames +backpressure +hold_marks",
+      "+test=case +case=ring64 +verilator+rand+reset+2",
+      "+test=case +case=crowded +backpressure +verilator+rand+reset+2",
       "+test=registers",
-      "+test=reset_core +case=ring64",
+      "+test=reset_core +case=frames",
       "+test=reset_apb +case=plateau",
       "+test=reset_min +case=ring64 +verilator+rand+reset+2",
       "+test=reset_phases"

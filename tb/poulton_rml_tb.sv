@@ -72,6 +72,8 @@ module poulton_rml_tb;
   string case_name = "workload";
   string case_root = "tests/cases";
   bit    backpressure = 1'b0;
+  bit    hold_marks = 1'b0;
+  longint hold_until = -1;
   real   period_ns = 8.474;
   real   drive_ns = 8.474 / 8.0;
   int    errors = 0;
@@ -231,9 +233,9 @@ module poulton_rml_tb;
     presetn = 1'b1;
   endtask
 
-  // Start both resets together, before the first clock edge at the start of
-  // a run, and release presetn first. The first access
-  // after a reset is left to the reset runs, so wait 10 pclk cycles here.
+  // Start both resets together and release presetn first. At the start of a
+  // run they fall before the first clock edge. The first access after a
+  // reset is left to the reset runs, so wait 10 pclk cycles here.
   task automatic reset_both();
     if ($realtime < 1.0) begin
       #1.0;
@@ -456,9 +458,16 @@ module poulton_rml_tb;
       received.push_back(mark_data);
   end
 
-  // Hold records back at random, with long stalls now and then
+  // Hold records back at random, with long stalls now and then. With
+  // +hold_marks the first record waits 40,000 cycles, so the output FIFO, the
+  // collector's queue and the partitions fill and edge_ready falls.
   always @(posedge clk) begin
-    if (!backpressure) begin
+    if (hold_marks && mark_valid === 1'b1 && hold_until < 0) begin
+      hold_until <= cycle + 40000;
+      mark_ready <= 1'b0;
+    end else if (hold_marks && cycle < hold_until) begin
+      mark_ready <= 1'b0;
+    end else if (!backpressure) begin
       mark_ready <= 1'b1;
     end else if (stall_left > 0) begin
       mark_ready <= 1'b0;
@@ -545,7 +554,6 @@ module poulton_rml_tb;
   endtask
 
   // Port rules
-  // No edge or record moves, and no control output is unknown, once rst_n has acted
   always @(posedge clk) begin
     if (core_acted) begin
       if ($isunknown({edge_ready, mark_valid}))
@@ -822,7 +830,7 @@ module poulton_rml_tb;
       if (pulse == 3 && edges_accepted == accepted_before && !edges_done)
         fail("no edge was accepted during a presetn pulse of 20 pclk cycles");
 
-      // first access after the pulse
+      // First access after the pulse
       apb_expect(ADDR_PEAK_THRESHOLD, config_words[1] & CONFIG_MASK[0], "first access after presetn");
       for (int index = 1; index < 5; index++)
         apb_expect(CONFIG_ADDR[index], config_words[index + 1] & CONFIG_MASK[index],
@@ -1026,10 +1034,11 @@ module poulton_rml_tb;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("cases=%s", case_root));
     backpressure = $test$plusargs("backpressure");
+    hold_marks = $test$plusargs("hold_marks");
     watchdog_us = 3000.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
-    $display("poulton_rml_tb: test %s, case %s, backpressure %0d, clk %0.3f ns", test_name, case_name,
-             backpressure, period_ns);
+    $display("poulton_rml_tb: test %s, case %s, backpressure %0d, hold %0d, clk %0.3f ns", test_name,
+             case_name, backpressure, hold_marks, period_ns);
     fork
       begin
         #(watchdog_us * 1000.0);

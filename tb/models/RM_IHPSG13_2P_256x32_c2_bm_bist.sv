@@ -66,7 +66,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   assign A_DOUT = a_data;
   assign B_DOUT = b_data;
 
-  // Each port's last access, to find a read and a write of one word at one edge
+  // Each port's last access. The two port blocks run in either order at one
+  // edge, so each checks the other's access for a read and a write of one word.
   realtime a_time = -1.0;
   realtime b_time = -1.0;
   logic [7:0] a_last_addr;
@@ -154,9 +155,11 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     last_edge = $realtime;
   endfunction
 
-  // Count the loop from a write on port B back to the oldest unanswered read
-  // of its word on port A. The count is pin to pin in clock cycles, so the
-  // bench adds the cycle in which the bank registers the address.
+  // Pair a write on port B with the oldest unanswered read of its word on
+  // port A. The count is the number of clock periods from the edge at which
+  // port A takes the read address to the edge at which port B takes the write.
+  // The bench adds one cycle, in which the bank registers the address, to give
+  // the count from the vote leaving its queue.
   function automatic void measure_loop(input logic [7:0] address);
     realtime read_time;
     int unsigned cycles;
@@ -169,7 +172,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       rml_tb_pkg::vote_loop_pin_max = cycles;
   endfunction
 
-  // Port A: memory writes land after this edge's reads
+  // Port A
   always @(posedge a_clk) begin
     bit reads;
     bit writes;
