@@ -8,9 +8,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 # Mode
 # Hold test_mode high so that the clock mux clocks the APB registers from clk and
 # rst_n and presetn bypass the reset synchronizers. pclk then reaches no register
-# and gets no clock. scan_en stays free, since the tester switches it between shift
-# and capture.
+# and gets no clock.
 set_case_analysis 1 [get_ports test_mode]
+# Hold scan_en high so that every flop takes its scan input and every clock gate
+# passes the clock. Capture cycles are timed by the functional mode.
+set_case_analysis 1 [get_ports scan_en]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -30,8 +32,8 @@ set core_clock [at_mean_arrival clk]
 # Every port is timed on clk in test mode, with the tester's budget.
 set tester_budget 10.0
 
-# Scan data and enable
-set scan_inputs [get_ports {scan_en scan_in[*]}]
+# Scan data
+set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -max $tester_budget $scan_inputs
 set_input_delay {*}$core_clock -min 0.0 $scan_inputs
 set_output_delay {*}$core_clock -max $tester_budget [get_ports {scan_out[*]}]

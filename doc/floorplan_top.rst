@@ -5,15 +5,15 @@ Top floorplan
 stand in two rows of two as placed hard macros, and a band across the middle
 of the die holds the top's own logic and the four edge-store macros. All four
 partitions face the band with their port edge, and the store macros face each
-other across a channel in the middle of the band, so that every wire of the
-top either stays in the band or runs straight into it.
+other across a channel in the middle of the band, so that nearly every wire of
+the top stays in the band or runs straight into it.
 
 The floorplan script (``flow/poulton_rml/floorplan.tcl``) finds the partitions
 and the store macros by their master names, reads their outlines, and derives
 the die, the macro places, the pins and the power grid from them. The spaces
 that it adds are set in ``flow/poulton_rml/setup.tcl``. A new partition outline
-moves the whole floorplan with it, and the figures below follow from the
-partition outline that is given in the table.
+moves the whole floorplan with it. The figures below follow from the partition
+outline in the first table.
 
 Outline
 -------
@@ -32,29 +32,29 @@ the channel between the columns never exceeds its limit of 60 um.
    ==================== ========================================== =========
    quantity             derivation                                 value
    ==================== ========================================== =========
-   partition            abstract of ``rml_vote``                   1027.20 x
-                                                                   1338.12
+   partition            abstract of ``rml_vote``                   1073.28 x
+                                                                   1394.82
    store macro          RM_IHPSG13_1P_512x64_c2_bm_bist            784.48 x
                                                                    191.34
    edge strip           5 rows, no placement rows                  18.90
    port gap             8 rows                                     30.24
    store channel        16 rows                                    60.48
    band                 2 x 30.24 + 2 x 191.34 + 60.48             503.64
-   die height           2 x 1338.12 + 2 x 18.90 + 503.64,          3220.56
+   die height           2 x 1394.82 + 2 x 18.90 + 503.64,          3333.96
                         up to whole rows
-   die width            3220.56 / 1.4, to whole sites              2300.64
-   side margin          (2300.64 - 2 x 1027.20 - 60) / 2           93.12
-   column channel       2300.64 - 2 x 93.12 - 2 x 1027.20          60.00
-   aspect ratio         3220.56 / 2300.64                          1.3999
+   die width            3333.96 / 1.4, to whole sites              2381.28
+   side margin          (2381.28 - 2 x 1073.28 - 60) / 2           87.36
+   column channel       2381.28 - 2 x 87.36 - 2 x 1073.28          60.00
+   aspect ratio         3333.96 / 2381.28                          1.4001
    ==================== ========================================== =========
 
 The port gap takes the top's registers for the partition ports, which the
 interface asks to stand next to the pins, and the horizontal wires of the
 broadcast and candidate links. The store channel takes the store's address,
-data and mask registers, the registers that catch each macro's output next to
-its pins, and the hold delay cells on the macro inputs. The core leaves out the
-two edge strips, so the partitions stand on the core's edge and no cell is
-placed where the grid has no strap.
+data and mask registers, the registers that catch each macro's outputs, and
+the hold delay cells on the macro inputs. The core leaves out the two edge
+strips, so the partitions stand on the core's edge and no cell is placed where
+the grid has no strap.
 
 Macros
 ------
@@ -64,14 +64,14 @@ Macros
    ====================== ================== ================= =============
    instance               place              orientation       role
    ====================== ================== ================= =============
-   u_vote0                93.12, 1863.54     R0                stripe 0
-   u_vote1                1180.32, 1863.54   R0                stripe 1
-   u_vote2                93.12, 18.90       MX                stripe 2
-   u_vote3                1180.32, 18.90     MX                stripe 3
-   store macro 0          335.52, 1641.96    R0                north row
-   store macro 1          1180.32, 1641.96   R0                north row
-   store macro 2          335.52, 1387.26    MX                south row
-   store macro 3          1180.32, 1387.26   MX                south row
+   u_vote0                87.36, 1920.24     R0                stripe 0
+   u_vote1                1220.64, 1920.24   R0                stripe 1
+   u_vote2                87.36, 18.90       MX                stripe 2
+   u_vote3                1220.64, 18.90     MX                stripe 3
+   store macro 0          375.84, 1698.66    R0                north row
+   store macro 1          1220.64, 1698.66   R0                north row
+   store macro 2          375.84, 1443.96    MX                south row
+   store macro 3          1220.64, 1443.96   MX                south row
    ====================== ================== ================= =============
 
 The partitions are sorted by instance name and placed north-west, north-east,
@@ -81,14 +81,11 @@ edge to the south, and the south pair MX, with the port edge to the north. The
 store macros are sorted the same way. The north row is placed R0 and the south
 row MX, so that the pins of all four, which lie on one long edge, face the
 store channel. Both rows stand flush with the column channel, which leaves
-about 335 um at each end of the band for the rest of the top's logic.
+about 376 um at each end of the band for the rest of the top's logic.
 
 Every macro is fixed and has a keep-out of 4.8 um at its sides and 3.78 um
 (one row) above and below, and the rows under the macros and keep-outs are
-cut. The channel between the partition columns carries the APB wires from the
-north edge and the test wires from the south edge. It has a soft placement
-blockage beside the partitions, which keeps logic out but still lets repair
-place repeaters there.
+cut.
 
 The store's read registers are the one group that the floorplan places itself.
 A store macro's clock to output takes up to 6.9 ns of the 8.47 ns period at the
@@ -98,13 +95,20 @@ keep-out, under its own output pin. The pins lie 11.24 um apart, so
 neighbouring bits alternate between the two rows, where even the scan flop
 (16.8 um wide) fits. The script finds each register as the flop whose D pin is
 on the macro output's net, and reports any output that drives no register
-directly.
+directly (bits 31 and 63 of each macro, the stored frame parity, which the
+collector does not read).
 
-No region guide is set for the other units. The placer puts the input skid buffer
-and the normalizer at the west end, next to the edge pins, the histogram,
-decoder and output FIFO at the east end, next to the mark pins, and the store
-datapath and the collector lanes in the store channel and around the store
-rows. The top's own logic also spreads into the side margins beside the band.
+Outside the band, logic may stand in the side margins and the column channel
+only within 302.4 um (80 rows) of the band. Farther out these strips carry the
+clock trunk, the reset, and the APB and test wires, and a cell there would
+pull its wires across or around a partition. Soft placement blockages cover
+them, which still take the repeaters that those wires need.
+
+No region guide is set for the other units. The placer puts the input skid
+buffer and the normalizer at the west end, next to the edge pins, the
+histogram, decoder and output FIFO at the east end, next to the mark pins, and
+the store datapath and the collector lanes in the store channel and around the
+store rows.
 
 Pins
 ----
@@ -117,14 +121,14 @@ Pins
    core clock,    clk, rst_n                             south   0 to 40 (south-west
    reset                                                         corner)
    edge stream    edge_valid, edge_ready, edge_data      west    store rows,
-                                                                 1387 to 1833
+                                                                 1444 to 1890
    marker records mark_valid, mark_ready, mark_data      east    store rows,
-                                                                 1387 to 1833
+                                                                 1444 to 1890
    APB3           pclk, presetn, psel, penable, pwrite,  north   column channel,
-                  paddr, pwdata, prdata, pready,                 1120 to 1180
+                  paddr, pwdata, prdata, pready,                 1161 to 1221
                   pslverr
    test           test_mode, scan_en, scan_in, scan_out  south   column channel,
-                                                                 1120 to 1180
+                                                                 1161 to 1221
    ============== ====================================== ======= ====================
 
 Pins lie on Metal2 and Metal4 on the north and south edges and on Metal3 and
@@ -137,13 +141,14 @@ Clock
 The core clock enters at clk in the south-west corner and must reach every
 register and macro clock pin of both levels within 5.1 ns, with at most 0.7 ns
 between the earliest and the latest arrival. The trunk runs north up the west
-margin, clear of the partitions, for about 1610 um to the middle of the band.
+margin, clear of the partitions, for about 1670 um to the middle of the band.
 There it splits three ways: east along the north port gap to the clock pins of
 u_vote0 and u_vote1, east along the south port gap to those of u_vote2 and
 u_vote3, and into the band's own tree for the top's registers and the four
 store macros. The clock pin of each partition lies in the middle of its port
-edge, so the farthest one, on u_vote1 or u_vote3, is about 3.5 mm of wire from
-the clk pin, and the nearest, on u_vote0 or u_vote2, about 2.4 mm.
+edge, so the farthest one, on u_vote1 or u_vote3, is about 3.6 mm of wire from
+the clk pin, and the nearest, on u_vote0 or u_vote2, about 2.5 mm. The tree's
+settings are in ``flow/poulton_rml/clock.tcl``.
 
 The partition's timing views give its internal latency from its clock pin to
 its registers and macros. The top's tree must deliver the clock to each
@@ -172,7 +177,7 @@ is the chip's power feed, and its straps are the supply pins of the top.
    Metal5       straps across the store  2.00     20.16     store macros
                 macros' Metal4 supply
                 pins
-   TopMetal1    vertical straps          2.20     37.80     top, cut at the partitions
+   TopMetal1    vertical straps          2.20     25.20     top, cut at the partitions
    TopMetal2    horizontal straps, pins  5.00     50.40     top, also over the
                                                             partitions
    ============ ======================== ======== ========= =========================
@@ -180,47 +185,50 @@ is the chip's power feed, and its straps are the supply pins of the top.
 Each pitch holds one VDD and one VSS strap. The Metal1 rails join the TopMetal1
 straps through via stacks, and the TopMetal1 straps join the TopMetal2 straps.
 The store macros' supply pins (VDD!, VDDARRAY! and VSS!) run upright on
-Metal4, so a macro grid crosses each store macro with Metal5 straps, joins them
-to the Metal4 pins below and to the TopMetal1 straps above. Each partition has
-its supply pins on TopMetal1, and a macro grid of its own joins them to the
-TopMetal2 straps that pass over it, with vias only. The macro grids keep 1 um
-(store) and 2 um (partitions) of halo, less than the keep-outs, so that the
-rails next to a macro still reach a strap.
+Metal4, so a macro grid crosses each store macro with Metal5 straps and joins
+them to the Metal4 pins below and to the TopMetal1 straps above. Each
+partition has its supply pins on TopMetal1, and a macro grid of its own joins
+them to the TopMetal2 straps that pass over it, with vias only. The macro grids
+keep 1 um (store) and 2 um (partitions) of halo, less than the keep-outs, so
+that the rails next to a macro still reach a strap.
 
 The static IR drop of each rail at the top may be at most 1.5% of the supply,
 since the partitions take the other 1.5% of the 3% in all. A partition's
-current enters its own TopMetal1 pins through the vias right under a
-TopMetal2 pin, so almost all of the top's drop lies in its own rails. The
-TopMetal1 pitch was halved from 75.6 um to 37.8 um because the collector
-lanes draw their current along the rails between straps.
+current enters its TopMetal1 pins through the vias right under a TopMetal2 pin,
+so nearly all of the top's own drop lies in its rails. The TopMetal1 pitch was
+brought down from the kit's 75.6 um to 25.2 um because the normalizer and the
+collector lanes draw their current along the rails between straps.
 
-.. table:: Static IR drop at placement (estimate)
+.. table:: Static IR drop at placement, by TopMetal1 pitch (estimate)
 
-   ============================================ ========== ==========
-   condition                                    VDD        VSS
-   ============================================ ========== ==========
-   TopMetal1 at 75.6 um, cells in the channels  2.37%      2.27%
-   TopMetal1 at 37.8 um, cells in the channels  1.85%      2.09%
-   TopMetal1 at 37.8 um, channels blocked       0.61%      0.67%
-   ============================================ ========== ==========
+   ================ ========== ==========
+   TopMetal1 pitch  VDD        VSS
+   ================ ========== ==========
+   75.6 um          1.73%      2.38%
+   37.8 um          0.56%      1.31%
+   25.2 um          0.40%      0.39%
+   ================ ========== ==========
 
 These figures come from the power grid analysis of the placed layout at the
-slow corner (1.08 V), with an input activity of 0.2 and a throwaway partition
-abstract that draws no current. They are estimates. Sign-off measures the drop
-with the workload's activity and the partitions' own power.
+slow corner (1.08 V), with an input activity of 0.2 and about 71 mW in the
+top's own cells and store macros. The partitions' timing views carry no power,
+so their current is left out. Sign-off measures the drop with the workload's
+activity and the partitions' own power.
 
 Running the floorplan
 ---------------------
 
-The flow's make file runs each stage of the top into ``build/poulton_rml/``.
-The top needs the partition's abstract first.
+Each stage of the top runs into ``build/poulton_rml/``, and the top needs the
+partition's abstract first.
 
 .. code-block:: sh
 
-   make -f flow/flow.mk rml_vote_abstract
-   make -f flow/flow.mk poulton_rml_place_detail
-   make -f flow/flow.mk poulton_rml_check_floorplan
+   make rml_vote_abstract
+   make poulton_rml_place_detail
+   make poulton_rml_check_floorplan
 
-The floorplan stage prints the die, the side margins, the column channel and
-the band, and the detailed placement stage writes its timing report next to
-its database (``3_2_place_dp.timing.rpt``).
+The floorplan stage prints the die, the side margins, the column channel, the
+band and the read registers that it placed. The detailed placement stage
+writes its timing reports next to its database: ``3_2_place_dp.timing.rpt``
+with the scan enable free, as layout times it, and ``3_2_place_dp.func.rpt``
+in the functional mode.

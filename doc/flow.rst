@@ -47,16 +47,24 @@ its skew bound covers the tree and a reserve for routing.
    ======================== ========= ===================================================
    clock_cluster_size       8         fanout limit of the kit
    clock_cluster_diameter   60 um     short leaf nets inside a bank's pipeline channel
-   clock_buffer_distance    160 um    at least 40 rows (151.2 um), as the builder requires
+   clock_buffer_distance    640 um    two repeater stages from the south pin to the
+                                      macros at the north edge, 1.3 mm away
+   clock_buffers            buf_4 to  no buf_2, whose slow stages lengthen the trunk
+                            buf_16
    clock_max_skew           0.3 ns    port registers within 300 ps of the mean arrival
    setup_margin             0.1 ns    kept in hand for global routing
    hold_margin              0.1 ns    SRAM data and mask inputs after extraction
    ======================== ========= ===================================================
 
-The clock limit of the specification is 0.7 ns of skew over every register
-and macro clock pin. A bound of 0.3 ns on the tree leaves the rest for the
-SRAMs, which are clocked a little early for their hold, and for on-chip
-variation.
+The clock limits of the specification are 5.1 ns of insertion delay and
+0.7 ns of skew over every register and macro clock pin of both levels. A
+bound of 0.3 ns on the tree leaves the rest of the skew for the SRAMs, which
+are clocked a little early for their hold, and for on-chip variation. The
+insertion delay is shared with the top, whose trunk crosses the die before it
+reaches the partition's clock pin, so the partition's own tree is kept
+shallow. On rml_vote a buffer distance of 160 um gave 2.5 to 2.8 ns at the
+slow corner, and 640 um with the larger buffers gave 1.2 to 1.5 ns, with
+less skew and fewer hold cells.
 
 Once the tree stands, the stage sets ``::clock_tree_built`` and reads the SDC
 again, so that the port budgets count from the mean clock arrival of the
@@ -74,9 +82,11 @@ top sees the block through an abstract that carries no antenna values. You
 turn this on with ``::boundary_antennas`` in ``flow/BLOCK/clock.tcl``.
 
 Global routing keeps 65% of Metal2 and 50% of Metal3 free for pin access, and
-15% of the layers above. The stage saves ``5_1_grt`` and stops when global
-routing overflows, or when setup misses by more than 0.1 ns at the slow
-corner, since detailed routing is the long step. Before it stops you get the
+15% of the layers above. The stage saves ``5_1_grt`` and stops when the nets
+do not fit in the tracks, or when setup misses by more than 0.1 ns at the
+slow corner, since detailed routing is the long step. Edges that exceed only
+the adjusted capacity, with tracks still free, are counted in the log and do
+not stop the stage. Before it stops you get the
 congestion report (``5_1_grt.congestion.rpt``) and the worst paths
 (``5_1_grt.timing.rpt``). Otherwise the rows are filled, without decap
 cells, whose Metal1 breaks the kit's M1.b rule, and the design is routed in
@@ -94,15 +104,20 @@ timed on them instead of on the flow's own extraction.
 
 .. table:: rml_vote ECO edits
 
-   ========================================= ================================================
-   edit                                      reason
-   ========================================= ================================================
-   a buffer on each output port that shares  sign-off wants a buffer between a port and logic
-   its net with logic (scan_out[5] to [7])
-   a delay cell on rst_n into the reset      removal in shift mode, which the functional
-   synchronizer's two flops                  constraints of the flow do not time
-   hold padding to 0.05 ns                   hold on extracted wires
-   ========================================= ================================================
+   ======================================= ==================================================
+   edit                                    reason
+   ======================================= ==================================================
+   a buffer of its own on each port that   sign-off wants a buffer between a switching port
+   meets logic                             and logic: the last flop of a scan chain also
+                                           feeds functional logic, and rst_n and test_mode
+                                           go straight into the reset synchronizer's mux
+   a delay cell on rst_n into the reset    removal in shift mode, which the functional
+   synchronizer's two flops                constraints of the flow do not time
+   hold padding to 0.05 ns                 hold on extracted wires
+   ======================================= ==================================================
+
+An input port keeps the boundary diode nearest its pin, which then guards the
+new buffer's gate.
 
 A level without ``flow/BLOCK/eco.tcl`` goes from ``5_route`` straight to the
 final stage.

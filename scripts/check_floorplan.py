@@ -352,9 +352,10 @@ def check_channels(report, layout, sizes, boxes, limit):
         width, height, _ = sizes[master]
         east = [other for other in blocks if other[0] > x and abs(other[1] - y) < height]
         if east:
-            gaps.append(min(other[0] for other in east) - (x + width))
+            # Round to 1 nm, since a gap of whole sites reads a hair over it in floats
+            gaps.append(round(min(other[0] for other in east) - (x + width), 3))
     report.item(bool(gaps) and max(gaps) <= limit, "channels",
-                f"widest channel between partitions {max(gaps):.1f} um, limit {limit}" if gaps else "no partitions side by side")
+                f"widest channel between partitions {max(gaps):.2f} um, limit {limit}" if gaps else "no partitions side by side")
 
 
 def main():

@@ -22,9 +22,13 @@ rename flow_set_driving_cell set_driving_cell
 source $::platform/setRC.tcl
 
 # Estimate the wires of a placed stage, extract those of a routed one
+# The timer takes the extracted wires only from a SPEF, so the parasitics
+# are written and read back before the model is written.
 if {$routed} {
     set_propagated_clock [all_clocks]
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::results/abstract_$corner.spef
+    read_spef $::results/abstract_$corner.spef
 } else {
     estimate_parasitics -placement
 }

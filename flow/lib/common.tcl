@@ -157,6 +157,15 @@ proc flow_report_worst_paths {count} {
     }
 }
 
+# Print setup and hold at both corners, one line each
+proc flow_report_corners {step} {
+    foreach corner {slow fast} {
+        puts [format "%s %s: setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $step $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+}
+
 # Report timing at the slow corner
 proc flow_report_timing {file} {
     with_output_to_variable text {

@@ -33,7 +33,7 @@ foreach inst [$layout getInsts] {
         }
     }
     if {!$buffered} {
-        insert_buffer -net [$net getName] -buffer_cell $::clock_root_buffer \
+        insert_buffer -net [$net getName] -buffer_cell [lindex $::clock_buffers 0] \
             -buffer_name [$inst getName]_clkbuf -net_name [$inst getName]_gclk
         puts "cts: buffered [$net getName]"
     }
@@ -46,16 +46,7 @@ estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
 report_clock_skew -hold
-
-# Report timing at both corners
-proc report_corners {step} {
-    foreach corner {slow fast} {
-        puts [format "%s %s: setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $step $corner \
-            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-    }
-}
-report_corners "cts: tree"
+flow_report_corners "cts: tree"
 
 # Repair setup and hold at both corners
 repair_timing -setup -setup_margin $::setup_margin
@@ -63,7 +54,7 @@ repair_timing -hold -setup_margin $::setup_margin -hold_margin $::hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_corners "cts: repaired"
+flow_report_corners "cts: repaired"
 
 # Check the scan enable's buffer tree
 # The functional mode holds scan_en, so only the flow's own constraints let

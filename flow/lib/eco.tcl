@@ -6,16 +6,6 @@ set ::clock_tree_built 1
 flow_load_corners 5_route
 set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 set layout [ord::get_db_block]
-set diode sg13g2_antennanp
-set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-
-proc report_corners {step} {
-    foreach corner {slow fast} {
-        puts [format "%s %s: setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $step $corner \
-            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-    }
-}
 
 # Time the routed wires
 # Sign-off's own parasitics are read where a run has left them, since the
@@ -29,7 +19,10 @@ if {[info exists ::env(SIGNOFF_PARASITICS)]} {
     write_spef $::results/5_eco.before.spef
     read_spef $::results/5_eco.before.spef
 }
-report_corners "eco: before"
+flow_report_corners "eco: before"
+
+# Take the fill out of the rows
+remove_fillers
 
 # Note each net's pins and their places
 proc net_pins {net} {
@@ -39,7 +32,6 @@ proc net_pins {net} {
     }
     return [lsort $pins]
 }
-remove_fillers
 set before {}
 foreach net [$layout getNets] {
     if {![$net isSpecial]} {
@@ -85,18 +77,21 @@ puts "eco: $rewired nets to route again"
 global_route -end_incremental
 
 # Route again, with the antenna repairs that long new wires need
+# Fill goes back in before each detailed route, as in the routing stage.
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set violations $::results/5_eco.drc.rpt
 set antennas 1
 for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
-    repair_antennas $diode
+    remove_fillers
+    repair_antennas sg13g2_antennanp
     detailed_placement
+    filler_placement $fill_cells
+    flow_global_connect
     detailed_route -output_drc $violations -bottom_routing_layer $::min_routing_layer \
         -top_routing_layer $::max_routing_layer -verbose 1
     set antennas [check_antennas -report_file $::results/5_eco.antenna.rpt]
 }
 puts "eco: $antennas antenna violations"
-filler_placement $fill_cells
-flow_global_connect
 check_placement -verbose
 flow_save 5_eco
 
@@ -104,4 +99,4 @@ flow_save 5_eco
 extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
 write_spef $::results/5_eco.spef
 read_spef $::results/5_eco.spef
-report_corners "eco: after"
+flow_report_corners "eco: after"

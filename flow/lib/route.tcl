@@ -8,14 +8,6 @@ set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 set layout [ord::get_db_block]
 set diode sg13g2_antennanp
 
-proc report_corners {step} {
-    foreach corner {slow fast} {
-        puts [format "%s %s: setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $step $corner \
-            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-    }
-}
-
 # Protect the inputs at the boundary
 # The level above sees this block through an abstract without antenna
 # values, so its wires can charge the gates behind an input unseen. A diode
@@ -72,7 +64,7 @@ if {[file exists $congestion]} {
 }
 puts "route: $crowded gcell edges over the adjusted capacity"
 estimate_parasitics -global_routing
-report_corners "route: global"
+flow_report_corners "route: global"
 
 # Repair on the global routes
 repair_design
@@ -82,7 +74,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
-report_corners "route: repaired"
+flow_report_corners "route: repaired"
 flow_report_timing $::results/5_1_grt.timing.rpt
 
 # Repair antennas on the global routes

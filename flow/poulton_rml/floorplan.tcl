@@ -138,13 +138,21 @@ foreach inst $stores {
   puts "floorplan: $count read registers placed beside [$inst getName]"
 }
 
-# Keep logic out of the channels between the partitions
-# They carry the APB and test wires, and their grid is sparse. A soft blockage still
-# takes the repeaters that those wires need.
+# Keep logic near the band
+# Outside the band, logic may stand in the side margins and the column channel
+# only within a short reach of it. Farther out, these strips carry the clock
+# trunk, the reset and the APB and test wires, and a cell there would pull its
+# wires across or around a partition. Soft blockages still take the repeaters
+# that those wires need.
 set channel_x0 [expr {$west_x + $partition_width}]
 set channel_x1 $east_x
-create_blockage -soft -region [list $channel_x0 $south_y $channel_x1 $band_bottom]
-create_blockage -soft -region [list $channel_x0 $band_top $channel_x1 [expr {$north_y + $partition_height}]]
+set strips [list [list 0 $west_x] [list $channel_x0 $channel_x1] \
+  [list [expr {$east_x + $partition_width}] $die_width]]
+foreach strip $strips {
+  lassign $strip x0 x1
+  create_blockage -soft -region [list $x0 $south_y $x1 [expr {$band_bottom - $::band_reach}]]
+  create_blockage -soft -region [list $x0 [expr {$band_top + $::band_reach}] $x1 [expr {$north_y + $partition_height}]]
+}
 
 # Make the routing tracks on the cells' grid
 source $::platform/make_tracks.tcl

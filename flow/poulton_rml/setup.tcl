@@ -1,7 +1,7 @@
 # poulton_rml set-up
 
 set ::design poulton_rml
-set ::sdc_file constraints/poulton_rml_func.sdc
+set ::sdc_file constraints/poulton_rml_flow.sdc
 
 # Hard macros
 set ::partition_master rml_vote
@@ -17,6 +17,7 @@ set ::column_channel 60.0
 set ::edge_space 18.9
 set ::port_gap 30.24
 set ::store_channel 60.48
+set ::band_reach 302.4
 set ::macro_halo {4.8 3.78}
 set ::partition_grid_halo 2.0
 set ::store_grid_halo 1.0
@@ -25,7 +26,7 @@ set ::store_grid_halo 1.0
 set ::top_strap_width 5.0
 set ::top_strap_pitch 50.4
 set ::core_strap_width 2.2
-set ::core_strap_pitch 37.8
+set ::core_strap_pitch 25.2
 set ::store_strap_width 2.0
 set ::store_strap_pitch 20.16
 
