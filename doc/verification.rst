@@ -65,8 +65,9 @@ statistics over APB and compares them with ``stats.hex``, and checks STATUS
 collector idle). ``+backpressure`` drops mark_ready at random, with stalls of
 50 to 400 cycles now and then.
 
-The results were taken on the RTL of commit 99ab9bc, in Verilator and in the
-four-state simulator.
+The results were taken on the RTL of commit b06e714, in Verilator and in the
+four-state simulator, with the same verdicts and figures in both. All twelve
+runs take 17 s of CPU time in Verilator.
 
 .. table:: poulton_rml_tb runs
 
@@ -77,19 +78,26 @@ four-state simulator.
                                              Prints both figures and fails when the edge  and loop limits    edge_interval_x100
                                              interval exceeds 400 or the loop 5 cycles.                      253,
                                                                                                              vote_loop_cycles 4
-   ``+test=case +case=directions``           Every direction and start position.          Review 1.1, 2.1    pass
-   ``+test=case +case=boundaries``           Markers on the stripe boundaries, with       Review 1.5, 2.5,   fail (see below)
+   ``+test=case +case=directions``           Every direction and start position, from a   Review 1.1, 2.1    pass
+   ``+verilator+rand+reset+2``               random start state.
+   ``+test=case +case=boundaries``           Markers on the stripe boundaries, with       Review 1.5, 2.5,   pass
    ``+backpressure``                         back-pressure, from a random start state.    1.3
    ``+verilator+rand+reset+2``
    ``+verilator+seed+3``
    ``+test=case +case=plateau``              A tie and a saturated plateau, with          Review 1.6         pass
-   ``+backpressure``                         back-pressure.
-   ``+test=case +case=frames``               Frames of under 4,096 records, a marker      Review 1.4, 2.3    pass
-   ``+backpressure``                         found only at the flush, a software flush
-                                             on a drop of y, with back-pressure.
-   ``+test=case +case=ring64``               A 64 px ring on a bin-row boundary.          Review 1.8         pass
+   ``+backpressure``                         back-pressure, from a random start state.
+   ``+verilator+rand+reset+2``
+   ``+test=case +case=frames``               Frames of under 4,096 records, a marker      Review 1.4, 2.3,   pass
+   ``+backpressure +hold_marks``             found only at the flush, a software flush    full candidate
+                                             on a drop of y. The first record is held     queue
+                                             for 40,000 cycles, so the output FIFO, the
+                                             collector's queue and the partitions fill
+                                             and edge_ready falls.
+   ``+test=case +case=ring64``               A 64 px ring on a bin-row boundary, from a   Review 1.8         pass
+   ``+verilator+rand+reset+2``               random start state.
    ``+test=case +case=crowded``              Ten candidates of one frame held in the      Review 2.2         pass
-   ``+backpressure``                         store, with back-pressure.
+   ``+backpressure``                         store, with back-pressure, from a random
+   ``+verilator+rand+reset+2``               start state.
    ``+test=registers``                       Reset values, read and write of each         Register map       pass
                                              register, read-only registers, ignored
                                              address bits [1:0], PSLVERR and zero on
@@ -121,16 +129,15 @@ four-state simulator.
                                              swept the same way over a write.
    ========================================= ============================================ ================== =====================
 
-The boundaries run fails. From a random start, the guard store of a
-partition keeps random counts through rst_n. In this run ``u_vote1`` holds
-255 in guard column -1 of row slot 18 after the reset, so the marker at bin
-column 128, row 50 is never a candidate: the record
-``00c062819d106480`` is missing, and STAT_CANDIDATES reads 3 where 4 are
-expected. The guard counts are flops on gated clocks with an asynchronous
-reset, and the partition's synchronized reset can start low, so they see
-neither a reset edge nor a clock edge. The same run passes from the
-all-zero start. The four-state simulator fails it with random starts 2, 3, 5
-and 8 of 8.
+The boundaries run failed on commit 99ab9bc. From a random start, the guard
+store of a partition kept random counts through rst_n: ``u_vote1`` held 255
+in guard column -1 of row slot 18, so the marker at bin column 128, row 50
+was never a candidate, the record ``00c062819d106480`` was missing, and
+STAT_CANDIDATES read 3 where 4 were expected. The guard counts are flops on
+gated clocks, and the partition's synchronized reset can start low, so they
+saw neither a reset edge nor a clock edge. The four-state simulator failed
+the run from random starts 2, 3, 5 and 8 of 8. Since the guard store is reset
+from any start state (commit b97169e), the run passes from all of them.
 
 Partition runs
 --------------
@@ -150,9 +157,9 @@ has come, so the partition must work with a single credit.
    ============================================== ================================ ================== ==========
    run                                            what it checks                   covers             result
    ============================================== ================================ ================== ==========
-   ``+test=workload +case=workload +part=0``      Workload on the stripe that      Loop limit         pass,
-                                                  holds a marker alone; prints                        vote_loop_
-                                                  the loop figure                                     cycles 4
+   ``+test=workload +case=workload +part=0``      Workload on the stripe that      Loop limit         pass, loop
+                                                  holds a marker alone, with the                      4 cycles
+                                                  loop figure
    ``+test=case +case=directions +part=3 +gaps``  Every direction, broadcast gaps  Review 1.1         pass
    ``+test=case +case=boundaries +part=0``        Guard column 128, delayed        Review 1.5, 2.5    pass
    ``+credit_delay=30``                           credits
