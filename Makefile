@@ -41,3 +41,23 @@ bench-top:
 # Landing checks
 ci:
 	scripts/ci.sh
+
+# Every level from RTL to GDS, then sign-off and the project's own checks
+signoff:
+	$(MAKE) -f flow/flow.mk THREADS=$(THREADS) rml_vote_gds rml_vote_routed_abstract poulton_rml_gds
+	scripts/signoff_all.sh
+
+# Hand-off views of both levels
+VIEWS := build/views
+views:
+	$(MAKE) -f flow/flow.mk THREADS=$(THREADS) rml_vote_gds rml_vote_routed_abstract poulton_rml_gds poulton_rml_routed_abstract
+	for level in rml_vote poulton_rml; do \
+	  mkdir -p $(VIEWS)/$$level && \
+	  cp build/$$level/6_final.gds $(VIEWS)/$$level/$$level.gds && \
+	  cp build/$$level/6_final.v $(VIEWS)/$$level/$$level.v && \
+	  cp build/$$level/6_final.spef $(VIEWS)/$$level/$$level.spef && \
+	  cp build/$$level/$$level.lef $(VIEWS)/$$level/$$level.lef && \
+	  cp build/$$level/$${level}_slow.lib build/$$level/$${level}_typ.lib build/$$level/$${level}_fast.lib $(VIEWS)/$$level/ && \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(VIEWS)/$$level/ || exit 1; \
+	done
+	@echo "views: $(VIEWS)/rml_vote and $(VIEWS)/poulton_rml"

@@ -1,0 +1,57 @@
+#!/bin/bash
+# Sign-off of every level and the project's own checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS="${THREADS:-8}"
+OUT=build/signoff_all
+mkdir -p "$OUT"
+passed=0
+failed=0
+failures=()
+
+# Run one named step, logging to build/signoff_all/NAME.log
+step() {
+  local name="$1"
+  shift
+  local start=$SECONDS
+  echo "signoff: $name ..."
+  if "$@" > "$OUT/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "signoff: $name passed ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "signoff: $name FAILED ($((SECONDS - start)) s)"
+  fi
+  tail -3 "$OUT/$name.log" | sed 's/^/    /'
+}
+
+# Judge a whole run by its verdict line; only SIGNOFF PASS passes
+signoff_level() {
+  local level="$1"
+  signoff run "signoff/$level.toml" --out "build/signoff/$level" -j "$THREADS"
+  python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
+    "build/signoff/$level/report.json"
+}
+
+# Whole sign-off, one level at a time, the partition first
+step signoff_rml_vote signoff_level rml_vote
+step signoff_poulton_rml signoff_level poulton_rml
+
+# Checks that the sign-off command does not make
+step flat_timing tclsh scripts/flat_timing.tcl
+step clock_tree tclsh scripts/clock_tree_check.tcl
+step ir_em python3 scripts/ir_em_check.py
+step scan_shift scripts/scan_shift_sim.sh
+step four_state scripts/xcheck_sim.sh
+step outline python3 scripts/check_outline.py
+step withdrawn python3 scripts/check_withdrawn.py \
+  build/rml_vote/1_synth.v build/rml_vote/6_final.def build/rml_vote/6_final.gds \
+  build/poulton_rml/1_synth.v build/poulton_rml/6_final.def build/poulton_rml/6_final.gds
+
+if [ $failed -gt 0 ]; then
+  echo "signoff: failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
