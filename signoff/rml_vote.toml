@@ -50,3 +50,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after the floorplan"
+
+# the broadcast carries the whole edge record; votes do not depend on the polarity, and the partition keeps its own frame parity
+[[allow]]
+what = "unread_input"
+names = ["bc_data[30]", "bc_data[31]"]
+reason = "polarity and frame parity of the broadcast edge record are used at the top only"
