@@ -44,3 +44,15 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after the floorplan"
+
+# APB3 inputs that the register map does not need
+[[allow]]
+what = "unread_input"
+names = ["penable", "paddr[0]", "paddr[1]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "the bridge takes a transfer on psel in either phase, addresses are word-aligned and no register is wider than 8 writable bits"
+
+# reserved bits of the marker record
+[[allow]]
+what = "constant_output"
+names = ["mark_data[58]", "mark_data[59]", "mark_data[60]", "mark_data[61]", "mark_data[62]", "mark_data[63]"]
+reason = "the specification fixes bits 63 to 58 of a marker record at zero"
