@@ -48,8 +48,10 @@ Edge stream
 edge_ready is low while rst_n is low, until every partition has finished its
 clear sweep, and whenever the input skid buffer is full. It is also low while
 a held flush waits for the frame before last to complete, and while the next
-store write would overwrite a record that a queued candidate needs. An edge
-whose gradient is zero is accepted and dropped.
+store write would overwrite a record that a queued candidate needs. These
+internal holds stop the input pipeline, and edge_ready falls when the input
+buffer is full, up to 9 edges after a hold begins. An edge whose gradient is
+zero is accepted and dropped.
 
 Marker records
 ~~~~~~~~~~~~~~
@@ -136,7 +138,9 @@ Unlisted addresses read as zero, ignore writes, and end with PSLVERR.
    0x02C   STAT_MARKERS      31:0 0       marker records sent
    0x030   STAT_REJECTED     31:0 0       candidates that gave no marker
    0x034   STAT_DROPPED      31:0 0       votes dropped by the window rule, the
-                                          sum over the partitions
+                                          sum over the partitions; a drop in
+                                          a guard column counts in both
+                                          partitions that hold the column
    0x038   STATUS            2:0  0       [0] frame parity, [1] clear sweep
                                           done, [2] collector busy
    0x0FC   ID                31:0 0x524D4C01 constant
@@ -186,6 +190,13 @@ While rst_n is low, edge_ready, mark_valid, bc_credit, cand_valid and the
 statistics are 0. After rst_n rises, edge_ready stays low for at least the
 256-cycle clear sweep plus the credit return. An edge offered in the first
 cycle that edge_ready is high is accepted.
+
+An access that is under way while rst_n is low ends with PSLVERR and has no
+effect, once the core-in-reset flag has reached the bridge (at most 5 pclk
+edges after rst_n falls). An access whose acknowledge reached the bridge
+before that ends without an error, since the core performed it before the
+reset. An access that starts after rst_n rises waits for the flag to clear
+and completes normally.
 
 While presetn is low, pready and pslverr are 0 and the core runs on. The
 first access after presetn rises completes normally, once any handshake that
