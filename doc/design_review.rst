@@ -72,11 +72,11 @@ Second review
    === ======== ============================== ================================== ===============================
    #   severity failing case                   outcome                            covered by
    === ======== ============================== ================================== ===============================
-   1   high     Straight edges inside one      Still open. The chosen bank        ``directions`` measures the
-                stripe: vertical bars in even  function halves the retire cost   rate with every direction; the
-                bin columns put 5 word updates per bank per row and keeps the     sweep lists the directions
-                in one bank, and a 45 degree   busiest-bank average at 3.41, but  whose worst case is 5
-                line touches 16 words, so no   12 directions still need 5 slots
+   1   high     Straight edges inside one      Still open. The chosen bank        ``directions`` runs every
+                stripe: vertical bars in even  function halves the retire cost   direction; the sweep lists the
+                bin columns put 5 word updates per bank per row and keeps the     directions whose worst case is
+                in one bank, and a 45 degree   busiest-bank average at 3.37, but  5; the pending list carries the
+                line touches 16 words, so no   23 directions still need 5 slots  miss
                 bank function leaves room for  in one bank at worst. Combining
                 retirement.                    queued updates across edges is
                                                not built.
