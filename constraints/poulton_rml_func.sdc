@@ -74,8 +74,12 @@ set_max_delay 8.474 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # Asynchronous resets
-set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
-set_input_delay {*}$apb_clock 0.0 [get_ports presetn]
+# The reset ports count from their clock's own edge and not from the mean
+# arrival at the registers, because the bound below is a spread from the port
+# that leaves out clock latency. Counted from the mean arrival, the top's tree
+# of over 3 ns would take most of it.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock pclk 0.0 [get_ports presetn]
 # rst_n and presetn are asserted asynchronously and released through synchronizers, so
 # their port delay only starts the bound. Bound their spread to half a core period,
 # which leaves the partitions the other half of the reset budget, and skip hold, which

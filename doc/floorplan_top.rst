@@ -23,9 +23,10 @@ south edge, and the band. The band is the two store rows, the store channel
 between them, and a port gap between each store row and the partitions that
 face it. The die width follows from the height and the aspect ratio, and what
 is left beside the two partition columns and their channel goes to the west
-and east margins. The height is rounded up to whole rows (3.78 um) and the
-width to whole sites (0.48 um). The side margins are rounded up too, so that
-the channel between the columns never exceeds its limit of 60 um.
+and east margins. The height is rounded up to whole rows (3.78 um), and the
+rows that this adds go to the store channel. The width is rounded to whole
+sites (0.48 um). The side margins are rounded up too, so that the channel
+between the columns never exceeds its limit of 60 um.
 
 .. table:: Derivation of the outline (um)
 
@@ -37,24 +38,29 @@ the channel between the columns never exceeds its limit of 60 um.
    store macro          RM_IHPSG13_1P_512x64_c2_bm_bist            784.48 x
                                                                    191.34
    edge strip           5 rows, no placement rows                  18.90
-   port gap             8 rows                                     30.24
-   store channel        16 rows                                    60.48
-   band                 2 x 30.24 + 2 x 191.34 + 60.48             503.64
-   die height           2 x 1394.82 + 2 x 18.90 + 503.64,          3333.96
+   port gap             12 rows                                    45.36
+   store channel        20 rows, and the rows that rounding adds   78.48
+   band                 2 x 45.36 + 2 x 191.34 + 75.60, then       551.88
+                        rounded
+   die height           2 x 1394.82 + 2 x 18.90 + 549.00,          3379.32
                         up to whole rows
-   die width            3333.96 / 1.4, to whole sites              2381.28
-   side margin          (2381.28 - 2 x 1073.28 - 60) / 2           87.36
-   column channel       2381.28 - 2 x 87.36 - 2 x 1073.28          60.00
-   aspect ratio         3333.96 / 2381.28                          1.4001
+   die width            3379.32 / 1.4, to whole sites              2413.92
+   side margin          (2413.92 - 2 x 1073.28 - 60) / 2           103.68
+   column channel       2413.92 - 2 x 103.68 - 2 x 1073.28         60.00
+   aspect ratio         3379.32 / 2413.92                          1.3999
    ==================== ========================================== =========
 
 The port gap takes the top's registers for the partition ports, which the
 interface asks to stand next to the pins, and the horizontal wires of the
 broadcast and candidate links. The store channel takes the store's address,
 data and mask registers, the registers that catch each macro's outputs, and
-the hold delay cells on the macro inputs. The core leaves out the two edge
-strips, so the partitions stand on the core's edge and no cell is placed where
-the grid has no strap.
+the hold delay cells on the macro inputs. Both carry the links from one end
+of the band to the other. With port gaps of 8 rows and a store channel of 16,
+global routing left 50 gcell edges in the south port gap with more wires than
+tracks, even with the layer reserves lowered. With 12 and 20 rows the top
+routes with every edge inside its tracks, and detailed routing ends clean. The
+core leaves out the two edge strips, so the partitions stand on the core's
+edge and no cell is placed where the grid has no strap.
 
 Macros
 ------
@@ -64,14 +70,14 @@ Macros
    ====================== ================== ================= =============
    instance               place              orientation       role
    ====================== ================== ================= =============
-   u_vote0                87.36, 1920.24     R0                stripe 0
-   u_vote1                1220.64, 1920.24   R0                stripe 1
-   u_vote2                87.36, 18.90       MX                stripe 2
-   u_vote3                1220.64, 18.90     MX                stripe 3
-   store macro 0          375.84, 1698.66    R0                north row
-   store macro 1          1220.64, 1698.66   R0                north row
-   store macro 2          375.84, 1443.96    MX                south row
-   store macro 3          1220.64, 1443.96   MX                south row
+   u_vote0                103.68, 1965.60    R0                stripe 0
+   u_vote1                1236.96, 1965.60   R0                stripe 1
+   u_vote2                103.68, 18.90      MX                stripe 2
+   u_vote3                1236.96, 18.90     MX                stripe 3
+   store macro 0          392.16, 1728.90    R0                north row
+   store macro 1          1236.96, 1728.90   R0                north row
+   store macro 2          392.16, 1459.08    MX                south row
+   store macro 3          1236.96, 1459.08   MX                south row
    ====================== ================== ================= =============
 
 The partitions are sorted by instance name and placed north-west, north-east,
@@ -81,7 +87,7 @@ edge to the south, and the south pair MX, with the port edge to the north. The
 store macros are sorted the same way. The north row is placed R0 and the south
 row MX, so that the pins of all four, which lie on one long edge, face the
 store channel. Both rows stand flush with the column channel, which leaves
-about 376 um at each end of the band for the rest of the top's logic.
+about 392 um at each end of the band for the rest of the top's logic.
 
 Every macro is fixed and has a keep-out of 4.8 um at its sides and 3.78 um
 (one row) above and below, and the rows under the macros and keep-outs are
@@ -121,14 +127,14 @@ Pins
    core clock,    clk, rst_n                             south   0 to 40 (south-west
    reset                                                         corner)
    edge stream    edge_valid, edge_ready, edge_data      west    store rows,
-                                                                 1444 to 1890
+                                                                 1459 to 1920
    marker records mark_valid, mark_ready, mark_data      east    store rows,
-                                                                 1444 to 1890
+                                                                 1459 to 1920
    APB3           pclk, presetn, psel, penable, pwrite,  north   column channel,
-                  paddr, pwdata, prdata, pready,                 1161 to 1221
+                  paddr, pwdata, prdata, pready,                 1177 to 1237
                   pslverr
    test           test_mode, scan_en, scan_in, scan_out  south   column channel,
-                                                                 1161 to 1221
+                                                                 1177 to 1237
    ============== ====================================== ======= ====================
 
 Pins lie on Metal2 and Metal4 on the north and south edges and on Metal3 and
@@ -140,24 +146,63 @@ Clock
 
 The core clock enters at clk in the south-west corner and must reach every
 register and macro clock pin of both levels within 5.1 ns, with at most 0.7 ns
-between the earliest and the latest arrival. The trunk runs north up the west
-margin, clear of the partitions, for about 1670 um to the middle of the band.
-There it splits three ways: east along the north port gap to the clock pins of
-u_vote0 and u_vote1, east along the south port gap to those of u_vote2 and
-u_vote3, and into the band's own tree for the top's registers and the four
-store macros. The clock pin of each partition lies in the middle of its port
-edge, so the farthest one, on u_vote1 or u_vote3, is about 3.6 mm of wire from
-the clk pin, and the nearest, on u_vote0 or u_vote2, about 2.5 mm. The tree's
-settings are in ``flow/poulton_rml/clock.tcl``.
+between the earliest and the latest arrival. The top builds it in three
+steps: a trunk of its own, a tree below the trunk that the tree builder makes,
+and a few buffers that hold back each partition's clock pin. The settings are
+in ``flow/poulton_rml/clock.tcl``.
 
-The partition's timing views give its internal latency from its clock pin to
-its registers and macros. The top's tree must deliver the clock to each
-partition pin by 5.1 ns less that latency, and it delays the band's leaves so
-that the top's registers and store macros see about the same total latency as
-the partitions' registers. The store macros need up to 1.2 ns of hold on their
-data and mask inputs at the slow corner, so their clock may come a little
-early, within the skew limit, and delay cells in the store channel make up the
-rest.
+The trunk (``flow/poulton_rml/clock_trunk.tcl``) runs from the pin up the
+middle of the west margin, clear of the partitions, to the middle of the band,
+and east along the store channel to the column channel, about 2.8 mm in all.
+A buf_16 stands at the pin and five more follow at equal steps of about
+570 um, within the buffer distance of 640 um. The script finds the margin,
+the band and the column channel from the placed partitions, so the trunk
+follows a new outline. It ends in the middle of the band, from where both ends
+of the band and all four partition pins are about equally far, and the common
+part of every clock path is as long as it can be.
+
+Below the trunk the tree builder makes one tree for the top's registers, the
+four store macros and the four partition clock pins. It is given the nets
+behind the clock gates and the clock mux first and the trunk's tap second, so
+that the tap's tree counts the delay behind the gates. The builder takes each
+partition pin's internal latency from the partition's timing view (a clock
+tree path of 1.20 to 1.48 ns at the slow corner), and so delivers the
+partition pins that much earlier than the top's registers. It aims the latest
+register of a partition at the top's registers, which leaves the middle of
+the partition's registers about 0.1 ns early.
+
+The balance step (``flow/poulton_rml/clock_balance.tcl``) compares each
+partition pin's arrival, plus the middle of the view's latency (1.34 ns), with
+the mean arrival of the top's own sinks, and puts buf_2 cells before the pin
+until it is no longer more than 50 ps early. Each pin takes two.
+
+.. table:: Clock arrival at the slow corner after the tree (flow estimate)
+
+   ============================== ================
+   sinks                          arrival (ns)
+   ============================== ================
+   partition clock pins           2.06 to 2.11
+   partition registers, by view   3.26 to 3.59
+   top registers and store macros 3.16 to 3.47
+   ============================== ================
+
+Over both levels flat, with sign-off's parasitics and without derates, the
+project's clock tree check measured the following on the routed layout.
+
+.. table:: Core clock over both levels, routed
+
+   ====== ===================== =============== ===============
+   corner sinks                 insertion (ns)  skew (ns)
+   ====== ===================== =============== ===============
+   slow   27,376 (36 macros)    3.21            0.53
+   fast   27,376                1.39            0.23
+   ====== ===================== =============== ===============
+
+The earliest sinks are the store macros' clock pins (2.68 ns at the slow
+corner) and the latest are registers inside u_vote0 (3.21 ns). The store
+macros need up to 1.2 ns of hold on their data and mask inputs at the slow
+corner, so their early clock helps, within the skew limit, and delay cells in
+the store channel make up the rest.
 
 pclk enters on the north edge in the column channel and reaches only the APB
 bridge, through the clock mux. In scan shift the mux gives the bridge clk.
@@ -218,14 +263,14 @@ activity and the partitions' own power.
 Running the floorplan
 ---------------------
 
-Each stage of the top runs into ``build/poulton_rml/``, and the top needs the
-partition's abstract first.
+Each stage of the top runs into ``build/poulton_rml/``. The top reads the
+partition's routed abstract, so make routes the partition first.
 
 .. code-block:: sh
 
-   make rml_vote_abstract
    make poulton_rml_place_detail
    make poulton_rml_check_floorplan
+   make poulton_rml_gds
 
 The floorplan stage prints the die, the side margins, the column channel, the
 band and the read registers that it placed. The detailed placement stage

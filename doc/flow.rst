@@ -16,8 +16,9 @@ step are listed in ``tools/README.rst``.
    ============== ======================== ==================================================
    stage          script                   result
    ============== ======================== ==================================================
-   4_cts          ``flow/lib/cts.tcl``     clock tree, port budgets from the tree, setup and
-                                           hold repair at the slow and fast corners
+   4_cts          ``flow/lib/cts.tcl``     the level's own trunk, clock tree, balance of the
+                                           hardened blocks, port budgets from the tree, setup
+                                           and hold repair at the slow and fast corners
    5_1_grt        ``flow/lib/route.tcl``   boundary diodes, global route, repair on the
                                            global routes, antenna repair
    5_route        ``flow/lib/route.tcl``   fill, detailed route, antenna rounds
@@ -66,6 +67,31 @@ shallow. On rml_vote a buffer distance of 160 um gave 2.5 to 2.8 ns at the
 slow corner, and 640 um with the larger buffers gave 1.2 to 1.5 ns, with
 less skew and fewer hold cells.
 
+A level can build part of the tree itself. ``flow/BLOCK/clock_trunk.tcl``,
+where it exists, places the trunk's buffers before the builder runs and names
+the nets that the builder takes from there: first the nets behind the clock
+gates, the clock mux and the other clock ports, then the trunk's tap. The
+builder balances the tap's tree against the trees that already stand behind
+its gates, and counts the clock latency that a hardened block's timing view
+gives for its clock pin. ``flow/BLOCK/clock_balance.tcl``, where it exists,
+runs once the tree stands. The top's two scripts are described with its
+floorplan.
+
+.. table:: poulton_rml clock settings
+
+   ======================== ========= ===================================================
+   setting                  value     reason
+   ======================== ========= ===================================================
+   clock_port               clk       the trunk starts at this pin
+   clock_buffer_distance    640 um    six buf_16 over the trunk's 2.8 mm, and the same
+                                      spacing in the tree below it
+   clock_balance_buffer     buf_2     small steps of delay before a partition pin
+   clock_balance_tolerance  0.05 ns   how early the middle of a partition's registers
+                                      may stay against the top's mean
+   clock_max_skew           0.3 ns    as for rml_vote
+   slew_margin              15%       see Routing
+   ======================== ========= ===================================================
+
 Once the tree stands, the stage sets ``::clock_tree_built`` and reads the SDC
 again, so that the port budgets count from the mean clock arrival of the
 registers. It then repairs setup and hold with both corners loaded and
@@ -81,14 +107,31 @@ beside each input pin and beside each gate that an input drives, because the
 top sees the block through an abstract that carries no antenna values. You
 turn this on with ``::boundary_antennas`` in ``flow/BLOCK/clock.tcl``.
 
-Global routing keeps 65% of Metal2 and 50% of Metal3 free for pin access, and
-15% of the layers above. The stage saves ``5_1_grt`` and stops when the nets
-do not fit in the tracks, or when setup misses by more than 0.1 ns at the
-slow corner, since detailed routing is the long step. Edges that exceed only
-the adjusted capacity, with tracks still free, are counted in the log and do
-not stop the stage. Before it stops you get the
+Global routing holds back part of each layer for pin access, as
+``::global_route_adjustments`` in ``flow/BLOCK/clock.tcl`` says.
+
+.. table:: Global routing reserves
+
+   =========== ======== ======== ============= ==============================================
+   level       Metal2   Metal3   layers above  reason
+   =========== ======== ======== ============= ==============================================
+   rml_vote    65%      50%      15%           a crowded Metal2 slows detailed routing
+   poulton_rml 50%      30%      10%           the band carries all four partitions' links
+                                               from end to end
+   =========== ======== ======== ============= ==============================================
+
+The stage saves ``5_1_grt`` and stops when the nets do not fit in the tracks
+(any gcell edge with more wires than free tracks), or when setup misses by
+more than 0.1 ns at the slow corner, since detailed routing is the long step.
+Edges that exceed only the adjusted capacity, with tracks still free, are
+counted in the log and do not stop the stage. Before it stops you get the
 congestion report (``5_1_grt.congestion.rpt``) and the worst paths
-(``5_1_grt.timing.rpt``). Otherwise the rows are filled, without decap
+(``5_1_grt.timing.rpt``).
+
+The repair on the global routes keeps ``::slew_margin`` percent of each slew
+limit in hand. At the top, a weak cell that drove a long wire in the band came
+out 5% over its limit in sign-off's extraction and under it in the flow's, so
+the top keeps 15%. The partition needs none. Otherwise the rows are filled, without decap
 cells, whose Metal1 breaks the kit's M1.b rule, and the design is routed in
 detail. Up to three rounds of antenna repair and routing follow.
 
@@ -111,13 +154,32 @@ timed on them instead of on the flow's own extraction.
    meets logic                             and logic: the last flop of a scan chain also
                                            feeds functional logic, and rst_n and test_mode
                                            go straight into the reset synchronizer's mux
-   a delay cell on rst_n into the reset    removal in shift mode, which the functional
-   synchronizer's two flops                constraints of the flow do not time
+   a delay cell on rst_n before each of    removal in shift mode, which the functional
+   the reset synchronizer's two flops      constraints of the flow do not time
    hold padding to 0.05 ns                 hold on extracted wires
    ======================================= ==================================================
 
 An input port keeps the boundary diode nearest its pin, which then guards the
 new buffer's gate.
+
+The top gets its port buffers earlier, at detailed placement, where
+``::buffer_ports`` in its ``setup.tcl`` puts a buffer on every port that is
+not held by case analysis, so that the tree and the repairs already see them.
+
+.. table:: poulton_rml ECO edits
+
+   ======================================= ==================================================
+   edit                                    reason
+   ======================================= ==================================================
+   a buffer of its own on each port that   timing repair after the tree takes out a few of
+   meets logic                             the port buffers that placement put in (psel and
+                                           pwdata[7] in the last run)
+   slew and load repair with the level's   sign-off's extraction reads a few long nets in
+   margin of 15%                           the band up to 10% heavier than the flow's
+   hold padding to 0.08 ns                 the store macros' data inputs read about 20 ps
+                                           tighter at the fast corner in sign-off's
+                                           extraction than in the flow's
+   ======================================= ==================================================
 
 A level without ``flow/BLOCK/eco.tcl`` goes from ``5_route`` straight to the
 final stage.
@@ -139,4 +201,18 @@ reads the result.
 
 The routed abstract (``rml_vote.lef`` and ``rml_vote_slow.lib``,
 ``_typ.lib``, ``_fast.lib``) is written from ``6_final.odb`` one corner to a
-session, and replaces the placed one.
+session, and replaces the placed one. Each session extracts the wires, writes
+them as SPEF and reads them back, since the timer sees extracted wires only
+from a SPEF, and reads the SDC without its driving cells, which the model
+would otherwise count into every arc. The top's stages depend on the routed
+abstract, so a new partition layout rebuilds the top from synthesis.
+
+.. table:: rml_vote routed views
+
+   ====== ============================ ===========
+   corner clock tree path (ns)         clk pin cap
+   ====== ============================ ===========
+   slow   1.20 to 1.48                 24 fF
+   typ    0.76 to 0.94                 25 fF
+   fast   0.51 to 0.63                 27 fF
+   ====== ============================ ===========

@@ -42,7 +42,10 @@ proc flow_dont_use {} {
 # Read the main mode's constraints and stop on any name that matches nothing
 proc flow_read_sdc {} {
     tee -variable messages [list read_sdc $::sdc_file]
-    set faults [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-\d+\].*$} $messages]
+    # A timing update during the read may note pins of a block's model that
+    # are tied or switch together (STA-3792, STA-3793), which is no fault of
+    # the constraints.
+    set faults [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-(?!379[23]\])\d+\].*$} $messages]
     if {[llength $faults]} {
         puts "flow: $::sdc_file does not read cleanly:"
         puts [join $faults \n]
@@ -184,6 +187,73 @@ proc flow_report_timing {file} {
     set channel [open $file w]
     puts $channel $text
     close $channel
+}
+
+# Put a buffer of its own between a port and the logic on its net
+# An input keeps the boundary diode nearest its pin, which now guards the
+# buffer's gate, and hands the other loads to the buffer.
+proc flow_buffer_port {port} {
+    set layout [ord::get_db_block]
+    set net [$port getNet]
+    set name [string map {[ _ ] {}} [$port getName]]
+    set inner [odb::dbNet_create $layout ${name}_inner]
+    set buffer [odb::dbInst_create $layout [[ord::get_db] findMaster sg13g2_buf_2] ${name}_port_buffer]
+    set box [$port getBBox]
+    if {[$port getIoType] eq "INPUT"} {
+        set guard ""
+        set nearest inf
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                lassign [[$iterm getInst] getLocation] x y
+                set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                    set guard $iterm
+                }
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $guard} {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+    } else {
+        $port disconnect
+        $port connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+    }
+    $buffer setLocation [$box xMin] [$box yMax]
+    $buffer setPlacementStatus PLACED
+    puts "flow: buffered [$port getName]"
+}
+
+# Buffer every port whose net meets logic
+# Sign-off wants a buffer between each switching port and the logic behind
+# it. Repairs can take such a buffer out again, so the ECO looks once more.
+proc flow_buffer_ports {} {
+    foreach port [[ord::get_db_block] getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set logic 0
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$port getIoType] eq "OUTPUT" && [$iterm isInputSignal]} {
+                set logic 1
+            }
+            if {[$port getIoType] eq "INPUT" && ![regexp {^sg13g2_(buf|inv|dlygate|antennanp)} $master]} {
+                set logic 1
+            }
+        }
+        if {$logic} {
+            flow_buffer_port $port
+        }
+    }
 }
 
 # Commands of the layout tool that OpenROAD lacks

@@ -6,16 +6,32 @@ flow_load_corners 3_2_place_dp
 set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 estimate_parasitics -placement
 
+# Build the level's own trunk, where it has one
+# The trunk script places the buffers from the clock pin to a tap, and names
+# the nets that the tree builder takes from there.
+if {[file exists flow/$::block/clock_trunk.tcl]} {
+    source flow/$::block/clock_trunk.tcl
+}
+
 # Build the tree
 # Liberty limits every output to a fanout of 8, clock cells too, so no leaf
 # cluster may hold more, and the root's way from the pin gets buffers.
-clock_tree_synthesis \
+set tree_options [list \
     -sink_clustering_size $::clock_cluster_size \
     -sink_clustering_max_diameter $::clock_cluster_diameter \
     -distance_between_buffers $::clock_buffer_distance \
     -root_buf $::clock_root_buffer \
     -buf_list $::clock_buffers \
-    {*}[tool_clock_tree_options $::clock_max_skew]
+    {*}[tool_clock_tree_options $::clock_max_skew]]
+if {[info exists ::clock_tap_nets]} {
+    # Below a trunk the builder trees only the nets that it is given, and
+    # balances a tap against the trees that already stand behind its gates,
+    # so those come first.
+    clock_tree_synthesis -clk_nets $::clock_gated_nets {*}$tree_options
+    clock_tree_synthesis -clk_nets $::clock_tap_nets {*}$tree_options
+} else {
+    clock_tree_synthesis {*}$tree_options
+}
 
 # Give each clock gate that drives its flops directly a buffer
 # The tree builder leaves a gated clock of a few sinks unbuffered, and such a
@@ -47,6 +63,12 @@ report_clock_latency
 report_clock_skew
 report_clock_skew -hold
 flow_report_corners "cts: tree"
+
+# Balance the level's hardened blocks against its own sinks, where it has them
+if {[file exists flow/$::block/clock_balance.tcl]} {
+    source flow/$::block/clock_balance.tcl
+    flow_report_corners "cts: balanced"
+}
 
 # Repair setup and hold at both corners
 repair_timing -setup -setup_margin $::setup_margin

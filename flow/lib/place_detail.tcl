@@ -8,6 +8,12 @@ set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 estimate_parasitics -placement
 repair_design
 
+# Give every switching port a buffer of its own, where the level asks for it
+# Ports held by case analysis get none, since they never switch in a mode.
+if {[info exists ::buffer_ports] && $::buffer_ports} {
+    buffer_ports
+}
+
 # Legalize the cells
 detailed_placement
 improve_placement

@@ -39,20 +39,26 @@ if {$::boundary_antennas} {
     detailed_placement
 }
 
-# Share out routing capacity by layer
-# Crowding Metal2 slows detailed routing at this size, so global routing
-# leaves most of Metal2 and half of Metal3 to pin access.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$::max_routing_layer 0.15
+# Share out routing capacity by layer, as the level's settings say
+foreach {layers share} $::global_route_adjustments {
+    set_global_routing_layer_adjustment $layers $share
+}
 
 # Route globally, and stop where the nets do not fit
 # Edges over the adjusted capacity that still have free tracks are only
 # counted, since detailed routing can use the tracks that the adjustment holds back.
 set congestion $::results/5_1_grt.congestion.rpt
 file delete $congestion
-if {[catch {global_route -congestion_report_file $congestion -verbose} message]} {
+set routing_log ""
+if {[catch {tee -variable routing_log [list global_route -congestion_report_file $congestion -verbose]} message]} {
     puts "route: global routing left overflow ($message), see $congestion"
+    flow_save 5_1_grt
+    exit 1
+}
+set short 0
+regexp {and (\d+) have more wires than free tracks} $routing_log -> short
+if {$short > 0} {
+    puts "route: $short gcell edges have more wires than free tracks, see $congestion"
     flow_save 5_1_grt
     exit 1
 }
@@ -67,9 +73,13 @@ estimate_parasitics -global_routing
 flow_report_corners "route: global"
 
 # Repair on the global routes
-repair_design
+# The slew margin covers the difference between these estimates and the
+# extraction that sign-off makes of the routed wires. The second pass catches
+# the nets that the timing repairs have made or moved.
+repair_design -slew_margin $::slew_margin
 repair_timing -setup -setup_margin $::setup_margin
 repair_timing -hold -setup_margin $::setup_margin -hold_margin $::hold_margin
+repair_design -slew_margin $::slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion

@@ -11,11 +11,19 @@ set ::clock_cluster_diameter 60
 set ::clock_root_buffer sg13g2_buf_16
 
 # Trunk
-# From the south-west corner the trunk climbs the west margin for about
-# 1.6 mm and then runs up to 1.9 mm east along the port gaps, so it takes
-# repeaters at the partition's spacing of 640 um and no buf_2.
+# The trunk runs 2.8 mm from the pin in the south-west corner, up the west
+# margin and east along the middle of the band, with a root buffer at the pin
+# and repeaters no more than 640 um apart. The trees below take the same
+# spacing and no buf_2.
 set ::clock_buffer_distance 640
 set ::clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Partition balance
+# Buffers before a partition's clock pin bring the middle of its registers to
+# within 50 ps of the mean of the top's own sinks.
+set ::clock_balance_buffer sg13g2_buf_2
+set ::clock_balance_tolerance 0.05
+set ::clock_balance_steps 6
 
 # Skew bound
 # Port registers must stay within 300 ps of the mean arrival, so the tree may
@@ -28,6 +36,16 @@ set ::clock_max_skew 0.3
 set ::setup_margin 0.1
 set ::hold_margin 0.1
 
+# Slew margin, in percent of each limit
+# A long net from a weak cell in the collector's receive buffer came out 5%
+# over its slew limit in sign-off's extraction and under it in the flow's.
+set ::slew_margin 15
+
 # Routing
 # Only a placed block gets diodes at its boundary, and the top is placed by no one.
 set ::boundary_antennas 0
+
+# Global routing capacity by layer
+# The band carries the links of all four partitions from end to end, so the
+# top keeps less of Metal2 and Metal3 back for pin access than the partition.
+set ::global_route_adjustments {Metal2 0.5 Metal3 0.3 Metal4-TopMetal2 0.1}

@@ -1,12 +1,12 @@
 # poulton_rml floorplan
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+set layout [ord::get_db_block]
+set dbu [$layout getDbUnitsPerMicron]
 
 # Find the partitions and store macros by master
 set partitions {}
 set stores {}
-foreach inst [$block getInsts] {
+foreach inst [$layout getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq $::partition_master} {
     lappend partitions [list [$inst getName] $inst]
@@ -98,7 +98,7 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 # each output may drive only 64 fF, so its register stands in the first two rows
 # outside the keep-out, beside the pin. Neighbouring bits alternate between the
 # two rows, which leaves room for the scan twin of every register.
-set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set core_y [expr {[[$layout getCoreArea] yMin] / double($dbu)}]
 foreach inst $stores {
   set box [$inst getBBox]
   if {[$inst getOrient] eq "R0"} {
@@ -129,7 +129,7 @@ foreach inst $stores {
     set x [expr {floor(($pin_x - $width / 2.0) / $site_width) * $site_width}]
     set y [expr {$core_y + [lindex $register_rows [expr {$count % 2}]] * $row_height}]
     set row_orient N
-    foreach row [$block getRows] {
+    foreach row [$layout getRows] {
       if {abs([lindex [$row getOrigin] 1] / double($dbu) - $y) < 1e-3} { set row_orient [$row getOrient] }
     }
     place_inst -name [$register getName] -location [list $x $y] -orientation $row_orient -status FIRM

@@ -15,8 +15,8 @@ set ::place_site CoreSite
 set ::die_aspect 1.4
 set ::column_channel 60.0
 set ::edge_space 18.9
-set ::port_gap 30.24
-set ::store_channel 60.48
+set ::port_gap 45.36
+set ::store_channel 75.6
 set ::band_reach 302.4
 set ::macro_halo {4.8 3.78}
 set ::partition_grid_halo 2.0
@@ -40,7 +40,9 @@ set ::min_routing_layer Metal2
 set ::max_routing_layer TopMetal2
 
 # Placement
+# Sign-off wants a buffer between each switching port and the logic behind it.
 set ::place_density 0.62
+set ::buffer_ports 1
 
 # Scan
 # Chain i runs through the top's own flops into u_vote0's scan_in[i], and on

@@ -26,8 +26,14 @@ set ::clock_max_skew 0.3
 # corner, and a smaller margin left them short after extraction.
 set ::setup_margin 0.1
 set ::hold_margin 0.1
+set ::slew_margin 0
 
 # Routing
 # The top places this level as a block, whose abstract carries no antenna
 # values, so its inputs get diodes at the boundary.
 set ::boundary_antennas 1
+
+# Global routing capacity by layer
+# Crowding Metal2 slows detailed routing at this size, so global routing
+# leaves most of Metal2 and half of Metal3 to pin access.
+set ::global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}

@@ -1,7 +1,7 @@
 # poulton_rml clock trunk
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+set layout [ord::get_db_block]
+set dbu [$layout getDbUnitsPerMicron]
 
 # Find the partitions and the clock port
 set partitions {}
@@ -10,8 +10,8 @@ foreach inst [flow_macros] {
         lappend partitions $inst
     }
 }
-set clock_port [$block findBTerm $::clock_port]
-set port_box [$clock_port getBBox]
+set clock_pin [$layout findBTerm $::clock_port]
+set port_box [$clock_pin getBBox]
 
 # Derive the trunk's way from the floorplan
 # The trunk climbs the middle of the west margin to the middle of the band,
@@ -43,7 +43,7 @@ foreach inst $partitions {
 set margin_x [expr {$west_edge / 2.0 / $dbu}]
 set band_y [expr {($south_top + $north_bottom) / 2.0 / $dbu}]
 set channel_x [expr {($column_west + $column_east) / 2.0 / $dbu}]
-set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set core_y [expr {[[$layout getCoreArea] yMin] / double($dbu)}]
 set waypoints [list \
     [list [expr {[$port_box xCenter] / double($dbu)}] $core_y] \
     [list $margin_x $core_y] \
@@ -78,27 +78,26 @@ for {set step 0} {$step <= $count} {incr step} {
 }
 
 # Build the trunk
-set net [$clock_port getNet]
+# Each new buffer goes between the last one and the loads, so the chain
+# runs from the pin to the tap in the order of the stops.
+set net [$clock_pin getNet]
 set trunk {}
-set index 0
 foreach stop $stops {
     set buffer [insert_buffer -net [$net getName] -buffer_cell $::clock_root_buffer -location $stop \
-        -buffer_name clock_trunk_$index -net_name clock_trunk_$index]
-    set net [[[$block findInst [get_name $buffer]] findITerm X] getNet]
-    lappend trunk [$block findInst [get_name $buffer]]
-    puts [format "trunk: %s at %.1f, %.1f drives %s" [get_name $buffer] {*}$stop [$net getName]]
-    incr index
-}
-foreach inst $trunk {
-    $inst setPlacementStatus FIRM
+        -buffer_name clock_trunk -net_name clock_trunk]
+    set inst [$layout findInst [get_name $buffer]]
+    set net [[$inst findITerm X] getNet]
+    lappend trunk $inst
+    puts [format "trunk: %s at %.1f, %.1f" [$inst getName] {*}$stop]
 }
 set_dont_touch [get_cells [lmap inst $trunk { $inst getName }]]
 
 # Name the nets that the tree builder takes from here
-# The builder trees only the nets that it is given, so the tap, the nets
-# behind the clock gates and the clock mux, and the other clock ports go in
-# the list.
-set ::clock_tree_nets [list [$net getName]]
+# The builder trees only the nets that it is given. The nets behind the clock
+# gates and the clock mux, and the other clock ports, get their trees first,
+# so that the tree from the tap counts their delay when it is balanced.
+set ::clock_tap_nets [list [$net getName]]
+set ::clock_gated_nets {}
 set pending [list $net]
 while {[llength $pending]} {
     set current [lindex $pending 0]
@@ -110,7 +109,7 @@ while {[llength $pending]} {
         }
         foreach output [[$iterm getInst] getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend ::clock_tree_nets [[$output getNet] getName]
+                lappend ::clock_gated_nets [[$output getNet] getName]
                 lappend pending [$output getNet]
             }
         }
@@ -118,10 +117,10 @@ while {[llength $pending]} {
 }
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
-        set port [$block findBTerm [get_name $source]]
-        if {$port ne "NULL" && $port ne $clock_port} {
-            lappend ::clock_tree_nets [[$port getNet] getName]
+        set port [$layout findBTerm [get_name $source]]
+        if {$port ne "NULL" && $port ne $clock_pin} {
+            lappend ::clock_gated_nets [[$port getNet] getName]
         }
     }
 }
-puts "trunk: [llength $trunk] buffers, tree below [llength $::clock_tree_nets] nets"
+puts "trunk: [llength $trunk] buffers to the tap [$net getName], [llength $::clock_gated_nets] nets behind gates and other clocks"
