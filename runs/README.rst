@@ -17,6 +17,8 @@ corner once a clock tree exists, and with ideal clocks before it.
    P1    rml_vote    7d453b5+ detailed place    +1.69    0       -0.58 (b) n/a     n/a   0.909
    R1    rml_vote    7d453b5+ routed, ECO, GDS  +2.14    0       +0.08    0        0 (c) 0.948
    P2    poulton_rml 7d453b5+ detailed place    +0.47    0       n/a (b)  n/a      n/a   7.94 (d)
+   R2    rml_vote    477947c  routed, ECO, GDS  +1.899   0       +0.093   0        0 (c) 0.949
+   R3    poulton_rml 477947c  routed, ECO, GDS  +0.620   0       +0.070   0        0 (c) 8.16 (d)
    ===== =========== ======== ================= ======== ======= ======== ======== ===== ===========
 
 (a) rml_vote alone, cells and macros. (b) Ideal clocks, before the tree.
@@ -34,11 +36,14 @@ Records
 - :doc:`rml_vote_first_layout` (P1, R1): the partition's outline, placement
   and first route.
 - :doc:`poulton_rml_first_placement` (P2): the top's floorplan and placement.
+- :doc:`top_route` (R2, R3): clock trees, the top's trunk, routing and the
+  grown top outline.
 
 Pictures
 --------
 
-``rml_vote_placed.png`` and ``rml_vote_routed.png`` are the partition after
-P1 and R1, and ``poulton_rml_placed.png`` the top after P2. Each is the flow's
+``rml_vote_placed.png`` is the partition after P1, ``rml_vote_routed.png``
+after R2, ``poulton_rml_placed.png`` the top after P2 and
+``poulton_rml_routed.png`` after R3. Each is the flow's
 picture (``make -f flow/flow.mk BLOCK_picture``) reduced to a few hundred
 pixels.
