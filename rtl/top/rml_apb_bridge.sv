@@ -30,7 +30,9 @@ module rml_apb_bridge (
   logic waiting;
   logic take;
   logic start;
-  logic core_seen_up;
+  logic pin_up_sync;
+  logic [1:0] settle;
+  logic settled;
   logic access_clean;
   logic [26:0] unused_bits;
 
@@ -82,19 +84,31 @@ module rml_apb_bridge (
   // a new request waits for the acknowledge of the last one to fall
   assign start = pending & core_up & ~ack_sync;
 
-  // A transfer is clean when rst_n has stayed high since the pclk edge
-  // before it was taken. One taken just after rst_n rises is clean and waits
-  // for the flag to release, and one that meets the reset at any point ends
-  // in an error. These two flops watch the pin itself, because the core's
-  // own synchronizer releases up to two clk cycles later.
-  always_ff @(posedge pclk or negedge core_rst_pin_n) begin
-    if (!core_rst_pin_n) begin
-      core_seen_up <= 1'b0;
+  // A transfer is clean when rst_n stays high from the pclk edge that takes
+  // it. The pin reaches the bridge through a synchronizer, so its level at
+  // that edge is known two edges later, and the transfer waits for that.
+  rml_sync u_pin_sync (
+    .clk   (pclk),
+    .rst_n (rst_n),
+    .d     (core_rst_pin_n),
+    .q     (pin_up_sync)
+  );
+
+  assign settled = (settle == 2'd0);
+
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 2'd0;
       access_clean <= 1'b0;
+    end else if (take) begin
+      settle <= 2'd2;
+      access_clean <= 1'b1;
     end else begin
-      core_seen_up <= 1'b1;
-      if (take) begin
-        access_clean <= core_seen_up;
+      if (!settled) begin
+        settle <= settle - 2'd1;
+      end
+      if (!pin_up_sync && settle != 2'd2) begin
+        access_clean <= 1'b0;
       end
     end
   end
@@ -114,7 +128,7 @@ module rml_apb_bridge (
       if (take) begin
         pending <= 1'b1;
       end
-      if (waiting) begin
+      if (waiting && settled) begin
         if (!access_clean) begin
           req <= 1'b0;
           waiting <= 1'b0;
@@ -128,7 +142,7 @@ module rml_apb_bridge (
           pslverr <= rsp_error;
           prdata <= rsp_rdata;
         end
-      end else if (pending && !access_clean) begin
+      end else if (pending && settled && !access_clean) begin
         pending <= 1'b0;
         pready <= 1'b1;
         pslverr <= 1'b1;
