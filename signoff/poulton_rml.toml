@@ -31,6 +31,36 @@ sdc = ["constraints/poulton_rml_func.sdc"]
 name = "shift"
 sdc = ["constraints/poulton_rml_shift.sdc"]
 
+# each partition releases rst_n through its own reset synchronizer, judged at the partition's level
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_vote0.rst_n", "u_vote1.rst_n", "u_vote2.rst_n", "u_vote3.rst_n"]
+reason = "the partitions are hardened blocks whose reset synchronizers pass crossings in their own sign-off"
+
+# APB request and acknowledge, each through a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req", "u_regs.ack"]
+reason = "four-phase handshake between pclk and clk"
+
+# core-in-reset flag: set by the core's reset, released through pclk flops
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.release_n"]
+reason = "the bridge sees the core reset through an asynchronously set flag released by a two-flop pclk synchronizer and two more pclk flops"
+
+# access fields and responses, held while the handshake is in the other domain
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.req_addr", "u_apb_bridge.req_wdata", "u_apb_bridge.req_write"]
+reason = "held from before the request rises until the acknowledge falls; the core samples them on the synchronized request's rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rsp_error", "u_regs.rsp_rdata"]
+reason = "held from before the acknowledge rises until the next request; the bridge samples them on the synchronized acknowledge"
+
 # the reset pins are asynchronous to their clocks and reach the flops only through each level's reset synchronizer
 [[crossing]]
 scheme = "reset"
@@ -40,7 +70,7 @@ reason = "asynchronous reset inputs, released through their own domain's reset s
 
 # scan chains and their ports are added in layout
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_vote*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after the floorplan"
@@ -50,9 +80,3 @@ reason = "scan flops are swapped and stitched after the floorplan"
 what = "unread_input"
 names = ["penable", "paddr[0]", "paddr[1]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "the bridge takes a transfer on psel in either phase, addresses are word-aligned and no register is wider than 8 writable bits"
-
-# reserved bits of the marker record
-[[allow]]
-what = "constant_output"
-names = ["mark_data[58]", "mark_data[59]", "mark_data[60]", "mark_data[61]", "mark_data[62]", "mark_data[63]"]
-reason = "the specification fixes bits 63 to 58 of a marker record at zero"
