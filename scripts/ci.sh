@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 THREADS="${THREADS:-8}"
 OUT=build/ci
-FUNCTION_CHECKS="${FUNCTION_CHECKS:-lock,design,bench,mutants}"
+FUNCTION_CHECKS="${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
 mkdir -p "$OUT"
 passed=0
 failed=0
