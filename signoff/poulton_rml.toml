@@ -80,3 +80,7 @@ reason = "scan flops are swapped and stitched after the floorplan"
 what = "unread_input"
 names = ["penable", "paddr[0]", "paddr[1]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "the bridge takes a transfer on psel in either phase, addresses are word-aligned and no register is wider than 8 writable bits"
+
+# the top is over 10,000 cells, so its DRC runs the kit's main rules as a release does
+[decks]
+extra_rules = false
