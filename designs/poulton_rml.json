@@ -69,7 +69,7 @@
       "+test=case +case=boundaries +backpressure +verilator+rand+reset+2 +verilator+seed+3",
       "+test=case +case=plateau +backpressure +verilator+rand+reset+2",
       "+test=case +case=frames +backpressure +hold_marks",
-      "+test=case +case=ring64 +verilator+rand+reset+2",
+      "+test=case +case=ring64,seams +backpressure +verilator+rand+reset+2",
       "+test=case +case=crowded +backpressure +verilator+rand+reset+2",
       "+test=registers",
       "+test=reset_core +case=frames",

@@ -40,10 +40,10 @@
     "plusargs": [
       "+test=workload +case=workload +part=0",
       "+test=case +case=directions +part=3 +gaps",
-      "+test=case +case=boundaries +part=0 +credit_delay=30",
-      "+test=case +case=boundaries +part=1",
-      "+test=case +case=boundaries +part=2 +credit_hold",
-      "+test=case +case=boundaries +part=3 +gaps",
+      "+test=case +case=boundaries,seams +part=0 +credit_delay=30",
+      "+test=case +case=boundaries,seams +part=1",
+      "+test=case +case=boundaries,seams +part=2 +credit_hold",
+      "+test=case +case=boundaries,seams +part=3 +gaps",
       "+test=case +case=plateau +part=0 +credit_delay=60 +gaps",
       "+test=case +case=frames +part=2 +credit_delay=20",
       "+test=case +case=ring64 +part=1",

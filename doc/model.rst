@@ -63,7 +63,12 @@ number of entries that follow it, at most 65,536.
    stats.hex         32    STAT_EDGES, STAT_ZERO, STAT_CANDIDATES,
                            STAT_MARKERS, STAT_REJECTED, STAT_DROPPED after the
                            case has drained
+   dropped.hex       16    stat_dropped of partitions 0 to 3 after the case,
+                           wrapping at 16 bits
    ================= ===== ===================================================
+
+The generator takes ``dropped.hex`` from the window drops of each record, and
+fails the case when the four counts do not add up to STAT_DROPPED.
 
 Every case ends with a software flush, so that the last frame's candidates are
 tested and its end-of-frame messages are sent.
@@ -83,6 +88,8 @@ centre, where they can never support a candidate.
 The registers keep their reset values (DIST_TOL 3, RING_MIN 4, MIN_RINGS 3,
 CODE_SPLIT 3), except PEAK_THRESHOLD, which is 40 in ``workload``, ``plateau``
 and ``crowded`` to keep clutter and ring crossings from becoming candidates.
+``seams`` writes PEAK_THRESHOLD 16, RING_MIN 8 and MIN_RINGS 1, so that each of
+its single rings is a candidate and decodes into a record of its own.
 
 For every designed marker the generator checks that exactly one candidate lies
 within one bin of its centre, that it decodes, that it has one boundary per
@@ -132,6 +139,25 @@ frames column counts the flushes, the final one included.
                                                   candidates are queued, and 700 edges follow.
                                                   The records are only right if the store holds
                                                   edge_ready instead of overwriting them.
+   seams        7,372   32     192        192     Single rings of 13 px on the stripe seams, one
+                                                  frame for each row slot, in bin rows 91 to 990.
+                                                  Each seam has a ring on both sides, the one
+                                                  side stronger in turn, so that only the guard
+                                                  counts decide which side is a candidate.
+                                                  Columns 0 and 511 hold a ring each. Eight
+                                                  frames hold four peaks two columns apart in
+                                                  one group of eight columns. Even frames start
+                                                  with one edge in bin row 0 or 4 voting
+                                                  straight down, and jump to a ring that is one
+                                                  vote short of the threshold in the slot of
+                                                  that edge's vote in row 8 or 17. The first
+                                                  edge of the seam rows votes straight up, and a
+                                                  ring one vote short lies in the slot of its
+                                                  top vote. Odd frames start with that edge. A
+                                                  vote left in a row that was never retired
+                                                  would make one of these rings a candidate.
+                                                  Every partition sends candidates from bin rows
+                                                  512 and up two in a row.
    ============ ======= ====== ========== ======= ===============================================
 
 Timing
@@ -157,7 +183,7 @@ its trigger to the end of the frame.
 
 The generator also keeps every edge in bin rows up to 1,007, so that the
 retirement at a flush, which reaches 16 rows below the last edge, never passes
-the last row of the image. The cases use rows up to 247.
+the last row of the image. The cases use rows up to 1,004.
 
 Readings of the specification
 -----------------------------

@@ -69,6 +69,21 @@ def line_edge(x, y, d, polarity, rng):
     raise CaseError(f"no gradient found for direction {d}")
 
 
+def rosette_edges(cx, cy, radius, count, polarity, rng):
+    """count edges of one ring, spread evenly by angle, each pointing at (cx, cy)."""
+    pixels = sorted(ring_pixels(cx, cy, radius), key=lambda p: math.atan2(p[1] - cy, p[0] - cx))
+    if len(pixels) < count:
+        raise CaseError(f"ring at ({cx}, {cy}) has {len(pixels)} pixels in the image, not {count}")
+    offset = rng.random()
+    edges = []
+    for number in range(count):
+        x, y = pixels[int((number + offset) * len(pixels) / count)]
+        angle = math.atan2(cy - y, cx - x) + rng.uniform(-0.004, 0.004)
+        gx, gy = gradient(angle, rng.uniform(200, 1000), polarity)
+        edges.append((x, y, gx, gy, polarity))
+    return edges
+
+
 def clutter_edges(count, x_range, y_range, keep_out, rng):
     """Random edges, none within keep_out (cx, cy, distance) circles."""
     edges = []
@@ -248,6 +263,18 @@ class Case:
             rml.write_hex(os.path.join(folder, f"cands_p{part}.hex"),
                           [eof << 28 | word for eof, word in result.links[part]], 29)
         rml.write_hex(os.path.join(folder, "stats.hex"), result.stats, 32)
+        rml.write_hex(os.path.join(folder, "dropped.hex"), self.dropped(), 16)
+
+    def dropped(self):
+        """stat_dropped of each partition after the case, wrapping at 16 bits."""
+        counts = [0] * rml.PARTITIONS
+        for x, y, d, _, _ in self.result.records:
+            for part, count in enumerate(rml.edge_votes(x, y, d)[1]):
+                counts[part] += count
+        if sum(counts) != self.result.stats[5]:
+            raise CaseError(f"{self.name}: partition drops add up to {sum(counts)}, "
+                            f"not STAT_DROPPED {self.result.stats[5]}")
+        return [count & 0xFFFF for count in counts]
 
     def summary(self):
         result = self.result
@@ -518,8 +545,108 @@ def case_crowded():
     return case
 
 
+def bin_counts(edges):
+    """Counts that a list of edges leaves in the accumulator."""
+    counts = {}
+    for x, y, gx, gy, polarity in edges:
+        d = rml.normalize(gx, gy, polarity)
+        if d is None:
+            continue
+        for key in rml.edge_votes(x, y, d)[0]:
+            counts[key] = min(255, counts.get(key, 0) + 1)
+    return counts
+
+
+def case_seams():
+    threshold = 16
+    case = Case("seams", rml.Config(threshold=threshold, ring_min=8, min_rings=1), seed=808)
+    case.max_idle = 1
+    expected = []
+    traps = []
+    for number in range(32):
+        frame = case.new_frame("drop")
+        rng = case.rng
+
+        # Even frames start with one edge voting straight down, in bin row 0
+        # or 4, and jump to a ring one vote short of the threshold in the slot
+        # of that edge's vote in row 8 or 17.
+        if number % 2 == 0:
+            part = (number // 4 + 2) % 4
+            trap_column = 128 * part + 20 + 3 * (number // 4)
+            first_row, trap_row = (0, 40) if number % 4 == 0 else (4, 49)
+            first = line_edge(4 * trap_column + 1, 4 * first_row + 1, 32, rng.randrange(2), rng)
+            trap = rosette_edges(4 * trap_column + 2, 4 * trap_row + 2, 13, threshold + 8,
+                                 rng.randrange(2), rng)
+            while bin_counts([first] + trap).get((trap_column, trap_row), 0) > threshold - 1:
+                trap.pop(max(index for index, edge in enumerate(trap)
+                             if (trap_column, trap_row) in bin_counts([edge])))
+            case.add_edges(frame, [first] + trap)
+            traps.append((frame, first, trap_column, trap_row))
+
+        # Rings on both sides of each stripe seam, one side stronger, and on the
+        # outer columns. The row steps through every slot.
+        row = 990 - 29 * number
+        centre_y = 4 * row + 2
+        polarity = number % 2
+        for column in (0, 511):
+            case.add_edges(frame, rosette_edges(4 * column + 2, centre_y, 13, 20, polarity, rng))
+            expected.append((frame, column, row))
+        for seam in (1, 2, 3):
+            west = 128 * seam - 1
+            west_strong = (number + seam) % 2 == 0
+            for column, strong in ((west, west_strong), (west + 1, not west_strong)):
+                case.add_edges(frame, rosette_edges(4 * column + 2, centre_y, 13, 32 if strong else 16,
+                                                    polarity, rng))
+            expected.append((frame, west if west_strong else west + 1, row))
+
+        # four peaks in one group of eight columns, two columns apart
+        if number < 8:
+            base = 128 * (number % 4) + 56 + number // 4
+            for column in range(base, base + 8, 2):
+                case.add_edges(frame, rosette_edges(4 * column + 2, centre_y, 13, 20, polarity, rng))
+                expected.append((frame, column, row))
+
+        # The first edge of the seam rows votes straight up, so its top vote
+        # lies in row e - 16, and a ring one vote short shares that row's slot.
+        # In odd frames it is the first edge of the frame.
+        up_column = 128 * ((number // 2 + 3) % 4) + 90 + 2 * (number // 8)
+        up = line_edge(4 * up_column + 1, 4 * (row - 5) + 1, 96, rng.randrange(2), rng)
+        top_row = row - 21 + 32
+        ring = rosette_edges(4 * up_column + 2, 4 * top_row + 2, 13, threshold + 8, rng.randrange(2), rng)
+        while bin_counts(case.frames[frame] + [up] + ring).get((up_column, top_row), 0) > threshold - 1:
+            ring.pop(max(index for index, edge in enumerate(ring)
+                         if (up_column, top_row) in bin_counts([edge])))
+        case.add_edges(frame, [up] + ring)
+        traps.append((frame, up, up_column, top_row))
+    case.build()
+
+    result = case.result
+    found = sorted((c.frame, c.bc, c.br) for c in result.candidates)
+    case.expect(found == sorted(expected),
+                f"candidates differ from the design: extra {sorted(set(found) - set(expected))}, "
+                f"missing {sorted(set(expected) - set(found))}")
+
+    # a vote left in its slot by a row that was never retired would make a candidate
+    for frame, first, column, row in traps:
+        counts = frame_counts(case, frame)
+        x, y, gx, gy, polarity = first
+        for bc, br in rml.edge_votes(x, y, rml.normalize(gx, gy, polarity))[0]:
+            counts[(bc, br + 32)] = min(255, counts.get((bc, br + 32), 0) + 1)
+        peaks = [(bc, br) for br, bc, _ in rml.peak_candidates(counts, threshold)]
+        case.expect((column, row) in peaks, f"the trap of frame {frame} would stay below the threshold")
+
+    # two candidates in a row from bin rows 512 and up on every link, to fill both receive entries
+    for part in range(rml.PARTITIONS):
+        words = [word for eof, word in result.links[part] if not eof]
+        high = [word >> 9 & 0x3FF >= 512 for word in words]
+        case.expect(any(high[i] and high[i + 1] for i in range(len(high) - 1)),
+                    f"partition {part} sends no two candidates in a row from bin rows 512 and up")
+    case.notes.append(f"{len(expected)} candidates in 32 frames, rows {990 - 29 * 31} to 990")
+    return case
+
+
 CASES = (case_workload, case_directions, case_boundaries, case_plateau, case_frames,
-         case_ring64, case_crowded)
+         case_ring64, case_crowded, case_seams)
 CASE_NAMES = [builder.__name__[5:] for builder in CASES]
 
 

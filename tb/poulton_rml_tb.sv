@@ -11,6 +11,11 @@ module poulton_rml_tb;
   localparam int EDGE_INTERVAL_LIMIT_X100 = 400;
   localparam int VOTE_LOOP_LIMIT = 5;
   localparam real APB_DRIVE_NS = PCLK_PERIOD / 8.0;
+  localparam int APB_WAIT_LIMIT = 100;
+
+  // A record held by +hold_marks stops all progress for 40,000 cycles, so a
+  // stall is only declared well after that.
+  localparam longint STALL_CYCLES = 60000;
 
   // An access that the core acknowledged just before rst_n fell may still
   // complete without error, because the core-in-reset flag crosses a
@@ -41,6 +46,9 @@ module poulton_rml_tb;
   logic        scan_en = 1'b0;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
+
+  // In test mode the APB side runs on clk, so the bench's bus does too
+  wire bus_clk = test_mode ? clk : pclk;
 
   poulton_rml dut (
     .clk        (clk),
@@ -84,6 +92,7 @@ module poulton_rml_tb;
   int     edges_accepted = 0;
   longint first_accept_cycle = 0;
   longint last_accept_cycle = 0;
+  longint last_progress_cycle = 0;
 
   // Generate the clocks
   initial begin
@@ -93,9 +102,12 @@ module poulton_rml_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // pclk stops low while pclk_run is 0
+  bit pclk_run = 1'b1;
+
   initial begin
     #(PCLK_PHASE);
-    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+    forever #(PCLK_PERIOD / 2.0) pclk = pclk_run & ~pclk;
   end
 
   longint cycle = 0;
@@ -274,7 +286,7 @@ module poulton_rml_tb;
                            output logic [31:0] rdata, output apb_outcome_t outcome);
     rdata = '0;
     outcome = APB_ABANDONED;
-    @(posedge pclk);
+    @(posedge bus_clk);
     apb_start_time = $realtime;
     apb_low_edges = 0;
     #(APB_DRIVE_NS);
@@ -284,14 +296,18 @@ module poulton_rml_tb;
       pwrite = write;
       paddr = address;
       pwdata = wdata;
-      @(posedge pclk);
+      @(posedge bus_clk);
       #(APB_DRIVE_NS);
       if (!apb_abandon) begin
         penable = 1'b1;
-        @(posedge pclk);
-        while (pready !== 1'b1 && !apb_abandon)
-          @(posedge pclk);
-        if (!apb_abandon) begin
+        @(posedge bus_clk);
+        for (int waited = 0; pready !== 1'b1 && !apb_abandon && waited < APB_WAIT_LIMIT; waited++)
+          @(posedge bus_clk);
+        if (!apb_abandon && pready !== 1'b1) begin
+          fail($sformatf("no pready within %0d cycles of an access to 0x%03h", APB_WAIT_LIMIT, address));
+          psel = 1'b0;
+          penable = 1'b0;
+        end else if (!apb_abandon) begin
           rdata = prdata;
           outcome = (pslverr === 1'b1) ? APB_ERROR : APB_OKAY;
           if ($isunknown(pslverr))
@@ -398,8 +414,14 @@ module poulton_rml_tb;
       edge_valid = 1'b1;
       edge_data = entry[47:0];
       @(posedge clk);
-      while (edge_ready !== 1'b1 && !edge_abort)
+      while (edge_ready !== 1'b1 && !edge_abort) begin
         @(posedge clk);
+        if (cycle - last_progress_cycle > STALL_CYCLES && cycle - core_release_cycle > STALL_CYCLES) begin
+          fail($sformatf("edge %0d waits %0d cycles with no edge accepted and no record taken", index,
+                         STALL_CYCLES));
+          finish();
+        end
+      end
       if (edge_abort)
         break;
       if (edges_accepted == 0)
@@ -457,6 +479,18 @@ module poulton_rml_tb;
     if (collect && core_acted && rst_n === 1'b1 && mark_valid === 1'b1 && mark_ready === 1'b1)
       received.push_back(mark_data);
   end
+
+  // Progress for the stall checks: an edge accepted or a record taken
+  always @(posedge clk)
+    if ((edge_valid === 1'b1 && edge_ready === 1'b1) || (mark_valid === 1'b1 && mark_ready === 1'b1))
+      last_progress_cycle <= cycle;
+
+  // Stop a run whose records keep coming well past the case's count
+  always @(posedge clk)
+    if (collect && received.size() > marker_count + 4) begin
+      fail($sformatf("%0d marker records received, the case expects %0d", received.size(), marker_count));
+      finish();
+    end
 
   // Hold records back at random, with long stalls now and then. With
   // +hold_marks the first record waits 40,000 cycles, so the output FIFO, the
@@ -526,9 +560,13 @@ module poulton_rml_tb;
     logic [31:0] status;
     logic [31:0] markers;
     logic [31:0] rejected;
+    logic [31:0] rejected_before;
     longint quiet;
     longint start;
+    longint progress;
     start = cycle;
+    progress = cycle;
+    rejected_before = '0;
     $display("%0t: draining", $realtime);
     forever begin
       repeat (64) @(posedge clk);
@@ -536,6 +574,16 @@ module poulton_rml_tb;
       apb_read(ADDR_STAT_MARKERS, markers, "drain");
       apb_read(ADDR_STAT_REJECTED, rejected, "drain");
       quiet = cycle - (last_mark_cycle > start ? last_mark_cycle : start);
+
+      // A busy collector must show a record or a rejection now and then
+      if (rejected !== rejected_before || last_progress_cycle > progress)
+        progress = cycle;
+      rejected_before = rejected;
+      if (status[2] !== 1'b0 && cycle - progress > STALL_CYCLES) begin
+        fail($sformatf("the collector is busy with no record and no rejection for %0d cycles",
+                       STALL_CYCLES));
+        break;
+      end
       if (status[2] === 1'b0 && quiet > 3000 && received.size() >= marker_count
           && markers >= stats_words[4] && rejected >= stats_words[5])
         break;
@@ -603,8 +651,34 @@ module poulton_rml_tb;
     $finish;
   endtask
 
+  // Wait for edge_ready, which must rise within four clear sweeps
+  task automatic wait_ready();
+    for (int waited = 0; edge_ready !== 1'b1; waited++) begin
+      if (waited > 4 * SWEEP_CYCLES) begin
+        fail($sformatf("edge_ready still low %0d cycles after the wait began", waited));
+        finish();
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Split a comma-separated list of case names
+  function automatic void split_list(input string text, ref string names [$]);
+    int first;
+    first = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text.getc(index) == ",") begin
+        if (index > first)
+          names.push_back(text.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+  endfunction
+
   // Full case from a clean reset
   task automatic run_case(input string name, input bit back_to_back);
+    collect = 1'b0;
+    received.delete();
     load_case(name);
     reset_both();
     program_config();
@@ -656,7 +730,7 @@ module poulton_rml_tb;
     apb_read(ADDR_STATUS, rdata, "STATUS during the clear sweep");
     if (rdata[1] !== 1'b0)
       fail("STATUS reports the clear sweep done right after rst_n");
-    wait (edge_ready === 1'b1);
+    wait_ready();
     apb_expect(ADDR_STATUS, 32'h2, "STATUS after the clear sweep");
     apb_expect(ADDR_CTRL, 32'h0, "CTRL reset");
     for (int index = 0; index < 5; index++)
@@ -725,6 +799,20 @@ module poulton_rml_tb;
     repeat (20) @(posedge clk);
     apb_expect(ADDR_STAT_EDGES, 32'd3, "STAT_EDGES after three edges");
     apb_expect(ADDR_STAT_ZERO, 32'd1, "STAT_ZERO after one zero-gradient edge");
+
+    // Switch while clk is low, so that the APB side sees no extra edge
+    $display("%0t: test mode with pclk stopped", $realtime);
+    pclk_run = 1'b0;
+    @(negedge clk);
+    test_mode = 1'b1;
+    apb_expect(ADDR_ID, ID_VALUE, "ID in test mode");
+    apb_write(ADDR_CODE_SPLIT, 32'h15, "CODE_SPLIT in test mode");
+    apb_expect(ADDR_CODE_SPLIT, 32'h15, "CODE_SPLIT in test mode");
+    apb_expect(ADDR_STAT_EDGES, 32'd3, "STAT_EDGES in test mode");
+    @(negedge clk);
+    test_mode = 1'b0;
+    pclk_run = 1'b1;
+    apb_expect(ADDR_CODE_SPLIT, 32'h15, "CODE_SPLIT after test mode");
   endtask
 
   // rst_n alone in mid-traffic, then the case again from the first cycle
@@ -874,7 +962,7 @@ module poulton_rml_tb;
     if (!(outcome == APB_OKAY && rdata == 32'h77) && !(outcome == APB_ERROR && rdata == 32'd24))
       fail($sformatf("the write that met rst_n ended %s and left PEAK_THRESHOLD at %0d",
                      outcome_name(outcome), rdata));
-    wait (edge_ready === 1'b1);
+    wait_ready();
     apb_write(ADDR_PEAK_THRESHOLD, 32'd24, "restore");
     apb_expect(ADDR_STATUS, 32'h2, "STATUS after the first resets");
     apb_expect(ADDR_CTRL, 32'h0, "CTRL after the first resets");
@@ -942,7 +1030,7 @@ module poulton_rml_tb;
     int kind;
     int ended [3] = '{0, 0, 0};
     reset_both();
-    wait (edge_ready === 1'b1);
+    wait_ready();
 
     // Time one undisturbed write
     apb_write(ADDR_DIST_TOL, 32'h3, "timing write");
@@ -1049,7 +1137,12 @@ module poulton_rml_tb;
 
     case (test_name)
       "workload": test_workload();
-      "case": run_case(case_name, 1'b0);
+      "case": begin
+        string names [$];
+        split_list(case_name, names);
+        foreach (names[index])
+          run_case(names[index], 1'b0);
+      end
       "registers": test_registers();
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();

@@ -88,6 +88,7 @@ module rml_vote_tb;
 
   // Case files
   logic [31:0] config_words [0:5];
+  logic [15:0] dropped_words [0:5];
   logic [63:0] message_words [0:MAX_ENTRIES];
   logic [63:0] expected_words [0:MAX_ENTRIES];
   int          message_count = 0;
@@ -117,15 +118,21 @@ module rml_vote_tb;
       message_words[index] = WIDE_SENTINEL;
       expected_words[index] = WIDE_SENTINEL;
     end
-    for (int index = 0; index < 6; index++)
+    for (int index = 0; index < 6; index++) begin
       config_words[index] = NARROW_SENTINEL;
+      dropped_words[index] = 16'hDEAD;
+    end
 
     $readmemh({folder, "config.hex"}, config_words);
+    $readmemh({folder, "dropped.hex"}, dropped_words);
     $readmemh({folder, "bcast.hex"}, message_words);
     $readmemh({folder, $sformatf("cands_p%0d.hex", part_id)}, expected_words);
 
     if (config_words[0] !== 32'd5 || config_words[1] === NARROW_SENTINEL || $isunknown(config_words[1]))
       fail($sformatf("%sconfig.hex is missing or malformed", folder));
+    if (dropped_words[0] !== 16'd4 || dropped_words[4] === 16'hDEAD || dropped_words[5] !== 16'hDEAD
+        || $isunknown({dropped_words[1], dropped_words[2], dropped_words[3], dropped_words[4]}))
+      fail($sformatf("%sdropped.hex is missing or does not hold 4 entries", folder));
     message_count = counted({folder, "bcast.hex"}, message_words);
     expected_count = counted({folder, $sformatf("cands_p%0d.hex", part_id)}, expected_words);
     if (errors > 0 || message_count < 0 || expected_count < 0)
@@ -330,6 +337,8 @@ module rml_vote_tb;
                      messages_sent, BC_CREDITS + messages_sent));
     if (stat_candidates !== 16'(expected_candidates))
       fail($sformatf("stat_candidates is %0d, expected %0d", stat_candidates, expected_candidates));
+    if (stat_dropped !== dropped_words[part_id + 1])
+      fail($sformatf("stat_dropped is %0d, expected %0d", stat_dropped, dropped_words[part_id + 1]));
     $display("messages: %0d received, %0d expected; stat_candidates %0d, stat_dropped %0d",
              received_count, expected_count, stat_candidates, stat_dropped);
   endtask
@@ -389,9 +398,23 @@ module rml_vote_tb;
     check_end();
   endtask
 
+  // Split a comma-separated list of case names
+  function automatic void split_list(input string text, ref string names [$]);
+    int first;
+    first = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text.getc(index) == ",") begin
+        if (index > first)
+          names.push_back(text.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+  endfunction
+
   initial begin
     real watchdog_us;
     int part;
+    string names [$];
     $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
@@ -414,13 +437,16 @@ module rml_vote_tb;
       end
     join_none
 
-    load_case(case_name);
-    case (test_name)
-      "workload": test_workload();
-      "case": run_case();
-      "reset_core": test_reset();
-      default: fail({"unknown test ", test_name});
-    endcase
+    split_list(case_name, names);
+    foreach (names[index]) begin
+      load_case(names[index]);
+      case (test_name)
+        "workload": test_workload();
+        "case": run_case();
+        "reset_core": test_reset();
+        default: fail({"unknown test ", test_name});
+      endcase
+    end
     finish();
   end
 
