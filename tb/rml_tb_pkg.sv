@@ -6,6 +6,11 @@ package rml_tb_pkg;
   int unsigned vote_loop_pin_max = 0;
   int unsigned vote_loop_writes = 0;
 
+  // Core clock period, set by the bench before the clock starts. The model
+  // counts cycles by it, because a gated clock in a netlist without delays
+  // can glitch and would spoil a period measured from its edges.
+  real clock_period_ns = 0.0;
+
   // A bench raises this at each core reset, so that the models drop the
   // reads that the reset cut off before their write.
   int unsigned reset_epoch = 0;

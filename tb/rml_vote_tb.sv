@@ -63,6 +63,7 @@ module rml_vote_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.474;
+    rml_tb_pkg::clock_period_ns = period_ns;
     drive_ns = period_ns / 8.0;
     forever #(period_ns / 2.0) clk = ~clk;
   end

@@ -79,8 +79,6 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
   // Vote loop measurement, one queue of port A read times per word
   realtime read_times [WORDS][$];
-  realtime last_edge = -1.0;
-  realtime clock_period = 0.0;
   int unsigned epoch = 0;
 
   // Start with every word unwritten. A two-state simulator has no X, so
@@ -149,12 +147,6 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     end
   endfunction
 
-  function automatic void note_edge();
-    if (last_edge >= 0.0 && $realtime > last_edge && (clock_period == 0.0 || $realtime - last_edge < clock_period))
-      clock_period = $realtime - last_edge;
-    last_edge = $realtime;
-  endfunction
-
   // Pair a write on port B with the oldest unanswered read of its word on
   // port A. The count is the number of clock periods from the edge at which
   // port A takes the read address to the edge at which port B takes the write.
@@ -163,10 +155,10 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   function automatic void measure_loop(input logic [7:0] address);
     realtime read_time;
     int unsigned cycles;
-    if ($isunknown(address) || read_times[address].size() == 0 || clock_period == 0.0)
+    if ($isunknown(address) || read_times[address].size() == 0 || rml_tb_pkg::clock_period_ns == 0.0)
       return;
     read_time = read_times[address].pop_front();
-    cycles = int'(($realtime - read_time) / clock_period);
+    cycles = int'(($realtime - read_time) / rml_tb_pkg::clock_period_ns);
     rml_tb_pkg::vote_loop_writes++;
     if (cycles > rml_tb_pkg::vote_loop_pin_max)
       rml_tb_pkg::vote_loop_pin_max = cycles;
@@ -178,7 +170,6 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     bit writes;
     bit unknown_control;
     follow_resets();
-    note_edge();
     unknown_control = $isunknown(a_men) || (a_men === 1'b1 && $isunknown({a_wen, a_ren}));
     reads = a_men === 1'b1 && a_ren === 1'b1;
     writes = a_men === 1'b1 && a_wen === 1'b1;
@@ -215,7 +206,6 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     bit writes;
     bit unknown_control;
     follow_resets();
-    note_edge();
     unknown_control = $isunknown(b_men) || (b_men === 1'b1 && $isunknown({b_wen, b_ren}));
     reads = b_men === 1'b1 && b_ren === 1'b1;
     writes = b_men === 1'b1 && b_wen === 1'b1;
