@@ -100,17 +100,17 @@ build/%/floorplan_check.txt: build/%/3_1_place_gp.def FORCE
 	mv $@.new $@
 
 # Equivalence of the synthesized and the placed netlist with the RTL
-build/%/eqcheck_synth/passed: build/%/1_synth.v
-	$(call EQUIV_RUN,build/$*/eqcheck_synth,$*,build/$*/1_synth.v,$(call snapshot,$*),build/$*/1_synth/stages,$($*_MACROS),,scan_en: 0)
+build/%/equiv_synth/passed: build/%/1_synth.v
+	$(call EQUIV_RUN,build/$*/equiv_synth,$*,build/$*/1_synth.v,$(call snapshot,$*),build/$*/1_synth/stages,$($*_MACROS),,scan_en: 0)
 	touch $@
 
-build/%/eqcheck_place/passed: build/%/3_1_place_gp.odb build/%/1_synth.v
-	$(call EQUIV_RUN,build/$*/eqcheck_place,$*,build/$*/3_1_place_gp.v,$(call snapshot,$*),build/$*/1_synth/stages,$($*_MACROS),scan_out,scan_en: 0)
+build/%/equiv_place/passed: build/%/3_1_place_gp.odb build/%/1_synth.v
+	$(call EQUIV_RUN,build/$*/equiv_place,$*,build/$*/3_1_place_gp.v,$(call snapshot,$*),build/$*/1_synth/stages,$($*_MACROS),scan_out,scan_en: 0)
 	touch $@
 
 # Targets by level
 define block_targets
-.PHONY: $(1)_synth $(1)_floorplan $(1)_scan $(1)_place_global $(1)_place_detail $(1)_abstract $(1)_picture $(1)_check_floorplan $(1)_eqcheck_synth $(1)_eqcheck_place
+.PHONY: $(1)_synth $(1)_floorplan $(1)_scan $(1)_place_global $(1)_place_detail $(1)_abstract $(1)_picture $(1)_check_floorplan $(1)_equiv_synth $(1)_equiv_place
 $(1)_synth: build/$(1)/1_synth.v
 $(1)_floorplan: build/$(1)/2_1_floorplan.odb
 $(1)_scan: build/$(1)/2_2_scan.odb
@@ -119,8 +119,8 @@ $(1)_place_detail: build/$(1)/3_2_place_dp.odb
 $(1)_abstract: build/$(1)/abstract.done
 $(1)_picture: build/$(1)/3_2_place_dp.png
 $(1)_check_floorplan: build/$(1)/floorplan_check.txt
-$(1)_eqcheck_synth: build/$(1)/eqcheck_synth/passed
-$(1)_eqcheck_place: build/$(1)/eqcheck_place/passed
+$(1)_equiv_synth: build/$(1)/equiv_synth/passed
+$(1)_equiv_place: build/$(1)/equiv_place/passed
 build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_typ.lib build/$(1)/$(1)_fast.lib: build/$(1)/abstract.done ;
 endef
 $(foreach block,$(BLOCKS),$(eval $(call block_targets,$(block))))
@@ -129,4 +129,4 @@ include flow/lib/backend.mk
 
 # What CI runs of the flow
 .PHONY: flow-ci
-flow-ci: rml_vote_place_global rml_vote_check_floorplan rml_vote_eqcheck_place
+flow-ci: rml_vote_place_global rml_vote_check_floorplan rml_vote_equiv_place
