@@ -152,7 +152,10 @@ module rml_vote_tb;
   longint release_cycle = 0;
   bit     released = 1'b0;
 
-  always @(negedge rst_n)
+  // Reads that the memory holds from before the release are dropped too,
+  // since flops without a reset can issue one in the first cycles of a
+  // netlist run from a random state.
+  always @(negedge rst_n or posedge rst_n)
     reset_epoch++;
 
   // A flop whose reset net starts low from a random state sees no reset edge
