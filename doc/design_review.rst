@@ -36,7 +36,7 @@ First review
                 against the next frame.        frame, one flush for a software
                                                flush on a drop of y.
    5   medium   The 3 by 3 test at a stripe    Guard columns -1 and 128 in a      ``boundaries``
-                boundary lacks the neighbour   flop store of each partition.
+                boundary lacks the neighbour   flop store of each partition.      ``seams``
                 column, giving two records or
                 none.
    6   high     Saturation at 255 makes ties   Strict towards west and north,     ``plateau``
@@ -91,12 +91,13 @@ Second review
                 while frame N's candidates     frame N is complete.
                 wait.
    4   medium   The core-reset flag reaches    The flag passes two further pclk   ``reset_phases``
-                the bridge's flops             flops before the bridge uses it,
+                the bridge's flops             flops before the bridge uses it,   sign-off's crossings check
                 asynchronously, so part of the and rst_n lasts at least 6 pclk
-                bridge can miss it and hang    cycles.
-                the APB master.
+                bridge can miss it and hang    cycles. The bridge also samples
+                the APB master.                the rst_n pin only through a
+                                               synchronizer.
    5   medium   One guard column is too few    Row r is tested when row r + 1     ``boundaries``
-                when a late vote lifts (r + 1, retires, with two line buffers, so
+                when a late vote lifts (r + 1, retires, with two line buffers, so  ``seams``
                 127) after (r, 128) was        all counts are final on both
                 reported, giving two           sides and no report flags are
                 candidates.                    needed.
