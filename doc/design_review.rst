@@ -73,13 +73,13 @@ Second review
    #   severity failing case                   outcome                            covered by
    === ======== ============================== ================================== ===============================
    1   high     Straight edges inside one      Still open. The chosen bank        ``directions`` runs every
-                stripe: vertical bars in even  function halves the retire cost   direction; the sweep lists the
+                stripe: vertical bars in even  function halves the retire cost    direction; the sweep lists the
                 bin columns put 5 word updates per bank per row and keeps the     directions whose worst case is
                 in one bank, and a 45 degree   busiest-bank average at 3.37, but  5; the pending list carries the
-                line touches 16 words, so no   23 directions still need 5 slots  miss
+                line touches 16 words, so no   23 directions still need 5 slots   miss
                 bank function leaves room for  in one bank at worst. Combining
-                retirement.                    queued updates across edges is
-                                               not built.
+                retirement.                    queued updates across edges is not
+                                               built.
    2   high     Ten markers centred in one     The store never overwrites a       ``crowded``
                 bin row of a frame with more   record inside the range of a
                 than 4,096 edges: the tenth    queued or active candidate;

@@ -143,7 +143,7 @@ Unlisted addresses read as zero, ignore writes, and end with PSLVERR.
                                           partitions that hold the column
    0x038   STATUS            2:0  0       [0] frame parity, [1] clear sweep
                                           done, [2] collector busy
-   0x0FC   ID                31:0 0x524D4C01 constant
+   0x0FC   ID                31:0 fixed   reads 0x524D4C01
    ======= ================= ==== ======= =====================================
 
 Writes to the statistics, STATUS and ID are ignored without an error.

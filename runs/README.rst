@@ -13,10 +13,10 @@ corner once a clock tree exists, and with ideal clocks before it.
    ===== =========== ======== ================= ======== ======= ======== ======== ===== ===========
    run   level       commit   stage reached     WNS (ns) TNS     hold     overflow DRC   area (mm2)
    ===== =========== ======== ================= ======== ======= ======== ======== ===== ===========
-   S1    both        7d453b5  synthesis         -0.514   -6.64   n/a      n/a      n/a   0.792 (a)
-   P1    rml_vote    7d453b5+ detailed place    +1.69    0       -0.58 (b) n/a     n/a   0.909
+   Y1    both        7d453b5  synthesis         -0.514   -6.64   n/a      n/a      n/a   0.792 (a)
+   P1    rml_vote    7d453b5+ detailed place    +1.69    0       -0.58(b) n/a      n/a   0.909
    R1    rml_vote    7d453b5+ routed, ECO, GDS  +2.14    0       +0.08    0        0 (c) 0.948
-   P2    poulton_rml 7d453b5+ detailed place    +0.47    0       n/a (b)  n/a      n/a   7.94 (d)
+   P2    poulton_rml 7d453b5+ detailed place    +0.47    0       n/a(b)   n/a      n/a   7.94 (d)
    R2    rml_vote    477947c  routed, ECO, GDS  +1.899   0       +0.093   0        0 (c) 0.949
    R3    poulton_rml 477947c  routed, ECO, GDS  +0.620   0       +0.070   0        0 (c) 8.16 (d)
    S1    rml_vote    49dfcd9  whole sign-off    +2.14    0       +0.08    0        0     1.497 (d)
@@ -34,7 +34,7 @@ the figures of the README come from later runs on committed RTL.
 Records
 -------
 
-- :doc:`sizing` (S1): first synthesis against the plan's cell table, and the
+- :doc:`sizing` (Y1): first synthesis against the plan's cell table, and the
   lane count.
 - :doc:`rml_vote_first_layout` (P1, R1): the partition's outline, placement
   and first route.
