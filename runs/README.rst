@@ -22,6 +22,7 @@ corner once a clock tree exists, and with ideal clocks before it.
    S1    rml_vote    49dfcd9  whole sign-off    +2.14    0       +0.08    0        0     1.497 (d)
    S2    rml_vote    1f68c0f  SIGNOFF PASS      +1.899   0       +0.093   0        0     1.497 (d)
    S3    poulton_rml 9ba3d44  SIGNOFF PASS      +0.128   0       +0.108   0        0     8.157 (d)
+   S4    both        caeb0c8  make signoff      +0.128   0       +0.093   0        0     8.157 (d)
    ===== =========== ======== ================= ======== ======= ======== ======== ===== ===========
 
 (a) rml_vote alone, cells and macros. (b) Ideal clocks, before the tree.
@@ -41,8 +42,10 @@ Records
 - :doc:`poulton_rml_first_placement` (P2): the top's floorplan and placement.
 - :doc:`top_route` (R2, R3): clock trees, the top's trunk, routing and the
   grown top outline.
-- :doc:`signoff_runs` (S1 to S3): the whole sign-off runs, what failed in
-  the first ones and how it was mended.
+- :doc:`signoff_runs` (S1 to S4): the whole sign-off runs, what failed in
+  the first ones and how it was mended. S4 is ``make signoff`` on a clean
+  checkout, which rebuilt both levels from RTL and passed every step
+  (``reports/make_signoff_caeb0c8.txt``).
 
 Sign-off excerpts are in ``reports/``, and ``signoff.csv`` holds the figures
 that the sign-off command records for its ``record`` check.

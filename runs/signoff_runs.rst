@@ -64,3 +64,9 @@ current at most 10.3% of the LEF limits, all 8 chains shifting at both
 levels, no control output unknown after reset, the outlines and channels, and
 no withdrawn shape. The top's power and IR drop rest on the partition's
 abstract for its current, so they are estimates.
+
+S4 ran ``make signoff THREADS=8`` on a clean checkout of caeb0c8 with an
+empty build folder. It rebuilt both levels from RTL to GDS, and both whole
+runs gave SIGNOFF PASS with their figures within the record's 2% of
+``signoff.csv``. All seven project scripts passed, with the same figures as
+above.

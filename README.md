@@ -10,9 +10,10 @@ under the top `poulton_rml`, with 20 SRAM macros in all.
 
 <img src="runs/poulton_rml_routed.png" width="300" alt="poulton_rml routed: four partitions around the middle band with the edge store">
 
-**Status.** Both levels give SIGNOFF PASS in the whole sign-off of the
-installed `signoff` command, and the project's own sign-off scripts pass on
-the same layouts (runs S2 and S3 in [runs/](runs/README.rst)). One
+**Status.** `make signoff` on a clean checkout of caeb0c8 rebuilt both
+levels from RTL to GDS, both gave SIGNOFF PASS in the whole sign-off of the
+installed `signoff` command, and the project's own sign-off scripts passed
+(run S4 in [runs/](runs/README.rst)). One
 requirement is still open: the sustained edge rate for streams made only of
 the 23 worst-case directions (see [Open items](#open-items)). RTL is frozen
 at commit 6598d4f.
