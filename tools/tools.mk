@@ -22,14 +22,14 @@ SIM4_RUN = $(SIM) sim --seed 1 -nospecify
 export SIM4_RUN
 
 # Equivalence of a netlist with the RTL
-# $(call EQUIV_RUN,WORK,TOP,NETLIST,RTL,STAGES,MACROS,REMOVED_PORTS,CONSTANTS)
+# $(call EQUIV_RUN,WORK,TOP,NETLIST,RTL,STAGES,MACROS,REMOVED_PORTS,CONSTANTS[,CONTROL_RULE])
 # The checker refuses inputs in its own folder and paths through a link, so
 # the work folder is resolved and the inputs go one folder below it.
 # The kit's Liberty bars its one flop with a set pin, so a register that
-# resets to 1 is a clear flop that stores the complement, and the control rule
-# finds no partner for it. The rule is turned off, and with it the check for
-# new pulses on clocks and clears; the clock gates and reset muxes stay kept
-# cells.
+# resets to 1 is a clear flop that stores the complement. With test_mode free
+# the control rule finds no partner for such a register and gives no answer,
+# so the rule is off unless CONTROL_RULE is on, and a job with the rule on must
+# hold test_mode at 0 as well. The clock gates and reset muxes stay kept cells.
 define EQUIV_RUN
 	rm -rf $(1) && mkdir -p $(1)/in
 	cd $$(realpath $(1)) && \
@@ -49,7 +49,7 @@ define EQUIV_RUN
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {$(8)}"; \
-	  echo "control_rule: off"; \
+	  echo "control_rule: $(or $(9),off)"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 3600"; \
