@@ -207,6 +207,58 @@ the store channel make up the rest.
 pclk enters on the north edge in the column channel and reaches only the APB
 bridge, through the clock mux. In scan shift the mux gives the bridge clk.
 
+Reset
+-----
+
+The core reset enters at rst_n in the south-west corner, beside clk. It feeds
+two nets. The port net reaches the four partition pins, each partition having
+its own synchronizer, and the top's two synchronizers on rst_n (the core's,
+``u_core_reset``, and the APB bridge's pin synchronizer). The core's
+synchronized release then clears 508 registers of the top, spread over the
+whole band: about 370 west of the column channel and 140 east of it, 65 of
+them in the edge store.
+
+The script ``flow/poulton_rml/reset_tree.tcl`` lays out both nets by location
+in the detailed placement stage, in the same way as the clock trunk:
+
+- ``u_core_reset`` is moved to the trunk's root, where the column channel
+  crosses the store channel in the middle of the band.
+- A buf_16 beside the synchronizer drives one region buffer for each side of
+  the column channel. Below each region buffer, the loads are split by
+  location into groups of 8, each with a buf_8 at its middle, and the leaves
+  into groups of 8 below a buf_16. Every reset pin is four buffers from the
+  synchronizer.
+- The port net follows the clock trunk's way from the pin, up the west
+  margin and east along the store channel to the synchronizer, with six
+  buf_16 repeaters no more than 640 um apart. The west partitions' pins hang
+  on the repeater nearest the west end of the band, the east partitions' pins
+  on the trunk's end, each pair through a buf_16 in the store channel between
+  its two pins.
+
+Every buffer and net of both trees is held, and the clock tree stage checks
+that no net of them drives more than 8 loads. The trees replace 123 buffers
+on the synchronized release, 84 of them buf_1 and up to 17 in a row, and 17 on
+the port net, which synthesis and repair had strung along the band.
+
+.. table:: Reset paths at sign-off, worst slack (ns)
+
+   ============================== ============ ========= ===========
+   path                           mode, corner frozen    reset trees
+   ============================== ============ ========= ===========
+   release to the top's clears    func, slow   1.602     5.713
+   release to the top's clears    func, fast   5.607     7.054
+   rst_n to the partition pins    func, slow   2.179     3.367
+   rst_n to the partition pins    func, fast   3.356     3.789
+   rst_n to the partition pins    shift, slow  26.164    27.319
+   rst_n to the partition pins    shift, fast  28.228    28.637
+   rst_n to the synchronizers     func, slow   1.733     2.859
+   rst_n to the synchronizers     func, fast   3.125     3.610
+   rst_n to the clears (bypass)   shift, slow  21.188    26.593
+   rst_n to the clears (bypass)   shift, fast  26.222    28.221
+   ============================== ============ ========= ===========
+
+In shift the synchronizer is bypassed, so rst_n reaches the clears directly.
+
 Power grid
 ----------
 

@@ -96,8 +96,43 @@ Once the tree stands, the stage sets ``::clock_tree_built`` and reads the SDC
 again, so that the port budgets count from the mean clock arrival of the
 registers. It then repairs setup and hold with both corners loaded and
 legalizes the new cells. A clock gate that drives its flops without a buffer
-gets one. The stage fails if any net of the scan enable's buffer tree drives
-more than 8 loads.
+gets one. The stage fails if any net of the scan enable's buffer tree, or of
+the reset trees of a level that builds them, drives more than 8 loads. It
+prints one line for each tree, for example
+``cts: u_core_reset tree of 77 buffers, widest fanout 8``.
+
+Reset distribution
+------------------
+
+A level can build its reset distribution itself. ``flow/BLOCK/reset_tree.tcl``,
+where it exists, runs in the detailed placement stage before the first repair.
+It takes off the buffers that the reset nets carry from synthesis and global
+placement, builds its own by location and holds every buffer and net of the
+trees (``setDoNotTouch``), so that no later repair resizes or rebuffers them.
+Only the top has one, described with its floorplan. The settings are in
+``flow/BLOCK/setup.tcl``.
+
+.. table:: poulton_rml reset settings
+
+   ======================== ============ ================================================
+   setting                  value        reason
+   ======================== ============ ================================================
+   core_reset_port          rst_n        the trunk starts at this pin
+   core_reset_sync          u_core_reset the synchronizer that the tree hangs from
+   reset_fanout             8            fanout limit of the kit
+   reset_buffer_distance    640 um       the clock trunk's spacing
+   reset_leaf_buffer        buf_8        drives up to 8 reset pins
+   reset_branch_buffer      buf_16       drives the wires between regions and leaves
+   reset_trunk_buffer       buf_16       repeaters and region buffers
+   ======================== ============ ================================================
+
+The repair step's noise estimate (run at global routing) flags reset nets
+that a switching neighbour could move by a large part of the supply. A first
+build with buf_4 leaves and buf_8 branches had eight such nets, so the tree
+now takes one size larger at each level. The last build still had four
+(``reset_east_1_1_out`` the worst, at 0.70 of the supply), against two on other
+reset nets in the frozen layout. Sign-off has no crosstalk check, so these
+flags are not judged anywhere.
 
 Routing
 -------

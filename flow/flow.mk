@@ -36,7 +36,7 @@ synth_inputs = $($(1)_RTL) tools/synth.tcl flow/$(1)/setup.tcl $(wildcard constr
 floorplan_inputs = $(call stage_inputs,$(1)) flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl
 scan_inputs = $(call stage_inputs,$(1)) flow/lib/scan.tcl flow/lib/scan_swap.tcl
 place_global_inputs = $(call stage_inputs,$(1)) flow/lib/place_global.tcl flow/lib/scan_stitch.tcl
-place_detail_inputs = $(call stage_inputs,$(1)) flow/lib/place_detail.tcl
+place_detail_inputs = $(call stage_inputs,$(1)) flow/lib/place_detail.tcl $(wildcard flow/$(1)/reset_tree.tcl)
 abstract_inputs = $(call stage_inputs,$(1)) flow/lib/abstract.tcl
 
 build/%.sha: FORCE
@@ -108,9 +108,16 @@ build/%/equiv_place/passed: build/%/3_1_place_gp.odb build/%/1_synth.v
 	$(call EQUIV_RUN,build/$*/equiv_place,$*,build/$*/3_1_place_gp.v,$(call snapshot,$*),build/$*/1_synth/stages,$($*_MACROS),scan_out,scan_en: 0)
 	touch $@
 
+# The same with the checker's rule against new pulses on clocks and clears
+# The rule gives an answer only with test_mode held at 0 too, so this job
+# leaves the test-mode bypass of the reset synchronizer to the one above.
+build/%/equiv_place_rule/passed: build/%/3_1_place_gp.odb build/%/1_synth.v
+	$(call EQUIV_RUN,build/$*/equiv_place_rule,$*,build/$*/3_1_place_gp.v,$(call snapshot,$*),build/$*/1_synth/stages,$($*_MACROS),scan_out,scan_en: 0$(comma) test_mode: 0,on)
+	touch $@
+
 # Targets by level
 define block_targets
-.PHONY: $(1)_synth $(1)_floorplan $(1)_scan $(1)_place_global $(1)_place_detail $(1)_abstract $(1)_picture $(1)_check_floorplan $(1)_equiv_synth $(1)_equiv_place
+.PHONY: $(1)_synth $(1)_floorplan $(1)_scan $(1)_place_global $(1)_place_detail $(1)_abstract $(1)_picture $(1)_check_floorplan $(1)_equiv_synth $(1)_equiv_place $(1)_equiv_place_rule
 $(1)_synth: build/$(1)/1_synth.v
 $(1)_floorplan: build/$(1)/2_1_floorplan.odb
 $(1)_scan: build/$(1)/2_2_scan.odb
@@ -121,6 +128,7 @@ $(1)_picture: build/$(1)/3_2_place_dp.png
 $(1)_check_floorplan: build/$(1)/floorplan_check.txt
 $(1)_equiv_synth: build/$(1)/equiv_synth/passed
 $(1)_equiv_place: build/$(1)/equiv_place/passed
+$(1)_equiv_place_rule: build/$(1)/equiv_place_rule/passed
 build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_typ.lib build/$(1)/$(1)_fast.lib: build/$(1)/abstract.done ;
 endef
 $(foreach block,$(BLOCKS),$(eval $(call block_targets,$(block))))
@@ -129,4 +137,4 @@ include flow/lib/backend.mk
 
 # What CI runs of the flow
 .PHONY: flow-ci
-flow-ci: rml_vote_place_global rml_vote_check_floorplan rml_vote_equiv_place
+flow-ci: rml_vote_place_global rml_vote_check_floorplan rml_vote_equiv_place rml_vote_equiv_place_rule

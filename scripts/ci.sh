@@ -52,6 +52,7 @@ done
 # Flow through global placement of the partition, with its checks
 step flow_rml_vote make -f flow/flow.mk THREADS="$THREADS" build/rml_vote/3_1_place_gp.def
 step equivalence_rml_vote make -f flow/flow.mk THREADS="$THREADS" rml_vote_equiv_place
+step equivalence_rule_rml_vote make -f flow/flow.mk THREADS="$THREADS" rml_vote_equiv_place_rule
 step floorplan_rml_vote python3 scripts/check_floorplan.py --block rml_vote --def build/rml_vote/3_1_place_gp.def
 step withdrawn python3 scripts/check_withdrawn.py build/rml_vote/1_synth.v build/rml_vote/3_1_place_gp.def
 

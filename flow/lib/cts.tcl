@@ -78,9 +78,11 @@ check_placement -verbose
 estimate_parasitics -placement
 flow_report_corners "cts: repaired"
 
-# Check the scan enable's buffer tree
+# Check the buffer trees of the scan enable and the reset
 # The functional mode holds scan_en, so only the flow's own constraints let
 # repair buffer it, and a net of more loads than the fanout limit stops shift.
+# The reset's trees are held from detailed placement on, and are checked the
+# same way, from the reset port and from each output of the synchronizer.
 proc fanout_of {net} {
     set loads 0
     foreach iterm [$net getITerms] {
@@ -90,28 +92,48 @@ proc fanout_of {net} {
     }
     return $loads
 }
-set pending [list [[$layout findBTerm $::scan_enable] getNet]]
-set buffers 0
-set widest 0
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set widest [expr {max($widest, [fanout_of $net])}]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
-            incr buffers
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
+set trees [list $::scan_enable [list [[$layout findBTerm $::scan_enable] getNet]]]
+if {[info exists ::core_reset_port]} {
+    lappend trees $::core_reset_port [list [[$layout findBTerm $::core_reset_port] getNet]]
+    set outputs {}
+    foreach inst [$layout getInsts] {
+        if {[string match "$::core_reset_sync.*" [$inst getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend outputs [$iterm getNet]
                 }
             }
         }
     }
+    lappend trees $::core_reset_sync $outputs
 }
-puts "cts: $::scan_enable tree of $buffers buffers, widest fanout $widest"
-if {$widest > 8} {
-    puts "cts: $::scan_enable drives more than 8 loads from one net"
+set wide 0
+foreach {name pending} $trees {
+    set buffers 0
+    set widest 0
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set widest [expr {max($widest, [fanout_of $net])}]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                incr buffers
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    puts "cts: $name tree of $buffers buffers, widest fanout $widest"
+    if {$widest > 8} {
+        puts "cts: $name drives more than 8 loads from one net"
+        set wide 1
+    }
+}
+if {$wide} {
     exit 1
 }
 

@@ -4,6 +4,12 @@ source flow/lib/common.tcl
 flow_load 3_1_place_gp
 set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 
+# Build the level's reset distribution, where it has one
+# Its buffers and nets are held, so that repair leaves them as they stand.
+if {[file exists flow/$::block/reset_tree.tcl]} {
+    source flow/$::block/reset_tree.tcl
+}
+
 # Repair slew, load and fanout, the scan enable's tree among them
 estimate_parasitics -placement
 repair_design

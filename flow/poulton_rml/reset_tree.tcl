@@ -1,0 +1,314 @@
+# poulton_rml reset distribution
+
+set layout [ord::get_db_block]
+set dbu [$layout getDbUnitsPerMicron]
+
+# Find the partitions, the reset port and the synchronizer's cells
+set partitions {}
+foreach inst [flow_macros] {
+    if {[[$inst getMaster] getName] eq $::partition_master} {
+        lappend partitions $inst
+    }
+}
+set reset_port [$layout findBTerm $::core_reset_port]
+set sync_cells {}
+foreach inst [$layout getInsts] {
+    if {[string match "$::core_reset_sync.*" [$inst getName]]} {
+        lappend sync_cells $inst
+    }
+}
+
+# Walk a net through its buffers to the pins that it reaches
+proc reset_walk {net} {
+    set buffers {}
+    set sinks {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend pending [[$inst findITerm X] getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return [list $buffers $sinks]
+}
+
+# Take the buffers off a net and hang their loads on it directly
+proc reset_strip {net} {
+    lassign [reset_walk $net] buffers sinks
+    foreach iterm $sinks {
+        if {[[[$iterm getInst] getMaster] getName] in {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4}} {
+            puts "reset: [$net getName] passes an inverter, [[$iterm getInst] getName]"
+            exit 1
+        }
+        if {[$iterm getNet] ne $net} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    foreach inst $buffers {
+        set out [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        if {$out ne "NULL" && [llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
+            odb::dbNet_destroy $out
+        }
+    }
+    return [list [llength $buffers] $sinks]
+}
+
+# Middle of a pin, in microns
+proc reset_pin_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {[$box xCenter] / double($::dbu)}] [expr {[$box yCenter] / double($::dbu)}]]
+}
+
+# Put a buffer on a net at a point and hand it the given loads
+proc reset_buffer {net loads master point name} {
+    set cell [[ord::get_db] findMaster $master]
+    set inst [odb::dbInst_create $::layout $cell $name]
+    set out [odb::dbNet_create $::layout ${name}_out]
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $out
+    foreach load $loads {
+        $load disconnect
+        $load connect $out
+    }
+    lassign $point x y
+    $inst setLocation [expr {round($x * $::dbu - [$cell getWidth] / 2.0)}] [expr {round($y * $::dbu - [$cell getHeight] / 2.0)}]
+    $inst setPlacementStatus PLACED
+    lappend ::reset_buffers_made $inst
+    return $out
+}
+
+# Split loads by location into groups of at most the fanout limit
+# Each cut runs across the longer side and leaves whole groups on one side.
+proc reset_groups {items} {
+    set count [llength $items]
+    if {$count <= $::reset_fanout} {
+        return [list $items]
+    }
+    set xs [lmap item $items { lindex $item 0 }]
+    set ys [lmap item $items { lindex $item 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -real -index $axis $items]
+    set first [expr {int(ceil($count / double($::reset_fanout))) / 2 * $::reset_fanout}]
+    return [concat [reset_groups [lrange $sorted 0 [expr {$first - 1}]]] [reset_groups [lrange $sorted $first end]]]
+}
+
+proc reset_centre {items} {
+    set x 0.0
+    set y 0.0
+    foreach item $items {
+        set x [expr {$x + [lindex $item 0]}]
+        set y [expr {$y + [lindex $item 1]}]
+    }
+    return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+# Build a region's tree under a net, leaves first
+# Leaf buffers stand at the middle of their loads, each level above at the
+# middle of the buffers below it, and one region buffer at the top.
+proc reset_region_tree {net items region} {
+    set level 0
+    while {[llength $items] > 1} {
+        set master [expr {$level == 0 ? $::reset_leaf_buffer : $::reset_branch_buffer}]
+        set groups [reset_groups $items]
+        if {[llength $groups] == 1} {
+            set master $::reset_trunk_buffer
+        }
+        set next {}
+        set index 0
+        foreach group $groups {
+            set point [reset_centre $group]
+            set name [expr {[llength $groups] == 1 ? "reset_$region" : "reset_${region}_${level}_$index"}]
+            reset_buffer $net [lmap item $group { lindex $item 2 }] $master $point $name
+            lappend next [list {*}$point [[$::layout findInst $name] findITerm A]]
+            incr index
+        }
+        set items $next
+        incr level
+    }
+    puts [format "reset: %s region buffer at %.1f, %.1f, %d levels" $region {*}[lrange [lindex $items 0] 0 1] $level]
+    return [lindex $items 0]
+}
+
+set ::reset_buffers_made {}
+
+# Derive the trunk's way from the floorplan, as the clock trunk does
+set west_edge inf
+set column_west 0
+set column_east inf
+set south_top 0
+set north_bottom inf
+foreach inst $partitions {
+    set box [$inst getBBox]
+    set west_edge [expr {min($west_edge, [$box xMin])}]
+    if {[$inst getOrient] eq "MX"} {
+        set south_top [expr {max($south_top, [$box yMax])}]
+    } else {
+        set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    }
+}
+foreach inst $partitions {
+    set box [$inst getBBox]
+    if {[$box xMin] == $west_edge} {
+        set column_west [expr {max($column_west, [$box xMax])}]
+    } else {
+        set column_east [expr {min($column_east, [$box xMin])}]
+    }
+}
+set margin_x [expr {$west_edge / 2.0 / $dbu}]
+set band_y [expr {($south_top + $north_bottom) / 2.0 / $dbu}]
+set channel_x [expr {($column_west + $column_east) / 2.0 / $dbu}]
+set core_y [expr {[[$layout getCoreArea] yMin] / double($dbu)}]
+
+# Move the synchronizer to the trunk's root
+# The root is the middle of the band where the column channel crosses the
+# store channel, from where the tree reaches both ends of the band alike.
+# Legalization puts the cells on the nearest free sites.
+set x [expr {$channel_x * $dbu}]
+foreach inst [lsort -command flow_compare_names $sync_cells] {
+    $inst setLocation [expr {round($x)}] [expr {round($band_y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+}
+puts [format "reset: %d cells of %s moved to %.1f, %.1f" [llength $sync_cells] $::core_reset_sync $channel_x $band_y]
+
+# Find the synchronizer's output: the cell whose net reaches the most pins
+set sync_net ""
+set most 0
+foreach inst $sync_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set reached [llength [lindex [reset_walk [$iterm getNet]] 1]]
+            if {$reached > $most} {
+                set most $reached
+                set sync_net [$iterm getNet]
+                set sync_output $iterm
+            }
+        }
+    }
+}
+if {$sync_net eq "" || $reset_port eq "NULL"} {
+    puts "reset: no $::core_reset_port port or no output of $::core_reset_sync"
+    exit 1
+}
+
+# Take the earlier buffers off both nets
+set port_net [$reset_port getNet]
+lassign [reset_strip $port_net] removed port_sinks
+puts "reset: [$port_net getName] had $removed buffers, [llength $port_sinks] loads"
+lassign [reset_strip $sync_net] removed core_sinks
+puts "reset: [$sync_net getName] had $removed buffers, [llength $core_sinks] loads"
+
+# Build the core reset's tree, one region on each side of the column channel
+# The root buffer stands beside the synchronizer, whose mux cannot drive the
+# wires to both ends of the band.
+set regions {west {} east {}}
+foreach iterm $core_sinks {
+    set point [reset_pin_point $iterm]
+    dict lappend regions [expr {[lindex $point 0] < $channel_x ? "west" : "east"}] [list {*}$point $iterm]
+}
+set tops {}
+dict for {region items} $regions {
+    if {[llength $items]} {
+        puts "reset: $region region, [llength $items] loads"
+        lappend tops [reset_region_tree $sync_net $items $region]
+    }
+}
+reset_buffer $sync_net [lmap item $tops { lindex $item 2 }] $::reset_trunk_buffer \
+    [reset_pin_point $sync_output] reset_root
+
+# Share the port's way out evenly among repeaters
+# The reset trunk follows the clock trunk from the pin in the south-west
+# corner, up the west margin to the middle of the band and east to the
+# synchronizer, with no two buffers farther apart than the buffer distance.
+set port_box [$reset_port getBBox]
+set waypoints [list \
+    [list [expr {[$port_box xCenter] / double($dbu)}] $core_y] \
+    [list $margin_x $core_y] \
+    [list $margin_x $band_y] \
+    [list $channel_x $band_y]]
+set legs {}
+set total 0.0
+foreach from [lrange $waypoints 0 end-1] to [lrange $waypoints 1 end] {
+    set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    lappend legs [list $from $to $length]
+    set total [expr {$total + $length}]
+}
+set count [expr {int(ceil($total / $::reset_buffer_distance - 1e-6))}]
+set net $port_net
+set trunk {}
+for {set step 0} {$step <= $count} {incr step} {
+    set along [expr {$total * $step / $count}]
+    foreach leg $legs {
+        lassign $leg from to length
+        if {$along <= $length + 1e-6} {
+            set share [expr {$length > 0 ? $along / $length : 0.0}]
+            set stop [list [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $share}] \
+                [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $share}]]
+            break
+        }
+        set along [expr {$along - $length}]
+    }
+    set net [reset_buffer $net {} $::reset_trunk_buffer $stop reset_trunk_$step]
+    lappend trunk [list {*}$stop $net]
+}
+
+# Tap the trunk for each column's partition pins
+# The west column's pins hang on the repeater nearest the west end of the
+# band, the east column's on the trunk's end, each through a buffer between
+# the column's two pins.
+set columns {west {} east {}}
+set others {}
+foreach iterm $port_sinks {
+    if {[[$iterm getInst] getMaster] eq [[lindex $partitions 0] getMaster]} {
+        set point [reset_pin_point $iterm]
+        dict lappend columns [expr {[lindex $point 0] < $channel_x ? "west" : "east"}] [list {*}$point $iterm]
+    } else {
+        lappend others $iterm
+    }
+}
+set nearest inf
+foreach stop $trunk {
+    set distance [expr {abs([lindex $stop 0] - $margin_x) + abs([lindex $stop 1] - $band_y)}]
+    if {$distance < $nearest} {
+        set nearest $distance
+        set west_tap [lindex $stop 2]
+    }
+}
+set end_tap [lindex $trunk end 2]
+dict for {column items} $columns {
+    if {[llength $items]} {
+        set point [list [lindex [reset_centre $items] 0] $band_y]
+        reset_buffer [expr {$column eq "west" ? $west_tap : $end_tap}] [lmap item $items { lindex $item 2 }] \
+            $::reset_branch_buffer $point reset_partitions_$column
+    }
+}
+
+# Hang the synchronizers on the trunk's end
+foreach iterm $others {
+    $iterm disconnect
+    $iterm connect $end_tap
+}
+puts "reset: trunk of [llength $trunk] buffers from $::core_reset_port, [llength $others] other loads at its end"
+
+# Hold the buffers and their nets
+# A held cell cannot be rewired, so this comes once the trees stand.
+foreach net [list $port_net $sync_net] {
+    $net setDoNotTouch 1
+}
+foreach inst $::reset_buffers_made {
+    $inst setDoNotTouch 1
+    [[$inst findITerm X] getNet] setDoNotTouch 1
+}
+puts "reset: [llength $::reset_buffers_made] held buffers"
