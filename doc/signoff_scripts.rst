@@ -32,7 +32,8 @@ parsed all count as a failure to run, never as a pass.
                               of every supply segment and via
    ``scan_shift_sim.sh``      a shift through all 8 chains of each level     every flop on one chain
    ``xcheck_sim.sh``          no control output unknown after reset, in a    none unknown
-                              four-state simulation of each level
+                              four-state simulation of each level's RTL
+                              and routed netlist
    ``check_outline.py``       outlines, the partition's starting             1.3:1 and 1.4:1 within 1%, 54%
                               utilization, and plain channels between        within 2 points, 60 um
                               partitions
@@ -173,11 +174,14 @@ Four-state reset check
 ----------------------
 
 ``xcheck_sim.sh`` runs a short bench of each level in the four-state
-simulator, from the RTL or from netlists given with ``--netlist`` (with the
-kit's cell models and without timing). Registers and memories start unknown.
+simulator, first from the RTL and then from the routed netlists, with the
+kit's cell models and without timing. Registers and memories start unknown.
 The bench asserts the resets for longer than their minimum, releases them and
 checks every control output at every clock edge from the second cycle of reset
-on.
+on. The routed netlists are the sign-off runs' exports, the partition's alone
+and the top's with the partition's, and ``PARTITION_NETLIST`` and
+``TOP_NETLIST`` name others. ``--rtl`` and ``--routed`` run one source only,
+and ``--netlist`` runs the netlists that you give.
 
 .. table:: Control outputs checked
 
@@ -195,9 +199,27 @@ reads ``ID`` and writes ``CTRL.FLUSH`` over APB. A bench whose traffic does not
 complete fails as well. The simulator's command comes from the tools' make
 include (``SIM4_RUN``).
 
+Each run prints its verdict and time, as in this run on the frozen layouts:
+
+.. code-block:: text
+
+   xcheck_sim: PASS rml_vote netlist build/signoff/rml_vote/layout/final.v in 0 s
+   xcheck_sim: PASS poulton_rml netlist build/signoff/poulton_rml/layout/final.v,build/signoff/rml_vote/layout/final.v in 1 s
+   xcheck_sim: PASS every level and source (rtl routed)
+
+``--self-test-routed`` ties the reset pin of the partition's candidate count
+(``u_link.cand_count[0]``) high in a copy of the routed partition netlist and
+passes only when the check fails on it. The count holds its value until a
+candidate arrives, so cand_valid and cand_eof stay unknown from the first
+cycle after release. A control output's own flop would not do, because its
+input is known from the first clock edge of reset. ``make signoff`` runs this
+negative test after the check itself (step ``four_state_tied_reset``).
+
 .. code-block:: sh
 
    scripts/xcheck_sim.sh
+   scripts/xcheck_sim.sh --routed
+   scripts/xcheck_sim.sh --self-test-routed
    scripts/xcheck_sim.sh --level poulton_rml \
        --netlist poulton_rml=build/poulton_rml/1_synth.v,build/rml_vote/1_synth.v
 
@@ -236,5 +258,7 @@ failed``. ``scan_shift_sim.sh`` and ``xcheck_sim.sh`` also take
    flat_timing          a partition SPEF with a 9 pF net between two registers, in every copy
    clock_tree_check     a partition SPEF with a 4 pF clock net, which puts its registers 5 ns late
    scan_shift_sim       a partition whose chain 3 skips its first flop
-   xcheck_sim           a partition whose candidate valid comes from a register without reset
+   xcheck_sim           a partition whose candidate valid comes from a register without reset, and
+                        (``--self-test-routed``, not in this suite) the routed partition with the
+                        reset pin of ``u_link.cand_count[0]`` tied high
    ==================== ============================================================================

@@ -45,6 +45,7 @@ step clock_tree tclsh scripts/clock_tree_check.tcl
 step ir_em python3 scripts/ir_em_check.py
 step scan_shift scripts/scan_shift_sim.sh
 step four_state scripts/xcheck_sim.sh
+step four_state_tied_reset scripts/xcheck_sim.sh --self-test-routed
 step outline python3 scripts/check_outline.py
 step withdrawn python3 scripts/check_withdrawn.py \
   build/rml_vote/1_synth.v build/rml_vote/6_final.def build/rml_vote/6_final.gds \
