@@ -14,14 +14,19 @@ help:
 	@echo "make ci           checks that run on every landing"
 	@echo "make bench        both testbenches in the simulator"
 	@echo "make sweep        bank-map sweep of the reference model"
+	@echo "make rate         partition rate model of the frozen and the new design"
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make model        protocol models (outside CI)"
 	@echo "make signoff      every level from RTL to GDS, then sign-off"
-	@echo "make views        hand-off views of both levels"
+	@echo "make views        hand-off views of both levels, read back"
 
 # Reference model
 sweep:
 	$(PYTHON) model/sweep.py
+
+.PHONY: rate
+rate:
+	$(PYTHON) model/rate_model.py --designs frozen,new
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -47,17 +52,9 @@ signoff:
 	$(MAKE) -f flow/flow.mk THREADS=$(THREADS) rml_vote_gds rml_vote_routed_abstract poulton_rml_gds
 	scripts/signoff_all.sh
 
-# Hand-off views of both levels
+# Hand-off views of both levels, each read back once
 VIEWS := build/views
 views:
 	$(MAKE) -f flow/flow.mk THREADS=$(THREADS) rml_vote_gds rml_vote_routed_abstract poulton_rml_gds poulton_rml_routed_abstract
-	for level in rml_vote poulton_rml; do \
-	  mkdir -p $(VIEWS)/$$level && \
-	  cp build/$$level/6_final.gds $(VIEWS)/$$level/$$level.gds && \
-	  cp build/$$level/6_final.v $(VIEWS)/$$level/$$level.v && \
-	  cp build/$$level/6_final.spef $(VIEWS)/$$level/$$level.spef && \
-	  cp build/$$level/$$level.lef $(VIEWS)/$$level/$$level.lef && \
-	  cp build/$$level/$${level}_slow.lib build/$$level/$${level}_typ.lib build/$$level/$${level}_fast.lib $(VIEWS)/$$level/ && \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(VIEWS)/$$level/ || exit 1; \
-	done
-	@echo "views: $(VIEWS)/rml_vote and $(VIEWS)/poulton_rml"
+	VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) scripts/views/write_views.sh rml_vote poulton_rml
+	VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) scripts/views/check_views.sh rml_vote poulton_rml

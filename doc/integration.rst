@@ -1,0 +1,350 @@
+Chip integration
+================
+
+poulton-rml reaches the chip as one hardened block, ``poulton_rml``, placed
+once. It holds four copies of the voting partition ``rml_vote`` (``u_vote0``
+to ``u_vote3``), the top's own logic and 20 SRAM macros, and it needs one core
+clock, one APB clock, two resets and one supply pair. You place it as a hard
+macro from its LEF and time it from its Liberty views. The partition's views
+are delivered too, for a flat look or a re-timing of the block, but the chip
+never places ``rml_vote`` itself.
+
+Unless a row says otherwise, the figures on this page come from the frozen
+layouts of RTL 6598d4f that passed sign-off in runs S2 (``rml_vote``), S3
+(``poulton_rml``) and S4 (``make signoff`` on both levels), which the table in
+``runs/`` lists. The design will be closed again after the rate change in the
+specification, so check each figure against the run that built your views.
+
+Hand-off views
+--------------
+
+You build the views of both levels, after the flow, with::
+
+   make views THREADS=8
+
+Each level gets a folder ``build/views/LEVEL/``. The command writes the views
+and then reads every one of them back, as described under `Read-back`_, and
+stops on the first fault.
+
+.. table:: Views of each level
+
+   ========================= ====================================================================
+   file                      content
+   ========================= ====================================================================
+   ``LEVEL.gds``             the final layout, with filler cells in every row (and decap cells
+                             at the top), the same file that sign-off judged
+   ``LEVEL.lef``             abstract: outline, pins, antenna data and obstructions
+   ``LEVEL_slow.lib``,       timing views at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each
+   ``_typ.lib``,             written from the routed layout in a session of its own
+   ``_fast.lib``
+   ``LEVEL.v``               routed netlist without supply pins
+   ``LEVEL.pg.v``            routed netlist with VDD and VSS on every cell and macro
+   ``LEVEL_slow.spef``,      parasitics of the routed wires at maximum, nominal and minimum
+   ``_typ.spef``,            capacitance
+   ``_fast.spef``
+   ``LEVEL_func.sdc``,       constraints of the functional and the scan shift mode, with no
+   ``LEVEL_shift.sdc``       file sourced
+   ========================= ====================================================================
+
+Neither netlist holds the filler and decap cells, which have no signal pins.
+The SPEF is extracted by OpenRCX from the final DEF with the kit's rules and
+the via resistances of the technology LEF, as sign-off extracts it. The slow
+and fast files differ from the typical one only in their ``C_UNIT`` (1.12 and
+0.88 pF), which scales every ground and coupling capacitance by the 12% that
+sign-off takes for maximum and minimum RC.
+
+The timing views are written from the flow's own extraction at nominal RC for
+all three corners. Their wire delays are therefore those of typical
+capacitance at the slow and fast corners too, which is a few picoseconds on
+the block's boundary paths.
+
+Constraints
+~~~~~~~~~~~
+
+The port budgets of the specification count from the mean clock arrival at
+the block's registers, so they follow the clock tree. The handed-off SDC
+gives each budget against the clock's arrival at one register of the routed
+netlist (``-reference_pin``), the register nearest the mean arrival at every
+corner. Your timer then computes that arrival from the netlist and the SPEF
+at each corner, and the file sources nothing. The comment above the
+budgets in each file names the register and lists the mean and the
+register's own arrival by corner.
+
+.. table:: Mean clock arrival at the registers, from the views
+
+   =========== ====== ========= ========= ======== =========
+   level       clock  registers slow (ns) typ (ns) fast (ns)
+   =========== ====== ========= ========= ======== =========
+   rml_vote    clk    6,021     1.499     0.949    0.639
+   poulton_rml clk    3,256     2.870     1.825    1.246
+   poulton_rml pclk   69        0.968     0.614    0.409
+   =========== ====== ========= ========= ======== =========
+
+Read against the views' netlist and SPEF, the functional SDC gives exactly
+the sign-off slack of each level: setup +1.899 ns at slow and hold +0.093 ns
+at fast for ``rml_vote``, and +0.128 ns and +0.108 ns for ``poulton_rml``.
+
+Instance and outline
+--------------------
+
+.. table:: Outlines
+
+   =========== ================ ======== ================================ ==========================
+   level       die (um)         ratio    routing layers                   supply pins
+   =========== ================ ======== ================================ ==========================
+   poulton_rml 2413.92 x        1.400:1  Metal1 to TopMetal2              TopMetal2 straps
+               3379.32
+   rml_vote    1073.28 x        1.300:1  Metal1 to TopMetal1              TopMetal1 straps
+               1394.82
+   =========== ================ ======== ================================ ==========================
+
+The top places the partitions in two rows of two with a band between them,
+the north pair R0 and the south pair MX, as the top floorplan describes.
+You place ``poulton_rml`` in R0 so that clk stays at the south-west corner
+next to the chip's clock generator and sensor interface. Another orientation
+moves the pins with it, and the port budgets still hold, but the clock then
+crosses the chip to reach its pin.
+
+Pins
+----
+
+Every signal pin sits on the die edge. The table is read from the routed
+block's LEF.
+
+.. table:: poulton_rml pins
+
+   ============== ======================================= ====== ================== ====================
+   interface      ports                                   side   layers             span (um)
+   ============== ======================================= ====== ================== ====================
+   core clock     clk                                     south  Metal4             x = 39.84
+   core reset     rst_n                                   south  Metal2             x = 39.84
+   test           test_mode, scan_en, scan_in[7:0],       south  Metal2, Metal4     x = 1177.44 to 1236.00
+                  scan_out[7:0]
+   edge stream    edge_valid, edge_ready, edge_data[47:0] west   Metal3, Metal5     y = 1730.82 to 1855.98
+   marker records mark_valid, mark_ready, mark_data[63:0] east   Metal3, Metal5     y = 1604.82 to 1804.74
+   APB3           pclk, presetn, psel, penable, pwrite,   north  Metal2, Metal4     x = 1177.44 to 1236.96
+                  paddr[11:0], pwdata[31:0],
+                  prdata[31:0], pready, pslverr
+   ============== ======================================= ====== ================== ====================
+
+The ``rml_vote`` pins all lie on its south edge on Metal4, from x = 335.04 to
+781.44 um, with clk at x = 536.64 um. Inside the top these face the band.
+
+Clocks
+------
+
+``clk`` (118 MHz, 8.474 ns) runs every register and every SRAM of both
+levels. ``pclk`` (50 MHz, 20 ns) is asynchronous to clk and runs only the APB
+bridge. Both are rising-edge clocks, and the block takes each at its pin
+without a clock of its own. The chip's clock generator should sit near the
+south-west corner, since the block's trunk starts at the clk pin.
+
+The specification limits the core clock to 5.1 ns of insertion delay from
+the clk pin and 0.7 ns of skew over every register and macro clock pin of
+both levels.
+
+.. table:: Core clock inside the block
+
+   ====================================== ============ ============ ============
+   measure                                slow         typ          fast
+   ====================================== ============ ============ ============
+   clock tree path carried by             2.44 to 2.97 1.56 to 1.90 1.08 to 1.30
+   ``poulton_rml`` views (ns)
+   clock tree path carried by             1.20 to 1.48 0.76 to 0.94 0.51 to 0.63
+   ``rml_vote`` views (ns)
+   insertion over both levels, flat (ns)  3.13                      1.39
+   skew over both levels, flat (ns)       0.52                      0.23
+   ====================================== ============ ============ ============
+
+The first two rows are read from the Liberty views by the read-back. The
+flat figures come from the project's clock tree check in run S4 and the top
+floorplan, over 27,376 sinks with sign-off's parasitics. The clock tree path
+of the top's views covers the top's own registers, which are the ones that
+meet its ports. The chip's clock tree ends at the clk pin, and the views add
+the block's own insertion to every path through its ports.
+
+Resets
+------
+
+Both resets are asynchronous and active low. Each is asserted at once and
+released through a synchronizer of its own clock at each level. In test mode
+(test_mode = 1) the synchronizers are bypassed and the pins drive the
+register resets directly.
+
+.. table:: Resets
+
+   ========== ====================== ===============================================
+   reset      minimum length         what it does alone
+   ========== ====================== ===============================================
+   rst_n      6 pclk cycles (120 ns) clears the partitions, the store pointers, the
+                                     queues and the registers; edge_ready and
+                                     mark_valid are low while it is asserted and
+                                     until the clear sweep ends; an APB access
+                                     meanwhile ends with PSLVERR
+   presetn    3 pclk cycles (60 ns)  resets the APB bridge; the core keeps its
+                                     registers and keeps running
+   ========== ====================== ===============================================
+
+At power-up you assert both resets with both clocks running and hold each for
+at least its minimum length. You can release them in either order, because
+each reset alone leaves the other side running. After rst_n rises each
+partition writes zero to its accumulator for 256 clk cycles (2.17 us) and
+then returns its broadcast credits, so edge_ready rises a few cycles after
+that. An edge offered in the first cycle that edge_ready is high is
+accepted. You can also poll ``STATUS`` bit 1 (clear sweep done) over APB.
+Configuration registers return to their reset values only with rst_n.
+
+Scan
+----
+
+Every flop is a scan flop, and every clock gate takes scan_en on its test
+enable. Shift runs at 25 MHz (40 ns) with test_mode = 1 and scan_en = 1. In
+shift the clock mux clocks the APB side from clk, so every chain shifts on
+clk alone and pclk needs no clock. Capture cycles are timed by the functional
+mode.
+
+Chain i runs from scan_in[i] through the top's own flops and then through
+chain i of u_vote0, u_vote1, u_vote2 and u_vote3, in that order, to
+scan_out[i]. No chain ends on the first stage of a synchronizer.
+
+.. table:: Scan chains
+
+   ======================= ======== =============================
+   segment                 flops    per chain
+   ======================= ======== =============================
+   top's own flops         3,325    415 or 416
+   one partition           6,021    752 or 753
+   whole chain             27,409   about 3,426
+   ======================= ======== =============================
+
+The shift constraints give every scan and functional port a 10 ns budget
+against clk. The project's scan shift simulation shifted all 8 chains of the
+routed netlist in run S4.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, at 1.2 V nominal. Its supply pins
+are the top's horizontal TopMetal2 straps (5.0 um wide, one VDD and one VSS in
+every 50.4 um), which run across the whole die, over the partitions too.
+TopMetal2 is the chip's power feed, so your grid must land on these straps,
+and the chip must route no signal on TopMetal2 over the block. The block's IR
+drop was measured with the supply fed on every strap at its pins, so feed
+every strap, at both ends where the straps reach the east and west edges or
+from above.
+
+The specification holds the static IR drop to 3% per rail and shares it out
+as 1.5% inside the partitions and 1.5% at the top, so the block's own budget
+takes all of it.
+
+.. table:: Power at the workload (typical corner, 1.2 V)
+
+   ======================= ========== ========== ===================================
+   item                    power      current    note
+   ======================= ========== ========== ===================================
+   poulton_rml in all      161.9 mW   135 mA     estimate: the partitions' power is
+                                                 their own sign-off run's
+   one rml_vote            35.3 mW    29 mA
+   worst IR drop, summed   0.13%                 1.5 mV of 36 mV allowed
+   over both levels
+   worst DC current        10.3% of              Metal1 rail of VSS at the top
+   density                 the limit
+   ======================= ========== ========== ===================================
+
+The measured drop leaves 2.87% of the supply unused inside the block's share.
+Your grid's drop up to the TopMetal2 straps adds to the block's, and the sum
+is what the chip must hold to its own limit.
+
+Keep-outs and blockages
+-----------------------
+
+The block routes on every layer from Metal1 to TopMetal2, and its LEF
+obstructs each of these layers over the whole outline, apart from the pins.
+Route no chip wire over the block, and keep the chip's cells outside its
+outline. Every pin lies on the die edge, so the block needs no halo beyond
+your router's spacing to its pins.
+
+Antennas
+--------
+
+The LEF gives every signal pin its antenna data: gate area and the largest
+allowed ratios on inputs, diffusion area on outputs, and the partial metal
+areas inside the block. Your router and antenna check can then count the
+block's side of each boundary net. The partitions protect their own inputs
+with a diode beside each input pin and each gate that an input drives,
+because the top sees them through an abstract. The top has no boundary diodes
+of its own. Its switching inputs end on the gate of a port buffer, and the
+LEF's gate areas let your router repair the chip's nets into them.
+
+Estimates
+---------
+
+.. table:: Figures that are estimates
+
+   =========================================== ===============================================
+   figure                                      why
+   =========================================== ===============================================
+   power of poulton_rml (161.9 mW) and its     the partitions' current comes from their own
+   current                                     run, not from a flat analysis of the workload
+   IR drop at the top (0.08%) and summed       the same partition current
+   (0.13%)
+   wire delays inside the timing views at      written from nominal capacitance
+   the slow and fast corners
+   =========================================== ===============================================
+
+The SRAM timing comes from the kit's Liberty at all three corners and is no
+estimate.
+
+Read-back
+---------
+
+``make views`` reads every view back once and stops on any warning or error.
+
+.. table:: What the read-back covers
+
+   ==================== ====================================================================
+   view                 how it is read
+   ==================== ====================================================================
+   LEF and Liberty      each corner in its own OpenROAD session: the LEF and the Liberty
+                        are read, a wrapper links the level as a block, the placer puts it
+                        into a floorplan of its own, and the timer times every output from
+                        clk; the clock-to-output arc must fall from slow to typ to fast
+   SDC                  each mode at slow and fast against the routed netlist and the SPEF
+                        of the corner, with no warning, no unmatched object and no file
+                        sourced, and a clean ``check_setup``
+   netlist and GDS      every master of the netlist has as many instances under the GDS
+                        top cell, and the GDS holds no other cell but filler and decap
+   ==================== ====================================================================
+
+The power netlist is written with the plain one and is not read back, and the
+GDS is compared by cell counts only, not by LVS, which sign-off runs.
+
+.. table:: Clock-to-output arc of the first output, from the read-back
+
+   ============================== ========= ========= =========
+   arc                            slow (ns) typ (ns)  fast (ns)
+   ============================== ========= ========= =========
+   rml_vote clk to bc_credit      1.923     1.215     0.821
+   poulton_rml clk to edge_ready  3.211     2.042     1.387
+   ============================== ========= ========= =========
+
+Open items
+----------
+
+.. table:: Open items at hand-off
+
+   ========================================== =================================================
+   item                                       figure
+   ========================================== =================================================
+   straight-edge rate (``straight_edge_rate``  23 of 128 directions need 5 updates in one bank
+   in ``signoff/pending``)                    for some start position, so a stream of only
+                                              those directions runs at 5 cycles an edge, not 4;
+                                              the workload meets 2.88 cycles an edge
+   size                                       81,673 logic cells against the planned 77,000
+   DRC at the top                             the kit's main rules only; the extra rules were
+                                              not run at the top
+   worst setup path of the top                +0.128 ns, the release of the core reset through
+                                              a chain of small buffers
+   metal density                              no metal fill in the GDS and the kit's density
+                                              rules not run; the chip's fill covers the block
+   ========================================== =================================================
