@@ -102,3 +102,66 @@ Second review
                 reported, giving two           sides and no report flags are
                 candidates.                    needed.
    === ======== ============================== ================================== ===============================
+
+Review of the rate closure change
+---------------------------------
+
+The change after RTL freeze that merges queued updates across edges and
+retires only voted word groups was reviewed twice on the same terms. The
+first review read the plan's first form of the change (merging in the bank
+queues only). The second read only the requirements and the changed
+specification. Every finding below was taken into the specification.
+
+.. table:: Findings of the review of the rate closure change
+
+   === ======== ============================== ================================== ===============================
+   #   severity failing case                   fix                                covered by
+   === ======== ============================== ================================== ===============================
+   R1  high     Merging in the bank queue      The pool offers each bank up to    Rate model (``make rate``):
+                never fires: with one offer a  two updates a cycle, so a backlog  one offer a cycle gives 519;
+                bank a cycle the queue never   forms in the queue where merges    bench ``rate`` runs print
+                holds more than one entry,     happen.                            ``worst_interval_x100``
+                which is leaving.
+   R2  high     Retirement alone misses the    A slot map of voted groups; a      Rate model by stream class;
+                rate on any steep line: each   retirement reads only marked       bench ``rate`` runs at
+                row drains the rasterizer and  groups, behind older votes in each directions 0 and 112 and a
+                takes about 20 cycles.         bank, without draining; unmarked   stripe the line never reaches;
+                                               words read as zero.                ``boundaries``, ``seams``,
+                                                                                  ``frames``, ``reset_core``
+   R3  medium   The cost was put at 1,000      Each unit is synthesized alone and Synthesis record in ``runs/``
+                cells a partition; a recount   recorded against the cell plan;    against the cell plan
+                gives 1,800 for merging and    the outline stays as frozen.
+                more with the maps.
+   R4  high     The rate was claimed for       The rate is stated for the three   Rate model; bench ``rate``
+                every stream, but a dotted     stream classes, with the cost of   runs; the specification's
+                line or dashes of a steep line any other stream per edge and the  Throughput section
+                retire a tested row every edge collector's limit; edge_ready
+                or two and run at 8 cycles an  falls and nothing is lost.
+                edge or more.
+   R5  high     Retire reads were not          A bank issues a retire operation   Retire unit assertion on the
+                throttled against the peak     only while the test's staging has  order of returned words;
+                test's buffers, so a burst of  room for its word.                 ``frames``, ``crowded``
+                one-group rows at a flush
+                would overwrite a row in use.
+   R6  medium   It was not said when a guard   Guard votes and map marks of a     ``boundaries``, ``seams``
+                vote is counted; counted at    half-edge are applied in the cycle
+                offer time, a vote to column   it enters the pool.
+                127 could miss its row's
+                guard read.
+   R7  medium   A row with only guard counts   A row holds counts when its map    ``seams``, ``guard_reuse``
+                has an empty map; read as      has a marked group or a guard
+                zero, it lets a partition      count is not zero; only rows that
+                report the bin next to its     hold neither skip the test.
+                neighbour's candidate.
+   R8  medium   A retire and a vote offered in A retire enters as offer 0 with no Bank pipeline model (make model);
+                one cycle could be added       vote in that cycle and is never    ``frames``
+                together, losing the clear or  merged; two retires to one word
+                the vote.                      are two entries.
+   R9  low      The outcome at the macro pins  Which votes share an entry is      Bench counts against the
+                was not predictable (pool      free; the counts after each        reference model in every
+                order, merging).               write, each retire's word and the  ``case`` run
+                                               per-bank order are fixed.
+   R10 low      Row e + 16's centre lies 63 to The figure is corrected: only      ``ring64``
+                66 pixels below the edge, not  radii 63 and 64 lose downward
+                61 to 64.                      votes.
+   === ======== ============================== ================================== ===============================

@@ -160,10 +160,28 @@ Where requests meet
    ============================== ===============================================
    two votes to one word in       the later one reads the earlier one's count by
    flight in a bank               forwarding; both increments are kept
-   a retire and a vote to the     they keep the order in which they entered the
-   same word                      bank queue; the vote of an older edge is in the
-                                  retired count, the vote of a newer edge is in
-                                  the new row
+   two votes to one word waiting  may be merged into one entry whose lane
+   in a bank queue                increments are the sums (at most 15 a lane),
+                                  so the word is read and written once with the
+                                  sum added; whether they merge is free, and the
+                                  count after the last write is the same
+   two offers to one word in one  added together first, then merged or appended
+   cycle                          as one
+   a vote and a waiting entry of  appended as a new entry; the older entry is
+   its word with a lane at 14 or  written first, and the new one reads its count
+   more                           from the pipeline or the macro
+   a retire and a vote offered    the retire is offer 0 and the vote waits for a
+   to one bank in one cycle       later cycle; they are never added together
+   a retire and a vote to the     a vote of an older edge is in the retired count
+   same word                      and a vote of a newer edge is in the new row,
+                                  whatever their order at the rasterizer; no vote
+                                  merges into an entry ahead of a retire entry
+   a retire of row r and a word   the word is not read; the peak test takes it
+   whose group is not marked      as zero in every lane of row r
+   in row r
+   a vote to a row slot in the    the slot's map is read and cleared before the
+   cycle its row retires          vote's half-edge enters the pool, so the mark
+                                  belongs to the new row
    a store write and a collector  the collector's read wins the macro; the write
    read of the same macro         waits in its buffer; a record written during
                                   a scan of the current frame is seen if it is

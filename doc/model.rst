@@ -224,3 +224,198 @@ in the middle of a stripe, so that every vote is owned.
 With the chosen function, directions 8 to 11, 14, 50, 53 to 56, 73 to 75, 78,
 94 to 98, 114 and 117 to 119 reach 5 updates in one bank for some start
 position, and none reaches more.
+
+Rate model
+----------
+
+The rate model in ``model/rate_model.py`` follows one voting partition cycle
+by cycle, as far as its edge rate goes, and the top's broadcast to the four
+partitions. It takes the step table and the rasterization from the reference
+model. An edge is accepted at the top only when every partition has a
+broadcast credit, so the slowest partition sets the rate. The model needs
+Python 3 and its standard library only.
+
+.. table:: Commands
+
+   =========================================== ==================================
+   command                                     what it does
+   =========================================== ==================================
+   ``make rate``                               the frozen and the new design on
+                                               every stream (about 2 minutes on
+                                               8 processes)
+   ``python3 model/rate_model.py``             every configuration below (about
+                                               3 minutes on 8 processes)
+   ``python3 model/rate_model.py --quick``     a subset of directions, starts
+                                               and bars for every configuration
+                                               (about 10 s)
+   ``--designs frozen,new-map8``               added to the model's command,
+                                               only the configurations named
+   ``python3 model/test_rate_model.py``        the rate model's self-tests
+   =========================================== ==================================
+
+Tables are written to ``build/rate/``: the summary with the worst directions of
+each design, and one line for every run (``_runs.txt``).
+
+What it follows
+~~~~~~~~~~~~~~~
+
+For the frozen design (RTL at 6598d4f) the model keeps the RTL's stages and
+handshakes. A message reaches the partition's FIFO of 8 three cycles after the
+top sends it, and its credit is back at the top four cycles after the pop. The
+rasterizer's input, table and window stages pass one edge a cycle. An edge
+that reaches no owned or guard column leaves at the window stage, and one that
+reaches them takes two cycles in the step stage, one for each half-edge of 8
+steps. The pool holds ``POOL_HALVES`` half-edges, and each bank takes the
+first update of the oldest half that has one. Each bank queue of 8 pops one
+entry a cycle. A window advance waits until the rasterizer has drained, and
+the bank queues then serve only the retire unit until its acknowledge, 16
+read-and-clear operations in every bank for each row with one cycle to start
+the row. The peak test takes one group of 8 columns a step and needs the
+group and the one east of it in the staging of every bank, which holds 8
+returned words and gives the retire unit its credits. A returned word is in
+the staging four cycles after its operation left the queue.
+
+The edge store's write buffer takes one record every other cycle, which
+limits every stream to 200. For the marker workload the model also runs the
+collector with one distance lane: a queue of 8 candidates, a scan of one word
+every other cycle that blocks a store write to the macro it reads, 7 cycles of
+drain and 36 of decode, the hold on a write that would overwrite a queued
+range, and the hold on a flush while the frame before the current one is
+incomplete. Candidates are taken from the reference model and reach the
+collector 6 cycles after the test step that finds them. The candidate links,
+the report stage and the clear sweep after reset are not modelled, and no
+stream other than the workload uses the collector.
+
+The new design is modelled from the rules of the architecture's section "Rate
+closure after RTL freeze". The differences from the frozen design are these:
+
+- A bank takes up to two offers a cycle, the first two eligible updates in age
+  order, and tells the pool how many it can take from its occupancy alone.
+- An offer merges into the waiting entry of its word that is still mergeable
+  when no lane passes 15. Two offers to one word are combined first. A vote
+  that is appended takes the mergeable flag from the older entry of its word,
+  and a retire operation clears every flag in the queue.
+- A window request waits only until the step and slot stages are empty and the
+  retire unit has issued every operation of the previous request. The halves
+  then in the pool are marked old. The edge that asked waits at the window
+  stage, and the retire unit acknowledges when it has read the slot map of the
+  request's last row.
+- A slot map (``MAP_GROUPS`` groups a row) is marked as each half-edge enters
+  the pool. A row issues read-and-clear operations for its marked groups only.
+  In each bank they wait until no old half holds an update for that bank, and
+  new halves offer nothing to that bank until its operations are issued.
+- The peak test runs only when the row or the row above it was marked. It takes
+  ``TEST_GROUPS`` groups a step and reads only marked groups from the staging.
+
+Checks against the bench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model was run on streams that were also given to the bench's workload
+test as case folders of their own, written under ``build/`` and not kept. The
+frozen design's bench is built from the RTL at 6598d4f. The new design's
+bench was built from the changed partition RTL before it was committed, with
+the first choice of the table below. The figures are measured as the bench
+measures ``edge_interval_x100``, from the first to the last edge accepted at
+the port, over the whole stream.
+
+.. table:: Model against bench
+
+   ======================================================= ====== ====== ====== ======
+   stream                                                  frozen        new
+   ------------------------------------------------------- ------------- -------------
+   \                                                       model  bench  model  bench
+   ======================================================= ====== ====== ====== ======
+   marker workload (``tests/cases/workload``)              288    288    285    286
+   the same edges with PEAK_THRESHOLD 255 (no candidate)   245    245    216    222
+   vertical line through (768, 400), direction 0           748    751    308    310
+   line at 45 degrees through (768, 400), direction 112    841    844    322    324
+   horizontal line through (768, 400), direction 96        343    345    195    197
+   line in direction 8, through (769, 402)                 834    836    311    313
+   line in direction 54, through (771, 405)                870    873    319    321
+   4 vertical bars every 16 px                             277    279    210    211
+   ======================================================= ====== ====== ====== ======
+
+The collector accounts for 43 of the frozen workload's 288. Without
+candidates the workload runs at 245 in both the model and the bench.
+
+Streams
+~~~~~~~
+
+Every stream lies in stripe 1 and offers an edge every cycle. A line is drawn
+through the start position with its gradient in direction d, so that it runs
+across d. A line nearer vertical than horizontal has one edge in each pixel
+row, and any other one edge in each pixel column. Its 320 edges are sent in
+raster order. Bars are pairs of such lines, 64 edges long, whose gradients
+point in opposite directions, with polarity 0 putting direction d on the first
+line of each pair. ``bar_edges()`` places them half their span west of the
+start position, so you can rebuild any stream of the tables from its
+direction, start, bar count, period and polarity. The line and bar figures
+are 100 times the mean cycles between accepted edges, leaving out the first
+64 edges.
+
+.. table:: Stream classes
+
+   ===================== ==================================================== ========
+   class                 streams                                              runs
+   ===================== ==================================================== ========
+   marker workload       ``tests/cases/workload``, measured at the port       1
+   straight line         128 directions, 64 start positions (0 to 7 px from   8,192
+                         (768, 400) in x and y)
+   bars in one stripe    directions 0 and 64: 2, 4 and 8 bars every 8, 16 and 900
+                         32 px, both polarities, 4 starts. Other directions:
+                         4 bars every 16 px in both polarities and 8 bars
+                         every 8 px, 2 starts
+   partition not reached each line stream, against one partition that it      8,192
+                         never reaches
+   ===================== ==================================================== ========
+
+The run counts are those of the frozen and the new design. The variants of
+the new design run on a subset of 16 start positions, two in every pixel row
+and column of the tile, so they have a quarter of the line runs. On the frozen and the new design the
+subset gives the same worst figure and the same count of directions over 400
+as all 64 starts, in both line classes.
+
+Results
+~~~~~~~
+
+.. table:: Configurations
+
+   ================== ============ ===== ====== ====== ==========
+   name               POOL_HALVES  queue offers TEST   MAP_GROUPS
+                                   depth        GROUPS
+   ================== ============ ===== ====== ====== ==========
+   frozen             3            8     1      1      none
+   new (first choice) 3            8     2      2      16
+   new-pool4          4            8     2      2      16
+   new-queue12        3            12    2      2      16
+   new-pool4-queue12  4            12    2      2      16
+   new-offer1         3            8     1      2      16
+   new-test1          3            8     2      1      16
+   new-map8           3            8     2      2      8
+   ================== ============ ===== ====== ====== ==========
+
+.. table:: Edge interval x 100 by class: mean, worst, directions with a worst over 400
+
+   ================== ======== ============== ============== ==============
+   configuration      workload straight line  bars           not reached
+   ================== ======== ============== ============== ==============
+   frozen             288      680, 933, 111  343, 468, 27   385, 501, 74
+   new                285      297, 347, 0    235, 331, 0    200, 200, 0
+   new-pool4          285      292, 328, 0    233, 330, 0    200, 200, 0
+   new-queue12        285      297, 347, 0    230, 319, 0    200, 200, 0
+   new-pool4-queue12  285      292, 328, 0    230, 319, 0    200, 200, 0
+   new-offer1         286      383, 519, 51   294, 421, 4    200, 200, 0
+   new-test1          285      345, 428, 66   235, 331, 0    200, 200, 0
+   new-map8           286      307, 373, 0    236, 337, 0    200, 200, 0
+   ================== ======== ============== ============== ==============
+
+The new design's worst line is direction 112 through (769, 400) at 347, and
+its worst bars are direction 112 through (775, 407), 4 bars every 16 px,
+polarity 1, at 331. ``build/rate/rate.txt`` lists the worst start of every
+direction that the bench should run. On a steep line, a bin row of 4 edges
+takes about 13 cycles in the new design, and the window advance accounts for
+about 6 of them, so every further cycle between the window request and its
+acknowledge adds about 25 to the figure. The marker workload is held by the
+collector and barely moves with the partition. One offer a bank a cycle never
+lets a queue hold more than one vote, and one test group a step cannot keep up
+with a row every 16 cycles. Both miss 400.

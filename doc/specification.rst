@@ -156,8 +156,10 @@ columns and guard columns. A vote whose row is ``br_k >= e + 16``, where
 ``e = y >> 2`` is the edge's own bin row, is dropped and counted in
 ``stat_dropped`` by every partition that holds its column, guard columns
 included. Only the 16th step of a direction that points down can land there
-(a y-major one, or an x-major one at exactly 45 degrees), and it only affects
-centres 61 to 64 pixels below an edge.
+(a y-major one, or an x-major one at exactly 45 degrees). The centre of row
+e + 16 lies 63 to 66 pixels below the edge pixel, so only rings of radius 63
+and 64 lose votes this way, those of the top arc whose rays point almost
+straight down.
 
 Accumulator
 -----------
@@ -180,51 +182,84 @@ A word holds a tile of 2 by 2 bins:
                  [8 lane + 7 : 8 lane]
    bank          ``(tx + 2 ty) mod 4``, that is ``{tx[1] ^ ty[0], tx[0]}``
    word address  ``{ty[3:0], tx[5:2]}``
+   group         ``tx >> 2``, that is ``bx >> 3`` (0 to 15): eight columns,
+                 one word in each bank for a given tile row
    ============= ===========================================================
 
 The bank function was chosen by the sweep in `Bank map sweep`_. It keeps the
 busiest bank's load per edge at the level of the plan's first choice and
-spreads each bin row over all four banks, so that retiring a row costs 16
-operations in each bank instead of 32 in two.
+spreads each bin row over all four banks, so that a group of eight columns of
+one row is one word in each bank.
 
 The votes of one edge that fall in one word are merged into one update with a
-4-bit lane mask. Each bank adds one to every masked lane, saturating at 255.
-All counts are sums of increments, so the order of updates to different words,
-and the merging, never change a count.
+4-bit lane mask. Updates that wait in a bank queue for the same word are
+merged again, across edges, into one operation that carries a 4-bit increment
+for each lane (see `Vote loop`_). Each bank adds the increment of every lane
+to its count, saturating at 255. All counts are sums of non-negative
+increments, so the order of updates, the merging and the saturation never
+change a count.
+
+Each partition keeps a slot map of 32 slots by 16 groups. A vote to an owned
+bin sets the bit of its slot and group when its half-edge enters the pool of
+the rasterizer. Retiring a row reads and clears its slot's bits (see
+`Windows and retirement`_). A word whose bit is clear holds zero in every lane
+of that row.
 
 After rst_n each bank writes zero to all of its 256 words, one per cycle, and
-the guard store is reset. The partition returns no broadcast credit until its
-four sweeps are done.
+the guard store and the slot maps are reset. The partition returns no
+broadcast credit until its four sweeps are done.
 
 Vote loop
 ---------
 
-Each bank has a queue of 8 operations and its own read-modify-write pipeline.
-Port A of the macro reads and port B writes.
+Each bank has a queue of 8 entries and its own read-modify-write pipeline.
+Port A of the macro reads and port B writes. An entry holds a word address, a
+retire flag and four 4-bit lane increments.
+
+The pool of the rasterizer offers each bank up to two updates a cycle. The
+queue takes as many as it has free entries for (0, 1 or 2), judged from its
+occupancy alone. Two offers to the same word in one cycle are added together
+first. An offer then merges into the waiting entry of its word when that entry
+is a vote, was appended after the newest retire entry of the queue, and every
+lane of the entry is at 13 or less, so that no lane can pass 15. Otherwise the
+offer is appended. The entry that leaves the queue in a cycle is never a merge
+target. A retire entry is a barrier: no vote merges into an entry ahead of it.
+
+Retire operations enter a bank one a cycle, as offer 0, and no vote is offered
+to that bank in the same cycle. A retire is never added to another offer or
+merged, so two retires to one word (rows 2k and 2k + 1) are two entries.
+
+Which votes share an entry, and the order in which entries of different words
+leave, depend on the backlog and are free. What is fixed at the macro pins is
+the count that each write leaves in every lane (the sum of all votes accepted
+for that word since its lanes were last cleared, saturating at 255), the word
+that each retire returns, and in every bank the order of older votes, a
+retirement and newer votes given in `Windows and retirement`_.
 
 .. table:: Bank pipeline
 
    ===== =================================================================
    cycle stage
    ===== =================================================================
-   0     the operation leaves the queue and its address is registered onto
+   0     the entry leaves the queue and its address is registered onto
          port A
    1     the macro reads
    2     the read word is registered, the forwarding select picks the newest
-         in-flight copy of the same word, and each masked lane is incremented
-         with saturation (or cleared, for a retire operation)
+         in-flight copy of the same word, and each lane's increment is added
+         with saturation at 255 (or the named lanes are cleared, for a retire
+         entry)
    3     the new word is registered onto port B and written at the edge that
          ends the cycle
    ===== =================================================================
 
-A count is written 4 cycles after its vote left the queue, within the limit
+A count is written 4 cycles after its entry left the queue, within the limit
 of 5. The bench measures this at the macro pins as ``vote_loop_cycles``. The
 macro returns an undefined word when it reads a word at the same edge as it
 writes it. The word is therefore taken from the three pipeline slots ahead,
 counted in cycles with a valid bit for each, wherever their address matches,
 the newest match first, and from the macro only when none matches. An idle
 cycle between two operations to one word does not remove the hazard. A retire
-operation returns the word after this select and before its clear.
+entry returns the word after this select and before its clear.
 
 Windows and retirement
 ----------------------
@@ -235,13 +270,29 @@ lowest row not yet retired, both 0 at the start of a frame.
 
 Before the votes of an edge in row e are queued, the partition retires rows
 ``next_retire`` up to ``e - 17`` in order. At a flush it retires rows up to
-``e_cur + 16``. Retiring row r reads and clears the 64 words that hold its
-lanes (16 in each bank), through the same queues and behind the updates of
-earlier edges, and reads and clears the two guard counts of row r. A clear
-therefore never overtakes a vote to its row, and a vote to the reused slot
-never overtakes the clear. A row above ``e_cur + 16`` has received no vote, so
-its retirement needs no bank operation, and a jump of many rows costs at most
-33 row retirements.
+``e_cur + 16``. The edge waits in the rasterizer's window stage until the
+edges ahead of it have entered the pool and the previous retirement has
+issued all of its operations. The partition then tags every half-edge in the
+pool as older than the retirement, and for each row to retire it reads and
+clears the row's slot map and its two guard counts. The edge moves on as soon
+as the last row's map has been read, and later edges keep voting. Guard votes
+and map marks of a half-edge are both applied in the cycle it enters the
+pool, so every vote of an older edge is in the counts and marks that the
+retirement reads, and no vote of a newer edge is.
+
+Retiring row r issues a read-and-clear of the lanes of row r in word
+``{r[4:1], g}`` of every bank, for every group g marked in the row's map, in
+ascending g. A row with an empty map issues nothing. A bank issues a retire
+operation only while the peak test's staging has room for the word it
+returns (8 words a bank), so a returned word is never lost while the test is
+behind. Each bank takes its
+retire operations after the last update of an older half-edge for that bank
+and before any update of a newer one, so in every bank the order is: votes of
+earlier edges, the retirement, votes of the edge that caused it and of later
+edges. A clear therefore never overtakes a vote to its row, and a vote to the
+reused slot never overtakes the clear. A row above ``e_cur + 16`` has received
+no vote, so its retirement needs no bank operation, and a jump of many rows
+costs at most 33 row retirements.
 
 Peak rule
 ---------
@@ -249,8 +300,12 @@ Peak rule
 A row's counts are final when it retires. The peak test of row r runs when
 row r + 1 retires, with rows r - 1 and r in two line buffers and row r + 1 just
 read, so every count in the 3 by 3 neighbourhood is final on both sides of a
-stripe boundary. A row outside the image (r - 1 < 0, or a row never voted)
-reads as zero.
+stripe boundary. A word of a group that is not marked reads as zero. A row
+outside the image (r - 1 < 0) or skipped in a jump reads as zero. A row holds
+counts when its map has a marked group or one of its guard counts is not
+zero. When neither row r nor row r + 1 holds counts, no test of row r runs,
+and both rows read as zero in the line buffers. The test takes 16 columns a
+cycle, so a row takes 8 cycles.
 
 Bin (r, c) of an owned column is a candidate when its count is at least
 ``PEAK_THRESHOLD`` and it is:
@@ -368,14 +423,67 @@ Records leave through a FIFO of 4 on mark_valid and mark_ready.
 Throughput
 ----------
 
-One edge every 4 cycles is the sustained input rate. A partition makes up to
-4 word updates a cycle, one in each bank. An edge takes at least one cycle in
-the rasterizer, and two when it reaches the partition's columns (8 steps a
-cycle). A retired row takes 16 operations in each bank.
+One edge every 4 cycles is the sustained input rate for the stream classes
+below. A partition makes up to 4 word operations a cycle, one in each bank.
+An edge takes at least one cycle in the rasterizer, and two when it reaches
+the partition's columns (8 steps a cycle). A retired row that holds counts
+takes one read-and-clear in each bank for each marked group, and its peak test
+takes 8 cycles. For any other stream, the cycles per edge are at least the
+largest of 4, 8 times the tested rows retired per edge, and the busiest bank's
+entries plus retire reads per edge. A stream that advances one bin row for
+every edge or two (a dotted line, or dashes of a steep line) therefore runs
+at 8 cycles an edge or more. The collector takes 4,096 cycles a candidate,
+and the partitions and the top hold 16 candidates in all, so more than one
+candidate for every 1,024 edges over a long stretch also slows the stream.
+edge_ready then falls, and no vote, edge or candidate is lost.
 
-`Bank map sweep`_ gives the busiest bank's updates per edge for every
-direction and start position. The bench's workload prints
-``edge_interval_x100``, which must be at most 400.
+The rate is stated for three stream classes, each offered back to back in
+raster order:
+
+- the marker workload (the ``workload`` case),
+- one long straight line crossing a stripe, for every direction and start
+  position,
+- several vertical bars inside one stripe.
+
+The rate model (``make rate``, see the model page) gives cycles per edge for
+each class, for every direction and start position, and for a partition that
+the stream never reaches. Its figures are in `Rate by stream class`_. The
+bench's workload prints ``edge_interval_x100`` and its rate runs print
+``worst_interval_x100``, the largest interval of any rate run, in cycles per
+edge times 100. Both must be at most 400.
+
+Rate by stream class
+--------------------
+
+The rate model runs every direction at 64 start positions (the four bins of a
+tile and every pixel inside a bin) for the straight line and the stream that
+misses the partition, and 2 to 8 bars at several spacings and both polarities
+for the bars. Figures are cycles per accepted edge times 100.
+
+.. table:: Rate by stream class, rate model
+
+   ======================= =============== =============== ===================
+   class                   frozen design   this design     directions over 400
+                           (mean, worst)   (mean, worst)   (frozen, this)
+   ======================= =============== =============== ===================
+   marker workload         288             285             n/a
+   straight line           680, 933        297, 347        111, 0
+   vertical bars           343, 468        235, 331        27, 0
+   partition not reached   385, 501        200, 200        74, 0
+   ======================= =============== =============== ===================
+
+The worst straight line of this design is direction 112 (45 degrees). The
+edge store takes at most one record every other cycle, so no stream runs
+faster than 200. In the frozen design every row retirement drained the
+rasterizer and issued 16 operations in every bank whether or not the row held
+a vote, which cost a steep line 8 to 9 cycles an edge. Two offers a bank a cycle
+are needed for a backlog to form, since with one offer no entry ever waits
+and no merge happens (519 at worst), and the peak test must take 16 columns a
+cycle to keep up with a bin row every 16 cycles (428 at worst with 8).
+
+The bench's rate runs take the worst directions and start positions of the
+model, directions 0 and 112 and the 23 directions of `Bank map sweep`_ among
+them.
 
 Bank map sweep
 --------------
@@ -397,9 +505,11 @@ drop, and counts the words that an edge updates in each bank after merging.
 An edge updates 10.00 words on average. With the chosen function, directions
 8 to 11, 14, 50, 53 to 56, 73 to 75, 78, 94 to 98, 114 and 117 to 119 need 5
 updates in one bank for some start position, and no direction needs more.
-Such an edge takes 5 cycles of that bank, so a stream made only of those
-directions cannot keep one edge every 4 cycles. ``make sweep`` prints the
-table.
+Such an edge takes 5 cycles of that bank on its own. Consecutive edges of one
+line vote along parallel rays about one pixel apart in bins four pixels wide,
+so most of their words are the same, and the queue's merging across edges
+brings the bank's load under one operation a cycle (see `Rate by stream
+class`_). ``make sweep`` prints the table.
 
 Resets
 ------
