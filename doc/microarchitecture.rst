@@ -36,16 +36,22 @@ Partition units
    unit           job
    ============== ================================================================
    rml_vote       port registers, reset synchronizer, the units below, the mux
-                  that gives the bank queues to the retire unit while it works
+                  that gives offer 0 of a bank to a retire operation
    rml_vote_link  broadcast input register and FIFO of 8, credit return after the
                   clear sweep; candidate FIFO of 4 and the candidate credit
                   counter
    rml_raster     step table, DDA at 8 steps a cycle, stripe and guard filter,
-                  window drop rule, word merge, bank steering, guard votes
-   rml_bank       queue of 8, read-modify-write pipeline with forwarding, clear
-                  sweep after reset (four instances)
-   rml_retire     window control, retire operations, guard store, two line
-                  buffers, peak test, candidates, end-of-frame, frame parity
+                  window drop rule, word merge, bank steering, pool of 3
+                  half-edges with two offers a bank a cycle, OLD tags, slot map
+                  marks, guard votes
+   rml_bank       queue of 8 entries with 4-bit lane increments, merging of
+                  offers into the open entry of their word, read-modify-write
+                  pipeline with forwarding and saturating adds, clear sweep
+                  after reset (four instances)
+   rml_retire     window control, slot maps (32 by 16), retire operations of
+                  marked groups, guard store, staging, two line buffers, peak
+                  test of 16 columns a cycle, candidates, end-of-frame, frame
+                  parity
    ============== ================================================================
 
 Signals between partition units:
@@ -61,13 +67,24 @@ Signals between partition units:
    win_req, win_row[9:0], raster,      raster asks for the window to reach row
    win_flush              retire       e (retire rows up to e - 17), or for a
                                        flush; held until win_ack
-   win_ack                retire,      all retire operations for the request
-                          raster       are queued (for a flush, all rows are
-                                       tested and the end-of-frame is queued)
-   op_valid[b], op_kind,  raster or    one bank operation; kind 0 adds one to
-   op_addr[7:0],          retire, bank each masked lane, kind 1 returns the
-   op_mask[3:0],                       word and clears the masked lanes
-   op_ready[b]
+   win_ack                retire,      the maps and guard counts of every row of
+                          raster       the request are read and cleared (for a
+                                       flush, all rows are tested and the
+                                       end-of-frame is queued)
+   retire_idle,           retire,      no request is being served and every
+   retire_busy[b]         raster       bank has issued its retire operations;
+                                       bank b still has some to issue
+   old_pending[b]         raster,      a half-edge tagged OLD at the request
+                          retire       still holds an update for bank b
+   mark_valid,            raster,      a half-edge entered the pool: slots voted
+   mark_group[3:0],       retire       in group g0 and in group g0 + 1
+   mark_rows_lo[31:0],
+   mark_rows_hi[31:0]
+   offer_valid[b][1:0],   raster or    up to two offers to bank b; offer 0 may
+   offer_retire,          retire, bank be a retire operation, which clears the
+   offer_addr, offer_mask              masked lanes and returns the word; a
+                                       vote adds one to each masked lane
+   offer_room[b][1:0]     bank         the queue takes one offer, or two
    rd_valid, rd_addr,     bank, retire word read by a retire operation, before
    rd_word[31:0]                       the clear, after forwarding
    clear_done             bank, link   the reset sweep is finished

@@ -3,30 +3,37 @@
 module rml_raster
   import rml_tables_pkg::*;
 (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
-  input  logic [1:0]       part_id,
-  input  logic             msg_valid,
-  input  logic             msg_flush,
-  input  logic [31:0]      msg_data,
-  output logic             msg_ready,
-  output logic             win_req,
-  output logic [9:0]       win_row,
-  output logic             win_flush,
-  input  logic             win_ack,
-  output logic [3:0]       op_valid,
-  output logic [3:0][7:0]  op_addr,
-  output logic [3:0][3:0]  op_mask,
-  input  logic [3:0]       op_ready,
-  output logic [31:0]      guard_lo,
-  output logic [31:0]      guard_hi,
-  output logic             drop_pulse
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic [1:0]           part_id,
+  input  logic                 msg_valid,
+  input  logic                 msg_flush,
+  input  logic [31:0]          msg_data,
+  output logic                 msg_ready,
+  output logic                 win_req,
+  output logic [9:0]           win_row,
+  output logic                 win_flush,
+  input  logic                 win_ack,
+  output logic [3:0][1:0]      op_valid,
+  output logic [3:0][1:0][7:0] op_addr,
+  output logic [3:0][1:0][3:0] op_mask,
+  input  logic [3:0][1:0]      op_room,
+  output logic [3:0]           old_pending,
+  input  logic [3:0]           retire_busy,
+  input  logic                 retire_idle,
+  output logic                 mark_valid,
+  output logic [3:0]           mark_group,
+  output logic [31:0]          mark_rows_lo,
+  output logic [31:0]          mark_rows_hi,
+  output logic [31:0]          guard_lo,
+  output logic [31:0]          guard_hi,
+  output logic                 drop_pulse
 );
 
   localparam int HALF_STEPS = 8;
   localparam int SPAN = HALF_STEPS + 2;
-  localparam int HALVES = 3;
+  localparam int POOL_HALVES = 3;
   localparam int BANKS = 4;
 
   // gated stage clocks
@@ -75,7 +82,6 @@ module rml_raster
   logic [13:0] window_base;
   logic        window_ready;
   logic        window_advance;
-  logic        window_guard;
   logic        window_pass;
   logic        window_needed;
   logic        window_request;
@@ -97,7 +103,6 @@ module rml_raster
   logic        offset_x_major;
   logic        offset_neg_major;
   logic        offset_neg_minor;
-  logic        offset_guard;
   logic [8:0]  offset_slope;
   logic [1:0]  offset_frac;
   logic [13:0] offset_base;
@@ -120,7 +125,6 @@ module rml_raster
   logic [SPAN-1:0] slot_x_major;
   logic        slot_neg_major;
   logic        slot_neg_minor;
-  logic        slot_guard;
   logic        slot_ready;
   logic        slot_advance;
 
@@ -139,21 +143,34 @@ module rml_raster
   logic [31:0] new_guard;
   logic        new_guard_hi;
   logic        new_drop;
+  logic [3:0]       new_group_first;
+  logic [3:0]       new_group_last;
+  logic [3:0]       new_group_low;
+  logic             new_west;
+  logic [1:0][31:0] new_parity_rows;
+  logic [31:0]      new_rows_lo;
+  logic [31:0]      new_rows_hi;
 
   // pool of half-edges
-  logic [HALVES-1:0][HALF_STEPS-1:0]      pool_valid;
-  logic [HALVES-1:0][HALF_STEPS-1:0][1:0] pool_bank;
-  logic [HALVES-1:0][HALF_STEPS-1:0][7:0] pool_addr;
-  logic [HALVES-1:0][HALF_STEPS-1:0][3:0] pool_mask;
-  logic [HALVES-1:0][HALVES-1:0]          pool_older;
-  logic [HALVES-1:0] pool_empty;
-  logic [HALVES-1:0] pool_insert;
-  logic [HALVES-1:0][HALF_STEPS-1:0] pool_clear;
-  logic [BANKS-1:0][HALVES-1:0][HALF_STEPS-1:0] pick;
-  logic [BANKS-1:0][HALVES-1:0] pick_any;
-  logic [BANKS-1:0][HALVES-1:0] pick_win;
-  logic        pool_space;
-  logic        drained;
+  logic [POOL_HALVES-1:0][HALF_STEPS-1:0]      pool_valid;
+  logic [POOL_HALVES-1:0][HALF_STEPS-1:0][1:0] pool_bank;
+  logic [POOL_HALVES-1:0][HALF_STEPS-1:0][7:0] pool_addr;
+  logic [POOL_HALVES-1:0][HALF_STEPS-1:0][3:0] pool_mask;
+  logic [POOL_HALVES-1:0][POOL_HALVES-1:0]     pool_older;
+  logic [POOL_HALVES-1:0]                      pool_old;
+  logic [POOL_HALVES-1:0]                      pool_empty;
+  logic [POOL_HALVES-1:0]                      pool_insert;
+  logic [POOL_HALVES-1:0][HALF_STEPS-1:0]      pool_clear;
+  logic                                        pool_space;
+
+  // offers from the pool
+  logic [BANKS-1:0][POOL_HALVES-1:0][HALF_STEPS-1:0] eligible;
+  logic [BANKS-1:0][POOL_HALVES-1:0][HALF_STEPS-1:0] pick_first;
+  logic [BANKS-1:0][POOL_HALVES-1:0][HALF_STEPS-1:0] pick_second;
+  logic [BANKS-1:0][POOL_HALVES-1:0] half_one;
+  logic [BANKS-1:0][POOL_HALVES-1:0] half_two;
+  logic [BANKS-1:0][POOL_HALVES-1:0] older_one;
+  logic [BANKS-1:0][POOL_HALVES-1:0] older_two;
 
   // stripe bounds, guard columns included
   logic signed [11:0] stripe_first;
@@ -262,7 +279,6 @@ module rml_raster
   logic signed [11:0] lookup_to_top;
   logic signed [11:0] lookup_to_bottom;
   logic               lookup_reach;
-  logic               lookup_guard;
 
   always_comb begin
     lookup_neg_major = lookup_x_major ? lookup_neg_x : lookup_neg_y;
@@ -301,14 +317,15 @@ module rml_raster
     lookup_to_top = -$signed({2'd0, lookup_y[11:2]});
     lookup_to_bottom = 12'sd1023 - $signed({2'd0, lookup_y[11:2]});
     lookup_reach = (lookup_high >= lookup_to_first) && (lookup_low <= lookup_to_last);
-    lookup_guard = ((lookup_low <= lookup_to_guard_lo) && (lookup_high >= lookup_to_guard_lo))
-           || ((lookup_low <= lookup_to_guard_hi) && (lookup_high >= lookup_to_guard_hi));
   end
 
-  // window stage
+  // Window stage. The edge that asked for the window waits here for win_ack,
+  // so that its marks and guard votes reach the retire unit only after the
+  // rows that it reuses have been taken from the slot map and guard store.
   assign window_needed = window_flush || !row_any || (window_row > row_high);
-  assign window_pass = window_valid && !window_needed;
-  assign window_request = window_valid && window_needed && drained && !win_req_q;
+  assign window_pass = window_valid && !window_needed && (!win_req_q || win_ack);
+  assign window_request = window_valid && window_needed && !offset_valid && !slot_valid
+                       && retire_idle && !win_req_q;
   assign window_advance = (window_valid && window_flush && win_ack && win_flush_q)
                        || (window_pass && (!window_reach || offset_ready));
   assign window_ready = !window_valid || window_advance;
@@ -332,7 +349,6 @@ module rml_raster
   always_ff @(posedge window_clk) begin
     window_flush <= lookup_flush;
     window_reach <= lookup_reach;
-    window_guard <= lookup_guard;
     window_row <= lookup_y[11:2];
     window_column <= lookup_x[8:2];
     window_to_guard_lo <= near_limit(lookup_to_guard_lo);
@@ -347,10 +363,10 @@ module rml_raster
     window_base <= lookup_half_base;
   end
 
-  // Raise the request only once the pipeline behind is empty, so that the
-  // retire operations enter the bank queues after every earlier vote. A guard
-  // pulse sent in the cycle that drained rises is applied before the retire
-  // unit sees win_req.
+  // Raise the request once every earlier half-edge is in the pool, where it
+  // is tagged as old in the same cycle. A mark or guard pulse sent in the
+  // cycle that the slot stage empties is applied before the retire unit sees
+  // win_req.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_req_q <= 1'b0;
@@ -414,7 +430,6 @@ module rml_raster
     offset_x_major <= window_x_major;
     offset_neg_major <= window_neg_major;
     offset_neg_minor <= window_neg_minor;
-    offset_guard <= window_guard;
     offset_slope <= window_slope;
     offset_frac <= window_frac;
     offset_base <= window_base;
@@ -432,9 +447,8 @@ module rml_raster
     end
   end
 
-  // Edges behind a request go on into the pool, but hold their guard votes
-  // until win_ack: a vote to row e + 15 shares its slot with row e - 17.
-  assign slot_advance = slot_valid && pool_space && !(win_req_q && slot_guard);
+  // slot stage
+  assign slot_advance = slot_valid && pool_space;
   assign slot_ready = !slot_valid || slot_advance;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -466,7 +480,6 @@ module rml_raster
     slot_x_major <= {SPAN{offset_x_major}};
     slot_neg_major <= offset_neg_major;
     slot_neg_minor <= offset_neg_minor;
-    slot_guard <= offset_guard;
   end
 
   // Bins of the half's steps, with one step of context on each side. Each
@@ -557,17 +570,75 @@ module rml_raster
     end
   end
 
+  // Slot map marks of the half. A step moves at most one column, so the
+  // updates of a half lie in at most nine adjacent columns and touch at most
+  // two groups. Their rows are gathered by the parity of the group, and the
+  // lowest group is that of the first update, or of the last on a line that
+  // runs west.
+  always_comb begin
+    logic found;
+    new_group_first = '0;
+    new_group_last = '0;
+    new_parity_rows = '0;
+    found = 1'b0;
+    for (int s = 0; s < HALF_STEPS; s++) begin
+      if (new_valid[s] && !found) begin
+        new_group_first = new_addr[s][3:0];
+      end
+      if (new_valid[s]) begin
+        new_group_last = new_addr[s][3:0];
+      end
+      found = found || new_valid[s];
+      if (new_valid[s] && (new_mask[s][1:0] != 2'd0)) begin
+        new_parity_rows[new_addr[s][0]][{new_addr[s][7:4], 1'b0}] = 1'b1;
+      end
+      if (new_valid[s] && (new_mask[s][3:2] != 2'd0)) begin
+        new_parity_rows[new_addr[s][0]][{new_addr[s][7:4], 1'b1}] = 1'b1;
+      end
+    end
+  end
+
+  assign new_west = slot_x_major[0] ? slot_neg_major : slot_neg_minor;
+  assign new_group_low = new_west ? new_group_last : new_group_first;
+  assign new_rows_lo = new_parity_rows[new_group_low[0]];
+  assign new_rows_hi = new_parity_rows[!new_group_low[0]];
+
+  // send the marks with the guard pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_valid <= 1'b0;
+      mark_group <= '0;
+      mark_rows_lo <= '0;
+      mark_rows_hi <= '0;
+    end else begin
+      mark_valid <= slot_advance && (new_valid != '0);
+      mark_group <= slot_advance ? new_group_low : '0;
+      mark_rows_lo <= slot_advance ? new_rows_lo : '0;
+      mark_rows_hi <= slot_advance ? new_rows_hi : '0;
+    end
+  end
+
+  // check that every update lies in the two groups sent
+  for (genvar s = 0; s < HALF_STEPS; s++) begin : g_group_check
+    assert property (@(negedge clk) disable iff (!rst_n)
+                     (slot_advance && new_valid[s])
+                     |-> (({1'b0, new_addr[s][3:0]} - {1'b0, new_group_low}) <= 5'd1));
+  end
+
+  // check that a request finds the offset and slot stages empty
+  assert property (@(negedge clk) disable iff (!rst_n) win_req_q |-> (!offset_valid && !slot_valid));
+
   // Pool: a half-edge enters the first place that was empty. A half with no
   // update is written too, so that the choice waits for no merge result. Its
   // place stays empty, and the age of an empty place is never read.
-  for (genvar h = 0; h < HALVES; h++) begin : g_empty
+  for (genvar h = 0; h < POOL_HALVES; h++) begin : g_empty
     assign pool_empty[h] = !(|pool_valid[h]);
   end
 
   always_comb begin
     logic taken;
     taken = 1'b0;
-    for (int h = 0; h < HALVES; h++) begin
+    for (int h = 0; h < POOL_HALVES; h++) begin
       pool_insert[h] = 1'b0;
       if (pool_empty[h] && !taken) begin
         pool_insert[h] = slot_advance;
@@ -577,60 +648,122 @@ module rml_raster
   end
 
   assign pool_space = |pool_empty;
-  assign drained = !offset_valid && !slot_valid && (&pool_empty);
 
-  // each bank takes the first slot of the oldest half that has one
+  // While the retire unit works in bank b, only halves that were in the pool
+  // when the request was raised may offer to bank b.
   always_comb begin
-    logic found;
     for (int b = 0; b < BANKS; b++) begin
-      for (int h = 0; h < HALVES; h++) begin
-        found = 1'b0;
+      for (int h = 0; h < POOL_HALVES; h++) begin
         for (int s = 0; s < HALF_STEPS; s++) begin
-          pick[b][h][s] = !found && pool_valid[h][s] && (pool_bank[h][s] == 2'(b));
-          found = found || pick[b][h][s];
-        end
-        pick_any[b][h] = found;
-      end
-    end
-    for (int b = 0; b < BANKS; b++) begin
-      for (int h = 0; h < HALVES; h++) begin
-        pick_win[b][h] = pick_any[b][h];
-        for (int g = 0; g < HALVES; g++) begin
-          if (g != h && pick_any[b][g] && pool_older[g][h]) begin
-            pick_win[b][h] = 1'b0;
-          end
+          eligible[b][h][s] = pool_valid[h][s] && (pool_bank[h][s] == 2'(b))
+                           && (pool_old[h] || !retire_busy[b]);
         end
       end
     end
   end
 
+  // find the first two eligible slots of each half
   always_comb begin
+    logic one;
+    logic two;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int h = 0; h < POOL_HALVES; h++) begin
+        one = 1'b0;
+        two = 1'b0;
+        for (int s = 0; s < HALF_STEPS; s++) begin
+          pick_first[b][h][s] = eligible[b][h][s] && !one;
+          pick_second[b][h][s] = eligible[b][h][s] && one && !two;
+          two = two || (eligible[b][h][s] && one);
+          one = one || eligible[b][h][s];
+        end
+        half_one[b][h] = one;
+        half_two[b][h] = two;
+      end
+    end
+  end
+
+  // count eligible slots in older halves, up to two
+  always_comb begin
+    logic one;
+    logic two;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int h = 0; h < POOL_HALVES; h++) begin
+        one = 1'b0;
+        two = 1'b0;
+        for (int g = 0; g < POOL_HALVES; g++) begin
+          if (g != h && pool_older[g][h] && half_one[b][g]) begin
+            two = two || one || half_two[b][g];
+            one = 1'b1;
+          end
+        end
+        older_one[b][h] = one;
+        older_two[b][h] = two;
+      end
+    end
+  end
+
+  // Offer the first two eligible slots of each bank in age order, and clear
+  // the slots that the bank takes.
+  always_comb begin
+    logic take_first;
+    logic take_second;
     pool_clear = '0;
     for (int b = 0; b < BANKS; b++) begin
-      op_valid[b] = (|pick_any[b]) && !win_req_q;
+      op_valid[b][0] = |half_one[b];
+      op_valid[b][1] = 1'b0;
       op_addr[b] = '0;
       op_mask[b] = '0;
-      for (int h = 0; h < HALVES; h++) begin
+      for (int h = 0; h < POOL_HALVES; h++) begin
         for (int s = 0; s < HALF_STEPS; s++) begin
-          if (pick_win[b][h] && pick[b][h][s]) begin
-            op_addr[b] = op_addr[b] | pool_addr[h][s];
-            op_mask[b] = op_mask[b] | pool_mask[h][s];
-            pool_clear[h][s] = pool_clear[h][s] | (op_ready[b] && !win_req_q);
+          take_first = pick_first[b][h][s] && !older_one[b][h];
+          take_second = (pick_second[b][h][s] && !older_one[b][h])
+                     || (pick_first[b][h][s] && older_one[b][h] && !older_two[b][h]);
+          if (take_first) begin
+            op_addr[b][0] = op_addr[b][0] | pool_addr[h][s];
+            op_mask[b][0] = op_mask[b][0] | pool_mask[h][s];
           end
+          if (take_second) begin
+            op_valid[b][1] = 1'b1;
+            op_addr[b][1] = op_addr[b][1] | pool_addr[h][s];
+            op_mask[b][1] = op_mask[b][1] | pool_mask[h][s];
+          end
+          pool_clear[h][s] = pool_clear[h][s]
+                          | (take_first && op_room[b][0])
+                          | (take_second && op_room[b][0] && op_room[b][1]);
         end
       end
     end
   end
 
+  // tell the retire unit which banks still wait for old slots
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      old_pending[b] = 1'b0;
+      for (int h = 0; h < POOL_HALVES; h++) begin
+        for (int s = 0; s < HALF_STEPS; s++) begin
+          old_pending[b] = old_pending[b] || (pool_old[h] && pool_valid[h][s] && (pool_bank[h][s] == 2'(b)));
+        end
+      end
+    end
+  end
+
+  // A half is tagged as old when a request is raised, and loses the tag when
+  // the place is filled again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pool_valid <= '0;
       pool_older <= '0;
+      pool_old <= '0;
     end else begin
-      for (int h = 0; h < HALVES; h++) begin
+      for (int h = 0; h < POOL_HALVES; h++) begin
+        if (pool_insert[h]) begin
+          pool_old[h] <= 1'b0;
+        end else if (window_request) begin
+          pool_old[h] <= !pool_empty[h];
+        end
         if (pool_insert[h]) begin
           pool_valid[h] <= new_valid;
-          for (int g = 0; g < HALVES; g++) begin
+          for (int g = 0; g < POOL_HALVES; g++) begin
             pool_older[g][h] <= (g != h);
             pool_older[h][g] <= 1'b0;
           end
@@ -642,7 +775,7 @@ module rml_raster
   end
 
   // slot fields, clocked only when a half-edge enters
-  for (genvar h = 0; h < HALVES; h++) begin : g_pool
+  for (genvar h = 0; h < POOL_HALVES; h++) begin : g_pool
     logic                        pool_clk;
     logic [HALF_STEPS-1:0][1:0]  bank_q;
     logic [HALF_STEPS-1:0][7:0]  addr_q;

@@ -10,6 +10,13 @@ module rml_retire (
   input  logic [9:0]       win_row,
   input  logic             win_flush,
   output logic             win_ack,
+  input  logic             mark_valid,
+  input  logic [3:0]       mark_group,
+  input  logic [31:0]      mark_rows_lo,
+  input  logic [31:0]      mark_rows_hi,
+  input  logic [3:0]       old_pending,
+  output logic [3:0]       retire_busy,
+  output logic             retire_idle,
   output logic [3:0]       op_valid,
   output logic [3:0][7:0]  op_addr,
   output logic [3:0][3:0]  op_mask,
@@ -27,15 +34,15 @@ module rml_retire (
 
   localparam int BANKS = 4;
   localparam int GROUPS = 16;
-  localparam int GROUP_BINS = 8;
+  localparam int STEP_BINS = 16;
   localparam int SLOTS = 32;
-  localparam int STAGE_DEPTH = 8;
+  localparam int STAGE_DEPTH = 4;
   localparam int STAGE_BITS = $clog2(STAGE_DEPTH);
+  localparam int ROW_QUEUE = 2;
 
   typedef enum logic [1:0] {
     IDLE,
     START,
-    ISSUE,
     FINISH
   } state_t;
 
@@ -51,47 +58,67 @@ module rml_retire (
   logic        parity;
   logic        rows_wanted;
   logic [11:0] edge_last;
-  logic        voted_row;
-  logic        border_row;
+  logic        skip_row;
   logic        row_start;
-  logic        row_done;
+  logic        row_take;
   logic        row_last;
-  logic        issue_done;
   logic        eof_push;
 
+  // slot map
+  logic [SLOTS-1:0][GROUPS-1:0] slot_map;
+  logic [GROUPS-1:0]            mark_lo_hot;
+  logic [GROUPS-1:0]            mark_hi_hot;
+  logic [GROUPS-1:0]            row_map;
+  logic                         row_voted;
+  logic                         last_voted;
+
+  // marked rows waiting for their operations and returns
+  logic [ROW_QUEUE-1:0][GROUPS-1:0] queue_map;
+  logic [ROW_QUEUE-1:0][4:0]        queue_slot;
+  logic [1:0]                       queue_wr;
+  logic                             queue_push;
+  logic                             queue_full;
+
   // retire operations
-  logic [BANKS-1:0][4:0] issue_count;
-  logic [BANKS-1:0][STAGE_BITS:0] credit;
-  logic [BANKS-1:0]      issue;
-  logic [1:0]            lane_queue;
-  logic [1:0][3:0]       pair_queue;
-  logic                  lane_head;
-  logic [BANKS-1:0]      lane_tail;
-  logic [BANKS-1:0][3:0] return_count;
+  logic [BANKS-1:0][1:0]          issue_rd;
+  logic [BANKS-1:0][GROUPS-1:0]   issue_done;
+  logic [BANKS-1:0][GROUPS-1:0]   issue_left;
+  logic [BANKS-1:0][GROUPS-1:0]   issue_first;
+  logic [BANKS-1:0]               issue_last;
+  logic [BANKS-1:0]               issue_open;
+  logic [BANKS-1:0]               issue;
+  logic [BANKS-1:0][1:0][STAGE_BITS:0] credit;
+  logic [BANKS-1:0]               issue_odd;
+
+  // returned words
+  logic [BANKS-1:0][1:0]        return_rd;
+  logic [BANKS-1:0][GROUPS-1:0] return_done;
+  logic [BANKS-1:0][GROUPS-1:0] return_left;
+  logic [BANKS-1:0][GROUPS-1:0] return_first;
+  logic [BANKS-1:0]             return_last;
+  logic [BANKS-1:0]             return_lane;
 
   // row waiting for its test
-  logic        pending_valid;
-  logic        pending_free;
-  logic        pending_load;
-  logic        pending_zero_source;
-  logic [9:0]  pending_row;
-  logic        pending_swap;
-  logic [7:0]  pending_guard_lo;
-  logic [7:0]  pending_guard_hi;
+  logic              pending_valid;
+  logic              pending_test;
+  logic              pending_free;
+  logic              pending_load;
+  logic [GROUPS-1:0] pending_map;
+  logic [9:0]        pending_row;
+  logic              pending_swap;
+  logic [7:0]        pending_guard_lo;
+  logic [7:0]        pending_guard_hi;
 
-  // staging of returned lane pairs
-  logic [BANKS-1:0][STAGE_DEPTH-1:0][15:0] stage_word;
-  logic [BANKS-1:0][STAGE_BITS:0]          stage_wr;
-  logic [STAGE_BITS:0]                     stage_rd;
-  logic [BANKS-1:0][STAGE_BITS:0]          stage_count;
-  logic [BANKS-1:0][15:0]                  stage_head;
-  logic [7:0]                              stage_east;
-  logic                                    stage_ready;
+  // staging of returned lane pairs, even and odd groups apart
+  logic [BANKS-1:0][1:0][STAGE_DEPTH-1:0][15:0] stage_word;
+  logic [BANKS-1:0][1:0][STAGE_BITS:0]          stage_wr;
+  logic [1:0][STAGE_BITS:0]                     stage_rd;
+  logic [BANKS-1:0][1:0][STAGE_BITS:0]          stage_count;
+  logic                                         stage_ready;
 
   // guard store
   logic [SLOTS-1:0][7:0] guard_count_lo;
   logic [SLOTS-1:0][7:0] guard_count_hi;
-  logic                  guard_take;
   logic [7:0]            guard_slot_lo;
   logic [7:0]            guard_slot_hi;
 
@@ -108,69 +135,75 @@ module rml_retire (
   logic                    row_end_clk;
 
   // test sequencer
-  logic        test_active;
-  logic [3:0]  test_step;
-  logic        test_zero_source;
-  logic        test_swap;
-  logic [9:0]  test_row;
-  logic [7:0]  test_guard_lo;
-  logic [7:0]  test_guard_hi;
-  logic [7:0]  west_older;
-  logic [7:0]  west_newer;
-  logic [7:0]  west_below;
-  logic        step_go;
-  logic        test_start;
-  logic        west_clk;
-  logic        last_step;
-  logic [63:0] group_older;
-  logic [63:0] group_newer;
-  logic [63:0] group_below;
-  logic [7:0]  east_older;
-  logic [7:0]  east_newer;
-  logic [7:0]  east_below;
-  logic [GROUP_BINS-1:0] peak;
+  logic                   test_active;
+  logic [2:0]             test_step;
+  logic [GROUPS-1:0]      test_map;
+  logic                   test_swap;
+  logic [9:0]             test_row;
+  logic [7:0]             test_guard_lo;
+  logic [7:0]             test_guard_hi;
+  logic [7:0]             west_older;
+  logic [7:0]             west_newer;
+  logic [7:0]             west_below;
+  logic                   test_start;
+  logic                   zero_take;
+  logic                   step_go;
+  logic                   west_clk;
+  logic                   last_step;
+  logic [127:0]           step_older;
+  logic [127:0]           step_newer;
+  logic [127:0]           step_below;
+  logic [7:0]             east_older;
+  logic [7:0]             east_newer;
+  logic [7:0]             east_below;
+  logic [STEP_BINS-1:0]   peak;
 
   // candidate stage
-  logic [GROUP_BINS-1:0]      report_flags;
-  logic [GROUP_BINS-1:0][7:0] report_counts;
-  logic [3:0]                 report_group;
-  logic [9:0]                 report_row;
-  logic [2:0]                 report_first;
-  logic                       report_single;
-  logic                       report_free;
-  logic                       report_push;
+  logic [STEP_BINS-1:0] report_flags;
+  logic [2:0]           report_step;
+  logic [9:0]           report_row;
+  logic [3:0]           report_first;
+  logic [7:0]           report_count;
+  logic                 report_single;
+  logic                 report_free;
+  logic                 report_push;
+
+  function automatic logic [GROUPS-1:0] lowest_one(input logic [GROUPS-1:0] bits);
+    logic [GROUPS-1:0] below;
+    below[0] = 1'b0;
+    for (int g = 1; g < GROUPS; g++) begin
+      below[g] = below[g-1] || bits[g-1];
+    end
+    return bits & ~below;
+  endfunction
+
+  function automatic logic [3:0] group_of(input logic [GROUPS-1:0] one_hot);
+    logic [3:0] index;
+    index = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (one_hot[g]) begin
+        index = index | 4'(g);
+      end
+    end
+    return index;
+  endfunction
 
   // Row modes. The highest edge row e_cur is held as e_cur + 16, the row at
-  // the border of the live window, so that no sum sits before the compares.
-  assign voted_row = has_edge && (next_retire < e_border);
-  assign border_row = has_edge && (next_retire == e_border);
+  // the border of the live window. Rows above it have no vote and are passed
+  // over in one step.
+  assign skip_row = !has_edge || (next_retire > e_border);
   assign edge_last = {2'b00, win_row} - 12'd17;
   assign rows_wanted = win_flush ? has_edge : (!edge_last[11] && (edge_last[10:0] >= next_retire));
 
-  // A row starts once its test can be queued. A row with no vote changes the
-  // line buffers directly, so it waits until every test has finished.
-  assign test_start = !test_active && pending_valid;
-  assign pending_free = !pending_valid || test_start;
-  assign row_start = (state == START)
-                  && ((voted_row || border_row) ? pending_free : (!pending_valid && !test_active));
-  assign guard_take = row_start && voted_row;
-
-  // the last operation of the row goes out in this cycle
-  always_comb begin
-    issue_done = 1'b1;
-    for (int b = 0; b < BANKS; b++) begin
-      issue_done = issue_done && (issue_count[b][4] || ((issue_count[b] == 5'd15) && issue[b]));
-    end
-  end
-
-  assign row_done = (row_start && border_row) || ((state == ISSUE) && issue_done);
-  assign row_last = next_retire == request_last;
-  assign eof_push = (state == FINISH) && request_flush && !test_active && !pending_valid
+  // Every row hands a record to the test sequencer, and a marked row also
+  // needs a place in the row queue, so a row starts only when both are free.
+  assign row_start = (state == START) && pending_free && !queue_full;
+  assign row_take = row_start && !skip_row;
+  assign row_last = skip_row || (next_retire == request_last);
+  assign eof_push = (state == FINISH) && !test_active && !pending_valid
                  && (report_flags == '0) && !cand_full;
 
-  // Window control. The row after the request's last is kept in a register
-  // of its own, so that the row count's increment is not shared with it
-  // behind the state decode.
+  // window control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -189,7 +222,7 @@ module rml_retire (
           if (win_req && !win_ack_q) begin
             request_flush <= win_flush;
             request_last <= win_flush ? e_border : edge_last[10:0];
-            request_end <= win_flush ? e_border + 11'd1 : {1'b0, win_row} - 11'd16;
+            request_end <= {1'b0, win_row} - 11'd16;
             if (rows_wanted) begin
               state <= START;
             end else if (win_flush) begin
@@ -202,20 +235,20 @@ module rml_retire (
           end
         end
         START: begin
-          if (row_start && !voted_row && !border_row) begin
-            next_retire <= request_end;
-            state <= FINISH;
-          end else if (row_start && voted_row) begin
-            state <= ISSUE;
+          if (row_start) begin
+            next_retire <= skip_row ? request_end : next_retire + 11'd1;
+            if (row_last && request_flush) begin
+              state <= FINISH;
+            end else if (row_last) begin
+              win_ack_q <= 1'b1;
+              e_border <= {1'b0, win_row} + 11'd16;
+              has_edge <= 1'b1;
+              state <= IDLE;
+            end
           end
         end
         FINISH: begin
-          if (!request_flush) begin
-            win_ack_q <= 1'b1;
-            e_border <= {1'b0, win_row} + 11'd16;
-            has_edge <= 1'b1;
-            state <= IDLE;
-          end else if (eof_push) begin
+          if (eof_push) begin
             win_ack_q <= 1'b1;
             parity <= !parity;
             next_retire <= '0;
@@ -225,101 +258,183 @@ module rml_retire (
           end
         end
         default: begin
-        end
-      endcase
-
-      // Leave ISSUE at the row's last operation. The last row of an edge's
-      // request is acknowledged in the same cycle.
-      if (row_done) begin
-        next_retire <= next_retire + 11'd1;
-        if (!row_last) begin
-          state <= START;
-        end else if (request_flush) begin
-          state <= FINISH;
-        end else begin
-          win_ack_q <= 1'b1;
-          e_border <= {1'b0, win_row} + 11'd16;
-          has_edge <= 1'b1;
           state <= IDLE;
         end
-      end
+      endcase
     end
   end
 
   assign win_ack = win_ack_q;
 
-  // retire operations, 16 words in each bank, against a credit of staging entries
+  // Slot map, one flag for each group of 8 columns in each row slot. A mark
+  // that arrives in the cycle that clears its slot is kept: it can only
+  // belong to the row that reuses the slot, and a lost mark would leave
+  // that row's votes in the banks.
+  assign mark_lo_hot = GROUPS'(1) << mark_group;
+  assign mark_hi_hot = {mark_lo_hot[GROUPS-2:0], 1'b0};
+  assign row_map = slot_map[next_retire[4:0]];
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_map
+    logic              clear;
+    logic              marked;
+    logic [GROUPS-1:0] mark_bits;
+    logic              map_clk;
+    logic [GROUPS-1:0] map_q;
+
+    assign clear = row_take && (next_retire[4:0] == 5'(i));
+    assign marked = mark_valid && (mark_rows_lo[i] || mark_rows_hi[i]);
+    assign mark_bits = ({GROUPS{marked && mark_rows_lo[i]}} & mark_lo_hot)
+                     | ({GROUPS{marked && mark_rows_hi[i]}} & mark_hi_hot);
+
+    // The gate also opens in reset, as in the guard store below.
+    rml_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || clear || marked),
+      .test_enable (scan_en),
+      .gated_clk   (map_clk)
+    );
+
+    always_ff @(posedge map_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        map_q <= '0;
+      end else begin
+        map_q <= mark_bits | (map_q & ~{GROUPS{clear}});
+      end
+    end
+
+    assign slot_map[i] = map_q;
+  end
+
+  // A row with no vote in its own columns or guard columns reads as zero.
+  assign row_voted = (row_map != '0) || (guard_slot_lo != '0) || (guard_slot_hi != '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_voted <= 1'b0;
+    end else if (eof_push) begin
+      last_voted <= 1'b0;
+    end else if (row_start) begin
+      last_voted <= row_take && row_voted;
+    end
+  end
+
+  // Row queue. An entry stays until every bank has returned its words, since
+  // the returns take their lane half from it.
+  assign queue_push = row_take && (row_map != '0);
+
+  always_comb begin
+    queue_full = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      queue_full = queue_full || ((queue_wr - return_rd[b]) == 2'(ROW_QUEUE));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_wr <= '0;
+    end else if (queue_push) begin
+      queue_wr <= queue_wr + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_map[queue_wr[0]] <= row_map;
+      queue_slot[queue_wr[0]] <= next_retire[4:0];
+    end
+  end
+
+  // Retire operations: each bank takes the marked groups of each queued row
+  // in ascending order, once the older edges' votes have reached its queue.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      op_valid[b] = (state == ISSUE) && !issue_count[b][4] && (credit[b] != '0);
-      op_addr[b] = {next_retire[4:1], issue_count[b][3:0]};
-      op_mask[b] = next_retire[0] ? 4'b1100 : 4'b0011;
+      issue_open[b] = issue_rd[b] != queue_wr;
+      issue_left[b] = queue_map[issue_rd[b][0]] & ~issue_done[b];
+      issue_first[b] = lowest_one(issue_left[b]);
+      issue_last[b] = (issue_left[b] & ~issue_first[b]) == '0;
+      issue_odd[b] = (issue_first[b] & {GROUPS/2{2'b10}}) != '0;
+      op_valid[b] = issue_open[b] && !old_pending[b] && (credit[b][0] != '0) && (credit[b][1] != '0);
+      op_addr[b] = {queue_slot[issue_rd[b][0]][4:1], group_of(issue_first[b])};
+      op_mask[b] = queue_slot[issue_rd[b][0]][0] ? 4'b1100 : 4'b0011;
       issue[b] = op_valid[b] && op_ready[b];
+      retire_busy[b] = (state != IDLE) || issue_open[b];
     end
   end
 
+  assign retire_idle = (state == IDLE) && !(|issue_open);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_count <= '0;
-      credit <= {BANKS{(STAGE_BITS+1)'(STAGE_DEPTH)}};
+      issue_rd <= '0;
+      issue_done <= '0;
+      credit <= {2*BANKS{(STAGE_BITS+1)'(STAGE_DEPTH)}};
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        if (guard_take) begin
-          issue_count[b] <= '0;
+        if (issue[b] && issue_last[b]) begin
+          issue_rd[b] <= issue_rd[b] + 2'd1;
+          issue_done[b] <= '0;
         end else if (issue[b]) begin
-          issue_count[b] <= issue_count[b] + 5'd1;
+          issue_done[b] <= issue_done[b] | issue_first[b];
         end
-        credit[b] <= credit[b] - (STAGE_BITS+1)'(issue[b]) + (STAGE_BITS+1)'(step_go && !test_zero_source);
+        for (int p = 0; p < 2; p++) begin
+          credit[b][p] <= credit[b][p] - (STAGE_BITS+1)'(issue[b] && (issue_odd[b] == p[0]))
+                        + (STAGE_BITS+1)'(step_go && test_map[p]);
+        end
       end
     end
   end
 
-  // Up to two rows have words on their way back. Each bank follows the lane
-  // of its row through a queue of two, and moves on after 16 words.
+  // follow the returns of each bank in issue order
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      return_left[b] = queue_map[return_rd[b][0]] & ~return_done[b];
+      return_first[b] = lowest_one(return_left[b]);
+      return_last[b] = (return_left[b] & ~return_first[b]) == '0;
+      return_lane[b] = queue_slot[return_rd[b][0]][0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lane_queue <= '0;
-      pair_queue <= '0;
-      lane_head <= 1'b0;
-      lane_tail <= '0;
-      return_count <= '0;
+      return_rd <= '0;
+      return_done <= '0;
     end else begin
-      if (guard_take) begin
-        lane_queue[lane_head] <= next_retire[0];
-        pair_queue[lane_head] <= next_retire[4:1];
-        lane_head <= !lane_head;
-      end
       for (int b = 0; b < BANKS; b++) begin
-        if (rd_valid[b]) begin
-          return_count[b] <= return_count[b] + 4'd1;
-          if (return_count[b] == 4'd15) begin
-            lane_tail[b] <= !lane_tail[b];
-          end
+        if (rd_valid[b] && return_last[b]) begin
+          return_rd[b] <= return_rd[b] + 2'd1;
+          return_done[b] <= '0;
+        end else if (rd_valid[b]) begin
+          return_done[b] <= return_done[b] | return_first[b];
         end
       end
     end
   end
 
   // test parameters of the row that has started, until its test starts
+  assign test_start = pending_valid && pending_test && !test_active;
+  assign zero_take = pending_valid && !pending_test && !test_active;
+  assign pending_free = !pending_valid || test_start || zero_take;
+  assign pending_load = row_start;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
     end else if (pending_load) begin
       pending_valid <= 1'b1;
-    end else if (test_start) begin
+    end else if (test_start || zero_take) begin
       pending_valid <= 1'b0;
     end
   end
 
-  assign pending_load = row_start && (voted_row || border_row);
-
+  // The test of row r - 1 is needed when row r or row r - 1 had a vote.
   always_ff @(posedge clk) begin
     if (pending_load) begin
-      pending_zero_source <= border_row;
+      pending_test <= row_take && (row_voted || last_voted);
+      pending_map <= row_map;
       pending_row <= 10'(next_retire - 11'd1);
       pending_swap <= next_retire[1];
-      pending_guard_lo <= border_row ? 8'd0 : guard_slot_lo;
-      pending_guard_hi <= border_row ? 8'd0 : guard_slot_hi;
+      pending_guard_lo <= guard_slot_lo;
+      pending_guard_hi <= guard_slot_hi;
     end
   end
 
@@ -331,66 +446,74 @@ module rml_retire (
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         if (rd_valid[b]) begin
-          stage_wr[b] <= stage_wr[b] + 1'b1;
+          stage_wr[b][rd_addr[b][0]] <= stage_wr[b][rd_addr[b][0]] + 1'b1;
         end
       end
-      if (step_go && !test_zero_source) begin
-        stage_rd <= stage_rd + 1'b1;
+      for (int p = 0; p < 2; p++) begin
+        if (step_go && test_map[p]) begin
+          stage_rd[p] <= stage_rd[p] + 1'b1;
+        end
       end
     end
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_stage
-    for (genvar e = 0; e < STAGE_DEPTH; e++) begin : g_entry
-      logic entry_clk;
-      logic [15:0] entry_q;
+    for (genvar p = 0; p < 2; p++) begin : g_parity
+      for (genvar e = 0; e < STAGE_DEPTH; e++) begin : g_entry
+        logic entry_clk;
+        logic [15:0] entry_q;
 
-      rml_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (rd_valid[b] && (stage_wr[b][STAGE_BITS-1:0] == STAGE_BITS'(e))),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clk)
-      );
+        rml_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (rd_valid[b] && (rd_addr[b][0] == p[0])
+                        && (stage_wr[b][p][STAGE_BITS-1:0] == STAGE_BITS'(e))),
+          .test_enable (scan_en),
+          .gated_clk   (entry_clk)
+        );
 
-      always_ff @(posedge entry_clk) begin
-        entry_q <= lane_queue[lane_tail[b]] ? rd_word[b][31:16] : rd_word[b][15:0];
+        always_ff @(posedge entry_clk) begin
+          entry_q <= return_lane[b] ? rd_word[b][31:16] : rd_word[b][15:0];
+        end
+
+        assign stage_word[b][p][e] = entry_q;
       end
 
-      assign stage_word[b][e] = entry_q;
+      assign stage_count[b][p] = stage_wr[b][p] - stage_rd[p];
     end
 
-    assign stage_count[b] = stage_wr[b] - stage_rd;
-    assign stage_head[b] = stage_word[b][stage_rd[STAGE_BITS-1:0]];
-
-    // Returned words belong to the row being filled. The check samples at the
-    // falling edge, by which the reset synchronizer has acted. At the first
-    // rising edge after a random start with rst_n already low, the reset has
-    // not reached these flops yet, and a flag flop would be random too.
+    // Returned words belong to the queued row and group that come next. The
+    // check samples at the falling edge, by which the reset synchronizer has
+    // acted. At the first rising edge after a random start with rst_n already
+    // low, the reset has not reached these flops yet.
     assert property (@(negedge clk) disable iff (!rst_n)
-                     rd_valid[b] |-> (rd_addr[b] == {pair_queue[lane_tail[b]], return_count[b]}));
+                     rd_valid[b] |-> ((return_rd[b] != queue_wr)
+                                      && (rd_addr[b] == {queue_slot[return_rd[b][0]][4:1],
+                                                         group_of(return_first[b])})));
   end
 
-  // Bank b holds tile column 4i + (b ^ 2 ty[0]) of the row, so the four
-  // heads are put back in column order here.
+  // Gather the step's two groups. Each marked group has one entry in every
+  // bank, and bank b holds tile column 4g + (b ^ 2 ty[0]) of group g, so the
+  // heads are put back in column order here. An unmarked group reads as zero.
+  // The east column is the even entry after this step's own.
   always_comb begin
-    logic [1:0] source;
-    logic [1:0] east_source;
-    logic [STAGE_BITS-1:0] next_entry;
+    logic [1:0]            source;
+    logic [1:0]            east_source;
+    logic [STAGE_BITS-1:0] entry;
     stage_ready = 1'b1;
     for (int b = 0; b < BANKS; b++) begin
-      if (last_step) begin
-        stage_ready = stage_ready && (stage_count[b] != '0);
-      end else begin
-        stage_ready = stage_ready && (stage_count[b] > (STAGE_BITS+1)'(1));
-      end
+      stage_ready = stage_ready
+                 && (stage_count[b][0] >= (STAGE_BITS+1)'({1'b0, test_map[0]} + {1'b0, test_map[2]}))
+                 && (stage_count[b][1] >= (STAGE_BITS+1)'(test_map[1]));
     end
     for (int t = 0; t < BANKS; t++) begin
       source = 2'(t) ^ {test_swap, 1'b0};
-      group_below[16*t +: 16] = test_zero_source ? 16'd0 : stage_head[source];
+      step_below[16*t +: 16] = test_map[0] ? stage_word[source][0][stage_rd[0][STAGE_BITS-1:0]] : 16'd0;
+      step_below[64 + 16*t +: 16] = test_map[1] ? stage_word[source][1][stage_rd[1][STAGE_BITS-1:0]] : 16'd0;
     end
     east_source = {test_swap, 1'b0};
-    next_entry = stage_rd[STAGE_BITS-1:0] + 1'b1;
-    stage_east = stage_word[east_source][next_entry][7:0];
+    entry = stage_rd[0][STAGE_BITS-1:0] + STAGE_BITS'(test_map[0]);
+    east_below = last_step ? test_guard_hi
+               : (test_map[2] ? stage_word[east_source][0][entry][7:0] : 8'd0);
   end
 
   // Guard store, cleared when its row retires. Columns -1 and 128 never take
@@ -411,7 +534,7 @@ module rml_retire (
     logic [7:0] lo_q;
     logic [7:0] hi_q;
 
-    assign clear = !rst_n || (guard_take && (next_retire[4:0] == 5'(i)));
+    assign clear = !rst_n || (row_take && (next_retire[4:0] == 5'(i)));
     assign count = guard_hi[i] ? hi_q : lo_q;
     assign open = count != 8'hFF;
     assign write = clear ? 8'd0 : count + 8'd1;
@@ -450,26 +573,30 @@ module rml_retire (
     assign guard_count_hi[i] = hi_q;
   end
 
-  // test sequencer: one group of 8 columns a step, 16 steps a row
-  assign last_step = test_step == 4'd15;
-  assign step_go = test_active && (test_zero_source || stage_ready) && report_free;
+  // test sequencer: two groups of 8 columns a step, 8 steps a row
+  assign last_step = test_step == 3'd7;
+  assign step_go = test_active && stage_ready && report_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       test_active <= 1'b0;
       test_step <= '0;
-      test_zero_source <= 1'b0;
-      test_swap <= 1'b0;
-      test_row <= '0;
     end else if (test_start) begin
       test_active <= 1'b1;
       test_step <= '0;
-      test_zero_source <= pending_zero_source;
+    end else if (step_go) begin
+      test_active <= !last_step;
+      test_step <= test_step + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (test_start) begin
+      test_map <= pending_map;
       test_swap <= pending_swap;
       test_row <= pending_row;
     end else if (step_go) begin
-      test_active <= !last_step;
-      test_step <= test_step + 4'd1;
+      test_map <= {2'b00, test_map[GROUPS-1:2]};
     end
   end
 
@@ -488,63 +615,61 @@ module rml_retire (
       west_newer <= newer_zero ? 8'd0 : newer_guard_lo;
       west_below <= pending_guard_lo;
     end else begin
-      west_older <= group_older[63:56];
-      west_newer <= group_newer[63:56];
-      west_below <= group_below[63:56];
+      west_older <= step_older[127:120];
+      west_newer <= step_newer[127:120];
+      west_below <= step_below[127:120];
     end
   end
 
-  // the group under test and the column east of it
+  // the two groups under test and the column east of them
   always_comb begin
-    group_older = older_zero ? 64'd0 : older_bins[0];
-    group_newer = newer_zero ? 64'd0 : newer_bins[0];
+    step_older = older_zero ? 128'd0 : {older_bins[1], older_bins[0]};
+    step_newer = newer_zero ? 128'd0 : {newer_bins[1], newer_bins[0]};
     if (last_step) begin
       east_older = older_zero ? 8'd0 : older_guard_hi;
       east_newer = newer_zero ? 8'd0 : newer_guard_hi;
-      east_below = test_guard_hi;
     end else begin
-      east_older = older_zero ? 8'd0 : older_bins[1][7:0];
-      east_newer = newer_zero ? 8'd0 : newer_bins[1][7:0];
-      east_below = test_zero_source ? 8'd0 : stage_east;
+      east_older = older_zero ? 8'd0 : older_bins[2][7:0];
+      east_newer = newer_zero ? 8'd0 : newer_bins[2][7:0];
     end
   end
 
   // peak rule: strict to the west and north, not strict to the east and south
   always_comb begin
-    logic [9:0][7:0] line;
-    logic [8:0]      rises;
-    logic [7:0]      centre;
-    logic [7:0]      north_west;
-    logic [7:0]      north_east;
-    logic [7:0]      south_west;
-    logic [7:0]      south_east;
+    logic [STEP_BINS+1:0][7:0] line;
+    logic [STEP_BINS:0]        rises;
+    logic [7:0]                centre;
+    logic [7:0]                north_west;
+    logic [7:0]                north_east;
+    logic [7:0]                south_west;
+    logic [7:0]                south_east;
     line[0] = west_newer;
-    for (int c = 0; c < GROUP_BINS; c++) begin
-      line[c+1] = group_newer[8*c +: 8];
+    for (int c = 0; c < STEP_BINS; c++) begin
+      line[c+1] = step_newer[8*c +: 8];
     end
-    line[9] = east_newer;
-    for (int i = 0; i < 9; i++) begin
+    line[STEP_BINS+1] = east_newer;
+    for (int i = 0; i <= STEP_BINS; i++) begin
       rises[i] = line[i+1] > line[i];
     end
-    for (int c = 0; c < GROUP_BINS; c++) begin
+    for (int c = 0; c < STEP_BINS; c++) begin
       centre = line[c+1];
-      north_west = (c == 0) ? west_older : group_older[8*c-8 +: 8];
-      north_east = (c == GROUP_BINS - 1) ? east_older : group_older[8*c+8 +: 8];
-      south_west = (c == 0) ? west_below : group_below[8*c-8 +: 8];
-      south_east = (c == GROUP_BINS - 1) ? east_below : group_below[8*c+8 +: 8];
+      north_west = (c == 0) ? west_older : step_older[8*c-8 +: 8];
+      north_east = (c == STEP_BINS - 1) ? east_older : step_older[8*c+8 +: 8];
+      south_west = (c == 0) ? west_below : step_below[8*c-8 +: 8];
+      south_east = (c == STEP_BINS - 1) ? east_below : step_below[8*c+8 +: 8];
       peak[c] = (centre >= cfg_threshold)
              && rises[c]
              && !rises[c+1]
              && (centre > north_west)
-             && (centre > group_older[8*c +: 8])
+             && (centre > step_older[8*c +: 8])
              && (centre > north_east)
              && (centre >= south_west)
-             && (centre >= group_below[8*c +: 8])
+             && (centre >= step_below[8*c +: 8])
              && (centre >= south_east);
     end
   end
 
-  // line buffers shift one group a step: the newer row moves into the older
+  // line buffers shift two groups a step: the newer row moves into the older
   // buffer and the row below into the newer one
   rml_clock_gate u_shift_gate (
     .clk         (clk),
@@ -554,8 +679,8 @@ module rml_retire (
   );
 
   always_ff @(posedge shift_clk) begin
-    older_bins <= {newer_bins[0], older_bins[GROUPS-1:1]};
-    newer_bins <= {group_below, newer_bins[GROUPS-1:1]};
+    older_bins <= {newer_bins[1], newer_bins[0], older_bins[GROUPS-1:2]};
+    newer_bins <= {step_below, newer_bins[GROUPS-1:2]};
   end
 
   rml_clock_gate u_guard_gate (
@@ -578,10 +703,7 @@ module rml_retire (
     if (!rst_n) begin
       older_zero <= 1'b1;
       newer_zero <= 1'b1;
-    end else if (row_start && !voted_row && !border_row) begin
-      older_zero <= 1'b1;
-      newer_zero <= 1'b1;
-    end else if (eof_push) begin
+    end else if (zero_take || eof_push) begin
       older_zero <= 1'b1;
       newer_zero <= 1'b1;
     end else if (step_go && last_step) begin
@@ -590,19 +712,21 @@ module rml_retire (
     end
   end
 
-  // candidate stage, one candidate a cycle
+  // Candidate stage, one candidate a cycle. A flagged count is read from the
+  // top of the older buffer, where the tested row stays until the next step.
   always_comb begin
     report_first = '0;
-    for (int c = GROUP_BINS - 1; c >= 0; c--) begin
+    for (int c = STEP_BINS - 1; c >= 0; c--) begin
       if (report_flags[c]) begin
-        report_first = 3'(c);
+        report_first = 4'(c);
       end
     end
   end
 
-  assign report_single = (report_flags & (report_flags - 8'd1)) == 8'd0;
-  assign report_free = report_single && ((report_flags == 8'd0) || !cand_full);
-  assign report_push = (report_flags != 8'd0) && !cand_full;
+  assign report_count = older_bins[GROUPS - 2 + int'(report_first[3])][8*report_first[2:0] +: 8];
+  assign report_single = report_flags == lowest_one(report_flags);
+  assign report_free = report_single && ((report_flags == '0) || !cand_full);
+  assign report_push = (report_flags != '0) && !cand_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -615,15 +739,13 @@ module rml_retire (
   end
 
   always_ff @(posedge shift_clk) begin
-    report_counts <= group_newer;
-    report_group <= test_step;
+    report_step <= test_step;
     report_row <= test_row;
   end
 
   assign cand_push = report_push || eof_push;
   assign cand_eof = eof_push;
   assign cand_word = eof_push ? {parity, 27'd0}
-                              : {parity, report_counts[report_first], report_row,
-                                 part_id, report_group, report_first};
+                              : {parity, report_count, report_row, part_id, report_step, report_first};
 
 endmodule

@@ -43,19 +43,26 @@ module rml_vote (
   logic       win_flush;
   logic       win_ack;
 
-  logic [BANKS-1:0]       raster_op_valid;
-  logic [BANKS-1:0][7:0]  raster_op_addr;
-  logic [BANKS-1:0][3:0]  raster_op_mask;
-  logic [BANKS-1:0]       raster_op_ready;
-  logic [BANKS-1:0]       retire_op_valid;
-  logic [BANKS-1:0][7:0]  retire_op_addr;
-  logic [BANKS-1:0][3:0]  retire_op_mask;
-  logic [BANKS-1:0]       retire_op_ready;
-  logic [BANKS-1:0]       bank_op_valid;
-  logic [BANKS-1:0][7:0]  bank_op_addr;
-  logic [BANKS-1:0][3:0]  bank_op_mask;
-  logic                   bank_op_kind;
-  logic [BANKS-1:0]       bank_op_ready;
+  logic [BANKS-1:0][1:0]       raster_op_valid;
+  logic [BANKS-1:0][1:0][7:0]  raster_op_addr;
+  logic [BANKS-1:0][1:0][3:0]  raster_op_mask;
+  logic [BANKS-1:0][1:0]       raster_op_room;
+  logic [BANKS-1:0]            retire_op_valid;
+  logic [BANKS-1:0][7:0]       retire_op_addr;
+  logic [BANKS-1:0][3:0]       retire_op_mask;
+  logic [BANKS-1:0]            retire_op_ready;
+  logic [BANKS-1:0][1:0]       bank_offer_valid;
+  logic [BANKS-1:0][1:0][7:0]  bank_offer_addr;
+  logic [BANKS-1:0][1:0][3:0]  bank_offer_mask;
+  logic [BANKS-1:0][1:0]       bank_offer_room;
+
+  logic [BANKS-1:0] old_pending;
+  logic [BANKS-1:0] retire_busy;
+  logic             retire_idle;
+  logic             mark_valid;
+  logic [3:0]       mark_group;
+  logic [31:0]      mark_rows_lo;
+  logic [31:0]      mark_rows_hi;
 
   logic [BANKS-1:0]       rd_valid;
   logic [BANKS-1:0][7:0]  rd_addr;
@@ -146,10 +153,17 @@ module rml_vote (
     .win_row    (win_row),
     .win_flush  (win_flush),
     .win_ack    (win_ack),
-    .op_valid   (raster_op_valid),
-    .op_addr    (raster_op_addr),
-    .op_mask    (raster_op_mask),
-    .op_ready   (raster_op_ready),
+    .op_valid     (raster_op_valid),
+    .op_addr      (raster_op_addr),
+    .op_mask      (raster_op_mask),
+    .op_room      (raster_op_room),
+    .old_pending  (old_pending),
+    .retire_busy  (retire_busy),
+    .retire_idle  (retire_idle),
+    .mark_valid   (mark_valid),
+    .mark_group   (mark_group),
+    .mark_rows_lo (mark_rows_lo),
+    .mark_rows_hi (mark_rows_hi),
     .guard_lo   (guard_lo),
     .guard_hi   (guard_hi),
     .drop_pulse (drop_pulse)
@@ -166,6 +180,13 @@ module rml_vote (
     .win_row       (win_row),
     .win_flush     (win_flush),
     .win_ack       (win_ack),
+    .mark_valid    (mark_valid),
+    .mark_group    (mark_group),
+    .mark_rows_lo  (mark_rows_lo),
+    .mark_rows_hi  (mark_rows_hi),
+    .old_pending   (old_pending),
+    .retire_busy   (retire_busy),
+    .retire_idle   (retire_idle),
     .op_valid      (retire_op_valid),
     .op_addr       (retire_op_addr),
     .op_mask       (retire_op_mask),
@@ -181,31 +202,33 @@ module rml_vote (
     .cand_full     (cand_full)
   );
 
-  // Give the bank queues to the retire unit while the window request is up.
-  // Only the retire unit queues operations in that time, so the request
-  // serves as both the select and the operation kind.
-  assign bank_op_kind = win_req;
-  assign bank_op_valid = win_req ? retire_op_valid : raster_op_valid;
-  assign bank_op_addr = win_req ? retire_op_addr : raster_op_addr;
-  assign bank_op_mask = win_req ? retire_op_mask : raster_op_mask;
-  assign raster_op_ready = win_req ? '0 : bank_op_ready;
-  assign retire_op_ready = win_req ? bank_op_ready : '0;
+  // A retire operation takes offer 0 of its bank, and the rasterizer's
+  // offers to that bank wait for the next cycle.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_offer
+    assign bank_offer_valid[bank] = retire_op_valid[bank] ? 2'b01 : raster_op_valid[bank];
+    assign bank_offer_addr[bank][0] = retire_op_valid[bank] ? retire_op_addr[bank] : raster_op_addr[bank][0];
+    assign bank_offer_addr[bank][1] = raster_op_addr[bank][1];
+    assign bank_offer_mask[bank][0] = retire_op_valid[bank] ? retire_op_mask[bank] : raster_op_mask[bank][0];
+    assign bank_offer_mask[bank][1] = raster_op_mask[bank][1];
+    assign raster_op_room[bank] = retire_op_valid[bank] ? 2'b00 : bank_offer_room[bank];
+    assign retire_op_ready[bank] = bank_offer_room[bank][0];
+  end
 
   // count votes in four banks
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     rml_bank u_bank (
-      .clk        (clk),
-      .rst_n      (rst_sync_n),
-      .scan_en    (scan_en),
-      .op_valid   (bank_op_valid[bank]),
-      .op_kind    (bank_op_kind),
-      .op_addr    (bank_op_addr[bank]),
-      .op_mask    (bank_op_mask[bank]),
-      .op_ready   (bank_op_ready[bank]),
-      .rd_valid   (rd_valid[bank]),
-      .rd_addr    (rd_addr[bank]),
-      .rd_word    (rd_word[bank]),
-      .clear_done (bank_clear_done[bank])
+      .clk          (clk),
+      .rst_n        (rst_sync_n),
+      .scan_en      (scan_en),
+      .offer_valid  (bank_offer_valid[bank]),
+      .offer_retire (retire_op_valid[bank]),
+      .offer_addr   (bank_offer_addr[bank]),
+      .offer_mask   (bank_offer_mask[bank]),
+      .offer_room   (bank_offer_room[bank]),
+      .rd_valid     (rd_valid[bank]),
+      .rd_addr      (rd_addr[bank]),
+      .rd_word      (rd_word[bank]),
+      .clear_done   (bank_clear_done[bank])
     );
   end
 
