@@ -90,12 +90,23 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# throughput: one edge every 4 cycles, sustained
+# throughput: one edge every 4 cycles, sustained, on the marker workload
 [[goal]]
 figure = "bench_edge_interval_x100"
+max = 400
+
+# throughput: one edge every 4 cycles, sustained, on the worst rate run (straight lines, bars)
+[[goal]]
+figure = "bench_worst_interval_x100"
 max = 400
 
 # vote loop: at most 5 cycles from queue to written count, without contention
 [[goal]]
 figure = "bench_vote_loop_cycles"
 max = 5
+
+# outline fixed at RTL freeze: 2,413.92 x 3,379.32 um (1.4:1), channels of 60 um
+[[goal]]
+figure = "die_area_um2"
+min = 8141000
+max = 8174000

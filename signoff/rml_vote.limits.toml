@@ -31,3 +31,9 @@ uncertainty_ns = [0.05, 0.25]
 [[goal]]
 figure = "bench_vote_loop_cycles"
 max = 5
+
+# outline fixed at RTL freeze: 1,073.28 x 1,394.82 um (1.3:1) from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 1494000
+max = 1500000
