@@ -191,7 +191,9 @@ proc flow_report_timing {file} {
 
 # Put a buffer of its own between a port and the logic on its net
 # An input keeps the boundary diode nearest its pin, which now guards the
-# buffer's gate, and hands the other loads to the buffer.
+# buffer's gate, and hands the other loads to the buffer. The port keeps the
+# net of its own name in both directions, because a net that takes a port's
+# name without its pin reads as the port in sign-off's netlist.
 proc flow_buffer_port {port} {
     set layout [ord::get_db_block]
     set net [$port getNet]
@@ -221,10 +223,12 @@ proc flow_buffer_port {port} {
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $inner
     } else {
-        $port disconnect
-        $port connect $inner
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $inner
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $net
     }
     $buffer setLocation [$box xMin] [$box yMax]
     $buffer setPlacementStatus PLACED

@@ -70,8 +70,8 @@ for {set chain 0} {$chain < $::scan_chains} {incr chain} {
         set previous [scan_net [$flop findITerm Q] "[$flop getName]_scan_q"]
     }
 
-    # Give a scan output port a buffer of its own where the last flop also feeds logic
-    if {![info exists ::scan_chain_end] && [llength [$previous getITerms]] > 1} {
+    # Give a scan output port a buffer of its own where the last flop also feeds logic or a port
+    if {![info exists ::scan_chain_end] && ([llength [$previous getITerms]] > 1 || [llength [$previous getBTerms]] > 0)} {
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
         $buffer setLocation {*}[[lindex $order end] getLocation]
         $buffer setPlacementStatus PLACED
