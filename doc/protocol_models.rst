@@ -1,8 +1,9 @@
 Protocol models
 ===============
 
-Three Murphi models check the parts of poulton-rml where requests meet on one
-word or one link: the read-modify-write pipeline of one accumulator bank, the
+Four Murphi models check the parts of poulton-rml where requests meet on one
+word or one link: the queue and read-modify-write pipeline of one accumulator
+bank, the order of votes and retire operations around a window advance, the
 broadcast and candidate credit links with the frame hold, and the APB bridge's
 request and acknowledge handshake across a core reset. Each model is cut down
 to the smallest size at which requests collide, and each has variants that
@@ -23,7 +24,9 @@ Results
    ============== ========== ========= ========================================
    model          states     time      properties
    ============== ========== ========= ========================================
-   bank pipeline  5,502,582  75 s      invariants, assertions, stuck states
+   bank pipeline  2,867,100  138 s     assertions, stuck states
+   bank window    275,978    73 s      assertions, stuck states,
+                                       retirements always finish
    links          426,119    14 s      invariants, assertions, stuck states,
                                        drain always reachable
    APB handshake  4,600      below 1 s invariants, assertions, stuck states,
@@ -37,7 +40,19 @@ Results
    ================= ======================================= ===========================================
    bank_forward2     no forwarding from the operation three  undefined read word used
                      cycles ahead
-   bank_oldest       the oldest match is forwarded           vote wrote a wrong count
+   bank_oldest       the oldest match is forwarded           retire lost a vote made before it
+   bank_popped       the entry leaving the queue is a merge  count differs from the votes made
+                     target                                  since its clear
+   bank_nobarrier    a retire entry leaves earlier votes     retire cleared a vote made after it
+                     open to merges
+   window_latemark   the window request does not wait for    unmarked word holds votes
+                     the slot stage to empty
+   window_early      retire operations do not wait for       retire overtook a vote made before it
+                     old_pending to fall
+   window_nobypass   an OLD half also waits for              retirements finish (liveness)
+                     retire_busy
+   window_newvote    a half that is not OLD does not wait    vote overtook the retire of its row
+                     for retire_busy
    links_nohold      no hold on the flush that starts frame  candidate scanned against another frame
                      N + 2
    apb_ackwins       the acknowledge wins over the           access completed without effect
@@ -48,68 +63,212 @@ Results
 Bank pipeline
 -------------
 
-The model follows one bank cycle by cycle as the specification describes it
-in Vote loop and in Windows and retirement. An operation leaves the queue in
-cycle 0, the macro samples its address at the edge that ends cycle 0, the read
-word is registered at the end of cycle 1, the forwarding select and the lane
-update happen in cycle 2, and the new word is written at the edge that ends
-cycle 3. The macro returns a poison word when it reads a word at the same edge
-as it writes it, and the model fails if that word is ever used. A vote adds one
-to each masked lane with saturation. A retire returns the word and clears its
-masked lanes.
+Two models cover one accumulator bank after the rate closure change. The
+pipeline model (``protocol/bank_pipeline.m``) follows the bank queue and the
+read-modify-write pipeline cycle by cycle for any sequence of offers. The
+window model (``protocol/bank_window.m``) follows the rasterizer's pool, the
+window request, the slot maps and the retire unit, and checks the order in
+which votes and retire operations enter the queue. Together they give the
+result that the specification needs: every count is the saturating sum of the
+votes made to it since its row last retired, and each retirement returns
+exactly the votes made before its window.
 
-Every operation carries the word that it must produce, computed from a shadow
-count when it is queued. The model checks each vote's new word and each
-retire's returned word against it, checks that operations finish in queue
-order, and checks that every word equals its shadow count whenever the queue
-and pipeline are empty.
+Queue and pipeline
+~~~~~~~~~~~~~~~~~~
 
-.. table:: Bank model size
+The bank takes up to two offers a cycle, offer 0 older, and pops one entry a
+cycle whenever the queue is not empty. Two votes of one cycle to one word are
+combined first. An offer merges into the mergeable entry of its word when no
+lane would pass the pass limit, and is appended otherwise, in which case the
+older entry loses its mergeable flag. The entry that leaves the queue in this
+cycle is never a merge target. A retire operation takes the whole cycle, is
+appended, and clears the mergeable flag of every waiting entry. The pipeline is
+the frozen one: the address is registered onto port A in cycle 0, the read word
+in cycle 1, the forwarding select and the lane update happen in cycle 2, and
+the word is written at the edge that ends cycle 3. The macro returns a poison
+word when it reads a word at the edge at which it writes it, and the model
+fails if that word is used. Stage 2 adds each lane's increment with saturation,
+or returns the word and clears the retiring row's lanes.
 
-   ===================== ===============================================
-   item                  model
-   ===================== ===============================================
-   queue                 2 entries, one push a cycle
-   words                 2 words of 2 lanes, symmetric (scalarsets)
-   counts                saturating at 2
-   operations            vote to one lane, vote to both lanes, retire of
-                         one lane (one row)
-   ===================== ===============================================
+The model counts a vote as made when the bank accepts it, and a retirement as
+made when its operation is accepted. It keeps a ghost count for every lane,
+which a retirement copies into its entry and clears.
 
-The model leaves out the clear sweep after reset (memory starts at zero), the
-other three banks, the rasterizer and the retire unit's ordering of its
-operations behind earlier votes. A saturation limit of 3 gave 20 million states
-in about 300 seconds, so the limit was lowered to 2.
+.. table:: Pipeline model checks
+
+   ================================================= ================================
+   check                                             when
+   ================================================= ================================
+   count differs from the votes made since its clear queue and pipeline empty
+   retire lost a vote made before it                 a retire in stage 2
+   retire cleared a vote made after it               a retire in stage 2
+   undefined read word used                          every operation in stage 2
+   two mergeable entries of one word                 every offer
+   bank queue overflow                               every append
+   ================================================= ================================
+
+.. table:: Pipeline model size
+
+   ======================== ============================= ==========================
+   item                     design                        model
+   ======================== ============================= ==========================
+   queue                    8 entries                     3 entries
+   offers                   2 a cycle                     2 a cycle
+   words                    256                           2, one of them with counts
+   lanes                    4 (2 rows of 2 columns)       2 (one a row), symmetric
+   count saturation         255                           2
+   lane increment limit     15                            2
+   forwarding               3 cycles ahead                3 cycles ahead
+   ======================== ============================= ==========================
+
+The limits are scaled together, so that a merged increment can still push a
+count into saturation and the pass limit is reached by one combined pair of
+offers. The second word carries no counts. The design treats every word
+alike, so an error in its counts would show in the first word for the same
+sequence with the words swapped. It fills the queue and the pipeline with
+another address, never merges and is never retired. With the second word also
+retired, the model had explored 8 million states when it was stopped at 300
+seconds, and with a saturation value of 3 it had not finished after 240
+seconds on 2 threads, so it was cut down to this size. Two votes offered in
+one cycle are to one row each.
+
+Window and retire order
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A half-edge enters the slot stage, moves into the pool when a place is free and
+marks its rows in the slot maps there. Each cycle the bank takes the two oldest
+eligible updates. An update is eligible when its half is OLD or retire_busy is
+low. When an edge needs a window, the request waits until the slot stage is
+empty and the retire unit is idle. It then tags every pool half OLD, reads and
+clears the retiring row's map, and acknowledges. The retire unit issues one
+read-and-clear operation for each marked word while retire_busy is high, and
+only while old_pending is low. The bank's room in each cycle is left free (0, 1
+or 2), which covers every occupancy of the queue.
+
+Every vote carries a ghost flag that tells whether it was made ahead of the
+window of the retirement under way. Votes are made in stream order, when a half
+enters the slot stage, and a window is made when its edge reaches the window
+stage.
+
+.. table:: Window model checks
+
+   ===================================== =============================================
+   check                                 when
+   ===================================== =============================================
+   unmarked word holds votes             a word without a mark in the retiring row had
+                                         a vote made to that row
+   retire overtook a vote made before it a retire operation enters the queue while a
+                                         vote to its word and row, made ahead of the
+                                         window, still waits
+   vote overtook the retire of its row   a vote made after the window enters the queue
+                                         before the retire operation of its word
+   retirements finish                    from every state, the pool, the slot stage
+                                         and the retire unit can all empty (liveness)
+   ===================================== =============================================
+
+.. table:: Window model size
+
+   ========================== ============================ =====================
+   item                       design                       model
+   ========================== ============================ =====================
+   banks                      4                            1
+   pool                       3 half-edges                 3 half-edges
+   updates of a half per bank up to 8                      1
+   row slots                  32                           2, symmetric
+   groups per slot            16                           2
+   bank room                  from the queue               free, 0 to 2
+   ========================== ============================ =====================
+
+Leaves out
+~~~~~~~~~~
+
+The models leave out the clear sweep after rst_n (memory starts at zero and
+the maps start clear), the other three banks, requests of more than one row and
+the flush, the peak test with its staging and credits, and the guard counts.
+The window request, the map read and win_ack are taken as one step, because in
+the design no half enters the pool between them. The retire unit issues its
+words in ascending order, and the model lets each retirement use either order.
+The row that a window retires is chosen freely, which includes the design's
+order. The pipeline model does not connect to the pool, so its offers follow any
+order, and the window model shows that the design offers votes and retire
+operations in the order that the pipeline model needs.
+
+Decisions
+~~~~~~~~~
 
 The following had to be decided for the RTL:
 
-- The three operations ahead are counted in cycles, not in operations. Each of
-  the three forwarding slots (the stage-3 register on port B and the words
-  written at the last two edges) has a valid bit, and a cycle without an
-  operation leaves an invalid slot.
-- The newest valid match wins: one cycle ahead, then two, then three, then the
-  macro's read word.
-- The address matches are computed while the operation is in stage 1, against
-  the addresses in stage 2, stage 3 and the first history slot, and registered
-  with the operation, so that only the select sits in the one-cycle loop.
-- A retire returns the word after the forwarding select and before the clear.
-- The pipeline has no stall, so the queue head leaves in every cycle in which
-  the queue is not empty. With one push a cycle the queue never holds more
-  than one operation, which the model checks. The queue of 8 only fills if a
-  bank can receive more than one operation a cycle.
+- The bank's room is taken from its occupancy after this cycle's pop, and the
+  head leaves in every cycle in which the queue is not empty. With the room
+  taken before the pop, a queue of 3 in the model never reaches the case that
+  ``bank_nobarrier`` needs.
+- A backlog forms only when the two offers of a cycle go to two different
+  words, because two votes to one word are combined and a retire operation
+  takes the cycle. With a single word, the queue never holds more than one
+  entry.
+- A merge into the entry that leaves in the same cycle is lost, because that
+  entry's increments have already been registered onto port A.
+- old_pending and retire_busy are sampled before the clock edge. In a cycle in
+  which the retire unit offers, the rasterizer gets no room in that bank.
+- A forwarded word is taken from the three pipeline slots ahead, counted in
+  cycles, the newest match first, as in the frozen design.
 
-The counterexample of ``bank_forward2`` is a vote to word 1, two idle cycles
-and a vote to word 1. The second vote reads word 1 at the edge at which the
-first one writes it. The testbench must contain the directed test
-``bank_forward_gap`` that sends two votes to one word of one bank with 0, 1, 2
-and 3 idle cycles between them and checks both counts.
+Counterexamples and tests
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The counterexample of ``bank_oldest`` is three votes back to back to one word,
-the first two to lane 1 and the third to lane 0. The third vote takes the
-first vote's word and writes lane 1 as 1 instead of 2. The testbench must
-contain the directed test ``bank_forward_newest`` that sends three and then
-four votes back to back to one word, in changing lanes, and then retires the
-word and checks every count.
+Each variant's counterexample is replayed by a directed test. Words W, X, Y
+and Z lie in one bank and start at zero. Row r and row s are the two rows of
+W's tile. In the first four tests "cycle n" is the cycle in which the bank
+accepts the offers (the ports of ``rml_bank``).
+
+``bank_forward_gap`` (from ``bank_forward2``) offers a vote to W, then 0, 1, 2
+and 3 idle cycles, then a second vote to W, and checks both counts. With two
+idle cycles the second vote reads W at the edge at which the first one writes
+it.
+
+``bank_forward_newest`` (from ``bank_oldest``) offers, one a cycle, a vote to
+X, a vote to both rows of W, a vote to row r of W and a retire of row r of W.
+The retire must return 2 in row r, and W must end with 1 in row s and 0 in row
+r. With the oldest match forwarded the retire returns 1.
+
+``bank_merge_head`` (from ``bank_popped``) offers two votes to row r of W in
+cycle 0 and one vote to row s of W in cycle 1, when the first entry leaves the
+queue. W must end with 2 in row r and 1 in row s. A merge into the leaving
+entry loses the vote to row s.
+
+``bank_merge_barrier`` (from ``bank_nobarrier``) offers votes to X and Y in
+cycle 0, votes to Z and to row r of W in cycle 1, a retire of row r of W in
+cycle 2 and a vote to row r of W in cycle 3. In cycle 3 the vote to W is still
+waiting behind Z and ahead of the retire. The retire must return 1 in row r,
+and W must end with 1 in row r. A merge past the retire returns 2 and leaves 0.
+
+The last four tests run at the partition. A full bank queue holds the bank's
+room at zero, and the test ends with the candidates and counts of the retired
+row.
+
+``retire_late_half`` (from ``window_latemark``) keeps the bank full while
+three half-edges fill the pool (a vote to both rows of X and two votes to row r
+of W) and a fourth half, with a vote to row s of W, waits in the slot stage.
+The next edge retires row s. The window request must wait until the fourth
+half has entered the pool and marked W in row s, so the retirement reads W and
+its count of 1 reaches the peak test.
+
+``retire_after_old_vote`` (from ``window_early``) sends a vote to both rows of
+W and then an edge that retires row r, while the bank takes nothing. When the
+bank takes one offer again, the vote, which is OLD, must enter the queue before
+the retire operation of W, and the retirement must return 1 for row r of W.
+
+``retire_before_new_vote`` (from ``window_newvote``) sends a vote to row s of
+W and then an edge that retires row s and votes to row s of W itself, while the
+bank takes nothing. When the bank takes two offers again, the first vote, then
+the retire operation and then the second vote must enter the queue. The
+retirement must return 1 and W must end with 1 in row s.
+
+``retire_old_pool`` (from ``window_nobypass``) fills the pool with votes to
+row s of W and X while the bank is full, then retires row s. The OLD halves
+must go to the bank while retire_busy is high, the retire operations follow
+them, and edge_ready must rise again. If OLD halves also waited for
+retire_busy, the retire unit and the pool would wait for each other forever.
 
 Links
 -----

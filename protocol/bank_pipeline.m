@@ -1,31 +1,42 @@
--- Bank read-modify-write pipeline
+-- Bank queue and read-modify-write pipeline
 
 const
-  QUEUE_DEPTH : 2;
   WORDS : 2;
+  COUNTED_WORDS : 1;
   LANES : 2;
   COUNT_MAX : 2;
+  INCREMENT_MAX : 2;
+  QUEUE_DEPTH : 3;
   FORWARD_DEPTH : 3;
   NEWEST_WINS : true;
+  SKIP_POPPED : true;
+  RETIRE_BARRIER : true;
 
 type
-  word_t : scalarset (WORDS);
+  word_t : 0..WORDS - 1;
   lane_t : scalarset (LANES);
   count_t : 0..COUNT_MAX;
+  increment_t : 0..INCREMENT_MAX;
   ahead_t : 1..3;
-  tag_t : 0..QUEUE_DEPTH + 1;
-  kind_t : enum { VOTE, RETIRE };
   data_t : array [lane_t] of count_t;
   mask_t : array [lane_t] of boolean;
+  increments_t : array [lane_t] of increment_t;
 
-  -- expect is the word the operation must produce (the new word of a vote,
-  -- the returned word of a retire), and tag counts the operations ahead
-  op_t : record
-    kind : kind_t;
+  -- For a retire entry the nonzero lane is the row to clear, and expect is
+  -- the count that the row must return (a ghost field)
+  entry_t : record
     addr : word_t;
-    mask : mask_t;
-    expect : data_t;
-    tag : tag_t;
+    retire : boolean;
+    increment : increments_t;
+    mergeable : boolean;
+    expect : count_t;
+  end;
+
+  op_t : record
+    addr : word_t;
+    retire : boolean;
+    increment : increments_t;
+    expect : count_t;
   end;
 
   read_stage_t : record
@@ -49,30 +60,70 @@ type
     word : data_t;
   end;
 
+  -- Offers of one cycle: up to two votes, or one retire operation
+  offer_t : record
+    votes : 0..2;
+    addr : array [0..1] of word_t;
+    mask : array [0..1] of mask_t;
+    retire : boolean;
+    row : lane_t;
+  end;
+
 var
   memory : array [word_t] of data_t;
-  queue : array [0..QUEUE_DEPTH - 1] of op_t;
+  queue : array [0..QUEUE_DEPTH - 1] of entry_t;
   queue_count : 0..QUEUE_DEPTH;
   stage1 : read_stage_t;
   stage2 : select_stage_t;
   stage3 : write_stage_t;
   history1 : write_stage_t;
   history2 : write_stage_t;
+
+  -- votes offered since each count's last clear, in offer order
   shadow : array [word_t] of data_t;
 
--- Clear unused slots
+-- Only the first words carry counts. The design treats every word alike, so
+-- the other words take part only through their addresses, to fill the queue
+-- and the pipeline. Their votes never merge and they are never retired.
+function Counted(w : word_t) : boolean;
+begin
+  return w < COUNTED_WORDS;
+end;
+
+-- Clear unused fields
 procedure TidyUp();
 begin
   for i : 0..QUEUE_DEPTH - 1 do
     if i >= queue_count then
       undefine queue[i];
+    elsif !Counted(queue[i].addr) then
+      undefine queue[i].increment;
+      undefine queue[i].mergeable;
+      undefine queue[i].expect;
+    elsif queue[i].retire then
+      undefine queue[i].mergeable;
+    else
+      undefine queue[i].expect;
     endif;
   endfor;
+
   if !stage1.valid then
     undefine stage1.op;
     undefine stage1.rdata;
     undefine stage1.poison;
+  elsif stage1.poison then
+    undefine stage1.rdata;
   endif;
+  if stage1.valid then
+    if !stage1.op.retire | !Counted(stage1.op.addr) then
+      undefine stage1.op.expect;
+    endif;
+    if !Counted(stage1.op.addr) then
+      undefine stage1.rdata;
+      undefine stage1.op.increment;
+    endif;
+  endif;
+
   if !stage2.valid then
     undefine stage2.op;
     undefine stage2.rdata;
@@ -81,9 +132,16 @@ begin
   elsif stage2.poison then
     undefine stage2.rdata;
   endif;
-  if stage1.valid & stage1.poison then
-    undefine stage1.rdata;
+  if stage2.valid then
+    if !stage2.op.retire | !Counted(stage2.op.addr) then
+      undefine stage2.op.expect;
+    endif;
+    if !Counted(stage2.op.addr) then
+      undefine stage2.rdata;
+      undefine stage2.op.increment;
+    endif;
   endif;
+
   if !stage3.valid then
     undefine stage3.addr;
     undefine stage3.word;
@@ -96,64 +154,139 @@ begin
     undefine history2.addr;
     undefine history2.word;
   endif;
+
+  for w : word_t do
+    if !Counted(w) then
+      undefine memory[w];
+      undefine shadow[w];
+    endif;
+  endfor;
+  if stage3.valid then
+    if !Counted(stage3.addr) then
+      undefine stage3.word;
+    endif;
+  endif;
+  if history1.valid then
+    if !Counted(history1.addr) then
+      undefine history1.word;
+    endif;
+  endif;
+  if history2.valid then
+    if !Counted(history2.addr) then
+      undefine history2.word;
+    endif;
+  endif;
 end;
 
--- Queue one operation and record its expected word
-procedure Push(kind : kind_t; addr : word_t; mask : mask_t);
-var op : op_t;
+function Drained() : boolean;
 begin
-  op.kind := kind;
-  op.addr := addr;
-  op.mask := mask;
-  op.tag := queue_count;
-  if stage1.valid then
-    op.tag := op.tag + 1;
+  return queue_count = 0 & !stage1.valid & !stage2.valid & !stage3.valid;
+end;
+
+function SaturatingSum(count : count_t; increment : increment_t) : count_t;
+begin
+  if count + increment > COUNT_MAX then
+    return COUNT_MAX;
   endif;
-  if stage2.valid then
-    op.tag := op.tag + 1;
+  return count + increment;
+end;
+
+-- Offer room from the occupancy after this cycle's pop
+function Room() : 0..QUEUE_DEPTH;
+begin
+  if queue_count > 0 then
+    return QUEUE_DEPTH - queue_count + 1;
+  endif;
+  return QUEUE_DEPTH;
+end;
+
+-- Merge an offer into the mergeable entry of its word, or append it
+procedure Offer(addr : word_t; increment : increments_t; var popped : entry_t; popping : boolean);
+var
+  target : 0..QUEUE_DEPTH;
+  matches : 0..QUEUE_DEPTH;
+  fits : boolean;
+begin
+  if !Counted(addr) then
+    assert queue_count < QUEUE_DEPTH "bank queue overflow";
+    queue[queue_count].addr := addr;
+    queue[queue_count].retire := false;
+    queue_count := queue_count + 1;
+    return;
   endif;
 
-  if kind = VOTE then
-    for l : lane_t do
-      if op.mask[l] & shadow[addr][l] < COUNT_MAX then
-        shadow[addr][l] := shadow[addr][l] + 1;
+  target := QUEUE_DEPTH;
+  matches := 0;
+  for i : 0..QUEUE_DEPTH - 1 do
+    if i < queue_count then
+      if !queue[i].retire & queue[i].addr = addr & queue[i].mergeable then
+        target := i;
+        matches := matches + 1;
       endif;
-    endfor;
-    op.expect := shadow[addr];
-  else
-    op.expect := shadow[addr];
-    for l : lane_t do
-      if op.mask[l] then
-        shadow[addr][l] := 0;
+    endif;
+  endfor;
+  assert matches <= 1 "two mergeable entries of one word";
+
+  -- The popped entry has already been read onto port A, so a merge into it
+  -- is lost
+  if !SKIP_POPPED & popping & matches = 0 then
+    if !popped.retire & popped.addr = addr & popped.mergeable then
+      fits := true;
+      for l : lane_t do
+        if popped.increment[l] + increment[l] > INCREMENT_MAX then
+          fits := false;
+        endif;
+      endfor;
+      if fits then
+        for l : lane_t do
+          popped.increment[l] := popped.increment[l] + increment[l];
+        endfor;
+        return;
       endif;
-    endfor;
+    endif;
   endif;
 
-  queue[queue_count] := op;
+  if target < QUEUE_DEPTH then
+    fits := true;
+    for l : lane_t do
+      if queue[target].increment[l] + increment[l] > INCREMENT_MAX then
+        fits := false;
+      endif;
+    endfor;
+    if fits then
+      for l : lane_t do
+        queue[target].increment[l] := queue[target].increment[l] + increment[l];
+      endfor;
+      return;
+    endif;
+    queue[target].mergeable := false;
+  endif;
+
+  assert queue_count < QUEUE_DEPTH "bank queue overflow";
+  queue[queue_count].addr := addr;
+  queue[queue_count].retire := false;
+  queue[queue_count].increment := increment;
+  queue[queue_count].mergeable := true;
+  undefine queue[queue_count].expect;
   queue_count := queue_count + 1;
 end;
 
--- One clock edge
-procedure Clock();
+-- One clock edge with the offers that the bank accepts in it
+procedure Clock(offer : offer_t);
 var
   base : data_t;
   result : data_t;
   forwarded : boolean;
   head : read_stage_t;
   hit : array [ahead_t] of boolean;
+  popping : boolean;
+  popped : entry_t;
+  increment : increments_t;
 begin
+  popping := queue_count > 0;
+
   -- Select and modify in stage 2
   if stage2.valid then
-    assert stage2.op.tag = 0 "operation completed out of order";
-    if stage1.valid then
-      stage1.op.tag := stage1.op.tag - 1;
-    endif;
-    for i : 0..QUEUE_DEPTH - 1 do
-      if i < queue_count then
-        queue[i].tag := queue[i].tag - 1;
-      endif;
-    endfor;
-
     forwarded := false;
     if !stage2.poison then
       base := stage2.rdata;
@@ -182,33 +315,38 @@ begin
     endfor;
     assert forwarded | !stage2.poison "undefined read word used";
 
-    result := base;
-    for l : lane_t do
-      if stage2.op.mask[l] then
-        if stage2.op.kind = VOTE then
-          if base[l] < COUNT_MAX then
-            result[l] := base[l] + 1;
+    -- Add or clear each lane, and check what a retire returns
+    if Counted(stage2.op.addr) then
+      result := base;
+      for l : lane_t do
+        if stage2.op.retire then
+          if stage2.op.increment[l] > 0 then
+            result[l] := 0;
+            assert base[l] >= stage2.op.expect "retire lost a vote made before it";
+            assert base[l] <= stage2.op.expect "retire cleared a vote made after it";
           endif;
         else
-          result[l] := 0;
+          result[l] := SaturatingSum(base[l], stage2.op.increment[l]);
         endif;
-      endif;
-    endfor;
-
-    if stage2.op.kind = VOTE then
-      assert result = stage2.op.expect "vote wrote a wrong count";
-    else
-      assert base = stage2.op.expect "retire returned a wrong word";
+      endfor;
     endif;
   endif;
 
   -- Read the queue head on port A
-  head.valid := queue_count > 0;
-  if head.valid then
-    head.op := queue[0];
-    head.poison := stage3.valid & stage3.addr = head.op.addr;
-    if !head.poison then
-      head.rdata := memory[head.op.addr];
+  head.valid := popping;
+  if popping then
+    popped := queue[0];
+    head.op.addr := popped.addr;
+    head.op.retire := popped.retire;
+    if Counted(popped.addr) then
+      head.op.increment := popped.increment;
+    endif;
+    if popped.retire & Counted(popped.addr) then
+      head.op.expect := popped.expect;
+    endif;
+    head.poison := stage3.valid & stage3.addr = popped.addr;
+    if !head.poison & Counted(popped.addr) then
+      head.rdata := memory[popped.addr];
     endif;
   endif;
 
@@ -229,7 +367,9 @@ begin
 
   -- Write port B
   if stage3.valid then
-    memory[stage3.addr] := stage3.word;
+    if Counted(stage3.addr) then
+      memory[stage3.addr] := stage3.word;
+    endif;
   endif;
 
   -- Advance the stages
@@ -238,21 +378,23 @@ begin
   stage3.valid := stage2.valid;
   if stage2.valid then
     stage3.addr := stage2.op.addr;
-    stage3.word := result;
+    if Counted(stage2.op.addr) then
+      stage3.word := result;
+    endif;
   endif;
   stage2.valid := stage1.valid;
   if stage1.valid then
     stage2.op := stage1.op;
     stage2.poison := stage1.poison;
-    if !stage1.poison then
+    if !stage1.poison & Counted(stage1.op.addr) then
       stage2.rdata := stage1.rdata;
     endif;
     stage2.hit := hit;
   endif;
   stage1 := head;
 
-  -- Pop the head and queue new operations
-  if queue_count > 0 then
+  -- Pop the head
+  if popping then
     for i : 0..QUEUE_DEPTH - 2 do
       if i + 1 < queue_count then
         queue[i] := queue[i + 1];
@@ -260,14 +402,85 @@ begin
     endfor;
     queue_count := queue_count - 1;
   endif;
+
+  -- Append a retire operation and close every waiting entry to merges
+  if offer.retire then
+    if RETIRE_BARRIER then
+      for i : 0..QUEUE_DEPTH - 1 do
+        if i < queue_count & !queue[i].retire then
+          queue[i].mergeable := false;
+        endif;
+      endfor;
+    endif;
+    assert queue_count < QUEUE_DEPTH "bank queue overflow";
+    queue[queue_count].addr := offer.addr[0];
+    queue[queue_count].retire := true;
+    undefine queue[queue_count].mergeable;
+    if Counted(offer.addr[0]) then
+      for l : lane_t do
+        queue[queue_count].increment[l] := (l = offer.row) ? 1 : 0;
+      endfor;
+      queue[queue_count].expect := shadow[offer.addr[0]][offer.row];
+      shadow[offer.addr[0]][offer.row] := 0;
+    endif;
+    queue_count := queue_count + 1;
+  endif;
+
+  -- Count the votes as made, then combine two votes to one word
+  for v : 0..1 do
+    if v < offer.votes & Counted(offer.addr[v]) then
+      for l : lane_t do
+        if offer.mask[v][l] then
+          shadow[offer.addr[v]][l] := SaturatingSum(shadow[offer.addr[v]][l], 1);
+        endif;
+      endfor;
+    endif;
+  endfor;
+
+  if offer.votes > 0 then
+    for l : lane_t do
+      increment[l] := offer.mask[0][l] ? 1 : 0;
+    endfor;
+    if offer.votes = 2 & offer.addr[1] = offer.addr[0] then
+      for l : lane_t do
+        if offer.mask[1][l] then
+          increment[l] := increment[l] + 1;
+        endif;
+      endfor;
+      Offer(offer.addr[0], increment, popped, popping);
+    else
+      Offer(offer.addr[0], increment, popped, popping);
+      if offer.votes = 2 then
+        for l : lane_t do
+          increment[l] := offer.mask[1][l] ? 1 : 0;
+        endfor;
+        Offer(offer.addr[1], increment, popped, popping);
+      endif;
+    endif;
+  endif;
+end;
+
+procedure Cycle(offer : offer_t);
+begin
+  Clock(offer);
+  if Drained() then
+    for w : word_t do
+      if Counted(w) then
+        assert memory[w] = shadow[w] "count differs from the votes made since its clear";
+      endif;
+    endfor;
+  endif;
+  TidyUp();
 end;
 
 startstate "reset"
   for w : word_t do
-    for l : lane_t do
-      memory[w][l] := 0;
-      shadow[w][l] := 0;
-    endfor;
+    if Counted(w) then
+      for l : lane_t do
+        memory[w][l] := 0;
+        shadow[w][l] := 0;
+      endfor;
+    endif;
   endfor;
   queue_count := 0;
   stage1.valid := false;
@@ -280,57 +493,56 @@ endstartstate;
 
 rule "idle"
   true ==>
+  var offer : offer_t;
   begin
-    Clock();
-    TidyUp();
+    offer.votes := 0;
+    offer.retire := false;
+    Cycle(offer);
   endrule;
 
--- op_ready uses the occupancy before the pop
-ruleset addr : word_t; lane : lane_t do
-  rule "vote to one lane"
-    queue_count < QUEUE_DEPTH ==>
-  var mask : mask_t;
+-- A vote to both rows of a word is one mask, so it is offered with either lane
+ruleset addr : word_t; lane : lane_t; both : boolean do
+  rule "one vote"
+    Room() >= 1 ==>
+  var offer : offer_t;
   begin
+    offer.votes := 1;
+    offer.retire := false;
+    offer.addr[0] := addr;
     for l : lane_t do
-      mask[l] := l = lane;
+      offer.mask[0][l] := both | l = lane;
     endfor;
-    Clock();
-    Push(VOTE, addr, mask);
-    TidyUp();
-  endrule;
-
-  -- A retire clears the lanes of one row, which is one lane here
-  rule "retire one lane"
-    queue_count < QUEUE_DEPTH ==>
-  var mask : mask_t;
-  begin
-    for l : lane_t do
-      mask[l] := l = lane;
-    endfor;
-    Clock();
-    Push(RETIRE, addr, mask);
-    TidyUp();
+    Cycle(offer);
   endrule;
 endruleset;
 
-ruleset addr : word_t do
-  rule "vote to both lanes"
-    queue_count < QUEUE_DEPTH ==>
-  var mask : mask_t;
+-- Two votes of one cycle are to one row each, to keep the rules few
+ruleset addr0 : word_t; lane0 : lane_t; addr1 : word_t; lane1 : lane_t do
+  rule "two votes"
+    Room() >= 2 ==>
+  var offer : offer_t;
   begin
+    offer.votes := 2;
+    offer.retire := false;
+    offer.addr[0] := addr0;
+    offer.addr[1] := addr1;
     for l : lane_t do
-      mask[l] := true;
+      offer.mask[0][l] := l = lane0;
+      offer.mask[1][l] := l = lane1;
     endfor;
-    Clock();
-    Push(VOTE, addr, mask);
-    TidyUp();
+    Cycle(offer);
   endrule;
 endruleset;
 
-invariant "drained words equal the shadow counts"
-  (queue_count = 0 & !stage1.valid & !stage2.valid & !stage3.valid)
-  -> memory = shadow;
-
--- The pipeline never stalls, so op_ready never falls
-invariant "queue holds at most one operation"
-  queue_count <= 1;
+ruleset addr : word_t; row : lane_t do
+  rule "retire a row"
+    Room() >= 1 & Counted(addr) ==>
+  var offer : offer_t;
+  begin
+    offer.votes := 0;
+    offer.retire := true;
+    offer.addr[0] := addr;
+    offer.row := row;
+    Cycle(offer);
+  endrule;
+endruleset;
