@@ -158,6 +158,28 @@ frames column counts the flushes, the final one included.
                                                   would make one of these rings a candidate.
                                                   Every partition sends candidates from bin rows
                                                   512 and up two in a row.
+   rate_lines   2,752   1      0          0       Eight straight lines offered back to back,
+                                                  frames changed by a drop of y: the vertical
+                                                  line at x = 200 (direction 0, which leaves
+                                                  stripes 1 to 3 without a vote), a 45 degree
+                                                  line (direction 112) and the rate model's six
+                                                  worst lines.
+   rate_worst   8,320   2      0          0       One line for each of the 23 directions that
+                                                  need 5 updates in one bank, at the start
+                                                  offset that loads one bank most.
+   rate_bars    3,328   4      0          0       Four vertical bars inside stripe 1, then the
+                                                  rate model's three worst sets of bars; the
+                                                  threshold of 40 keeps every bar from being a
+                                                  candidate.
+   store_wrap   5,057   1      17         17      A candidate of the current frame is scanned
+                                                  while one of the previous frame waits behind
+                                                  it in the collector queue, and the frame goes
+                                                  on with markers that a store holding the
+                                                  queued range must keep.
+   guard_reuse  432     1      12         12      Strong rings leave counts on a guard column in
+                                                  rows 48 and 112, and weaker peaks lie next to
+                                                  it in rows 80 and 144, all in slot 16, at
+                                                  every seam and on both sides.
    ============ ======= ====== ========== ======= ===============================================
 
 Timing

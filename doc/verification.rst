@@ -77,8 +77,11 @@ The limit lies well above the 40,000 cycles of ``+hold_marks``. A run also
 stops as soon as it has received more than four records beyond the case's
 count.
 
-The results were taken on the RTL of commit 1f68c0f in Verilator. All twelve
-runs take 20 to 24 s of CPU time there, about 4.5 s of it in the seams run.
+The results below were taken in Verilator on the RTL with the rate closure
+(commit e624f43). The twelve runs take about 48 s of CPU time
+there, 11 s of it in the store_wrap run and 5 s in the rate run. On the
+frozen RTL (commit 6598d4f, as checked out at 63eb9ae) the same runs take
+about 40 s, and all of them pass except the rate run (see `Rate runs`_).
 
 .. table:: poulton_rml_tb runs
 
@@ -87,31 +90,36 @@ runs take 20 to 24 s of CPU time there, about 4.5 s of it in the seams run.
    ========================================= ============================================ ================== =====================
    ``+test=workload``                        The workload case with edges back to back.   Review 1.2, rate   pass,
                                              Prints both figures and fails when the edge  and loop limits    edge_interval_x100
-                                             interval exceeds 400 or the loop 5 cycles.                      288,
+                                             interval exceeds 400 or the loop 5 cycles.                      286,
                                                                                                              vote_loop_cycles 4
+   ``+test=rate``                            Straight lines and bars back to back, each   Rate closure       pass,
+   ``+case=rate_lines,rate_bars,rate_worst`` frame measured on its own. Prints the                           worst_interval_x100
+                                             largest interval and fails when it exceeds                      344
+                                             400. Exact records and counters.
    ``+test=case +case=directions``           Every direction and start position, from a   Review 1.1, 2.1    pass
    ``+verilator+rand+reset+2``               random start state.
    ``+test=case +case=boundaries``           Markers on the stripe boundaries, with       Review 1.5, 2.5,   pass
    ``+backpressure``                         back-pressure, from a random start state.    1.3
    ``+verilator+rand+reset+2``
    ``+verilator+seed+3``
-   ``+test=case +case=plateau``              A tie and a saturated plateau, with          Review 1.6         pass
-   ``+backpressure``                         back-pressure, from a random start state.
-   ``+verilator+rand+reset+2``
+   ``+test=case``                            A tie and a saturated plateau, then ten      Review 1.6, 2.2,   pass
+   ``+case=plateau,crowded,store_wrap``      candidates of one frame held in the store,   store hold
+   ``+backpressure``                         then a candidate of the current frame
+   ``+verilator+rand+reset+2``               scanned while candidates of the previous
+                                             frame wait behind it, with back-pressure,
+                                             from a random start state.
    ``+test=case +case=frames``               Frames of under 4,096 records, a marker      Review 1.4, 2.3,   pass
    ``+backpressure +hold_marks``             found only at the flush, a software flush    full candidate
                                              on a drop of y. The first record is held     queue
                                              for 40,000 cycles, so the output FIFO, the
                                              collector's queue and the partitions fill
                                              and edge_ready falls.
-   ``+test=case +case=ring64,seams``         A 64 px ring on a bin-row boundary, then     Review 1.8, 1.5,   pass
-   ``+backpressure``                         the seams case: 192 candidates at every      2.5
-   ``+verilator+rand+reset+2``               stripe seam and in every row slot, each
-                                             decoded into a record, with back-pressure,
-                                             from a random start state.
-   ``+test=case +case=crowded``              Ten candidates of one frame held in the      Review 2.2         pass
-   ``+backpressure``                         store, with back-pressure, from a random
-   ``+verilator+rand+reset+2``               start state.
+   ``+test=case``                            A 64 px ring on a bin-row boundary, then     Review 1.8, 1.5,   pass
+   ``+case=ring64,seams,guard_reuse``        the seams case: 192 candidates at every      2.5
+   ``+backpressure``                         stripe seam and in every row slot, each
+   ``+verilator+rand+reset+2``               decoded into a record, then guard counts
+                                             of one row slot reused at every seam, with
+                                             back-pressure, from a random start state.
    ``+test=registers``                       Reset values, read and write of each         Register map       pass
                                              register, read-only registers, ignored
                                              address bits [1:0], PSLVERR and zero on
@@ -154,6 +162,85 @@ gated clocks, and the partition's synchronized reset can start low, so they
 saw neither a reset edge nor a clock edge. The four-state simulator failed
 the run from random starts 2, 3, 5 and 8 of 8. Since the guard store is reset
 from any start state (commit b97169e), the run passes from all of them.
+
+The runs that hold the seams case were repeated in the four-state simulator
+(``tb/run_bench.sh --four-state poulton_rml seams`` and the same for
+``rml_vote``), on the frozen RTL and with the rate closure. The top's run
+starts the design from a random two-state state and passes with 192 of 192
+seams records and 12 of 12 guard_reuse records, and the four partition runs
+pass as well.
+
+Rate runs
+---------
+
+The rate run checks the sustained edge rate of the specification's
+Throughput section on the streams that load a partition most. It offers the
+edges of each rate case back to back with mark_ready held high, and measures
+every frame of the case on its own. A frame's interval is 100 times the clk
+cycles from its 33rd accepted edge to its last, divided by the number of
+edges in between. The first 32 edges are left out because they wait while
+the previous frame's rows retire. The run prints one line for each frame,
+compares the records, statistics and STATUS as a case run does, and then
+prints ``FIGURE worst_interval_x100`` with the largest interval of all its
+frames. It fails when that figure is above 400.
+
+Every measured frame must show at least one cycle in which an edge waits with
+edge_ready low. Such a stall means that the design, not the bench, set the
+pace, so the stream has backed up through the partition's input FIFO into the
+rasterizer and its bank queues. The bench stays outside the design and cannot
+see the queues themselves. A frame without a stall fails the run, and so does
+a frame of fewer than 49 edges.
+
+The three rate cases are written by ``model/gen_cases.py``. No stream starts
+above bin row 25, so that no vote falls off the top of the image. Each frame
+holds one stream and ends on a drop of y, or on a software flush where the
+next stream does not start higher.
+
+.. table:: Rate cases
+
+   ============== ====== ===================================================================
+   case           frames streams
+   ============== ====== ===================================================================
+   ``rate_lines`` 8      A vertical line at x = 200 (direction 0, 320 edges), whose votes
+                         stay in stripe 0, so stripes 1 to 3 are never reached. A
+                         45 degree line (direction 112, 512 edges) across stripe 1 at the
+                         start offset that loads one bank most. The six worst lines of the
+                         rate model for the changed accumulator, 320 edges each: directions
+                         112, 80, 48, 16, 119 and 14.
+   ``rate_worst`` 23     One line for each of the 23 directions with a worst of 5 updates
+                         in one bank, 320 edges (512 for the flat directions 94 to 98),
+                         each at the start offset with the highest busiest-bank load over
+                         its first 96 edges.
+   ``rate_bars``  4      Four vertical bars 16 px wide in stripe 1, 160 rows of 8 edges.
+                         Then the rate model's worst bars, 64 px long: 8 bars every 8 px
+                         across direction 32, 4 bars every 16 px across direction 96 and
+                         4 bars every 16 px across direction 0.
+   ============== ====== ===================================================================
+
+The top sees the slowest partition in every frame, so a partition that a line
+never reaches is measured with it. None of the rate cases gives a candidate.
+
+.. table:: Rate run results (interval x100)
+
+   ================================================ ============== =============
+   stream                                           frozen RTL     changed RTL
+   ================================================ ============== =============
+   vertical line at x = 200, stripes 1 to 3 unused  799            324
+   45 degree line, direction 112                    888            338
+   rate model's six worst lines                     752 to 916     328 to 344
+   23 directions with 5 updates in one bank         392 to 928     225 to 337
+   four vertical bars in stripe 1                   287            232
+   rate model's worst bars                          288 to 439     209 to 226
+   ``worst_interval_x100``                          928            344
+   ================================================ ============== =============
+
+On the frozen RTL the worst frame is the line of direction 10. A steep line
+retires a row every 4 edges, and there every retirement holds the votes of
+later edges until it has cleared the row. With the rate closure the worst
+frame is the rate model's line of direction 112 at offset (7, 2), for which
+the model gives 347. Every frame stalled at edge_ready on both RTLs. The
+longest stall of a frame was 4 to 35 cycles on the frozen RTL and 2 to 16
+cycles with the rate closure.
 
 Partition runs
 --------------
@@ -251,16 +338,21 @@ Figures
 
 .. table:: Figures
 
-   ====================== ======================================================== =====
-   figure                 how it is measured                                       limit
-   ====================== ======================================================== =====
-   ``edge_interval_x100`` 100 times the mean clk cycles between accepted edges of  400
-                          the workload, from the first accepted edge to the last
-   ``vote_loop_cycles``   the longest time from a read on port A of an             5
-                          accumulator macro to the write on port B of the same
-                          word, in clk cycles at the pins, plus the one cycle in
-                          which the bank registers the address
-   ====================== ======================================================== =====
+   ======================= ======================================================== =====
+   figure                  how it is measured                                       limit
+   ======================= ======================================================== =====
+   ``edge_interval_x100``  100 times the mean clk cycles between accepted edges of  400
+                           the workload, from the first accepted edge to the last
+   ``worst_interval_x100`` the largest interval of any frame of the rate run, as    400
+                           described in `Rate runs`_
+   ``vote_loop_cycles``    the longest time from a read on port A of an             5
+                           accumulator macro to the write on port B of the same
+                           word, in clk cycles at the pins, plus the one cycle in
+                           which the bank registers the address
+   ======================= ======================================================== =====
+
+Only the rate run prints ``worst_interval_x100``, so the bench figure that
+sign-off gathers from it is the largest over all rate streams.
 
 The two-port model pairs each write on port B with the oldest read on port A
 of the same word that has not yet been written back, so every operation of
@@ -282,7 +374,12 @@ entries or has one count changed, a list whose second case does not exist,
 and mutants of the RTL in which the APB side gets no clock in test mode (no
 pready), a candidate flag is never cleared (records past the case's count),
 the clear sweep never ends (edge_ready does not rise), and the retire unit
-or the collector stops (the stall checks). Not checked: the scan ports.
+or the collector stops (the stall checks). The rate run's checks failed on
+the frozen RTL (a worst interval of 928 against the limit of 400) and on a
+case of zero-gradient edges followed by a short line (no stall at edge_ready,
+and a frame too short to measure). The ``store_wrap`` and ``guard_reuse``
+cases failed on copies of the frozen RTL with the two mutants that they were
+written for (see `Mutants`_). Not checked: the scan ports.
 
 Mutants
 -------
@@ -302,18 +399,25 @@ and the run that caught it. At -j 6 the check takes about 450 s at the top and
 
 .. table:: Mutants caught
 
-   =============== ======= ================== =====
-   level           draw    before ``seams``   now
-   =============== ======= ================== =====
-   ``poulton_rml`` all     20 of 30           26
-   ``poulton_rml`` control 18 of 20           17
-   ``rml_vote``    all     25 of 30           29
-   ``rml_vote``    control 17 of 20           20
-   =============== ======= ================== =====
+   =============== ======= ================== ============== =============== ==============
+   level           draw    before ``seams``   RTL freeze     new cases       rate closure
+   =============== ======= ================== ============== =============== ==============
+   ``poulton_rml`` all     20 of 30           26             26              24
+   ``poulton_rml`` control 18 of 20           17             19              16
+   ``rml_vote``    all     25 of 30           29             not run         not run
+   ``rml_vote``    control 17 of 20           20             not run         not run
+   =============== ======= ================== ============== =============== ==============
 
 The first column was taken on commit dd2a37e and the second on 1f68c0f. The
 bridge's reset synchronizer of commit 6598d4f moved the top's control draw,
-which now holds the collector's hold for queued ranges.
+which then held the collector's hold for queued ranges. The third column was
+taken on the frozen RTL (checked out at 63eb9ae) with the ``guard_reuse`` and
+``store_wrap`` cases, in a bench without the rate run, because the rate run
+fails on that RTL and the check needs every run to pass without a mutant.
+The last column was taken with the rate closure and the whole bench. Its
+draw holds new mutants of the changed rasterizer, bank and retire unit and
+of the output FIFO, and the top's draw over all modules misses its bar of 26
+(see `Open mutants of the rate closure`_).
 
 The ``seams`` case, the test-mode accesses of the registers run and the
 stat_dropped check of the partition runs were written for the survivors of
@@ -321,6 +425,28 @@ the first column. They test stated behaviour at the ports: the guard counts
 of every row slot at every seam, peaks that share a group of eight columns,
 candidates from bin rows 512 and up through both receive entries of each
 partition, and rows that must be retired before their slots are used again.
+
+Two cases were written for the control survivors of the second column:
+
+- ``guard_reuse`` puts strong rings on a guard column in bin rows 48 and 112
+  and weaker peaks next to it in rows 80 and 144, all in row slot 16, at
+  every seam and on both sides of it. Each weaker peak is a candidate only
+  when the guard count of the earlier row was cleared at its retirement. It
+  catches guard slot 16 of ``u_vote3`` never cleared.
+- ``store_wrap`` runs three frames. Five markers of the first frame move the
+  collector's queue on by five entries. Eleven markers of the second frame
+  (3,466 records) are all found at its flush and fill the queue, so that two
+  of them wait. The third frame starts with a marker whose candidate is
+  scanned while a candidate of the second frame waits behind it in the
+  queue's first entry, and then holds rosettes at the second frame's centres,
+  which the store may only write once every range of the second frame is
+  done. A design that lets them overwrite the second frame's oldest records
+  adds their support to the waiting candidate, and its record changes. It
+  catches the hold that ignores a queued range, the drawn one that ignores
+  the first entry alone included. The arbitration order between partitions
+  is free, so which entry the waiting candidate takes depends on the RTL;
+  its expected records hold for any order.
+
 These mutants still survive, and no port test within the specification can
 catch them:
 
@@ -341,14 +467,21 @@ catch them:
                                                                 lasts at least 14 clk cycles
    ``poulton_rml`` e_border loaded outside a request in         it reloads the value that the last request left
    (control)       ``u_vote0``'s retire unit                    there, and a flush's row is 0
-   ``poulton_rml`` guard slot 16 of ``u_vote3`` never cleared   only shows when counts left in column 383 outgrow
-   (control)                                                    a peak in column 384, which the case's slot-16
-                                                                rows do not reach
-   ``poulton_rml`` the store hold ignores queued ranges and     the active range is the oldest one in every case,
-   (control)       keeps only the active one                    so its own hold already stops the write; a queued
-                                                                range older than the active one needs a late
-                                                                candidate of the previous frame behind one of
-                                                                the current frame while the store wraps
    ``rml_vote``    entry 3 of bank 3's queue also written at    the queue pops every cycle, so it never holds
                    write pointer 7                              more than one operation
    =============== ============================================ ==================================================
+
+Open mutants of the rate closure
+--------------------------------
+
+These survived the mutant check with the rate closure and still need better
+tests. They are listed as drawn, without a finding yet on whether a port
+test can show them:
+
+- ``u_mark_out`` spare entry 1, data bit 11 stuck at 1
+- ``u_vote0.u_raster.older_two``, the age compare of two pool halves stuck
+  at 1
+- ``u_vote0.u_raster.mark_rows_hi`` bit 10 stuck at 1
+- ``u_vote0.u_retire`` guard slot 29 clear inverted
+- ``u_vote1.u_raster.pool_empty`` stuck at 1
+- ``u_vote1`` bank 2's merge limit (lane increment at most 13) stuck at 1

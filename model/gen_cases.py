@@ -131,6 +131,11 @@ class Case:
         self.entries = None
         self.notes = []
 
+        # The store never overwrites a record in a queued range, so records of
+        # the next frame stay out of a previous frame's range. A case that
+        # tests this hold sets the flag and checks its own timing.
+        self.next_frame_held = False
+
     def new_frame(self, end="drop"):
         """Start a frame; end is how it finishes: drop, flush or flush_drop."""
         self.frames.append([])
@@ -232,7 +237,7 @@ class Case:
             doubtful = list(range(low_first, min(low_last, frame.end)))
             if not candidate.at_flush:
                 doubtful += range(max(low_first, candidate.trigger), frame.end)
-            if candidate.frame + 1 < len(frames):
+            if candidate.frame + 1 < len(frames) and not self.next_frame_held:
                 following = frames[candidate.frame + 1]
                 doubtful += range(following.start, following.end)
             for index in doubtful:
@@ -645,8 +650,289 @@ def case_seams():
     return case
 
 
+def case_store_wrap():
+    case = Case("store_wrap", rml.Config(threshold=40), seed=1001)
+    centre_y = bin_centre(402)
+    columns = (90, 245, 400, 560, 745, 900, 1200, 1560, 1680, 1800, 1920)
+    centres = [(bin_centre(x), centre_y) for x in columns]
+    late = (bin_centre(300), bin_centre(122))
+    early = [(bin_centre(x), bin_centre(150)) for x in (200, 600, 1000, 1400, 1800)]
+    keep_out = [(cx, cy, 72) for cx, cy in centres + [late] + early]
+
+    # Frame 0 moves the collector's queue on by five entries. With the RTL's
+    # arbitration the candidate of frame 2 then takes the last entry and the
+    # frame 1 candidate behind it the first, where a hold that misses one
+    # entry shows. The expected records do not depend on the order.
+    frame = case.new_frame("drop")
+    for number, (cx, cy) in enumerate(early):
+        case.add_marker(frame, cx, cy, (13, 25, 37), number & 1, target=120)
+
+    # frame 1: clutter, then a row of markers that is found only at the flush
+    frame = case.new_frame("drop")
+    case.add_edges(frame, clutter_edges(2200, (0, 2048), (40, 328), keep_out, case.rng))
+    for number, (cx, cy) in enumerate(centres):
+        case.add_marker(frame, cx, cy, (13, 25, 37), number & 1, target=120)
+
+    # Frame 2 starts with a marker that becomes a candidate while frame 1's
+    # candidates still wait. Rosettes at frame 1's centres follow, in the part
+    # of frame 2 that may only be written once frame 1's ranges are done.
+    frame = case.new_frame("flush")
+    case.add_marker(frame, late[0], late[1], (13, 25, 37), 1, target=170)
+    case.add_edges(frame, clutter_edges(600, (0, 2048), (196, 328), keep_out, case.rng))
+    rosettes = []
+    for number, (cx, cy) in enumerate(centres):
+        rosettes += rosette_edges(cx, cy, 13, 20, number & 1, case.rng)
+    case.add_edges(frame, rosettes)
+    case.next_frame_held = True
+    case.build()
+    case.check_markers()
+    case.check_only_markers()
+
+    result = case.result
+    first, second = result.frames[1], result.frames[2]
+    length = first.end - first.start
+    case.expect(3300 <= length < rml.STORE_RECORDS, f"frame 1 holds {length} records")
+    waiting = [c for c in result.candidates if c.frame == 1]
+    case.expect(all(c.at_flush for c in waiting), "a frame 1 candidate is found before the flush")
+    latest = [c for c in result.candidates if c.frame == 2][0]
+    case.expect(latest.trigger - second.start + PIPELINE_RECORDS < rml.STORE_RECORDS - length,
+                "the frame 2 candidate comes after the store is held")
+
+    # every rosette record would overwrite a frame 1 record, and adds to its candidate's support
+    rosette_start = min(index for index in range(second.start, second.end)
+                        if any(math.hypot(result.records[index][0] - cx,
+                                          result.records[index][1] - cy) < 14
+                               for cx, cy in centres))
+    case.expect(rosette_start - first.start >= rml.STORE_RECORDS,
+                "a rosette record lands outside frame 1's ring positions")
+    for candidate in waiting:
+        seen = result.records[first.start:first.end] + result.records[rosette_start:second.end]
+        _, support = rml.collect(seen, candidate.bc, candidate.br, case.config.dist_tol)
+        case.expect(support > candidate.support,
+                    f"the rosettes do not support candidate ({candidate.bc}, {candidate.br})")
+    case.notes.append(f"frame 1 {length} records, frame 2 candidate at record {latest.trigger}, "
+                      f"rosettes from record {rosette_start}")
+    return case
+
+
+def guard_stale(counts, threshold, slot):
+    """Candidates when one row slot's guard counts are never cleared."""
+    found = set()
+    for part in range(rml.PARTITIONS):
+        low, high = rml.partition_columns(part)
+        guards = [column for column in (low, high) if column // rml.STRIPE_COLUMNS != part]
+        seen = dict(counts)
+        for column in guards:
+            total = 0
+            for br in range(slot, rml.BIN_ROWS, 32):
+                total = min(255, total + counts.get((column, br), 0))
+                if total:
+                    seen[(column, br)] = total
+        for br, bc, _ in rml.peak_candidates(seen, threshold):
+            if bc // rml.STRIPE_COLUMNS == part:
+                found.add((bc, br))
+    return found
+
+
+def case_guard_reuse():
+    threshold = 16
+    case = Case("guard_reuse", rml.Config(threshold=threshold, ring_min=8, min_rings=1), seed=1002)
+    case.max_idle = 1
+    frame = case.new_frame()
+    slot = 16
+
+    # Strong rings leave counts in a guard column in rows 48 and 112, weaker
+    # peaks next to that column follow in rows 80 and 144 of the same slot.
+    for seam in (1, 2, 3):
+        west = 128 * seam - 1
+        for stale_column, stale_row, peak_column, peak_row in ((west, 48, west + 1, 80),
+                                                                (west + 1, 112, west, 144)):
+            case.add_edges(frame, rosette_edges(4 * stale_column + 2, 4 * stale_row + 2, 13, 48,
+                                                seam & 1, case.rng))
+            case.add_edges(frame, rosette_edges(4 * peak_column + 2, 4 * peak_row + 2, 13, 24,
+                                                seam & 1, case.rng))
+    case.build()
+
+    found = {(c.bc, c.br) for c in case.result.candidates}
+    for seam in (1, 2, 3):
+        west = 128 * seam - 1
+        for expected in ((west, 48), (west + 1, 80), (west + 1, 112), (west, 144)):
+            case.expect(expected in found, f"no candidate at {expected}")
+    case.expect(len(found) == 12, f"{len(found)} candidates, expected 12")
+
+    # each peak next to a guard column would be lost if the guard slot kept its counts
+    stale = guard_stale(frame_counts(case, 0), threshold, slot)
+    for seam in (1, 2, 3):
+        west = 128 * seam - 1
+        for lost in ((west + 1, 80), (west, 144)):
+            case.expect(lost not in stale, f"a stale guard count does not hide the peak at {lost}")
+    case.notes.append(f"{len(found)} candidates, rows 48 to 144 of slot {slot}")
+    return case
+
+
+# rate streams
+
+# Directions whose worst start position puts 5 updates in one bank (bank map sweep)
+WORST_DIRECTIONS = (8, 9, 10, 11, 14, 50, 53, 54, 55, 56, 73, 74, 75, 78, 94, 95, 96, 97, 98,
+                    114, 117, 118, 119)
+LINE_TOP = 100
+LINE_ROWS = 320
+LINE_COLUMNS = 512
+
+
+def line_pixels(x0, y0, d, length):
+    """Pixels of the straight line through (x0, y0) across vote direction d, y from y0 down."""
+    angle = 2 * math.pi * d / 128
+    along_x = -math.sin(angle)
+    along_y = math.cos(angle)
+    if abs(along_y) >= abs(along_x):
+        pixels = [(x0 + round(step * along_x / along_y), y0 + step) for step in range(length)]
+    else:
+        pixels = [(x0 + step, y0 + round(step * along_y / along_x)) for step in range(length)]
+    top = min(y for _, y in pixels)
+    return sorted(((x, y - top + y0) for x, y in pixels), key=lambda p: (p[1], p[0]))
+
+
+def busiest_load(x, y, d):
+    """Busiest bank's word updates for one edge, with the chosen bank map."""
+    words = set()
+    for bc, br in rml.edge_votes(x, y, d)[0]:
+        words.add((bc % rml.STRIPE_COLUMNS >> 1, br % 32 >> 1))
+    loads = [0] * 4
+    for tx, ty in words:
+        loads[(tx + 2 * ty) % 4] += 1
+    return max(loads)
+
+
+def worst_line(d, centre_x):
+    """The line of direction d near centre_x whose edges load one bank most."""
+    angle = 2 * math.pi * d / 128
+    steep = abs(math.cos(angle)) >= abs(math.sin(angle))
+    length = LINE_ROWS if steep else LINE_COLUMNS
+    best = None
+    for offset_x in range(8):
+        for offset_y in range(8):
+            x0 = centre_x + offset_x - (0 if steep else LINE_COLUMNS // 2)
+            pixels = line_pixels(x0, LINE_TOP + offset_y, d, length)
+            shift = 0
+            if steep:
+                shift = centre_x - pixels[len(pixels) // 2][0]
+                shift -= shift % 8
+            pixels = [(x + shift, y) for x, y in pixels]
+            loads = [busiest_load(x, y, d) for x, y in pixels[:96]]
+            score = (sum(loads), loads.count(5))
+            if best is None or score > best[0]:
+                best = (score, pixels)
+    return best[1]
+
+
+def line_frames(case, lines):
+    """One frame for each line, ended by a drop of y where the next line starts higher."""
+    for number, (d, pixels) in enumerate(lines):
+        following = lines[number + 1][1] if number + 1 < len(lines) else None
+        frame = case.new_frame("drop" if following and following[0][1] < pixels[-1][1] else "flush")
+        case.add_edges(frame, [line_edge(x, y, d, 1, case.rng) for x, y in pixels])
+
+
+def model_line(d, start, count=LINE_ROWS):
+    """The rate model's line of direction d: count edges centred on (768, 400) plus start."""
+    angle = 2 * math.pi * d / 128
+    c = math.cos(angle)
+    s = math.sin(angle)
+    pixels = []
+    for i in range(-(count // 2), count - count // 2):
+        if abs(c) >= abs(s):
+            pixels.append((768 + start[0] + round(-i * s / c), 400 + start[1] + i))
+        else:
+            pixels.append((768 + start[0] + i, 400 + start[1] + round(-i * c / s)))
+    return sorted(pixels, key=lambda p: (p[1], p[0]))
+
+
+def model_bars(d, start, bars, period, polarity, rows=64):
+    """The rate model's bars across direction d, each a pair of opposite edges."""
+    angle = 2 * math.pi * d / 128
+    c = math.cos(angle)
+    s = math.sin(angle)
+    edges = set()
+    x0 = 768 - bars * period // 2 + start[0]
+    y0 = 400 + start[1]
+    for line in range(2 * bars):
+        offset = (line // 2) * period + (line % 2) * (period // 2)
+        direction = d if (line + polarity) % 2 == 0 else (d + 64) % 128
+        for i in range(rows):
+            if abs(c) >= abs(s):
+                x = x0 + round(offset / c) + round(-i * s / c) if abs(c) > 1e-9 else x0 + offset
+                y = y0 + i
+            else:
+                x = x0 + i
+                y = y0 + round(offset / s) + round(-i * c / s)
+            edges.add((x, y, direction))
+    return sorted(edges, key=lambda edge: (edge[1], edge[0]))
+
+
+# worst lines and bars of the rate model for the changed design, with their starts
+MODEL_LINES = ((112, (7, 2)), (80, (0, 0)), (48, (7, 2)), (16, (1, 5)), (119, (4, 0)), (14, (0, 0)))
+MODEL_BARS = ((32, (1, 1), 8, 8, 0), (96, (0, 0), 4, 16, 0), (0, (1, 1), 4, 16, 0))
+
+
+def case_rate_lines():
+    case = Case("rate_lines", rml.Config(), seed=909)
+    vertical = [(200, LINE_TOP + step) for step in range(LINE_ROWS)]
+    lines = [(0, vertical), (112, worst_line(112, 768))]
+    lines += [(d, model_line(d, start)) for d, start in MODEL_LINES]
+    line_frames(case, lines)
+    case.build()
+    case.check_only_markers()
+
+    # the vertical line reaches stripe 0 alone
+    frame = case.result.frames[0]
+    columns = {bc for x, y, d, _, _ in case.result.records[frame.start:frame.end]
+               for bc, _ in rml.edge_votes(x, y, d)[0]}
+    case.expect(max(columns) < rml.STRIPE_COLUMNS - 1, "the vertical line votes outside stripe 0")
+    return case
+
+
+def case_rate_worst():
+    case = Case("rate_worst", rml.Config(), seed=910)
+    lines = [(d, worst_line(d, 768)) for d in WORST_DIRECTIONS]
+    line_frames(case, lines)
+    case.build()
+    case.check_only_markers()
+    for d, pixels in lines:
+        fives = sum(busiest_load(x, y, d) == 5 for x, y in pixels)
+        case.expect(fives > 0, f"the line of direction {d} has no edge with 5 updates in one bank")
+    case.notes.append(f"{len(lines)} lines, " + " ".join(
+        f"{d}:{sum(busiest_load(x, y, d) == 5 for x, y in pixels)}" for d, pixels in lines))
+    return case
+
+
+def case_rate_bars():
+    case = Case("rate_bars", rml.Config(threshold=40), seed=911)
+
+    # four vertical bars 16 px wide in stripe 1
+    frame = case.new_frame("flush")
+    edges = []
+    for y in range(LINE_TOP, LINE_TOP + 160):
+        for left in (560, 640, 720, 800):
+            edges.append(line_edge(left, y, 0, 1, case.rng))
+            edges.append(line_edge(left + 16, y, 64, 1, case.rng))
+    case.add_edges(frame, edges)
+
+    # the rate model's worst bars, each set in a frame of its own
+    for d, start, bars, period, polarity in MODEL_BARS:
+        frame = case.new_frame("flush")
+        case.add_edges(frame, [line_edge(x, y, direction, 1, case.rng)
+                               for x, y, direction in model_bars(d, start, bars, period, polarity)])
+    case.build()
+    case.check_only_markers()
+    columns = {bc for x, y, d, _, _ in case.result.records for bc, _ in rml.edge_votes(x, y, d)[0]}
+    case.expect(min(columns) >= rml.STRIPE_COLUMNS and max(columns) < 2 * rml.STRIPE_COLUMNS - 1,
+                "the bars vote outside stripe 1")
+    return case
+
 CASES = (case_workload, case_directions, case_boundaries, case_plateau, case_frames,
-         case_ring64, case_crowded, case_seams)
+         case_ring64, case_crowded, case_seams, case_store_wrap, case_guard_reuse,
+         case_rate_lines, case_rate_worst, case_rate_bars)
 CASE_NAMES = [builder.__name__[5:] for builder in CASES]
 
 

@@ -9,6 +9,7 @@ module poulton_rml_tb;
   localparam real PRESET_MIN_NS = 3 * PCLK_PERIOD;
   localparam int SWEEP_CYCLES = 256;
   localparam int EDGE_INTERVAL_LIMIT_X100 = 400;
+  localparam int RATE_START_EDGES = 32;
   localparam int VOTE_LOOP_LIMIT = 5;
   localparam real APB_DRIVE_NS = PCLK_PERIOD / 8.0;
   localparam int APB_WAIT_LIMIT = 100;
@@ -93,6 +94,8 @@ module poulton_rml_tb;
   longint first_accept_cycle = 0;
   longint last_accept_cycle = 0;
   longint last_progress_cycle = 0;
+  longint accept_cycles [$];
+  int     accept_entries [$];
 
   // Generate the clocks
   initial begin
@@ -431,6 +434,8 @@ module poulton_rml_tb;
       if (edges_accepted == 0)
         first_accept_cycle = cycle;
       last_accept_cycle = cycle;
+      accept_cycles.push_back(cycle);
+      accept_entries.push_back(index);
       edges_accepted++;
       if (edges_accepted % 2000 == 0)
         $display("%0t: %0d edges accepted", $realtime, edges_accepted);
@@ -439,6 +444,29 @@ module poulton_rml_tb;
     edge_valid = 1'b0;
     edges_done = 1'b1;
   endtask
+
+  // Frame of each edge entry, counted as the top counts frames
+  function automatic void number_frames(ref int frames [$]);
+    int frame;
+    logic [11:0] last_y;
+    frame = 0;
+    last_y = '0;
+    frames.delete();
+    frames.push_back(0);
+    for (int index = 1; index <= edge_count; index++) begin
+      logic [63:0] entry;
+      entry = edge_words[index];
+      if (is_flush(entry)) begin
+        frame++;
+        last_y = '0;
+      end else if (entry[34:23] != 0 || entry[46:35] != 0) begin
+        if (entry[22:11] < last_y)
+          frame++;
+        last_y = entry[22:11];
+      end
+      frames.push_back(frame);
+    end
+  endfunction
 
   task automatic program_config();
     for (int index = 0; index < 5; index++)
@@ -720,6 +748,82 @@ module poulton_rml_tb;
     $display("FIGURE vote_loop_cycles %0d", loop_cycles);
     if (loop_cycles > VOTE_LOOP_LIMIT)
       fail($sformatf("vote loop is %0d cycles, the limit is %0d", loop_cycles, VOTE_LOOP_LIMIT));
+  endtask
+
+  // Each frame of a rate case is offered back to back with mark_ready high.
+  // Its interval is taken after the first RATE_START_EDGES edges, which wait
+  // for the previous frame to retire. A frame with no stall at edge_ready was
+  // paced by the bench, not by the design, so it does not count as measured.
+  task automatic test_rate();
+    string names [$];
+    int worst_x100;
+    int measured;
+    string worst_frame;
+    worst_x100 = 0;
+    measured = 0;
+    worst_frame = "none";
+    split_list(case_name, names);
+    foreach (names[number]) begin
+      int frames [$];
+      int first;
+      accept_cycles.delete();
+      accept_entries.delete();
+      run_case(names[number], 1'b1);
+      number_frames(frames);
+
+      // Split the accepted edges by frame
+      first = 0;
+      for (int position = 1; position <= accept_cycles.size(); position++) begin
+        int frame;
+        int from;
+        int interval_x100;
+        longint stalled;
+        longint longest;
+        frame = frames[accept_entries[first]];
+        if (position < accept_cycles.size() && frames[accept_entries[position]] == frame)
+          continue;
+        from = first + RATE_START_EDGES;
+        if (position - 1 - from < 16) begin
+          fail($sformatf("%s frame %0d: %0d edges, too few to measure a rate", names[number], frame,
+                         position - first));
+          first = position;
+          continue;
+        end
+
+        // Measure the frame after its start
+        stalled = 0;
+        longest = 0;
+        for (int index = from + 1; index < position; index++) begin
+          longint gap;
+          gap = accept_cycles[index] - accept_cycles[index - 1] - 1;
+          stalled += gap;
+          if (gap > longest)
+            longest = gap;
+        end
+        interval_x100 = int'((100.0 * (accept_cycles[position - 1] - accept_cycles[from]))
+                             / (position - 1 - from));
+        $display("rate %s frame %0d: %0d edges, interval_x100 %0d, %0d stall cycles, longest %0d",
+                 names[number], frame, position - first, interval_x100, stalled, longest);
+        if (stalled == 0)
+          fail($sformatf("%s frame %0d: edge_ready never stalled, so the rate was not measured",
+                         names[number], frame));
+        measured++;
+        if (interval_x100 > worst_x100) begin
+          worst_x100 = interval_x100;
+          worst_frame = $sformatf("%s frame %0d", names[number], frame);
+        end
+        first = position;
+      end
+    end
+    if (measured == 0) begin
+      fail("no frame of the rate cases was measured");
+      return;
+    end
+    $display("worst interval in %s, %0d frames measured", worst_frame, measured);
+    $display("FIGURE worst_interval_x100 %0d", worst_x100);
+    if (worst_x100 > EDGE_INTERVAL_LIMIT_X100)
+      fail($sformatf("worst edge interval x100 is %0d in %s, the limit is %0d", worst_x100, worst_frame,
+                     EDGE_INTERVAL_LIMIT_X100));
   endtask
 
   // Register map
@@ -1141,6 +1245,7 @@ module poulton_rml_tb;
 
     case (test_name)
       "workload": test_workload();
+      "rate": test_rate();
       "case": begin
         string names [$];
         split_list(case_name, names);
