@@ -12,7 +12,7 @@ include flow/flow.mk
 
 help:
 	@echo "make ci           checks that run on every landing"
-	@echo "make bench        both testbenches in the simulator"
+	@echo "make bench        every testbench in the simulator"
 	@echo "make sweep        bank-map sweep of the reference model"
 	@echo "make rate         partition rate model of the frozen and the new design"
 	@echo "make cases        regenerate tests/cases from the reference model"
@@ -35,13 +35,20 @@ model-test:
 	$(PYTHON) model/test_model.py
 
 # Testbenches
-bench: bench-vote bench-top
+bench: bench-vote bench-top bench-bank bench-order
 
 bench-vote:
 	tb/run_bench.sh rml_vote
 
 bench-top:
 	tb/run_bench.sh poulton_rml
+
+.PHONY: bench-bank bench-order
+bench-bank:
+	tb/run_bench.sh rml_bank
+
+bench-order:
+	tb/run_bench.sh rml_vote_order
 
 # Landing checks
 ci:
