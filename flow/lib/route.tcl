@@ -55,8 +55,12 @@ if {[catch {tee -variable routing_log [list global_route -congestion_report_file
     flow_save 5_1_grt
     exit 1
 }
-set short 0
-regexp {and (\d+) have more wires than free tracks} $routing_log -> short
+set short [tool_global_route_short $routing_log]
+if {$short < 0} {
+    puts "route: the global route's overflow summary could not be read"
+    flow_save 5_1_grt
+    exit 1
+}
 if {$short > 0} {
     puts "route: $short gcell edges have more wires than free tracks, see $congestion"
     flow_save 5_1_grt
