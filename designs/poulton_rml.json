@@ -66,13 +66,13 @@
     "plusargs": [
       "+test=workload",
       "+test=rate +case=rate_lines,rate_bars,rate_worst",
-      "+test=case +case=directions +verilator+rand+reset+2",
-      "+test=case +case=boundaries +backpressure +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=case +case=plateau,crowded,store_wrap +backpressure +verilator+rand+reset+2",
+      "+test=case +case=directions,backlog,late_votes +verilator+rand+reset+2",
+      "+test=case +case=boundaries,guard_slots +backpressure +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=case +case=crowded,store_wrap +backpressure +verilator+rand+reset+2",
       "+test=case +case=frames +backpressure +hold_marks",
       "+test=case +case=ring64,seams,guard_reuse +backpressure +verilator+rand+reset+2",
       "+test=registers",
-      "+test=reset_core +case=frames",
+      "+test=reset_core +case=boundaries",
       "+test=reset_apb +case=plateau",
       "+test=reset_min +case=ring64 +verilator+rand+reset+2",
       "+test=reset_phases"

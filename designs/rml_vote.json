@@ -39,14 +39,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +case=workload +part=0",
-      "+test=case +case=directions +part=3 +gaps",
+      "+test=case +case=directions,map_marks +part=3 +gaps",
       "+test=case +case=boundaries,seams +part=0 +credit_delay=30",
       "+test=case +case=boundaries,seams +part=1",
       "+test=case +case=boundaries,seams +part=2 +credit_hold",
       "+test=case +case=boundaries,seams +part=3 +gaps",
       "+test=case +case=plateau +part=0 +credit_delay=60 +gaps",
       "+test=case +case=frames +part=2 +credit_delay=20",
-      "+test=case +case=ring64 +part=1",
+      "+test=case +case=ring64,backlog,late_votes,map_marks,line_counts +part=1 +credit_delay=100",
       "+test=case +case=crowded +part=0 +credit_delay=100",
       "+test=case +case=crowded +part=3 +credit_hold +gaps",
       "+test=reset_core +case=frames +part=1"

@@ -158,15 +158,16 @@ frames column counts the flushes, the final one included.
                                                   would make one of these rings a candidate.
                                                   Every partition sends candidates from bin rows
                                                   512 and up two in a row.
-   rate_lines   2,752   1      0          0       Eight straight lines offered back to back,
+   rate_lines   2,752   8      0          0       Eight straight lines offered back to back,
                                                   frames changed by a drop of y: the vertical
                                                   line at x = 200 (direction 0, which leaves
                                                   stripes 1 to 3 without a vote), a 45 degree
                                                   line (direction 112) and the rate model's six
                                                   worst lines.
-   rate_worst   8,320   2      0          0       One line for each of the 23 directions that
-                                                  need 5 updates in one bank, at the start
-                                                  offset that loads one bank most.
+   rate_worst   2,944   23     0          0       One line of 128 edges for each of the 23
+                                                  directions that need 5 updates in one bank,
+                                                  at the start offset that loads one bank
+                                                  most.
    rate_bars    3,328   4      0          0       Four vertical bars inside stripe 1, then the
                                                   rate model's three worst sets of bars; the
                                                   threshold of 40 keeps every bar from being a
@@ -180,6 +181,42 @@ frames column counts the flushes, the final one included.
                                                   rows 48 and 112, and weaker peaks lie next to
                                                   it in rows 80 and 144, all in slot 16, at
                                                   every seam and on both sides.
+   guard_slots  3,456   32     96         96      Pairs of single rings on the seams, 24 edges
+                                                  on the stronger side and 12 on the weaker,
+                                                  with PEAK_THRESHOLD 10, one row in each row
+                                                  slot. Each seam has the other side stronger
+                                                  than in seams, so that with seams every guard
+                                                  count of every slot decides a candidate on
+                                                  both sides of its seam.
+   backlog      1,074   1      3          3       Three markers in the west half of stripe 1,
+                                                  offered back to back with two lines in
+                                                  directions 8 and 119 in its east half, which
+                                                  back up the bank queues while the rings
+                                                  vote. The lines' rays point away from the
+                                                  centres.
+   late_votes   400     1      4          4       A 45 degree line (direction 112) through
+                                                  stripe 1, back to back, and rosettes of 20
+                                                  edges on the top vote of the last edge of
+                                                  bin rows 50, 62, 74 and 86. That vote lands
+                                                  in the row that retires when the next edge
+                                                  arrives, so each candidate's count holds a
+                                                  vote that waits behind the backlog.
+   map_marks    1,280   1      128        0       In every row slot and every stripe, two
+                                                  bundles of five equal edges (directions 12
+                                                  and 116) cross in a bin whose group is
+                                                  reached only by half-edges that start in the
+                                                  group to its west. No other half-edge starts
+                                                  in that group while the row is live. Only
+                                                  the partition bench runs it, since its 128
+                                                  candidates decode into no record.
+   line_counts  3,712   29     612        0       The lines of rate_worst and six of the rate
+                                                  model's worst lines, 128 edges each, with
+                                                  PEAK_THRESHOLD 3, so that the ridges of
+                                                  every line give candidates and one vote more
+                                                  or less in a backed-up bank changes one. Its
+                                                  records depend on timing at the top, so the
+                                                  generator skips the timing check and only the
+                                                  partition bench runs it.
    ============ ======= ====== ========== ======= ===============================================
 
 Timing

@@ -65,23 +65,31 @@ collects the marker records and waits for the design to drain. It then
 compares the records as a multiset with ``markers.hex``, reads the six
 statistics over APB and compares them with ``stats.hex``, and checks STATUS
 (frame parity from the case's flushes and drops of y, clear sweep done,
-collector idle). ``+backpressure`` drops mark_ready at random, with stalls of
-50 to 400 cycles now and then.
+collector idle). ``+backpressure`` drops mark_ready at random, and after one
+record in eight is taken it holds the next one for 300 to 1,000 cycles. The
+records behind a held one then wait in every place of the output FIFO, so
+each data bit of the FIFO is seen with both values. A drained case is one
+whose collector is idle, whose counters have reached the case's figures and
+whose output has been quiet for 1,000 cycles.
 
 A few checks end a broken run long before the watchdog. An access that gets
 no pready within 100 cycles of its bus clock fails. edge_ready must rise
 within 1,024 cycles of a wait for it after a reset. A run stops when no edge
 has been accepted and no record taken for 60,000 cycles while an edge waits,
 or when the collector stays busy that long without a record or a rejection.
-The limit lies well above the 40,000 cycles of ``+hold_marks``. A run also
+The limit lies well above the 40,000 cycles that ``+hold_marks`` holds a
+record at most. A run also
 stops as soon as it has received more than four records beyond the case's
 count.
 
 The results below were taken in Verilator on the RTL with the rate closure
-(commit e624f43). The twelve runs take about 48 s of CPU time
-there, 11 s of it in the store_wrap run and 5 s in the rate run. On the
-frozen RTL (commit 6598d4f, as checked out at 63eb9ae) the same runs take
-about 40 s, and all of them pass except the rate run (see `Rate runs`_).
+(commit e624f43, checked out at 560a511 with the bench and cases of this
+page). The twelve runs simulate 3.19 ms and take about 33 s of CPU time
+there, 9 s of it in the crowded and store_wrap run and 3.3 s in the rate run.
+Before the rate_worst lines were cut to 128 edges, the first held record was
+released on a stall, the reset_core run moved to the boundaries case and the
+plateau case left the store run (it stays in the reset_apb run), they
+simulated 4.0 ms in about 48 s.
 
 .. table:: poulton_rml_tb runs
 
@@ -96,24 +104,30 @@ about 40 s, and all of them pass except the rate run (see `Rate runs`_).
    ``+case=rate_lines,rate_bars,rate_worst`` frame measured on its own. Prints the                           worst_interval_x100
                                              largest interval and fails when it exceeds                      344
                                              400. Exact records and counters.
-   ``+test=case +case=directions``           Every direction and start position, from a   Review 1.1, 2.1    pass
-   ``+verilator+rand+reset+2``               random start state.
-   ``+test=case +case=boundaries``           Markers on the stripe boundaries, with       Review 1.5, 2.5,   pass
-   ``+backpressure``                         back-pressure, from a random start state.    1.3
-   ``+verilator+rand+reset+2``
-   ``+verilator+seed+3``
-   ``+test=case``                            A tie and a saturated plateau, then ten      Review 1.6, 2.2,   pass
-   ``+case=plateau,crowded,store_wrap``      candidates of one frame held in the store,   store hold
-   ``+backpressure``                         then a candidate of the current frame
-   ``+verilator+rand+reset+2``               scanned while candidates of the previous
-                                             frame wait behind it, with back-pressure,
-                                             from a random start state.
+   ``+test=case``                            Every direction and start position, then     Review 1.1, 2.1,   pass
+   ``+case=directions,backlog,late_votes``   markers voting beside two lines that back    rate closure
+   ``+verilator+rand+reset+2``               up the banks of stripe 1, then a 45 degree
+                                             line whose top votes land on rosettes in
+                                             rows that retire behind the backlog, from a
+                                             random start state.
+   ``+test=case``                            Markers on the stripe boundaries, then       Review 1.5, 2.5,   pass
+   ``+case=boundaries,guard_slots``          pairs of rings at every seam and in every    1.3
+   ``+backpressure``                         row slot with the stronger side opposite to
+   ``+verilator+rand+reset+2``               seams, with back-pressure, from a random
+   ``+verilator+seed+3``                     start state.
+   ``+test=case``                            Ten candidates of one frame held in the      Review 2.2,        pass
+   ``+case=crowded,store_wrap``              store, then a candidate of the current       store hold
+   ``+backpressure``                         frame scanned while candidates of the
+   ``+verilator+rand+reset+2``               previous frame wait behind it, with
+                                             back-pressure, from a random start state.
    ``+test=case +case=frames``               Frames of under 4,096 records, a marker      Review 1.4, 2.3,   pass
    ``+backpressure +hold_marks``             found only at the flush, a software flush    full candidate
                                              on a drop of y. The first record is held     queue
-                                             for 40,000 cycles, so the output FIFO, the
-                                             collector's queue and the partitions fill
-                                             and edge_ready falls.
+                                             until an edge has waited 1,000 cycles at
+                                             edge_ready (at most 40,000 cycles), so the
+                                             output FIFO, the collector's queue and the
+                                             partitions fill. The run fails when no
+                                             edge waited.
    ``+test=case``                            A 64 px ring on a bin-row boundary, then     Review 1.8, 1.5,   pass
    ``+case=ring64,seams,guard_reuse``        the seams case: 192 candidates at every      2.5
    ``+backpressure``                         stripe seam and in every row slot, each
@@ -127,13 +141,13 @@ about 40 s, and all of them pass except the rate run (see `Rate runs`_).
                                              STAT_EDGES and STAT_ZERO. Then test_mode
                                              is raised with pclk stopped, and accesses
                                              clocked by clk must complete.
-   ``+test=reset_core +case=frames``         rst_n alone in mid-traffic during a write    Resets, review 1.3 pass
+   ``+test=reset_core +case=boundaries``     rst_n alone in mid-traffic during a write    Resets, review 1.3 pass
                                              (PSLVERR, no effect), a read and a flush
                                              during rst_n (PSLVERR), then the case
                                              again with the first edge and access in
                                              the first cycle after release: exact
                                              records and counters.
-   ``+test=reset_apb +case=plateau``         presetn alone in mid-traffic, three times    Resets             pass
+   ``+test=reset_apb +case=plateau``         presetn alone in mid-traffic, three times    Resets, review 1.6 pass
                                              during an access and once for 20 pclk
                                              cycles: edges still flow, configuration is
                                              kept, the first access after each pulse
@@ -208,9 +222,8 @@ next stream does not start higher.
                          rate model for the changed accumulator, 320 edges each: directions
                          112, 80, 48, 16, 119 and 14.
    ``rate_worst`` 23     One line for each of the 23 directions with a worst of 5 updates
-                         in one bank, 320 edges (512 for the flat directions 94 to 98),
-                         each at the start offset with the highest busiest-bank load over
-                         its first 96 edges.
+                         in one bank, 128 edges each, at the start offset with the highest
+                         busiest-bank load over its first 96 edges.
    ``rate_bars``  4      Four vertical bars 16 px wide in stripe 1, 160 rows of 8 edges.
                          Then the rate model's worst bars, 64 px long: 8 bars every 8 px
                          across direction 32, 4 bars every 16 px across direction 96 and
@@ -228,18 +241,23 @@ never reaches is measured with it. None of the rate cases gives a candidate.
    vertical line at x = 200, stripes 1 to 3 unused  799            324
    45 degree line, direction 112                    888            338
    rate model's six worst lines                     752 to 916     328 to 344
-   23 directions with 5 updates in one bank         392 to 928     225 to 337
+   23 directions with 5 updates in one bank         392 to 928     211 to 334
    four vertical bars in stripe 1                   287            232
    rate model's worst bars                          288 to 439     209 to 226
    ``worst_interval_x100``                          928            344
    ================================================ ============== =============
 
-On the frozen RTL the worst frame is the line of direction 10. A steep line
+The frozen RTL's figures for the 23 directions were taken with lines of 320
+edges (512 for the flat directions 94 to 98). With lines of 128 edges,
+measured after the same 32 start-up edges, every frame of rate_worst still
+stalls at edge_ready (105 to 222 stall cycles a frame) and the worst
+interval of the run stays in rate_lines. On the frozen RTL the worst frame is
+the line of direction 10. A steep line
 retires a row every 4 edges, and there every retirement holds the votes of
 later edges until it has cleared the row. With the rate closure the worst
 frame is the rate model's line of direction 112 at offset (7, 2), for which
 the model gives 347. Every frame stalled at edge_ready on both RTLs. The
-longest stall of a frame was 4 to 35 cycles on the frozen RTL and 2 to 16
+longest stall of a frame was 4 to 35 cycles on the frozen RTL and 2 to 10
 cycles with the rate closure.
 
 Partition runs
@@ -255,7 +273,7 @@ equals the candidates of the file, and that stat_dropped equals the
 partition's entry in ``dropped.hex``. ``+gaps`` leaves random cycles out of the
 broadcast. ``+credit_hold`` keeps one candidate credit until the last message
 has come, so the partition must work with a single credit. All twelve runs
-take 3 to 4 s of CPU time in Verilator.
+take about 4 s of CPU time together in Verilator.
 
 .. table:: rml_vote_tb runs
 
@@ -265,7 +283,9 @@ take 3 to 4 s of CPU time in Verilator.
    ``+test=workload +case=workload +part=0``      Workload on the stripe that      Loop limit         pass, loop
                                                   holds a marker alone, with the                      4 cycles
                                                   loop figure
-   ``+test=case +case=directions +part=3 +gaps``  Every direction, broadcast gaps  Review 1.1         pass
+   ``+test=case +case=directions,map_marks``      Every direction, broadcast gaps, Review 1.1, slot   pass
+   ``+part=3 +gaps``                              then peaks marked only through   maps
+                                                  the second group of a half-edge
    ``+test=case +case=boundaries,seams``          Guard column 128 in every row    Review 1.5, 2.5    pass
    ``+part=0 +credit_delay=30``                   slot, column 0, delayed credits
    ``+test=case +case=boundaries,seams +part=1``  Guard columns -1 and 128 in      Review 1.5, 2.5    pass
@@ -278,7 +298,12 @@ take 3 to 4 s of CPU time in Verilator.
    ``+credit_delay=60 +gaps``
    ``+test=case +case=frames +part=2``            End-of-frame messages and        Review 1.4, 2.3    pass
    ``+credit_delay=20``                           parity
-   ``+test=case +case=ring64 +part=1``            Window drop rule                 Review 1.8         pass
+   ``+test=case +case=ring64,backlog,``           Window drop rule, then the       Review 1.8, rate   pass
+   ``late_votes,map_marks,line_counts``           backed-up banks of the backlog,  closure
+   ``+part=1 +credit_delay=100``                  late_votes and line_counts
+                                                  cases and the slot-map peaks,
+                                                  with the candidate link held
+                                                  full
    ``+test=case +case=crowded +part=0``           Candidate link held full         Candidate link     pass
    ``+credit_delay=100``
    ``+test=case +case=crowded +part=3``           One credit, broadcast gaps       Candidate link     pass
@@ -379,7 +404,18 @@ the frozen RTL (a worst interval of 928 against the limit of 400) and on a
 case of zero-gradient edges followed by a short line (no stall at edge_ready,
 and a frame too short to measure). The ``store_wrap`` and ``guard_reuse``
 cases failed on copies of the frozen RTL with the two mutants that they were
-written for (see `Mutants`_). Not checked: the scan ports.
+written for (see `Mutants`_). The checks written for the rate closure's
+mutants failed on the mutants of sign-off's draw, run from its mutated RTL in
+a bench built from this page's files: ``guard_slots`` with guard slot 29 of
+``u_vote0`` cleared whenever it is not retired (97 candidates where 96 are
+expected), the longer stalls of ``+backpressure`` with bit 11 of the output
+FIFO's spare entry 1 stuck at 1 (wrong records in the seams and guard_slots
+runs), ``map_marks`` with bit 23 of the mark rows of the second group
+inverted (7 errors), and ``line_counts`` with the age compare of the pool
+inverted (278 errors) and with the report stage free while the candidate
+link is full (609 errors with ``+credit_delay=100``). The check that an edge
+waited while the first record was held failed on the ring64 case, which is
+too short to fill the design. Not checked: the scan ports.
 
 Mutants
 -------
@@ -394,19 +430,21 @@ and 14 of them. Run it for one level at a time, for example:
    signoff run signoff/rml_vote.toml --only lock,design,bench,mutants --out build/mutants/vote -j 6
 
 ``mutants/mutants.csv`` in the output folder lists every mutant, its verdict
-and the run that caught it. At -j 6 the check takes about 450 s at the top and
-75 s in the partition.
+and the run that caught it. With ``--only bench,coverage,mutants`` at -j 4 the
+mutant check took 1,261 s at the top and 278 s in the partition on the rate
+closure.
 
 .. table:: Mutants caught
 
-   =============== ======= ================== ============== =============== ==============
-   level           draw    before ``seams``   RTL freeze     new cases       rate closure
-   =============== ======= ================== ============== =============== ==============
-   ``poulton_rml`` all     20 of 30           26             26              24
-   ``poulton_rml`` control 18 of 20           17             19              16
-   ``rml_vote``    all     25 of 30           29             not run         not run
-   ``rml_vote``    control 17 of 20           20             not run         not run
-   =============== ======= ================== ============== =============== ==============
+   =============== ======= ================== ============== =============== ============== ==============
+   level           draw    before ``seams``   RTL freeze     new cases       rate closure   rate closure
+                                                                                            cases
+   =============== ======= ================== ============== =============== ============== ==============
+   ``poulton_rml`` all     20 of 30           26             26              24             25
+   ``poulton_rml`` control 18 of 20           17             19              16             17
+   ``rml_vote``    all     25 of 30           29             not run         not run        27
+   ``rml_vote``    control 17 of 20           20             not run         not run        16
+   =============== ======= ================== ============== =============== ============== ==============
 
 The first column was taken on commit dd2a37e and the second on 1f68c0f. The
 bridge's reset synchronizer of commit 6598d4f moved the top's control draw,
@@ -414,10 +452,17 @@ which then held the collector's hold for queued ranges. The third column was
 taken on the frozen RTL (checked out at 63eb9ae) with the ``guard_reuse`` and
 ``store_wrap`` cases, in a bench without the rate run, because the rate run
 fails on that RTL and the check needs every run to pass without a mutant.
-The last column was taken with the rate closure and the whole bench. Its
+The fourth column was taken with the rate closure and the whole bench. Its
 draw holds new mutants of the changed rasterizer, bank and retire unit and
-of the output FIFO, and the top's draw over all modules misses its bar of 26
-(see `Open mutants of the rate closure`_).
+of the output FIFO. The last column was taken on the same RTL with the cases
+and bench changes of `Mutants of the rate closure`_. The top's draw over all
+modules still misses its bar of 26 by one. Of its five survivors, three are
+reset details that no port shows and two change only the rate, which stays
+within its limit (see the table below). The mutant check took 1,076 s at the
+top and 229 s in the partition there, and the top bench's runs 35 s of
+sign-off's CPU time. The partition's draws were first run on the rate
+closure with map_marks, backlog and late_votes already in its bench (26 and
+15 caught), and line_counts added the age-compare and report-stage mutants.
 
 The ``seams`` case, the test-mode accesses of the registers run and the
 stat_dropped check of the partition runs were written for the survivors of
@@ -447,8 +492,35 @@ Two cases were written for the control survivors of the second column:
   is free, so which entry the waiting candidate takes depends on the RTL;
   its expected records hold for any order.
 
-These mutants still survive, and no port test within the specification can
-catch them:
+Mutants of the rate closure
+---------------------------
+
+These cases and bench changes were written for the survivors of the fourth
+column. The first four were seen to fail on the mutants that they target
+(see `Checks of the benches`_).
+
+- ``+backpressure`` now holds the record after one in eight that are taken
+  for 300 to 1,000 cycles, so that records wait in every place of the output
+  FIFO. It catches bit 11 of the FIFO's spare entry 1 stuck at 1.
+- ``guard_slots`` puts the pairs of single rings of seams in every row slot
+  with the other side of each seam stronger. Together with seams, each guard
+  count of every slot then decides a candidate on both sides of its seam. It
+  catches the clear of guard slot 29 of ``u_vote0`` inverted.
+- ``map_marks`` crosses two bundles of equal edges in a bin whose group only
+  the second group of half-edges that start one group to the west reaches,
+  in every row slot and stripe. It catches bit 23 of the second group's mark
+  rows inverted in the partition.
+- ``line_counts`` runs the worst lines with PEAK_THRESHOLD 3, so that the
+  ridges of every line give candidates whose counts depend on every vote of a
+  backed-up bank. With the candidate link held full by delayed credits, it
+  catches the pool's age compare ``!older_two`` inverted (two slots offered
+  as one) and the report stage taking a step while the link is full.
+- ``backlog`` and ``late_votes`` back up the bank queues of stripe 1 while
+  markers vote, and put the top vote of the last edge of a bin row into the
+  row that retires next. They were written for the pool-place and
+  retire-order mutants and catch none of them (see the table below).
+
+These mutants of the last column's draws still survive:
 
 .. table:: Surviving mutants
 
@@ -462,26 +534,174 @@ catch them:
                    reset                                        and STAT_ZERO is held in reset meanwhile
    ``poulton_rml`` first stage of ``u_vote1``'s reset           that partition leaves reset one cycle early, and
                    synchronizer never reset                     the broadcast waits for all four clear sweeps
-   ``poulton_rml`` the collector's receive counts never reset   the arbiter grants the stale entries into a queue
-                                                                held in reset, at most 12 in 12 cycles, and rst_n
-                                                                lasts at least 14 clk cycles
+   ``poulton_rml`` ``u_vote0``'s count of eligible slots in     a half-edge that is not the oldest never gives
+                   older halves stuck at two                    the second offer, which changes only the rate:
+                                                                the rate run's worst interval stays at 344
+   ``poulton_rml`` bit 10 of ``u_vote0``'s second-group mark    extra marks only, so a retirement also reads and
+                   rows stuck at 1                              clears words whose lanes of its row are zero, and
+                                                                tests rows that hold none, at no cost the
+                                                                specification states
+   ``poulton_rml`` a pool place of ``u_vote1`` never empty      the place is never filled, so the pool holds two
+   (control)                                                    half-edges, which changes only the rate: the
+                                                                rate run's worst is 366 and the rate model's
+                                                                pool of two gives 382 at worst, both within 400
    ``poulton_rml`` e_border loaded outside a request in         it reloads the value that the last request left
    (control)       ``u_vote0``'s retire unit                    there, and a flush's row is 0
-   ``rml_vote``    entry 3 of bank 3's queue also written at    the queue pops every cycle, so it never holds
-                   write pointer 7                              more than one operation
+   both levels     a bank's merge limit (no merge into an entry the limit cannot act: the queue holds 8 and pops
+   (control)       with a lane above 13) stuck at 1             every cycle, so an entry waits at most 7 cycles,
+                                                                and the pool holds 3 half-edges and takes in one
+                                                                a cycle, each adding at most 1 to a lane of a
+                                                                word, so at most 10 half-edges add to one entry
+   ``rml_vote``    the report stage's lowest-flag test          a single flag at one place is taken as several,
+                   ``below[g-1] || bits[g-1]`` stuck at 1       so the next test step waits one cycle while the
+                                                                candidate is pushed
+   ``rml_vote``    ``two`` of the pool's slot pick stuck at 1   no second offer is made, one update a bank a
+                                                                cycle; the rate model gives 519 at worst, which
+                                                                the top's rate run fails, but the partition
+                                                                bench measures no rate
+   ``rml_vote``    the zero-row take with pending_valid stuck   it only fires after a row whose test was
+   (control)       at 1                                         skipped, when both line buffers are already
+                                                                flagged as zero
+   ``rml_vote``    old_pending stuck at 0 by its bank compare,  not shown yet: backlog, late_votes and
+   (control for    its OR chain or its pool_old and pool_valid  line_counts pass with them, so in those streams
+   two)            term                                         no vote of an older edge to a retiring word is
+                                                                still in the pool when its retire operation
+                                                                leaves, and a stream that holds one there is
+                                                                still needed
    =============== ============================================ ==================================================
 
-Open mutants of the rate closure
---------------------------------
+Directed tests from the protocol models
+---------------------------------------
 
-These survived the mutant check with the rate closure and still need better
-tests. They are listed as drawn, without a finding yet on whether a port
-test can show them:
+Each counterexample of the bank pipeline and bank window models (see
+:doc:`protocol_models`, section "Counterexamples and tests") is replayed by
+one directed run. Two small benches hold them. ``rml_bank_tb`` drives one
+``rml_bank`` at its offer ports. ``rml_vote_order_tb`` drives one partition
+through its broadcast and candidate links with hand-made edge records. You
+run them like the other benches:
 
-- ``u_mark_out`` spare entry 1, data bit 11 stuck at 1
-- ``u_vote0.u_raster.older_two``, the age compare of two pool halves stuck
-  at 1
-- ``u_vote0.u_raster.mark_rows_hi`` bit 10 stuck at 1
-- ``u_vote0.u_retire`` guard slot 29 clear inverted
-- ``u_vote1.u_raster.pool_empty`` stuck at 1
-- ``u_vote1`` bank 2's merge limit (lane increment at most 13) stuck at 1
+.. code-block:: sh
+
+   tb/run_bench.sh rml_bank
+   tb/run_bench.sh rml_vote_order
+
+Both are part of ``make bench``. Each run resets the design, waits for the
+clear sweep and prints ``BENCH PASS`` or ``BENCH FAIL``. All eight runs take
+well under a second of CPU time in Verilator.
+
+The bank bench keeps a reference of every word in the order in which the
+bank accepts operations. It checks every word returned on rd_valid, rd_addr
+and rd_word, every write on port B of the memory model (the count must be one
+that the accepted votes reach, in order), and all 256 words of the model's
+array after the scenario. It then reads every word that the scenario touched
+back through retire operations of both rows. W, X, Y and Z are words 21h,
+05h, 46h and 87h, and the scenario's rows r and s are lanes 0 and 1 and lanes
+2 and 3.
+
+.. table:: rml_bank_tb runs
+
+   ================================ ================================================ ======
+   run                              what it checks                                   result
+   ================================ ================================================ ======
+   ``+test=bank_forward_gap``       two votes to W with 0 to 3 idle cycles between   pass
+                                    them, each write of W with its own count
+   ``+test=bank_forward_newest``    the retire after three operations returns 2 in   pass
+                                    row r, W ends with 1 in row s and 0 in row r
+   ``+test=bank_merge_head``        the vote offered as the first entry leaves is    pass
+                                    kept, W ends with 2 in row r and 1 in row s; the
+                                    queue holds exactly one entry in cycle 1
+   ``+test=bank_merge_barrier``     the vote behind Z and ahead of the retire stays  pass
+                                    out of the retired word; the queue holds three
+                                    entries in cycle 3
+   ================================ ================================================ ======
+
+The partition bench sends edges in the directions 48, 64, 80 and 96 from bin
+columns 0 to 15 near the top of the image, so that each edge puts one or two
+votes into a known word and the rest fall outside the image. Its reference
+adds the votes by the step rule of :doc:`specification`, and at the closing
+flush it expects the candidates of the peak rule (threshold 1), then the
+end-of-frame, stat_candidates and stat_dropped. It also records every
+operation that bank 2 accepts and every word that it returns, through
+hierarchical references to the bank's ports, and reads words of its memory
+model. W is word 16 of bank 2 (bin columns 0 and 1, rows 2 and 3), X is word
+17 (columns 8 and 9) and Y is word 47 (columns 124 and 125, rows 4 and 5).
+
+The bank queue pops in every cycle in which it holds an entry, so its room
+never falls to zero by itself. The bench therefore forces the room of bank 2
+(``u_bank.offer_room``) to zero while a scenario needs a full queue, to one
+offer where the bank takes one offer again, and then releases it. It checks
+in every cycle that the bank and the retire unit both see the
+forced room.
+
+.. table:: rml_vote_order_tb runs
+
+   ================================ ================================================ ======
+   run                              what it checks                                   result
+   ================================ ================================================ ======
+   ``+test=retire_late_half``       with the pool full and a half waiting in the     pass
+                                    slot stage, the retirement of rows 0 to 3 reads
+                                    W in row s and returns its count of 1
+   ``+test=retire_after_old_vote``  the OLD vote enters the queue before the retire  pass
+                                    of row r, which returns 1
+   ``+test=retire_before_new_vote`` old vote, retire of row s, new vote, in that     pass
+                                    order; the retire returns 1 and W ends with 1
+                                    in row s
+   ``+test=retire_old_pool``        OLD votes enter bank 2 while retire_busy is      pass
+                                    high, the retire operations follow, and every
+                                    broadcast credit comes back
+   ================================ ================================================ ======
+
+Three details of the RTL changed the scenarios as written in the models:
+
+- Every edge that reaches the partition makes two half-edges, and an empty
+  half takes a place in the pool for a cycle. In ``retire_late_half`` the
+  half that waits in the slot stage is the empty second half of the third
+  edge, and the half with the vote to row s of W waits behind it in the step
+  stage. ``retire_old_pool`` fills the third place with an edge whose votes
+  lie in its second half only (Y), so that the slot stage is empty when the
+  window is requested.
+- With the retiring edge in row 34 (rows 0 to 17 retire), win_req stayed
+  high until the retire operation of row 3 had been issued, so the new vote
+  could not reach the pool before it. In ``retire_before_new_vote`` the edge
+  that retires row s therefore lies in row 20, so that row s is the last row
+  of its window, and it votes in rows 34 and 35 of W by a diagonal step.
+- ``retire_after_old_vote`` votes to both rows of W with one edge that marks
+  no row before row r. With an earlier marked row, the vote enters the queue
+  in the gap between the rows' retire operations, and the test no longer
+  tells the two orders apart.
+
+Each check was seen to fail on a broken copy of one RTL file, built in place
+of the original (the copies are not kept):
+
+.. table:: Broken copies
+
+   ====================================== ============================================= =========================
+   copy                                   change                                        runs that fail
+   ====================================== ============================================= =========================
+   ``rml_bank``, forward2                 no forwarding from the operation three        bank_forward_gap
+                                          cycles ahead
+   ``rml_bank``, oldest                   the oldest match forwarded                    bank_forward_newest,
+                                                                                        bank_merge_barrier
+   ``rml_bank``, popped                   the entry leaving the queue stays a merge     bank_forward_gap,
+                                          target                                        bank_forward_newest,
+                                                                                        bank_merge_head
+   ``rml_bank``, nobarrier                a retire entry leaves earlier votes open to   bank_merge_barrier
+                                          merges
+   ``rml_raster``, latemark               the window request does not wait for the      retire_late_half
+                                          offset and slot stages to empty               (with assertions
+                                                                                        off), all four
+                                                                                        (the rasterizer's
+                                                                                        own assertion)
+   ``rml_retire``, early                  retire operations do not wait for             retire_after_old_vote,
+                                          old_pending                                   retire_before_new_vote
+   ``rml_raster``, nobypass               OLD halves also wait for retire_busy          retire_after_old_vote,
+                                                                                        retire_before_new_vote,
+                                                                                        retire_old_pool
+   ``rml_raster``, newvote                halves that are not OLD do not wait for       none
+                                          retire_busy
+   ====================================== ============================================= =========================
+
+The newvote copy is a miss: all four runs pass on it. With the retiring edge
+in row 34 the cause is the late win_ack described above. With the edge in
+row 20 the cause was not found. Not checked: saturation at 255 and the pass
+limit of 15 a lane, which no scenario reaches.

@@ -136,6 +136,10 @@ class Case:
         # tests this hold sets the flag and checks its own timing.
         self.next_frame_held = False
 
+        # A case for the partition bench alone, whose candidates the top may
+        # check against a range that depends on timing.
+        self.partition_only = False
+
     def new_frame(self, end="drop"):
         """Start a frame; end is how it finishes: drop, flush or flush_drop."""
         self.frames.append([])
@@ -212,6 +216,8 @@ class Case:
 
     def check_timing(self):
         """Fail when a legal timing of the design could change a result."""
+        if self.partition_only:
+            return
         result = self.result
         frames = result.frames
         ordered = sorted(result.candidates, key=lambda c: (c.trigger, c.frame, c.br, c.bc))
@@ -650,6 +656,38 @@ def case_seams():
     return case
 
 
+def case_guard_slots():
+    threshold = 10
+    case = Case("guard_slots", rml.Config(threshold=threshold, ring_min=8, min_rings=1), seed=809)
+    case.max_idle = 1
+    expected = []
+
+    # Each row slot takes, at every seam, the pair of rings that seams puts
+    # there with the other side stronger, so that each guard count of every
+    # slot decides a candidate on both sides.
+    seams_slot = {(990 - 29 * number) % 32: number for number in range(32)}
+    for number in range(32):
+        frame = case.new_frame("drop")
+        row = 960 - 29 * number
+        centre_y = 4 * row + 2
+        seams_number = seams_slot[row % 32]
+        for seam in (1, 2, 3):
+            west = 128 * seam - 1
+            west_strong = (seams_number + seam) % 2 != 0
+            for column, strong in ((west, west_strong), (west + 1, not west_strong)):
+                case.add_edges(frame, rosette_edges(4 * column + 2, centre_y, 13, 24 if strong else 12,
+                                                    number % 2, case.rng))
+            expected.append((frame, west if west_strong else west + 1, row))
+    case.build()
+
+    found = sorted((c.frame, c.bc, c.br) for c in case.result.candidates)
+    case.expect(found == sorted(expected),
+                f"candidates differ from the design: extra {sorted(set(found) - set(expected))}, "
+                f"missing {sorted(set(expected) - set(found))}")
+    case.notes.append(f"{len(expected)} candidates in 32 frames, one row in each slot")
+    return case
+
+
 def case_store_wrap():
     case = Case("store_wrap", rml.Config(threshold=40), seed=1001)
     centre_y = bin_centre(402)
@@ -778,6 +816,7 @@ WORST_DIRECTIONS = (8, 9, 10, 11, 14, 50, 53, 54, 55, 56, 73, 74, 75, 78, 94, 95
 LINE_TOP = 100
 LINE_ROWS = 320
 LINE_COLUMNS = 512
+WORST_LINE_EDGES = 128
 
 
 def line_pixels(x0, y0, d, length):
@@ -804,15 +843,16 @@ def busiest_load(x, y, d):
     return max(loads)
 
 
-def worst_line(d, centre_x):
+def worst_line(d, centre_x, length=None):
     """The line of direction d near centre_x whose edges load one bank most."""
     angle = 2 * math.pi * d / 128
     steep = abs(math.cos(angle)) >= abs(math.sin(angle))
-    length = LINE_ROWS if steep else LINE_COLUMNS
+    if length is None:
+        length = LINE_ROWS if steep else LINE_COLUMNS
     best = None
     for offset_x in range(8):
         for offset_y in range(8):
-            x0 = centre_x + offset_x - (0 if steep else LINE_COLUMNS // 2)
+            x0 = centre_x + offset_x - (0 if steep else length // 2)
             pixels = line_pixels(x0, LINE_TOP + offset_y, d, length)
             shift = 0
             if steep:
@@ -894,7 +934,7 @@ def case_rate_lines():
 
 def case_rate_worst():
     case = Case("rate_worst", rml.Config(), seed=910)
-    lines = [(d, worst_line(d, 768)) for d in WORST_DIRECTIONS]
+    lines = [(d, worst_line(d, 768, WORST_LINE_EDGES)) for d in WORST_DIRECTIONS]
     line_frames(case, lines)
     case.build()
     case.check_only_markers()
@@ -930,9 +970,139 @@ def case_rate_bars():
                 "the bars vote outside stripe 1")
     return case
 
+def case_backlog():
+    case = Case("backlog", rml.Config(threshold=40), seed=912)
+    frame = case.new_frame("flush")
+
+    # markers in the west half of stripe 1, their edges back to back with a line
+    centres = [(bin_centre(640), bin_centre(180)), (bin_centre(760), bin_centre(300)),
+               (bin_centre(620), bin_centre(400))]
+    for number, (cx, cy) in enumerate(centres):
+        case.add_marker(frame, cx, cy, (15, 27, 39), number & 1, target=150)
+
+    # Lines of two directions that put 5 updates in one bank run through the
+    # same rows in the east half, so that the banks' queues back up while the
+    # ring edges vote. Their rays point east, away from every centre.
+    for d, centre_x in ((8, 850), (119, 870)):
+        pixels = worst_line(d, centre_x, 320)
+        case.add_edges(frame, [line_edge(x, y, d, 1, case.rng) for x, y in pixels])
+    case.build()
+    case.check_markers()
+    case.check_only_markers()
+    columns = {bc for x, y, d, _, _ in case.result.records for bc, _ in rml.edge_votes(x, y, d)[0]}
+    case.expect(min(columns) >= rml.STRIPE_COLUMNS and max(columns) < 2 * rml.STRIPE_COLUMNS - 1,
+                "the case votes outside stripe 1")
+    fives = sum(busiest_load(x, y, d) == 5 for x, y, d, _, _ in case.result.records)
+    case.notes.append(f"{len(case.result.records)} records, {fives} edges with 5 updates in one bank")
+    return case
+
+
+def case_late_votes():
+    threshold = 16
+    case = Case("late_votes", rml.Config(threshold=threshold, ring_min=8, min_rings=1), seed=913)
+    frame = case.new_frame("flush")
+
+    # A 45 degree line through stripe 1, back to back, votes up and east. The
+    # 16th vote of the last edge of bin row e lands in row e - 16, which
+    # retires as the next edge enters row e + 1, while the banks still work
+    # through the line's backlog.
+    d = 112
+    pixels = line_pixels(560, 100, d, 320)
+    line = [line_edge(x, y, d, 1, case.rng) for x, y in pixels]
+    case.add_edges(frame, line)
+
+    # a rosette on the top vote of the last edge of some rows
+    expected = []
+    for row in (50, 62, 74, 86):
+        last = max((edge for edge in line if edge[1] >> 2 == row), key=lambda edge: edge[1])
+        top = rml.edge_votes(last[0], last[1], d)[0][-1]
+        case.expect(top[1] == row - 16, f"the top vote of row {row} lands in row {top[1]}")
+        case.add_edges(frame, rosette_edges(4 * top[0] + 2, 4 * top[1] + 2, 13, 20, row & 1, case.rng))
+        expected.append(top)
+    case.build()
+
+    found = sorted((c.bc, c.br) for c in case.result.candidates)
+    case.expect(found == sorted(expected), f"candidates {found}, expected {sorted(expected)}")
+    counts = frame_counts(case, 0)
+    line_counts = bin_counts(line)
+    for bc, br in expected:
+        case.expect(line_counts.get((bc, br), 0) > 0, f"the line gives no vote at ({bc}, {br})")
+    case.notes.append("candidates " + " ".join(f"({bc}, {br}) {counts[(bc, br)]}" for bc, br in expected))
+    return case
+
+
+def group_g1_ray(column, row, d, rng):
+    """An edge of direction d whose first half-edge votes in bin (column, row) from the group
+    to its west, and whose second half-edge stays out of that row in the bin's group."""
+    group = column >> 3
+    for dy in range(-20, 21):
+        for dx in range(-12, 0):
+            x = 4 * column + dx * 4 + rng.randrange(4)
+            y = 4 * row + dy + rng.randrange(4)
+            if y < 0:
+                continue
+            steps = rml.vote_bins(x, y, d)
+            first = [(bc, br) for k, bc, br in steps if k <= 8]
+            second = [(bc, br) for k, bc, br in steps if k > 8]
+            if ((column, row) in first and first[0][0] >> 3 == group - 1
+                    and all(bc >> 3 == group - 1 or bc >> 3 == group for bc, _ in first)
+                    and not any(br == row and bc >> 3 == group for bc, br in second)):
+                return line_edge(x, y, d, 1, rng)
+    raise CaseError(f"no ray of direction {d} reaches ({column}, {row}) from the west group")
+
+
+def case_map_marks():
+    threshold = 8
+    case = Case("map_marks", rml.Config(threshold=threshold), seed=914)
+    frame = case.new_frame("flush")
+
+    # A peak whose votes all come from half-edges that start in the group to
+    # its west, one in every row slot and every stripe. Its group is marked
+    # only through the second group of those halves, and the groups of the
+    # rows around it differ, so no other half marks it.
+    expected = []
+    for number in range(32):
+        row = 40 + 29 * number
+        for part in range(rml.PARTITIONS):
+            group = 1 + (5 * number + 3 * part) % 14
+            column = 128 * part + 8 * group + 1
+            for d in (12, 116):
+                edge = group_g1_ray(column, row, d, case.rng)
+                case.add_edges(frame, [edge] * 5)
+            expected.append((column, row))
+    case.build()
+    found = {(c.bc, c.br) for c in case.result.candidates}
+    missing = [(bc, br) for bc, br in expected
+               if not any((bc + step, br) in found and (bc + step) >> 3 == bc >> 3 for step in (-1, 0))]
+    case.expect(not missing, f"no candidate in the group at crossings {missing}")
+    case.notes.append(f"{len(found)} candidates, {len(expected)} crossings")
+    return case
+
+
+def case_line_counts():
+    case = Case("line_counts", rml.Config(threshold=3), seed=915)
+    case.partition_only = True
+
+    # The worst lines of rate_worst and rate_lines, with a threshold so low
+    # that the ridges of every line give candidates, so that one vote more
+    # or less in a backed-up bank changes a candidate.
+    lines = [(d, worst_line(d, 768, WORST_LINE_EDGES)) for d in WORST_DIRECTIONS]
+    lines += [(d, model_line(d, start, WORST_LINE_EDGES)) for d, start in MODEL_LINES]
+    line_frames(case, lines)
+    case.build()
+    columns = {bc for x, y, d, _, _ in case.result.records for bc, _ in rml.edge_votes(x, y, d)[0]}
+    case.expect(min(columns) >= rml.STRIPE_COLUMNS and max(columns) < 2 * rml.STRIPE_COLUMNS - 1,
+                "the lines vote outside stripe 1")
+    case.expect(len(case.result.candidates) >= 10 * len(lines),
+                f"{len(case.result.candidates)} candidates for {len(lines)} lines")
+    case.notes.append(f"{len(case.result.candidates)} candidates in {len(lines)} frames")
+    return case
+
+
 CASES = (case_workload, case_directions, case_boundaries, case_plateau, case_frames,
-         case_ring64, case_crowded, case_seams, case_store_wrap, case_guard_reuse,
-         case_rate_lines, case_rate_worst, case_rate_bars)
+         case_ring64, case_crowded, case_seams, case_guard_slots, case_store_wrap, case_guard_reuse,
+         case_rate_lines, case_rate_worst, case_rate_bars, case_backlog, case_late_votes, case_map_marks,
+         case_line_counts)
 CASE_NAMES = [builder.__name__[5:] for builder in CASES]
 
 

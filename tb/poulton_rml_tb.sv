@@ -14,8 +14,10 @@ module poulton_rml_tb;
   localparam real APB_DRIVE_NS = PCLK_PERIOD / 8.0;
   localparam int APB_WAIT_LIMIT = 100;
 
-  // A record held by +hold_marks stops all progress for 40,000 cycles, so a
-  // stall is only declared well after that.
+  // A record held by +hold_marks stops all progress for up to HOLD_CYCLES,
+  // so a stall is only declared well after that.
+  localparam longint HOLD_CYCLES = 40000;
+  localparam longint HOLD_STALL_CYCLES = 1000;
   localparam longint STALL_CYCLES = 60000;
 
   // An access that the core acknowledged just before rst_n fell may still
@@ -83,6 +85,7 @@ module poulton_rml_tb;
   bit    backpressure = 1'b0;
   bit    hold_marks = 1'b0;
   longint hold_until = -1;
+  bit     hold_stalled = 1'b0;
   real   period_ns = 8.474;
   real   drive_ns = 8.474 / 8.0;
   int    errors = 0;
@@ -524,13 +527,27 @@ module poulton_rml_tb;
       finish();
     end
 
-  // Hold records back at random, with long stalls now and then. With
-  // +hold_marks the first record waits 40,000 cycles, so the output FIFO, the
-  // collector's queue and the partitions fill and edge_ready falls.
+  // Count the cycles in a row in which an offered edge waits
+  longint input_stall = 0;
+
+  always @(posedge clk)
+    input_stall <= (edge_valid === 1'b1 && edge_ready !== 1'b1) ? input_stall + 1 : 0;
+
+  // Hold records back at random. A long stall starts after one record in
+  // eight is taken, so that the records behind it wait in every place of the
+  // output FIFO. With +hold_marks the first record waits until the output
+  // FIFO, the collector's queue and the partitions have filled and an edge
+  // has waited HOLD_STALL_CYCLES at edge_ready, or for HOLD_CYCLES at most.
   always @(posedge clk) begin
     if (hold_marks && mark_valid === 1'b1 && hold_until < 0) begin
-      hold_until <= cycle + 40000;
+      hold_until <= cycle + HOLD_CYCLES;
       mark_ready <= 1'b0;
+      $display("%0t: first record held", $realtime);
+    end else if (hold_marks && cycle < hold_until && input_stall >= HOLD_STALL_CYCLES) begin
+      hold_until <= cycle;
+      hold_stalled <= 1'b1;
+      mark_ready <= 1'b0;
+      $display("%0t: record released after edge_ready stalled %0d cycles", $realtime, input_stall);
     end else if (hold_marks && cycle < hold_until) begin
       mark_ready <= 1'b0;
     end else if (!backpressure) begin
@@ -538,9 +555,9 @@ module poulton_rml_tb;
     end else if (stall_left > 0) begin
       mark_ready <= 1'b0;
       stall_left <= stall_left - 1;
-    end else if ($urandom_range(511) == 0) begin
+    end else if (mark_valid === 1'b1 && mark_ready === 1'b1 && $urandom_range(7) == 0) begin
       mark_ready <= 1'b0;
-      stall_left <= $urandom_range(400, 50);
+      stall_left <= $urandom_range(1000, 300);
     end else begin
       mark_ready <= $urandom_range(2) != 0;
     end
@@ -616,7 +633,7 @@ module poulton_rml_tb;
                        STALL_CYCLES));
         break;
       end
-      if (status[2] === 1'b0 && quiet > 3000 && received.size() >= marker_count
+      if (status[2] === 1'b0 && quiet > 1000 && received.size() >= marker_count
           && markers >= stats_words[4] && rejected >= stats_words[5])
         break;
       if (status[2] === 1'b0 && quiet > 40000)
@@ -1251,6 +1268,8 @@ module poulton_rml_tb;
         split_list(case_name, names);
         foreach (names[index])
           run_case(names[index], 1'b0);
+        if (hold_marks && !hold_stalled)
+          fail("no edge waited at edge_ready while the first record was held");
       end
       "registers": test_registers();
       "reset_core": test_reset_core();
