@@ -9,6 +9,7 @@ module poulton_rml_tb;
   localparam real PRESET_MIN_NS = 3 * PCLK_PERIOD;
   localparam int SWEEP_CYCLES = 256;
   localparam int EDGE_INTERVAL_LIMIT_X100 = 400;
+  localparam int RATE_MODEL_LIMIT_X100 = 354;
   localparam int RATE_START_EDGES = 32;
   localparam int VOTE_LOOP_LIMIT = 5;
   localparam real APB_DRIVE_NS = PCLK_PERIOD / 8.0;
@@ -841,6 +842,12 @@ module poulton_rml_tb;
     if (worst_x100 > EDGE_INTERVAL_LIMIT_X100)
       fail($sformatf("worst edge interval x100 is %0d in %s, the limit is %0d", worst_x100, worst_frame,
                      EDGE_INTERVAL_LIMIT_X100));
+
+    // Hold the rate to the rate model's worst straight line as well, since a
+    // design that loses a pool place or an offer can stay under 400.
+    else if (worst_x100 > RATE_MODEL_LIMIT_X100)
+      fail($sformatf("worst edge interval x100 is %0d in %s, over the rate model's bound of %0d",
+                     worst_x100, worst_frame, RATE_MODEL_LIMIT_X100));
   endtask
 
   // Register map
