@@ -65,6 +65,9 @@ number of entries that follow it, at most 65,536.
                            case has drained
    dropped.hex       16    stat_dropped of partitions 0 to 3 after the case,
                            wrapping at 16 bits
+   rates.hex         16    rate cases only: the rate model's interval x100 of
+                           each frame after its first 32 edges, 0 for a
+                           frame too short to measure
    ================= ===== ===================================================
 
 The generator takes ``dropped.hex`` from the window drops of each record, and

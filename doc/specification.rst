@@ -483,9 +483,12 @@ cycle to keep up with a bin row every 16 cycles (428 at worst with 8).
 
 The bench's rate runs take the worst directions and start positions of the
 model, directions 0 and 112 and the 23 directions of `Bank map sweep`_ among
-them. Their worst interval must also agree with the model: it may exceed the
-model's worst straight line (347) by at most 2%, that is 354, so that a design
-that loses a pool place or an offer and still stays under 400 is found.
+them. Their figures must also agree with the model, so that a design that
+loses a pool place or an offer and still stays under 400 is found. The worst
+interval may exceed the model's worst straight line (347) by at most 2%, that
+is 354, and each frame may exceed the model's figure for the same edges by at
+most 5%. The case generator writes the model's figure of each frame into the
+case.
 
 Bank map sweep
 --------------

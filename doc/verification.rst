@@ -196,7 +196,17 @@ edges in between. The first 32 edges are left out because they wait while
 the previous frame's rows retire. The run prints one line for each frame,
 compares the records, statistics and STATUS as a case run does, and then
 prints ``FIGURE worst_interval_x100`` with the largest interval of all its
-frames. It fails when that figure is above 400.
+frames. It fails when that figure is above 400, and also when it is above
+354, the rate model's worst straight line (347) plus 2%, as the
+specification's Rate by stream class section requires. Each frame is also held
+to at most 5% over the rate model's figure for its own edges, which
+``gen_cases.py`` writes into ``rates.hex`` of each rate case. On the changed
+RTL the bench lies between 2.4% under and 3.6% over the model in all 35
+frames. A copy of the RTL with a pool of two half-edges gives 366 and fails on
+the worst bound, and a copy whose second offer never comes from a younger
+half-edge (surviving mutant 24 of the top) gives 283 on a bars frame that the
+model puts at 226 and fails on the frame bound. A case without ``rates.hex``
+fails.
 
 Every measured frame must show at least one cycle in which an edge waits with
 edge_ready low. Such a stall means that the design, not the bench, set the
@@ -543,8 +553,8 @@ These mutants of the last column's draws still survive:
                                                                 specification states
    ``poulton_rml`` a pool place of ``u_vote1`` never empty      the place is never filled, so the pool holds two
    (control)                                                    half-edges, which changes only the rate: the
-                                                                rate run's worst is 366 and the rate model's
-                                                                pool of two gives 382 at worst, both within 400
+                                                                rate run's worst is 366, now caught by the
+                                                                bound of 354 from the rate model
    ``poulton_rml`` e_border loaded outside a request in         it reloads the value that the last request left
    (control)       ``u_vote0``'s retire unit                    there, and a flush's row is 0
    both levels     a bank's merge limit (no merge into an entry the limit cannot act: the queue holds 8 and pops

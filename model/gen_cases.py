@@ -13,6 +13,9 @@ import rml_model as rml  # noqa: E402
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_ROOT = os.path.join(ROOT, "tests", "cases")
 
+# edges of each rate frame that the bench leaves out before it measures
+RATE_START_EDGES = 32
+
 # Bounds behind the timing check: records that the top can take between an
 # edge and the arrival of the candidate that it triggers, and the cycles of
 # one collector scan (at most one record is accepted a cycle).
@@ -128,6 +131,7 @@ class Case:
         self.markers = []
         self.max_idle = 0
         self.result = None
+        self.rates = None
         self.entries = None
         self.notes = []
 
@@ -275,6 +279,22 @@ class Case:
                           [eof << 28 | word for eof, word in result.links[part]], 29)
         rml.write_hex(os.path.join(folder, "stats.hex"), result.stats, 32)
         rml.write_hex(os.path.join(folder, "dropped.hex"), self.dropped(), 16)
+        if self.rates is not None:
+            rml.write_hex(os.path.join(folder, "rates.hex"), self.rates, 16)
+
+    def model_rates(self):
+        """The rate model's interval x100 of each frame, after the bench's start-up; 0 where too short."""
+        import rate_model
+        design = rate_model.DESIGNS["new"]
+        rates = []
+        for frame in self.result.frames:
+            edges = [(x, y, d) for x, y, d, _, _ in self.result.records[frame.start:frame.end]]
+            if len(edges) - RATE_START_EDGES < 18:
+                rates.append(0)
+                continue
+            messages = rate_model.edge_messages(edges, design.map_groups)
+            rates.append(rate_model.run_stream(design, messages, skip=RATE_START_EDGES))
+        self.rates = rates
 
     def dropped(self):
         """stat_dropped of each partition after the case, wrapping at 16 bits."""
@@ -922,6 +942,7 @@ def case_rate_lines():
     lines += [(d, model_line(d, start)) for d, start in MODEL_LINES]
     line_frames(case, lines)
     case.build()
+    case.model_rates()
     case.check_only_markers()
 
     # the vertical line reaches stripe 0 alone
@@ -937,6 +958,7 @@ def case_rate_worst():
     lines = [(d, worst_line(d, 768, WORST_LINE_EDGES)) for d in WORST_DIRECTIONS]
     line_frames(case, lines)
     case.build()
+    case.model_rates()
     case.check_only_markers()
     for d, pixels in lines:
         fives = sum(busiest_load(x, y, d) == 5 for x, y in pixels)
@@ -964,6 +986,7 @@ def case_rate_bars():
         case.add_edges(frame, [line_edge(x, y, direction, 1, case.rng)
                                for x, y, direction in model_bars(d, start, bars, period, polarity)])
     case.build()
+    case.model_rates()
     case.check_only_markers()
     columns = {bc for x, y, d, _, _ in case.result.records for bc, _ in rml.edge_votes(x, y, d)[0]}
     case.expect(min(columns) >= rml.STRIPE_COLUMNS and max(columns) < 2 * rml.STRIPE_COLUMNS - 1,

@@ -10,6 +10,8 @@ module poulton_rml_tb;
   localparam int SWEEP_CYCLES = 256;
   localparam int EDGE_INTERVAL_LIMIT_X100 = 400;
   localparam int RATE_MODEL_LIMIT_X100 = 354;
+  localparam int RATE_MODEL_TOLERANCE_PCT = 5;
+  localparam int MAX_RATE_FRAMES = 64;
   localparam int RATE_START_EDGES = 32;
   localparam int VOTE_LOOP_LIMIT = 5;
   localparam real APB_DRIVE_NS = PCLK_PERIOD / 8.0;
@@ -784,10 +786,20 @@ module poulton_rml_tb;
     foreach (names[number]) begin
       int frames [$];
       int first;
+      logic [15:0] model_words [0:MAX_RATE_FRAMES];
       accept_cycles.delete();
       accept_entries.delete();
       run_case(names[number], 1'b1);
       number_frames(frames);
+
+      // Read the rate model's interval of each frame
+      for (int index = 0; index <= MAX_RATE_FRAMES; index++)
+        model_words[index] = 'x;
+      $readmemh({case_root, "/", names[number], "/rates.hex"}, model_words);
+      if ($isunknown(model_words[0]) || model_words[0] == 0 || model_words[0] > MAX_RATE_FRAMES) begin
+        fail($sformatf("%s/rates.hex holds no frame figures of the rate model", names[number]));
+        continue;
+      end
 
       // Split the accepted edges by frame
       first = 0;
@@ -820,8 +832,17 @@ module poulton_rml_tb;
         end
         interval_x100 = int'((100.0 * (accept_cycles[position - 1] - accept_cycles[from]))
                              / (position - 1 - from));
-        $display("rate %s frame %0d: %0d edges, interval_x100 %0d, %0d stall cycles, longest %0d",
-                 names[number], frame, position - first, interval_x100, stalled, longest);
+        $display("rate %s frame %0d: %0d edges, interval_x100 %0d, %0d stall cycles, longest %0d, model %0d",
+                 names[number], frame, position - first, interval_x100, stalled, longest,
+                 (frame < model_words[0]) ? int'(model_words[frame + 1]) : -1);
+
+        // Hold each frame to the rate model's figure for it
+        if (frame >= model_words[0] || $isunknown(model_words[frame + 1]) || model_words[frame + 1] == 0)
+          fail($sformatf("%s frame %0d: the rate model gives no figure for it", names[number], frame));
+        else if (100 * interval_x100 > (100 + RATE_MODEL_TOLERANCE_PCT) * int'(model_words[frame + 1]))
+          fail($sformatf("%s frame %0d: interval_x100 %0d is more than %0d%% over the rate model's %0d",
+                         names[number], frame, interval_x100, RATE_MODEL_TOLERANCE_PCT,
+                         int'(model_words[frame + 1])));
         if (stalled == 0)
           fail($sformatf("%s frame %0d: edge_ready never stalled, so the rate was not measured",
                          names[number], frame));
