@@ -23,10 +23,23 @@ corner once a clock tree exists, and with ideal clocks before it.
    S2    rml_vote    1f68c0f  SIGNOFF PASS      +1.899   0       +0.093   0        0     1.497 (d)
    S3    poulton_rml 9ba3d44  SIGNOFF PASS      +0.128   0       +0.108   0        0     8.157 (d)
    S4    both        caeb0c8  make signoff      +0.128   0       +0.093   0        0     8.157 (d)
+   Y2    rml_vote    e624f43  synthesis         n/a      n/a     n/a      n/a      n/a   0.978 (a)
+   R4    rml_vote    e624f43  routed, ECO, GDS  +0.397   0       +0.094   0 (e)    0 (c) 1.160
+   S5    rml_vote    e624f43  whole sign-off    +0.024   0       +0.080   0        0     1.497 (d)
+   R5    rml_vote    c15a110  routed, ECO, GDS  +0.625   0       +0.097   0 (e)    0 (c) 1.164
+   S6    rml_vote    8cea64d  SIGNOFF PASS      +0.490   0       +0.089   0        0     1.497 (d)
+   R6    poulton_rml 3b8af3c  routed, ECO, GDS  +0.321   0       +0.125   0 (e)    0 (c) 8.157 (d)
+   S7    poulton_rml 3b8af3c  whole sign-off    -0.065   -0.065  met      0        n/a   8.157 (d)
+   R7    poulton_rml 8cea64d  routed, ECO, GDS  +0.683   0       +0.125   0 (e)    0 (c) 8.157 (d)
+   S8    poulton_rml 410c222  whole sign-off    +0.503   0       +0.091   0        0     8.157 (d)
    ===== =========== ======== ================= ======== ======= ======== ======== ===== ===========
 
 (a) rml_vote alone, cells and macros. (b) Ideal clocks, before the tree.
 (c) Router violations; the kit's DRC deck was not run. (d) Die area.
+(e) Edges over the router's adjusted capacity that still had free tracks
+are left to detailed routing; no edge had more wires than tracks. Y2 to S8
+are the changed design of the rate closure; the flow's figures (R rows) come
+from its own extraction, and sign-off's (S rows) are 0.3 to 0.4 ns lower.
 ``7d453b5+`` marks runs on the working tree after that commit, while the
 rasterizer was being retimed, so their netlists are not exactly any
 committed RTL. They decided the sizing, the outline and the flow settings;
@@ -46,6 +59,11 @@ Records
   the first ones and how it was mended. S4 is ``make signoff`` on a clean
   checkout, which rebuilt both levels from RTL and passed every step
   (``reports/make_signoff_caeb0c8.txt``).
+
+- :doc:`rate_closure` (Y2, R4 to S8): the rate closure after RTL freeze,
+  its rate by stream class before and after, the variants tried, the cost,
+  and the layout of the changed partition at the frozen outline.
+- :doc:`reset_distribution`: the top's core reset trees built by location.
 
 Sign-off excerpts are in ``reports/``, and ``signoff.csv`` holds the figures
 that the sign-off command records for its ``record`` check.

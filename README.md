@@ -10,61 +10,78 @@ under the top `poulton_rml`, with 20 SRAM macros in all.
 
 <img src="runs/poulton_rml_routed.png" width="300" alt="poulton_rml routed: four partitions around the middle band with the edge store">
 
-**Status.** `make signoff` on a clean checkout of caeb0c8 rebuilt both
-levels from RTL to GDS, both gave SIGNOFF PASS in the whole sign-off of the
-installed `signoff` command, and the project's own sign-off scripts passed
-(run S4 in [runs/](runs/README.rst)). One
-requirement is still open: the sustained edge rate for streams made only of
-the 23 worst-case directions (see [Open items](#open-items)). RTL is frozen
-at commit 6598d4f.
+**Status.** Release 1.0 is commit RELEASE_COMMIT. On a clean checkout of it, `make
+signoff THREADS=8` rebuilt both levels from RTL to GDS, both gave SIGNOFF PASS
+in the whole sign-off of the installed `signoff` command, and every project
+script passed except the outline check, on one target: the partition starts
+at 66.8% utilization in its outline against the specification's 54%, since
+the outline was fixed at RTL freeze and the rate closure after it grew the
+partition (run S9 in [runs/](runs/README.rst)). The design is therefore not
+signed off on that one target, which stands in `signoff/pending`. `signoff
+run --release` RELEASE_VERDICT (run S10). The rate closure after RTL freeze
+(merging across edges and retirement of voted groups only) brought the worst
+straight line from 928 to 344 cycles per 100 edges, under the limit of 400.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs S2 (`rml_vote`, commit 1f68c0f)
-and S3 (`poulton_rml`, commit 9ba3d44) on the layouts built from RTL 6598d4f,
-unless the row names another source.
+Figures come from run S9 (`make signoff` on a clean checkout of
+RELEASE_COMMIT: whole sign-off of `rml_vote` and `poulton_rml` and the project's
+scripts), unless the row names another source. Timing is at the slow corner
+(1.08 V, 125 C) with 5% OCV for setup and at the fast corner for hold.
 
 | target | limit | rml_vote | poulton_rml |
 |---|---|---|---|
-| setup, worst mode and corner | 0 ns, 8.474 ns at slow, 5% OCV, 0.25 ns uncertainty | +1.899 ns | +0.128 ns |
-| hold, worst mode and corner | 0 ns, 0.05 ns uncertainty | +0.093 ns (fast) | +0.108 ns (fast) |
-| flat timing over both levels (project script) | met in func and shift, slow and fast | | setup +0.128 ns, hold +0.071 ns |
-| core clock insertion, flat (project script) | at most 5.1 ns | | 3.126 ns |
-| core clock skew over registers and macros, flat (project script) | at most 0.7 ns | | 0.517 ns |
+| setup, worst mode and corner | 0 ns at 8.474 ns, 0.25 ns uncertainty | +0.490 ns | +0.503 ns |
+| hold, worst mode and corner | 0 ns, 0.05 ns uncertainty | +0.089 ns | +0.091 ns |
+| flat timing over both levels (project script) | met in func and shift, slow and fast | | setup +0.490 ns, hold +0.091 ns |
+| core clock insertion, flat (project script) | at most 5.1 ns | | 3.406 ns |
+| core clock skew over registers and macros, flat (project script) | at most 0.7 ns | | 0.633 ns |
 | vote loop latency (`vote_loop_cycles`) | at most 5 cycles | 4 | 4 |
-| edge rate (`edge_interval_x100`, workload) | at most 400 | | 288 |
-| static IR drop per rail | 1.5% a level, 3% in all | 0.06% | 0.08%, 0.13% summed over both levels (estimate: the partitions' current comes from their abstract) |
-| DC current density (project script) | kit's LEF limits | | worst 10.3% of its limit |
-| partition starting utilization | 54% | 54.3% | |
-| outlines | partition 1.3:1, top 1.4:1 | 1073.28 x 1394.82 um (1.300:1) | 2413.92 x 3379.32 um (1.400:1) |
+| edge rate, workload (`edge_interval_x100`) | at most 400 | | 286 |
+| edge rate, worst straight line or bars (`worst_interval_x100`) | at most 400 | | 344 (rate model: 347 over every direction and start) |
+| static IR drop per rail | 1.5% a level, 3% in all | 0.07% | 0.07%, 0.14% summed over both levels (estimate: the partitions' current comes from their abstract) |
+| DC current density (project script) | kit's LEF limits | worst 12.0% of its limit | worst 8.8% of its limit |
+| partition starting utilization (project script) | 54% | **66.8%, missed** (54.3% at RTL freeze, run R2; 79.4% routed) | |
+| outlines (locked die area) | partition 1.3:1, top 1.4:1 | 1073.28 x 1394.82 um (1.300:1) | 2413.92 x 3379.32 um (1.400:1) |
 | plain channels between partitions | at most 60 um | | 60.00 um |
 | scan chains (project script) | 8 a partition, 8 at the top | 8, all shift | 8, all shift through u_vote0 to u_vote3 |
-| control outputs known after reset (project script) | no X | pass | pass |
+| control outputs known after reset (project script, RTL and routed netlists) | no X | pass | pass |
 | withdrawn 2P 512x32 shape | in no netlist, DEF or GDS | none | none |
 | DRC, LVS | no marker, no mismatch | pass | pass (main rules) |
-| cells | about 77,000 in all | 17,106 logic cells a copy | 81,673 over all levels |
-| power (workload, typical) | | 35.3 mW | 161.9 mW (estimate, as for IR) |
+| mutants caught (sign-off) | 85% of 30, 85% of 20 in control | 27 of 30, 16 of 20 (check run on 2bc8b4f) | 25 of 30, 17 of 20 (S8); see Status |
+| cells | about 77,000 in all | 30,248 logic cells a copy (31,962 synthesized) | 134,136 logic cells over all levels (13,144 of the top's own) |
+| power (workload, typical) | | 36.9 mW | 169.1 mW (estimate, as for IR) |
 
 ## Using the repository
 
 You need the installed IHP SG13G2 kit (`$PDK_ROOT`), the open tools of the
 machine (OpenROAD, KLayout, Verilator, Python 3) and the installed `signoff`
 command, which is the project's sign-off. The tools that run synthesis,
-layout, simulation and equivalence, and their versions, are listed in
-[tools/](tools/README.rst).
+layout, simulation and equivalence, the step each one runs, and their
+versions are listed in [tools/](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model self-tests, each level's design, bench, coverage and mutants, the partition through global placement with equivalence and floorplan checks, and the early constraint checks of both levels (about 10 minutes) |
+| `make ci` | the test command: lock, model self-tests, each level's design, bench, coverage and mutants, the partition through global placement with two equivalence jobs and the floorplan checks, and the early constraint checks of both levels (about 10 minutes) |
 | `make signoff THREADS=8` | both levels from RTL to GDS, then the whole sign-off of each level and the project's own scripts |
-| `make views THREADS=8` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/views/` |
-| `make bench` | both testbenches in the simulator |
+| `make views THREADS=8` | the hand-off views of both levels in `build/views/`, each read back once |
+| `make bench` | every testbench in the simulator |
+| `make rate` | the partition's rate model by stream class, for the frozen and the changed design |
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
 | `make sweep` | the bank-map sweep of the reference model |
 
-Keep `THREADS=8` for layout runs: results repeat exactly only at a fixed
-thread count. Build output goes to `build/`, which you can point at a cache
-folder with a link.
+Keep `THREADS=8` for layout runs. Build output goes to `build/`, which you can
+point at a cache folder with a link.
+
+## Hand-off
+
+`make views` writes, for each level, the filled GDS as signed off, the LEF
+abstract, Liberty at the slow, typical and fast corners (each written in a
+session of its own), the routed netlist with and without supply pins, SPEF at
+each extraction corner, and a stand-alone SDC for each mode with its port
+budgets written out. The [integration notes](doc/integration.rst) tell the
+chip team how to place, clock, reset, test and power the block, and list
+every open item with its figure.
 
 ## Documents
 
@@ -73,20 +90,33 @@ folder with a link.
 - [Clocks, resets and test](doc/clocking.rst), [partition floorplan](doc/floorplan.rst),
   [top floorplan](doc/floorplan_top.rst), [flow](doc/flow.rst)
 - [Design review](doc/design_review.rst), [verification](doc/verification.rst),
-  [reference model](doc/model.rst), [protocol models](doc/protocol_models.rst),
-  [sign-off scripts](doc/signoff_scripts.rst)
+  [reference and rate models](doc/model.rst), [protocol models](doc/protocol_models.rst),
+  [sign-off scripts](doc/signoff_scripts.rst), [integration notes](doc/integration.rst)
+- [Runs](runs/README.rst): the table of layout and sign-off runs and a record
+  of each run that decided something
 
 ## Open items
 
-- Straight edges in 23 of the 128 directions need 5 updates in one bank per
-  edge for some start positions, so a stream made only of those directions
-  runs at 5 cycles an edge instead of 4. The workload and every case of the
-  bench meet the rate; combining queued updates across edges is not built.
-  The item stands in `signoff/pending`.
-- The design's size is 81,673 logic cells against the planned 77,000, with
-  the smallest lane count; the retire unit's second line buffer is the main
-  addition.
-- The top's DRC runs the kit's main rules, as a release of over 10,000 cells
-  does; the extra rules were not run at the top.
-- The top's worst setup path is the release of the core reset through a chain
-  of small buffers, +0.128 ns at sign-off.
+- **Partition starting utilization.** The partition fills 66.8% of its core
+  at the floorplan against the specification's 54%, and 79.4% routed. The
+  outline was fixed at RTL freeze from 54.3% and is locked, and the rate
+  closure added 14,100 cells a partition (runs/rate_closure.rst). It routes
+  with no router violation and +0.490 ns of setup, but the outline check
+  fails on this target, so the design is not signed off on it.
+- **Size.** 134,136 logic cells in all against about 77,000: the rate
+  closure's merging queues (2,172 cells a bank against 823), two offers a
+  bank and slot maps roughly doubled the partition.
+- **Mutants.** Survivors that no legal input shows stay with their reasons on
+  the [verification page](doc/verification.rst); three old_pending mutants of
+  the partition are still open there, and one directed test (newer half-edges
+  that ignore retire_busy) catches no broken copy yet.
+- **Rate of other streams.** Streams outside the three specified classes (a
+  dotted line, dashes of a steep line, frames of under 256 edges) run slower
+  than 4 cycles an edge, as the specification's Throughput section states.
+- **DRC at the top** runs the kit's main rules, as a release of over 10,000
+  cells does; the extra rules and the stricter antenna deck were not run at
+  the top.
+- **Crosstalk.** Four reset nets of the top are flagged by the router's noise
+  estimate; no sign-off check judges crosstalk.
+- **Views.** The timing views come from nominal extraction at every corner,
+  and the block has no metal fill; see the integration notes.
