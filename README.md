@@ -10,23 +10,25 @@ under the top `poulton_rml`, with 20 SRAM macros in all.
 
 <img src="runs/poulton_rml_routed.png" width="300" alt="poulton_rml routed: four partitions around the middle band with the edge store">
 
-**Status.** Release 1.0 is commit RELEASE_COMMIT. On a clean checkout of it, `make
-signoff THREADS=8` rebuilt both levels from RTL to GDS, both gave SIGNOFF PASS
-in the whole sign-off of the installed `signoff` command, and every project
-script passed except the outline check, on one target: the partition starts
-at 66.8% utilization in its outline against the specification's 54%, since
-the outline was fixed at RTL freeze and the rate closure after it grew the
-partition (run S9 in [runs/](runs/README.rst)). The design is therefore not
-signed off on that one target, which stands in `signoff/pending`. `signoff
-run --release` RELEASE_VERDICT (run S10). The rate closure after RTL freeze
-(merging across edges and retirement of voted groups only) brought the worst
-straight line from 928 to 344 cycles per 100 edges, under the limit of 400.
+**Status.** Both levels were closed again after the rate closure change
+to the accumulator (merging of queued updates across edges, and retirement of
+voted groups only, without draining). `rml_vote` gave SIGNOFF PASS in a whole
+run of the installed `signoff` command (run S6). `poulton_rml` passed every
+check of its whole run but mutants, 25 of 30 caught against 26 (run S8); the
+rate checks of commit b07758f catch one more survivor. The project's own
+scripts passed on the same layouts, except the outline check, on one target:
+the partition starts at 66.8% utilization in its outline against the
+specification's 54%, since the outline was fixed at RTL freeze and the change
+grew the partition. That target stands in `signoff/pending`, so the design is
+not signed off on it. The worst straight line runs at 344 cycles per 100
+edges (928 before the change), under the limit of 400. The release run is
+recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures come from run S9 (`make signoff` on a clean checkout of
-RELEASE_COMMIT: whole sign-off of `rml_vote` and `poulton_rml` and the project's
-scripts), unless the row names another source. Timing is at the slow corner
+Figures come from the whole sign-off runs S6 (`rml_vote`, commit 8cea64d)
+and S8 (`poulton_rml`, commit 410c222) and the project's scripts on the same
+layouts, unless the row names another source. Timing is at the slow corner
 (1.08 V, 125 C) with 5% OCV for setup and at the fast corner for hold.
 
 | target | limit | rml_vote | poulton_rml |
