@@ -65,7 +65,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=rate +case=rate_lines,rate_bars,rate_worst",
+      "+test=rate +case=rate_lines,rate_bars,rate_worst,rate_west",
       "+test=case +case=directions,backlog,late_votes +verilator+rand+reset+2",
       "+test=case +case=boundaries,guard_slots +backpressure +verilator+rand+reset+2 +verilator+seed+3",
       "+test=case +case=crowded,store_wrap +backpressure +verilator+rand+reset+2",

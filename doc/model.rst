@@ -175,6 +175,8 @@ frames column counts the flushes, the final one included.
                                                   rate model's three worst sets of bars; the
                                                   threshold of 40 keeps every bar from being a
                                                   candidate.
+   rate_west    3,008   4      0          0       The rate model's three worst lines and three
+                                                  worst sets of bars again, inside stripe 0.
    store_wrap   5,057   1      17         17      A candidate of the current frame is scanned
                                                   while one of the previous frame waits behind
                                                   it in the collector queue, and the frame goes

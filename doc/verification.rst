@@ -205,8 +205,10 @@ RTL the bench lies between 2.4% under and 3.6% over the model in all 35
 frames. A copy of the RTL with a pool of two half-edges gives 366 and fails on
 the worst bound, and a copy whose second offer never comes from a younger
 half-edge (surviving mutant 24 of the top) gives 283 on a bars frame that the
-model puts at 226 and fails on the frame bound. A case without ``rates.hex``
-fails.
+model puts at 226 and fails on the frame bound. ``rate_west`` repeats the
+model's worst lines and bars inside stripe 0, so that a mutant of u_vote0
+alone is measured too; the same mutant applied to u_vote0 only gives 283
+there and fails. A case without ``rates.hex`` fails.
 
 Every measured frame must show at least one cycle in which an edge waits with
 edge_ready low. Such a stall means that the design, not the bench, set the

@@ -894,27 +894,27 @@ def line_frames(case, lines):
         case.add_edges(frame, [line_edge(x, y, d, 1, case.rng) for x, y in pixels])
 
 
-def model_line(d, start, count=LINE_ROWS):
-    """The rate model's line of direction d: count edges centred on (768, 400) plus start."""
+def model_line(d, start, count=LINE_ROWS, centre=768):
+    """The rate model's line of direction d: count edges centred on (centre, 400) plus start."""
     angle = 2 * math.pi * d / 128
     c = math.cos(angle)
     s = math.sin(angle)
     pixels = []
     for i in range(-(count // 2), count - count // 2):
         if abs(c) >= abs(s):
-            pixels.append((768 + start[0] + round(-i * s / c), 400 + start[1] + i))
+            pixels.append((centre + start[0] + round(-i * s / c), 400 + start[1] + i))
         else:
-            pixels.append((768 + start[0] + i, 400 + start[1] + round(-i * c / s)))
+            pixels.append((centre + start[0] + i, 400 + start[1] + round(-i * c / s)))
     return sorted(pixels, key=lambda p: (p[1], p[0]))
 
 
-def model_bars(d, start, bars, period, polarity, rows=64):
+def model_bars(d, start, bars, period, polarity, rows=64, centre=768):
     """The rate model's bars across direction d, each a pair of opposite edges."""
     angle = 2 * math.pi * d / 128
     c = math.cos(angle)
     s = math.sin(angle)
     edges = set()
-    x0 = 768 - bars * period // 2 + start[0]
+    x0 = centre - bars * period // 2 + start[0]
     y0 = 400 + start[1]
     for line in range(2 * bars):
         offset = (line // 2) * period + (line % 2) * (period // 2)
@@ -992,6 +992,24 @@ def case_rate_bars():
     case.expect(min(columns) >= rml.STRIPE_COLUMNS and max(columns) < 2 * rml.STRIPE_COLUMNS - 1,
                 "the bars vote outside stripe 1")
     return case
+
+def case_rate_west():
+    # the rate model's worst lines and bars again, inside stripe 0
+    case = Case("rate_west", rml.Config(threshold=40), seed=913)
+    lines = [(d, model_line(d, start, centre=256)) for d, start in MODEL_LINES[:3]]
+    line_frames(case, lines)
+    for d, start, bars, period, polarity in MODEL_BARS:
+        frame = case.new_frame("flush")
+        case.add_edges(frame, [line_edge(x, y, direction, 1, case.rng)
+                               for x, y, direction in model_bars(d, start, bars, period, polarity,
+                                                                 centre=256)])
+    case.build()
+    case.model_rates()
+    case.check_only_markers()
+    columns = {bc for x, y, d, _, _ in case.result.records for bc, _ in rml.edge_votes(x, y, d)[0]}
+    case.expect(max(columns) < rml.STRIPE_COLUMNS - 1, "the west streams vote outside stripe 0")
+    return case
+
 
 def case_backlog():
     case = Case("backlog", rml.Config(threshold=40), seed=912)
@@ -1124,7 +1142,7 @@ def case_line_counts():
 
 CASES = (case_workload, case_directions, case_boundaries, case_plateau, case_frames,
          case_ring64, case_crowded, case_seams, case_guard_slots, case_store_wrap, case_guard_reuse,
-         case_rate_lines, case_rate_worst, case_rate_bars, case_backlog, case_late_votes, case_map_marks,
+         case_rate_lines, case_rate_worst, case_rate_bars, case_rate_west, case_backlog, case_late_votes, case_map_marks,
          case_line_counts)
 CASE_NAMES = [builder.__name__[5:] for builder in CASES]
 
