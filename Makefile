@@ -16,6 +16,7 @@ help:
 	@echo "make sweep        bank-map sweep of the reference model"
 	@echo "make rate         partition rate model of the frozen and the new design"
 	@echo "make cases        regenerate tests/cases from the reference model"
+	@echo "make survivors    rate cost of the top's rate-only surviving mutants"
 	@echo "make model        protocol models (outside CI)"
 	@echo "make signoff      every level from RTL to GDS, then sign-off"
 	@echo "make views        hand-off views of both levels, read back"
@@ -24,9 +25,12 @@ help:
 sweep:
 	$(PYTHON) model/sweep.py
 
-.PHONY: rate
+.PHONY: rate survivors
 rate:
 	$(PYTHON) model/rate_model.py --designs frozen,new
+
+survivors:
+	$(PYTHON) model/survivor_rate.py
 
 cases:
 	$(PYTHON) model/gen_cases.py

@@ -546,13 +546,17 @@ These mutants of the last column's draws still survive:
                    reset                                        and STAT_ZERO is held in reset meanwhile
    ``poulton_rml`` first stage of ``u_vote1``'s reset           that partition leaves reset one cycle early, and
                    synchronizer never reset                     the broadcast waits for all four clear sweeps
-   ``poulton_rml`` ``u_vote0``'s count of eligible slots in     a half-edge that is not the oldest never gives
-                   older halves stuck at two                    the second offer, which changes only the rate:
-                                                                the rate run's worst interval stays at 344
+   ``poulton_rml`` ``u_vote0``'s count of eligible slots in     for one bank and one pair of pool places, a
+                   older halves stuck at two (one unrolled      half-edge that is not the oldest never gives the
+                   term)                                        second offer, which changes only the rate: at most
+                                                                3.1% over 1,600 streams in stripe 0 in the rate
+                                                                model (see below), inside the bench's agreement
+                                                                with the model
    ``poulton_rml`` bit 10 of ``u_vote0``'s second-group mark    extra marks only, so a retirement also reads and
                    rows stuck at 1                              clears words whose lanes of its row are zero, and
-                                                                tests rows that hold none, at no cost the
-                                                                specification states
+                                                                tests rows that hold none: at most 3.6% of rate
+                                                                over the same streams, inside the bench's
+                                                                agreement with the model
    ``poulton_rml`` a pool place of ``u_vote1`` never empty      the place is never filled, so the pool holds two
    (control)                                                    half-edges, which changes only the rate: the
                                                                 rate run's worst is 366, now caught by the
@@ -581,6 +585,27 @@ These mutants of the last column's draws still survive:
                                                                 leaves, and a stream that holds one there is
                                                                 still needed
    =============== ============================================ ==================================================
+
+The two rate-only survivors of the top were modelled to find a stream that
+shows them. ``model/survivor_rate.py`` (``make survivors``) runs a copy of
+the rate model with each mutant as an option and with the pool places
+numbered as the RTL fills them. Mutant 24 is one unrolled term of the
+older-half count, so it acts for one bank b, one place h and one older place
+g only. Of its 24 possible (b, h, g), two, (0, 0, 2) and (2, 0, 2), give the
+mutated bench's change on the three bars frames of ``rate_west`` (+5, +3 and
+0 on 226, 211 and 215; the mutated bench gave 231, 212 and 216 against 226,
+209 and 216 unchanged). For mutant 28 the copy gives +1, +2 and +2 on the
+three lines of ``rate_west``, as the mutated bench did (345, 343, 337 against
+344, 341, 335). Over 1,600 lines and bars inside stripe 0 (every second
+direction, 7 start positions for lines, 2 for each of 18 bar sets), the
+largest change is 3.1% for mutant 24 and 3.6% for mutant 28, on bars of
+direction 96. The
+bench agrees with the model to between 2.4% under and 3.6% over on the
+unchanged RTL, so no frame bound can catch either mutant without failing
+the unchanged design, and the top's mutant score stays at 25 of 30, listed
+in ``signoff/pending``. The mutated bench runs were made with sign-off's
+mutated RTL of the top (``mutants/bench0`` of a mutants run, with
+``+test=rate +case=rate_west +signoff_mutant=24`` or ``28``).
 
 Directed tests from the protocol models
 ---------------------------------------
