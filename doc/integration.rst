@@ -9,11 +9,11 @@ macro from its LEF and time it from its Liberty views. The partition's views
 are delivered too, for a flat look or a re-timing of the block, but the chip
 never places ``rml_vote`` itself.
 
-Unless a row says otherwise, the figures on this page come from the frozen
-layouts of RTL 6598d4f that passed sign-off in runs S2 (``rml_vote``), S3
-(``poulton_rml``) and S4 (``make signoff`` on both levels), which the table in
-``runs/`` lists. The design will be closed again after the rate change in the
-specification, so check each figure against the run that built your views.
+Unless a row says otherwise, the figures on this page come from the layouts
+of the rate closure (RTL e624f43), from the release run S9 (``make signoff``
+on a clean checkout of a8d0f59) and its views, which equal runs S6 and S8 on
+the same layouts; the table in ``runs/`` lists them. Check each
+figure against the run that built your views.
 
 Hand-off views
 --------------
@@ -148,17 +148,17 @@ both levels.
    ====================================== ============ ============ ============
    measure                                slow         typ          fast
    ====================================== ============ ============ ============
-   clock tree path carried by             2.44 to 2.97 1.56 to 1.90 1.08 to 1.30
+   clock tree path carried by             2.58 to 3.24 1.65 to 2.08 1.14 to 1.41
    ``poulton_rml`` views (ns)
-   clock tree path carried by             1.20 to 1.48 0.76 to 0.94 0.51 to 0.63
+   clock tree path carried by             1.33 to 1.63 0.85 to 1.04 0.57 to 0.69
    ``rml_vote`` views (ns)
-   insertion over both levels, flat (ns)  3.13                      1.39
-   skew over both levels, flat (ns)       0.52                      0.23
+   insertion over both levels, flat (ns)  3.41                      1.44
+   skew over both levels, flat (ns)       0.63                      0.23
    ====================================== ============ ============ ============
 
 The first two rows are read from the Liberty views by the read-back. The
-flat figures come from the project's clock tree check in run S4 and the top
-floorplan, over 27,376 sinks with sign-off's parasitics. The clock tree path
+flat figures come from the project's clock tree check on the layouts of S6
+and S8, over 32,408 sinks with sign-off's parasitics. The clock tree path
 of the top's views covers the top's own registers, which are the ones that
 meet its ports. The chip's clock tree ends at the clk pin, and the views add
 the block's own insertion to every path through its ports.
@@ -213,13 +213,13 @@ scan_out[i]. No chain ends on the first stage of a synchronizer.
    segment                 flops    per chain
    ======================= ======== =============================
    top's own flops         3,325    415 or 416
-   one partition           6,021    752 or 753
-   whole chain             27,409   about 3,426
+   one partition           7,279    909 or 910
+   whole chain             32,441   4,051 to 4,056
    ======================= ======== =============================
 
 The shift constraints give every scan and functional port a 10 ns budget
 against clk. The project's scan shift simulation shifted all 8 chains of the
-routed netlist in run S4.
+routed netlist of S8 and S6.
 
 Power
 -----
@@ -242,16 +242,16 @@ takes all of it.
    ======================= ========== ========== ===================================
    item                    power      current    note
    ======================= ========== ========== ===================================
-   poulton_rml in all      161.9 mW   135 mA     estimate: the partitions' power is
+   poulton_rml in all      169.1 mW   141 mA     estimate: the partitions' power is
                                                  their own sign-off run's
-   one rml_vote            35.3 mW    29 mA
-   worst IR drop, summed   0.13%                 1.5 mV of 36 mV allowed
+   one rml_vote            36.9 mW    31 mA
+   worst IR drop, summed   0.14%                 1.7 mV of 36 mV allowed
    over both levels
-   worst DC current        10.3% of              Metal1 rail of VSS at the top
+   worst DC current        12.0% of              Metal1 rail of VSS in a partition
    density                 the limit
    ======================= ========== ========== ===================================
 
-The measured drop leaves 2.87% of the supply unused inside the block's share.
+The measured drop leaves 2.86% of the supply unused inside the block's share.
 Your grid's drop up to the TopMetal2 straps adds to the block's, and the sum
 is what the chip must hold to its own limit.
 
@@ -284,10 +284,10 @@ Estimates
    =========================================== ===============================================
    figure                                      why
    =========================================== ===============================================
-   power of poulton_rml (161.9 mW) and its     the partitions' current comes from their own
+   power of poulton_rml (169.1 mW) and its     the partitions' current comes from their own
    current                                     run, not from a flat analysis of the workload
-   IR drop at the top (0.08%) and summed       the same partition current
-   (0.13%)
+   IR drop at the top (0.07%) and summed       the same partition current
+   (0.14%)
    wire delays inside the timing views at      written from nominal capacitance
    the slow and fast corners
    =========================================== ===============================================
@@ -324,8 +324,8 @@ GDS is compared by cell counts only, not by LVS, which sign-off runs.
    ============================== ========= ========= =========
    arc                            slow (ns) typ (ns)  fast (ns)
    ============================== ========= ========= =========
-   rml_vote clk to bc_credit      1.923     1.215     0.821
-   poulton_rml clk to edge_ready  3.211     2.042     1.387
+   rml_vote clk to bc_credit      2.179     1.374     0.911
+   poulton_rml clk to edge_ready  3.536     2.251     1.531
    ============================== ========= ========= =========
 
 Open items
@@ -336,15 +336,21 @@ Open items
    ========================================== =================================================
    item                                       figure
    ========================================== =================================================
-   straight-edge rate (``straight_edge_rate``  23 of 128 directions need 5 updates in one bank
-   in ``signoff/pending``)                    for some start position, so a stream of only
-                                              those directions runs at 5 cycles an edge, not 4;
-                                              the workload meets 2.88 cycles an edge
-   size                                       81,673 logic cells against the planned 77,000
+   partition starting utilization             66.8% at the floorplan against the
+   (``partition_starting_utilization`` in     specification's 54%; the outline was fixed at
+   ``signoff/pending``)                       RTL freeze, and the rate closure grew the
+                                              partition; 79.4% routed, routes clean
+   size                                       134,136 logic cells against the planned 77,000
+   mutants of the top                         25 of 30 caught at the release against 26;
+                                              listed in ``signoff/pending`` with reasons
+   streams outside the three rate classes     a dotted line or dashes of a steep line run at 8
+                                              cycles an edge or more, as the specification's
+                                              Throughput section states
    DRC at the top                             the kit's main rules only; the extra rules were
                                               not run at the top
-   worst setup path of the top                +0.128 ns, the release of the core reset through
-                                              a chain of small buffers
+   crosstalk                                  four reset nets of the top flagged by the
+                                              router's noise estimate; no check judges
+                                              crosstalk
    metal density                              no metal fill in the GDS and the kit's density
                                               rules not run; the chip's fill covers the block
    ========================================== =================================================

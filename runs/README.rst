@@ -32,6 +32,7 @@ corner once a clock tree exists, and with ideal clocks before it.
    S7    poulton_rml 3b8af3c  whole sign-off    -0.065   -0.065  met      0        n/a   8.157 (d)
    R7    poulton_rml 8cea64d  routed, ECO, GDS  +0.683   0       +0.125   0 (e)    0 (c) 8.157 (d)
    S8    poulton_rml 410c222  whole sign-off    +0.503   0       +0.091   0        0     8.157 (d)
+   S9    both        a8d0f59  make signoff      +0.490   0       +0.089   0        0     8.157 (d)
    ===== =========== ======== ================= ======== ======= ======== ======== ===== ===========
 
 (a) rml_vote alone, cells and macros. (b) Ideal clocks, before the tree.

@@ -10,26 +10,26 @@ under the top `poulton_rml`, with 20 SRAM macros in all.
 
 <img src="runs/poulton_rml_routed.png" width="300" alt="poulton_rml routed: four partitions around the middle band with the edge store">
 
-**Status.** Both levels were closed again after the rate closure change
-to the accumulator (merging of queued updates across edges, and retirement of
-voted groups only, without draining). `rml_vote` gave SIGNOFF PASS in a whole
-run of the installed `signoff` command (run S6). `poulton_rml` passed every
-check of its whole run but mutants, 25 of 30 caught against 26 (run S8); the
-rate checks of commit b07758f catch one more survivor. The project's own
-scripts passed on the same layouts, except the outline check, on one target:
-the partition starts at 66.8% utilization in its outline against the
-specification's 54%, since the outline was fixed at RTL freeze and the change
-grew the partition. That target stands in `signoff/pending`, so the design is
-not signed off on it. The worst straight line runs at 344 cycles per 100
-edges (928 before the change), under the limit of 400. The release run is
-recorded in [runs/](runs/README.rst).
+**Status.** Both levels were closed again after the rate closure change to
+the accumulator (merging of queued updates across edges, and retirement of
+voted groups only, without draining). On a clean checkout of a8d0f59, `make
+signoff THREADS=8` rebuilt both levels from RTL to GDS (run S9 in
+[runs/](runs/README.rst)). `rml_vote` gave SIGNOFF PASS. `poulton_rml`
+passed every check but mutants, 25 of 30 caught against 26. The project's
+scripts passed, except that the partition starts at 66.8% utilization in its
+frozen outline against the specification's 54%. **The design is not signed
+off** on those two items, which stand in `signoff/pending` with their
+reasons. The worst straight line runs at 344 cycles per 100 edges (928
+before the change), under the limit of 400, and the vote loop takes 4
+cycles.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs S6 (`rml_vote`, commit 8cea64d)
-and S8 (`poulton_rml`, commit 410c222) and the project's scripts on the same
-layouts, unless the row names another source. Timing is at the slow corner
-(1.08 V, 125 C) with 5% OCV for setup and at the fast corner for hold.
+Figures come from run S9 (`make signoff` on a clean checkout of a8d0f59:
+the whole sign-off of each level and the project's scripts), whose layouts
+and figures equal those of runs S6 and S8, unless the row names another
+source. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV for setup
+and at the fast corner for hold.
 
 | target | limit | rml_vote | poulton_rml |
 |---|---|---|---|
@@ -50,7 +50,7 @@ layouts, unless the row names another source. Timing is at the slow corner
 | control outputs known after reset (project script, RTL and routed netlists) | no X | pass | pass |
 | withdrawn 2P 512x32 shape | in no netlist, DEF or GDS | none | none |
 | DRC, LVS | no marker, no mismatch | pass | pass (main rules) |
-| mutants caught (sign-off) | 85% of 30, 85% of 20 in control | 27 of 30, 16 of 20 (check run on 2bc8b4f) | 25 of 30, 17 of 20 (S8); see Status |
+| mutants caught (sign-off) | 85% of 30, 85% of 20 in control | 27 of 30, 16 of 20 | **25 of 30, missed**; 18 of 20 |
 | cells | about 77,000 in all | 30,248 logic cells a copy (31,962 synthesized) | 134,136 logic cells over all levels (13,144 of the top's own) |
 | power (workload, typical) | | 36.9 mW | 169.1 mW (estimate, as for IR) |
 
@@ -69,6 +69,7 @@ versions are listed in [tools/](tools/README.rst).
 | `make views THREADS=8` | the hand-off views of both levels in `build/views/`, each read back once |
 | `make bench` | every testbench in the simulator |
 | `make rate` | the partition's rate model by stream class, for the frozen and the changed design |
+| `make survivors` | the rate cost of the top's two rate-only surviving mutants, in the rate model |
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
 | `make sweep` | the bank-map sweep of the reference model |
 
@@ -108,10 +109,15 @@ every open item with its figure.
 - **Size.** 134,136 logic cells in all against about 77,000: the rate
   closure's merging queues (2,172 cells a bank against 823), two offers a
   bank and slot maps roughly doubled the partition.
-- **Mutants.** Survivors that no legal input shows stay with their reasons on
-  the [verification page](doc/verification.rst); three old_pending mutants of
-  the partition are still open there, and one directed test (newer half-edges
-  that ignore retire_busy) catches no broken copy yet.
+- **Top mutants.** 25 of 30 caught against 26. Two unreset synchronizer
+  first stages and zero_dropped show at no port, since the clock clears them
+  within reset. Two rasterizer mutants of u_vote0 change only the rate, by
+  at most 3.1% and 3.6% over 1,600 stripe-0 streams of the rate model (`make
+  survivors`), inside the bench's agreement of -2.4% to +3.6% with the model,
+  so no frame bound catches them without failing the unchanged design.
+  Listed in `signoff/pending`. The partition's three old_pending
+  survivors and one directed test that catches no broken copy are listed on
+  the [verification page](doc/verification.rst).
 - **Rate of other streams.** Streams outside the three specified classes (a
   dotted line, dashes of a steep line, frames of under 256 edges) run slower
   than 4 cycles an edge, as the specification's Throughput section states.
