@@ -694,6 +694,14 @@ module poulton_rml_tb;
 
   // Tests
   task automatic finish();
+    // Unchanged writes still unmatched at the end read groups never voted
+    rml_tb_pkg::retire_expire($realtime, 1'b1);
+    $display("retire check: %0d row lanes cleared, %0d unchanged writes matched (latest %0t apart), %0d unmatched",
+             rml_tb_pkg::retire_clears, rml_tb_pkg::retire_matched, rml_tb_pkg::retire_skew_max,
+             rml_tb_pkg::retire_misses);
+    if (rml_tb_pkg::retire_misses != 0)
+      fail($sformatf("%0d retire operations read a group that the row never voted",
+                     rml_tb_pkg::retire_misses));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -766,6 +774,10 @@ module poulton_rml_tb;
     end
     loop_cycles = vote_loop_pin_max + 1;
     $display("FIGURE vote_loop_cycles %0d", loop_cycles);
+
+    // The retire check at the accumulator pins must have seen rows retire
+    if (rml_tb_pkg::retire_clears == 0)
+      fail("the retire check saw no row lanes cleared at the accumulator pins");
     if (loop_cycles > VOTE_LOOP_LIMIT)
       fail($sformatf("vote loop is %0d cycles, the limit is %0d", loop_cycles, VOTE_LOOP_LIMIT));
   endtask

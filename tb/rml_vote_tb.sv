@@ -78,6 +78,14 @@ module rml_vote_tb;
   endfunction
 
   task automatic finish();
+    // Unchanged writes still unmatched at the end read groups never voted
+    rml_tb_pkg::retire_expire($realtime, 1'b1);
+    $display("retire check: %0d row lanes cleared, %0d unchanged writes matched (latest %0t apart), %0d unmatched",
+             rml_tb_pkg::retire_clears, rml_tb_pkg::retire_matched, rml_tb_pkg::retire_skew_max,
+             rml_tb_pkg::retire_misses);
+    if (rml_tb_pkg::retire_misses != 0)
+      fail($sformatf("%0d retire operations read a group that the row never voted",
+                     rml_tb_pkg::retire_misses));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -108,6 +108,25 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
   function automatic void write_word(input logic [7:0] address, input logic [31:0] data,
                                      input logic [31:0] mask);
+`ifdef VERILATOR
+    logic [31:0] old_word;
+    logic [31:0] old_known;
+    if (!$isunknown(address)) begin
+      old_word = memory[address];
+      old_known = known[address];
+    end else begin
+      old_word = 'x;
+      old_known = '0;
+    end
+    store_word(address, data, mask);
+    retire_watch(address, old_word, old_known);
+`else
+    store_word(address, data, mask);
+`endif
+  endfunction
+
+  function automatic void store_word(input logic [7:0] address, input logic [31:0] data,
+                                     input logic [31:0] mask);
     if ($isunknown(address)) begin
       for (int word = 0; word < WORDS; word++) begin
         memory[word] = 'x;
@@ -131,10 +150,111 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     end
   endfunction
 
+`ifdef VERILATOR
+  // Retire check (see rml_tb_pkg): runs for the banks of a partition, whose
+  // paths hold g_bank[...]; the partition is the digit after u_vote, else 0.
+  int          retire_part = -1;
+  string       retire_where;
+  bit [1:0]    retire_rows [WORDS];
+  int unsigned retire_writes = 0;
+  int unsigned retire_epoch = 0;
+
+  function automatic int retire_partition(string path);
+    int part;
+    bit bank;
+    part = 0;
+    bank = 1'b0;
+    for (int i = 0; i + 7 <= path.len(); i++)
+      if (path.substr(i, i + 6) == "g_bank[")
+        bank = 1'b1;
+    if (!bank)
+      return -1;
+    for (int i = 0; i + 7 <= path.len(); i++)
+      if (path.substr(i, i + 5) == "u_vote" && path[i + 6] >= 8'h30 && path[i + 6] <= 8'h33)
+        part = int'(path[i + 6]) - 48;
+    return part;
+  endfunction
+
+  initial begin
+    retire_where = $sformatf("%m");
+    retire_part = retire_partition(retire_where);
+    if (!rml_tb_pkg::retire_ready) begin
+      rml_tb_pkg::retire_reset_counts();
+      rml_tb_pkg::retire_ready = 1'b1;
+    end
+    for (int word = 0; word < WORDS; word++)
+      retire_rows[word] = '0;
+  end
+
+  // row parities of a word whose two lanes are known and hold a count
+  function automatic bit [1:0] counted_rows(input logic [7:0] address);
+    bit [1:0] rows;
+    for (int row = 0; row < 2; row++)
+      rows[row] = (known[address][16*row +: 16] == 16'hffff) && (memory[address][16*row +: 16] != 16'h0);
+    return rows;
+  endfunction
+
+  function automatic void retire_follow(input logic [7:0] address);
+    bit [1:0] rows;
+    rows = counted_rows(address);
+    for (int row = 0; row < 2; row++)
+      rml_tb_pkg::retire_count(retire_part, int'(address), row, retire_rows[address][row], rows[row],
+                               $realtime);
+    retire_rows[address] = rows;
+  endfunction
+
+  // After each write of a partition's bank
+  function automatic void retire_watch(input logic [7:0] address, input logic [31:0] old_word,
+                                       input logic [31:0] old_known);
+    bit [1:0] empty;
+    bit       saturated;
+    if (retire_part < 0)
+      return;
+    rml_tb_pkg::retire_expire($realtime, 1'b0);
+    if ($isunknown(address)) begin
+      for (int word = 0; word < WORDS; word++)
+        retire_follow(8'(word));
+      return;
+    end
+    retire_follow(address);
+    if (retire_epoch != rml_tb_pkg::reset_epoch) begin
+      retire_epoch = rml_tb_pkg::reset_epoch;
+      retire_writes = 0;
+    end
+    retire_writes++;
+    // the clear sweep after each reset writes every word once
+    if (retire_writes <= WORDS)
+      return;
+    if (old_known != '1 || known[address] != '1 || memory[address] !== old_word)
+      return;
+    saturated = 1'b0;
+    for (int lane = 0; lane < 4; lane++)
+      saturated = saturated || (old_word[8*lane +: 8] == 8'hff);
+    if (saturated)
+      return;
+    empty = {old_word[31:16] == 16'h0, old_word[15:0] == 16'h0};
+    if (empty == 2'b00) begin
+      rml_tb_pkg::retire_misses++;
+      $error("retire check: %s wrote address %0d back unchanged at %0t with counts in both rows",
+             retire_where, address, $realtime);
+      return;
+    end
+    rml_tb_pkg::retire_unchanged(retire_part, int'(address), empty, $realtime, retire_where);
+  endfunction
+
+  final
+    if (retire_part >= 0)
+      rml_tb_pkg::retire_expire($realtime, 1'b1);
+`endif
+
   function automatic void spoil_word(input logic [7:0] address);
     if (!$isunknown(address)) begin
       memory[address] = 'x;
       known[address] = '0;
+`ifdef VERILATOR
+      if (retire_part >= 0)
+        retire_follow(address);
+`endif
     end
   endfunction
 
