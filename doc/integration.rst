@@ -341,8 +341,6 @@ Open items
    ``signoff/pending``)                       RTL freeze, and the rate closure grew the
                                               partition; 79.4% routed, routes clean
    size                                       134,136 logic cells against the planned 77,000
-   mutants of the top                         25 of 30 caught at the release against 26;
-                                              listed in ``signoff/pending`` with reasons
    streams outside the three rate classes     a dotted line or dashes of a steep line run at 8
                                               cycles an edge or more, as the specification's
                                               Throughput section states

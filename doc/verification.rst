@@ -448,15 +448,15 @@ closure.
 
 .. table:: Mutants caught
 
-   =============== ======= ================== ============== =============== ============== ==============
-   level           draw    before ``seams``   RTL freeze     new cases       rate closure   rate closure
+   =============== ======= ================== ============== =============== ============== ============== ==============
+   level           draw    before ``seams``   RTL freeze     new cases       rate closure   rate closure   retire check
                                                                                             cases
-   =============== ======= ================== ============== =============== ============== ==============
-   ``poulton_rml`` all     20 of 30           26             26              24             25
-   ``poulton_rml`` control 18 of 20           17             19              16             17
-   ``rml_vote``    all     25 of 30           29             not run         not run        27
-   ``rml_vote``    control 17 of 20           20             not run         not run        16
-   =============== ======= ================== ============== =============== ============== ==============
+   =============== ======= ================== ============== =============== ============== ============== ==============
+   ``poulton_rml`` all     20 of 30           26             26              24             25             26
+   ``poulton_rml`` control 18 of 20           17             19              16             17             18
+   ``rml_vote``    all     25 of 30           29             not run         not run        27             27
+   ``rml_vote``    control 17 of 20           20             not run         not run        16             16
+   =============== ======= ================== ============== =============== ============== ============== ==============
 
 The first column was taken on commit dd2a37e and the second on 1f68c0f. The
 bridge's reset synchronizer of commit 6598d4f moved the top's control draw,
@@ -472,7 +472,13 @@ modules still misses its bar of 26 by one. Of its five survivors, three are
 reset details that no port shows and two change only the rate, which stays
 within its limit (see the table below). The mutant check took 1,076 s at the
 top and 229 s in the partition there, and the top bench's runs 35 s of
-sign-off's CPU time. The partition's draws were first run on the rate
+sign-off's CPU time. The last column adds the retire check at the
+accumulator pins (see `Retire check at the accumulator pins`_), which
+catches mutant 28 of the top, so the top's draw over all modules reaches its
+bar of 26 (one of them, 19, by a hang). It was taken with ``signoff run ...
+--only design,bench,gatesim,coverage,mutants`` on each level; the mutant
+check took 791 s at the top at -j 8 and 405 s in the partition at -j 4, and
+bench, coverage and gatesim passed on both levels in the same runs. The partition's draws were first run on the rate
 closure with map_marks, backlog and late_votes already in its bench (26 and
 15 caught), and line_counts added the age-compare and report-stage mutants.
 
@@ -532,6 +538,38 @@ column. The first four were seen to fail on the mutants that they target
   row that retires next. They were written for the pool-place and
   retire-order mutants and catch none of them (see the table below).
 
+Retire check at the accumulator pins
+------------------------------------
+
+The specification retires only the word groups that a row voted. The
+two-port memory model (``tb/models``) and the bench package check this at
+the macro pins in every run of the partition and top benches. A retire
+operation reads and clears the row's two lanes of one word in each of the
+four banks of a group, and a bank whose own lanes of the row are empty writes
+its word back unchanged. A vote never writes a word back unchanged unless a
+lane is saturated at 255. So every unchanged write of a partition's bank,
+after the clear sweep that follows each reset, must be matched within
+400 ns by a count in the same row's lanes of the same address in some bank
+of that partition: one that is there at the write, was cleared shortly
+before it, or is written shortly after it (a vote of the row that still
+waits in its own bank's queue). The write does not tell which of the word's
+two rows it retires, so a write whose two rows are both empty is matched by
+either. A write that no count matches is reported with ``$error``; the bench
+prints the check's counts at its end and fails on a miss, and the workload
+run fails if no row lanes were cleared at all. The check runs in the
+two-state simulator only; the four-state simulator's benches leave it out.
+
+The window was set from runs: at 50 ns the ``backlog`` run of the unchanged
+design fails, since votes of a retiring row wait behind full queues; at 200
+and at 400 ns every run of the top and partition benches passes, and at
+400 ns every run of the bank and order benches too, so 400 ns leaves twice the smallest window that passed.
+The check was seen to fail on the top's mutant 28 (slot 10's map takes the
+second group of every half-edge) in the workload, ``rate_west`` and
+``directions`` runs, rebuilt from sign-off's mutated RTL, and sign-off's own
+mutant run then caught it. A wider window matches more writes by counts of
+other rows, so the check shows a read of a group never voted only where no
+other row of the same address was counted close to it in time.
+
 These mutants of the last column's draws still survive:
 
 .. table:: Surviving mutants
@@ -552,11 +590,6 @@ These mutants of the last column's draws still survive:
                                                                 3.1% over 1,600 streams in stripe 0 in the rate
                                                                 model (see below), inside the bench's agreement
                                                                 with the model
-   ``poulton_rml`` bit 10 of ``u_vote0``'s second-group mark    extra marks only, so a retirement also reads and
-                   rows stuck at 1                              clears words whose lanes of its row are zero, and
-                                                                tests rows that hold none: at most 3.6% of rate
-                                                                over the same streams, inside the bench's
-                                                                agreement with the model
    ``poulton_rml`` a pool place of ``u_vote1`` never empty      the place is never filled, so the pool holds two
    (control)                                                    half-edges, which changes only the rate: the
                                                                 rate run's worst is 366, now caught by the
@@ -586,7 +619,7 @@ These mutants of the last column's draws still survive:
                                                                 still needed
    =============== ============================================ ==================================================
 
-The two rate-only survivors of the top were modelled to find a stream that
+The two rate-only survivors of the top in the fifth column were modelled to find a stream that
 shows them. ``model/survivor_rate.py`` (``make survivors``) runs a copy of
 the rate model with each mutant as an option and with the pool places
 numbered as the RTL fills them. Mutant 24 is one unrolled term of the
@@ -599,11 +632,12 @@ three lines of ``rate_west``, as the mutated bench did (345, 343, 337 against
 344, 341, 335). Over 1,600 lines and bars inside stripe 0 (every second
 direction, 7 start positions for lines, 2 for each of 18 bar sets), the
 largest change is 3.1% for mutant 24 and 3.6% for mutant 28, on bars of
-direction 96. The
-bench agrees with the model to between 2.4% under and 3.6% over on the
-unchanged RTL, so no frame bound can catch either mutant without failing
-the unchanged design, and the top's mutant score stays at 25 of 30, listed
-in ``signoff/pending``. The mutated bench runs were made with sign-off's
+direction 96. The bench agrees with the model to between 2.4% under and
+3.6% over on the unchanged RTL, so no frame bound can catch either mutant
+without failing the unchanged design. Mutant 28 is now caught by the retire
+check at the accumulator pins (above), which tests what the specification
+states of retirement, not the rate; mutant 24, whose only effect is the
+rate, still survives. The mutated bench runs were made with sign-off's
 mutated RTL of the top (``mutants/bench0`` of a mutants run, with
 ``+test=rate +case=rate_west +signoff_mutant=24`` or ``28``).
 

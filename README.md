@@ -12,16 +12,17 @@ under the top `poulton_rml`, with 20 SRAM macros in all.
 
 **Status.** Both levels were closed again after the rate closure change to
 the accumulator (merging of queued updates across edges, and retirement of
-voted groups only, without draining). On a clean checkout of a8d0f59, `make
-signoff THREADS=8` rebuilt both levels from RTL to GDS (run S9 in
-[runs/](runs/README.rst)). `rml_vote` gave SIGNOFF PASS. `poulton_rml`
-passed every check but mutants, 25 of 30 caught against 26. The project's
-scripts passed, except that the partition starts at 66.8% utilization in its
-frozen outline against the specification's 54%. **The design is not signed
-off** on those two items, which stand in `signoff/pending` with their
-reasons. The worst straight line runs at 344 cycles per 100 edges (928
-before the change), under the limit of 400, and the vote loop takes 4
-cycles.
+voted groups only, without draining). Run S9 (`make signoff THREADS=8` on a
+clean checkout of a8d0f59) gave SIGNOFF PASS for `rml_vote` and failed
+`poulton_rml` on mutants alone, 25 of 30 caught against 26. A check at the
+accumulator pins that each retirement reads only groups its row voted (commit
+f2c6f0a; see the [verification page](doc/verification.rst)) now
+catches a 26th, and the function checks of both levels pass with it. The
+partition still starts at 66.8% utilization in its frozen outline against
+the specification's 54%; that target stands in `signoff/pending`, so **the
+design is not signed off** on it. The worst straight line runs at 344 cycles
+per 100 edges (928 before the change), under the limit of 400, and the vote
+loop takes 4 cycles.
 
 ## Targets and results
 
@@ -50,7 +51,7 @@ and at the fast corner for hold.
 | control outputs known after reset (project script, RTL and routed netlists) | no X | pass | pass |
 | withdrawn 2P 512x32 shape | in no netlist, DEF or GDS | none | none |
 | DRC, LVS | no marker, no mismatch | pass | pass (main rules) |
-| mutants caught (sign-off) | 85% of 30, 85% of 20 in control | 27 of 30, 16 of 20 | **25 of 30, missed**; 18 of 20 |
+| mutants caught (sign-off) | 85% of 30, 85% of 20 in control | 27 of 30, 16 of 20 | 26 of 30, 18 of 20 (function checks with the retire check; S9 had 25) |
 | cells | about 77,000 in all | 30,248 logic cells a copy (31,962 synthesized) | 134,136 logic cells over all levels (13,144 of the top's own) |
 | power (workload, typical) | | 36.9 mW | 169.1 mW (estimate, as for IR) |
 
@@ -64,12 +65,12 @@ versions are listed in [tools/](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model self-tests, each level's design, bench, coverage and mutants, the partition through global placement with two equivalence jobs and the floorplan checks, and the early constraint checks of both levels (about 10 minutes) |
+| `make ci` | the test command: lock, model self-tests, each level's design, bench, coverage and mutants, the partition through global placement with two equivalence jobs and the floorplan checks, and the early constraint checks of both levels (about 30 minutes at 4 threads) |
 | `make signoff THREADS=8` | both levels from RTL to GDS, then the whole sign-off of each level and the project's own scripts |
 | `make views THREADS=8` | the hand-off views of both levels in `build/views/`, each read back once |
 | `make bench` | every testbench in the simulator |
 | `make rate` | the partition's rate model by stream class, for the frozen and the changed design |
-| `make survivors` | the rate cost of the top's two rate-only surviving mutants, in the rate model |
+| `make survivors` | the rate cost of the top's rate-only surviving mutants, in the rate model |
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
 | `make sweep` | the bank-map sweep of the reference model |
 
@@ -109,15 +110,14 @@ every open item with its figure.
 - **Size.** 134,136 logic cells in all against about 77,000: the rate
   closure's merging queues (2,172 cells a bank against 823), two offers a
   bank and slot maps roughly doubled the partition.
-- **Top mutants.** 25 of 30 caught against 26. Two unreset synchronizer
-  first stages and zero_dropped show at no port, since the clock clears them
-  within reset. Two rasterizer mutants of u_vote0 change only the rate, by
-  at most 3.1% and 3.6% over 1,600 stripe-0 streams of the rate model (`make
-  survivors`), inside the bench's agreement of -2.4% to +3.6% with the model,
-  so no frame bound catches them without failing the unchanged design.
-  Listed in `signoff/pending`. The partition's three old_pending
-  survivors and one directed test that catches no broken copy are listed on
-  the [verification page](doc/verification.rst).
+- **Mutants.** The survivors that no legal input shows stay with their
+  reasons on the [verification page](doc/verification.rst): at the top, two
+  unreset synchronizer first stages and zero_dropped, which the clock clears
+  within reset, and one rasterizer mutant of u_vote0 that changes only the
+  rate, by at most 3.1% over 1,600 stripe-0 streams of the rate model (`make
+  survivors`), inside the bench's agreement of -2.4% to +3.6% with the model.
+  The partition's three old_pending survivors and one directed test that
+  catches no broken copy are listed there too.
 - **Rate of other streams.** Streams outside the three specified classes (a
   dotted line, dashes of a steep line, frames of under 256 edges) run slower
   than 4 cycles an edge, as the specification's Throughput section states.
