@@ -10,9 +10,10 @@ are delivered too, for a flat look or a re-timing of the block, but the chip
 never places ``rml_vote`` itself.
 
 Unless a row says otherwise, the figures on this page come from the layouts
-of the rate closure (RTL e624f43), from the release run S9 (``make signoff``
-on a clean checkout of a8d0f59) and its views, which equal runs S6 and S8 on
-the same layouts; the table in ``runs/`` lists them. Check each
+of the rate closure (RTL e624f43), from the release run S10 (``make
+signoff`` on a clean checkout of f5e68e4, release 1.0) and its views, which
+equal runs S6, S8 and S9 on the same layouts; the table in ``runs/`` lists
+them. Check each
 figure against the run that built your views.
 
 Hand-off views
@@ -157,8 +158,8 @@ both levels.
    ====================================== ============ ============ ============
 
 The first two rows are read from the Liberty views by the read-back. The
-flat figures come from the project's clock tree check on the layouts of S6
-and S8, over 32,408 sinks with sign-off's parasitics. The clock tree path
+flat figures come from the project's clock tree check in run S10 (the layouts of S6
+and S8), over 32,408 sinks with sign-off's parasitics. The clock tree path
 of the top's views covers the top's own registers, which are the ones that
 meet its ports. The chip's clock tree ends at the clk pin, and the views add
 the block's own insertion to every path through its ports.
@@ -219,7 +220,7 @@ scan_out[i]. No chain ends on the first stage of a synchronizer.
 
 The shift constraints give every scan and functional port a 10 ns budget
 against clk. The project's scan shift simulation shifted all 8 chains of the
-routed netlist of S8 and S6.
+routed netlists of S10.
 
 Power
 -----

@@ -33,6 +33,8 @@ corner once a clock tree exists, and with ideal clocks before it.
    R7    poulton_rml 8cea64d  routed, ECO, GDS  +0.683   0       +0.125   0 (e)    0 (c) 8.157 (d)
    S8    poulton_rml 410c222  whole sign-off    +0.503   0       +0.091   0        0     8.157 (d)
    S9    both        a8d0f59  make signoff      +0.490   0       +0.089   0        0     8.157 (d)
+   S10   both        f5e68e4  make signoff      +0.490   0       +0.089   0        0     8.157 (d)
+   S11   both        f5e68e4  release runs      +0.490   0       +0.089   0        0     8.157 (d)
    ===== =========== ======== ================= ======== ======= ======== ======== ===== ===========
 
 (a) rml_vote alone, cells and macros. (b) Ideal clocks, before the tree.
@@ -65,6 +67,10 @@ Records
   its rate by stream class before and after, the variants tried, the cost,
   and the layout of the changed partition at the frozen outline.
 - :doc:`reset_distribution`: the top's core reset trees built by location.
+- :doc:`release_1.0` (S10, S11): release 1.0, ``make signoff`` on a clean
+  checkout of f5e68e4 and the release runs, with the verdicts and what they
+  left out. S9 was the same run on a8d0f59, which failed the top on mutants
+  alone (25 of 30).
 
 Sign-off excerpts are in ``reports/``, and ``signoff.csv`` holds the figures
 that the sign-off command records for its ``record`` check.

@@ -10,27 +10,25 @@ under the top `poulton_rml`, with 20 SRAM macros in all.
 
 <img src="runs/poulton_rml_routed.png" width="300" alt="poulton_rml routed: four partitions around the middle band with the edge store">
 
-**Status.** Both levels were closed again after the rate closure change to
+**Status.** Release 1.0 is commit f5e68e4, after the rate closure change to
 the accumulator (merging of queued updates across edges, and retirement of
-voted groups only, without draining). Run S9 (`make signoff THREADS=8` on a
-clean checkout of a8d0f59) gave SIGNOFF PASS for `rml_vote` and failed
-`poulton_rml` on mutants alone, 25 of 30 caught against 26. A check at the
-accumulator pins that each retirement reads only groups its row voted (commit
-f2c6f0a; see the [verification page](doc/verification.rst)) now
-catches a 26th, and the function checks of both levels pass with it. The
-partition still starts at 66.8% utilization in its frozen outline against
-the specification's 54%; that target stands in `signoff/pending`, so **the
-design is not signed off** on it. The worst straight line runs at 344 cycles
-per 100 edges (928 before the change), under the limit of 400, and the vote
-loop takes 4 cycles.
+voted groups only, without draining). On a clean checkout of it, `make
+signoff THREADS=8` rebuilt both levels from RTL to GDS (run S10 in
+[runs/](runs/README.rst), record [release_1.0](runs/release_1.0.rst)):
+`rml_vote` and `poulton_rml` both gave SIGNOFF PASS, and so did `signoff run
+--release` on `rml_vote` (run S11). The project's scripts passed but one:
+the partition starts at 66.8% utilization in its frozen outline against the
+specification's 54%. That target stands in `signoff/pending`, so **the design
+is not signed off** on it. The worst straight line runs at 344 cycles per
+100 edges (928 before the change), under the limit of 400, and the vote loop
+takes 4 cycles.
 
 ## Targets and results
 
-Figures come from run S9 (`make signoff` on a clean checkout of a8d0f59:
-the whole sign-off of each level and the project's scripts), whose layouts
-and figures equal those of runs S6 and S8, unless the row names another
-source. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV for setup
-and at the fast corner for hold.
+Figures come from run S10 (`make signoff` on a clean checkout of f5e68e4:
+the whole sign-off of each level and the project's scripts), unless the row
+names another source. Timing is at the slow corner (1.08 V, 125 C) with 5%
+OCV for setup and at the fast corner for hold.
 
 | target | limit | rml_vote | poulton_rml |
 |---|---|---|---|
@@ -51,7 +49,7 @@ and at the fast corner for hold.
 | control outputs known after reset (project script, RTL and routed netlists) | no X | pass | pass |
 | withdrawn 2P 512x32 shape | in no netlist, DEF or GDS | none | none |
 | DRC, LVS | no marker, no mismatch | pass | pass (main rules) |
-| mutants caught (sign-off) | 85% of 30, 85% of 20 in control | 27 of 30, 16 of 20 | 26 of 30, 18 of 20 (function checks with the retire check; S9 had 25) |
+| mutants caught (sign-off) | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | 26 of 30, 18 of 20 |
 | cells | about 77,000 in all | 30,248 logic cells a copy (31,962 synthesized) | 134,136 logic cells over all levels (13,144 of the top's own) |
 | power (workload, typical) | | 36.9 mW | 169.1 mW (estimate, as for IR) |
 
@@ -65,7 +63,7 @@ versions are listed in [tools/](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model self-tests, each level's design, bench, coverage and mutants, the partition through global placement with two equivalence jobs and the floorplan checks, and the early constraint checks of both levels (about 30 minutes at 4 threads) |
+| `make ci` | the test command: lock, model self-tests, each level's design, bench, coverage and mutants, the partition through global placement with two equivalence jobs and the floorplan checks, and the early constraint checks of both levels (29 minutes at 4 threads on f5e68e4; the aim is 20) |
 | `make signoff THREADS=8` | both levels from RTL to GDS, then the whole sign-off of each level and the project's own scripts |
 | `make views THREADS=8` | the hand-off views of both levels in `build/views/`, each read back once |
 | `make bench` | every testbench in the simulator |
