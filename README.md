@@ -104,7 +104,7 @@ every open item with its figure.
   outline was fixed at RTL freeze from 54.3% and is locked, and the rate
   closure added 14,100 cells a partition (runs/rate_closure.rst). It routes
   with no router violation and +0.490 ns of setup, but the outline check
-  fails on this target, so the design is not signed off on it.
+  reports this target open, so the design is not signed off on it.
 - **Size.** 134,136 logic cells in all against about 77,000: the rate
   closure's merging queues (2,172 cells a bank against 823), two offers a
   bank and slot maps roughly doubled the partition.
@@ -116,6 +116,12 @@ every open item with its figure.
   survivors`), inside the bench's agreement of -2.4% to +3.6% with the model.
   The partition's three old_pending survivors and one directed test that
   catches no broken copy are listed there too.
+- **Retire check.** The check at the accumulator pins cannot tell which of a
+  word's two rows an unchanged write retires, and matches it by a count
+  within 400 ns, so a read of a group never voted shows only where no other
+  row of that address was counted close to it in time.
+- **Landing checks' time.** `make ci` took 29 minutes at 4 threads on
+  f5e68e4, against an aim of 20; the top's mutant check is 19 of them.
 - **Rate of other streams.** Streams outside the three specified classes (a
   dotted line, dashes of a steep line, frames of under 256 edges) run slower
   than 4 cycles an edge, as the specification's Throughput section states.
