@@ -60,3 +60,7 @@ endef
 
 comma := ,
 space := $(empty) $(empty)
+
+# Area breakdown of the level named by BLOCK, with its units kept apart
+# $(call AREA_RUN,RESULTS)
+AREA_RUN = AREA_DIR=$(1) $(SYNTH) tools/area_breakdown.tcl
