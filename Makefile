@@ -20,6 +20,7 @@ help:
 	@echo "make model        protocol models (outside CI)"
 	@echo "make signoff      every level from RTL to GDS, then sign-off"
 	@echo "make views        hand-off views of both levels, read back"
+	@echo "make area         area breakdown of the partition by unit and cell class"
 
 # Reference model
 sweep:
@@ -69,3 +70,13 @@ views:
 	$(MAKE) -f flow/flow.mk THREADS=$(THREADS) rml_vote_gds rml_vote_routed_abstract poulton_rml_gds poulton_rml_routed_abstract
 	VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) scripts/views/write_views.sh rml_vote poulton_rml
 	VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) scripts/views/check_views.sh rml_vote poulton_rml
+
+# Area breakdown of the partition by unit and by cell class
+AREA := build/area
+AREA_UNITS := rml_raster=u_raster.,rml_bank=g_bank[,rml_retire=u_retire.,rml_vote_link=u_link.
+.PHONY: area
+area: $(PLATFORM_STAMP)
+	rm -rf $(AREA) && mkdir -p $(AREA)
+	BLOCK=rml_vote RTL_FILES="$(rml_vote_RTL)" $(call AREA_RUN,$(AREA)) > $(AREA)/area.log 2>&1 || { tail -20 $(AREA)/area.log; exit 1; }
+	$(PYTHON) tools/area_report.py --dir $(AREA) --design rml_vote --lib $(SLOW_CELL_LIB) \
+	  --units '$(AREA_UNITS)' --label "$(AREA_LABEL)" --out $(AREA)/rml_vote_area.rst

@@ -45,3 +45,6 @@ set ::scan_enable scan_en
 set ::scan_in_port scan_in
 set ::scan_out_port scan_out
 set ::sync_first_stages {*sync*.meta*}
+
+# Units kept apart in the area breakdown (make area)
+set ::area_units {rml_raster rml_bank rml_retire rml_vote_link}
