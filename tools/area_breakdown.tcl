@@ -50,11 +50,8 @@ if {[llength $clock_cells]} {
 }
 read_sdc -read_dir /opt/signoff $::sdc_file
 
-if {[info exists ::synth_options]} {
-    synthesize {*}$::synth_options -words $out/words.v
-} else {
-    synthesize -words $out/words.v
-}
+source tools/synth_options.tcl
+synthesize {*}$::synth_options -words $out/words.v
 
 report_results
 puts "area: cell usage by module"

@@ -60,7 +60,8 @@ if {[llength $clock_cells]} {
 read_sdc -read_dir /opt/signoff $::sdc_file
 
 # Build the netlist, keeping the inner stages for equivalence
-synthesize -stages $out/stages
+source tools/synth_options.tcl
+synthesize {*}$::synth_options -stages $out/stages
 
 report_results
 report_cell_usage -flat
