@@ -93,8 +93,6 @@ module rml_bank (
   logic [31:0] s4_word;
   logic [31:0] s5_word;
 
-  logic report_clk;
-
   // offer room from occupancy alone
   // The head leaves in every cycle in which the queue holds an entry, so a full
   // queue still takes one offer, which is written into the head's place.
@@ -348,24 +346,10 @@ module rml_bank (
   end
 
   // return the word of a retire operation
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rd_valid <= 1'b0;
-    end else begin
-      rd_valid <= s2_report;
-    end
-  end
-
-  rml_clock_gate u_report_gate (
-    .clk         (clk),
-    .enable      (s2_report),
-    .test_enable (scan_en),
-    .gated_clk   (report_clk)
-  );
-
-  always_ff @(posedge report_clk) begin
-    rd_addr <= s2_addr;
-    rd_word <= s2_base;
-  end
+  // The word leaves from the select stage unregistered, and the retire unit
+  // registers the half that it keeps.
+  assign rd_valid = s2_report;
+  assign rd_addr = s2_addr;
+  assign rd_word = s2_base;
 
 endmodule
