@@ -64,11 +64,18 @@ build/%/6_final.png: build/%/6_final.def
 	BLOCK=$* STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/lib/picture.tcl > build/$*/6_final.picture.log 2>&1 \
 	  || { tail -20 build/$*/6_final.picture.log; exit 1; }
 
+# Congestion map of the global route
+build/%/5_1_grt.congestion.png: build/%/5_1_grt.def
+	BLOCK=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -exit flow/lib/congestion.tcl > build/$*/congestion.log 2>&1 \
+	  || { tail -20 build/$*/congestion.log; exit 1; }
+	$(PYTHON) scripts/congestion_map.py build/$*/5_1_grt.congestion.csv $@ --def build/$*/5_1_grt.def \
+	  --lef $(foreach macro,$($*_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
 # Targets by level
 define backend_targets
 $(1)_FINAL_SOURCE := $(call final_source,$(1))
 $(1)_BLOCK_GDS = $(call block_gds,$(1))
-.PHONY: $(1)_cts $(1)_route $(1)_eco $(1)_final $(1)_gds $(1)_routed_abstract $(1)_routed_picture
+.PHONY: $(1)_cts $(1)_route $(1)_eco $(1)_final $(1)_gds $(1)_routed_abstract $(1)_routed_picture $(1)_congestion_picture
 $(1)_cts: build/$(1)/4_cts.odb
 $(1)_route: build/$(1)/5_route.odb
 $(1)_eco: build/$(1)/5_eco.odb
@@ -76,5 +83,6 @@ $(1)_final: build/$(1)/6_final.odb
 $(1)_gds: build/$(1)/6_final.gds
 $(1)_routed_abstract: build/$(1)/routed_abstract.done
 $(1)_routed_picture: build/$(1)/6_final.png
+$(1)_congestion_picture: build/$(1)/5_1_grt.congestion.png
 endef
 $(foreach block,$(BLOCKS),$(eval $(call backend_targets,$(block))))
