@@ -90,9 +90,30 @@ proc reset_buffer {net loads master point name} {
 }
 
 # Split loads by location into groups of at most the fanout limit
-# Each cut runs across the longer side and leaves whole groups on one side.
+# Where the loads along either side leave a gap wider than the group gap, the
+# cut goes there, so that no net spans two clusters. Else each cut runs across
+# the longer side and leaves whole groups on one side.
 proc reset_groups {items} {
     set count [llength $items]
+    if {$count <= 1} {
+        return [list $items]
+    }
+    set widest 0.0
+    foreach axis {0 1} {
+        set sorted [lsort -real -index $axis $items]
+        for {set i 1} {$i < $count} {incr i} {
+            set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set cut [list $axis $i]
+            }
+        }
+    }
+    if {$widest > $::reset_group_gap} {
+        lassign $cut axis first
+        set sorted [lsort -real -index $axis $items]
+        return [concat [reset_groups [lrange $sorted 0 [expr {$first - 1}]]] [reset_groups [lrange $sorted $first end]]]
+    }
     if {$count <= $::reset_fanout} {
         return [list $items]
     }
@@ -114,31 +135,107 @@ proc reset_centre {items} {
     return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
 }
 
-# Build a region's tree under a net, leaves first
-# Leaf buffers stand at the middle of their loads, each level above at the
-# middle of the buffers below it, and one region buffer at the top.
-proc reset_region_tree {net items region} {
-    set level 0
-    while {[llength $items] > 1} {
-        set master [expr {$level == 0 ? $::reset_leaf_buffer : $::reset_branch_buffer}]
-        set groups [reset_groups $items]
-        if {[llength $groups] == 1} {
-            set master $::reset_trunk_buffer
+# The store channel that a point belongs to
+# The store macros stand in rows across the band, and no wire below Metal5
+# crosses them. Channel 0 lies below the lowest row, channel i above row i;
+# a point beside a row counts to the channel nearer its middle.
+proc reset_channel {point} {
+    set channel 0
+    foreach row $::reset_store_rows {
+        if {[lindex $point 1] > ([lindex $row 0] + [lindex $row 1]) / 2.0} {
+            incr channel
         }
-        set next {}
-        set index 0
-        foreach group $groups {
-            set point [reset_centre $group]
-            set name [expr {[llength $groups] == 1 ? "reset_$region" : "reset_${region}_${level}_$index"}]
-            reset_buffer $net [lmap item $group { lindex $item 2 }] $master $point $name
-            lappend next [list {*}$point [[$::layout findInst $name] findITerm A]]
-            incr index
-        }
-        set items $next
-        incr level
     }
-    puts [format "reset: %s region buffer at %.1f, %.1f, %d levels" $region {*}[lrange [lindex $items 0] 0 1] $level]
-    return [lindex $items 0]
+    return $channel
+}
+
+# Build the tree of one store channel of a region under a net, leaves first
+# Leaf buffers stand at the middle of their loads. A spine of repeaters runs
+# from the column channel along the store channel at the leaves' mean height,
+# one every tap distance, and each leaf hangs on the nearest of them, through
+# branch buffers where a repeater would have too many. The first repeater,
+# the channel's top, stands in the column channel, so that the net above
+# crosses the store rows there, on free layers, and not over the macros, and
+# no net of the tree runs much farther than the tap distance along the store
+# channel beside the store's data. Returns the top as x, y and input pin, and
+# the count of repeaters.
+proc reset_channel_tree {net items name} {
+    set leaves {}
+    set index 0
+    foreach group [reset_groups $items] {
+        set point [reset_centre $group]
+        set buffer reset_${name}_0_$index
+        reset_buffer $net [lmap item $group { lindex $item 2 }] $::reset_leaf_buffer $point $buffer
+        lappend leaves [list {*}$point [[$::layout findInst $buffer] findITerm A]]
+        incr index
+    }
+    set spine_y [lindex [reset_centre $leaves] 1]
+    set stops {}
+    set last 0
+    foreach leaf $leaves {
+        set along [expr {abs([lindex $leaf 0] - $::channel_x)}]
+        set stop [expr {int(round($along / $::reset_tap_distance))}]
+        dict lappend stops $stop $leaf
+        set last [expr {max($last, $stop)}]
+        set side [expr {[lindex $leaf 0] < $::channel_x ? -1 : 1}]
+    }
+    # From the far end back, each repeater drives its leaves and the next
+    set next {}
+    for {set stop $last} {$stop >= 0} {incr stop -1} {
+        set loads [expr {[dict exists $stops $stop] ? [dict get $stops $stop] : {}}]
+        set room [expr {$::reset_fanout - [llength $next]}]
+        set level 1
+        while {[llength $loads] > $room} {
+            set branches {}
+            set index 0
+            foreach group [reset_groups_by_count $loads] {
+                set point [reset_centre $group]
+                set buffer reset_${name}_${stop}_${level}_$index
+                reset_buffer $net [lmap item $group { lindex $item 2 }] $::reset_branch_buffer $point $buffer
+                lappend branches [list {*}$point [[$::layout findInst $buffer] findITerm A]]
+                incr index
+            }
+            set loads $branches
+            incr level
+        }
+        lappend loads {*}$next
+        set point [list [expr {$::channel_x + $side * $stop * $::reset_tap_distance}] $spine_y]
+        set buffer [expr {$stop == 0 ? "reset_$name" : "reset_${name}_spine_$stop"}]
+        reset_buffer $net [lmap item $loads { lindex $item 2 }] $::reset_trunk_buffer $point $buffer
+        set next [list [list {*}$point [[$::layout findInst $buffer] findITerm A]]]
+    }
+    return [list [lindex $next 0] [expr {$last + 1}]]
+}
+
+# Group buffers by count alone
+# The buffers of one channel lie along it, and a gap between them is no
+# reason for another level.
+proc reset_groups_by_count {items} {
+    set keep $::reset_group_gap
+    set ::reset_group_gap inf
+    set groups [reset_groups $items]
+    set ::reset_group_gap $keep
+    return $groups
+}
+
+# Build a region's trees under a net, one for each store channel
+# Nets that reached over a row of store macros, around or over the rows
+# beside the store's data, were the ones that the noise estimate flagged.
+# Returns the channels' tops.
+proc reset_region_tree {net items region} {
+    set channels {}
+    foreach item $items {
+        dict lappend channels [reset_channel $item] $item
+    }
+    set tops {}
+    foreach channel [lsort -integer [dict keys $channels]] {
+        set loads [dict get $channels $channel]
+        lassign [reset_channel_tree $net $loads ${region}_c$channel] top levels
+        puts [format "reset: %s region, channel %d, %d loads, %d repeaters, top at %.1f, %.1f" \
+            $region $channel [llength $loads] $levels {*}[lrange $top 0 1]]
+        lappend tops $top
+    }
+    return $tops
 }
 
 set ::reset_buffers_made {}
@@ -168,8 +265,21 @@ foreach inst $partitions {
 }
 set margin_x [expr {$west_edge / 2.0 / $dbu}]
 set band_y [expr {($south_top + $north_bottom) / 2.0 / $dbu}]
-set channel_x [expr {($column_west + $column_east) / 2.0 / $dbu}]
+set ::channel_x [expr {($column_west + $column_east) / 2.0 / $dbu}]
 set core_y [expr {[[$layout getCoreArea] yMin] / double($dbu)}]
+
+# Rows of store macros, bottom to top, in microns
+set ::reset_store_rows {}
+foreach inst [flow_macros] {
+    if {[[$inst getMaster] getName] eq $::store_master} {
+        set box [$inst getBBox]
+        set row [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        if {$row ni $::reset_store_rows} {
+            lappend ::reset_store_rows $row
+        }
+    }
+}
+set ::reset_store_rows [lsort -real -index 0 $::reset_store_rows]
 
 # Move the synchronizer to the trunk's root
 # The root is the middle of the band where the column channel crosses the
@@ -211,8 +321,9 @@ lassign [reset_strip $sync_net] removed core_sinks
 puts "reset: [$sync_net getName] had $removed buffers, [llength $core_sinks] loads"
 
 # Build the core reset's tree, one region on each side of the column channel
-# The root buffer stands beside the synchronizer, whose mux cannot drive the
-# wires to both ends of the band.
+# and one tree for each store channel of a region. The root buffer stands
+# beside the synchronizer, whose mux cannot drive the wires to both ends of
+# the band, and drives the channels' tops along the column channel.
 set regions {west {} east {}}
 foreach iterm $core_sinks {
     set point [reset_pin_point $iterm]
@@ -222,8 +333,12 @@ set tops {}
 dict for {region items} $regions {
     if {[llength $items]} {
         puts "reset: $region region, [llength $items] loads"
-        lappend tops [reset_region_tree $sync_net $items $region]
+        lappend tops {*}[reset_region_tree $sync_net $items $region]
     }
+}
+if {[llength $tops] > $::reset_fanout} {
+    puts "reset: [llength $tops] channel trees, more than the root can drive"
+    exit 1
 }
 reset_buffer $sync_net [lmap item $tops { lindex $item 2 }] $::reset_trunk_buffer \
     [reset_pin_point $sync_output] reset_root
@@ -284,14 +399,30 @@ foreach stop $trunk {
     if {$distance < $nearest} {
         set nearest $distance
         set west_tap [lindex $stop 2]
+        set west_stop $stop
     }
 }
 set end_tap [lindex $trunk end 2]
+set end_stop [lindex $trunk end]
+# A column's buffer farther from its tap than the tap distance gets repeaters
+# on the way, so that the tap's net stays short where it runs along the store
+# channel beside the store's data.
 dict for {column items} $columns {
     if {[llength $items]} {
         set point [list [lindex [reset_centre $items] 0] $band_y]
-        reset_buffer [expr {$column eq "west" ? $west_tap : $end_tap}] [lmap item $items { lindex $item 2 }] \
+        lassign [expr {$column eq "west" ? [list $west_tap $west_stop] : [list $end_tap $end_stop]}] tap stop
+        set distance [expr {abs([lindex $point 0] - [lindex $stop 0]) + abs([lindex $point 1] - [lindex $stop 1])}]
+        set repeats [expr {max(0, int(ceil($distance / $::reset_tap_distance - 1e-6)) - 1)}]
+        for {set step 1} {$step <= $repeats} {incr step} {
+            set share [expr {$step / double($repeats + 1)}]
+            set tap [reset_buffer $tap {} $::reset_trunk_buffer \
+                [list [expr {[lindex $stop 0] + ([lindex $point 0] - [lindex $stop 0]) * $share}] \
+                    [expr {[lindex $stop 1] + ([lindex $point 1] - [lindex $stop 1]) * $share}]] \
+                reset_partitions_${column}_$step]
+        }
+        reset_buffer $tap [lmap item $items { lindex $item 2 }] \
             $::reset_branch_buffer $point reset_partitions_$column
+        puts [format "reset: %s column buffer at %.1f, %.1f, %d repeaters from its tap" $column {*}$point $repeats]
     }
 }
 
