@@ -99,7 +99,7 @@ legalizes the new cells. A clock gate that drives its flops without a buffer
 gets one. The stage fails if any net of the scan enable's buffer tree, or of
 the reset trees of a level that builds them, drives more than 8 loads. It
 prints one line for each tree, for example
-``cts: u_core_reset tree of 77 buffers, widest fanout 8``.
+``cts: u_core_reset tree of 101 buffers, widest fanout 8``.
 
 Reset distribution
 ------------------
@@ -120,19 +120,39 @@ Only the top has one, described with its floorplan. The settings are in
    core_reset_port          rst_n        the trunk starts at this pin
    core_reset_sync          u_core_reset the synchronizer that the tree hangs from
    reset_fanout             8            fanout limit of the kit
+   reset_group_gap          100 um       loads farther apart go to different leaves
    reset_buffer_distance    640 um       the clock trunk's spacing
+   reset_tap_distance       320 um       spacing of the channels' spines and of the
+                                         repeaters before the partition pins
    reset_leaf_buffer        buf_8        drives up to 8 reset pins
-   reset_branch_buffer      buf_16       drives the wires between regions and leaves
-   reset_trunk_buffer       buf_16       repeaters and region buffers
+   reset_branch_buffer      buf_16       drives the wires between spines and leaves
+   reset_trunk_buffer       buf_16       repeaters, spines and channel tops
    ======================== ============ ================================================
 
+The top's tree is built for each side of the column channel and each store
+channel (below, between and above the two rows of store macros) on its own.
+Leaf buffers stand at the middle of their loads. A spine of buf_16 repeaters
+runs from the column channel along the store channel, one every
+``reset_tap_distance``, and each leaf hangs on the nearest one; the first,
+the channel's top, stands in the column channel, where the root beside the
+synchronizer drives all six tops. No net of the tree therefore runs over a row
+of store macros, and none runs much farther than 320 um along a store
+channel. The port's taps to the partitions' pins get a repeater on the way
+where they lie farther than that from their trunk buffer.
+
 The repair step's noise estimate (run at global routing) flags reset nets
-that a switching neighbour could move by a large part of the supply. A first
-build with buf_4 leaves and buf_8 branches had eight such nets, so the tree
-now takes one size larger at each level. The last build still had four
-(``reset_east_1_1_out`` the worst, at 0.70 of the supply), against two on other
-reset nets in the frozen layout. Sign-off has no crosstalk check, so these
-flags are not judged anywhere.
+that a switching neighbour could move by a large part of the supply
+(``RSZ-9971``); it cannot cure them itself, since the trees are held. A first
+build with buf_4 leaves and buf_8 branches had eight such nets, and the tree
+took one size larger at each level. Grouped by location alone, it still had
+four (``reset_east_1_1_out`` the worst, at 0.67 of the supply): groups that
+took loads from two or three store channels, with wires of 0.8 to 2 mm over
+or around the store rows beside the store's data. With the trees by channel
+and the spines, neither detailed placement nor global routing flags a reset
+net (``runs/reset_distribution.rst``). A double-spacing routing rule
+(``create_ndr``, ``assign_ndr``) on the old tree's nets left three of the four
+flagged, and is not used. Sign-off has no crosstalk check, so these flags are
+judged by the flow's estimate alone.
 
 Routing
 -------

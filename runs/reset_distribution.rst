@@ -102,25 +102,100 @@ and gained 15 ps. In shift the reset no longer leads. Hold in shift at the
 fast corner lost 15 ps (+0.093 ns, ``u_apb_reset.release_n`` to
 ``u_regs.rsp_rdata[27]``), and is still met.
 
-Open points
------------
+Noise estimate on the reset nets
+--------------------------------
 
-The repair step's noise estimate at global routing flags four reset nets of
-the new trees (``reset_east_1_1_out`` the worst, 0.70 of the supply), against
-two other reset nets in the frozen layout. A first build with buf_4 leaves
-and buf_8 branches had eight. Sign-off has no crosstalk check, so nothing
-judges these.
+The repair step's noise estimate at global routing flagged four reset nets
+of these trees, against two other reset nets in the frozen layout; a first
+build with buf_4 leaves and buf_8 branches had had eight. Rebuilt on this
+machine at THREADS=4, the tree above gave the same routed layout as the
+release build (5_route.def and .v of equal sha256), and the same warning:
 
-A first attempt fixed the synchronizer in the floorplan stage. It changed
-global placement, and the collector's queue then missed setup by 0.339 ns at
-global route (``u_collect.queue_valid[4]`` to ``u_collect.g_queue[3].entry_q[13]``),
-which stopped the stage. Moving the synchronizer in the detailed placement
-stage left global placement as it was.
+.. code-block:: text
+
+   [WARNING RSZ-9971] Switching neighbours could flip 4 net(s) ahead of set or reset pins: reset_east_1_1_out may move by 0.67 of the supply. ...
+
+The warning names the worst net alone. Taking the hold off the named net in
+a trial of ``repair_design`` (``begin_trial``, ``end_trial -undo``) names the
+next, which gave all four:
+
+.. table:: Flagged nets of the tree by location (routed lengths from 5_route)
+
+   ====================== ======= ==== ======= ===== ======================================
+   net                    driver  pins HPWL um wire  where the loads are
+   ====================== ======= ==== ======= ===== ======================================
+   reset_east_1_1_out     buf_16  6    1068    2041  leaves in all three store channels
+   reset_east_0_7_out     buf_8   8    682     818   4 flops below the store, 4 above it
+   reset_east_0_12_out    buf_8   8    1033    1675  flops in all three channels, x 1700 to 2221
+   reset_west_0_21_out    buf_8   8    420     1191  3 flops between the store rows, 5 above
+   ====================== ======= ==== ======= ===== ======================================
+
+The store macros block Metal1 to Metal4, so each of these nets climbed to
+Metal5 and TopMetal1 over the store rows, or ran round them, beside the
+store's data (``u_edge_store.dout_q``, ``cand_data_q``): 65% of
+``reset_east_1_1_out``'s 276 fF was coupling. The cause was the grouping,
+which cut the band's loads by count along its long side and took loads from
+two or three store channels into one net. A driver cannot cure that
+(``reset_east_1_1_out`` already had buf_16, the kit's largest), nor did
+spacing: ``create_ndr -spacing *2`` with ``assign_ndr`` on all 86 nets of both reset trees
+left three flagged (worst 0.68), and setup before repair at global route fell from +0.020 to -0.153 ns.
+
+``flow/poulton_rml/reset_tree.tcl`` now builds one tree for each store
+channel of each side. Loads more than 100 um apart go to different leaves; a
+spine of buf_16 repeaters runs from the column channel along the store
+channel, one every 320 um, and each leaf hangs on the nearest, through
+branch buffers where one would drive more than 8; the first repeater, the
+channel's top, stands in the column channel, and the root beside the
+synchronizer drives the six tops there. A first version with the channels'
+tops at their middles still had three flagged (the region net over the
+store rows, 0.68), and one with the tops in the column channel but no spine
+one (the channel's 1.2 mm top net, 0.64); the taps to the partitions' pins
+then needed one repeater each (``reset_trunk_5_out``, 0.66).
+
+.. code-block:: text
+
+   reset: west region, channel 0, 58 loads, 4 repeaters, top at 1207.0, 1447.0
+   reset: west region, channel 1, 160 loads, 4 repeaters, top at 1207.0, 1717.2
+   reset: west region, channel 2, 179 loads, 4 repeaters, top at 1207.0, 1946.4
+   reset: east region, channel 0, 21 loads, 3 repeaters, top at 1207.0, 1435.7
+   reset: east region, channel 1, 21 loads, 4 repeaters, top at 1207.0, 1704.7
+   reset: east region, channel 2, 69 loads, 3 repeaters, top at 1207.0, 1971.9
+   reset: west column buffer at 637.4, 1689.7, 1 repeaters from its tap
+   reset: east column buffer at 1770.7, 1689.7, 1 repeaters from its tap
+   reset: 111 held buffers
+   cts: rst_n tree of 10 buffers, widest fanout 5
+   cts: u_core_reset tree of 101 buffers, widest fanout 8
+
+Neither 3_2_place_dp.log nor 5_route.log has an RSZ-9971 any more. The
+estimate stayed clean when the global route was disturbed in a scratch
+session, with a double-spacing rule on ``reset_trunk_5_out`` alone or on all
+113 reset nets. Sign-off ran ``slack`` and ``electrical`` on the new layout
+(``signoff run signoff/poulton_rml.toml --only slack,electrical``), both
+passing, 48 of 48 and 19 of 19 items. The before column is the release
+build's sign-off, whose routed layout equals the rebuilt one.
+
+.. table:: Before and after the trees by channel
+
+   ========================================== ====================== ===============================
+   figure                                     by location (release)  by channel
+   ========================================== ====================== ===============================
+   reset nets flagged (RSZ-9971, route)       4                      0
+   worst figure                               0.67 reset_east_1_1_out none flagged
+   sign-off setup, worst (func, slow)         +0.503 ns              +0.478 ns
+   sign-off hold, worst (func, fast)          +0.091 ns              +0.068 ns
+   held reset buffers                         84                     111
+   buffers in the final layout                4,329                  4,250
+   gcell edges over the adjusted capacity     1,957                  1,893
+   setup WNS after repair at global route     +0.002 ns              +0.673 ns
+   router violations, route and ECO           0, 0                   0, 0
+   ========================================== ====================== ===============================
+
+The worst hold path after the change is a scan path of the collector's queue
+(``u_collect.g_queue[7].entry_q[18]`` to ``g_queue[3].entry_q[20]``, SCD), no
+reset path; it lost 23 ps and is met.
 
 Not run on the new layout: the whole sign-off (only ``slack`` and
 ``electrical``), flat timing, the clock tree check, IR drop and current
-density, scan shift, crossings, DRC and LVS. The four-state check passed on
-its routed netlist. The partition was not rebuilt. Its detailed placement and
-clock tree stages read the changed ``flow/lib/place_detail.tcl`` and
-``flow/lib/cts.tcl`` and will run again under make, with no reset script of
-their own.
+density, scan shift, crossings, DRC and LVS. Sign-off has no crosstalk
+check, so the flags are judged by the flow's estimate alone. The partition
+was rebuilt unchanged; it has no reset script of its own.
