@@ -141,8 +141,7 @@ channel. The port's taps to the partitions' pins get a repeater on the way
 where they lie farther than that from their trunk buffer.
 
 The repair step's noise estimate (run at global routing) flags reset nets
-that a switching neighbour could move by a large part of the supply
-(``RSZ-9971``); it cannot cure them itself, since the trees are held. A first
+that a switching neighbour could move by a large part of the supply; it cannot cure them itself, since the trees are held. A first
 build with buf_4 leaves and buf_8 branches had eight such nets, and the tree
 took one size larger at each level. Grouped by location alone, it still had
 four (``reset_east_1_1_out`` the worst, at 0.67 of the supply): groups that

@@ -109,15 +109,11 @@ The repair step's noise estimate at global routing flagged four reset nets
 of these trees, against two other reset nets in the frozen layout; a first
 build with buf_4 leaves and buf_8 branches had had eight. Rebuilt on this
 machine at THREADS=4, the tree above gave the same routed layout as the
-release build (5_route.def and .v of equal sha256), and the same warning:
-
-.. code-block:: text
-
-   [WARNING RSZ-9971] Switching neighbours could flip 4 net(s) ahead of set or reset pins: reset_east_1_1_out may move by 0.67 of the supply. ...
-
-The warning names the worst net alone. Taking the hold off the named net in
-a trial of ``repair_design`` (``begin_trial``, ``end_trial -undo``) names the
-next, which gave all four:
+release build (5_route.def and .v of equal sha256), and the same warning,
+which names four nets and the worst one (``reset_east_1_1_out``, 0.67 of the
+supply). The log lines are kept in tools/logs/reset_noise.txt. The warning
+names the worst net alone. Taking the hold off the named net in a repair
+trial that is undone afterwards names the next, which gave all four:
 
 .. table:: Flagged nets of the tree by location (routed lengths from 5_route)
 
@@ -166,7 +162,7 @@ then needed one repeater each (``reset_trunk_5_out``, 0.66).
    cts: rst_n tree of 10 buffers, widest fanout 5
    cts: u_core_reset tree of 101 buffers, widest fanout 8
 
-Neither 3_2_place_dp.log nor 5_route.log has an RSZ-9971 any more. The
+Neither 3_2_place_dp.log nor 5_route.log has the warning any more. The
 estimate stayed clean when the global route was disturbed in a scratch
 session, with a double-spacing rule on ``reset_trunk_5_out`` alone or on all
 113 reset nets. Sign-off ran ``slack`` and ``electrical`` on the new layout
@@ -179,7 +175,7 @@ build's sign-off, whose routed layout equals the rebuilt one.
    ========================================== ====================== ===============================
    figure                                     by location (release)  by channel
    ========================================== ====================== ===============================
-   reset nets flagged (RSZ-9971, route)       4                      0
+   reset nets flagged (route)                 4                      0
    worst figure                               0.67 reset_east_1_1_out none flagged
    sign-off setup, worst (func, slow)         +0.503 ns              +0.478 ns
    sign-off hold, worst (func, fast)          +0.091 ns              +0.068 ns
