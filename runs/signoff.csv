@@ -16,16 +16,16 @@ poulton_rml,synth_cells,13675
 poulton_rml,timed_endpoints,16134
 poulton_rml,wire_length_um,1.61958e+06
 rml_vote,bench_vote_loop_cycles,4
-rml_vote,cell_area_um2,779002
+rml_vote,cell_area_um2,765031
 rml_vote,core_area_um2,1.46623e+06
 rml_vote,die_area_um2,1.49703e+06
 rml_vote,excepted_endpoints,14
 rml_vote,exceptions,6
-rml_vote,hold_slack_ns,0.08865
+rml_vote,hold_slack_ns,0.090331
 rml_vote,max_delays_ns,4.237
 rml_vote,period_ns,8.474
-rml_vote,power_mw,36.8965
-rml_vote,setup_slack_ns,0.490443
-rml_vote,synth_cells,31962
-rml_vote,timed_endpoints,33451
-rml_vote,wire_length_um,2.05105e+06
+rml_vote,power_mw,37.4261
+rml_vote,setup_slack_ns,0.58181
+rml_vote,synth_cells,31170
+rml_vote,timed_endpoints,32891
+rml_vote,wire_length_um,2.07007e+06
