@@ -141,14 +141,17 @@ channel. The port's taps to the partitions' pins get a repeater on the way
 where they lie farther than that from their trunk buffer.
 
 The repair step's noise estimate (run at global routing) flags reset nets
-that a switching neighbour could move by a large part of the supply; it cannot cure them itself, since the trees are held. A first
+that a switching neighbour could move by a large part of the supply. It
+cannot cure them itself, since the trees are held. A first
 build with buf_4 leaves and buf_8 branches had eight such nets, and the tree
 took one size larger at each level. Grouped by location alone, it still had
 four (``reset_east_1_1_out`` the worst, at 0.67 of the supply): groups that
 took loads from two or three store channels, with wires of 0.8 to 2 mm over
 or around the store rows beside the store's data. With the trees by channel
-and the spines, neither detailed placement nor global routing flags a reset
-net (``runs/reset_distribution.rst``). A double-spacing routing rule
+and the spines, the top over the release 1.0 partition had no flagged reset
+net. Over the release 1.1 partition one tap of the port trunk is flagged
+again (``reset_trunk_5_out``, 0.73 at placement and 0.66 at routing), so
+that net is an open item (``runs/reset_distribution.rst``). A double-spacing routing rule
 (``create_ndr``, ``assign_ndr``) on the old tree's nets left three of the four
 flagged, and is not used. Sign-off has no crosstalk check, so these flags are
 judged by the flow's estimate alone.

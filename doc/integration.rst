@@ -337,19 +337,23 @@ Open items
    ========================================== =================================================
    item                                       figure
    ========================================== =================================================
-   partition starting utilization             66.8% at the floorplan against the
+   partition starting utilization             65.9% at the floorplan against the
    (``partition_starting_utilization`` in     specification's 54%; the outline was fixed at
-   ``signoff/pending``)                       RTL freeze, and the rate closure grew the
-                                              partition; 79.4% routed, routes clean
+   ``signoff/pending``)                       RTL freeze, the rate closure grew the
+                                              partition, and area recovery took back 0.9
+                                              points (``runs/area_recovery.rst``); 78.4%
+                                              routed, routes clean
    size                                       134,136 logic cells against the planned 77,000
    streams outside the three rate classes     a dotted line or dashes of a steep line run at 8
                                               cycles an edge or more, as the specification's
                                               Throughput section states
    DRC at the top                             the kit's main rules only; the extra rules were
                                               not run at the top
-   crosstalk                                  four reset nets of the top flagged by the
-                                              router's noise estimate; no check judges
-                                              crosstalk
+   crosstalk                                  one reset net of the top
+                                              (``reset_trunk_5_out``, 0.66 of the supply at
+                                              routing) flagged by the router's noise
+                                              estimate, against four in release 1.0; no
+                                              check judges crosstalk
    metal density                              no metal fill in the GDS and the kit's density
                                               rules not run; the chip's fill covers the block
    ========================================== =================================================

@@ -86,7 +86,8 @@ Signals between partition units:
                                        vote adds one to each masked lane
    offer_room[b][1:0]     bank         the queue takes one offer, or two
    rd_valid, rd_addr,     bank, retire word read by a retire operation, before
-   rd_word[31:0]                       the clear, after forwarding
+   rd_word[31:0]                       the clear, after forwarding, in cycle 2
+                                       and unregistered
    clear_done             bank, link   the reset sweep is finished
    guard_lo[31:0],        raster,      one vote for each set bit, by row slot,
    guard_hi[31:0]         retire       in guard column -1 or 128

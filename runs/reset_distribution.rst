@@ -190,7 +190,17 @@ The worst hold path after the change is a scan path of the collector's queue
 (``u_collect.g_queue[7].entry_q[18]`` to ``g_queue[3].entry_q[20]``, SCD), no
 reset path; it lost 23 ps and is met.
 
-Not run on the new layout: the whole sign-off (only ``slack`` and
+Over the release 1.1 partition
+-------------------------------
+
+The partition of release 1.1 has a new abstract, and the top's placement moved
+with it. The rebuilt top (commit 12a573e, the same reset scripts) has one
+flagged net, the trunk's tap ``reset_trunk_5_out``: 0.73 of the supply after
+detailed placement and 0.66 at routing, against the four nets of release 1.0.
+It is the net that needed the tap repeaters above, and it stays open in the
+integration notes. The whole sign-off of this layout is run S13.
+
+Not run on the layout over the release 1.0 partition: the whole sign-off (only ``slack`` and
 ``electrical``), flat timing, the clock tree check, IR drop and current
 density, scan shift, crossings, DRC and LVS. Sign-off has no crosstalk
 check, so the flags are judged by the flow's estimate alone. The partition
