@@ -35,6 +35,7 @@ corner once a clock tree exists, and with ideal clocks before it.
    S9    both        a8d0f59  make signoff      +0.490   0       +0.089   0        0     8.157 (d)
    S10   both        f5e68e4  make signoff      +0.490   0       +0.089   0        0     8.157 (d)
    S11   both        f5e68e4  release runs      +0.490   0       +0.089   0        0     8.157 (d)
+   S12   rml_vote    5e196c5  whole sign-off    +0.582   0       +0.090   0        0     1.497 (d)
    ===== =========== ======== ================= ======== ======= ======== ======== ===== ===========
 
 (a) rml_vote alone, cells and macros. (b) Ideal clocks, before the tree.
@@ -46,7 +47,9 @@ from its own extraction, and sign-off's (S rows) are 0.3 to 0.4 ns lower.
 ``7d453b5+`` marks runs on the working tree after that commit, while the
 rasterizer was being retimed, so their netlists are not exactly any
 committed RTL. They decided the sizing, the outline and the flow settings;
-the figures of the README come from later runs on committed RTL.
+the figures of the README come from later runs on committed RTL. S12
+passed every check but ``record``, which still held release 1.0's figures
+(31,962 synthesized cells against 31,170); its figures were then recorded.
 
 Records
 -------
@@ -66,11 +69,14 @@ Records
 - :doc:`rate_closure` (Y2, R4 to S8): the rate closure after RTL freeze,
   its rate by stream class before and after, the variants tried, the cost,
   and the layout of the changed partition at the frozen outline.
-- :doc:`reset_distribution`: the top's core reset trees built by location.
+- :doc:`reset_distribution`: the top's core reset trees, built by location
+  and then by store channel, and the reset nets that the noise estimate flags.
 - :doc:`release_1.0` (S10, S11): release 1.0, ``make signoff`` on a clean
   checkout of f5e68e4 and the release runs, with the verdicts and what they
   left out. S9 was the same run on a8d0f59, which failed the top on mutants
   alone (25 of 30).
+- :doc:`area_recovery` (S12): the partition's area by unit and cell class,
+  and the three area recovery attempts in the frozen outline.
 
 Sign-off excerpts are in ``reports/``, and ``signoff.csv`` holds the figures
 that the sign-off command records for its ``record`` check.

@@ -113,16 +113,17 @@ outline check at the floorplan, with the one before it in place.
    starting utilization           66.8%       66.3%       65.5%       65.9%
    placed area, um2               1,123,021   1,118,157   1,119,307   1,110,542
    setup at placement, ns         +0.81       +0.85       +0.96       +0.35
-   routed utilization             79.4%       79.0%       not run     ROUTED
-   setup at sign-off, ns          +0.490      not run     not run     SETUP
-   power at the workload, mW      36.9        not run     not run     POWER
+   routed utilization             79.4%       79.0%       not run     78.4%
+   setup at sign-off, ns          +0.490      not run     not run     +0.582
+   power at the workload, mW      36.9        not run     not run     37.4
    ============================== =========== =========== =========== ===========
 
 Release 1.0's synthesis and placement figures come from a rebuild of f5e68e4
 to detailed placement (its release record counts 31,962 cells by the breakdown
 synthesis' basis). Attempt 2 counts synthesis' netlist less its removed buffers.
 Attempt 3 is release 1.1, and its routed and sign-off figures come from run
-S12.
+S12, the partition's whole sign-off on commit 5e196c5. Attempt 1's routed
+figure is the flow's own report.
 
 What limits it
 --------------
