@@ -84,8 +84,14 @@ that the sign-off command records for its ``record`` check.
 Pictures
 --------
 
-``rml_vote_placed.png`` is the partition after P1, ``rml_vote_routed.png``
-after R2, ``poulton_rml_placed.png`` the top after P2 and
-``poulton_rml_routed.png`` after R3. Each is the flow's
-picture (``make -f flow/flow.mk BLOCK_picture``) reduced to a few hundred
-pixels.
+The pictures are of release 1.1 (commit 025f3e1): ``rml_vote_placed.png``
+and ``rml_vote_routed.png`` are the partition after detailed placement and
+after the ECO, ``poulton_rml_placed.png`` and ``poulton_rml_routed.png`` the
+top, each the flow's picture (``make -f flow/flow.mk BLOCK_picture`` and
+``BLOCK_routed_picture``) reduced to a few hundred pixels.
+``rml_vote_congestion.png`` is the partition's global route as a map of
+gcells (``make -f flow/flow.mk rml_vote_congestion_picture``), from blue at no
+use of the tracks through green at half and yellow at 80% to red at 100%.
+The macros, outlined in white, read high because only the upper layers
+cross them. The hot area at the lower left is the rasterizer's pool, whose
+nets the global route's congestion report names, and no gcell is over 100%.
