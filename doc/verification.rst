@@ -448,15 +448,15 @@ closure.
 
 .. table:: Mutants caught
 
-   =============== ======= ================== ============== =============== ============== ============== ==============
-   level           draw    before ``seams``   RTL freeze     new cases       rate closure   rate closure   retire check
+   =============== ======= ================== ============== =============== ============== ============== ============== ==============
+   level           draw    before ``seams``   RTL freeze     new cases       rate closure   rate closure   retire check   area recovery
                                                                                             cases
-   =============== ======= ================== ============== =============== ============== ============== ==============
-   ``poulton_rml`` all     20 of 30           26             26              24             25             26
-   ``poulton_rml`` control 18 of 20           17             19              16             17             18
-   ``rml_vote``    all     25 of 30           29             not run         not run        27             27
-   ``rml_vote``    control 17 of 20           20             not run         not run        16             16
-   =============== ======= ================== ============== =============== ============== ============== ==============
+   =============== ======= ================== ============== =============== ============== ============== ============== ==============
+   ``poulton_rml`` all     20 of 30           26             26              24             25             26             26
+   ``poulton_rml`` control 18 of 20           17             19              16             17             18             18
+   ``rml_vote``    all     25 of 30           29             not run         not run        27             27             27
+   ``rml_vote``    control 17 of 20           20             not run         not run        16             16             16
+   =============== ======= ================== ============== =============== ============== ============== ============== ==============
 
 The first column was taken on commit dd2a37e and the second on 1f68c0f. The
 bridge's reset synchronizer of commit 6598d4f moved the top's control draw,
@@ -481,6 +481,13 @@ check took 791 s at the top at -j 8 and 405 s in the partition at -j 4, and
 bench, coverage and gatesim passed on both levels in the same runs. The partition's draws were first run on the rate
 closure with map_marks, backlog and late_votes already in its bench (26 and
 15 caught), and line_counts added the age-compare and report-stage mutants.
+
+The area recovery column was taken on the RTL of commit 5e196c5, in the
+whole sign-off of the partition (run S12) and of the top (a run on the same
+RTL before the top's reset trees were rebuilt; the mutant check reads only
+the RTL and the benches). The counts equal the previous column's, and the
+survivors over all modules are the ones described below, so no new test was
+written for the change.
 
 The ``seams`` case, the test-mode accesses of the registers run and the
 stat_dropped check of the partition runs were written for the survivors of
