@@ -236,23 +236,24 @@ from above.
 
 The specification holds the static IR drop to 3% per rail and shares it out
 as 1.5% inside the partitions and 1.5% at the top, so the block's own budget
-takes all of it.
+takes all of it. The figures below come from run S13, the sign-off of
+release 1.1.
 
 .. table:: Power at the workload (typical corner, 1.2 V)
 
    ======================= ========== ========== ===================================
    item                    power      current    note
    ======================= ========== ========== ===================================
-   poulton_rml in all      169.1 mW   141 mA     estimate: the partitions' power is
+   poulton_rml in all      171.1 mW   143 mA     estimate: the partitions' power is
                                                  their own sign-off run's
-   one rml_vote            36.9 mW    31 mA
-   worst IR drop, summed   0.14%                 1.7 mV of 36 mV allowed
+   one rml_vote            37.4 mW    31 mA
+   worst IR drop, summed   0.13%                 1.6 mV of 36 mV allowed
    over both levels
-   worst DC current        12.0% of              Metal1 rail of VSS in a partition
-   density                 the limit
+   worst DC current        10.1% of              Metal1 rail of VDD and VSS in a
+   density                 the limit             partition
    ======================= ========== ========== ===================================
 
-The measured drop leaves 2.86% of the supply unused inside the block's share.
+The measured drop leaves 2.87% of the supply unused inside the block's share.
 Your grid's drop up to the TopMetal2 straps adds to the block's, and the sum
 is what the chip must hold to its own limit.
 
@@ -285,10 +286,10 @@ Estimates
    =========================================== ===============================================
    figure                                      why
    =========================================== ===============================================
-   power of poulton_rml (169.1 mW) and its     the partitions' current comes from their own
+   power of poulton_rml (171.1 mW) and its     the partitions' current comes from their own
    current                                     run, not from a flat analysis of the workload
    IR drop at the top (0.07%) and summed       the same partition current
-   (0.14%)
+   (0.13%)
    wire delays inside the timing views at      written from nominal capacitance
    the slow and fast corners
    =========================================== ===============================================
@@ -343,7 +344,7 @@ Open items
                                               partition, and area recovery took back 0.9
                                               points (``runs/area_recovery.rst``); 78.4%
                                               routed, routes clean
-   size                                       134,136 logic cells against the planned 77,000
+   size                                       132,305 logic cells against the planned 77,000
    streams outside the three rate classes     a dotted line or dashes of a steep line run at 8
                                               cycles an edge or more, as the specification's
                                               Throughput section states

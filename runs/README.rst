@@ -36,6 +36,8 @@ corner once a clock tree exists, and with ideal clocks before it.
    S10   both        f5e68e4  make signoff      +0.490   0       +0.089   0        0     8.157 (d)
    S11   both        f5e68e4  release runs      +0.490   0       +0.089   0        0     8.157 (d)
    S12   rml_vote    5e196c5  whole sign-off    +0.582   0       +0.090   0        0     1.497 (d)
+   S13   both        025f3e1  make signoff      +0.515   0       +0.076   0        0     8.157 (d)
+   S14   both        025f3e1  release runs      +0.515   0       +0.076   0        0     8.157 (d)
    ===== =========== ======== ================= ======== ======= ======== ======== ===== ===========
 
 (a) rml_vote alone, cells and macros. (b) Ideal clocks, before the tree.
@@ -77,6 +79,9 @@ Records
   alone (25 of 30).
 - :doc:`area_recovery` (S12): the partition's area by unit and cell class,
   and the three area recovery attempts in the frozen outline.
+- :doc:`release_1.1` (S13, S14): release 1.1, ``make signoff`` on a clean
+  checkout of 025f3e1 and the release runs, with the verdicts, the figures
+  against release 1.0 and what the runs left out.
 
 Sign-off excerpts are in ``reports/``, and ``signoff.csv`` holds the figures
 that the sign-off command records for its ``record`` check.

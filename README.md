@@ -10,39 +10,40 @@ under the top `poulton_rml`, with 20 SRAM macros in all.
 
 <img src="runs/poulton_rml_routed.png" width="300" alt="poulton_rml routed: four partitions around the middle band with the edge store">
 
-**Status.** Release 1.0 is commit f5e68e4, after the rate closure change to
-the accumulator (merging of queued updates across edges, and retirement of
-voted groups only, without draining). On a clean checkout of it, `make
-signoff THREADS=8` rebuilt both levels from RTL to GDS (run S10 in
-[runs/](runs/README.rst), record [release_1.0](runs/release_1.0.rst)):
+**Status.** Release 1.1 is commit 025f3e1, after area recovery in the
+partition's frozen outline (record [area_recovery](runs/area_recovery.rst))
+and the top's reset trees rebuilt by store channel. On a clean checkout of
+it, `make signoff THREADS=8` rebuilt both levels from RTL to GDS (run S13 in
+[runs/](runs/README.rst), record [release_1.1](runs/release_1.1.rst)):
 `rml_vote` and `poulton_rml` both gave SIGNOFF PASS, and so did `signoff run
---release` on `rml_vote` (run S11). The project's scripts passed but one:
-the partition starts at 66.8% utilization in its frozen outline against the
-specification's 54%. That target stands in `signoff/pending`, so **the design
-is not signed off** on it. The worst straight line runs at 344 cycles per
-100 edges (928 before the change), under the limit of 400, and the vote loop
-takes 4 cycles.
+--release` on each level (run S14). The project's scripts passed, and the
+outline check reports one target open: the partition starts at 65.9%
+utilization in its frozen outline against the specification's 54%, after area recovery took back 0.9 points
+in three attempts. That target stands in `signoff/pending`, so **the design is
+not signed off** on it. The worst straight line runs at 344 cycles per 100
+edges, under the limit of 400, and the vote loop takes 4 cycles. Release 1.0
+(f5e68e4) stays buildable from its commit.
 
 ## Targets and results
 
-Figures come from run S10 (`make signoff` on a clean checkout of f5e68e4:
+Figures come from run S13 (`make signoff` on a clean checkout of 025f3e1:
 the whole sign-off of each level and the project's scripts), unless the row
 names another source. Timing is at the slow corner (1.08 V, 125 C) with 5%
 OCV for setup and at the fast corner for hold.
 
 | target | limit | rml_vote | poulton_rml |
 |---|---|---|---|
-| setup, worst mode and corner | 0 ns at 8.474 ns, 0.25 ns uncertainty | +0.490 ns | +0.503 ns |
-| hold, worst mode and corner | 0 ns, 0.05 ns uncertainty | +0.089 ns | +0.091 ns |
-| flat timing over both levels (project script) | met in func and shift, slow and fast | | setup +0.490 ns, hold +0.091 ns |
-| core clock insertion, flat (project script) | at most 5.1 ns | | 3.406 ns |
-| core clock skew over registers and macros, flat (project script) | at most 0.7 ns | | 0.633 ns |
+| setup, worst mode and corner | 0 ns at 8.474 ns, 0.25 ns uncertainty | +0.582 ns | +0.515 ns |
+| hold, worst mode and corner | 0 ns, 0.05 ns uncertainty | +0.090 ns | +0.076 ns |
+| flat timing over both levels (project script) | met in func and shift, slow and fast | | setup +0.515 ns, hold +0.075 ns |
+| core clock insertion, flat (project script) | at most 5.1 ns | | 3.206 ns |
+| core clock skew over registers and macros, flat (project script) | at most 0.7 ns | | 0.546 ns |
 | vote loop latency (`vote_loop_cycles`) | at most 5 cycles | 4 | 4 |
-| edge rate, workload (`edge_interval_x100`) | at most 400 | | 286 |
+| edge rate, workload (`edge_interval_x100`) | at most 400 | | 285 |
 | edge rate, worst straight line or bars (`worst_interval_x100`) | at most 400 | | 344 (rate model: 347 over every direction and start) |
-| static IR drop per rail | 1.5% a level, 3% in all | 0.07% | 0.07%, 0.14% summed over both levels (estimate: the partitions' current comes from their abstract) |
-| DC current density (project script) | kit's LEF limits | worst 12.0% of its limit | worst 8.8% of its limit |
-| partition starting utilization (project script) | 54% | **66.8%, missed** (54.3% at RTL freeze, run R2; 79.4% routed) | |
+| static IR drop per rail | 1.5% a level, 3% in all | 0.06% | 0.07%, 0.13% summed over both levels (estimate: the partitions' current comes from their abstract) |
+| DC current density (project script) | kit's LEF limits | worst 10.1% of its limit | worst 8.4% of its limit |
+| partition starting utilization (project script) | 54% | **65.9%, missed** (66.8% in release 1.0, 54.3% at RTL freeze; 78.4% routed) | |
 | outlines (locked die area) | partition 1.3:1, top 1.4:1 | 1073.28 x 1394.82 um (1.300:1) | 2413.92 x 3379.32 um (1.400:1) |
 | plain channels between partitions | at most 60 um | | 60.00 um |
 | scan chains (project script) | 8 a partition, 8 at the top | 8, all shift | 8, all shift through u_vote0 to u_vote3 |
@@ -50,8 +51,8 @@ OCV for setup and at the fast corner for hold.
 | withdrawn 2P 512x32 shape | in no netlist, DEF or GDS | none | none |
 | DRC, LVS | no marker, no mismatch | pass | pass (main rules) |
 | mutants caught (sign-off) | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | 26 of 30, 18 of 20 |
-| cells | about 77,000 in all | 30,248 logic cells a copy (31,962 synthesized) | 134,136 logic cells over all levels (13,144 of the top's own) |
-| power (workload, typical) | | 36.9 mW | 169.1 mW (estimate, as for IR) |
+| cells | about 77,000 in all | 29,770 logic cells a copy (31,170 synthesized) | 132,305 logic cells over all levels (13,225 of the top's own) |
+| power (workload, typical) | | 37.4 mW | 171.1 mW (estimate, as for IR) |
 
 ## Using the repository
 
@@ -63,7 +64,7 @@ versions are listed in [tools/](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model self-tests, each level's design, bench, coverage and mutants, the partition through global placement with two equivalence jobs and the floorplan checks, and the early constraint checks of both levels (29 minutes at 4 threads on f5e68e4; the aim is 20) |
+| `make ci` | the test command: lock, model self-tests, each level's design, bench, coverage and mutants, the partition through global placement with two equivalence jobs and the floorplan checks, and the early constraint checks of both levels (30 minutes at 4 threads on 025f3e1; the aim is 20) |
 | `make signoff THREADS=8` | both levels from RTL to GDS, then the whole sign-off of each level and the project's own scripts |
 | `make views THREADS=8` | the hand-off views of both levels in `build/views/`, each read back once |
 | `make bench` | every testbench in the simulator |
@@ -99,15 +100,19 @@ every open item with its figure.
 
 ## Open items
 
-- **Partition starting utilization.** The partition fills 66.8% of its core
-  at the floorplan against the specification's 54%, and 79.4% routed. The
+- **Partition starting utilization.** The partition fills 65.9% of its core
+  at the floorplan against the specification's 54%, and 78.4% routed. The
   outline was fixed at RTL freeze from 54.3% and is locked, and the rate
-  closure added 14,100 cells a partition (runs/rate_closure.rst). It routes
-  with no router violation and +0.490 ns of setup, but the outline check
-  reports this target open, so the design is not signed off on it.
-- **Size.** 134,136 logic cells in all against about 77,000: the rate
-  closure's merging queues (2,172 cells a bank against 823), two offers a
-  bank and slot maps roughly doubled the partition.
+  closure grew the partition to 31,962 synthesized cells. Of three area
+  recovery attempts (runs/area_recovery.rst), mapping at high effort and a
+  bank return path without its copy register were kept (31,170 cells); the
+  third only moved buffers to a later stage. Flip-flops of the specified
+  storage, two line buffers first, take 60% of the standard-cell area, so the
+  target needs a change to the memory plan or the outline. The outline check
+  reports it open, so the design is not signed off on it.
+- **Size.** 132,305 logic cells in all against about 77,000: the rate
+  closure's merging queues, two offers a bank and slot maps roughly doubled
+  the partition.
 - **Mutants.** The survivors that no legal input shows stay with their
   reasons on the [verification page](doc/verification.rst): at the top, two
   unreset synchronizer first stages and zero_dropped, which the clock clears
@@ -120,15 +125,17 @@ every open item with its figure.
   word's two rows an unchanged write retires, and matches it by a count
   within 400 ns, so a read of a group never voted shows only where no other
   row of that address was counted close to it in time.
-- **Landing checks' time.** `make ci` took 29 minutes at 4 threads on
-  f5e68e4, against an aim of 20; the top's mutant check is 19 of them.
+- **Landing checks' time.** `make ci` took 30 minutes at 4 threads on
+  025f3e1, against an aim of 20; the top's mutant check is 19 of them.
 - **Rate of other streams.** Streams outside the three specified classes (a
   dotted line, dashes of a steep line, frames of under 256 edges) run slower
   than 4 cycles an edge, as the specification's Throughput section states.
 - **DRC at the top** runs the kit's main rules, as a release of over 10,000
   cells does; the extra rules and the stricter antenna deck were not run at
   the top.
-- **Crosstalk.** Four reset nets of the top are flagged by the router's noise
-  estimate; no sign-off check judges crosstalk.
+- **Crosstalk.** One reset net of the top (`reset_trunk_5_out`, 0.66 of the
+  supply) is flagged by the router's noise estimate, against four in release
+  1.0, after the reset trees were rebuilt by store channel
+  (runs/reset_distribution.rst); no sign-off check judges crosstalk.
 - **Views.** The timing views come from nominal extraction at every corner,
   and the block has no metal fill; see the integration notes.
