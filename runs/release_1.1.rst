@@ -73,28 +73,28 @@ Figures against the README
 
 .. table:: Release 1.1 against release 1.0
 
-   ========================================== ================= =================
-   figure                                     release 1.0 (S10) release 1.1 (S13)
-   ========================================== ================= =================
-   rml_vote setup, sign-off                   +0.490 ns         +0.582 ns
-   rml_vote hold, sign-off                    +0.089 ns         +0.090 ns
-   poulton_rml setup, sign-off                +0.503 ns         +0.515 ns
-   poulton_rml hold, sign-off                 +0.091 ns         +0.076 ns
-   flat timing, setup and hold                +0.490, +0.091 ns +0.515, +0.075 ns
-   clock insertion and skew, flat             3.406, 0.633 ns   3.206, 0.546 ns
-   partition starting utilization             66.8%             65.9%
-   partition routed utilization               79.4%             78.4%
-   rml_vote synthesized cells                 31,962            31,170
-   logic cells, all levels                    134,136           132,305
-   rml_vote power at the workload             36.9 mW           37.4 mW
-   poulton_rml power at the workload          169.1 mW          171.1 mW
-   IR drop summed, worst DC current           0.14%, 12.0%      0.13%, 10.1%
-   edge_interval_x100, worst_interval_x100    286, 344          285, 344
-   vote_loop_cycles                           4                 4
-   mutants, top (all, control)                26 of 30, 18 of 20 26 of 30, 18 of 20
-   mutants, partition (all, control)          27 of 30, 16 of 20 27 of 30, 16 of 20
-   reset nets flagged by the noise estimate   4                 1
-   ========================================== ================= =================
+   ========================================  ==================  ==================
+   figure                                    release 1.0 (S10)   release 1.1 (S13)
+   ========================================  ==================  ==================
+   rml_vote setup, sign-off                  +0.490 ns           +0.582 ns
+   rml_vote hold, sign-off                   +0.089 ns           +0.090 ns
+   poulton_rml setup, sign-off               +0.503 ns           +0.515 ns
+   poulton_rml hold, sign-off                +0.091 ns           +0.076 ns
+   flat timing, setup and hold               +0.490, +0.091 ns   +0.515, +0.075 ns
+   clock insertion and skew, flat            3.406, 0.633 ns     3.206, 0.546 ns
+   partition starting utilization            66.8%               65.9%
+   partition routed utilization              79.4%               78.4%
+   rml_vote synthesized cells                31,962              31,170
+   logic cells, all levels                   134,136             132,305
+   rml_vote power at the workload            36.9 mW             37.4 mW
+   poulton_rml power at the workload         169.1 mW            171.1 mW
+   IR drop summed, worst DC current          0.14%, 12.0%        0.13%, 10.1%
+   edge_interval_x100, worst_interval_x100   286, 344            285, 344
+   vote_loop_cycles                          4                   4
+   mutants, top (all, control)               26 of 30, 18 of 20  26 of 30, 18 of 20
+   mutants, partition (all, control)         27 of 30, 16 of 20  27 of 30, 16 of 20
+   reset nets flagged by the noise estimate  4                   1
+   ========================================  ==================  ==================
 
 Every figure of the README's targets table and status is one of S13 or S14,
 and the runs table's rows S13 and S14 give the same.

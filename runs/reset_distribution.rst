@@ -176,7 +176,7 @@ build's sign-off, whose routed layout equals the rebuilt one.
    figure                                     by location (release)  by channel
    ========================================== ====================== ===============================
    reset nets flagged (route)                 4                      0
-   worst figure                               0.67 reset_east_1_1_out none flagged
+   worst figure                               0.67 (east_1_1)        none flagged
    sign-off setup, worst (func, slow)         +0.503 ns              +0.478 ns
    sign-off hold, worst (func, fast)          +0.091 ns              +0.068 ns
    held reset buffers                         84                     111
