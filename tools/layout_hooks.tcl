@@ -26,3 +26,50 @@ proc tool_global_route_short {log} {
     }
     return -1
 }
+
+# Extract the routed wires with the couplings of every pair of nets
+# The router's extraction names the neighbour of each coupling on every
+# layer, crossings included, where the timer's own extraction keeps only the
+# sum. The SPEF goes to the project's noise script.
+proc tool_extract_all_layers {rules spef} {
+    extract_parasitics -ext_model_file $rules -pairs
+    write_spef $spef
+}
+
+# Keep a net's routing to a range of layers
+proc tool_net_layers {net bottom top} {
+    set_net_routing -layers $bottom-$top [get_nets $net]
+}
+
+# The router's own noise estimate for nets ahead of set and reset pins
+# The estimate comes with the repair of slew and load, which runs here as a
+# trial that is undone, on the timer's extraction without pair couplings, as
+# in the routing and ECO stages. It returns {} when nothing is flagged, or
+# {count net figure} for the count and the worst net that it names. A warning
+# of the estimate whose text can't be read stops the stage.
+proc tool_router_noise_flags {rules} {
+    extract_parasitics -ext_model_file $rules -for_timing
+    begin_trial
+    tee -variable log {repair_design}
+    end_trial -undo
+    set flags {}
+    foreach line [split $log \n] {
+        if {![string match {*RSZ-9971*} $line]} {
+            continue
+        }
+        if {![regexp {could flip (\d+) net\(s\) ahead of set or reset pins: (\S+) may move by ([0-9.]+) of the supply} \
+                  $line -> count net figure]} {
+            puts "noise: the router's estimate could not be read: $line"
+            exit 1
+        }
+        set flags [list $count $net $figure]
+    }
+    return $flags
+}
+
+# Detailed-route options of a metal-only change
+# The router cures antenna violations with metal bridges alone and adds no
+# diode or repeater.
+proc tool_metal_only_route_options {} {
+    return {-bridge_antennas}
+}
