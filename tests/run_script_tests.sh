@@ -59,6 +59,13 @@ PARTITION_SPEF=$cases/flat_timing/rml_vote.spef expect 0 clock_tree_good tclsh s
 PARTITION_SPEF=$cases/clock_tree_check/rml_vote_heavy_clock.spef expect 1 clock_tree_bad tclsh scripts/clock_tree_check.tcl
 unset PARTITION_NETLIST TOP_NETLIST TOP_SPEF SDC MODES CORNERS
 
+# Coupling noise on a reset net: weakly held with a large coupling, and a SPEF line that is not understood
+noise=(python3 scripts/net_noise.py --level noise_test --def $cases/net_noise/noise_test.def --port-driver sg13g2_buf_1/X)
+expect 0 net_noise_good "${noise[@]}" --corner $cases/net_noise/good.spef $cases/net_noise/cells.lib
+expect 1 net_noise_bad "${noise[@]}" --corner $cases/net_noise/bad.spef $cases/net_noise/cells.lib
+expect 2 net_noise_broken "${noise[@]}" --corner $cases/net_noise/broken.spef $cases/net_noise/cells.lib
+expect 2 net_noise_missing "${noise[@]}" --corner $cases/net_noise/no_such.spef $cases/net_noise/cells.lib
+
 # Simulations, each with its own negative test
 expect 0 scan_shift_self_test scripts/scan_shift_sim.sh --self-test
 expect 0 xcheck_self_test scripts/xcheck_sim.sh --self-test
