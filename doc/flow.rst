@@ -273,3 +273,119 @@ abstract, so a new partition layout rebuilds the top from synthesis.
    typ    0.76 to 0.94                 25 fF
    fast   0.51 to 0.63                 27 fF
    ====== ============================ ===========
+
+Coupling noise on quiet nets
+----------------------------
+
+The nets that hold one value for long and act on any pulse are judged for
+coupling noise: the asynchronous reset trees, the scan enable trees and the
+clock trees of each level. ``scripts/net_noise.py`` finds them in the SPEF by
+tracing back from their sinks: ``RESET_B`` and ``SET_B`` pins (and the
+partitions' ``rst_n`` pins at the top) through buffers, inverters and the
+reset bypass multiplexer; ``SCE`` pins of scan flops and clock gates (and the
+partitions' ``scan_en``); ``CLK`` pins of flops and clock gates, the SRAMs'
+clock pins (and the partitions' ``clk``) through buffers, inverters and clock
+gates. A net that a tie cell holds is counted apart and not judged, because
+the kit's Liberty gives a tie no output resistance.
+
+Method
+~~~~~~
+
+The net is one node held at its rail by its driver through its wire, and
+each neighbour is a ramp from rail to rail through its coupling capacitance.
+The peak of that node, as a share of the supply, is
+
+.. code-block:: text
+
+   V / VDD = sum over neighbours of (Cc / Ct) * (tau / tr) * (1 - exp(-tr / tau))
+   tau     = (R_hold + R_wire) * Ct
+
+- ``Ct`` is the net's capacitance in the SPEF, couplings included, plus the
+  input capacitance of its loads from Liberty; ``Cc`` is one neighbour's
+  coupling.
+- ``R_hold`` is the driver's resistance: the slope of its delay over load at
+  the fastest input transition, divided by ln 2, the larger of rise and fall.
+  This is the resistance of the switching driver, which is higher than that
+  of a driver that holds its rail, so the figure errs high. An input port is
+  held by the constraints' driving cell, ``sg13g2_buf_4``.
+- ``R_wire`` is the resistance in the SPEF from the driver to the farthest
+  load, so that the whole coupling is taken at the far end.
+- ``tr`` is the neighbour's full ramp: the 20-80% transition of its driver at
+  its load, at the fastest input, the faster of rise and fall, divided by
+  0.6. A neighbour driven from a port ramps in 0.031 ns. A tie does not
+  switch.
+- Every neighbour switches at the same time and in the harmful direction, so
+  the peaks add. No timing window is taken.
+
+The limits follow from the formula: with a strong driver (``tau`` much less
+than ``tr``) the peak is ``R * Cc / tr``, and with a weak one it reaches the
+charge share ``Cc / Ct``. The figure of a net is the largest of four
+corners: sign-off's own SPEF at the slow and at the fast corner, each with
+that corner's Liberty, and the router's extraction with the couplings of
+every pair of nets, nominal, scaled by 1.12 and 0.88 in capacitance as
+sign-off scales its corners.
+
+Both extractions are read because they share the couplings out differently.
+Sign-off's extraction keeps the coupling between neighbours on one layer and
+counts that of crossings to ground; the router's names the neighbour on every
+layer. On release 1.1's top, ``reset_trunk_5_out`` has 249 fF with 3.9 fF of
+coupling in sign-off's slow SPEF, and 289 fF with 127 fF of coupling in the
+router's (run N1 in ``runs/noise_eco.rst``).
+
+Threshold
+~~~~~~~~~
+
+A net is over when its figure is over 0.30 of the supply. The kit's Liberty
+carries no noise immunity data; its input threshold is 50% of the supply,
+and 0.30 leaves 0.20 of the supply for the receiving gate's own spread and
+for the error of a lumped model. The script exits 1 when a net is over and
+not named in a ``--listed`` file with a reason, and 2 when an input can't be
+read, a SPEF line is not understood, a cell has no Liberty data or no reset
+net is found.
+
+The router has an estimate of its own, for nets ahead of set and reset pins
+only, which it prints during the repair of slew and load (``tools/README.rst``
+says how it is read). It names the worst net and a count, not each net's
+figure.
+
+Noise ECO
+~~~~~~~~
+
+``flow/lib/noise_eco.tcl`` starts from a level's ``6_final.odb``, the
+finished database of its release, and writes ``7_final``. The settings are in
+``flow/BLOCK/noise.tcl``. Each step is judged by the noise script on the
+router's extraction of the changed wires.
+
+1. Metal. The nets over the threshold, and a net that the router's own
+   estimate flags, are routed again with twice the spacing (``create_ndr``,
+   ``assign_ndr``). Those still over then keep to the level's upper layers
+   (Metal5 to TopMetal2 at the top, Metal4 to TopMetal1 in the partition),
+   where fewer wires cross them. A net that the upper layers make worse, or
+   whose new wires break an antenna rule that the router's metal bridges do
+   not cure, goes back to all layers. Detailed routing adds no cell: it cures
+   antenna violations with metal bridges only. The result is saved as
+   ``7_1_metal``.
+2. Cells. A net that metal did not bring under 0.28 (the threshold less a
+   guard of 0.02, since every reroute moves its neighbours' wires a little)
+   gets the smallest buffer or inverter of its driver's kind that brings it to
+   0.25, else to 0.30, in the fill beside it; where its row has no fill beside
+   it, it moves to the nearest run of fill that holds it, and the room that it
+   leaves is filled. A net that the rerouted wires push over 0.28 and that has
+   no wider spacing yet gets that first. The nets of the changed cells are
+   routed again, up to six rounds. No cell is added or removed but fill: the
+   fill that a larger cell covers goes, and the rest of its room gets new fill
+   named ``noise_fill_*``.
+
+The stage then writes ``7_final.odb``, ``.def``, ``.v``, the flow's SPEF and
+the noise figures of the saved layout (``build/BLOCK/noise/7_final.*``), and
+``7_final.gds`` is streamed with the partition's ECO'd GDS. The views of the
+ECO'd levels (``build/BLOCK/eco/``) are written by
+``flow/lib/abstract_corner.tcl``, one corner to a session, each from the
+flow's extraction scaled to that corner as sign-off scales its own: 1.12
+times the capacitance at slow, 0.88 at fast.
+
+The targets are ``BLOCK_noise_eco``, ``BLOCK_eco_gds`` and
+``BLOCK_eco_abstract``. ``scripts/noise_check.sh`` runs the noise script on
+both ECO'd levels after sign-off, on sign-off's SPEF and on the router's
+extraction of ``7_final``; ``scripts/noise_paths.tcl`` reports the worst
+slack of the paths through a list of nets.
