@@ -65,6 +65,8 @@ expect 0 net_noise_good "${noise[@]}" --corner $cases/net_noise/good.spef $cases
 expect 1 net_noise_bad "${noise[@]}" --corner $cases/net_noise/bad.spef $cases/net_noise/cells.lib
 expect 2 net_noise_broken "${noise[@]}" --corner $cases/net_noise/broken.spef $cases/net_noise/cells.lib
 expect 2 net_noise_missing "${noise[@]}" --corner $cases/net_noise/no_such.spef $cases/net_noise/cells.lib
+expect 0 def_layer_diff_same python3 scripts/def_layer_diff.py $cases/net_noise/noise_test.def $cases/net_noise/noise_test.def
+expect 2 def_layer_diff_missing python3 scripts/def_layer_diff.py $cases/net_noise/noise_test.def $cases/net_noise/no_such.def
 
 # Simulations, each with its own negative test
 expect 0 scan_shift_self_test scripts/scan_shift_sim.sh --self-test
