@@ -67,6 +67,8 @@ model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 name = "rml_vote"
 lef = "build/rml_vote/eco/rml_vote.lef"
 gds = "build/rml_vote/7_final.gds"
+# the partition's own sign-off, of signoff/rml_vote_eco.toml, which scripts/signoff_all.sh writes here
+report = "build/signoff/rml_vote/report.json"
 lib = { slow = "build/rml_vote/eco/rml_vote_slow.lib", typical = "build/rml_vote/eco/rml_vote_typ.lib", fast = "build/rml_vote/eco/rml_vote_fast.lib" }
 
 [[mode]]
