@@ -37,6 +37,9 @@ parsed all count as a failure to run, never as a pass.
    ``check_outline.py``       outlines, the partition's starting             1.3:1 and 1.4:1 within 1%, 54%
                               utilization, and plain channels between        within 2 points, 60 um
                               partitions
+   ``noise_check.sh``         coupling noise on every net of the reset,      0.30 of the supply, the project's
+                              scan enable and clock trees of both ECO'd      own
+                              levels (``net_noise.py``)
    ========================== ============================================== ===================================
 
 The limits are the specification's: the clock targets from "Clocks, resets
@@ -238,6 +241,23 @@ targets earlier in the flow.
 
    python3 scripts/check_outline.py
 
+Coupling noise
+--------------
+
+``noise_check.sh`` runs ``net_noise.py`` on each ECO'd level with four
+corners: sign-off's SPEF of the level's run at the slow and at the fast
+corner, and the router's extraction of every pair of nets from the noise ECO
+(``build/LEVEL/noise/7_final.spef``), scaled by 1.12 and 0.88 in
+capacitance. The method and the threshold are in the flow document, section
+"Coupling noise on quiet nets"; the threshold is the project's own, since the
+specification sets none. The CSV of every judged net goes to
+``build/checks/noise/``. ``NOISE_STAGE``, ``NOISE_SIGNOFF_RUNS`` and
+``NOISE_BLOCK_VIEWS`` point it at another layout, such as release 1.1's.
+
+.. code-block:: sh
+
+   scripts/noise_check.sh
+
 Testing the scripts
 -------------------
 
@@ -258,6 +278,8 @@ failed``. ``scan_shift_sim.sh`` and ``xcheck_sim.sh`` also take
    flat_timing          a partition SPEF with a 9 pF net between two registers, in every copy
    clock_tree_check     a partition SPEF with a 4 pF clock net, which puts its registers 5 ns late
    scan_shift_sim       a partition whose chain 3 skips its first flop
+   net_noise            a reset net held by a buf_1 with 60 of its 102 fF coupled to a flop's
+                        output, and a SPEF line that the script does not understand
    xcheck_sim           a partition whose candidate valid comes from a register without reset, and
                         (``--self-test-routed``, not in this suite) the routed partition with the
                         reset pin of ``u_link.cand_count[0]`` tied high

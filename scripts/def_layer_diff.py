@@ -15,16 +15,21 @@ from collections import defaultdict
 SEGMENT = re.compile(r"\b(ROUTED|NEW|FIXED|COVER)\s+(\w+)(.*?)(?=\bNEW\b|;|$)")
 
 
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(2)
+
+
 def read_def(path):
     try:
         text = open(path).read()
     except OSError as error:
-        sys.exit(f"def_layer_diff: cannot read {path}: {error}")
+        fail(f"def_layer_diff: cannot read {path}: {error}")
     components = {}
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
     nets_section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
     if not section or not nets_section:
-        sys.exit(f"def_layer_diff: {path} lacks its COMPONENTS or NETS section")
+        fail(f"def_layer_diff: {path} lacks its COMPONENTS or NETS section")
     for item in section.group(1).split(";"):
         fields = item.split()
         if len(fields) >= 3 and fields[0] == "-":

@@ -14,12 +14,17 @@ import re
 import sys
 
 
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(2)
+
+
 def read_csv(path):
     try:
         with open(path) as handle:
             return {row["net"]: row for row in csv.DictReader(handle)}
     except (OSError, KeyError) as error:
-        sys.exit(f"noise_record: cannot read {path}: {error}")
+        fail(f"noise_record: cannot read {path}: {error}")
 
 
 def table(headers, rows):
@@ -56,7 +61,7 @@ def main():
         log = open(args.log).read()
         paths_text = open(args.paths).read()
     except OSError as error:
-        sys.exit(f"noise_record: cannot read: {error}")
+        fail(f"noise_record: cannot read: {error}")
 
     router = re.search(r"^noise: router's estimate before: (\d+) (\S+) ([0-9.]+)$", log, re.M)
     router_net = (router.group(2), router.group(3)) if router else None
@@ -75,7 +80,7 @@ def main():
         if len(fields) == 7 and fields[0] == "noise_paths:" and fields[1] == fields[4]:
             paths[fields[1]] = (fields[2], fields[3], fields[5], fields[6])
         elif line.strip():
-            sys.exit(f"noise_record: {args.paths}: line not understood: {line}")
+            fail(f"noise_record: {args.paths}: line not understood: {line}")
 
     names = [n for n in before if float(before[n]["figure"]) > args.threshold]
     if router_net and router_net[0] not in names:
@@ -87,7 +92,7 @@ def main():
         b = before.get(name)
         a = after.get(name)
         if b is None or a is None:
-            sys.exit(f"noise_record: {name} is missing from a CSV")
+            fail(f"noise_record: {name} is missing from a CSV")
         m = metal.get(name)
         estimate = router_net[1] if router_net and router_net[0] == name else (
             "not flagged" if "reset" in b["class"] else "none")
