@@ -349,7 +349,7 @@ says how it is read). It names the worst net and a count, not each net's
 figure.
 
 Noise ECO
-~~~~~~~~
+~~~~~~~~~
 
 ``flow/lib/noise_eco.tcl`` starts from a level's ``6_final.odb``, the
 finished database of its release, and writes ``7_final``. The settings are in

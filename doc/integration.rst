@@ -54,10 +54,14 @@ and fast files differ from the typical one only in their ``C_UNIT`` (1.12 and
 0.88 pF), which scales every ground and coupling capacitance by the 12% that
 sign-off takes for maximum and minimum RC.
 
-The timing views are written from the flow's own extraction at nominal RC for
-all three corners. Their wire delays are therefore those of typical
-capacitance at the slow and fast corners too, which is a few picoseconds on
-the block's boundary paths.
+From release 1.2 the timing views of both levels are written from the ECO'd
+layouts, each corner in a session of its own and from that corner's
+extraction: the flow's extraction, scaled to 1.12 times its capacitance for
+the slow view and 0.88 times for the fast one, as sign-off scales its own
+for maximum and minimum RC. The flow's extraction is not sign-off's
+extractor; the two read the same kit rules, and the layout tool's reads
+about 4% more wire capacitance. In releases 1.0 and 1.1 every view took
+nominal RC.
 
 Constraints
 ~~~~~~~~~~~
@@ -84,6 +88,46 @@ register's own arrival by corner.
 Read against the views' netlist and SPEF, the functional SDC gives exactly
 the sign-off slack of each level: setup +1.899 ns at slow and hold +0.093 ns
 at fast for ``rml_vote``, and +0.128 ns and +0.108 ns for ``poulton_rml``.
+
+Release 1.2: the noise ECO
+--------------------------
+
+Release 1.2 is release 1.1 after an ECO against coupling noise on the nets
+of the reset, scan enable and clock trees (``runs/noise_eco.rst``). Its RTL,
+netlist logic, pins and outlines are release 1.1's. For the chip:
+
+.. table:: What the noise ECO changes
+
+   ============================ ========================================================
+   view                         change
+   ============================ ========================================================
+   GDS, routing layers          rerouted wires and vias on every routing layer: at the
+                                top 1,388 nets (Metal1 379 as pin access, Metal2 814,
+                                Metal3 1,151, Metal4 939, Metal5 782, TopMetal1 176,
+                                TopMetal2 68), in the partition 132 nets (Metal1 to
+                                TopMetal1); the partition's new GDS is inside the top's
+   GDS, base layers             the cells that the ECO resized or moved and the fill
+                                around them: at the top 23 drivers resized, 17 of them
+                                moved by up to 14.3 um, 56 fill cells out and 63 in; in the
+                                partition one driver resized and moved 9 um, 4 fill
+                                cells out and 4 in. No cell added or removed but fill
+   LEF                          same outline, pins and obstructions; the antenna data of
+                                ``paddr[7]`` and ``presetn`` at the top and of ``clk``
+                                in the partition change, since their nets were rerouted
+   SPEF, Liberty                new for both levels; Liberty from each corner's
+                                extraction, as above
+   netlists                     the 24 resized cells change their master; no
+                                connection changes
+   SDC                          the same budgets and exceptions; the register that
+                                each budget counts from is chosen again from the new
+                                layout (another one at each level), and the top's
+                                mean clock arrival rose from 2.898 to 2.943 ns at
+                                slow, since the router rerouted 151 clock nets
+                                beside the treated ones
+   ============================ ========================================================
+
+The timing and noise figures of release 1.2 are in ``runs/noise_eco.rst``
+and ``runs/release_1.2.rst``.
 
 Instance and outline
 --------------------
@@ -350,11 +394,14 @@ Open items
                                               Throughput section states
    DRC at the top                             the kit's main rules only; the extra rules were
                                               not run at the top
-   crosstalk                                  one reset net of the top
-                                              (``reset_trunk_5_out``, 0.66 of the supply at
-                                              routing) flagged by the router's noise
-                                              estimate, against four in release 1.0; no
-                                              check judges crosstalk
+   coupling noise                             no net of the reset, scan enable or clock
+                                              trees of either level over 0.30 of the supply
+                                              by the project's script, and none flagged by
+                                              the router's estimate (release 1.2); the
+                                              script takes no timing window, does not judge
+                                              the nets that ties hold, and sees no coupling
+                                              between the top's wires and a partition's own
+                                              wires; sign-off has no crosstalk check
    metal density                              no metal fill in the GDS and the kit's density
                                               rules not run; the chip's fill covers the block
    ========================================== =================================================

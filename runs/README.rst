@@ -38,6 +38,10 @@ corner once a clock tree exists, and with ideal clocks before it.
    S12   rml_vote    5e196c5  whole sign-off    +0.582   0       +0.090   0        0     1.497 (d)
    S13   both        025f3e1  make signoff      +0.515   0       +0.076   0        0     8.157 (d)
    S14   both        025f3e1  release runs      +0.515   0       +0.076   0        0     8.157 (d)
+   E1    rml_vote    12f0c77  noise ECO, GDS    +0.727   0       +0.103   n/a      0 (c) 1.150
+   E1    poulton_rml 12f0c77  noise ECO, GDS    +0.971   0       +0.106   n/a      0 (c) 6.968
+   S15   rml_vote    12f0c77  SIGNOFF PASS      +0.524   0       +0.090   0        0     1.497 (d)
+   S16   poulton_rml 12f0c77  whole sign-off    +0.459   0       +0.012   0        0     8.157 (d)
    ===== =========== ======== ================= ======== ======= ======== ======== ===== ===========
 
 (a) rml_vote alone, cells and macros. (b) Ideal clocks, before the tree.
@@ -49,7 +53,9 @@ from its own extraction, and sign-off's (S rows) are 0.3 to 0.4 ns lower.
 ``7d453b5+`` marks runs on the working tree after that commit, while the
 rasterizer was being retimed, so their netlists are not exactly any
 committed RTL. They decided the sizing, the outline and the flow settings;
-the figures of the README come from later runs on committed RTL. S12
+the figures of the README come from later runs on committed RTL. E1 rows
+give the flow's final figures of the ECO'd layouts, whose cell area (mm2,
+cells and macros) is that of the flow's count. S12
 passed every check but ``record``, which still held release 1.0's figures
 (31,962 synthesized cells against 31,170); its figures were then recorded.
 
@@ -82,6 +88,9 @@ Records
 - :doc:`release_1.1` (S13, S14): release 1.1, ``make signoff`` on a clean
   checkout of 025f3e1 and the release runs, with the verdicts, the figures
   against release 1.0 and what the runs left out.
+- :doc:`noise_eco` (N1, E1, S15, S16, N2): coupling noise on the reset, scan
+  enable and clock trees of release 1.1, and the ECO that cures it on both
+  levels' finished layouts, with each net before and after.
 
 Sign-off excerpts are in ``reports/``, and ``signoff.csv`` holds the figures
 that the sign-off command records for its ``record`` check.

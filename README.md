@@ -10,32 +10,38 @@ under the top `poulton_rml`, with 20 SRAM macros in all.
 
 <img src="runs/poulton_rml_routed.png" width="300" alt="poulton_rml routed: four partitions around the middle band with the edge store">
 
-**Status.** Release 1.1 is commit 025f3e1, after area recovery in the
-partition's frozen outline (record [area_recovery](runs/area_recovery.rst))
-and the top's reset trees rebuilt by store channel. On a clean checkout of
-it, `make signoff THREADS=8` rebuilt both levels from RTL to GDS (run S13 in
-[runs/](runs/README.rst), record [release_1.1](runs/release_1.1.rst)):
-`rml_vote` and `poulton_rml` both gave SIGNOFF PASS, and so did `signoff run
---release` on each level (run S14). The project's scripts passed, and the
-outline check reports one target open: the partition starts at 65.9%
-utilization in its frozen outline against the specification's 54%, after area recovery took back 0.9 points
-in three attempts. That target stands in `signoff/pending`, so **the design is
-not signed off** on it. The worst straight line runs at 344 cycles per 100
-edges, under the limit of 400, and the vote loop takes 4 cycles. Release 1.0
-(f5e68e4) stays buildable from its commit.
+**Status.** Release 1.2 is release 1.1 after an ECO against coupling noise
+on the nets of the reset, scan enable and clock trees of both levels (record
+[noise_eco](runs/noise_eco.rst)). It starts from release 1.1's finished
+layouts, which `make` rebuilds from the unchanged RTL and scripts of 025f3e1,
+reroutes 64 nets with twice the spacing (20 of them also on the upper layers),
+and gives the 24 drivers whose nets metal left over the threshold, or within
+0.02 of it, a larger size in the fill beside them or in the nearest fill
+that holds them; no cell is added or removed. Each ECO'd level
+has its own sign-off configuration (`signoff/rml_vote_eco.toml`,
+`signoff/poulton_rml_eco.toml`) with the locked limits and a `[frozen]` table
+from release 1.1's layout. No net of these trees is over 0.30 of the supply
+by the project's noise script (worst 0.280), and the router's own estimate
+flags none, where release 1.1 had 54 nets over and the router flagged
+`reset_trunk_5_out`. The release runs of 1.2 are recorded in
+[release_1.2](runs/release_1.2.rst). The partition's starting utilization
+(65.9% against the specification's 54%) stays in `signoff/pending`, so **the
+design is not signed off** on it. Releases 1.0 (f5e68e4) and 1.1 (025f3e1)
+stay buildable from their commits.
 
 ## Targets and results
 
-Figures come from run S13 (`make signoff` on a clean checkout of 025f3e1:
-the whole sign-off of each level and the project's scripts), unless the row
-names another source. Timing is at the slow corner (1.08 V, 125 C) with 5%
+Figures come from the sign-off of the ECO'd levels, runs S15 (`rml_vote`)
+and S16 (`poulton_rml`) on 12f0c77's layouts, where a row names them, and
+otherwise from run S13, release 1.1's `make signoff` on a clean checkout of
+025f3e1, whose layouts the ECO starts from. Timing is at the slow corner (1.08 V, 125 C) with 5%
 OCV for setup and at the fast corner for hold.
 
 | target | limit | rml_vote | poulton_rml |
 |---|---|---|---|
-| setup, worst mode and corner | 0 ns at 8.474 ns, 0.25 ns uncertainty | +0.582 ns | +0.515 ns |
-| hold, worst mode and corner | 0 ns, 0.05 ns uncertainty | +0.090 ns | +0.076 ns |
-| flat timing over both levels (project script) | met in func and shift, slow and fast | | setup +0.515 ns, hold +0.075 ns |
+| setup, worst mode and corner (S15, S16) | 0 ns at 8.474 ns, 0.25 ns uncertainty | +0.524 ns | +0.459 ns |
+| hold, worst mode and corner (S15, S16) | 0 ns, 0.05 ns uncertainty | +0.090 ns | +0.012 ns (shift, fast: a scan hop into the APB clock's tree, which the ECO's reroute made later; release 1.1 +0.076) |
+| flat timing over both levels (project script, on S15 and S16) | met in func and shift, slow and fast | | setup +0.459 ns, hold +0.012 ns |
 | core clock insertion, flat (project script) | at most 5.1 ns | | 3.206 ns |
 | core clock skew over registers and macros, flat (project script) | at most 0.7 ns | | 0.546 ns |
 | vote loop latency (`vote_loop_cycles`) | at most 5 cycles | 4 | 4 |
@@ -48,6 +54,9 @@ OCV for setup and at the fast corner for hold.
 | plain channels between partitions | at most 60 um | | 60.00 um |
 | scan chains (project script) | 8 a partition, 8 at the top | 8, all shift | 8, all shift through u_vote0 to u_vote3 |
 | control outputs known after reset (project script, RTL and routed netlists) | no X | pass | pass |
+| coupling noise on the reset, scan enable and clock trees (project script, run N2) | at most 0.30 of the supply | worst 0.280 (0.401 in release 1.1, 7 nets over) | worst 0.279 (0.552 in release 1.1, 47 nets over) |
+| router's noise estimate on nets ahead of set and reset pins (run E1) | nothing flagged | nothing flagged | nothing flagged (release 1.1: `reset_trunk_5_out`, 0.62) |
+| noise ECO against release 1.1 (sign-off's frozen check) | netlist, placement, base layers, pins and outline kept but for the listed cells | 1 driver resized and moved, 130 nets rerouted | 23 drivers resized, 17 of them moved, 1,381 nets rerouted |
 | withdrawn 2P 512x32 shape | in no netlist, DEF or GDS | none | none |
 | DRC, LVS | no marker, no mismatch | pass | pass (main rules) |
 | mutants caught (sign-off) | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | 26 of 30, 18 of 20 |
@@ -65,8 +74,8 @@ versions are listed in [tools/](tools/README.rst).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, model self-tests, each level's design, bench, coverage and mutants, the partition through global placement with two equivalence jobs and the floorplan checks, and the early constraint checks of both levels (30 minutes at 4 threads on 025f3e1; the aim is 20) |
-| `make signoff THREADS=8` | both levels from RTL to GDS, then the whole sign-off of each level and the project's own scripts |
-| `make views THREADS=8` | the hand-off views of both levels in `build/views/`, each read back once |
+| `make signoff THREADS=8` | both levels from RTL to GDS as release 1.1 builds them, the noise ECO of each, then the whole sign-off of each ECO'd level and the project's own scripts |
+| `make views THREADS=8` | the hand-off views of both ECO'd levels in `build/views/`, each read back once |
 | `make bench` | every testbench in the simulator |
 | `make rate` | the partition's rate model by stream class, for the frozen and the changed design |
 | `make survivors` | the rate cost of the top's rate-only surviving mutants, in the rate model |
@@ -133,9 +142,16 @@ every open item with its figure.
 - **DRC at the top** runs the kit's main rules, as a release of over 10,000
   cells does; the extra rules and the stricter antenna deck were not run at
   the top.
-- **Crosstalk.** One reset net of the top (`reset_trunk_5_out`, 0.66 of the
-  supply) is flagged by the router's noise estimate, against four in release
-  1.0, after the reset trees were rebuilt by store channel
-  (runs/reset_distribution.rst); no sign-off check judges crosstalk.
-- **Views.** The timing views come from nominal extraction at every corner,
-  and the block has no metal fill; see the integration notes.
+- **Coupling noise.** Sign-off has no crosstalk check; the project's noise
+  script (`scripts/net_noise.py`, method and threshold in the
+  [flow document](doc/flow.rst)) stands in, in `make signoff`. It takes no
+  timing window, does not judge the nets that ties hold (750 in the
+  partition, 413 at the top), and sees no coupling between the top's wires
+  and a partition's own wires. Sign-off's extraction counts the couplings of
+  crossings to ground, so the script also reads the router's extraction,
+  which gives most of the figures. The script does not flag
+  `reset_trunk_5_out`, which the router's estimate flagged in release 1.1
+  (0.24 against the router's 0.62); the ECO treated it all the same.
+- **Views.** The Liberty views are written from the flow's extraction scaled
+  to each corner, not from sign-off's extractor, and the block has no metal
+  fill; see the integration notes.
