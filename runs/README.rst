@@ -98,11 +98,13 @@ that the sign-off command records for its ``record`` check.
 Pictures
 --------
 
-The pictures are of release 1.1 (commit 025f3e1): ``rml_vote_placed.png``
-and ``rml_vote_routed.png`` are the partition after detailed placement and
-after the ECO, ``poulton_rml_placed.png`` and ``poulton_rml_routed.png`` the
-top, each the flow's picture (``make -f flow/flow.mk BLOCK_picture`` and
-``BLOCK_routed_picture``) reduced to a few hundred pixels.
+``rml_vote_placed.png`` and ``poulton_rml_placed.png`` are the partition and
+the top of release 1.1 (commit 025f3e1) after detailed placement, which
+release 1.2 keeps; ``rml_vote_routed.png`` and ``poulton_rml_routed.png`` are
+release 1.2's ECO'd layouts (7_final, run E1). Each is the flow's picture
+(``make -f flow/flow.mk BLOCK_picture`` and ``BLOCK_eco_picture``) reduced to
+a few hundred pixels; the noise ECO's changes are too small to show at that
+scale.
 ``rml_vote_congestion.png`` is the partition's global route as a map of
 gcells (``make -f flow/flow.mk rml_vote_congestion_picture``), from blue at no
 use of the tracks through green at half and yellow at 80% to red at 100%.

@@ -197,8 +197,11 @@ The partition of release 1.1 has a new abstract, and the top's placement moved
 with it. The rebuilt top (commit 12a573e, the same reset scripts) has one
 flagged net, the trunk's tap ``reset_trunk_5_out``: 0.73 of the supply after
 detailed placement and 0.66 at routing, against the four nets of release 1.0.
-It is the net that needed the tap repeaters above, and it stays open in the
-integration notes. The whole sign-off of this layout is run S13.
+It is the net that needed the tap repeaters above. The whole sign-off of
+this layout is run S13. Release 1.2's noise ECO rerouted it with twice the
+spacing, after which the estimate flags no net; :doc:`noise_eco` has the
+figures, and the project's noise script, which judges every reset net, found
+it at 0.24 of the supply before the ECO.
 
 Not run on the layout over the release 1.0 partition: the whole sign-off (only ``slack`` and
 ``electrical``), flat timing, the clock tree check, IR drop and current

@@ -38,6 +38,11 @@ build/%/eco/abstract.done: build/%/7_final.odb build/%/inputs/eco_abstract.sha $
 	done
 	touch $@
 
+# Picture of the ECO'd level
+build/%/7_final.png: build/%/7_final.def
+	BLOCK=$* STAGE=7_final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/lib/picture.tcl > build/$*/7_final.picture.log 2>&1 \
+	  || { tail -20 build/$*/7_final.picture.log; exit 1; }
+
 # Worst slack through the nets that the ECO treated, before and after it
 build/%/noise/paths.txt: build/%/7_final.odb build/%/6_final.odb
 	for stage in 6_final 7_final; do \
@@ -53,7 +58,8 @@ build/%/noise/paths.txt: build/%/7_final.odb build/%/6_final.odb
 define noise_targets
 $(1)_BLOCK_ECO_GDS = $(call block_eco_gds,$(1))
 $(1)_BLOCK_ECO_ABSTRACTS = $(foreach lef,$(call block_lefs,$(1)),$(dir $(lef))eco/abstract.done)
-.PHONY: $(1)_noise_eco $(1)_eco_gds $(1)_eco_abstract $(1)_noise_paths
+.PHONY: $(1)_noise_eco $(1)_eco_gds $(1)_eco_abstract $(1)_noise_paths $(1)_eco_picture
+$(1)_eco_picture: build/$(1)/7_final.png
 $(1)_noise_paths: build/$(1)/noise/paths.txt
 $(1)_noise_eco: build/$(1)/7_final.odb
 $(1)_eco_gds: build/$(1)/7_final.gds
