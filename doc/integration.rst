@@ -9,12 +9,11 @@ macro from its LEF and time it from its Liberty views. The partition's views
 are delivered too, for a flat look or a re-timing of the block, but the chip
 never places ``rml_vote`` itself.
 
-Unless a row says otherwise, the figures on this page come from the layouts
-of the rate closure (RTL e624f43), from the release run S10 (``make
-signoff`` on a clean checkout of f5e68e4, release 1.0) and its views, which
-equal runs S6, S8 and S9 on the same layouts; the table in ``runs/`` lists
-them. Check each
-figure against the run that built your views.
+Unless a row says otherwise, the figures on this page come from release 1.2:
+the release run S17 (``make signoff`` on a clean checkout of 2520fdf) and the
+views that ``make views`` wrote from the same layouts; the table in
+``runs/`` lists the runs. Check each figure against the run that built your
+views.
 
 Hand-off views
 --------------
@@ -80,14 +79,15 @@ register's own arrival by corner.
    =========== ====== ========= ========= ======== =========
    level       clock  registers slow (ns) typ (ns) fast (ns)
    =========== ====== ========= ========= ======== =========
-   rml_vote    clk    6,021     1.499     0.949    0.639
-   poulton_rml clk    3,256     2.870     1.825    1.246
-   poulton_rml pclk   69        0.968     0.614    0.409
+   rml_vote    clk    7,143     1.516     0.957    0.637
+   poulton_rml clk    3,256     2.943     1.888    1.293
+   poulton_rml pclk   69        1.449     0.949    0.659
    =========== ====== ========= ========= ======== =========
 
-Read against the views' netlist and SPEF, the functional SDC gives exactly
-the sign-off slack of each level: setup +1.899 ns at slow and hold +0.093 ns
-at fast for ``rml_vote``, and +0.128 ns and +0.108 ns for ``poulton_rml``.
+Read against the views' netlist and SPEF, the functional SDC gives the
+sign-off slack of each level: setup +0.524 ns at slow and hold +0.090 ns at
+fast for ``rml_vote``, and +0.459 ns and +0.017 ns for ``poulton_rml`` (the
+top's worst hold, +0.012 ns, is in the shift mode).
 
 Release 1.2: the noise ECO
 --------------------------
@@ -193,17 +193,17 @@ both levels.
    ====================================== ============ ============ ============
    measure                                slow         typ          fast
    ====================================== ============ ============ ============
-   clock tree path carried by             2.58 to 3.24 1.65 to 2.08 1.14 to 1.41
+   clock tree path carried by             2.57 to 3.13 1.60 to 1.95 1.07 to 1.28
    ``poulton_rml`` views (ns)
-   clock tree path carried by             1.33 to 1.63 0.85 to 1.04 0.57 to 0.69
+   clock tree path carried by             1.16 to 1.46 0.72 to 0.90 0.48 to 0.59
    ``rml_vote`` views (ns)
-   insertion over both levels, flat (ns)  3.41                      1.44
-   skew over both levels, flat (ns)       0.63                      0.23
+   insertion over both levels, flat (ns)  3.25                      1.48
+   skew over both levels, flat (ns)       0.53                      0.29
    ====================================== ============ ============ ============
 
 The first two rows are read from the Liberty views by the read-back. The
-flat figures come from the project's clock tree check in run S10 (the layouts of S6
-and S8), over 32,408 sinks with sign-off's parasitics. The clock tree path
+flat figures come from the project's clock tree check in run S17, over
+31,864 sinks with sign-off's parasitics. The clock tree path
 of the top's views covers the top's own registers, which are the ones that
 meet its ports. The chip's clock tree ends at the clk pin, and the views add
 the block's own insertion to every path through its ports.
@@ -258,13 +258,13 @@ scan_out[i]. No chain ends on the first stage of a synchronizer.
    segment                 flops    per chain
    ======================= ======== =============================
    top's own flops         3,325    415 or 416
-   one partition           7,279    909 or 910
-   whole chain             32,441   4,051 to 4,056
+   one partition           7,143    892 or 893
+   whole chain             31,897   3,983 to 3,988
    ======================= ======== =============================
 
 The shift constraints give every scan and functional port a 10 ns budget
 against clk. The project's scan shift simulation shifted all 8 chains of the
-routed netlists of S10.
+routed netlists of S17.
 
 Power
 -----
@@ -280,8 +280,8 @@ from above.
 
 The specification holds the static IR drop to 3% per rail and shares it out
 as 1.5% inside the partitions and 1.5% at the top, so the block's own budget
-takes all of it. The figures below come from run S13, the sign-off of
-release 1.1.
+takes all of it. The figures below come from run S17, the sign-off of
+release 1.2.
 
 .. table:: Power at the workload (typical corner, 1.2 V)
 

@@ -42,6 +42,8 @@ corner once a clock tree exists, and with ideal clocks before it.
    E1    poulton_rml 12f0c77  noise ECO, GDS    +0.971   0       +0.106   n/a      0 (c) 6.968
    S15   rml_vote    12f0c77  SIGNOFF PASS      +0.524   0       +0.090   0        0     1.497 (d)
    S16   poulton_rml 12f0c77  whole sign-off    +0.459   0       +0.012   0        0     8.157 (d)
+   S17   both        2520fdf  make signoff      +0.459   0       +0.012   0        0     8.157 (d)
+   S18   both        2520fdf  release runs      +0.459   0       +0.012   0        0     8.157 (d)
    ===== =========== ======== ================= ======== ======= ======== ======== ===== ===========
 
 (a) rml_vote alone, cells and macros. (b) Ideal clocks, before the tree.
@@ -58,6 +60,9 @@ give the flow's final figures of the ECO'd layouts, whose cell area (mm2,
 cells and macros) is that of the flow's count. S12
 passed every check but ``record``, which still held release 1.0's figures
 (31,962 synthesized cells against 31,170); its figures were then recorded.
+S16 failed ``frozen`` on its first except list and ``levels`` and ``lvs``
+on a partition GDS streamed again after S15; :doc:`noise_eco` says why, and
+S17 passed all three.
 
 Records
 -------
@@ -91,6 +96,9 @@ Records
 - :doc:`noise_eco` (N1, E1, S15, S16, N2): coupling noise on the reset, scan
   enable and clock trees of release 1.1, and the ECO that cures it on both
   levels' finished layouts, with each net before and after.
+- :doc:`release_1.2` (S17, S18): release 1.2, ``make signoff`` on a clean
+  checkout of 2520fdf and the release runs of the ECO'd levels, with the
+  verdicts, the figures against release 1.1 and what the runs left out.
 
 Sign-off excerpts are in ``reports/``, and ``signoff.csv`` holds the figures
 that the sign-off command records for its ``record`` check.

@@ -23,40 +23,43 @@ has its own sign-off configuration (`signoff/rml_vote_eco.toml`,
 from release 1.1's layout. No net of these trees is over 0.30 of the supply
 by the project's noise script (worst 0.280), and the router's own estimate
 flags none, where release 1.1 had 54 nets over and the router flagged
-`reset_trunk_5_out`. The release runs of 1.2 are recorded in
-[release_1.2](runs/release_1.2.rst). The partition's starting utilization
+`reset_trunk_5_out`. On a clean checkout of release 1.2, commit 2520fdf,
+`make signoff THREADS=8` (run S17, record
+[release_1.2](runs/release_1.2.rst)) gave SIGNOFF PASS for both ECO'd levels,
+the frozen check included, and every project script passed but the outline
+check, which reports one target open. The partition's starting utilization
 (65.9% against the specification's 54%) stays in `signoff/pending`, so **the
 design is not signed off** on it. Releases 1.0 (f5e68e4) and 1.1 (025f3e1)
 stay buildable from their commits.
 
 ## Targets and results
 
-Figures come from the sign-off of the ECO'd levels, runs S15 (`rml_vote`)
-and S16 (`poulton_rml`) on 12f0c77's layouts, where a row names them, and
-otherwise from run S13, release 1.1's `make signoff` on a clean checkout of
-025f3e1, whose layouts the ECO starts from. Timing is at the slow corner (1.08 V, 125 C) with 5%
-OCV for setup and at the fast corner for hold.
+Figures come from run S17 (`make signoff` on a clean checkout of 2520fdf,
+release 1.2: release 1.1's levels rebuilt from RTL, the noise ECO of each,
+the whole sign-off of each ECO'd level and the project's scripts), unless
+the row names another source. Timing is at the slow corner (1.08 V, 125 C)
+with 5% OCV for setup and at the fast corner for hold.
 
 | target | limit | rml_vote | poulton_rml |
 |---|---|---|---|
-| setup, worst mode and corner (S15, S16) | 0 ns at 8.474 ns, 0.25 ns uncertainty | +0.524 ns | +0.459 ns |
-| hold, worst mode and corner (S15, S16) | 0 ns, 0.05 ns uncertainty | +0.090 ns | +0.012 ns (shift, fast: a scan hop into the APB clock's tree, which the ECO's reroute made later; release 1.1 +0.076) |
-| flat timing over both levels (project script, on S15 and S16) | met in func and shift, slow and fast | | setup +0.459 ns, hold +0.012 ns |
-| core clock insertion, flat (project script) | at most 5.1 ns | | 3.206 ns |
-| core clock skew over registers and macros, flat (project script) | at most 0.7 ns | | 0.546 ns |
+| setup, worst mode and corner | 0 ns at 8.474 ns, 0.25 ns uncertainty | +0.524 ns | +0.459 ns |
+| hold, worst mode and corner | 0 ns, 0.05 ns uncertainty | +0.090 ns | +0.012 ns (shift, fast: a scan hop into the APB clock's tree, which the ECO's reroute made later; release 1.1 +0.076) |
+| flat timing over both levels (project script) | met in func and shift, slow and fast | | setup +0.459 ns, hold +0.012 ns |
+| core clock insertion, flat (project script) | at most 5.1 ns | | 3.252 ns |
+| core clock skew over registers and macros, flat (project script) | at most 0.7 ns | | 0.526 ns |
 | vote loop latency (`vote_loop_cycles`) | at most 5 cycles | 4 | 4 |
 | edge rate, workload (`edge_interval_x100`) | at most 400 | | 285 |
 | edge rate, worst straight line or bars (`worst_interval_x100`) | at most 400 | | 344 (rate model: 347 over every direction and start) |
 | static IR drop per rail | 1.5% a level, 3% in all | 0.06% | 0.07%, 0.13% summed over both levels (estimate: the partitions' current comes from their abstract) |
-| DC current density (project script) | kit's LEF limits | worst 10.1% of its limit | worst 8.4% of its limit |
+| DC current density (project script) | kit's LEF limits | worst 10.1% of its limit | worst 8.7% of its limit |
+| coupling noise on the reset, scan enable and clock trees (project script) | at most 0.30 of the supply | worst 0.280 (release 1.1: 0.401, 7 nets over) | worst 0.279 (release 1.1: 0.552, 47 nets over) |
+| router's noise estimate on nets ahead of set and reset pins (run E1) | nothing flagged | nothing flagged | nothing flagged (release 1.1: `reset_trunk_5_out`, 0.62) |
+| noise ECO against release 1.1 (sign-off's frozen check and goals) | netlist, placement, base layers, pins and outline kept but for the listed cells | 1 driver resized and moved, 130 nets rerouted | 23 drivers resized, 17 of them moved, 1,381 nets rerouted |
 | partition starting utilization (project script) | 54% | **65.9%, missed** (66.8% in release 1.0, 54.3% at RTL freeze; 78.4% routed) | |
 | outlines (locked die area) | partition 1.3:1, top 1.4:1 | 1073.28 x 1394.82 um (1.300:1) | 2413.92 x 3379.32 um (1.400:1) |
 | plain channels between partitions | at most 60 um | | 60.00 um |
 | scan chains (project script) | 8 a partition, 8 at the top | 8, all shift | 8, all shift through u_vote0 to u_vote3 |
 | control outputs known after reset (project script, RTL and routed netlists) | no X | pass | pass |
-| coupling noise on the reset, scan enable and clock trees (project script, run N2) | at most 0.30 of the supply | worst 0.280 (0.401 in release 1.1, 7 nets over) | worst 0.279 (0.552 in release 1.1, 47 nets over) |
-| router's noise estimate on nets ahead of set and reset pins (run E1) | nothing flagged | nothing flagged | nothing flagged (release 1.1: `reset_trunk_5_out`, 0.62) |
-| noise ECO against release 1.1 (sign-off's frozen check) | netlist, placement, base layers, pins and outline kept but for the listed cells | 1 driver resized and moved, 130 nets rerouted | 23 drivers resized, 17 of them moved, 1,381 nets rerouted |
 | withdrawn 2P 512x32 shape | in no netlist, DEF or GDS | none | none |
 | DRC, LVS | no marker, no mismatch | pass | pass (main rules) |
 | mutants caught (sign-off) | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | 26 of 30, 18 of 20 |
@@ -73,7 +76,7 @@ versions are listed in [tools/](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model self-tests, each level's design, bench, coverage and mutants, the partition through global placement with two equivalence jobs and the floorplan checks, and the early constraint checks of both levels (30 minutes at 4 threads on 025f3e1; the aim is 20) |
+| `make ci` | the test command: lock, model self-tests, each level's design, bench, coverage and mutants, the partition through global placement with two equivalence jobs and the floorplan checks, and the early constraint checks of both levels (24 minutes at 4 threads on 2520fdf, beside the release run; the aim is 20) |
 | `make signoff THREADS=8` | both levels from RTL to GDS as release 1.1 builds them, the noise ECO of each, then the whole sign-off of each ECO'd level and the project's own scripts |
 | `make views THREADS=8` | the hand-off views of both ECO'd levels in `build/views/`, each read back once |
 | `make bench` | every testbench in the simulator |
@@ -134,8 +137,9 @@ every open item with its figure.
   word's two rows an unchanged write retires, and matches it by a count
   within 400 ns, so a read of a group never voted shows only where no other
   row of that address was counted close to it in time.
-- **Landing checks' time.** `make ci` took 30 minutes at 4 threads on
-  025f3e1, against an aim of 20; the top's mutant check is 19 of them.
+- **Landing checks' time.** `make ci` took 24 minutes at 4 threads on
+  2520fdf (13 of 13 passed), against an aim of 20; the top's mutant check is
+  most of them.
 - **Rate of other streams.** Streams outside the three specified classes (a
   dotted line, dashes of a steep line, frames of under 256 edges) run slower
   than 4 cycles an edge, as the specification's Throughput section states.
