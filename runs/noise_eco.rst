@@ -33,8 +33,10 @@ Runs
 
 Release 1.1's layouts were rebuilt from 025f3e1's RTL and scripts on this
 machine at THREADS=8; the flow stages are unchanged since, and the finished
-DEFs are the ones that E1 starts from. E1 was run twice, at 7 and at 8
-threads, with equal DEFs.
+DEFs are the ones that E1 starts from. The ECO stage was run twice by make at
+8 threads in the working build, with equal DEFs; a trial of the same script
+at 7 threads made the same 23 driver changes at the top, and its DEF was not
+compared.
 
 Which nets, and how bad
 -----------------------

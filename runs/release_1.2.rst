@@ -20,9 +20,8 @@ buildable from their commits.
 
 ``make signoff`` took 61 min 36 s. The finished DEFs of release 1.1 that it
 rebuilt (``6_final.def``) and the ECO'd DEFs (``7_final.def``) equal, byte
-for byte, those of the working build of runs E1, S15 and S16 and of the
-build at the start of this work; the ECO's result did not depend on the
-thread count (7 or 8). The landing checks ran beside it on the same commit,
+for byte, those of the working build of runs E1, S15 and S16, all at 8
+threads. The landing checks ran beside it on the same commit,
 ``make ci THREADS=4`` in a second clean checkout: 13 of 13 passed in 24 min
 15 s.
 
