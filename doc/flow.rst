@@ -330,7 +330,7 @@ Sign-off's extraction keeps the coupling between neighbours on one layer and
 counts that of crossings to ground; the router's names the neighbour on every
 layer. On release 1.1's top, ``reset_trunk_5_out`` has 249 fF with 3.9 fF of
 coupling in sign-off's slow SPEF, and 289 fF with 127 fF of coupling in the
-router's (run N1 in ``runs/noise_eco.rst``).
+router's nominal extraction (run N1 in ``runs/noise_eco.rst``).
 
 Threshold
 ~~~~~~~~~

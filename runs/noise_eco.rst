@@ -70,9 +70,9 @@ release 1.1: ``reset_trunk_5_out`` on the top, 0.62 of the supply on the
 flow's extraction of the finished database (0.66 at routing in
 ``5_route.log``), and nothing in the partition. The project's script does
 not flag that net: it has 249 fF with 3.9 fF of coupling in sign-off's slow
-SPEF (figure 0.012) and 289 fF with 127 fF of coupling in the router's
-extraction (figure 0.24 at the fast corner). Its driver is a buf_16 (443
-ohms at the slow corner), but its wire runs 1.4 mm on Metal5 to the APB
+SPEF (figure 0.012) and 289 fF with 127 fF of coupling in the router's nominal
+extraction (figure 0.270 at the fast corner, where the script counts 262
+fF with 112 fF of coupling). Its driver is a buf_16 (443 ohms at the slow corner), but its wire runs 1.4 mm on Metal5 to the APB
 bridge's pin synchronizer, and 775 to 1,290 ohms of wire lie between the
 driver and the far end, which the method adds to the holding resistance. A
 held node cannot pass its coupling share, 0.44 here, in the lumped model;

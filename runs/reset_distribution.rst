@@ -201,7 +201,7 @@ It is the net that needed the tap repeaters above. The whole sign-off of
 this layout is run S13. Release 1.2's noise ECO rerouted it with twice the
 spacing, after which the estimate flags no net; :doc:`noise_eco` has the
 figures, and the project's noise script, which judges every reset net, found
-it at 0.24 of the supply before the ECO.
+it at 0.27 of the supply before the ECO.
 
 Not run on the layout over the release 1.0 partition: the whole sign-off (only ``slack`` and
 ``electrical``), flat timing, the clock tree check, IR drop and current

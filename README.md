@@ -155,7 +155,7 @@ every open item with its figure.
   crossings to ground, so the script also reads the router's extraction,
   which gives most of the figures. The script does not flag
   `reset_trunk_5_out`, which the router's estimate flagged in release 1.1
-  (0.24 against the router's 0.62); the ECO treated it all the same.
+  (0.27 against the router's 0.62); the ECO treated it all the same.
 - **Views.** The Liberty views are written from the flow's extraction scaled
   to each corner, not from sign-off's extractor, and the block has no metal
   fill; see the integration notes.
