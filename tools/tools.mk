@@ -64,3 +64,13 @@ space := $(empty) $(empty)
 # Area breakdown of the level named by BLOCK, with its units kept apart
 # $(call AREA_RUN,RESULTS)
 AREA_RUN = AREA_DIR=$(1) $(SYNTH) tools/area_breakdown.tcl
+
+# The flow's tools that the landing checks call, each on PATH
+# (not the default goal of a make file that includes this one)
+tools_saved_goal := $(.DEFAULT_GOAL)
+.PHONY: ci_tools
+ci_tools:
+	@for tool in $(SYNTH) $(PNR) $(EQUIV); do \
+	  command -v $$tool > /dev/null || { echo "not installed: $$tool"; exit 1; }; \
+	  echo "found $$tool at $$(command -v $$tool)"; done
+.DEFAULT_GOAL := $(tools_saved_goal)
