@@ -55,9 +55,10 @@ bench-bank:
 bench-order:
 	tb/run_bench.sh rml_vote_order
 
-# Landing checks
+# Landing checks, in lanes side by side on CI_CORES cores (scripts/ci.sh)
+CI_CORES ?= $(shell nproc)
 ci:
-	scripts/ci.sh
+	CI_CORES=$(CI_CORES) scripts/ci.sh
 
 # Every level from RTL to GDS as release 1.1 builds it, the noise ECO of
 # each level on its finished database, then sign-off of the ECO'd levels and

@@ -1,30 +1,66 @@
 #!/bin/bash
 # Landing checks
+#
+# The checks run in three lanes side by side. Each lane runs its steps one
+# after another with a fixed share of the cores, so that the shares add up
+# to CI_CORES (default: what nproc gives):
+#
+#   lane       cores          steps
+#   flow       4 (pinned)     partition through global placement, its two
+#                             equivalence jobs, floorplan and withdrawn-shape
+#                             checks and early checks, then the top's
+#                             synthesis and early checks, then the
+#                             partition's function checks (with mutants)
+#   top        2              tools present, lock, model self-test, bank-map
+#                             sweep, then the top's design, bench and coverage
+#   mutants    the rest       the top's mutants
+#
+# The flow lane's thread count is pinned at 4 whatever the machine, since
+# placement repeats exactly only at a fixed count. Every step logs to
+# build/ci/NAME.log, a failed step prints its log's last lines, and
+# build/ci/times.csv gives each step's lane, cores, seconds and result.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-THREADS="${THREADS:-8}"
+CORES="${CI_CORES:-$(nproc)}"
+FLOW_THREADS=4
+TOP_CORES=2
+MUTANT_CORES=$((CORES - FLOW_THREADS - TOP_CORES))
 OUT=build/ci
+STATUS="$OUT/status"
 FUNCTION_CHECKS="${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
-mkdir -p "$OUT"
-passed=0
-failed=0
-failures=()
+TOP_CHECKS="${TOP_CHECKS:-lock,design,bench,coverage}"
 
-# Run one named step, logging to build/ci/NAME.log
+if [ "$MUTANT_CORES" -lt 2 ]; then
+  echo "ci: $CORES cores leave the top's mutants fewer than 2; give CI_CORES 8 or more"
+  exit 1
+fi
+rm -rf "$STATUS"
+mkdir -p "$OUT" "$STATUS"
+
+# Print a block of lines without interleaving with other lanes
+say() {
+  {
+    flock 9
+    printf '%s\n' "$@"
+  } 9> "$OUT/.print.lock"
+}
+
+# Run one named step of a lane, logging to build/ci/NAME.log
+# step LANE CORES NAME COMMAND...
 step() {
-  local name="$1"
-  shift
+  local lane="$1" cores="$2" name="$3"
+  shift 3
   local start=$SECONDS
-  echo "ci: $name ..."
+  say "ci: $name started ($lane lane, $cores cores)"
   if "$@" > "$OUT/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "ci: $name passed ($((SECONDS - start)) s)"
+    echo "$lane,$cores,$((SECONDS - start)),passed" > "$STATUS/$name"
+    say "ci: $name passed ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "ci: $name FAILED ($((SECONDS - start)) s), last lines of $OUT/$name.log:"
-    tail -25 "$OUT/$name.log" | sed 's/^/    /'
+    echo "$lane,$cores,$((SECONDS - start)),FAILED" > "$STATUS/$name"
+    local lines
+    mapfile -t lines < <(tail -25 "$OUT/$name.log" | sed 's/^/    /')
+    say "ci: $name FAILED ($((SECONDS - start)) s), last lines of $OUT/$name.log:" "${lines[@]}"
   fi
 }
 
@@ -38,34 +74,78 @@ signoff_partial() {
   [ $status -eq 0 ] && tail -1 "$log" | grep -q 'SIGNOFF PARTIAL'
 }
 
-# Hold the locked limits and the model
-step lock signoff lock
-step model_selftest python3 model/test_model.py
-step sweep python3 model/sweep.py
+# The tools of the flow, named in its make include
+tools_present() {
+  command -v signoff && command -v verilator && command -v python3 \
+    && make -f flow/flow.mk ci_tools
+}
 
-# Function: design, bench and mutants of each level
-for level in rml_vote poulton_rml; do
-  step "function_$level" signoff_partial "$OUT/function_$level.out" \
-    "signoff/$level.toml" --only "$FUNCTION_CHECKS" --out "$OUT/signoff_$level" -j "$THREADS"
+lane_flow() {
+  local c=$FLOW_THREADS
+  local make_flow=(make -f flow/flow.mk THREADS="$FLOW_THREADS")
+  step flow $c flow_rml_vote "${make_flow[@]}" build/rml_vote/3_1_place_gp.def
+  step flow $c equivalence_rml_vote "${make_flow[@]}" rml_vote_equiv_place
+  step flow $c equivalence_rule_rml_vote "${make_flow[@]}" rml_vote_equiv_place_rule
+  step flow $c floorplan_rml_vote python3 scripts/check_floorplan.py --block rml_vote --def build/rml_vote/3_1_place_gp.def
+  step flow $c withdrawn python3 scripts/check_withdrawn.py build/rml_vote/1_synth.v build/rml_vote/3_1_place_gp.def
+  step flow $c early_rml_vote signoff_partial "$OUT/early_rml_vote.out" \
+    signoff/rml_vote.toml --early build/rml_vote/3_1_place_gp.def --out "$OUT/early/rml_vote" -j "$c"
+  step flow $c synth_poulton_rml "${make_flow[@]}" build/poulton_rml/1_synth.v
+  step flow $c early_poulton_rml signoff_partial "$OUT/early_poulton_rml.out" \
+    signoff/poulton_rml.toml --early build/poulton_rml/1_synth.v --out "$OUT/early/poulton_rml" -j "$c"
+  step flow $c function_rml_vote signoff_partial "$OUT/function_rml_vote.out" \
+    signoff/rml_vote.toml --only "$FUNCTION_CHECKS" --out "$OUT/signoff_rml_vote" -j "$c"
+}
+
+lane_top() {
+  step top $TOP_CORES tools tools_present
+  step top $TOP_CORES lock signoff lock
+  step top $TOP_CORES model_selftest python3 model/test_model.py
+  step top $TOP_CORES sweep python3 model/sweep.py
+  step top $TOP_CORES function_poulton_rml signoff_partial "$OUT/function_poulton_rml.out" \
+    signoff/poulton_rml.toml --only "$TOP_CHECKS" --out "$OUT/signoff_poulton_rml" -j "$TOP_CORES"
+}
+
+lane_mutants() {
+  step mutants $MUTANT_CORES mutants_poulton_rml signoff_partial "$OUT/mutants_poulton_rml.out" \
+    signoff/poulton_rml.toml --only mutants --out "$OUT/mutants_poulton_rml" -j "$MUTANT_CORES"
+}
+
+# Every step, in the order of the summary
+STEPS=(tools lock model_selftest sweep
+  function_rml_vote function_poulton_rml mutants_poulton_rml
+  flow_rml_vote equivalence_rml_vote equivalence_rule_rml_vote floorplan_rml_vote withdrawn
+  early_rml_vote synth_poulton_rml early_poulton_rml)
+
+echo "ci: $CORES cores: flow $FLOW_THREADS, top $TOP_CORES, mutants $MUTANT_CORES"
+start=$SECONDS
+lane_mutants &
+lane_top &
+lane_flow &
+wait
+total=$((SECONDS - start))
+
+# Summary; a step that left no status failed
+passed=0
+failed=0
+failures=()
+echo "step,lane,cores,seconds,result" > "$OUT/times.csv"
+for name in "${STEPS[@]}"; do
+  if [ -f "$STATUS/$name" ]; then
+    line=$(cat "$STATUS/$name")
+  else
+    line="none,0,0,FAILED (no status)"
+  fi
+  echo "$name,$line" >> "$OUT/times.csv"
+  case "$line" in
+    *,passed) passed=$((passed + 1)) ;;
+    *) failed=$((failed + 1)); failures+=("$name") ;;
+  esac
 done
-
-# Flow through global placement of the partition, with its checks
-step flow_rml_vote make -f flow/flow.mk THREADS="$THREADS" build/rml_vote/3_1_place_gp.def
-step equivalence_rml_vote make -f flow/flow.mk THREADS="$THREADS" rml_vote_equiv_place
-step equivalence_rule_rml_vote make -f flow/flow.mk THREADS="$THREADS" rml_vote_equiv_place_rule
-step floorplan_rml_vote python3 scripts/check_floorplan.py --block rml_vote --def build/rml_vote/3_1_place_gp.def
-step withdrawn python3 scripts/check_withdrawn.py build/rml_vote/1_synth.v build/rml_vote/3_1_place_gp.def
-
-# Constraints of every level, early
-step early_rml_vote signoff_partial "$OUT/early_rml_vote.out" \
-  signoff/rml_vote.toml --early build/rml_vote/3_1_place_gp.def --out "$OUT/early/rml_vote"
-step synth_poulton_rml make -f flow/flow.mk THREADS="$THREADS" build/poulton_rml/1_synth.v
-step early_poulton_rml signoff_partial "$OUT/early_poulton_rml.out" \
-  signoff/poulton_rml.toml --early build/poulton_rml/1_synth.v --out "$OUT/early/poulton_rml"
-
-# Summary
+echo "total,all,$CORES,$total,$([ $failed -eq 0 ] && echo passed || echo FAILED)" >> "$OUT/times.csv"
+column -s, -t < "$OUT/times.csv" 2>/dev/null || cat "$OUT/times.csv"
 if [ $failed -gt 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $total s"
 [ $failed -eq 0 ]
