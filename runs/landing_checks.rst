@@ -1,0 +1,122 @@
+Landing checks in lanes
+=======================
+
+``make ci`` ran its steps one after another: 29 min 46 s at 4 threads on
+025f3e1 (record :doc:`release_1.1`) and 24 min 15 s at 4 threads on 2520fdf
+beside the release run (record :doc:`release_1.2`), against an aim of 20
+minutes. Of the 24 minutes on 2520fdf, the top's function checks took 17
+(bench 142 s, coverage 149 s, mutants 1,039 s), the partition's 5, and
+everything else under 3.
+
+What changed (bd2913a)
+----------------------
+
+``scripts/ci.sh`` runs the steps in three lanes side by side. Each lane runs
+its steps in order with a fixed share of the cores, and the shares add up to
+``CI_CORES``, which ``.ci/run`` sets to what ``nproc`` gives (15 here):
+
+.. code-block:: text
+
+   lane     cores        steps
+   flow     4, pinned    partition through global placement, both equivalence
+                         jobs, floorplan and withdrawn-shape checks, early
+                         checks; the top's synthesis and early checks; the
+                         partition's design, bench, coverage and mutants
+   top      2            tools present, lock, model self-test, bank-map sweep;
+                         the top's design, bench and coverage
+   mutants  the rest     the top's mutants (9 of 15 cores)
+
+The top's mutants now run as a sign-off run of their own (``--only
+mutants``, with its own output folder) beside the run of the top's design,
+bench and coverage; before, all five ran in one run. The flow lane's thread
+count stays 4 on any machine, since placement repeats exactly only at a
+fixed count. A new first step finds the sign-off command, the bench
+simulator, Python and the flow's tools, and fails naming the one missing.
+Every step still logs to ``build/ci/NAME.log``; a failed step prints its
+log's last 25 lines at once, the run goes on to the end, and it then fails.
+A step that leaves no result counts as failed. ``build/ci/times.csv``
+gives each step's lane, cores, seconds and result.
+
+No check was dropped or changed: the same benches and runs, the same mutant
+draw and bars, coverage, both equivalence jobs, the floorplan and
+withdrawn-shape checks and both early checks. The top's step list grew from
+13 to 15 by the tools step and by the split of the top's function run.
+
+``.ci/run`` tested for a simulator that it could not install. It now installs
+the Debian packages whose commands the checks use, where one is missing
+(make, python3, util-linux for flock, coreutils for nproc, bsdextrautils for
+column), and leaves the tools that come with the machine to the first step.
+
+Run C1: the timed run
+---------------------
+
+Commit bd2913a was cloned into an empty folder with no build folder, and
+``.ci/run`` was started there with an empty environment but for PATH, and an
+empty HOME (``env -i HOME=EMPTY PATH=... .ci/run``), with nothing else
+running on the machine. It passed all 15 steps in 609 s by the script's
+clock, 10 min 9 s of wall time.
+
+.. code-block:: text
+
+   step                       lane     cores  seconds  result
+   tools                      top      2      0        passed
+   lock                       top      2      1        passed
+   model_selftest             top      2      2        passed
+   sweep                      top      2      1        passed
+   function_rml_vote          flow     4      265      passed
+   function_poulton_rml       top      2      166      passed
+   mutants_poulton_rml        mutants  9      609      passed
+   flow_rml_vote              flow     4      53       passed
+   equivalence_rml_vote       flow     4      18       passed
+   equivalence_rule_rml_vote  flow     4      18       passed
+   floorplan_rml_vote         flow     4      3        passed
+   withdrawn                  flow     4      1        passed
+   early_rml_vote             flow     4      47       passed
+   synth_poulton_rml          flow     4      88       passed
+   early_poulton_rml          flow     4      16       passed
+   total                      all      15     609      passed
+
+(``build/ci/times.csv`` of the run, as ``scripts/ci.sh`` wrote it.) The
+lanes ended at 170 s (top), 510 s (flow) and 609 s (mutants).
+
+The mutant draws and verdicts equal those of the sequential run on 2520fdf:
+the columns number, draw and verdict of ``mutants.csv`` are the same line
+for line at both levels (top 52 mutants, 26 of 30 and 18 of 20 caught;
+partition 51 mutants, 27 of 30 and 16 of 20 caught), with the same
+survivors.
+
+What holds the time
+-------------------
+
+The top's mutants hold the run. In C1 they took 609 s: 28 s to read and
+mutate the RTL, 72 s to build the bench, 35 s more before the first mutant
+run ended, 5 min 16 s of mutant runs on 9 cores, and 2 min 36 s for the
+last survivors' analysis, one survivor after another. Only the runs part
+shrinks with more cores. The flow lane (510 s) is next.
+
+Run C2: a bad input
+-------------------
+
+The same commit in another clone, with the equivalence checker taken off
+PATH (every other command of ``/usr/local/bin`` linked into a folder that
+stood in its place). The tools step failed naming it, both equivalence
+steps failed with their logs' last lines printed, the other 12 passed, and
+``.ci/run`` ended with exit 2 after 595 s: ``12 passed, 3 failed``.
+
+Run C3: a plain PATH
+--------------------
+
+The same commit in a third clone, with PATH set to the system's default
+(``/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin``, no
+Python shims of the machine's account, so that Python is the system's
+3.13) and an empty HOME. All 15 steps passed in 626 s by the script's clock,
+10 min 25 s of wall time; the top's mutants took 626 s, the flow lane 481 s.
+
+Not run
+-------
+
+A run under a new account without root was started and stopped: the
+machine's sign-off command runs a Python that lies in root's home, which
+such an account cannot read, so its first sign-off step failed (permission
+denied) before any check of the project ran. Continuous integration runs
+``.ci/run`` as root.

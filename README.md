@@ -31,6 +31,11 @@ check, which reports one target open. The partition's starting utilization
 (65.9% against the specification's 54%) stays in `signoff/pending`, so **the
 design is not signed off** on it. Releases 1.0 (f5e68e4) and 1.1 (025f3e1)
 stay buildable from their commits.
+After the release, the landing checks were put into lanes that run side by
+side: on a clean checkout of bd2913a with an empty HOME, `.ci/run` passed
+all 15 steps of `make ci` in 10 minutes on 15 cores (run C1, record
+[landing_checks](runs/landing_checks.rst)), where they took 24 minutes one
+after another; the checks are the same, the mutant draws too.
 
 ## Targets and results
 
@@ -76,7 +81,7 @@ versions are listed in [tools/](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model self-tests, each level's design, bench, coverage and mutants, the partition through global placement with two equivalence jobs and the floorplan checks, and the early constraint checks of both levels (24 minutes at 4 threads on 2520fdf, beside the release run; the aim is 20) |
+| `make ci` | the test command: tools present, lock, model self-tests, each level's design, bench, coverage and mutants, the partition through global placement with two equivalence jobs and the floorplan checks, and the early constraint checks of both levels, in three lanes side by side on `CI_CORES` cores (default: all; at least 8) with the flow pinned at 4 threads (10 minutes on 15 cores on bd2913a, run C1 in [landing_checks](runs/landing_checks.rst)) |
 | `make signoff THREADS=8` | both levels from RTL to GDS as release 1.1 builds them, the noise ECO of each, then the whole sign-off of each ECO'd level and the project's own scripts |
 | `make views THREADS=8` | the hand-off views of both ECO'd levels in `build/views/`, each read back once |
 | `make bench` | every testbench in the simulator |
@@ -137,9 +142,6 @@ every open item with its figure.
   word's two rows an unchanged write retires, and matches it by a count
   within 400 ns, so a read of a group never voted shows only where no other
   row of that address was counted close to it in time.
-- **Landing checks' time.** `make ci` took 24 minutes at 4 threads on
-  2520fdf (13 of 13 passed), against an aim of 20; the top's mutant check is
-  most of them.
 - **Rate of other streams.** Streams outside the three specified classes (a
   dotted line, dashes of a steep line, frames of under 256 edges) run slower
   than 4 cycles an edge, as the specification's Throughput section states.
