@@ -3,7 +3,8 @@
 #
 # The checks run in three lanes side by side. Each lane runs its steps one
 # after another with a fixed share of the cores, so that the shares add up
-# to CI_CORES (default: what nproc gives):
+# to CI_CORES (default: what nproc gives; with fewer than 8, the lanes share
+# the cores and the run is slower):
 #
 #   lane       cores          steps
 #   flow       4 (pinned)     partition through global placement, its two
@@ -32,8 +33,8 @@ FUNCTION_CHECKS="${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
 TOP_CHECKS="${TOP_CHECKS:-lock,design,bench,coverage}"
 
 if [ "$MUTANT_CORES" -lt 2 ]; then
-  echo "ci: $CORES cores leave the top's mutants fewer than 2; give CI_CORES 8 or more"
-  exit 1
+  MUTANT_CORES=2
+  echo "ci: $CORES cores are fewer than the lanes' $((FLOW_THREADS + TOP_CORES + MUTANT_CORES)); they share them, and the run is slower"
 fi
 rm -rf "$STATUS"
 mkdir -p "$OUT" "$STATUS"
