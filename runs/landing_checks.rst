@@ -110,7 +110,7 @@ The same commit in a third clone, with PATH set to the system's default
 (``/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin``, no
 Python shims of the machine's account, so that Python is the system's
 3.13) and an empty HOME. All 15 steps passed in 626 s by the script's clock,
-10 min 25 s of wall time; the top's mutants took 626 s, the flow lane 481 s.
+10 min 25 s of wall time; the top's mutants took 626 s, the flow lane 499 s.
 
 Not run
 -------

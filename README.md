@@ -81,7 +81,7 @@ versions are listed in [tools/](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: tools present, lock, model self-tests, each level's design, bench, coverage and mutants, the partition through global placement with two equivalence jobs and the floorplan checks, and the early constraint checks of both levels, in three lanes side by side on `CI_CORES` cores (default: all; at least 8) with the flow pinned at 4 threads (10 minutes on 15 cores on bd2913a, run C1 in [landing_checks](runs/landing_checks.rst)) |
+| `make ci` | the test command: tools present, lock, model self-tests, each level's design, bench, coverage and mutants, the partition through global placement with two equivalence jobs and the floorplan checks, and the early constraint checks of both levels, in three lanes side by side on `CI_CORES` cores (default: all) with the flow pinned at 4 threads (10 minutes on 15 cores on bd2913a, run C1 in [landing_checks](runs/landing_checks.rst)) |
 | `make signoff THREADS=8` | both levels from RTL to GDS as release 1.1 builds them, the noise ECO of each, then the whole sign-off of each ECO'd level and the project's own scripts |
 | `make views THREADS=8` | the hand-off views of both ECO'd levels in `build/views/`, each read back once |
 | `make bench` | every testbench in the simulator |
