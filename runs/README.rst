@@ -99,9 +99,9 @@ Records
 - :doc:`release_1.2` (S17, S18): release 1.2, ``make signoff`` on a clean
   checkout of 2520fdf and the release runs of the ECO'd levels, with the
   verdicts, the figures against release 1.1 and what the runs left out.
-- :doc:`landing_checks` (C1 to C3): ``make ci`` in three lanes side by
+- :doc:`landing_checks` (C1 to C4): ``make ci`` in three lanes side by
   side, each step's time on a clean checkout of bd2913a, a run with a tool
-  missing, and a run with the system's default PATH.
+  missing, a run with the system's default PATH and one on 6 cores.
 
 Sign-off excerpts are in ``reports/``, and ``signoff.csv`` holds the figures
 that the sign-off command records for its ``record`` check.

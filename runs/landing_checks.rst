@@ -112,6 +112,21 @@ Python shims of the machine's account, so that Python is the system's
 3.13) and an empty HOME. All 15 steps passed in 626 s by the script's clock,
 10 min 25 s of wall time; the top's mutants took 626 s, the flow lane 499 s.
 
+Run C4: fewer cores
+-------------------
+
+Commit 8a298e7 lets the lanes share the cores where CI_CORES is under 8
+(before, the script stopped there); the path for 8 cores or more is that of
+C1. In a fourth clone, ``make ci CI_CORES=6`` gave the flow 4 cores, the top
+2 and the top's mutants 2, and printed that the lanes ask for 8. All 15
+steps passed in 1,776 s (29 min 36 s of wall time), held by the top's
+mutants on 2 cores, with the same draw and verdicts as C1. The machine has
+15 cores, so the lanes did not really share them here; on a runner with 6
+cores the flow and top lanes would run slower as well. By C1 and C4, the top's
+mutants take about 290 s that more cores do not shorten and about 2,850
+core-seconds of mutant runs, so the 20-minute aim needs about 4 cores for
+them, 10 in all.
+
 Not run
 -------
 
