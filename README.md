@@ -142,6 +142,9 @@ every open item with its figure.
   word's two rows an unchanged write retires, and matches it by a count
   within 400 ns, so a read of a group never voted shows only where no other
   row of that address was counted close to it in time.
+- **Landing checks on fewer cores.** `make ci` takes 10 minutes on 15
+  cores (run C1); with 6 cores given (run C4) it took 30, held by the top's
+  mutants on 2 cores. The 20-minute aim needs about 10 cores.
 - **Rate of other streams.** Streams outside the three specified classes (a
   dotted line, dashes of a steep line, frames of under 256 edges) run slower
   than 4 cycles an edge, as the specification's Throughput section states.
