@@ -165,3 +165,66 @@ specification. Every finding below was taken into the specification.
                 66 pixels below the edge, not  radii 63 and 64 lose downward
                 61 to 64.                      votes.
    === ======== ============================== ================================== ===============================
+
+Review of the power change
+--------------------------
+
+The plan to gate the clocks of register groups that hold their value (the
+specification's Power section and the gate table in :doc:`microarchitecture`)
+was reviewed before the RTL was changed, by one reviewer who had only the
+specification with the plan and the requirements. The findings were taken
+into the plan as written here, and each is covered by the run named.
+
+.. table:: Findings of the review of the power change
+
+   === ======== ============================== ================================== ===============================
+   #   severity failing case                   fix                                covered by
+   === ======== ============================== ================================== ===============================
+   P1  high     If a stage's valid bit or the  Valid bits, the report and eof     Lockstep traces against release
+                report flag sat behind the     flags, counters and pointers stay  1.2's RTL on every bench case;
+                stage's gate, a lone vote      on the free clock; only data       ``workload``, ``frames``
+                would be added again, and a    fields are gated.
+                retired word returned again,
+                in every idle cycle after it.
+   P2  high     Gating the retire progress on  The enable of each progress        Lockstep traces; ``frames``,
+                issues and returns could miss  register is the exact condition    ``crowded``, ``backlog``
+                a row's start or a staging     under which its next value
+                take.                          differs from its value: an issue
+                                               or a return of that bank. Row
+                                               starts and staging takes change
+                                               other registers, which stay free.
+   P3  medium   A sweep step that loads cycle  A sweep step sets the valid bit of Runs with a random start state
+                1 without its valid bit would  cycle 1 with every lane cleared,   (``+verilator+rand+reset+2``);
+                never reach port B, and the    so it passes every stage as an     lockstep traces
+                macros would keep their        operation.
+                power-up contents.
+   P4  medium   The edge store's read data     The read data is loaded in the     ``workload``, ``crowded``,
+                register, loaded in the cycle  cycle after the macro's read edge, ``store_wrap``; lockstep traces
+                the read is issued, would hold from the read tag of that cycle.
+                the previous read's word.
+   P5  medium   Enables from a partition port  Each enable comes from registers   Sign-off timing in both modes
+                or from the forwarding compare or a registered port; the gating   at both corners, clock gating
+                could miss setup at a gate     checks are timed with the gate's   checks included
+                whose clock pin is early.      own clock arrival.
+   P6  medium   The plan's saving did not add  The breakdown record gives each    Power runs at placement and at
+                up to the targets.             group's flops, load fraction and   sign-off (runs/power_recovery)
+                                               saving, and the attempts that
+                                               close the gap.
+   P7  medium   RTL-to-netlist equivalence     Release 1.2's RTL and the gated    Lockstep traces; four-state
+                cannot show that a held value  RTL are compared at the ports and  runs; the scan shift check
+                is never read, and a gate with the macro pins; the four-state     against a netlist with one test
+                its test enable tied low could run covers registers without      enable tied low
+                still shift in some cycles.    reset; the shift check must fail
+                                               on a tied test enable.
+   P8  low      Gates add delay on the deepest The clock tree check judges        Clock tree check, flat timing
+                sinks, and the loop paths run  insertion and skew over every
+                between gated subtrees.        register and macro pin; timing
+                                               covers the loop paths.
+   P9  low      A guard vote with no owned     The guard masks have their own     ``boundaries``, ``seams``,
+                vote in the same half-edge     enable from the guard votes alone. ``guard_reuse``; lockstep traces
+                must still load the guard
+                masks.
+   P10 low      Names and delivery were not    The plan names the stages by the   This page and the release record
+                given.                         bank pipeline table; the change is
+                                               release 1.3, built from RTL.
+   === ======== ============================== ================================== ===============================

@@ -122,3 +122,56 @@ Top units
    rml_apb_bridge   APB3 slave on pclk, request and acknowledge handshake
    rml_regs         register file and statistics on clk
    ================ ==============================================================
+
+Clock gates for power
+---------------------
+
+Register groups that keep their value in most cycles are clocked through an
+``rml_clock_gate`` of their own, by the rules in the specification's Power
+section. Valid bits, flags, counters and pointers stay on the free clock.
+
+.. table:: Register groups gated for power (release 1.3)
+
+   ==================== ============================== ================================
+   unit, group          enable                         why nothing else reads it
+   ==================== ============================== ================================
+   bank, cycle 1        an entry leaves the queue or   its fields are read only while
+   (address,            the clear sweep runs; a sweep  its valid bit is set, and a
+   increments, clears)  step sets the valid bit with   sweep step is an operation
+                        every lane cleared
+   bank, cycle 2        cycle 1 holds an operation     read only while cycle 2 holds
+   (address,                                           an operation; the returned word
+   increments, clears,                                 only with the report flag
+   selects, read word)
+   bank, cycle 3        cycle 2 holds an operation     written and compared only while
+   (address, new word)                                 cycle 3 holds an operation
+   bank, first older    cycle 3 holds an operation     compared only while valid;
+   copy                                                feeds the second older copy
+   bank, second older   the third forwarding compare   read only through the third
+   copy                 matches                        select, which is registered from
+                                                       the same compare
+   bank, sweep address  the clear sweep runs           used only until the sweep ends
+   and end flag
+   retire, issued       bank b issues a retire         changes only with an issue of
+   groups of bank b     operation                      bank b
+   retire, returned     bank b returns a retired word  changes only with a return of
+   groups of bank b                                    bank b
+   raster, mark fields  a half-edge with owned votes   a one-cycle pulse, read only
+                        advances, and the cycle after, with mark_valid; zero otherwise
+                        which clears them
+   raster, guard masks  a half-edge with guard votes   a one-cycle pulse; zero otherwise
+                        advances, and the cycle after
+   partition,           bc_valid at the port           the link reads it only with the
+   broadcast data                                      registered bc_valid
+   top, statistics      the counter's own event        a counter changes only with its
+   counters                                            event
+   top, edge store      an access to that macro        the macro reads its address and
+   address and half                                    mask only while enabled
+   top, edge store      the cycle after that macro's   read only with data_valid, which
+   read data            read edge, when its word is on follows that read
+                        the outputs
+   top, broadcast data  send_valid                     the partitions read it only with
+                                                       bc_valid
+   top, candidate data  that partition's cand_valid    the collector reads it only with
+                        (a candidate or end of frame)  the registered cand_valid
+   ==================== ============================== ================================

@@ -516,6 +516,92 @@ so most of their words are the same, and the queue's merging across edges
 brings the bank's load under one operation a cycle (see `Rate by stream
 class`_). ``make sweep`` prints the table.
 
+Power
+-----
+
+Power is judged at the marker workload (the ``workload`` case) at 118 MHz
+and the typical corner, on the routed netlist with its extracted parasitics.
+Each partition must take at most 31.8 mW and the top, with its four
+partitions, at most 145.4 mW. These are 15% below release 1.2 (37.4 and 171.1
+mW).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+In a partition of release 1.2 the four accumulator macros take 14.3 mW, the
+flops 13.9 mW, the clock tree's buffers 6.3 mW and the other logic 2.5 mW. A
+flop that is clocked takes about 5 uW at 118 MHz whether its value changes
+or not, and a flop behind a closed clock gate about 1 uW.
+
+- 1,722 flops are clocked in every cycle and take 8.9 mW. About 1,000 of them
+  are the banks' pipeline registers behind the queue, which load in every
+  cycle whether their stage holds an operation or not, although a bank holds
+  an operation in only part of the cycles.
+- The other 5,421 flops sit behind clock gates already (queue entries, slot
+  maps, guard store, staging, line buffers) and take 5.0 mW.
+- The accumulator macros are enabled only for an operation's read and write.
+  About 3% of the reads are then replaced by a forwarded word.
+- At the top's own level (21.4 mW) the edge store's macros take 6.8 mW, 1,280
+  free-running flops 6.2 mW and the clock tree 5.1 mW. The statistics
+  counters, the edge store's read data and address registers, and the link
+  data registers to and from the partitions load in every cycle.
+
+Clock gating for power
+~~~~~~~~~~~~~~~~~~~~~~
+
+A register group that keeps its value in most cycles is clocked through its
+own ``rml_clock_gate``. The gate is the kit's latch-based integrated clock
+gate, so its enable is sampled while the clock is low and a change of the
+enable never shortens a clock pulse. Its enable is true in every cycle in
+which the group's next value differs from its present value, or in which a
+later cycle reads the value that it loads. In the other cycles the group
+keeps a value that no cycle reads. Valid bits, the report and eof flags,
+counters, pointers and every flop that decides whether a value is read stay
+on the free clock.
+
+Each gate's test enable is scan_en, so in shift mode every gate is open and
+each chain shifts as before. In capture the gates follow their functional
+enables. A gate whose flops have an asynchronous reset is also open while
+the reset is asserted, so that a reset that is low from power-up still clears
+them in simulation. No gate changes the cycle in which a register takes a
+value that is read later, so the vote loop stays at 4 cycles, forwarding and
+the macro accesses stay as in `Vote loop`_, and the rate is unchanged.
+
+The gated register groups of each unit are listed in :doc:`microarchitecture`.
+
+Registers without reset that a gate now holds start unknown at power-up and
+stay so until their first load, where before they loaded a defined value in
+the first cycle. Their value is read only after a load.
+
+Each enable comes from registers of its own unit, or from a partition port
+whose far side is a register, and goes to a gate placed among its flops. The
+gate's clock pin is earlier than its flops' by the delay of its subtree, which
+the clock gating checks of the timing analysis include.
+
+Macro accesses
+~~~~~~~~~~~~~~
+
+The macro accesses are left as they are. Skipping a bank read whose word will
+be forwarded would need the forwarding compares a cycle earlier, on the queue
+head's address, in the path into the macro's enable, and would save about 3%
+of the reads.
+
+What the change must show
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The gated RTL gives the same port and macro-pin traces as release 1.2's
+  RTL, cycle by cycle, on every case of both level testbenches.
+- The locked testbenches pass, with ``vote_loop_cycles`` at 4,
+  ``edge_interval_x100`` at most 400 and ``worst_interval_x100`` within its
+  goal.
+- Every chain of both levels shifts in the routed netlists, and the shift
+  check fails on a netlist in which one gate's test enable is tied low.
+- The control outputs are known after reset in the four-state simulation of
+  the RTL and the routed netlists.
+- Timing meets in both modes at both corners, clock gating checks included,
+  and the clock tree stays within 5.1 ns of insertion and 0.7 ns of skew.
+- The workload power of each routed level meets its target.
+
 Resets
 ------
 
