@@ -109,6 +109,7 @@ module poulton_rml #(
   logic [PARTS-1:0]            bc_valid_q;
   logic [PARTS-1:0]            bc_flush_q;
   logic [PARTS-1:0][31:0]      bc_data_q;
+  logic                        bc_clk;
   logic [PARTS-1:0]            bc_credit;
   logic [PARTS-1:0]            bc_credit_q;
   logic [PARTS-1:0]            cand_valid;
@@ -384,9 +385,34 @@ module poulton_rml #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // load the link data only with a message, since the far side reads it only then
+  rml_clock_gate u_bc_gate (
+    .clk         (clk),
+    .enable      (send_valid),
+    .test_enable (scan_en),
+    .gated_clk   (bc_clk)
+  );
+
+  always_ff @(posedge bc_clk) begin
     bc_data_q <= {PARTS{send_data}};
-    cand_data_q <= cand_data;
+  end
+
+  for (genvar part = 0; part < PARTS; part++) begin : g_cand
+    logic        cand_clk;
+    logic [27:0] data_q;
+
+    rml_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (cand_valid[part]),
+      .test_enable (scan_en),
+      .gated_clk   (cand_clk)
+    );
+
+    always_ff @(posedge cand_clk) begin
+      data_q <= cand_data[part];
+    end
+
+    assign cand_data_q[part] = data_q;
   end
 
   // partitions, with the scan chains running through them in turn

@@ -44,6 +44,7 @@ module rml_edge_store #(
   logic [MACROS-1:0][63:0]      macro_dout;
   logic [MACROS-1:0][63:0]      dout_q;
   logic [MACROS-1:0][SLOTS-1:0] read_hit;
+  logic [MACROS-1:0][SLOTS-1:0] read_done;
 
   logic [SLOTS-1:0]       tag_valid [3];
   logic [SLOTS-1:0][1:0]  tag_macro [3];
@@ -136,21 +137,39 @@ module rml_edge_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int macro = 0; macro < MACROS; macro++) begin
-      macro_half[macro] <= write_count[0];
-      if (commit && write_macro == macro[1:0]) begin
-        macro_addr[macro] <= write_count[11:3];
-      end else if (SLOTS > 1 && read_hit[macro][SLOTS-1]) begin
-        macro_addr[macro] <= rd_word[SLOTS-1][10:2];
-      end else begin
-        macro_addr[macro] <= rd_word[0][10:2];
-      end
-    end
-  end
-
   // macros, with their outputs registered next to the pins
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
+    logic        access;
+    logic        access_clk;
+    logic        read_clk;
+    logic        half_q;
+    logic [8:0]  addr_q;
+    logic [63:0] read_q;
+
+    // load the address and half only for an access of this macro
+    assign access = (commit && write_macro == macro[1:0]) || (|read_hit[macro]);
+
+    rml_clock_gate u_access_gate (
+      .clk         (clk),
+      .enable      (access),
+      .test_enable (scan_en),
+      .gated_clk   (access_clk)
+    );
+
+    always_ff @(posedge access_clk) begin
+      half_q <= write_count[0];
+      if (commit && write_macro == macro[1:0]) begin
+        addr_q <= write_count[11:3];
+      end else if (SLOTS > 1 && read_hit[macro][SLOTS-1]) begin
+        addr_q <= rd_word[SLOTS-1][10:2];
+      end else begin
+        addr_q <= rd_word[0][10:2];
+      end
+    end
+
+    assign macro_half[macro] = half_q;
+    assign macro_addr[macro] = addr_q;
+
     rml_sram_1p u_sram (
       .clk     (clk),
       .enable  (macro_enable[macro]),
@@ -160,10 +179,30 @@ module rml_edge_store #(
       .wr_mask ({{32{macro_half[macro]}}, {32{~macro_half[macro]}}}),
       .rd_data (macro_dout[macro])
     );
+
+    // Register the read word in the cycle after the macro's read edge, the
+    // only cycle in which data_valid follows it.
+    rml_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (|read_done[macro]),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      read_q <= macro_dout[macro];
+    end
+
+    assign dout_q[macro] = read_q;
   end
 
-  always_ff @(posedge clk) begin
-    dout_q <= macro_dout;
+  // reads whose word is on the macro outputs in this cycle
+  always_comb begin
+    for (int macro = 0; macro < MACROS; macro++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        read_done[macro][slot] = tag_valid[1][slot] && (tag_macro[1][slot] == macro[1:0]);
+      end
+    end
   end
 
   // read tags follow the macro latency

@@ -65,6 +65,10 @@ module rml_regs (
   logic [31:0] stat_rejected;
   logic [31:0] stat_dropped;
   logic [3:0][3:0] dropped_seen;
+  logic [4:0]        stat_events;
+  logic [4:0][31:0]  stat_counts;
+  logic              drop_seen;
+  logic              drop_clk;
   logic [5:0]  dropped_step;
 
   // The history starts at 1, so that a request held across a core reset
@@ -201,22 +205,54 @@ module rml_regs (
     end
   end
 
-  // statistics
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Statistics. Each counter is clocked only in the cycles in which its event
+  // is counted, and in reset, so that a reset that is low from the start
+  // still clears it.
+  assign stat_events = {edge_accepted, zero_dropped, checked, marker_sent, rejected};
+
+  for (genvar index = 0; index < 5; index++) begin : g_stat
+    logic        stat_clk;
+    logic [31:0] count_q;
+
+    rml_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || stat_events[index]),
+      .test_enable (scan_en),
+      .gated_clk   (stat_clk)
+    );
+
+    always_ff @(posedge stat_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count_q <= 32'd0;
+      end else begin
+        count_q <= count_q + 32'd1;
+      end
+    end
+
+    assign stat_counts[index] = count_q;
+  end
+
+  assign stat_edges = stat_counts[4];
+  assign stat_zero = stat_counts[3];
+  assign stat_candidates = stat_counts[2];
+  assign stat_markers = stat_counts[1];
+  assign stat_rejected = stat_counts[0];
+
+  // count drops and follow each partition's count while it moves
+  assign drop_seen = dropped_step != 6'd0;
+
+  rml_clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (!rst_n || drop_seen),
+    .test_enable (scan_en),
+    .gated_clk   (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stat_edges <= 32'd0;
-      stat_zero <= 32'd0;
-      stat_candidates <= 32'd0;
-      stat_markers <= 32'd0;
-      stat_rejected <= 32'd0;
       stat_dropped <= 32'd0;
       dropped_seen <= '0;
     end else begin
-      stat_edges <= stat_edges + {31'd0, edge_accepted};
-      stat_zero <= stat_zero + {31'd0, zero_dropped};
-      stat_candidates <= stat_candidates + {31'd0, checked};
-      stat_markers <= stat_markers + {31'd0, marker_sent};
-      stat_rejected <= stat_rejected + {31'd0, rejected};
       stat_dropped <= stat_dropped + {26'd0, dropped_step};
       dropped_seen <= dropped_low;
     end

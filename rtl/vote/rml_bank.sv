@@ -61,6 +61,12 @@ module rml_bank (
   logic [3:0]            head_clear;
 
   logic [7:0] sweep_addr;
+  logic       sweep_clk;
+  logic       s1_clk;
+  logic       s2_clk;
+  logic       s3_clk;
+  logic       s4_clk;
+  logic       s5_clk;
 
   logic            s1_valid;
   logic            s1_report;
@@ -233,12 +239,20 @@ module rml_bank (
     end
   end
 
-  // sweep every word after reset
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Sweep every word after reset. The gate opens in reset too, so that a
+  // reset that is low from the start still clears clear_done.
+  rml_clock_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      (~rst_n | ~clear_done),
+    .test_enable (scan_en),
+    .gated_clk   (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_addr <= 8'd0;
       clear_done <= 1'b0;
-    end else if (!clear_done) begin
+    end else begin
       sweep_addr <= sweep_addr + 8'd1;
       clear_done <= sweep_addr == 8'hff;
     end
@@ -257,7 +271,15 @@ module rml_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // load stage 1 only for an operation or a sweep write
+  rml_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (pop | ~clear_done),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
     if (clear_done) begin
       s1_clear <= head_clear;
       s1_add <= head_retire ? '0 : head_increment;
@@ -295,7 +317,14 @@ module rml_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
+  rml_clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
     s2_clear <= s1_clear;
     s2_add <= s1_add;
     s2_addr <= s1_addr;
@@ -337,11 +366,40 @@ module rml_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
+  rml_clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
     s3_addr <= s2_addr;
     s3_word <= s2_new;
+  end
+
+  rml_clock_gate u_s4_gate (
+    .clk         (clk),
+    .enable      (s3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s4_clk)
+  );
+
+  always_ff @(posedge s4_clk) begin
     s4_addr <= s3_addr;
     s4_word <= s3_word;
+  end
+
+  // The oldest copy is read only through s2_take3, which is registered from
+  // the same match, so it loads only on that match.
+  rml_clock_gate u_s5_gate (
+    .clk         (clk),
+    .enable      (hit3),
+    .test_enable (scan_en),
+    .gated_clk   (s5_clk)
+  );
+
+  always_ff @(posedge s5_clk) begin
     s5_word <= s4_word;
   end
 

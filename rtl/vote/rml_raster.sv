@@ -141,6 +141,11 @@ module rml_raster
   logic [HALF_STEPS-1:0][7:0]  new_addr;
   logic [HALF_STEPS-1:0][3:0]  new_mask;
   logic [31:0] new_guard;
+  logic        guard_load;
+  logic        guard_sent;
+  logic        guard_clk;
+  logic        mark_load;
+  logic        mark_clk;
   logic        new_guard_hi;
   logic        new_drop;
   logic [3:0]       new_group_first;
@@ -558,15 +563,34 @@ module rml_raster
 
   // Guard votes and drops leave as one-cycle pulses. Columns -1 and 128 are
   // too far apart for one edge to reach both, so one mask serves either side.
+  // The guard masks are clocked only to load a vote and to clear it again,
+  // and in reset, so that a reset that is low from the start reaches them.
+  assign guard_load = slot_advance && (new_guard != '0);
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      guard_sent <= 1'b0;
+      drop_pulse <= 1'b0;
+    end else begin
+      guard_sent <= guard_load;
+      drop_pulse <= slot_advance && new_drop;
+    end
+  end
+
+  rml_clock_gate u_guard_gate (
+    .clk         (clk),
+    .enable      (!rst_n || guard_load || guard_sent),
+    .test_enable (scan_en),
+    .gated_clk   (guard_clk)
+  );
+
+  always_ff @(posedge guard_clk or negedge rst_n) begin
     if (!rst_n) begin
       guard_lo <= '0;
       guard_hi <= '0;
-      drop_pulse <= 1'b0;
     end else begin
-      guard_lo <= (slot_advance && !new_guard_hi) ? new_guard : '0;
-      guard_hi <= (slot_advance && new_guard_hi) ? new_guard : '0;
-      drop_pulse <= slot_advance && new_drop;
+      guard_lo <= (guard_load && !new_guard_hi) ? new_guard : '0;
+      guard_hi <= (guard_load && new_guard_hi) ? new_guard : '0;
     end
   end
 
@@ -603,18 +627,34 @@ module rml_raster
   assign new_rows_lo = new_parity_rows[new_group_low[0]];
   assign new_rows_hi = new_parity_rows[!new_group_low[0]];
 
-  // send the marks with the guard pulses
+  // Send the marks with the guard pulses. The mark fields are clocked only
+  // to load a mark and to clear it again, and are read only with mark_valid.
+  assign mark_load = slot_advance && (new_valid != '0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mark_valid <= 1'b0;
+    end else begin
+      mark_valid <= mark_load;
+    end
+  end
+
+  rml_clock_gate u_mark_gate (
+    .clk         (clk),
+    .enable      (!rst_n || mark_load || mark_valid),
+    .test_enable (scan_en),
+    .gated_clk   (mark_clk)
+  );
+
+  always_ff @(posedge mark_clk or negedge rst_n) begin
+    if (!rst_n) begin
       mark_group <= '0;
       mark_rows_lo <= '0;
       mark_rows_hi <= '0;
     end else begin
-      mark_valid <= slot_advance && (new_valid != '0);
-      mark_group <= slot_advance ? new_group_low : '0;
-      mark_rows_lo <= slot_advance ? new_rows_lo : '0;
-      mark_rows_hi <= slot_advance ? new_rows_hi : '0;
+      mark_group <= mark_load ? new_group_low : '0;
+      mark_rows_lo <= mark_load ? new_rows_lo : '0;
+      mark_rows_hi <= mark_load ? new_rows_hi : '0;
     end
   end
 

@@ -366,15 +366,11 @@ module rml_retire (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_rd <= '0;
-      issue_done <= '0;
       credit <= {2*BANKS{(STAGE_BITS+1)'(STAGE_DEPTH)}};
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         if (issue[b] && issue_last[b]) begin
           issue_rd[b] <= issue_rd[b] + 2'd1;
-          issue_done[b] <= '0;
-        end else if (issue[b]) begin
-          issue_done[b] <= issue_done[b] | issue_first[b];
         end
         for (int p = 0; p < 2; p++) begin
           credit[b][p] <= credit[b][p] - (STAGE_BITS+1)'(issue[b] && (issue_odd[b] == p[0]))
@@ -382,6 +378,33 @@ module rml_retire (
         end
       end
     end
+  end
+
+  // Issued groups of each bank's queued row, clocked only with an issue. The
+  // gate also opens in reset, so that a reset that is low from the start
+  // still reaches the flops.
+  for (genvar b = 0; b < BANKS; b++) begin : g_issue
+    logic              issue_clk;
+    logic [GROUPS-1:0] done_q;
+
+    rml_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || issue[b]),
+      .test_enable (scan_en),
+      .gated_clk   (issue_clk)
+    );
+
+    always_ff @(posedge issue_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        done_q <= '0;
+      end else if (issue_last[b]) begin
+        done_q <= '0;
+      end else begin
+        done_q <= done_q | issue_first[b];
+      end
+    end
+
+    assign issue_done[b] = done_q;
   end
 
   // follow the returns of each bank in issue order
@@ -397,17 +420,38 @@ module rml_retire (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       return_rd <= '0;
-      return_done <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         if (rd_valid[b] && return_last[b]) begin
           return_rd[b] <= return_rd[b] + 2'd1;
-          return_done[b] <= '0;
-        end else if (rd_valid[b]) begin
-          return_done[b] <= return_done[b] | return_first[b];
         end
       end
     end
+  end
+
+  // returned groups of each bank's queued row, clocked only with a return
+  for (genvar b = 0; b < BANKS; b++) begin : g_return
+    logic              return_clk;
+    logic [GROUPS-1:0] done_q;
+
+    rml_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || rd_valid[b]),
+      .test_enable (scan_en),
+      .gated_clk   (return_clk)
+    );
+
+    always_ff @(posedge return_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        done_q <= '0;
+      end else if (return_last[b]) begin
+        done_q <= '0;
+      end else begin
+        done_q <= done_q | return_first[b];
+      end
+    end
+
+    assign return_done[b] = done_q;
   end
 
   // test parameters of the row that has started, until its test starts

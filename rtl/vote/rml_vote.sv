@@ -29,6 +29,7 @@ module rml_vote (
   logic        bc_valid_q;
   logic        bc_flush_q;
   logic [31:0] bc_data_q;
+  logic        bc_clk;
   logic        cand_credit_q;
   logic [1:0]  part_id_q;
   logic [7:0]  threshold_q;
@@ -107,7 +108,15 @@ module rml_vote (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // load the broadcast data only with a message, since the link reads it only then
+  rml_clock_gate u_bc_gate (
+    .clk         (clk),
+    .enable      (bc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (bc_clk)
+  );
+
+  always_ff @(posedge bc_clk) begin
     bc_data_q <= bc_data;
   end
 
