@@ -103,6 +103,8 @@ module rml_retire (
   logic              pending_test;
   logic              pending_free;
   logic              pending_load;
+  logic              pending_clk;
+  logic              start_clk;
   logic [GROUPS-1:0] pending_map;
   logic [9:0]        pending_row;
   logic              pending_swap;
@@ -337,11 +339,25 @@ module rml_retire (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_map[queue_wr[0]] <= row_map;
-      queue_slot[queue_wr[0]] <= next_retire[4:0];
+  for (genvar entry = 0; entry < ROW_QUEUE; entry++) begin : g_queue
+    logic              entry_clk;
+    logic [GROUPS-1:0] map_q;
+    logic [4:0]        slot_q;
+
+    rml_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_push && (queue_wr[0] == entry[0])),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      map_q <= row_map;
+      slot_q <= next_retire[4:0];
     end
+
+    assign queue_map[entry] = map_q;
+    assign queue_slot[entry] = slot_q;
   end
 
   // Retire operations: each bank takes the marked groups of each queued row
@@ -471,15 +487,20 @@ module rml_retire (
   end
 
   // The test of row r - 1 is needed when row r or row r - 1 had a vote.
-  always_ff @(posedge clk) begin
-    if (pending_load) begin
-      pending_test <= row_take && (row_voted || last_voted);
-      pending_map <= row_map;
-      pending_row <= 10'(next_retire - 11'd1);
-      pending_swap <= next_retire[1];
-      pending_guard_lo <= guard_slot_lo;
-      pending_guard_hi <= guard_slot_hi;
-    end
+  rml_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (pending_load),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_test <= row_take && (row_voted || last_voted);
+    pending_map <= row_map;
+    pending_row <= 10'(next_retire - 11'd1);
+    pending_swap <= next_retire[1];
+    pending_guard_lo <= guard_slot_lo;
+    pending_guard_hi <= guard_slot_hi;
   end
 
   // staging: each bank returns its words in issue order
@@ -634,14 +655,18 @@ module rml_retire (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (test_start) begin
-      test_map <= pending_map;
-      test_swap <= pending_swap;
-      test_row <= pending_row;
-    end else if (step_go) begin
-      test_map <= {2'b00, test_map[GROUPS-1:2]};
-    end
+  rml_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (test_start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    test_swap <= pending_swap;
+    test_row <= pending_row;
+    test_guard_lo <= pending_guard_lo;
+    test_guard_hi <= pending_guard_hi;
   end
 
   rml_clock_gate u_west_gate (
@@ -653,12 +678,12 @@ module rml_retire (
 
   always_ff @(posedge west_clk) begin
     if (test_start) begin
-      test_guard_lo <= pending_guard_lo;
-      test_guard_hi <= pending_guard_hi;
+      test_map <= pending_map;
       west_older <= older_zero ? 8'd0 : older_guard_lo;
       west_newer <= newer_zero ? 8'd0 : newer_guard_lo;
       west_below <= pending_guard_lo;
     end else begin
+      test_map <= {2'b00, test_map[GROUPS-1:2]};
       west_older <= step_older[127:120];
       west_newer <= step_newer[127:120];
       west_below <= step_below[127:120];
