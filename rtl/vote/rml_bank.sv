@@ -67,6 +67,8 @@ module rml_bank (
   logic       s3_clk;
   logic       s4_clk;
   logic       s5_clk;
+  logic       s4_keep;
+  logic       s4_word_clk;
 
   logic            s1_valid;
   logic            s1_report;
@@ -387,6 +389,22 @@ module rml_bank (
 
   always_ff @(posedge s4_clk) begin
     s4_addr <= s3_addr;
+  end
+
+  // The first older copy is read through s2_take2 in the next cycle, or
+  // becomes the oldest copy for the head that may enter cycle 1 now, so it
+  // loads only when one of those two has its address. Sweep addresses never
+  // repeat within the pipeline, so the sweep needs no compare.
+  assign s4_keep = s3_valid && (s3_addr == s1_addr || s3_addr == head_addr);
+
+  rml_clock_gate u_s4_word_gate (
+    .clk         (clk),
+    .enable      (s4_keep),
+    .test_enable (scan_en),
+    .gated_clk   (s4_word_clk)
+  );
+
+  always_ff @(posedge s4_word_clk) begin
     s4_word <= s3_word;
   end
 
