@@ -30,6 +30,9 @@ module rml_vote (
   logic        bc_flush_q;
   logic [31:0] bc_data_q;
   logic        bc_clk;
+  logic        candidate_sent;
+  logic        drop_clk;
+  logic        candidate_clk;
   logic        cand_credit_q;
   logic [1:0]  part_id_q;
   logic [7:0]  threshold_q;
@@ -241,14 +244,37 @@ module rml_vote (
     );
   end
 
-  // count drops and candidates
-  always_ff @(posedge clk or negedge rst_sync_n) begin
+  // Count drops and candidates, each counter clocked only with its event
+  // and in reset.
+  assign candidate_sent = send_valid & ~send_eof;
+
+  rml_clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (!rst_sync_n || drop_pulse),
+    .test_enable (scan_en),
+    .gated_clk   (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       stat_dropped <= 16'd0;
+    end else begin
+      stat_dropped <= stat_dropped + 16'd1;
+    end
+  end
+
+  rml_clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (!rst_sync_n || candidate_sent),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
       stat_candidates <= 16'd0;
     end else begin
-      stat_dropped <= stat_dropped + {15'd0, drop_pulse};
-      stat_candidates <= stat_candidates + {15'd0, send_valid & ~send_eof};
+      stat_candidates <= stat_candidates + 16'd1;
     end
   end
 
