@@ -145,8 +145,12 @@ section. Valid bits, flags, counters and pointers stay on the free clock.
    selects, read word)
    bank, cycle 3        cycle 2 holds an operation     written and compared only while
    (address, new word)                                 cycle 3 holds an operation
-   bank, first older    cycle 3 holds an operation     compared only while valid;
-   copy                                                feeds the second older copy
+   bank, first older    cycle 3 holds an operation     compared only while cycle 4 is
+   copy's address                                      valid
+   bank, first older    cycle 3 holds an operation     read only through the second
+   copy's word          whose address is that of       select in the next cycle, or
+                        cycle 1 or of the queue head   as the oldest copy of the head
+                                                       that enters cycle 1
    bank, second older   the third forwarding compare   read only through the third
    copy                 matches                        select, which is registered from
                                                        the same compare
@@ -156,6 +160,15 @@ section. Valid bits, flags, counters and pointers stay on the free clock.
    groups of bank b     operation                      bank b
    retire, returned     bank b returns a retired word  changes only with a return of
    groups of bank b                                    bank b
+   retire, row queue    a marked row is pushed into    read only while the entry is
+   entry                that entry                     queued
+   retire, pending row  a row starts                   read only when its test starts
+   retire, test         the test starts                held for the row under test
+   parameters (row,
+   swap, guard counts)
+   retire, test map     the test starts or steps       shifts with each step
+   partition, drop and  the counter's own event        a counter changes only with its
+   candidate counters                                  event
    raster, mark fields  a half-edge with owned votes   a one-cycle pulse, read only
                         advances, and the cycle after, with mark_valid; zero otherwise
                         which clears them

@@ -7,6 +7,11 @@ synth = "build/poulton_rml/1_synth.v"
 def = "build/poulton_rml/6_final.def"
 gds = "build/poulton_rml/6_final.gds"
 
+# workload power, typical corner: 15% below release 1.2 (171.1 mW with the four partitions, run S17), from clock gating of the register groups that hold their value (runs/power_recovery.rst)
+[[goal]]
+figure = "power_mw"
+max = 145.4
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
