@@ -206,14 +206,14 @@ into the plan as written here, and each is covered by the run named.
                 or from the forwarding compare or a registered port; the gating   at both corners, clock gating
                 could miss setup at a gate     checks are timed with the gate's   checks included
                 whose clock pin is early.      own clock arrival.
-   P6  medium   The plan's saving did not add  The breakdown record gives each    Power runs at placement and at
-                up to the targets.             group's flops, load fraction and   sign-off (runs/power_recovery)
+   P6  medium   The plan's saving did not add  The breakdown record gives each    Power runs of each attempt, in
+                up to the targets.             group's flops, load fraction and   the power recovery record
                                                saving, and the attempts that
                                                close the gap.
    P7  medium   RTL-to-netlist equivalence     Release 1.2's RTL and the gated    Lockstep traces; four-state
                 cannot show that a held value  RTL are compared at the ports and  runs; the scan shift check
                 is never read, and a gate with the macro pins; the four-state     against a netlist with one test
-                its test enable tied low could run covers registers without      enable tied low
+                its test enable tied low could runs cover registers without       enable tied low
                 still shift in some cycles.    reset; the shift check must fail
                                                on a tied test enable.
    P8  low      Gates add delay on the deepest The clock tree check judges        Clock tree check, flat timing
