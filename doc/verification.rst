@@ -783,3 +783,166 @@ The newvote copy is a miss: all four runs pass on it. With the retiring edge
 in row 34 the cause is the late win_ack described above. With the edge in
 row 20 the cause was not found. Not checked: saturation at 255 and the pass
 limit of 15 a lane, which no scenario reaches.
+
+Lockstep traces against a release
+---------------------------------
+
+The clock gates of release 1.3 (see :doc:`microarchitecture`, section "Clock
+gates for power") must change no value that a level shows at its ports or at
+its SRAM macros. ``scripts/lockstep.sh`` checks this on every run of both level
+benches. It builds each level's bench twice in Verilator, with the options of
+``tb/run_bench.sh``: once on the RTL of a reference commit, which it extracts
+into ``build/lockstep/ref``, and once on the working tree's ``rtl/``. The
+modules in ``scripts/lockstep/`` are bound into the level's top and into every
+``rml_sram_2p`` and ``rml_sram_1p``, and write one trace for each run.
+
+.. table:: Lines of a lockstep trace
+
+   ================ ===================================================================
+   source           line, sampled at each rising edge of clk
+   ================ ===================================================================
+   level's top      every output port, in every cycle (at the top, prdata, pready and
+                    pslverr too)
+   two-port macro   the read address in a cycle with port A enabled, the write address
+                    and word in a cycle with port B enabled
+   edge store macro the address in a cycle with the macro enabled, and on a write also
+                    the data and the bit mask
+   ================ ===================================================================
+
+Tracing starts in the first clk cycle after the level's resets have been low
+and high again (rst_n, and at the top presetn too), and goes on through every
+later reset. The lines of one cycle are written sorted by instance. The script
+compares the two traces of each run line by line and prints PASS, or FAIL
+with the first cycle that differs. It exits 0 only when every run matched. A
+run that stops before its trace is closed (a failed assertion, a crash or the
+15-minute time-out) fails even where its trace agreed so far, and so does a
+trace with no macro access in it.
+
+.. code-block:: sh
+
+   scripts/lockstep.sh
+   scripts/lockstep.sh rml_vote
+   scripts/lockstep.sh --ref 82ac67d --dut-rtl build/lockstep/broken poulton_rml
+
+``--ref`` names the reference commit (default 2520fdf, release 1.2). A commit
+that the repository does not hold stops the script with exit status 2.
+``--dut-rtl`` builds the design from another folder in place of ``rtl/``, and
+``--jobs`` sets the runs at a time (4). Traces and logs are written to
+``build/lockstep/LEVEL/ref`` and ``build/lockstep/LEVEL/dut``.
+
+The runs with ``+verilator+rand+reset+2`` start both sides from the same seed.
+Verilator derives each variable's start value from the seed, its instance
+path and its name, so a register that keeps its name starts with the same
+value on both sides. A register that the change moved into a new generate
+block, such as a statistics counter or the edge store's read word, starts
+with another. Because nothing is compared before the resets, only a start
+value that reaches a port or a macro pin after them can make a difference. A
+start value that reaches the same pins on both sides is not shown here. The
+four-state runs below cover it, because every run without a random start
+starts the design unknown there.
+
+Runs of the clock gating change
+-------------------------------
+
+These runs were made on the gated RTL, which is release 1.2's RTL (2520fdf,
+unchanged at 82ac67d) with the clock gates of release 1.3, while the gates
+were still being added. The lockstep traces were run again on 8f0d713, with
+every gate of the partition and the top in place: 24 of 24 runs passed with
+the same cycle and line counts, in 41 s with both benches already built.
+
+.. table:: Lockstep traces of the gated RTL against release 1.2
+
+   =============== ====== ============== ============ ======== ================
+   level           runs   cycles traced  lines        result   time
+   =============== ====== ============== ============ ======== ================
+   ``rml_vote``    12     224,075        925,977      12 pass  25 s build,
+                                                               4 s runs
+   ``poulton_rml`` 12     385,748        2,606,210    12 pass  131 s build,
+                                                               31 s runs
+   =============== ====== ============== ============ ======== ================
+
+``scripts/lockstep.sh`` took 198 s for both levels on 4 cores (6 minutes of CPU
+time), most of it in building the top's two benches. Each check was seen to fail on a broken copy of the gated RTL in
+``build/lockstep/``:
+
+.. table:: Broken copies of the gated RTL
+
+   ================================ ========================================== ==============================
+   copy                             change                                     lockstep result
+   ================================ ========================================== ==============================
+   ``rml_bank``, sweep              the stage-1 gate opens on a pop only, so   12 of 12 partition runs fail
+                                    the clear sweep writes one word over and   at cycle 5: bank 0 writes word
+                                    over                                       00 where release 1.2 writes 01
+   ``rml_bank``, valid              s2_valid is clocked by the stage-2 gate,   12 of 12 partition runs fail
+                                    so a lone operation is written again in    at cycle 260: bank 0 writes
+                                    every idle cycle after it                  word ff a second time, and the
+                                                                               bench stops on the retire check
+   ``rml_edge_store``, read         the read word is loaded from the tag of    8 of 12 top runs fail, the
+                                    the cycle before, a cycle too early        first at cycle 1,191 with a
+                                                                               marker record that differs,
+                                                                               and the rate, registers,
+                                                                               reset_apb and reset_phases
+                                                                               runs pass
+   ================================ ========================================== ==============================
+
+The bench fails on each of these copies too, but only the traces give the
+cycle in which the two designs part.
+
+The other checks of the change, on the same RTL:
+
+.. table:: Checks of the gated RTL
+
+   ======================================== ============================================ ==============
+   check                                    result                                       time
+   ======================================== ============================================ ==============
+   sign-off bench, ``rml_vote``             15 of 15 items, ``vote_loop_cycles`` 4        54 s
+   sign-off bench, ``poulton_rml``          16 of 16 items, ``edge_interval_x100`` 285,   150 s
+                                            ``worst_interval_x100`` 344,
+                                            ``vote_loop_cycles`` 4
+   sign-off coverage, ``rml_vote``          lines 99.3%, branches 99.0%                  56 s
+   sign-off coverage, ``poulton_rml``       lines 99.4%, branches 98.9%                  158 s
+   sign-off mutants, ``rml_vote``           27 of 30, 16 of 20 in control                349 s at -j 3
+   sign-off mutants, ``poulton_rml``        26 of 30, 18 of 20 in control                1,172 s at -j 4
+   ``scripts/xcheck_sim.sh --rtl``          both levels pass                             1 s
+   ``scripts/xcheck_sim.sh``, routed        pass                                         1 s
+   partition of the gated RTL
+   every bench run in the four-state        23 of 24 pass, and the top's workload run    37 s
+   simulator                                fails as on release 1.2's RTL (see below)
+   ``scripts/scan_shift_sim.sh``, routed    8 of 8 chains, 7,160 flops                   37 s
+   partition of the gated RTL
+   the same netlist with one gate's test    fails (see below)                            41 s each
+   enable tied low
+   ======================================== ============================================ ==============
+
+The sign-off runs were ``signoff run signoff/rml_vote.toml --only
+mutants,coverage,bench -j 3 --out build/h4/sig_vote`` and the same for
+``signoff/poulton_rml.toml`` at ``-j 4`` into ``build/h4/sig_top``. Both levels
+keep release 1.2's counts (see `Mutants`_) against the bars of 26 of 30 and
+14 of 20, and their survivors are the mutants of the table of surviving
+mutants above, at lines moved by the change, so no new test was needed. Of
+the new code, the draws hold the partition's issued-group register of bank 3
+and the top's guard_load compare (both caught), and the reset term of the
+rasterizer's mark gate, which the proof found equivalent because it starts
+from zeros. As in release 1.2, the partition's draw holds a gate's test
+enable stuck at 0 (``u_retire.g_guard[23]``), which sign-off sets aside
+because it shows only in scan mode. The scan shift check covers it.
+
+The four-state runs used the bench's own simulator hook
+(``tools/bench_four_state.sh``) with the seeds of ``tb/run_bench.sh``. The
+top's workload run fails only on its check that the retire check saw row
+lanes cleared, which the memory model makes in the two-state simulator alone,
+and the same run of release 1.2's RTL fails in the same way.
+
+For the scan shift check, the routed partition netlist of an intermediate
+version of the gated RTL, whose line buffers were gated by pairs of groups
+(not kept, see :doc:`../runs/power_recovery`), was copied and the SCE pin of one gate tied to
+``1'b0`` in the copy. With the stage-1 gate of bank 0 tied, chain 2 no
+longer repeats its input (7 of 8 chains, 6,264 of 7,160 flops). With the
+partition's broadcast data gate (``u_bc_gate``) tied, whose enable is the
+idle bc_valid, chains 1 and 2 fail. Both runs end in ``scan_shift_sim: FAIL``.
+A count over the good netlist's shift showed that the functional enable of
+every one of its 240 gates is low in at least 222 of the 7,288 shift cycles
+(the bank's stage-1 gates the least, since they open on a pop or the clear
+sweep), so a tied test enable on any of them loses shift edges. The check
+therefore needed no change. The top's gated netlist was not yet built, and
+its scan chains were not run.
