@@ -935,7 +935,7 @@ and the same run of release 1.2's RTL fails in the same way.
 
 For the scan shift check, the routed partition netlist of an intermediate
 version of the gated RTL, whose line buffers were gated by pairs of groups
-(not kept, see :doc:`../runs/power_recovery`), was copied and the SCE pin of one gate tied to
+(not kept, see ``runs/power_recovery.rst``), was copied and the SCE pin of one gate tied to
 ``1'b0`` in the copy. With the stage-1 gate of bank 0 tied, chain 2 no
 longer repeats its input (7 of 8 chains, 6,264 of 7,160 flops). With the
 partition's broadcast data gate (``u_bc_gate``) tied, whose enable is the
