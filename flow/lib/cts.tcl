@@ -23,6 +23,9 @@ set tree_options [list \
     -root_buf $::clock_root_buffer \
     -buf_list $::clock_buffers \
     {*}[tool_clock_tree_options $::clock_max_skew]]
+if {[info exists ::clock_leaf_buffer]} {
+    lappend tree_options -sink_clustering_buffer $::clock_leaf_buffer
+}
 if {[info exists ::clock_tap_nets]} {
     # Below a trunk the builder trees only the nets that it is given, and
     # balances a tap against the trees that already stand behind its gates,

@@ -10,11 +10,16 @@ set ::clock_root_buffer sg13g2_buf_16
 
 # Trunk
 # The clock pin is in the middle of the south edge and the macros stand at
-# the north edge, 1.3 mm away. Repeaters every 640 um and no buf_2 in the
-# tree took the insertion delay from 2.8 to 1.5 ns, which the top's own
+# the north edge, 1.3 mm away. Repeaters every 640 um and no buf_2 above the
+# leaves took the insertion delay from 2.8 to 1.5 ns, which the top's own
 # trunk needs, with less skew and fewer hold cells than 160 um.
 set ::clock_buffer_distance 640
 set ::clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Leaf buffer
+# A buf_2 drives a full leaf within the slew aim for about half the internal
+# power of a buf_4. A buf_1 left 200 ps at the registers.
+set ::clock_leaf_buffer sg13g2_buf_2
 
 # Skew bound, tree and routing reserve together
 # Port registers must stay within 300 ps of the mean arrival, so the tree may
