@@ -6,7 +6,12 @@
 # pipeline channel.
 set ::clock_cluster_size 8
 set ::clock_cluster_diameter 60
-set ::clock_root_buffer sg13g2_buf_16
+
+# Root buffer
+# The builder heads each tree that it builds with this cell, and every net
+# behind a clock gate counts as a tree. A buf_16 there drove only a few
+# leaves at the gate's rate, so a buf_4 takes its place.
+set ::clock_root_buffer sg13g2_buf_4
 
 # Trunk
 # The clock pin is in the middle of the south edge and the macros stand at
