@@ -1,11 +1,12 @@
 # rml_vote clock tree and repair settings
 
 # Tree
-# The sinks are the flops and the four macros' clock pins. A cluster
-# diameter of 60 um keeps each leaf net short inside the rows of a bank's
-# pipeline channel.
+# The sinks are the flops and the four macros' clock pins. The builder
+# clusters the flops behind each clock gate apart from all others, and a
+# gated group spreads along a bank's pipeline channel, so a diameter of 60 um
+# left the leaves half full. At 100 um they hold 4.9 sinks on average.
 set ::clock_cluster_size 8
-set ::clock_cluster_diameter 60
+set ::clock_cluster_diameter 100
 
 # Root buffer
 # The builder heads each tree that it builds with this cell, and every net
