@@ -47,11 +47,18 @@ its skew bound covers the tree and a reserve for routing.
    setting                  value     reason
    ======================== ========= ===================================================
    clock_cluster_size       8         fanout limit of the kit
-   clock_cluster_diameter   60 um     short leaf nets inside a bank's pipeline channel
+   clock_cluster_diameter   100 um    the flops behind one clock gate are clustered
+                                      apart from all others and spread along a bank's
+                                      channel, and 60 um left the leaves half full
+   clock_root_buffer        buf_4     the builder heads every tree with it, each net
+                                      behind a clock gate included, where a buf_16
+                                      drove a few leaves at the gate's rate
    clock_buffer_distance    640 um    two repeater stages from the south pin to the
                                       macros at the north edge, 1.3 mm away
-   clock_buffers            buf_4 to  no buf_2, whose slow stages lengthen the trunk
-                            buf_16
+   clock_buffers            buf_4 to  no buf_2 above the leaves, whose slow stages
+                            buf_16    lengthen the trunk
+   clock_leaf_buffer        buf_2     a full leaf within the slew aim for about half
+                                      the internal power of a buf_4
    clock_max_skew           0.3 ns    port registers within 300 ps of the mean arrival
    setup_margin             0.1 ns    kept in hand for global routing
    hold_margin              0.1 ns    SRAM data and mask inputs after extraction
@@ -100,6 +107,102 @@ gets one. The stage fails if any net of the scan enable's buffer tree, or of
 the reset trees of a level that builds them, drives more than 8 loads. It
 prints one line for each tree, for example
 ``cts: u_core_reset tree of 101 buffers, widest fanout 8``.
+
+Clock gates and the size of the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The builder treats the net behind each clock gate as a tree of its own. It
+gives that tree its own root buffer and clusters its flops apart from every
+other sink, and the free-running flops, the macros and the gates themselves
+make up the tree above. The partition has 219 gates, and their groups are
+far from compact: a stage of a bank's pipeline runs along the bank's
+channel, and the median group spans about 165 um (x plus y). The first
+layout of the gated RTL (commit 16bcc2b) was built with the settings of
+release 1.2, and its tree had 2,201 cells for 7,148 sinks, 10 levels deep:
+
+
+- a buf_16 root below nearly every gate, which with the inner levels of the
+  largest gated trees makes 165 of the 183 buf_16;
+- 1,657 buf_4 leaves that held 4.2 sinks on average, because the 60 um
+  diameter cut the spread groups into small clusters;
+- buf_8 and buf_4 inner levels below the larger gates (156 buf_8), and 282
+  cells above the gates, which run at the full clock rate.
+
+The settings in the table address the root and leaf cells and the cluster
+size. The gates already stand within 14 um of the middle of their flops at
+the median, so moving them gains nothing. The first tree had 50 buffers that
+drove a single buffer, mostly delay to balance the deep gated trees, and the
+new one has 6. A buf_1 leaf saved a further 0.17 mW but left 200 ps of slew
+at the registers, and a buf_2 root made the tree two levels deeper and its
+skew 326 ps. The figures below come from the power estimate after the tree
+(``4_cts``) and from sign-off's power, slack and clock checks on the routed
+layout.
+
+
+.. table:: rml_vote clock tree before and after
+
+   ================================== ============== ==============
+   figure                             release 1.2    these settings
+                                      settings
+   ================================== ============== ==============
+   clock cells                        2,201          1,820
+   buf_16, buf_8, buf_4, buf_2        183, 233,      42, 125,
+                                      1,785, 0       238, 1,415
+   tree, estimate after the tree      7.11 mW        5.11 mW
+   all, estimate after the tree       35.93 mW       33.81 mW
+   clock power, sign-off              7.47 mW        5.42 mW
+   all, sign-off                      35.59 mW       33.50 mW
+   setup and hold, sign-off           not run        +0.427 ns, +0.081 ns
+   clock slew, skew, sign-off         not run        85 ps, 0.146 ns
+   ================================== ============== ==============
+
+Clock tree power estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+You can judge a tree before it is routed with ``scripts/power_estimate.sh``.
+It opens a level's database at ``3_2_place_dp``, ``4_cts``, ``5_1_grt`` or
+``6_final`` with the typical Liberty, estimates the wires from the
+placement or the global routes (the final stage reads its SPEF), and
+reports the power of the clock tree cells, the clock gates, the flops, the
+macros and all other cells. The switching activity comes from a sign-off
+power run of the same RTL, for example:
+
+.. code-block:: sh
+
+   scripts/power_estimate.sh rml_vote 4_cts build/pw1/rml_vote/activity/activity.tcl
+
+The report goes to ``build/BLOCK/STAGE.power.rpt`` unless a fourth argument
+names another file. The outputs of synthesized cells and the input ports
+take the file's figures, and the timer carries them through the nets and
+through every buffer that layout added, since such a buffer may share its
+name with another cell of the sign-off layout. The clock network is walked
+from the clock port. A buffer passes the rate on, and a clock gate's output
+toggles at the clock's rate times the probability that its GATE pin is
+high. The script stops with a message when the activity file is missing,
+when a clock gate has no activity on its GATE pin, or when more than 2% of
+the registers have none, which happens with a file of other RTL.
+
+Sign-off's timer charges an internal-power table without a condition in
+every state, on top of the conditional tables of the same pin. The layout
+tool charges it only in the states that no condition covers, which gives
+the partition's flops 4.6 mW less. The script therefore reads a copy of the
+typical cell library in which each such table carries a condition that
+always holds. The table compares the estimate of the first gated layout
+with sign-off's power run on the same layout.
+
+.. table:: Estimate against sign-off, first gated layout of rml_vote (mW)
+
+   ======================== ===== ===== ===== ====== ======
+   source                   tree  gates flops macros total
+   ======================== ===== ===== ===== ====== ======
+   ``6_final``, SPEF        7.006 0.590 11.35 14.26  35.79
+   ``5_1_grt``, routes      7.012 0.590 11.32 14.26  35.73
+   ``4_cts``, placement     7.105 0.590 11.37 14.26  35.93
+   sign-off                 6.878 0.589 11.30 14.26  35.59
+   ======================== ===== ===== ===== ====== ======
+
+On the layout with the settings above, the estimate of ``6_final`` is
+33.68 mW and sign-off measured 33.50 mW.
 
 Reset distribution
 ------------------
