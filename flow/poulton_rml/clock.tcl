@@ -14,9 +14,14 @@ set ::clock_root_buffer sg13g2_buf_16
 # The trunk runs 2.8 mm from the pin in the south-west corner, up the west
 # margin and east along the middle of the band, with a root buffer at the pin
 # and repeaters no more than 640 um apart. The trees below take the same
-# spacing and no buf_2.
+# spacing and no buf_2 above the leaves.
 set ::clock_buffer_distance 640
 set ::clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Leaf buffer
+# As in the partition, a buf_2 drives a full leaf within the slew aim for
+# about half the internal power of a buf_4.
+set ::clock_leaf_buffer sg13g2_buf_2
 
 # Partition balance
 # Buffers before a partition's clock pin bring the middle of its registers to
