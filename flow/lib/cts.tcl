@@ -31,7 +31,27 @@ if {[info exists ::clock_tap_nets]} {
     # balances a tap against the trees that already stand behind its gates,
     # so those come first.
     clock_tree_synthesis -clk_nets $::clock_gated_nets {*}$tree_options
+
+    # Hold the trees behind the gates while the tap's tree is built
+    # The builder otherwise resizes their cells to buf_8 and buf_16 for the
+    # tap's balance, which the gates' low rates do not need.
+    set held {}
+    set pending [lmap name $::clock_gated_nets {[ord::get_db_block] findNet $name}]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+                lappend held [$inst getName]
+                lappend pending [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    set_dont_touch [get_cells $held]
     clock_tree_synthesis -clk_nets $::clock_tap_nets {*}$tree_options
+    unset_dont_touch [get_cells $held]
+    puts "cts: held [llength $held] cells behind the gates while the tap's tree was built"
 } else {
     clock_tree_synthesis {*}$tree_options
 }
