@@ -5,11 +5,9 @@ set ::clock_port clk
 
 # Tree
 # The band's sinks are the top's flops, the four store macros' clock pins and
-# the four partition clock pins, at most 8 to a leaf as Liberty allows. The
-# flops behind each clock gate are clustered on their own and spread along
-# the band, so leaves span up to 100 um, where 60 um left them at 3.6 sinks.
+# the four partition clock pins, at most 8 to a leaf as Liberty allows.
 set ::clock_cluster_size 8
-set ::clock_cluster_diameter 100
+set ::clock_cluster_diameter 60
 set ::clock_root_buffer sg13g2_buf_16
 
 # Trunk
