@@ -80,7 +80,9 @@ the nets that the builder takes from there: first the nets behind the clock
 gates, the clock mux and the other clock ports, then the trunk's tap. The
 builder balances the tap's tree against the trees that already stand behind
 its gates, and counts the clock latency that a hardened block's timing view
-gives for its clock pin. ``flow/BLOCK/clock_balance.tcl``, where it exists,
+gives for its clock pin. The stage holds the trees behind the gates
+(``set_dont_touch``) while the builder makes the tap's tree, which would
+otherwise resize their cells to buf_8 and buf_16. ``flow/BLOCK/clock_balance.tcl``, where it exists,
 runs once the tree stands. The top's two scripts are described with its
 floorplan.
 
@@ -92,6 +94,7 @@ floorplan.
    clock_port               clk       the trunk starts at this pin
    clock_buffer_distance    640 um    six buf_16 over the trunk's 2.8 mm, and the same
                                       spacing in the tree below it
+   clock_leaf_buffer        buf_2     as for rml_vote
    clock_balance_buffer     buf_2     small steps of delay before a partition pin
    clock_balance_tolerance  0.05 ns   how early the middle of a partition's registers
                                       may stay against the top's mean
@@ -120,7 +123,6 @@ channel, and the median group spans about 165 um (x plus y). The first
 layout of the gated RTL (commit 16bcc2b) was built with the settings of
 release 1.2, and its tree had 2,201 cells for 7,148 sinks, 10 levels deep:
 
-
 - a buf_16 root below nearly every gate, which with the inner levels of the
   largest gated trees makes 165 of the 183 buf_16;
 - 1,657 buf_4 leaves that held 4.2 sinks on average, because the 60 um
@@ -138,7 +140,6 @@ skew 326 ps. The figures below come from the power estimate after the tree
 (``4_cts``) and from sign-off's power, slack and clock checks on the routed
 layout.
 
-
 .. table:: rml_vote clock tree before and after
 
    ================================== ============== ==============
@@ -154,6 +155,39 @@ layout.
    all, sign-off                      35.59 mW       33.50 mW
    setup and hold, sign-off           not run        +0.427 ns, +0.081 ns
    clock slew, skew, sign-off         not run        85 ps, 0.146 ns
+   ================================== ============== ==============
+
+The top's gated trees are built one net at a time before the tap's tree
+(see above). The top has 58 gates, and some of their groups spread far
+along the band (the collector's queue entries over 1.7 mm). In the first
+gated layout of the top, on the partitions above, the tree had 1,238 cells,
+654 of them buf_16, because building the tap's tree had resized the
+standing gated trees. Holding those trees and using buf_2 leaves gave the
+figures below. Leaf clusters of 100 um saved a further 0.12 mW in the
+estimate, but that layout stopped at global routing with a 0.27 ns setup
+miss through a data net of the collector that repair left unbuffered, so
+the top keeps 60 um. The top's power counts its own cells and the store
+macros. The partitions count only through their Liberty views, which carry
+no power.
+
+.. table:: poulton_rml clock tree before and after
+
+   ================================== ============== ==============
+   figure                             release 1.2    these settings
+                                      settings
+   ================================== ============== ==============
+   clock cells                        1,238          1,341
+   buf_16, buf_8, buf_4, buf_2        654, 381,      180, 155,
+                                      193, 4         66, 939
+   tree, estimate after the tree      4.40 mW        3.22 mW
+   all, estimate after the tree       16.75 mW       15.55 mW
+   clock power, sign-off              4.52 mW        3.34 mW
+   all, sign-off                      16.91 mW       15.66 mW
+   setup and hold, sign-off           +0.476 ns,     +0.462 ns,
+                                      +0.059 ns      +0.041 ns
+   clock slew, skew, sign-off         52 ps,         93 ps,
+                                      0.395 ns       0.375 ns
+   flat insertion and skew, slow      not run        3.502 ns, 0.509 ns
    ================================== ============== ==============
 
 Clock tree power estimate
@@ -201,8 +235,11 @@ with sign-off's power run on the same layout.
    sign-off                 6.878 0.589 11.30 14.26  35.59
    ======================== ===== ===== ===== ====== ======
 
-On the layout with the settings above, the estimate of ``6_final`` is
-33.68 mW and sign-off measured 33.50 mW.
+On the partition with the settings above, the estimate of ``6_final`` is
+33.68 mW and sign-off measured 33.50 mW. At the top, with the activity of
+the top's own sign-off run, the estimate of ``6_final`` was 17.04 mW against
+16.91 mW for the first gated layout, and 15.80 mW against 15.66 mW with the
+settings above.
 
 Reset distribution
 ------------------
