@@ -206,7 +206,9 @@ power run of the same RTL, for example:
    scripts/power_estimate.sh rml_vote 4_cts build/pw1/rml_vote/activity/activity.tcl
 
 The report goes to ``build/BLOCK/STAGE.power.rpt`` unless a fourth argument
-names another file. The outputs of synthesized cells and the input ports
+names another file. ``PARASITICS`` (``placement``, ``global_routing`` or
+``spef``) overrides the stage's own source of wires, and ``INSTANCES=FILE``
+also writes the power of every cell to a table. The outputs of synthesized cells and the input ports
 take the file's figures, and the timer carries them through the nets and
 through every buffer that layout added, since such a buffer may share its
 name with another cell of the sign-off layout. The clock network is walked

@@ -1,9 +1,5 @@
 #!/usr/bin/env bash
 # Power estimate of a saved stage
-#
-# Usage: scripts/power_estimate.sh BLOCK STAGE ACTIVITY [REPORT]
-# ACTIVITY is activity/activity.tcl of a sign-off power run of the same RTL.
-# PARASITICS (placement, global_routing or spef) overrides the stage's default.
 
 set -euo pipefail
 
