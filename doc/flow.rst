@@ -188,6 +188,8 @@ no power.
    clock slew, skew, sign-off         52 ps,         93 ps,
                                       0.395 ns       0.375 ns
    flat insertion and skew, slow      not run        3.502 ns, 0.509 ns
+   flat setup and hold, both modes    not run        +0.426 ns,
+                                                     +0.041 ns
    ================================== ============== ==============
 
 Clock tree power estimate
