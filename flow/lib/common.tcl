@@ -21,14 +21,22 @@ proc flow_read_lef {} {
     }
 }
 
-# Read the Liberty of one corner, cells first
-proc flow_read_liberty {corner} {
-    read_liberty $::platform/lib/sg13g2_stdcell_[dict get $::corner_names $corner].lib
+# Liberty files of one corner, cells first
+proc flow_liberty_files {corner} {
+    set files [list $::platform/lib/sg13g2_stdcell_[dict get $::corner_names $corner].lib]
     foreach master $::macro_masters {
-        read_liberty $::platform/lib/${master}_[dict get $::macro_corner_names $corner].lib
+        lappend files $::platform/lib/${master}_[dict get $::macro_corner_names $corner].lib
     }
     foreach name $::abstracts {
-        read_liberty build/$name/${name}_$corner.lib
+        lappend files build/$name/${name}_$corner.lib
+    }
+    return $files
+}
+
+# Read the Liberty of one corner
+proc flow_read_liberty {corner} {
+    foreach file [flow_liberty_files $corner] {
+        read_liberty $file
     }
 }
 
@@ -39,19 +47,44 @@ proc flow_dont_use {} {
     set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfbbp_1}
 }
 
-# Read the main mode's constraints and stop on any name that matches nothing
+# Read the level's constraints and stop on any name that matches nothing
+# The flow's own constraints time the functional mode with the scan enable
+# free. A session with scenes of scan shift reads the shift constraints into
+# a mode of their own, and the functional mode stays the mode of commands.
 proc flow_read_sdc {} {
-    tee -variable messages [list read_sdc $::sdc_file]
+    flow_read_mode func $::sdc_file
+    if {[llength [flow_shift_scenes]]} {
+        flow_read_mode shift $::shift_sdc_file
+        set_mode func
+    }
+    source $::platform/setRC.tcl
+}
+
+proc flow_read_mode {mode file} {
+    tee -variable messages [list read_sdc -mode $mode $file]
     # A timing update during the read may note pins of a block's model that
-    # are tied or switch together (STA-3792, STA-3793), which is no fault of
-    # the constraints.
-    set faults [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-(?!379[23]\])\d+\].*$} $messages]
+    # are tied or switch together (STA-3792, STA-3793), a mode that has no
+    # scene yet (STA-3373) or one with several (STA-1556), which are no
+    # faults of the constraints.
+    set faults [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-(?!(?:379[23]|3373|1556)\])\d+\].*$} $messages]
     if {[llength $faults]} {
-        puts "flow: $::sdc_file does not read cleanly:"
+        puts "flow: $file does not read cleanly:"
         puts [join $faults \n]
         exit 1
     }
-    source $::platform/setRC.tcl
+}
+
+# Scenes of scan shift, where the session times that mode too
+proc flow_shift_scenes {} {
+    if {[info exists ::flow_shift] && $::flow_shift} {
+        return {shift_slow shift_fast}
+    }
+    return {}
+}
+
+# Every scene of the session: the functional mode's corners, then shift's
+proc flow_scenes {} {
+    concat {slow fast} [flow_shift_scenes]
 }
 
 # Open a saved stage at the slow corner with its constraints
@@ -64,20 +97,25 @@ proc flow_load {stage} {
 }
 
 # Open a saved stage with the slow and fast corners
+# A level with scan shift constraints of its own is timed in that mode too,
+# at both corners, so that hold repair sees the shift paths. At the top these
+# include the scan hops into the APB registers, which the clock mux clocks
+# from clk in shift and which the functional mode does not time against clk.
 proc flow_load_corners {stage} {
     define_corners slow fast
     flow_read_lef
     foreach corner {slow fast} {
-        read_liberty -corner $corner $::platform/lib/sg13g2_stdcell_[dict get $::corner_names $corner].lib
-        foreach master $::macro_masters {
-            read_liberty -corner $corner $::platform/lib/${master}_[dict get $::macro_corner_names $corner].lib
-        }
-        foreach name $::abstracts {
-            read_liberty -corner $corner build/$name/${name}_$corner.lib
+        foreach file [flow_liberty_files $corner] {
+            read_liberty -corner $corner $file
         }
     }
     read_db $::results/$stage.odb
+    set ::flow_shift [info exists ::shift_sdc_file]
     flow_read_sdc
+    foreach scene [flow_shift_scenes] {
+        define_scene $scene -mode shift -liberty [flow_liberty_files [lindex [split $scene _] end]]
+    }
+    set_mode func
     flow_dont_use
 }
 
@@ -160,12 +198,12 @@ proc flow_report_worst_paths {count} {
     }
 }
 
-# Print setup and hold at both corners, one line each
+# Print setup and hold of every scene, one line each
 proc flow_report_corners {step} {
-    foreach corner {slow fast} {
-        puts [format "%s %s: setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $step $corner \
-            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    foreach scene [flow_scenes] {
+        puts [format "%s %s: setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $step $scene \
+            [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+            [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
     }
 }
 

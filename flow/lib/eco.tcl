@@ -11,8 +11,9 @@ set layout [ord::get_db_block]
 # Sign-off's own parasitics are read where a run has left them, since the
 # flow's extraction reads each net a little differently.
 if {[info exists ::env(SIGNOFF_PARASITICS)]} {
-    foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
-        read_spef -corner $corner $::env(SIGNOFF_PARASITICS)/$name.spef
+    foreach scene [flow_scenes] {
+        set name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} [lindex [split $scene _] end]]
+        read_spef -corner $scene $::env(SIGNOFF_PARASITICS)/$name.spef
     }
 } else {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules

@@ -14,8 +14,8 @@ extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
 write_spef $::results/6_final.spef
 read_spef $::results/6_final.spef
 
-# Report each corner
-foreach corner {slow fast} {
+# Report each scene
+foreach corner [flow_scenes] {
     set report $::results/6_final.$corner.rpt
     with_output_to_variable text {
         puts "corner $corner"

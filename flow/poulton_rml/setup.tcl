@@ -2,6 +2,8 @@
 
 set ::design poulton_rml
 set ::sdc_file constraints/poulton_rml_flow.sdc
+# Scan shift, timed beside it where hold is repaired
+set ::shift_sdc_file constraints/poulton_rml_shift.sdc
 
 # Hard macros
 set ::partition_master rml_vote

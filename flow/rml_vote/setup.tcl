@@ -2,6 +2,8 @@
 
 set ::design rml_vote
 set ::sdc_file constraints/rml_vote_flow.sdc
+# Scan shift, timed beside it where hold is repaired
+set ::shift_sdc_file constraints/rml_vote_shift.sdc
 
 # Macros and hardened blocks
 set ::macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist}
