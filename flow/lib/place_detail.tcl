@@ -1,6 +1,7 @@
 # Detailed placement stage
 
 source flow/lib/common.tcl
+source flow/lib/quiet_nets.tcl
 flow_load 3_1_place_gp
 set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 
@@ -19,6 +20,9 @@ repair_design
 if {[info exists ::buffer_ports] && $::buffer_ports} {
     buffer_ports
 }
+
+# Size the drivers of the reset and scan enable trees, and hold them
+quiet_size_drivers
 
 # Legalize the cells
 detailed_placement

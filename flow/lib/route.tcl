@@ -1,6 +1,7 @@
 # Routing stage
 
 source flow/lib/common.tcl
+source flow/lib/quiet_nets.tcl
 source flow/$::block/clock.tcl
 set ::clock_tree_built 1
 flow_load_corners 4_cts
@@ -38,6 +39,9 @@ if {$::boundary_antennas} {
     flow_global_connect
     detailed_placement
 }
+
+# Give the long nets of the reset and scan enable trees, and the clock ports, more space
+quiet_routing_rule
 
 # Share out routing capacity by layer, as the level's settings say
 foreach {layers share} $::global_route_adjustments {

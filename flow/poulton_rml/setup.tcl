@@ -75,3 +75,14 @@ set ::reset_tap_distance 320
 set ::reset_leaf_buffer sg13g2_buf_8
 set ::reset_branch_buffer sg13g2_buf_16
 set ::reset_trunk_buffer sg13g2_buf_16
+
+# Reset and scan enable trees
+# Their drivers take at least the size given for the span of their net's
+# pins (from 0, 150 and 300 um), and nets of 100 um or more route with
+# twice the spacing. Buffers of size 1 and 2 left long nets of these trees
+# weakly held against switching neighbours. The trees end at the
+# partitions' reset and scan enable pins too.
+set ::quiet_sizes {0 4 150 8 300 16}
+set ::quiet_rule_span 100
+set ::quiet_spacing *2
+set ::quiet_block_pins {rst_n scan_en}

@@ -50,3 +50,13 @@ set ::sync_first_stages {*sync*.meta*}
 
 # Units kept apart in the area breakdown (make area)
 set ::area_units {rml_raster rml_bank rml_retire rml_vote_link}
+
+# Reset and scan enable trees
+# Their drivers take at least the size given for the span of their net's
+# pins (from 0, 150 and 300 um), and nets of 100 um or more route with
+# twice the spacing. Buffers of size 1 and 2 left long nets of these trees
+# weakly held against switching neighbours.
+set ::quiet_sizes {0 4 150 8 300 16}
+set ::quiet_rule_span 100
+set ::quiet_spacing *2
+set ::quiet_block_pins {}
