@@ -36,7 +36,7 @@ synth_inputs = $($(1)_RTL) tools/synth.tcl tools/synth_options.tcl flow/$(1)/set
 floorplan_inputs = $(call stage_inputs,$(1)) flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl
 scan_inputs = $(call stage_inputs,$(1)) flow/lib/scan.tcl flow/lib/scan_swap.tcl
 place_global_inputs = $(call stage_inputs,$(1)) flow/lib/place_global.tcl flow/lib/scan_stitch.tcl
-place_detail_inputs = $(call stage_inputs,$(1)) flow/lib/place_detail.tcl flow/lib/quiet_nets.tcl $(wildcard flow/$(1)/reset_tree.tcl)
+place_detail_inputs = $(call stage_inputs,$(1)) flow/lib/place_detail.tcl flow/lib/quiet_nets.tcl $(wildcard flow/$(1)/reset_tree.tcl flow/$(1)/scan_tree.tcl)
 abstract_inputs = $(call stage_inputs,$(1)) flow/lib/abstract.tcl
 
 build/%.sha: FORCE

@@ -5,10 +5,12 @@ source flow/lib/quiet_nets.tcl
 flow_load 3_1_place_gp
 set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 
-# Build the level's reset distribution, where it has one
-# Its buffers and nets are held, so that repair leaves them as they stand.
-if {[file exists flow/$::block/reset_tree.tcl]} {
-    source flow/$::block/reset_tree.tcl
+# Build the level's reset and scan enable distributions, where it has them
+# Their buffers and nets are held, so that repair leaves them as they stand.
+foreach tree {reset_tree scan_tree} {
+    if {[file exists flow/$::block/$tree.tcl]} {
+        source flow/$::block/$tree.tcl
+    }
 }
 
 # Repair slew, load and fanout, the scan enable's tree among them

@@ -149,6 +149,23 @@ proc reset_channel {point} {
     return $channel
 }
 
+# Reach a leaf from a point of the spine
+# A leaf farther from its spine repeater than the tap distance, such as a
+# group of loads outside the band, gets repeaters on the way. Returns what the
+# spine repeater drives: the leaf itself or the first repeater.
+proc reset_toward {net leaf point name} {
+    set distance [expr {abs([lindex $leaf 0] - [lindex $point 0]) + abs([lindex $leaf 1] - [lindex $point 1])}]
+    set repeats [expr {max(0, int(ceil($distance / $::reset_tap_distance - 1e-6)) - 1)}]
+    for {set step $repeats} {$step >= 1} {incr step -1} {
+        set share [expr {$step / double($repeats + 1)}]
+        set way [list [expr {[lindex $point 0] + ([lindex $leaf 0] - [lindex $point 0]) * $share}] \
+            [expr {[lindex $point 1] + ([lindex $leaf 1] - [lindex $point 1]) * $share}]]
+        reset_buffer $net [list [lindex $leaf 2]] $::reset_trunk_buffer $way ${name}_$step
+        set leaf [list {*}$way [[$::layout findInst ${name}_$step] findITerm A]]
+    }
+    return $leaf
+}
+
 # Build the tree of one store channel of a region under a net, leaves first
 # Leaf buffers stand at the middle of their loads. A spine of repeaters runs
 # from the column channel along the store channel at the leaves' mean height,
@@ -164,7 +181,7 @@ proc reset_channel_tree {net items name} {
     set index 0
     foreach group [reset_groups $items] {
         set point [reset_centre $group]
-        set buffer reset_${name}_0_$index
+        set buffer ${name}_0_$index
         reset_buffer $net [lmap item $group { lindex $item 2 }] $::reset_leaf_buffer $point $buffer
         lappend leaves [list {*}$point [[$::layout findInst $buffer] findITerm A]]
         incr index
@@ -182,7 +199,15 @@ proc reset_channel_tree {net items name} {
     # From the far end back, each repeater drives its leaves and the next
     set next {}
     for {set stop $last} {$stop >= 0} {incr stop -1} {
-        set loads [expr {[dict exists $stops $stop] ? [dict get $stops $stop] : {}}]
+        set point [list [expr {$::channel_x + $side * $stop * $::reset_tap_distance}] $spine_y]
+        set loads {}
+        if {[dict exists $stops $stop]} {
+            set index 0
+            foreach leaf [dict get $stops $stop] {
+                lappend loads [reset_toward $net $leaf $point ${name}_${stop}_way_$index]
+                incr index
+            }
+        }
         set room [expr {$::reset_fanout - [llength $next]}]
         set level 1
         while {[llength $loads] > $room} {
@@ -190,7 +215,7 @@ proc reset_channel_tree {net items name} {
             set index 0
             foreach group [reset_groups_by_count $loads] {
                 set point [reset_centre $group]
-                set buffer reset_${name}_${stop}_${level}_$index
+                set buffer ${name}_${stop}_${level}_$index
                 reset_buffer $net [lmap item $group { lindex $item 2 }] $::reset_branch_buffer $point $buffer
                 lappend branches [list {*}$point [[$::layout findInst $buffer] findITerm A]]
                 incr index
@@ -199,8 +224,7 @@ proc reset_channel_tree {net items name} {
             incr level
         }
         lappend loads {*}$next
-        set point [list [expr {$::channel_x + $side * $stop * $::reset_tap_distance}] $spine_y]
-        set buffer [expr {$stop == 0 ? "reset_$name" : "reset_${name}_spine_$stop"}]
+        set buffer [expr {$stop == 0 ? $name : "${name}_spine_$stop"}]
         reset_buffer $net [lmap item $loads { lindex $item 2 }] $::reset_trunk_buffer $point $buffer
         set next [list [list {*}$point [[$::layout findInst $buffer] findITerm A]]]
     }
@@ -231,11 +255,118 @@ proc reset_region_tree {net items region} {
     foreach channel [lsort -integer [dict keys $channels]] {
         set loads [dict get $channels $channel]
         lassign [reset_channel_tree $net $loads ${region}_c$channel] top levels
-        puts [format "reset: %s region, channel %d, %d loads, %d repeaters, top at %.1f, %.1f" \
-            $region $channel [llength $loads] $levels {*}[lrange $top 0 1]]
+        puts [format "%s: %s, channel %d, %d loads, %d repeaters, top at %.1f, %.1f" \
+            [lindex [split $region _] 0] $region $channel [llength $loads] $levels {*}[lrange $top 0 1]]
         lappend tops $top
     }
     return $tops
+}
+
+# Reach a point from a trunk stop through a buffer that drives the loads
+# The way runs from the stop through the given points to the last of them,
+# with repeaters no farther apart than the tap distance, so that no net of
+# the tree runs far along the store channel beside the store's data or along
+# the margin. Returns the count of repeaters and the net of the last buffer.
+proc reset_reach {tap stop way loads name} {
+    set legs {}
+    set total 0.0
+    set from [lrange $stop 0 1]
+    foreach to $way {
+        set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        lappend legs [list $from $to $length]
+        set total [expr {$total + $length}]
+        set from $to
+    }
+    set repeats [expr {max(0, int(ceil($total / $::reset_tap_distance - 1e-6)) - 1)}]
+    for {set step 1} {$step <= $repeats} {incr step} {
+        set along [expr {$total * $step / ($repeats + 1)}]
+        foreach leg $legs {
+            lassign $leg from to length
+            if {$along <= $length + 1e-6} {
+                set share [expr {$length > 0 ? $along / $length : 0.0}]
+                set point [list [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $share}] \
+                    [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $share}]]
+                break
+            }
+            set along [expr {$along - $length}]
+        }
+        set tap [reset_buffer $tap {} $::reset_trunk_buffer $point ${name}_$step]
+    }
+    return [list $repeats [reset_buffer $tap $loads $::reset_branch_buffer [lindex $way end] $name]]
+}
+
+# The trunk stop in the column channel nearest a point
+proc reset_column_stop {trunk point} {
+    set best ""
+    set nearest inf
+    foreach stop $trunk {
+        set distance [expr {abs([lindex $stop 1] - [lindex $point 1])}]
+        if {abs([lindex $stop 0] - $::channel_x) < 1.0 && $distance < $nearest} {
+            set nearest $distance
+            set best $stop
+        }
+    }
+    return $best
+}
+
+# Reach the partition pins from the trunk
+# Each pin gets a buffer just off it, in the store channel beside its
+# partition, and the way to it runs along that channel from the column
+# channel, where no store macro stands. The pins level with each other share
+# a buffer in the column channel, which the trunk stop nearest it drives.
+proc reset_partition_pins {trunk pins name} {
+    set rows {}
+    foreach iterm $pins {
+        set point [reset_pin_point $iterm]
+        set offset [expr {[lindex $point 1] > $::band_y ? -$::reset_pin_offset : $::reset_pin_offset}]
+        set y [expr {[lindex $point 1] + $offset}]
+        dict lappend rows $y [list [lindex $point 0] $y $iterm]
+    }
+    dict for {y items} $rows {
+        set side [expr {$y > $::band_y ? "north" : "south"}]
+        set corner [list $::channel_x $y]
+        set stop [reset_column_stop $trunk $corner]
+        lassign [reset_reach [lindex $stop 2] $stop [list $corner] {} ${name}_$side] repeats net
+        puts [format "%s: %s_%s in the column channel at %.1f, %d repeaters from the trunk" \
+            [lindex [split $name _] 0] $name $side $y $repeats]
+        foreach item $items {
+            set pin [lindex $item 2]
+            set buffer ${name}_[[$pin getInst] getName]
+            lassign [reset_reach $net [list {*}$corner $net] [list [lrange $item 0 1]] [list $pin] $buffer] repeats
+            puts "[lindex [split $name _] 0]: [[$pin getInst] getName] pin through $buffer, $repeats repeaters"
+        }
+    }
+}
+
+# Share a way from a pin evenly among repeaters
+# No two buffers stand farther apart than the buffer distance. Returns the
+# stops as x, y and the net that each buffer drives.
+proc reset_trunk {net waypoints name} {
+    set legs {}
+    set total 0.0
+    foreach from [lrange $waypoints 0 end-1] to [lrange $waypoints 1 end] {
+        set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        lappend legs [list $from $to $length]
+        set total [expr {$total + $length}]
+    }
+    set count [expr {max(1, int(ceil($total / $::reset_buffer_distance - 1e-6)))}]
+    set trunk {}
+    for {set step 0} {$step <= $count} {incr step} {
+        set along [expr {$total * $step / $count}]
+        foreach leg $legs {
+            lassign $leg from to length
+            if {$along <= $length + 1e-6} {
+                set share [expr {$length > 0 ? $along / $length : 0.0}]
+                set stop [list [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $share}] \
+                    [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $share}]]
+                break
+            }
+            set along [expr {$along - $length}]
+        }
+        set net [reset_buffer $net {} $::reset_trunk_buffer $stop ${name}_$step]
+        lappend trunk [list {*}$stop $net]
+    }
+    return $trunk
 }
 
 set ::reset_buffers_made {}
@@ -333,7 +464,7 @@ set tops {}
 dict for {region items} $regions {
     if {[llength $items]} {
         puts "reset: $region region, [llength $items] loads"
-        lappend tops {*}[reset_region_tree $sync_net $items $region]
+        lappend tops {*}[reset_region_tree $sync_net $items reset_$region]
     }
 }
 if {[llength $tops] > $::reset_fanout} {
@@ -343,95 +474,70 @@ if {[llength $tops] > $::reset_fanout} {
 reset_buffer $sync_net [lmap item $tops { lindex $item 2 }] $::reset_trunk_buffer \
     [reset_pin_point $sync_output] reset_root
 
-# Share the port's way out evenly among repeaters
+# Run the port's trunk
 # The reset trunk follows the clock trunk from the pin in the south-west
 # corner, up the west margin to the middle of the band and east to the
-# synchronizer, with no two buffers farther apart than the buffer distance.
+# synchronizer.
 set port_box [$reset_port getBBox]
 set waypoints [list \
     [list [expr {[$port_box xCenter] / double($dbu)}] $core_y] \
     [list $margin_x $core_y] \
     [list $margin_x $band_y] \
     [list $channel_x $band_y]]
-set legs {}
-set total 0.0
-foreach from [lrange $waypoints 0 end-1] to [lrange $waypoints 1 end] {
-    set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
-    lappend legs [list $from $to $length]
-    set total [expr {$total + $length}]
-}
-set count [expr {int(ceil($total / $::reset_buffer_distance - 1e-6))}]
-set net $port_net
-set trunk {}
-for {set step 0} {$step <= $count} {incr step} {
-    set along [expr {$total * $step / $count}]
-    foreach leg $legs {
-        lassign $leg from to length
-        if {$along <= $length + 1e-6} {
-            set share [expr {$length > 0 ? $along / $length : 0.0}]
-            set stop [list [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $share}] \
-                [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $share}]]
-            break
-        }
-        set along [expr {$along - $length}]
-    }
-    set net [reset_buffer $net {} $::reset_trunk_buffer $stop reset_trunk_$step]
-    lappend trunk [list {*}$stop $net]
-}
+set trunk [reset_trunk $port_net $waypoints reset_trunk]
 
-# Tap the trunk for each column's partition pins
-# The west column's pins hang on the repeater nearest the west end of the
-# band, the east column's on the trunk's end, each through a buffer between
-# the column's two pins.
-set columns {west {} east {}}
+# Tap the trunk in the column channel for each partition pin
+set pins {}
 set others {}
 foreach iterm $port_sinks {
     if {[[$iterm getInst] getMaster] eq [[lindex $partitions 0] getMaster]} {
-        set point [reset_pin_point $iterm]
-        dict lappend columns [expr {[lindex $point 0] < $channel_x ? "west" : "east"}] [list {*}$point $iterm]
+        lappend pins $iterm
     } else {
         lappend others $iterm
     }
 }
-set nearest inf
-foreach stop $trunk {
-    set distance [expr {abs([lindex $stop 0] - $margin_x) + abs([lindex $stop 1] - $band_y)}]
-    if {$distance < $nearest} {
-        set nearest $distance
-        set west_tap [lindex $stop 2]
-        set west_stop $stop
-    }
-}
-set end_tap [lindex $trunk end 2]
-set end_stop [lindex $trunk end]
-# A column's buffer farther from its tap than the tap distance gets repeaters
-# on the way, so that the tap's net stays short where it runs along the store
-# channel beside the store's data.
-dict for {column items} $columns {
-    if {[llength $items]} {
-        set point [list [lindex [reset_centre $items] 0] $band_y]
-        lassign [expr {$column eq "west" ? [list $west_tap $west_stop] : [list $end_tap $end_stop]}] tap stop
-        set distance [expr {abs([lindex $point 0] - [lindex $stop 0]) + abs([lindex $point 1] - [lindex $stop 1])}]
-        set repeats [expr {max(0, int(ceil($distance / $::reset_tap_distance - 1e-6)) - 1)}]
-        for {set step 1} {$step <= $repeats} {incr step} {
-            set share [expr {$step / double($repeats + 1)}]
-            set tap [reset_buffer $tap {} $::reset_trunk_buffer \
-                [list [expr {[lindex $stop 0] + ([lindex $point 0] - [lindex $stop 0]) * $share}] \
-                    [expr {[lindex $stop 1] + ([lindex $point 1] - [lindex $stop 1]) * $share}]] \
-                reset_partitions_${column}_$step]
-        }
-        reset_buffer $tap [lmap item $items { lindex $item 2 }] \
-            $::reset_branch_buffer $point reset_partitions_$column
-        puts [format "reset: %s column buffer at %.1f, %.1f, %d repeaters from its tap" $column {*}$point $repeats]
-    }
-}
+reset_partition_pins $trunk $pins reset_partitions
 
-# Hang the synchronizers on the trunk's end
+# Hang the other loads on the nearest trunk buffer
+# The port's other loads are the synchronizers of the core reset and of the
+# APB bridge, which placement may put anywhere along the trunk. Loads within
+# the tap distance of their trunk buffer hang on its net, and the others get
+# a buffer of their own, with repeaters where they lie far from it.
+set near {}
+set far {}
 foreach iterm $others {
-    $iterm disconnect
-    $iterm connect $end_tap
+    set point [reset_pin_point $iterm]
+    set nearest inf
+    foreach stop $trunk {
+        set distance [expr {abs([lindex $stop 0] - [lindex $point 0]) + abs([lindex $stop 1] - [lindex $point 1])}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set closest $stop
+        }
+    }
+    if {$nearest <= $::reset_tap_distance} {
+        dict lappend near [lindex $closest 2] $iterm
+    } else {
+        dict lappend far $closest [list {*}$point $iterm]
+    }
 }
-puts "reset: trunk of [llength $trunk] buffers from $::core_reset_port, [llength $others] other loads at its end"
+dict for {tap loads} $near {
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $tap
+    }
+}
+set index 0
+dict for {stop items} $far {
+    foreach group [reset_groups $items] {
+        set point [reset_centre $group]
+        lassign [reset_reach [lindex $stop 2] $stop [list $point] [lmap item $group { lindex $item 2 }] reset_others_$index] repeats
+        puts [format "reset: buffer for %d other loads at %.1f, %.1f, %d repeaters from the trunk" \
+            [llength $group] {*}$point $repeats]
+        incr index
+    }
+}
+puts "reset: trunk of [llength $trunk] buffers from $::core_reset_port, [llength $others] other loads along it"
 
 # Hold the buffers and their nets
 # A held cell cannot be rewired, so this comes once the trees stand.

@@ -56,7 +56,7 @@ set ::scan_out_port scan_out
 set ::scan_chain_end u_vote0
 set ::sync_first_stages {*.meta*}
 
-# Reset distribution
+# Reset and scan enable distribution
 # The core reset's synchronizer stands at the trunk's root and drives a tree
 # of held buffers built by location, at most 8 loads a net as Liberty allows,
 # one tree for each store channel of each side of the column channel. The
@@ -64,14 +64,18 @@ set ::sync_first_stages {*.meta*}
 # size larger than the loads need, because the noise estimate at global
 # routing flagged long reset nets driven by buf_4 and buf_8. Loads more than
 # the group gap apart go to different leaves, and the channels' spines and
-# the taps to the partition pins repeat at the tap distance, since the nets
-# that the estimate flagged were those that ran far along or over the store.
+# the ways to far loads and to the partition pins repeat at the tap distance,
+# since the nets that the estimate flagged were those that ran far along or
+# over the store. A partition pin's buffer stands the pin offset into the
+# store channel, clear of the block's halo. The scan enable tree is built the
+# same way with the same settings, from a trunk up the column channel.
 set ::core_reset_port rst_n
 set ::core_reset_sync u_core_reset
 set ::reset_fanout 8
 set ::reset_group_gap 100
 set ::reset_buffer_distance 640
 set ::reset_tap_distance 320
+set ::reset_pin_offset 7.56
 set ::reset_leaf_buffer sg13g2_buf_8
 set ::reset_branch_buffer sg13g2_buf_16
 set ::reset_trunk_buffer sg13g2_buf_16
