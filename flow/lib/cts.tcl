@@ -6,6 +6,27 @@ flow_load_corners 3_2_place_dp
 set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 estimate_parasitics -placement
 
+# Put a buffer beside every clock gate
+# The gate's own cell drives with about 7 kOhm, and the tree builder stands
+# the root of a gated branch at the middle of its sinks, up to 200 um away,
+# where the gate's net was open to coupling noise. The buffer takes that net,
+# and the builder trees the branch behind it.
+set layout [ord::get_db_block]
+set dbu [$layout getDbUnitsPerMicron]
+set gates 0
+foreach inst [$layout getInsts] {
+    if {![regexp {^sg13g2_slgcp_} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    lassign [$inst getLocation] x y
+    insert_buffer -net [$net getName] -buffer_cell $::clock_gate_buffer \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_gate_buffer -net_name clock_gate_net
+    incr gates
+}
+puts "cts: $gates clock gates buffered"
+
 # Build the level's own trunk, where it has one
 # The trunk script places the buffers from the clock pin to a tap, and names
 # the nets that the tree builder takes from there.
@@ -31,28 +52,6 @@ if {[info exists ::clock_tap_nets]} {
     clock_tree_synthesis -clk_nets $::clock_tap_nets {*}$tree_options
 } else {
     clock_tree_synthesis {*}$tree_options
-}
-
-# Give each clock gate that drives its flops directly a buffer
-# The tree builder leaves a gated clock of a few sinks unbuffered, and such a
-# branch counts as a clock without a tree at sign-off.
-set layout [ord::get_db_block]
-foreach inst [$layout getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-        continue
-    }
-    set net [[$inst findITerm GCLK] getNet]
-    set buffered 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)} [[[$iterm getInst] getMaster] getName]]} {
-            set buffered 1
-        }
-    }
-    if {!$buffered} {
-        insert_buffer -net [$net getName] -buffer_cell [lindex $::clock_buffers 0] \
-            -buffer_name [$inst getName]_clkbuf -net_name [$inst getName]_gclk
-        puts "cts: buffered [$net getName]"
-    }
 }
 
 # Time the ports from the tree

@@ -18,6 +18,9 @@ set ::clock_root_buffer sg13g2_buf_16
 set ::clock_buffer_distance 640
 set ::clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# Buffer beside each clock gate, which drives the gated branch's root
+set ::clock_gate_buffer sg13g2_buf_8
+
 # Partition balance
 # Buffers before a partition's clock pin bring the middle of its registers to
 # within 50 ps of the mean of the top's own sinks.

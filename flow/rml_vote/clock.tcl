@@ -16,6 +16,9 @@ set ::clock_root_buffer sg13g2_buf_16
 set ::clock_buffer_distance 640
 set ::clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# Buffer beside each clock gate, which drives the gated branch's root
+set ::clock_gate_buffer sg13g2_buf_8
+
 # Skew bound, tree and routing reserve together
 # Port registers must stay within 300 ps of the mean arrival, so the tree may
 # not trade skew for slack beyond that.
