@@ -83,16 +83,23 @@ flow_report_corners "route: global"
 # Repair on the global routes
 # The slew margin covers the difference between these estimates and the
 # extraction that sign-off makes of the routed wires. The second pass catches
-# the nets that the timing repairs have made or moved.
-repair_design -slew_margin $::slew_margin
-repair_timing -setup -setup_margin $::setup_margin
-repair_timing -hold -setup_margin $::setup_margin -hold_margin $::hold_margin
-repair_design -slew_margin $::slew_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
-estimate_parasitics -global_routing
-flow_report_corners "route: repaired"
+# the nets that the timing repairs have made or moved. The incremental route
+# of the repaired nets can send one of them round a crowded place, so the
+# repair runs once more when setup is missed after it.
+for {set round 1} {$round <= 2} {incr round} {
+    repair_design -slew_margin $::slew_margin
+    repair_timing -setup -setup_margin $::setup_margin
+    repair_timing -hold -setup_margin $::setup_margin -hold_margin $::hold_margin
+    repair_design -slew_margin $::slew_margin
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion
+    estimate_parasitics -global_routing
+    flow_report_corners "route: repaired"
+    if {[worst_slack -max -scene slow] >= 0} {
+        break
+    }
+}
 flow_report_timing $::results/5_1_grt.timing.rpt
 
 # Repair antennas on the global routes
