@@ -23,12 +23,28 @@ source $::platform/setRC.tcl
 
 # Estimate the wires of a placed stage, extract those of a routed one
 # The timer takes the extracted wires only from a SPEF, so the parasitics
-# are written and read back before the model is written.
+# are written and read back before the model is written. Sign-off times the
+# slow corner with maximum and the fast corner with minimum RC, 1.12 and 0.88
+# times the nominal capacitance, so the routed view of each corner takes the
+# same scale in the SPEF's unit.
 if {$routed} {
     set_propagated_clock [all_clocks]
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $::results/abstract_$corner.spef
-    read_spef $::results/abstract_$corner.spef
+    set spef $::results/abstract_$corner.spef
+    write_spef $spef
+    set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+        puts "abstract: $spef has no C_UNIT of 1 PF"
+        exit 1
+    }
+    set channel [open $spef w]
+    puts -nonewline $channel $text
+    close $channel
+    read_spef $spef
+    puts "abstract: $corner corner from the extraction times $scale in capacitance"
 } else {
     estimate_parasitics -placement
 }
