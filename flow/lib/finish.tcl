@@ -36,3 +36,20 @@ foreach corner [flow_scenes] {
         [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
 }
 flow_report_cells
+
+# Extract the couplings of every pair of nets for the noise check
+tool_extract_all_layers $::platform/rcx_patterns.rules $::results/6_final.pairs.spef
+puts "final: wrote $::results/6_final.pairs.spef"
+
+# Note the router's own noise estimate for the nets ahead of set and reset pins
+# The noise check fails a level whose estimate flags a net.
+set flags [tool_router_noise_flags $::platform/rcx_patterns.rules]
+set channel [open $::results/6_final.router_noise w]
+puts $channel [expr {[llength $flags] ? $flags : "none"}]
+close $channel
+if {[llength $flags]} {
+    lassign $flags count net figure
+    puts "final: the router's noise estimate flags $count nets, $net at $figure of the supply"
+} else {
+    puts "final: the router's noise estimate flags no net"
+}
