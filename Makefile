@@ -18,7 +18,7 @@ help:
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make survivors    rate cost of the top's rate-only surviving mutants"
 	@echo "make model        protocol models (outside CI)"
-	@echo "make signoff      every level from RTL to GDS and its noise ECO, then sign-off"
+	@echo "make signoff      every level from RTL to GDS, then sign-off"
 	@echo "make views        hand-off views of both levels, read back"
 	@echo "make area         area breakdown of the partition by unit and cell class"
 
@@ -60,19 +60,16 @@ CI_CORES ?= $(shell nproc)
 ci:
 	CI_CORES=$(CI_CORES) scripts/ci.sh
 
-# Every level from RTL to GDS as release 1.1 builds it, the noise ECO of
-# each level on its finished database, then sign-off of the ECO'd levels and
-# the project's own checks
-ECO_LEVELS := rml_vote_eco_gds rml_vote_eco_abstract poulton_rml_eco_gds
+# Every level from RTL to GDS, then sign-off of each and the project's own checks
 signoff:
-	$(MAKE) -f flow/flow.mk THREADS=$(THREADS) $(ECO_LEVELS)
+	$(MAKE) -f flow/flow.mk THREADS=$(THREADS) rml_vote_gds rml_vote_routed_abstract poulton_rml_gds
 	scripts/signoff_all.sh
 
-# Hand-off views of both ECO'd levels, each read back once
+# Hand-off views of both levels, each read back once
 VIEWS := build/views
 views:
-	$(MAKE) -f flow/flow.mk THREADS=$(THREADS) $(ECO_LEVELS) poulton_rml_eco_abstract
-	VIEWS_DIR=$(VIEWS) VIEWS_STAGE=7_final VIEWS_LIBS=eco PLATFORM_DIR=$(PLATFORM_DIR) scripts/views/write_views.sh rml_vote poulton_rml
+	$(MAKE) -f flow/flow.mk THREADS=$(THREADS) rml_vote_gds rml_vote_routed_abstract poulton_rml_gds poulton_rml_routed_abstract
+	VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) scripts/views/write_views.sh rml_vote poulton_rml
 	VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) scripts/views/check_views.sh rml_vote poulton_rml
 
 # Area breakdown of the partition by unit and by cell class

@@ -134,7 +134,6 @@ endef
 $(foreach block,$(BLOCKS),$(eval $(call block_targets,$(block))))
 
 include flow/lib/backend.mk
-include flow/lib/noise.mk
 
 # What CI runs of the flow
 .PHONY: flow-ci

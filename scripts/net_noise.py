@@ -47,8 +47,6 @@ PASS_INPUTS = [
 ]
 # Cells that load a net but are no tree's part or driver
 DIODES = re.compile(r"^sg13g2_antenna")
-# Drivers whose size the ECO may change
-SIZES = re.compile(r"^sg13g2_(buf|inv)_(\d+)$")
 # Drivers that never switch
 TIES = re.compile(r"^sg13g2_tie")
 
@@ -508,13 +506,13 @@ def pin_load(net, library):
     return pf
 
 
-def noise(net, nets, library, port_driver, port_ramp, driver_cell=None):
-    """Noise figure of one net at one corner, with its parts; driver_cell tries another size."""
+def noise(net, nets, library, port_driver, port_ramp):
+    """Noise figure of one net at one corner, with its parts."""
     found = driver_of(net, port_driver)
     if found is None:
         raise InputError(f"net {net.name} has no driver in the SPEF")
     node, cell, pin, from_port = found
-    r_hold = library.hold_ohms(driver_cell or cell, pin)
+    r_hold = library.hold_ohms(cell, pin)
     r_wire = wire_ohms(net, node)
     coupling = sum(net.couplings.values())
     total = net.total + pin_load(net, library)
@@ -568,12 +566,6 @@ def main():
     parser.add_argument("--port-ramp-ns", type=float, default=0.031,
                         help="full ramp of a neighbour driven from a port, ns")
     parser.add_argument("--threshold", type=float, default=0.30)
-    parser.add_argument("--aim", type=float, default=0.25,
-                        help="figure that a resized driver is to reach, under the threshold for the rerouted wires")
-    parser.add_argument("--victims", help="write the nets over the threshold here, with the smallest driver "
-                                          "of the same kind that reaches the aim")
-    parser.add_argument("--victim-level", type=float,
-                        help="list in --victims the nets over this figure instead of the threshold")
     parser.add_argument("--listed", help="file of listed nets: NET, then its reason, one a line")
     parser.add_argument("--csv", help="write every net of the classes here")
     parser.add_argument("--show", type=int, default=15, help="rows to print, worst first")
@@ -602,7 +594,6 @@ def main():
                 raise InputError(f"cannot read {args.listed}: {error}")
 
         results = {}
-        trials = {}
         classes = None
         for corner in args.corner:
             if len(corner) not in (2, 3):
@@ -620,22 +611,8 @@ def main():
                     raise InputError(f"{spef}: net {name} is missing")
                 row = noise(nets[name], nets, library, port_driver, args.port_ramp_ns)
                 row["corner"] = spef if scale == 1.0 else f"{spef}*{scale:g}"
-                found = driver_of(nets[name], port_driver)
-                row["cell"] = None if found[3] else found[1]
                 if name not in results or row["figure"] > results[name]["figure"]:
                     results[name] = row
-                # Larger drivers of the same kind, for nets over the aim
-                sizes = trials.setdefault(name, {})
-                family = SIZES.match(row["cell"] or "")
-                for size in (1, 2, 4, 8, 16):
-                    if row["figure"] <= args.aim or not family:
-                        figure = row["figure"]
-                    elif size <= int(family.group(2)) or f"sg13g2_{family.group(1)}_{size}" not in library.cells:
-                        continue
-                    else:
-                        figure = noise(nets[name], nets, library, port_driver, args.port_ramp_ns,
-                                       f"sg13g2_{family.group(1)}_{size}")["figure"]
-                    sizes[size] = max(sizes.get(size, 0.0), figure)
         layers = def_layers(args.def_file, [n for n, r in results.items() if r["figure"] > args.threshold])
     except InputError as error:
         print(f"net_noise: cannot run: {error}", file=sys.stderr)
@@ -678,25 +655,6 @@ def main():
         else:
             print(f"net_noise: OVER {name} ({kinds}) {row['figure']:.3f}, on {where}")
             failed += 1
-    if args.victims:
-        level = args.threshold if args.victim_level is None else args.victim_level
-        listed_over = [n for n in order if results[n]["figure"] > level]
-        with open(args.victims, "w") as handle:
-            handle.write(f"# nets of {args.level} over {level:.2f}: net, figure, driver instance, "
-                         f"driver cell, smallest driver of its kind for {args.aim:.2f} or -, figures of the larger sizes\n")
-            for name in listed_over:
-                row = results[name]
-                inst = row["driver"].split("/")[0] if row["cell"] else "-"
-                family = SIZES.match(row["cell"] or "")
-                best = "-"
-                if family:
-                    for size in sorted(trials[name]):
-                        if size > int(family.group(2)) and trials[name][size] <= args.aim:
-                            best = f"sg13g2_{family.group(1)}_{size}"
-                            break
-                tried = ",".join(f"{size}:{trials[name][size]:.4f}" for size in sorted(trials[name])
-                                 if family and size > int(family.group(2))) or "-"
-                handle.write(f"{name} {row['figure']:.4f} {inst} {row['cell'] or '-'} {best} {tried}\n")
     print(f"net_noise: {args.level}: {len(over)} over {args.threshold:.2f}, {failed} not listed")
     return 1 if failed else 0
 

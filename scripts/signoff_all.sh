@@ -38,9 +38,9 @@ signoff_level() {
     "build/signoff/$level/report.json"
 }
 
-# Whole sign-off of the ECO'd levels, one at a time, the partition first
-step signoff_rml_vote signoff_level rml_vote_eco rml_vote
-step signoff_poulton_rml signoff_level poulton_rml_eco poulton_rml
+# Whole sign-off of each level, one at a time, the partition first
+step signoff_rml_vote signoff_level rml_vote rml_vote
+step signoff_poulton_rml signoff_level poulton_rml poulton_rml
 
 # Checks that the sign-off command does not make
 step flat_timing tclsh scripts/flat_timing.tcl
@@ -49,11 +49,11 @@ step ir_em python3 scripts/ir_em_check.py
 step scan_shift scripts/scan_shift_sim.sh
 step four_state scripts/xcheck_sim.sh
 step four_state_tied_reset scripts/xcheck_sim.sh --self-test-routed
-step outline python3 scripts/check_outline.py --partition build/rml_vote/7_final.def --top build/poulton_rml/7_final.def
+step outline python3 scripts/check_outline.py
 step noise scripts/noise_check.sh
 step withdrawn python3 scripts/check_withdrawn.py \
-  build/rml_vote/1_synth.v build/rml_vote/7_final.def build/rml_vote/7_final.gds \
-  build/poulton_rml/1_synth.v build/poulton_rml/7_final.def build/poulton_rml/7_final.gds
+  build/rml_vote/1_synth.v build/rml_vote/6_final.def build/rml_vote/6_final.gds \
+  build/poulton_rml/1_synth.v build/poulton_rml/6_final.def build/poulton_rml/6_final.gds
 
 if [ $failed -gt 0 ]; then
   echo "signoff: failed steps: ${failures[*]}"

@@ -3,7 +3,6 @@
 set level $::env(LEVEL)
 set out $::env(VIEWS_LEVEL_DIR)
 set platform $::env(PLATFORM_DIR)
-set stage [expr {[info exists ::env(VIEWS_STAGE)] ? $::env(VIEWS_STAGE) : "6_final"}]
 source flow/$level/setup.tcl
 
 # Read the routed layout as DEF
@@ -15,9 +14,9 @@ foreach master $::macro_masters {
 foreach name $::abstracts {
     read_lef build/$name/$name.lef
 }
-read_def build/$level/$stage.def
+read_def build/$level/6_final.def
 set block [ord::get_db_block]
-puts "views: read build/$level/$stage.def, [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
+puts "views: read build/$level/6_final.def, [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
 
 # List the masters without signal pins
 # Fill and decap cells carry supplies only, so neither netlist holds them, as

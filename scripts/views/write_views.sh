@@ -7,10 +7,6 @@ platform=${PLATFORM_DIR:-build/platform}
 extractor=${EXTRACTOR:-openroad -no_splash -threads 1 -exit}
 python=${PYTHON:-python3}
 levels=${*:-rml_vote poulton_rml}
-# The layout stage, and the folder of the abstract and timing views under each level's build folder
-stage=${VIEWS_STAGE:-6_final}
-libs=${VIEWS_LIBS:-.}
-export VIEWS_STAGE=$stage
 
 fail() {
     echo "views: FAIL $*"
@@ -30,16 +26,16 @@ for level in $levels; do
     mkdir -p "$out"
 
     # Check the flow's results
-    for file in build/$level/$stage.def build/$level/$stage.gds build/$level/$libs/$level.lef \
-                build/$level/$libs/${level}_slow.lib build/$level/$libs/${level}_typ.lib build/$level/$libs/${level}_fast.lib; do
+    for file in build/$level/6_final.def build/$level/6_final.gds build/$level/$level.lef \
+                build/$level/${level}_slow.lib build/$level/${level}_typ.lib build/$level/${level}_fast.lib; do
         [ -s "$file" ] || fail "cannot run: $file is missing, so run the flow first"
     done
 
     # Copy the signed-off GDS, the abstract and the timing views
-    cp build/$level/$stage.gds "$out/$level.gds"
-    cp build/$level/$libs/$level.lef "$out/$level.lef"
+    cp build/$level/6_final.gds "$out/$level.gds"
+    cp build/$level/$level.lef "$out/$level.lef"
     for corner in slow typ fast; do
-        cp build/$level/$libs/${level}_$corner.lib "$out/"
+        cp build/$level/${level}_$corner.lib "$out/"
     done
     echo "views: copied $level.gds, $level.lef and ${level}_{slow,typ,fast}.lib"
 
