@@ -1,25 +1,5 @@
 #!/bin/bash
 # Landing checks
-#
-# The checks run in three lanes side by side. Each lane runs its steps one
-# after another with a fixed share of the cores, so that the shares add up
-# to CI_CORES (default: what nproc gives; with fewer than 8, the lanes share
-# the cores and the run is slower):
-#
-#   lane       cores          steps
-#   flow       4 (pinned)     partition through global placement, its two
-#                             equivalence jobs, floorplan and withdrawn-shape
-#                             checks and early checks, then the top's
-#                             synthesis and early checks, then the
-#                             partition's function checks (with mutants)
-#   top        2              tools present, lock, model self-test, bank-map
-#                             sweep, then the top's design, bench and coverage
-#   mutants    the rest       the top's mutants
-#
-# The flow lane's thread count is pinned at 4 whatever the machine, since
-# placement repeats exactly only at a fixed count. Every step logs to
-# build/ci/NAME.log, a failed step prints its log's last lines, and
-# build/ci/times.csv gives each step's lane, cores, seconds and result.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

@@ -1,30 +1,5 @@
 #!/usr/bin/env python3
-"""Coupling noise on the quiet nets of a routed level.
-
-For every net of the asynchronous reset trees, the scan enable trees and the
-clock trees of a level, this reads sign-off's extracted parasitics (SPEF, one
-file a corner) and the corners' Liberty, and gives the net's total and
-coupling capacitance, its driver and a noise figure: the peak that switching
-neighbours can put on the net while its driver holds it, as a share of the
-supply. The method is in the flow document, section "Coupling noise on quiet
-nets"; in short, the victim is one lumped node held by its driver and its
-wire, and each neighbour a ramp through its coupling capacitance:
-
-    V / VDD = sum over neighbours of (Cc / Ct) * (tau / tr) * (1 - exp(-tr / tau))
-    tau = (R_hold + R_wire) * Ct
-
-Ct is the net's wire capacitance with its couplings plus its pins', R_hold the
-driver's resistance from its Liberty delay tables, R_wire the wire's
-resistance from the driver to the farthest load, and tr the neighbour's full
-ramp time, its 20-80% transition from its driver's tables divided by 0.6. All
-neighbours are taken to switch at once in the harmful direction. The figure of
-a net is the larger of the slow and the fast corner.
-
-The level's DEF gives the routing layers of each listed net. Any input that
-can't be read, any line of the SPEF that is not understood, and any cell
-without Liberty data stops the script with exit 2. Exit 1 means that a net of
-these classes is over the threshold and not named in the --listed file.
-"""
+"""Coupling noise on the quiet nets of a routed level."""
 
 import argparse
 import csv
