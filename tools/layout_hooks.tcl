@@ -30,15 +30,10 @@ proc tool_global_route_short {log} {
 # Extract the routed wires with the couplings of every pair of nets
 # The router's extraction names the neighbour of each coupling on every
 # layer, crossings included, where the timer's own extraction keeps only the
-# sum. The SPEF goes to the project's noise script.
+# sum. The SPEF goes to the project's noise check.
 proc tool_extract_all_layers {rules spef} {
     extract_parasitics -ext_model_file $rules -pairs
     write_spef $spef
-}
-
-# Keep a net's routing to a range of layers
-proc tool_net_layers {net bottom top} {
-    set_net_routing -layers $bottom-$top [get_nets $net]
 }
 
 # The router's own noise estimate for nets ahead of set and reset pins
@@ -65,11 +60,4 @@ proc tool_router_noise_flags {rules} {
         set flags [list $count $net $figure]
     }
     return $flags
-}
-
-# Detailed-route options of a metal-only change
-# The router cures antenna violations with metal bridges alone and adds no
-# diode or repeater.
-proc tool_metal_only_route_options {} {
-    return {-bridge_antennas}
 }
