@@ -16,15 +16,18 @@ step are listed in ``tools/README.rst``.
    ============== ======================== ==================================================
    stage          script                   result
    ============== ======================== ==================================================
-   4_cts          ``flow/lib/cts.tcl``     the level's own trunk, clock tree, balance of the
-                                           hardened blocks, port budgets from the tree, setup
-                                           and hold repair at the slow and fast corners
-   5_1_grt        ``flow/lib/route.tcl``   boundary diodes, global route, repair on the
-                                           global routes, antenna repair
+   4_cts          ``flow/lib/cts.tcl``     a buffer beside each clock gate, the level's own
+                                           trunk, clock tree, balance of the hardened blocks,
+                                           port budgets from the tree, setup and hold repair
+                                           in both modes at the slow and fast corners
+   5_1_grt        ``flow/lib/route.tcl``   boundary diodes, routing rule of the quiet nets,
+                                           global route, repair on the global routes,
+                                           antenna repair
    5_route        ``flow/lib/route.tcl``   fill, detailed route, antenna rounds
    5_eco          ``flow/lib/eco.tcl``     the level's own edits from ``flow/BLOCK/eco.tcl``
-   6_final        ``flow/lib/finish.tcl``  final database and DEF, SPEF, reports at slow
-                                           and fast
+   6_final        ``flow/lib/finish.tcl``  final database and DEF, SPEF, reports of every
+                                           scene, the extraction of every pair of nets and
+                                           the router's noise estimate
    6_final.gds    ``flow/lib/gds.py``      DEF streamed with the cell, SRAM and block GDS
    ============== ======================== ==================================================
 
@@ -32,6 +35,37 @@ You run a stage, and everything that it needs, with its make target, for
 example ``make -f flow/flow.mk THREADS=8 rml_vote_gds``. The targets are
 ``BLOCK_cts``, ``BLOCK_route``, ``BLOCK_eco``, ``BLOCK_final``,
 ``BLOCK_gds``, ``BLOCK_routed_abstract`` and ``BLOCK_routed_picture``.
+
+Modes
+-----
+
+The flow's own constraints (``constraints/BLOCK_flow.sdc``) are those of the
+functional mode with the scan enable free, so that repair buffers the scan
+enable and hold repair sees the shift paths between neighbouring flops. From
+the clock tree on, every stage also reads the scan shift constraints that
+``::shift_sdc_file`` in ``flow/BLOCK/setup.tcl`` names, into a mode of their
+own with two scenes, ``shift_slow`` and ``shift_fast``. Setup and hold repair
+then take all four scenes, and each stage prints one line for each, for
+example ``final shift_fast: setup wns 27.906 tns 0.000, hold wns 0.117 tns
+0.000``.
+
+The shift mode must be timed in its own right at the top. In shift,
+``rml_clock_mux`` clocks the APB registers from clk, through a branch of the
+tree that starts behind the mux. The functional mode clocks them from pclk and
+takes no hold check between the two clocks, so a scan hop from a clk
+register into an APB register was never seen by hold repair. In release 1.2
+the hop from ``u_regs.u_req_sync.meta`` to ``u_apb_bridge.u_ack_sync.q`` held
++0.012 ns at the fast corner at sign-off, with its capture clock 0.217 ns
+behind the launch clock (run S16 in ``runs/noise_eco.rst``).
+
+.. table:: Worst hold at sign-off, fast corner (runs S19 and S20, on run R8)
+
+   =========== ========= ========= =========================
+   level       func      shift     release 1.2, worst mode
+   =========== ========= ========= =========================
+   rml_vote    +0.088 ns +0.088 ns +0.090 ns
+   poulton_rml +0.099 ns +0.090 ns +0.012 ns (shift)
+   =========== ========= ========= =========================
 
 Clock tree
 ----------
@@ -52,6 +86,8 @@ its skew bound covers the tree and a reserve for routing.
                                       macros at the north edge, 1.3 mm away
    clock_buffers            buf_4 to  no buf_2, whose slow stages lengthen the trunk
                             buf_16
+   clock_gate_buffer        buf_8     drives the net from a clock gate to the root of
+                                      its branch
    clock_max_skew           0.3 ns    port registers within 300 ps of the mean arrival
    setup_margin             0.1 ns    kept in hand for global routing
    hold_margin              0.1 ns    SRAM data and mask inputs after extraction
@@ -88,73 +124,134 @@ floorplan.
    clock_balance_buffer     buf_2     small steps of delay before a partition pin
    clock_balance_tolerance  0.05 ns   how early the middle of a partition's registers
                                       may stay against the top's mean
+   clock_gate_buffer        buf_8     as for rml_vote
    clock_max_skew           0.3 ns    as for rml_vote
    slew_margin              15%       see Routing
    ======================== ========= ===================================================
 
+Before the tree is built, every clock gate gets a buffer beside it
+(``::clock_gate_buffer``), and the builder trees the branch behind that
+buffer. The kit's only clock gate, ``sg13g2_slgcp_1``, holds its output with
+about 7 kOhm, and the builder stands the root of a gated branch at the middle
+of its sinks. Without the buffer the gate drove wires of up to 190 um, and
+one such net of the top came out at 0.305 of the supply on the router's
+extraction (trial L4).
+
 Once the tree stands, the stage sets ``::clock_tree_built`` and reads the SDC
 again, so that the port budgets count from the mean clock arrival of the
-registers. It then repairs setup and hold with both corners loaded and
-legalizes the new cells. A clock gate that drives its flops without a buffer
-gets one. The stage fails if any net of the scan enable's buffer tree, or of
-the reset trees of a level that builds them, drives more than 8 loads. It
-prints one line for each tree, for example
+registers. It then repairs setup and hold in both modes at both corners and
+legalizes the new cells. The stage fails if any net of the scan enable's
+buffer tree, or of the reset trees of a level that builds them, drives more
+than 8 loads. It prints one line for each tree, for example
 ``cts: u_core_reset tree of 101 buffers, widest fanout 8``.
 
-Reset distribution
-------------------
+Reset and scan enable trees
+---------------------------
 
-A level can build its reset distribution itself. ``flow/BLOCK/reset_tree.tcl``,
-where it exists, runs in the detailed placement stage before the first repair.
-It takes off the buffers that the reset nets carry from synthesis and global
-placement, builds its own by location and holds every buffer and net of the
-trees (``setDoNotTouch``), so that no later repair resizes or rebuffers them.
-Only the top has one, described with its floorplan. The settings are in
-``flow/BLOCK/setup.tcl``.
+The asynchronous reset trees and the scan enable tree hold one value for long
+stretches and act on any pulse, so their nets are built to be held firmly
+against switching neighbours. Repair builds them from small buffers for
+timing, and in release 1.1 the nets over the noise threshold were all held by
+buf_1, buf_2, buf_4, inv_1 or inv_2 cells of 1.4 to 6.6 kOhm (run N1 in
+``runs/noise_eco.rst``). The detailed placement stage therefore sizes and
+holds these trees once repair has built them, and the routing stage gives
+their long nets more space, as ``flow/lib/quiet_nets.tcl`` does for both
+levels:
 
-.. table:: poulton_rml reset settings
+1. The trees are found from their sinks (the ``RESET_B`` and ``SET_B`` pins of
+   flops, the ``SCE`` pins of flops and clock gates, and the block pins that
+   ``::quiet_block_pins`` names) back through buffers and inverters.
+2. Each buffer, inverter or reset bypass mux that drives a net of the trees
+   takes at least the size that ``::quiet_sizes`` gives for the span of its
+   net's pins, or the largest of its kind.
+3. The buffers and inverters and every net that they drive are held
+   (``setDoNotTouch``), so that no later repair shrinks, removes or
+   rebuffers them. A bypass mux is sized and not held, because the ECO's port
+   buffer later rewires its input.
+4. Before global routing, the nets of the trees whose pins span
+   ``::quiet_rule_span`` or more, and the net from each clock port to its
+   first buffer, get the routing rule ``quiet_space`` (``create_ndr``,
+   ``assign_ndr``) with ``::quiet_spacing``. This takes the same layer's
+   neighbours further away, and the crossings stay.
+
+.. table:: Settings of the reset and scan enable trees, both levels
+
+   ======================== ================= ==========================================
+   setting                  value             reason
+   ======================== ================= ==========================================
+   quiet_sizes              size 4 from 0 um, a buf_4 held every net of release 1.1
+                            8 from 150 um,    under 0.2 of the supply up to 150 um
+                            16 from 300 um    (the ECO's first figures, run E1); a
+                                              buf_8 on a net of 423 um was at 0.316
+                                              (trial L1)
+   quiet_rule_span          100 um            shorter nets pick up little coupling
+   quiet_spacing            twice the layer's the spacing of the release 1.2 ECO's
+                                              reroute, which took the partition's clk
+                                              port net from 0.312 to 0.102
+   quiet_block_pins         rst_n, scan_en    the partitions' pins end the top's trees
+                            (top only)
+   ======================== ================= ==========================================
+
+The top builds its core reset distribution and its scan enable distribution
+itself, in the detailed placement stage before the first repair, with
+``flow/poulton_rml/reset_tree.tcl`` and ``flow/poulton_rml/scan_tree.tcl``.
+Each takes off the buffers that its nets carry from synthesis and global
+placement, builds its own by location and holds every buffer and net. The
+scan enable tree is built with the reset tree's procedures and settings. The
+settings are in ``flow/poulton_rml/setup.tcl``.
+
+.. table:: poulton_rml reset and scan enable settings
 
    ======================== ============ ================================================
    setting                  value        reason
    ======================== ============ ================================================
-   core_reset_port          rst_n        the trunk starts at this pin
-   core_reset_sync          u_core_reset the synchronizer that the tree hangs from
+   core_reset_port          rst_n        the reset trunk starts at this pin
+   core_reset_sync          u_core_reset the synchronizer that the core tree hangs from
    reset_fanout             8            fanout limit of the kit
    reset_group_gap          100 um       loads farther apart go to different leaves
    reset_buffer_distance    640 um       the clock trunk's spacing
    reset_tap_distance       320 um       spacing of the channels' spines and of the
-                                         repeaters before the partition pins
-   reset_leaf_buffer        buf_8        drives up to 8 reset pins
+                                         repeaters on the way to a far load
+   reset_pin_offset         7.56 um      a partition pin's buffer stands this far into
+                                         the store channel, clear of the block's halo
+   reset_leaf_buffer        buf_8        drives up to 8 reset or scan enable pins
    reset_branch_buffer      buf_16       drives the wires between spines and leaves
    reset_trunk_buffer       buf_16       repeaters, spines and channel tops
    ======================== ============ ================================================
 
-The top's tree is built for each side of the column channel and each store
+Each tree is built for each side of the column channel and each store
 channel (below, between and above the two rows of store macros) on its own.
 Leaf buffers stand at the middle of their loads. A spine of buf_16 repeaters
 runs from the column channel along the store channel, one every
-``reset_tap_distance``, and each leaf hangs on the nearest one; the first,
-the channel's top, stands in the column channel, where the root beside the
-synchronizer drives all six tops. No net of the tree therefore runs over a row
-of store macros, and none runs much farther than 320 um along a store
-channel. The port's taps to the partitions' pins get a repeater on the way
-where they lie farther than that from their trunk buffer.
+``reset_tap_distance``, and each leaf hangs on the nearest one, through
+repeaters where the leaf lies farther from it than that; the first, the
+channel's top, stands in the column channel. The core reset's root beside the
+synchronizer drives the reset tops, and the end of the scan enable's trunk,
+which runs from its pin on the south edge up the column channel to the middle
+of the band, drives the scan enable tops. No net of either tree therefore
+runs over a row of store macros, and none runs much farther than 320 um along
+a store channel.
 
-The repair step's noise estimate (run at global routing) flags reset nets
-that a switching neighbour could move by a large part of the supply. It
-cannot cure them itself, since the trees are held. A first
-build with buf_4 leaves and buf_8 branches had eight such nets, and the tree
-took one size larger at each level. Grouped by location alone, it still had
-four (``reset_east_1_1_out`` the worst, at 0.67 of the supply): groups that
-took loads from two or three store channels, with wires of 0.8 to 2 mm over
-or around the store rows beside the store's data. With the trees by channel
-and the spines, the top over the release 1.0 partition had no flagged reset
-net. Over the release 1.1 partition one tap of the port trunk is flagged
-again (``reset_trunk_5_out``, 0.73 at placement and 0.66 at routing), so
-that net is an open item (``runs/reset_distribution.rst``). A double-spacing routing rule
-(``create_ndr``, ``assign_ndr``) on the old tree's nets left three of the four
-flagged, and is not used. Sign-off has no crosstalk check, so these flags are
-judged by the flow's estimate alone.
+Each partition pin gets a buffer of its own just off the pin, in the store
+channel beside its partition. The way to it runs from the trunk up or down
+the column channel, where no store macro stands, to a buffer level with the
+pins, which the pins of both columns share, and then along the store channel.
+The reset port's other loads (the synchronizers of the core reset and of the
+APB bridge) hang on the nearest buffer of the reset trunk, and one farther
+than the tap distance gets a buffer of its own with repeaters on the way.
+
+Up to release 1.2 the top's scan enable tree came from repair. Its nets ran
+up to 1.4 mm across the store rows, and with their drivers sized four of them
+stayed over the noise threshold, up to 0.366 of the supply (trial L2). The
+reset port's other loads all hung on the trunk's end, so that
+``reset_trunk_5_out`` ran 1.4 mm on Metal5 to the APB bridge's pin
+synchronizer at the west margin, which the router's noise estimate flagged at
+0.66 of the supply (``runs/reset_distribution.rst``). The partition pins hung
+on one buffer for each column between them, whose nets crossed both store
+rows and came out at 0.307 (reset) and 0.325 (scan enable) in trial L3.
+Sign-off has no crosstalk check, so these nets are judged by the project's
+noise check and the router's estimate, as the section on coupling noise below
+says.
 
 Routing
 -------
@@ -185,12 +282,22 @@ counted in the log and do not stop the stage. Before it stops you get the
 congestion report (``5_1_grt.congestion.rpt``) and the worst paths
 (``5_1_grt.timing.rpt``).
 
+Before global routing, the long nets of the reset and scan enable trees and
+the clock ports' nets get the rule ``quiet_space``, as the section on those
+trees says.
+
 The repair on the global routes keeps ``::slew_margin`` percent of each slew
 limit in hand. At the top, a weak cell that drove a long wire in the band came
 out 5% over its limit in sign-off's extraction and under it in the flow's, so
-the top keeps 15%. The partition needs none. Otherwise the rows are filled, without decap
-cells, whose Metal1 breaks the kit's M1.b rule, and the design is routed in
-detail. Up to three rounds of antenna repair and routing follow.
+the top keeps 15%. The partition needs none. The incremental route of the
+repaired nets can send one of them round a crowded place, so the repair and
+the incremental route run once more when setup is still missed after the
+first round. On the top of trial L1, a net of the collector's lanes took a
+detour of about 1 mm in that route and left setup at -0.535 ns, and the
+second round brought it to +0.011 ns (trial L2). Otherwise the rows are
+filled, without decap cells, whose Metal1 breaks the kit's M1.b rule, and the
+design is routed in detail. Up to three rounds of antenna repair and routing
+follow.
 
 ECO
 ---
@@ -246,9 +353,12 @@ Final database and GDS
 
 The final stage writes ``6_final.odb`` and ``6_final.def`` before it extracts
 the wires, because extraction drops the router's patches. It then writes
-``6_final.spef`` and a report for each corner (``6_final.slow.rpt``,
-``6_final.fast.rpt``) with the clock latency and skew, the worst setup and
-hold paths and the limit violations.
+``6_final.spef`` and a report for each scene (``6_final.slow.rpt``,
+``6_final.fast.rpt``, ``6_final.shift_slow.rpt``, ``6_final.shift_fast.rpt``)
+with the clock latency and skew, the worst setup and hold paths and the limit
+violations. Last, it writes the router's extraction of every pair of nets
+(``6_final.pairs.spef``) and notes the router's own noise estimate in
+``6_final.router_noise``, both for the noise check.
 
 The GDS is streamed by KLayout. Every cell takes its layout from the kit's
 cell GDS, the SRAM GDS or the GDS of a hardened block, and the stream fails
@@ -259,19 +369,23 @@ reads the result.
 The routed abstract (``rml_vote.lef`` and ``rml_vote_slow.lib``,
 ``_typ.lib``, ``_fast.lib``) is written from ``6_final.odb`` one corner to a
 session, and replaces the placed one. Each session extracts the wires, writes
-them as SPEF and reads them back, since the timer sees extracted wires only
-from a SPEF, and reads the SDC without its driving cells, which the model
-would otherwise count into every arc. The top's stages depend on the routed
-abstract, so a new partition layout rebuilds the top from synthesis.
+them as SPEF with the capacitance scaled to its corner and reads them back,
+since the timer sees extracted wires only from a SPEF. Sign-off times the slow
+corner with maximum and the fast corner with minimum RC, 1.12 and 0.88 times
+the nominal capacitance, and the views take the same scale. Each session
+reads the SDC without its driving cells, which the model would otherwise count
+into every arc. The top's stages depend on the routed abstract, so a new
+partition layout rebuilds the top from synthesis. The hand-off views of both
+levels (``make views``) are written from these abstracts and the final DEF.
 
-.. table:: rml_vote routed views
+.. table:: rml_vote routed views (run R8)
 
    ====== ============================ ===========
    corner clock tree path (ns)         clk pin cap
    ====== ============================ ===========
-   slow   1.20 to 1.48                 24 fF
-   typ    0.76 to 0.94                 25 fF
-   fast   0.51 to 0.63                 27 fF
+   slow   1.16 to 1.54                 29 fF
+   typ    0.72 to 0.96                 29 fF
+   fast   0.48 to 0.63                 29 fF
    ====== ============================ ===========
 
 Coupling noise on quiet nets
@@ -341,51 +455,63 @@ and 0.30 leaves 0.20 of the supply for the receiving gate's own spread and
 for the error of a lumped model. The script exits 1 when a net is over and
 not named in a ``--listed`` file with a reason, and 2 when an input can't be
 read, a SPEF line is not understood, a cell has no Liberty data or no reset
-net is found.
+net is found. It prints the layers of each net over the threshold from the
+level's DEF.
 
 The router has an estimate of its own, for nets ahead of set and reset pins
 only, which it prints during the repair of slew and load (``tools/README.rst``
 says how it is read). It names the worst net and a count, not each net's
 figure.
 
-Noise ECO
-~~~~~~~~~
+Check
+~~~~~
 
-``flow/lib/noise_eco.tcl`` starts from a level's ``6_final.odb``, the
-finished database of its release, and writes ``7_final``. The settings are in
-``flow/BLOCK/noise.tcl``. Each step is judged by the noise script on the
-router's extraction of the changed wires.
+``scripts/noise_check.sh`` judges both levels' final layouts in ``make
+signoff``, after the sign-off runs, at the four corners above: sign-off's
+SPEF from ``build/signoff/LEVEL/parasitics`` and the final stage's
+``6_final.pairs.spef``. A level fails when a net is over the threshold, or
+when ``6_final.router_noise`` is missing or names a net that the router's
+estimate flags. ``NOISE_SIGNOFF_RUNS`` points the check at sign-off's
+parasitics of another run, for example of ``signoff run signoff/LEVEL.toml
+--only parasitics --out build/DIR/LEVEL``.
 
-1. Metal. The nets over the threshold, and a net that the router's own
-   estimate flags, are routed again with twice the spacing (``create_ndr``,
-   ``assign_ndr``). Those still over then keep to the level's upper layers
-   (Metal5 to TopMetal2 at the top, Metal4 to TopMetal1 in the partition),
-   where fewer wires cross them. A net that the upper layers make worse, or
-   whose new wires break an antenna rule that the router's metal bridges do
-   not cure, goes back to all layers. Detailed routing adds no cell: it cures
-   antenna violations with metal bridges only. The result is saved as
-   ``7_1_metal``.
-2. Cells. A net that metal did not bring under 0.28 (the threshold less a
-   guard of 0.02, since every reroute moves its neighbours' wires a little)
-   gets the smallest buffer or inverter of its driver's kind that brings it to
-   0.25, else to 0.30, in the fill beside it; where its row has no fill beside
-   it, it moves to the nearest run of fill that holds it, and the room that it
-   leaves is filled. A net that the rerouted wires push over 0.28 and that has
-   no wider spacing yet gets that first. The nets of the changed cells are
-   routed again, up to six rounds. No cell is added or removed but fill: the
-   fill that a larger cell covers goes, and the rest of its room gets new fill
-   named ``noise_fill_*``.
+.. table:: Worst figures of this flow's layouts (run N3, on run R8)
 
-The stage then writes ``7_final.odb``, ``.def``, ``.v``, the flow's SPEF and
-the noise figures of the saved layout (``build/BLOCK/noise/7_final.*``), and
-``7_final.gds`` is streamed with the partition's ECO'd GDS. The views of the
-ECO'd levels (``build/BLOCK/eco/``) are written by
-``flow/lib/abstract_corner.tcl``, one corner to a session, each from the
-flow's extraction scaled to that corner as sign-off scales its own: 1.12
-times the capacitance at slow, 0.88 at fast.
+   =========== ====== =============================== ============ ===========
+   level       worst  net                             driver       release 1.1
+   =========== ====== =============================== ============ ===========
+   rml_vote    0.284  ``net12865``, reset             buf_8        0.401
+   poulton_rml 0.255  ``scan_east_c1_1_1_1_out``,     buf_16       0.552
+                      scan enable
+   =========== ====== =============================== ============ ===========
 
-The targets are ``BLOCK_noise_eco``, ``BLOCK_eco_gds`` and
-``BLOCK_eco_abstract``. ``scripts/noise_check.sh`` runs the noise script on
-both ECO'd levels after sign-off, on sign-off's SPEF and on the router's
-extraction of ``7_final``; ``scripts/noise_paths.tcl`` reports the worst
-slack of the paths through a list of nets.
+The router's estimate flags no net at either level, where it flagged the
+top's ``reset_trunk_5_out`` in release 1.1.
+
+Landing checks
+--------------
+
+``make ci`` (``scripts/ci.sh``) runs the landing checks in three lanes side by
+side, each of which runs its steps one after another with a fixed share of
+the cores. The shares add up to ``CI_CORES``, by default what ``nproc``
+gives. With fewer than 8 cores the lanes share them and the run is slower.
+
+.. table:: Lanes of the landing checks
+
+   ======= ============ =====================================================
+   lane    cores        steps
+   ======= ============ =====================================================
+   flow    4 (pinned)   the partition through global placement, its two
+                        equivalence jobs, floorplan and withdrawn-shape
+                        checks and early checks, then the top's synthesis
+                        and early checks, then the partition's function
+                        checks with mutants
+   top     2            tools present, lock, model self-test, bank-map
+                        sweep, then the top's design, bench and coverage
+   mutants the rest     the top's mutants
+   ======= ============ =====================================================
+
+The flow lane runs at 4 threads whatever the machine, since placement repeats
+exactly only at a fixed thread count. Every step logs to
+``build/ci/NAME.log``, a failed step prints the last lines of its log, and
+``build/ci/times.csv`` gives each step's lane, cores, seconds and result.
