@@ -2,6 +2,8 @@
 
 set ::design poulton_rml
 set ::sdc_file constraints/poulton_rml_flow.sdc
+# Scan shift, timed beside it where hold is repaired
+set ::shift_sdc_file constraints/poulton_rml_shift.sdc
 
 # Hard macros
 set ::partition_master rml_vote
@@ -54,7 +56,7 @@ set ::scan_out_port scan_out
 set ::scan_chain_end u_vote0
 set ::sync_first_stages {*.meta*}
 
-# Reset distribution
+# Reset and scan enable distribution
 # The core reset's synchronizer stands at the trunk's root and drives a tree
 # of held buffers built by location, at most 8 loads a net as Liberty allows,
 # one tree for each store channel of each side of the column channel. The
@@ -62,14 +64,29 @@ set ::sync_first_stages {*.meta*}
 # size larger than the loads need, because the noise estimate at global
 # routing flagged long reset nets driven by buf_4 and buf_8. Loads more than
 # the group gap apart go to different leaves, and the channels' spines and
-# the taps to the partition pins repeat at the tap distance, since the nets
-# that the estimate flagged were those that ran far along or over the store.
+# the ways to far loads and to the partition pins repeat at the tap distance,
+# since the nets that the estimate flagged were those that ran far along or
+# over the store. A partition pin's buffer stands the pin offset into the
+# store channel, clear of the block's halo. The scan enable tree is built the
+# same way with the same settings, from a trunk up the column channel.
 set ::core_reset_port rst_n
 set ::core_reset_sync u_core_reset
 set ::reset_fanout 8
 set ::reset_group_gap 100
 set ::reset_buffer_distance 640
 set ::reset_tap_distance 320
+set ::reset_pin_offset 7.56
 set ::reset_leaf_buffer sg13g2_buf_8
 set ::reset_branch_buffer sg13g2_buf_16
 set ::reset_trunk_buffer sg13g2_buf_16
+
+# Reset and scan enable trees
+# Their drivers take at least the size given for the span of their net's
+# pins (from 0, 150 and 300 um), and nets of 100 um or more route with
+# twice the spacing. Buffers of size 1 and 2 left long nets of these trees
+# weakly held against switching neighbours. The trees end at the
+# partitions' reset and scan enable pins too.
+set ::quiet_sizes {0 4 150 8 300 16}
+set ::quiet_rule_span 100
+set ::quiet_spacing *2
+set ::quiet_block_pins {rst_n scan_en}

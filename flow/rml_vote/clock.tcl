@@ -27,6 +27,9 @@ set ::clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # power of a buf_4. A buf_1 left 200 ps at the registers.
 set ::clock_leaf_buffer sg13g2_buf_2
 
+# Buffer beside each clock gate, which drives the gated branch's root
+set ::clock_gate_buffer sg13g2_buf_8
+
 # Skew bound, tree and routing reserve together
 # Port registers must stay within 300 ps of the mean arrival, so the tree may
 # not trade skew for slack beyond that.
