@@ -58,7 +58,7 @@ the hop from ``u_regs.u_req_sync.meta`` to ``u_apb_bridge.u_ack_sync.q`` held
 +0.012 ns at the fast corner at sign-off, with its capture clock 0.217 ns
 behind the launch clock (run S16 in ``runs/noise_eco.rst``).
 
-.. table:: Worst hold at sign-off, fast corner (runs S19 and S20, on run R8)
+.. table:: Worst hold at sign-off, fast corner (runs N4 and N5, on run R8)
 
    =========== ========= ========= =========================
    level       func      shift     release 1.2, worst mode

@@ -15,22 +15,6 @@ poulton_rml,setup_slack_ns,0.514844
 poulton_rml,synth_cells,13729
 poulton_rml,timed_endpoints,16135
 poulton_rml,wire_length_um,1.54666e+06
-poulton_rml_eco,bench_edge_interval_x100,285
-poulton_rml_eco,bench_vote_loop_cycles,4
-poulton_rml_eco,bench_worst_interval_x100,344
-poulton_rml_eco,cell_area_um2,379629
-poulton_rml_eco,core_area_um2,8.06616e+06
-poulton_rml_eco,die_area_um2,8.15741e+06
-poulton_rml_eco,excepted_endpoints,345
-poulton_rml_eco,exceptions,12
-poulton_rml_eco,hold_slack_ns,0.012415
-poulton_rml_eco,max_delays_ns,12.711
-poulton_rml_eco,period_ns,8.474
-poulton_rml_eco,power_mw,171.129
-poulton_rml_eco,setup_slack_ns,0.458574
-poulton_rml_eco,synth_cells,13729
-poulton_rml_eco,timed_endpoints,16135
-poulton_rml_eco,wire_length_um,1.55437e+06
 rml_vote,bench_vote_loop_cycles,4
 rml_vote,cell_area_um2,765031
 rml_vote,core_area_um2,1.46623e+06
@@ -45,17 +29,3 @@ rml_vote,setup_slack_ns,0.58181
 rml_vote,synth_cells,31170
 rml_vote,timed_endpoints,32891
 rml_vote,wire_length_um,2.07007e+06
-rml_vote_eco,bench_vote_loop_cycles,4
-rml_vote_eco,cell_area_um2,765038
-rml_vote_eco,core_area_um2,1.46623e+06
-rml_vote_eco,die_area_um2,1.49703e+06
-rml_vote_eco,excepted_endpoints,14
-rml_vote_eco,exceptions,6
-rml_vote_eco,hold_slack_ns,0.090317
-rml_vote_eco,max_delays_ns,4.237
-rml_vote_eco,period_ns,8.474
-rml_vote_eco,power_mw,37.4269
-rml_vote_eco,setup_slack_ns,0.523751
-rml_vote_eco,synth_cells,31170
-rml_vote_eco,timed_endpoints,32891
-rml_vote_eco,wire_length_um,2.07033e+06

@@ -6,26 +6,47 @@ flow_load_corners 3_2_place_dp
 set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 estimate_parasitics -placement
 
-# Put a buffer beside every clock gate
+# Put a buffer beside each clock gate that stands far from its flops
 # The gate's own cell drives with about 7 kOhm, and the tree builder stands
-# the root of a gated branch at the middle of its sinks, up to 200 um away,
-# where the gate's net was open to coupling noise. The buffer takes that net,
-# and the builder trees the branch behind it.
+# the root of a gated branch at the middle of its sinks, where a long net from
+# the gate is open to coupling noise. Most gates stand among their flops, and
+# a buffer there would only add clock power, so only a gate whose sinks'
+# middle lies farther than ::clock_gate_buffer_distance gets one.
 set layout [ord::get_db_block]
 set dbu [$layout getDbUnitsPerMicron]
 set gates 0
+set near 0
 foreach inst [$layout getInsts] {
     if {![regexp {^sg13g2_slgcp_} [[$inst getMaster] getName]]} {
         continue
     }
     set net [[$inst findITerm GCLK] getNet]
     lassign [$inst getLocation] x y
+    set sinks 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] sink_x sink_y
+            set sum_x [expr {$sum_x + $sink_x}]
+            set sum_y [expr {$sum_y + $sink_y}]
+            incr sinks
+        }
+    }
+    set distance 0.0
+    if {$sinks > 0} {
+        set distance [expr {(abs($sum_x / $sinks - $x) + abs($sum_y / $sinks - $y)) / double($dbu)}]
+    }
+    if {$distance <= $::clock_gate_buffer_distance} {
+        incr near
+        continue
+    }
     insert_buffer -net [$net getName] -buffer_cell $::clock_gate_buffer \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name clock_gate_buffer -net_name clock_gate_net
     incr gates
 }
-puts "cts: $gates clock gates buffered"
+puts "cts: $gates clock gates buffered, $near within $::clock_gate_buffer_distance um of their sinks' middle"
 
 # Build the level's own trunk, where it has one
 # The trunk script places the buffers from the clock pin to a tap, and names

@@ -23,8 +23,10 @@ set ::clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # about half the internal power of a buf_4.
 set ::clock_leaf_buffer sg13g2_buf_2
 
-# Buffer beside each clock gate, which drives the gated branch's root
+# Buffer beside each clock gate whose sinks' middle lies farther than
+# 60 um, which drives the gated branch's root
 set ::clock_gate_buffer sg13g2_buf_8
+set ::clock_gate_buffer_distance 60
 
 # Partition balance
 # Buffers before a partition's clock pin bring the middle of its registers to
@@ -40,9 +42,11 @@ set ::clock_max_skew 0.3
 
 # Repair margins
 # The store macros' data and mask inputs take up to 1.2 ns of hold at the
-# slow corner.
+# slow corner. Sign-off's extraction put the clocks of the collector's gated
+# receive entries 0.1 ns later than the flow's estimate at the fast corner,
+# so hold repair keeps 0.2 ns.
 set ::setup_margin 0.1
-set ::hold_margin 0.1
+set ::hold_margin 0.2
 
 # Slew margin, in percent of each limit
 # A long net from a weak cell in the collector's receive buffer came out 5%

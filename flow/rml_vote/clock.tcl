@@ -27,8 +27,10 @@ set ::clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # power of a buf_4. A buf_1 left 200 ps at the registers.
 set ::clock_leaf_buffer sg13g2_buf_2
 
-# Buffer beside each clock gate, which drives the gated branch's root
+# Buffer beside each clock gate whose sinks' middle lies farther than
+# 60 um, which drives the gated branch's root
 set ::clock_gate_buffer sg13g2_buf_8
+set ::clock_gate_buffer_distance 60
 
 # Skew bound, tree and routing reserve together
 # Port registers must stay within 300 ps of the mean arrival, so the tree may
