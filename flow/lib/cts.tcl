@@ -98,6 +98,27 @@ if {[info exists ::clock_tap_nets]} {
     clock_tree_synthesis {*}$tree_options
 }
 
+# Give each clock gate that drives its flops directly a buffer
+# The tree builder leaves a gated clock of a few sinks unbuffered, and such a
+# branch counts as a clock without a tree at sign-off.
+foreach inst [$layout getInsts] {
+    if {![regexp {^sg13g2_slgcp_} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)} [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 1
+        }
+    }
+    if {!$buffered} {
+        insert_buffer -net [$net getName] -buffer_cell $::clock_leaf_buffer \
+            -buffer_name [$inst getName]_clkbuf -net_name [$inst getName]_gclk
+        puts "cts: buffered [$net getName]"
+    }
+}
+
 # Time the ports from the tree
 set ::clock_tree_built 1
 flow_read_sdc

@@ -28,8 +28,9 @@ set ::clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set ::clock_leaf_buffer sg13g2_buf_2
 
 # Buffer beside each clock gate whose sinks' middle lies farther than
-# 60 um, which drives the gated branch's root
-set ::clock_gate_buffer sg13g2_buf_8
+# 60 um, which drives the gated branch's root. The tree builder copies it
+# into the branch's clusters, so a buf_4 keeps them near the leaves' size.
+set ::clock_gate_buffer sg13g2_buf_4
 set ::clock_gate_buffer_distance 60
 
 # Skew bound, tree and routing reserve together
