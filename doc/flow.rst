@@ -16,7 +16,7 @@ step are listed in ``tools/README.rst``.
    ============== ======================== ==================================================
    stage          script                   result
    ============== ======================== ==================================================
-   4_cts          ``flow/lib/cts.tcl``     a buffer beside each clock gate, the level's own
+   4_cts          ``flow/lib/cts.tcl``     a buffer beside each far clock gate, the level's own
                                            trunk, clock tree, balance of the hardened blocks,
                                            port budgets from the tree, setup and hold repair
                                            in both modes at the slow and fast corners
@@ -93,8 +93,11 @@ its skew bound covers the tree and a reserve for routing.
                             buf_16    lengthen the trunk
    clock_leaf_buffer        buf_2     a full leaf within the slew aim for about half
                                       the internal power of a buf_4
-   clock_gate_buffer        buf_8     drives the net from a clock gate to the root of
-                                      its branch
+   clock_gate_buffer        buf_4     drives the net from a far clock gate to the root
+                                      of its branch; the builder copies it into the
+                                      branch's clusters, where buf_8 copies cost 0.5 mW
+   clock_gate_buffer\_      60 um     the gate's distance to the middle of its sinks
+   distance                           beyond which it gets the buffer
    clock_max_skew           0.3 ns    port registers within 300 ps of the mean arrival
    setup_margin             0.1 ns    kept in hand for global routing
    hold_margin              0.1 ns    SRAM data and mask inputs after extraction
@@ -134,18 +137,30 @@ floorplan.
    clock_balance_buffer     buf_2     small steps of delay before a partition pin
    clock_balance_tolerance  0.05 ns   how early the middle of a partition's registers
                                       may stay against the top's mean
-   clock_gate_buffer        buf_8     as for rml_vote
+   clock_gate_buffer        buf_8     drives the net from a far clock gate to the root
+                                      of its branch
+   clock_gate_buffer\_      60 um     as for rml_vote
+   distance
    clock_max_skew           0.3 ns    as for rml_vote
+   hold_margin              0.2 ns    sign-off put the clock of a gated scan hop into
+                                      the collector 0.1 ns later than the flow's
+                                      estimate at the fast corner
    slew_margin              15%       see Routing
    ======================== ========= ===================================================
 
-Before the tree is built, every clock gate gets a buffer beside it
-(``::clock_gate_buffer``), and the builder trees the branch behind that
-buffer. The kit's only clock gate, ``sg13g2_slgcp_1``, holds its output with
-about 7 kOhm, and the builder stands the root of a gated branch at the middle
-of its sinks. Without the buffer the gate drove wires of up to 190 um, and
-one such net of the top came out at 0.305 of the supply on the router's
-extraction (trial L4).
+Before the tree is built, each clock gate that stands farther than
+``::clock_gate_buffer_distance`` from the middle of its sinks gets a buffer
+beside it (``::clock_gate_buffer``), and the builder trees the branch behind
+that buffer. The kit's only clock gate, ``sg13g2_slgcp_1``, holds its output
+with about 7 kOhm, and the builder stands the root of a gated branch at the
+middle of its sinks. Without the buffer the gate drove wires of up to 190
+um, and one such net of the top came out at 0.305 of the supply on the
+router's extraction (trial L4). A buffer beside every gate, as in trial L4's
+successor R8, cost the partition 0.9 mW of clock at the workload, because the
+builder copies the buffer into the branch's clusters, and half of the gates
+stand within 14 um of their sinks' middle anyway. A gate that the builder
+leaves driving its flops directly gets a leaf buffer after the tree, since
+sign-off wants a tree on every clock.
 
 Once the tree stands, the stage sets ``::clock_tree_built`` and reads the SDC
 again, so that the port budgets count from the mean clock arrival of the
