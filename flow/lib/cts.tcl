@@ -1,7 +1,6 @@
 # Clock tree stage
 
 source flow/lib/common.tcl
-source flow/lib/quiet_nets.tcl
 source flow/$::block/clock.tcl
 flow_load_corners 3_2_place_dp
 set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
@@ -119,9 +118,6 @@ foreach inst [$layout getInsts] {
         puts "cts: buffered [$net getName]"
     }
 }
-
-# Size the drivers of the tree's long nets
-quiet_size_clock_drivers
 
 # Time the ports from the tree
 set ::clock_tree_built 1

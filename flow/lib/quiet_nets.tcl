@@ -122,45 +122,11 @@ proc quiet_size_drivers {} {
     puts "quiet: $resized drivers of the reset and scan enable trees resized, $held nets held"
 }
 
-# Size the drivers of the clock tree's long nets
-# The tree's heads and leaves are small buffers for power, which leaves a
-# long clock net weakly held. Each clock buffer takes at least the size that
-# its net's span asks for in ::quiet_clock_sizes.
-proc quiet_size_clock_drivers {} {
-    set db [ord::get_db]
-    set resized 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
-            continue
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![regexp {^sg13g2_buf_(\d+)$} [[$driver getMaster] getName] -> size]} {
-            continue
-        }
-        set span [quiet_span $net]
-        set least $size
-        foreach {from wanted} $::quiet_clock_sizes {
-            if {$span >= $from && $wanted > $least} {
-                set least $wanted
-            }
-        }
-        if {$least > $size} {
-            replace_cell [$driver getName] sg13g2_buf_$least
-            incr resized
-        }
-    }
-    puts "quiet: $resized clock buffers resized for the span of their nets"
-}
-
 # Give the long nets of the trees and the clock ports' nets more space
-# Nets of the trees whose pins span ::quiet_rule_span or more, clock nets
-# that span ::quiet_clock_rule_span or more, and the net from each clock port
-# to its first buffer, route with the rule's spacing.
+# Nets of the trees and clock nets whose pins span ::quiet_rule_span or more,
+# and the net from each clock port to its first buffer, route with the rule's
+# spacing. The clock tree's heads are small buffers for power, so their long
+# nets need the space too.
 # Couplings to the same layer's neighbours shrink, and the crossings stay.
 proc quiet_routing_rule {} {
     create_ndr -name quiet_space -spacing $::quiet_spacing
@@ -171,7 +137,7 @@ proc quiet_routing_rule {} {
         }
     }
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && [quiet_span $net] >= $::quiet_clock_rule_span} {
+        if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && [quiet_span $net] >= $::quiet_rule_span} {
             lappend names [$net getName]
         }
     }

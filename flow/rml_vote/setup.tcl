@@ -59,11 +59,4 @@ set ::area_units {rml_raster rml_bank rml_retire rml_vote_link}
 set ::quiet_sizes {0 4 150 8 300 16}
 set ::quiet_rule_span 100
 set ::quiet_spacing *2
-
-# Clock tree nets
-# Clock buffers take size 8 from 150 um of span and 16 from 300 um, and clock
-# nets of 300 um or more route with the spacing too. The tree's buf_2 leaves
-# and buf_4 heads left a few long clock nets over the noise threshold.
-set ::quiet_clock_sizes {150 8 300 16}
-set ::quiet_clock_rule_span 300
 set ::quiet_block_pins {}
