@@ -123,21 +123,14 @@ proc quiet_size_drivers {} {
 }
 
 # Give the long nets of the trees and the clock ports' nets more space
-# Nets of the trees and clock nets whose pins span ::quiet_rule_span or more,
-# and the net from each clock port to its first buffer, route with the rule's
-# spacing. The clock tree's heads are small buffers for power, so their long
-# nets need the space too.
+# Nets of the trees whose pins span ::quiet_rule_span or more, and the net
+# from each clock port to its first buffer, route with the rule's spacing.
 # Couplings to the same layer's neighbours shrink, and the crossings stay.
 proc quiet_routing_rule {} {
     create_ndr -name quiet_space -spacing $::quiet_spacing
     set names {}
     dict for {net driver} [quiet_nets] {
         if {[quiet_span $net] >= $::quiet_rule_span} {
-            lappend names [$net getName]
-        }
-    }
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && [quiet_span $net] >= $::quiet_rule_span} {
             lappend names [$net getName]
         }
     }
