@@ -21,6 +21,8 @@ help:
 	@echo "make signoff      every level from RTL to GDS, then sign-off"
 	@echo "make views        hand-off views of both levels, read back"
 	@echo "make area         area breakdown of the partition by unit and cell class"
+	@echo "make lockstep     port and SRAM-pin traces against release 1.2's RTL"
+	@echo "make power        workload power by unit, cell class and register group"
 
 # Reference model
 sweep:
@@ -71,6 +73,22 @@ views:
 	$(MAKE) -f flow/flow.mk THREADS=$(THREADS) rml_vote_gds rml_vote_routed_abstract poulton_rml_gds poulton_rml_routed_abstract
 	VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) scripts/views/write_views.sh rml_vote poulton_rml
 	VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) scripts/views/check_views.sh rml_vote poulton_rml
+
+# Lockstep traces of every bench run against release 1.2's RTL
+.PHONY: lockstep power
+lockstep:
+	scripts/lockstep.sh
+
+# Workload power of both levels by unit, cell class and register group, from
+# their last sign-off runs, and the SRAM accesses of the workload
+POWER := build/power
+power:
+	mkdir -p $(POWER)
+	$(PYTHON) scripts/power_breakdown.py build/signoff/rml_vote/power build/rml_vote/6_final.v --out $(POWER)/rml_vote.rst
+	$(PYTHON) scripts/power_breakdown.py build/signoff/poulton_rml/power build/poulton_rml/6_final.v \
+	  $(foreach part,0 1 2 3,--block u_vote$(part)=build/signoff/rml_vote/report.json) --out $(POWER)/poulton_rml.rst
+	scripts/power_count/run.sh rml_vote
+	scripts/power_count/run.sh poulton_rml
 
 # Area breakdown of the partition by unit and by cell class
 AREA := build/area

@@ -17,7 +17,7 @@ case "$name" in
   *) echo "$usage" >&2; exit 2 ;;
 esac
 bench="${name}_tb"
-out="build/power_h1/${name}"
+out="build/power/${name}_count"
 period_ns=8.474
 for file in "tb/${bench}.f" "designs/${name}.json"; do
   if [ ! -f "$file" ]; then
