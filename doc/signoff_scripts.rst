@@ -38,8 +38,11 @@ parsed all count as a failure to run, never as a pass.
                               utilization, and plain channels between        within 2 points, 60 um
                               partitions
    ``noise_check.sh``         coupling noise on every net of the reset,      0.30 of the supply, the project's
-                              scan enable and clock trees of both ECO'd      own
-                              levels (``net_noise.py``)
+                              scan enable and clock trees of both levels     own, and no net flagged by the
+                              (``net_noise.py``), and the router's own       router's estimate
+                              estimate
+   ``lockstep.sh``            port and SRAM-pin traces of every bench run    the same in every cycle
+                              against those of release 1.2's RTL
    ========================== ============================================== ===================================
 
 The limits are the specification's: the clock targets from "Clocks, resets
@@ -244,15 +247,20 @@ targets earlier in the flow.
 Coupling noise
 --------------
 
-``noise_check.sh`` runs ``net_noise.py`` on each ECO'd level with four
-corners: sign-off's SPEF of the level's run at the slow and at the fast
-corner, and the router's extraction of every pair of nets from the noise ECO
-(``build/LEVEL/noise/7_final.spef``), scaled by 1.12 and 0.88 in
-capacitance. The method and the threshold are in the flow document, section
-"Coupling noise on quiet nets"; the threshold is the project's own, since the
-specification sets none. The CSV of every judged net goes to
-``build/checks/noise/``. ``NOISE_STAGE``, ``NOISE_SIGNOFF_RUNS`` and
-``NOISE_BLOCK_VIEWS`` point it at another layout, such as release 1.1's.
+``noise_check.sh`` runs ``net_noise.py`` on each level's final layout with
+four corners: sign-off's SPEF of the level's run at the slow and at the fast
+corner, and the router's extraction of every pair of nets, which the final
+stage writes (``build/LEVEL/6_final.pairs.spef``), scaled by 1.12 and 0.88
+in capacitance. It also reads the router's own noise estimate, which the
+final stage notes in ``build/LEVEL/6_final.router_noise``, and fails on a
+flagged net or a missing note. The method and the threshold are in the flow
+document; the threshold is the project's own, since the specification sets
+none. The CSV of every judged net goes to ``build/checks/noise/``.
+``NOISE_STAGE``, ``NOISE_SIGNOFF_RUNS`` and ``NOISE_BLOCK_VIEWS`` point it at
+another layout.
+
+The lockstep check (``scripts/lockstep.sh``) is described in
+:doc:`verification`.
 
 .. code-block:: sh
 

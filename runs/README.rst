@@ -102,6 +102,11 @@ Records
 - :doc:`landing_checks` (C1 to C4): ``make ci`` in three lanes side by
   side, each step's time on a clean checkout of bd2913a, a run with a tool
   missing, a run with the system's default PATH and one on 6 cores.
+- :doc:`power_recovery` (W0 to W6, M7 to M12): where release 1.2's workload
+  power goes, by unit, cell class and register group, the SRAM accesses
+  against those needed, and each attempt to cut the power, with its figures.
+- :doc:`noise_flow` (L1 to L4, R8, N3 to N5, F3): the noise treatment built
+  into the flow's own stages, and the top's shift-mode hold.
 
 Sign-off excerpts are in ``reports/``, and ``signoff.csv`` holds the figures
 that the sign-off command records for its ``record`` check.
