@@ -89,45 +89,20 @@ sign-off slack of each level: setup +0.524 ns at slow and hold +0.090 ns at
 fast for ``rml_vote``, and +0.459 ns and +0.017 ns for ``poulton_rml`` (the
 top's worst hold, +0.012 ns, is in the shift mode).
 
-Release 1.2: the noise ECO
---------------------------
+Release 1.3: clock gates and no ECO
+-----------------------------------
 
-Release 1.2 is release 1.1 after an ECO against coupling noise on the nets
-of the reset, scan enable and clock trees (``runs/noise_eco.rst``). Its RTL,
-netlist logic, pins and outlines are release 1.1's. For the chip:
-
-.. table:: What the noise ECO changes
-
-   ============================ ========================================================
-   view                         change
-   ============================ ========================================================
-   GDS, routing layers          rerouted wires and vias on every routing layer: at the
-                                top 1,388 nets (Metal1 379 as pin access, Metal2 814,
-                                Metal3 1,151, Metal4 939, Metal5 782, TopMetal1 176,
-                                TopMetal2 68), in the partition 132 nets (Metal1 to
-                                TopMetal1); the partition's new GDS is inside the top's
-   GDS, base layers             the cells that the ECO resized or moved and the fill
-                                around them: at the top 23 drivers resized, 17 of them
-                                moved by up to 14.3 um, 56 fill cells out and 63 in; in the
-                                partition one driver resized and moved 9 um, 4 fill
-                                cells out and 4 in. No cell added or removed but fill
-   LEF                          same outline, pins and obstructions; the antenna data of
-                                ``paddr[7]`` and ``presetn`` at the top and of ``clk``
-                                in the partition change, since their nets were rerouted
-   SPEF, Liberty                new for both levels; Liberty from each corner's
-                                extraction, as above
-   netlists                     the 24 resized cells change their master; no
-                                connection changes
-   SDC                          the same budgets and exceptions; the register that
-                                each budget counts from is chosen again from the new
-                                layout (another one at each level), and the top's
-                                mean clock arrival rose from 2.898 to 2.943 ns at
-                                slow, since the router rerouted 151 clock nets
-                                beside the treated ones
-   ============================ ========================================================
-
-The timing and noise figures of release 1.2 are in ``runs/noise_eco.rst``
-and ``runs/release_1.2.rst``.
+Release 1.3 is built from new RTL and is not an ECO of release 1.2. Its RTL
+adds clock gates to the register groups that hold their value at the
+workload (the table in the microarchitecture page), and gives the same
+values at every port and SRAM pin, in every cycle, as release 1.2's on every
+testbench run. For the chip, every view is new: cells, placement, clock tree
+and routing differ, and the ports, pin places, outline, supply straps and
+budgets stay as they were. The block's scan chains keep their ports and
+lengths (31,901 flops at the top), and every new gate opens with scan_en.
+The noise treatment is built into the flow's stages, so no stage follows the
+final one (``runs/noise_flow.rst``). The power figures are in
+``runs/power_recovery.rst``.
 
 Instance and outline
 --------------------
@@ -280,21 +255,23 @@ from above.
 
 The specification holds the static IR drop to 3% per rail and shares it out
 as 1.5% inside the partitions and 1.5% at the top, so the block's own budget
-takes all of it. The figures below come from run S17, the sign-off of
-release 1.2.
+takes all of it. The figures below come from run S19, the sign-off of
+release 1.3's layouts.
 
 .. table:: Power at the workload (typical corner, 1.2 V)
 
    ======================= ========== ========== ===================================
    item                    power      current    note
    ======================= ========== ========== ===================================
-   poulton_rml in all      171.1 mW   143 mA     estimate: the partitions' power is
-                                                 their own sign-off run's
-   one rml_vote            37.4 mW    31 mA
+   poulton_rml in all      144.3 mW   120 mA     estimate: the partitions' power is
+                                                 their own sign-off run's (release
+                                                 1.2: 171.1 mW)
+   one rml_vote            32.1 mW    27 mA      release 1.2: 37.4 mW
+   the top's own cells     15.9 mW    13 mA      with the edge store's macros
    worst IR drop, summed   0.13%                 1.6 mV of 36 mV allowed
    over both levels
-   worst DC current        10.1% of              Metal1 rail of VDD and VSS in a
-   density                 the limit             partition
+   worst DC current        9.6% of               Metal1 rail of VSS in a partition
+   density                 the limit
    ======================= ========== ========== ===================================
 
 The measured drop leaves 2.87% of the supply unused inside the block's share.
@@ -330,9 +307,9 @@ Estimates
    =========================================== ===============================================
    figure                                      why
    =========================================== ===============================================
-   power of poulton_rml (171.1 mW) and its     the partitions' current comes from their own
+   power of poulton_rml (144.3 mW) and its     the partitions' current comes from their own
    current                                     run, not from a flat analysis of the workload
-   IR drop at the top (0.07%) and summed       the same partition current
+   IR drop at the top (0.06%) and summed       the same partition current
    (0.13%)
    wire delays inside the timing views at      written from nominal capacitance
    the slow and fast corners
@@ -382,22 +359,25 @@ Open items
    ========================================== =================================================
    item                                       figure
    ========================================== =================================================
-   partition starting utilization             65.9% at the floorplan against the
+   partition starting utilization             65.8% at the floorplan against the
    (``partition_starting_utilization`` in     specification's 54%; the outline was fixed at
    ``signoff/pending``)                       RTL freeze, the rate closure grew the
-                                              partition, and area recovery took back 0.9
-                                              points (``runs/area_recovery.rst``); 78.4%
-                                              routed, routes clean
-   size                                       132,305 logic cells against the planned 77,000
+                                              partition, and area recovery and the clock
+                                              gates took back 1.0 point
+                                              (``runs/area_recovery.rst``); routes clean
+   partition workload power                   32.09 mW against the goal of 31.8 mW
+   (``rml_vote:goals:power_mw`` in            (``runs/power_recovery.rst``); the top's
+   ``signoff/pending``)                       144.3 mW meets its goal of 145.4 mW
+   size                                       131,469 logic cells against the planned 77,000
    streams outside the three rate classes     a dotted line or dashes of a steep line run at 8
                                               cycles an edge or more, as the specification's
                                               Throughput section states
    DRC at the top                             the kit's main rules only; the extra rules were
                                               not run at the top
-   coupling noise                             no net of the reset, scan enable or clock
-                                              trees of either level over 0.30 of the supply
-                                              by the project's script, and none flagged by
-                                              the router's estimate (release 1.2); the
+   coupling noise (``noise_check`` in         three clock nets of the partition at 0.305 to
+   ``signoff/pending``)                       0.320 of the supply by the project's script
+                                              against its 0.30, none at the top, and none
+                                              flagged by the router's estimate; the
                                               script takes no timing window, does not judge
                                               the nets that ties hold, and sees no coupling
                                               between the top's wires and a partition's own

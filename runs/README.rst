@@ -44,6 +44,11 @@ corner once a clock tree exists, and with ideal clocks before it.
    S16   poulton_rml 12f0c77  whole sign-off    +0.459   0       +0.012   0        0     8.157 (d)
    S17   both        2520fdf  make signoff      +0.459   0       +0.012   0        0     8.157 (d)
    S18   both        2520fdf  release runs      +0.459   0       +0.012   0        0     8.157 (d)
+   W1    rml_vote    16bcc2b  sign-off power    n/a      n/a     n/a      0        n/a   1.497 (d)
+   M10   rml_vote    937c93b  routed, GDS       +0.586   0       +0.087   0 (e)    0 (c) 1.497 (d)
+   M10   poulton_rml 937c93b  routed, GDS       +0.912   0       +0.133   0 (e)    0 (c) 8.157 (d)
+   S19   both        1518eba  whole sign-off    +0.586   0       +0.087   0        0     8.157 (d)
+   C5    rml_vote    d7250ec  landing checks    n/a      n/a     n/a      n/a      n/a   n/a
    ===== =========== ======== ================= ======== ======= ======== ======== ===== ===========
 
 (a) rml_vote alone, cells and macros. (b) Ideal clocks, before the tree.
@@ -115,12 +120,10 @@ Pictures
 --------
 
 ``rml_vote_placed.png`` and ``poulton_rml_placed.png`` are the partition and
-the top of release 1.1 (commit 025f3e1) after detailed placement, which
-release 1.2 keeps; ``rml_vote_routed.png`` and ``poulton_rml_routed.png`` are
-release 1.2's ECO'd layouts (7_final, run E1). Each is the flow's picture
-(``make -f flow/flow.mk BLOCK_picture`` and ``BLOCK_eco_picture``) reduced to
-a few hundred pixels; the noise ECO's changes are too small to show at that
-scale.
+the top of release 1.3 after detailed placement, and ``rml_vote_routed.png``
+and ``poulton_rml_routed.png`` its final layouts (6_final, run S19). Each is
+the flow's picture (``make -f flow/flow.mk BLOCK_picture`` and
+``BLOCK_routed_picture``) reduced to a few hundred pixels.
 ``rml_vote_congestion.png`` is the partition's global route as a map of
 gcells (``make -f flow/flow.mk rml_vote_congestion_picture``), from blue at no
 use of the tracks through green at half and yellow at 80% to red at 100%.

@@ -135,3 +135,24 @@ machine's sign-off command runs a Python that lies in root's home, which
 such an account cannot read, so its first sign-off step failed (permission
 denied) before any check of the project ran. Continuous integration runs
 ``.ci/run`` as root.
+
+Run C5: release 1.3
+-------------------
+
+Commit d7250ec, release 1.3's candidate, with its clock gates, new flow
+stages and the lockstep and power scripts, was cloned into an empty folder
+and ``.ci/run`` started there as in C1, with nothing else running on the
+machine. It passed all 15 steps in 610 s, 10 min 10 s of wall time, held by
+the top's mutants as before; the flow lane's steps add up to 458 s and the
+top lane's to 152 s.
+
+.. code-block:: text
+
+   step                       lane     cores  seconds  result
+   function_rml_vote          flow     4      242      passed
+   function_poulton_rml       top      2      149      passed
+   mutants_poulton_rml        mutants  9      610      passed
+   flow_rml_vote              flow     4      43       passed
+   synth_poulton_rml          flow     4      99       passed
+   total                      all      15     610      passed
+
