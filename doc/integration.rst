@@ -9,8 +9,8 @@ macro from its LEF and time it from its Liberty views. The partition's views
 are delivered too, for a flat look or a re-timing of the block, but the chip
 never places ``rml_vote`` itself.
 
-Unless a row says otherwise, the figures on this page come from release 1.2:
-the release run S17 (``make signoff`` on a clean checkout of 2520fdf) and the
+Unless a row says otherwise, the figures on this page come from release 1.3:
+the release run S20 (``make signoff`` on a clean checkout of d7250ec) and the
 views that ``make views`` wrote from the same layouts; the table in
 ``runs/`` lists the runs. Check each figure against the run that built your
 views.
@@ -53,8 +53,7 @@ and fast files differ from the typical one only in their ``C_UNIT`` (1.12 and
 0.88 pF), which scales every ground and coupling capacitance by the 12% that
 sign-off takes for maximum and minimum RC.
 
-From release 1.2 the timing views of both levels are written from the ECO'd
-layouts, each corner in a session of its own and from that corner's
+The timing views of both levels are written from the final layouts, each corner in a session of its own and from that corner's
 extraction: the flow's extraction, scaled to 1.12 times its capacitance for
 the slow view and 0.88 times for the fast one, as sign-off scales its own
 for maximum and minimum RC. The flow's extraction is not sign-off's
@@ -79,15 +78,15 @@ register's own arrival by corner.
    =========== ====== ========= ========= ======== =========
    level       clock  registers slow (ns) typ (ns) fast (ns)
    =========== ====== ========= ========= ======== =========
-   rml_vote    clk    7,143     1.516     0.957    0.637
-   poulton_rml clk    3,256     2.943     1.888    1.293
-   poulton_rml pclk   69        1.449     0.949    0.659
+   rml_vote    clk    7,144     1.854     1.148    0.745
+   poulton_rml clk    3,256     3.485     2.220    1.515
+   poulton_rml pclk   69        1.101     0.687    0.454
    =========== ====== ========= ========= ======== =========
 
-Read against the views' netlist and SPEF, the functional SDC gives the
-sign-off slack of each level: setup +0.524 ns at slow and hold +0.090 ns at
-fast for ``rml_vote``, and +0.459 ns and +0.017 ns for ``poulton_rml`` (the
-top's worst hold, +0.012 ns, is in the shift mode).
+Sign-off's slack in S20 is setup +0.586 ns at slow and hold +0.087 ns at
+fast for ``rml_vote``, and +0.912 ns and +0.133 ns for ``poulton_rml``, the
+worst of both modes. The views were not timed again against these figures
+for release 1.3.
 
 Release 1.3: clock gates and no ECO
 -----------------------------------
@@ -168,17 +167,17 @@ both levels.
    ====================================== ============ ============ ============
    measure                                slow         typ          fast
    ====================================== ============ ============ ============
-   clock tree path carried by             2.57 to 3.13 1.60 to 1.95 1.07 to 1.28
+   clock tree path carried by             3.15 to 3.76 1.95 to 2.32 1.29 to 1.50
    ``poulton_rml`` views (ns)
-   clock tree path carried by             1.16 to 1.46 0.72 to 0.90 0.48 to 0.59
+   clock tree path carried by             1.46 to 1.85 0.89 to 1.13 0.58 to 0.72
    ``rml_vote`` views (ns)
-   insertion over both levels, flat (ns)  3.25                      1.48
-   skew over both levels, flat (ns)       0.53                      0.29
+   insertion over both levels, flat (ns)  3.83                      1.62
+   skew over both levels, flat (ns)       0.56                      0.21
    ====================================== ============ ============ ============
 
 The first two rows are read from the Liberty views by the read-back. The
-flat figures come from the project's clock tree check in run S17, over
-31,864 sinks with sign-off's parasitics. The clock tree path
+flat figures come from the project's clock tree check in run S20, over
+31,868 sinks with sign-off's parasitics. The clock tree path
 of the top's views covers the top's own registers, which are the ones that
 meet its ports. The chip's clock tree ends at the clk pin, and the views add
 the block's own insertion to every path through its ports.
@@ -239,7 +238,7 @@ scan_out[i]. No chain ends on the first stage of a synchronizer.
 
 The shift constraints give every scan and functional port a 10 ns budget
 against clk. The project's scan shift simulation shifted all 8 chains of the
-routed netlists of S17.
+routed netlists of S20.
 
 Power
 -----

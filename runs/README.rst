@@ -49,6 +49,8 @@ corner once a clock tree exists, and with ideal clocks before it.
    M10   poulton_rml 937c93b  routed, GDS       +0.912   0       +0.133   0 (e)    0 (c) 8.157 (d)
    S19   both        1518eba  whole sign-off    +0.586   0       +0.087   0        0     8.157 (d)
    C5    rml_vote    d7250ec  landing checks    n/a      n/a     n/a      n/a      n/a   n/a
+   S20   both        d7250ec  make signoff      +0.586   0       +0.087   0        0     8.157 (d)
+   S21   both        d7250ec  release runs      +0.586   0       +0.087   0        0     8.157 (d)
    ===== =========== ======== ================= ======== ======= ======== ======== ===== ===========
 
 (a) rml_vote alone, cells and macros. (b) Ideal clocks, before the tree.
@@ -107,6 +109,9 @@ Records
 - :doc:`landing_checks` (C1 to C4): ``make ci`` in three lanes side by
   side, each step's time on a clean checkout of bd2913a, a run with a tool
   missing, a run with the system's default PATH and one on 6 cores.
+- :doc:`release_1.3` (S20, S21): release 1.3, ``make signoff`` on a clean
+  checkout of d7250ec and the release runs, with the verdicts, the figures
+  against release 1.2 and what the runs left out.
 - :doc:`power_recovery` (W0 to W6, M7 to M12): where release 1.2's workload
   power goes, by unit, cell class and register group, the SRAM accesses
   against those needed, and each attempt to cut the power, with its figures.

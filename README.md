@@ -27,7 +27,11 @@ partition's verdict, every other check passed. Of the project's scripts the
 outline check reports the starting utilization open (65.8% against 54%) and
 the noise check finds three of the partition's clock nets at 0.305 to 0.320
 of the supply against its threshold of 0.30. These three items stand in
-`signoff/pending`, so **the design is not signed off** on them. Releases 1.0
+`signoff/pending`, so **the design is not signed off** on them. On a clean
+checkout of release 1.3, commit d7250ec, `make signoff THREADS=8` (run S20,
+64 min, record [release_1.3](runs/release_1.3.rst)) rebuilt both final
+layouts byte for byte as S19's and gave the same verdicts; the release runs
+(S21) fail on the same open items, and `make views` passed its read-back. Releases 1.0
 (f5e68e4), 1.1 (025f3e1) and 1.2 (2520fdf) stay buildable from their
 commits.
 
