@@ -582,16 +582,62 @@ the clock gating checks of the timing analysis include.
 Macro accesses
 ~~~~~~~~~~~~~~
 
-The macro accesses are left as they are. Skipping a bank read whose word will
-be forwarded would need the forwarding compares a cycle earlier, on the queue
-head's address, in the path into the macro's enable, and would save about 3%
-of the reads.
+The power check charges a macro for each rising clock edge by the access
+that the port's enables select (26.0 pJ for a read, 33.4 pJ for a write at
+the typical corner), and for each toggle of an input pin. It weighs an
+access by the product of its enable pins' shares of time at 1, so a port's
+read or write power follows the square of the share of cycles in which it
+is enabled. At the workload of release 1.3 (run S20) the four accumulator
+macros take 14.26 mW.
+
+.. table:: Accumulator macro power at the workload, release 1.3 (run S20)
+
+   ========================================== ========
+   charge                                     4 macros
+   ========================================== ========
+   port A, reads                              5.96 mW
+   port B, writes                             8.13 mW
+   clock edges of a port that is not enabled  0.08 mW
+   input pin toggles                          0.08 mW
+   ========================================== ========
+
+Each bank reads in 69.3% to 69.9% of the cycles and writes in 71.5% to
+72.0%. Of the reads, 2.4% return a word that the select stage then replaces
+by a forwarded copy. Every write is needed but the 42 that the next
+operation overwrites. A retire write that leaves its word unchanged stays,
+because the testbench checks every retirement at the macro pins.
+
+From release 1.4 a bank reads the macro only for an entry whose word the
+select stage will take from the macro:
+
+- In the cycle in which an entry leaves the queue, its address is compared
+  with those of the valid operations in cycles 1, 2 and 3, which are in
+  cycles 2, 3 and 4 when the entry reaches cycle 1. On any match port A is
+  not enabled.
+- The three compares are registered and become the select stage's choices in
+  place of the compares that cycle 1 makes now. The sweep's steps enter
+  cycle 1 through the same compares.
+- The read word register loads only in the cycle after a read.
+
+The count that each write leaves, the word that each retire returns, the
+order of the writes and the vote loop stay as they are. Port B and the
+address and data pins of both ports keep their values in cycles without an
+access already, and the masks are tied, so holding pins saves nothing more.
+Gating a port's clock would save nothing either, since the macro charges no
+energy for an edge of a port whose enables are low.
+
+The change should take about 4.7% off the read power at the power check's
+weighting, about 0.28 mW a partition, and a little more from the read word
+register.
 
 What the change must show
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The gated RTL gives the same port and macro-pin traces as release 1.2's
-  RTL, cycle by cycle, on every case of both level testbenches.
+- The RTL gives the same port traces as release 1.3's RTL, cycle by cycle,
+  on every case of both level testbenches. At the macro pins, port B is the
+  same in every cycle. Port A reads in a subset of release 1.3's read
+  cycles, at the same address, and every read left out is one whose word
+  release 1.3 did not take.
 - The locked testbenches pass, with ``vote_loop_cycles`` at 4,
   ``edge_interval_x100`` at most 400 and ``worst_interval_x100`` within its
   goal.
