@@ -228,3 +228,66 @@ into the plan as written here, and each is covered by the run named.
                 given.                         bank pipeline table; the change is
                                                release 1.3, built from RTL.
    === ======== ============================== ================================== ===============================
+
+Review of the macro access change
+---------------------------------
+
+The plan of release 1.4 to skip a bank's macro read when the select stage
+will take a forwarded copy (the specification's Power section, "Macro
+accesses") was reviewed before the RTL was changed, by one reviewer who had
+only the specification with the plan and the requirements. The reviewer
+found the skip rule itself sound: the operations that an entry meets in
+cycles 1 to 3 as it leaves the queue are exactly those that cycle 1 compares
+a cycle later, since nothing stalls between cycle 0 and the write.
+
+.. table:: Findings of the review of the macro access change
+
+   === ======== ============================== ================================== ===============================
+   #   severity failing case                   fix                                covered by
+   === ======== ============================== ================================== ===============================
+   A1  high     Registering the cycle-0        The cycle-1 compares and their     Sign-off's power check on the
+                compares for the select stage  register stay. Three compares of   routed partition
+                adds 12 flops, and the plan's  the head's address feed only
+                figures then miss 31.8 mW.     port A's enable, so no flop is
+                                               added.
+   A2  high     A monitor at the macro pins    The locked model pairs each write  The locked benches:
+                that pairs each write with a   with the oldest unanswered read of ``vote_loop_cycles`` stays 4 on
+                read would find no read, or a  its word and counts no write       every case
+                wrong one, for an entry whose  without one. A skipped entry's
+                read is skipped.               word was written one to three
+                                               edges earlier by an entry that
+                                               read, so no pair is formed wrongly.
+   A3  medium   A retire that took a stale     The lockstep check also compares   Lockstep traces against release
+                word would still write zeros,  each bank's returned words and the 1.3's RTL on every bench case
+                and the macro pins would not   cycles whose select takes the
+                show it.                       macro's word.
+   A4  medium   A subset rule on reads lets a  The rule is exact: the design      Lockstep traces; the check
+                design skip too few reads, and reads in exactly the cycles whose  fails on a copy whose bank
+                a reset leaves the rule        select takes the macro's word two  skips a read it needs
+                undefined.                     cycles later, an operation that a
+                                               reset ends excepted. One enable
+                                               drives both of port A's pins.
+   A5  medium   The compares lengthen the path The path is timed at both corners  Sign-off timing and the flow's
+                into port A's enable.          in both modes with the macro's     final reports
+                                               setup.
+   A6  medium   The 4.7% is the power check's  The record gives both figures:     The power recovery record
+                weighting. The energy saved is about 0.21 mW of energy and 0.28
+                2.4% of the reads.             mW in the check. The clock edges
+                                               of a disabled port are charged
+                                               only for enable states that the
+                                               design never has.
+   A7  low      A sweep step must never enable Port A's enable is a queue entry   Lockstep traces, every case
+                port A.                        leaving with no match; the sweep   starts with the sweep
+                                               leaves no entry.
+   A8  low      Unknown values from a compare  The compares are qualified by the  Four-state runs on the RTL and
+                or from the read word register valid bits of cycles 1 to 3, the   the routed netlists
+                that is no longer loaded.      read gate's enable comes from the
+                                               cycle-1 compares, and the word is
+                                               read only after it loads.
+   A9  low      A new gate built without its   The read word gate takes scan_en   The scan shift check on the
+                test enable would not shift.   as every other gate does.          routed netlists
+   A10 medium   Same-word pairs at each        The bank testbench drives them     ``bank_forward_gap`` (distances
+                distance, vote and retire      directed, and the lockstep rule    1 to 4), ``bank_forward_newest``;
+                pairs and back-to-back entries checks read against select in      lockstep traces
+                could be left to chance.       every cycle of every case.
+   === ======== ============================== ================================== ===============================
