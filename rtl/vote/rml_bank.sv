@@ -69,6 +69,11 @@ module rml_bank (
   logic       s5_clk;
   logic       s4_keep;
   logic       s4_word_clk;
+  logic       read_clk;
+  logic       head_hit1;
+  logic       head_hit2;
+  logic       head_hit3;
+  logic       read_needed;
 
   logic            s1_valid;
   logic            s1_report;
@@ -293,9 +298,18 @@ module rml_bank (
     end
   end
 
+  // read only an entry whose word no operation ahead will forward
+  // These are the compares that cycle 1 makes a cycle later, made on the
+  // queue head, so a read is skipped exactly when the select stage would
+  // take another copy.
+  assign head_hit1 = s1_valid && s1_addr == head_addr;
+  assign head_hit2 = s2_valid && s2_addr == head_addr;
+  assign head_hit3 = s3_valid && s3_addr == head_addr;
+  assign read_needed = pop && !head_hit1 && !head_hit2 && !head_hit3;
+
   rml_sram_2p u_sram (
     .clk     (clk),
-    .rd_en   (pop),
+    .rd_en   (read_needed),
     .rd_addr (head_addr),
     .rd_data (read_data),
     .wr_en   (s3_valid),
@@ -334,6 +348,17 @@ module rml_bank (
     s2_take2 <= ~hit1 & hit2;
     s2_take3 <= ~hit1 & ~hit2 & hit3;
     s2_take_read <= ~hit1 & ~hit2 & ~hit3;
+  end
+
+  // load the read word only after a read
+  rml_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (s1_valid & ~hit1 & ~hit2 & ~hit3),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     s2_read <= read_data;
   end
 
@@ -395,7 +420,7 @@ module rml_bank (
   // becomes the oldest copy for the head that may enter cycle 1 now, so it
   // loads only when one of those two has its address. Sweep addresses never
   // repeat within the pipeline, so the sweep needs no compare.
-  assign s4_keep = s3_valid && (s3_addr == s1_addr || s3_addr == head_addr);
+  assign s4_keep = (s3_valid && s3_addr == s1_addr) || head_hit3;
 
   rml_clock_gate u_s4_word_gate (
     .clk         (clk),
