@@ -2,18 +2,20 @@
 # Lockstep traces against a reference RTL
 
 set -u
-usage="usage: scripts/lockstep.sh [--ref COMMIT] [--dut-rtl DIR] [--jobs N] [rml_vote|poulton_rml ...]"
+usage="usage: scripts/lockstep.sh [--ref COMMIT] [--dut-rtl DIR] [--jobs N] [--reads-may-drop] [rml_vote|poulton_rml ...]"
 root="$(cd "$(dirname "$0")/.." && pwd)"
 cd "$root" || exit 2
-reference=2520fdf
+reference=d7250ec
 design_rtl=rtl
 jobs=4
+compare_options=()
 
 while [ $# -gt 0 ]; do
   case "$1" in
     --ref) reference="$2"; shift 2 ;;
     --dut-rtl) design_rtl="$2"; shift 2 ;;
     --jobs) jobs="$2"; shift 2 ;;
+    --reads-may-drop) compare_options+=(--reads-may-drop); shift ;;
     -h|--help) echo "$usage"; exit 0 ;;
     -*) echo "lockstep: FAIL cannot run: unknown option $1" >&2; exit 2 ;;
     *) break ;;
@@ -58,6 +60,7 @@ file_list() {
     sed -e "s#^-y rtl/#-y $rtl_dir/#" -e "s#^rtl/#$rtl_dir/#" "tb/${level}_tb.f"
     echo "scripts/lockstep/rml_lockstep_sram_2p.sv"
     echo "scripts/lockstep/rml_lockstep_sram_1p.sv"
+    echo "scripts/lockstep/rml_lockstep_bank.sv"
     echo "scripts/lockstep/${level}_lockstep.sv"
   } > "$list"
 }
@@ -173,7 +176,7 @@ for level in $levels; do
     number=$((index + 1))
     reference_trace="$out/$level/ref/run$number.trace"
     design_trace="$out/$level/dut/run$number.trace"
-    detail=$(python3 scripts/lockstep/compare_traces.py "$reference_trace" "$design_trace")
+    detail=$(python3 scripts/lockstep/compare_traces.py "${compare_options[@]}" "$reference_trace" "$design_trace")
     status=$?
     verdicts="reference $(bench_verdict "$out/$level/ref" "$number"), design $(bench_verdict "$out/$level/dut" "$number")"
     if [ "$status" -eq 0 ]; then

@@ -69,3 +69,14 @@ bind rml_sram_1p rml_lockstep_sram_1p u_lockstep (
   .wr_data (wr_data),
   .wr_mask (wr_mask)
 );
+
+bind rml_bank rml_lockstep_bank u_lockstep_bank (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .pop          (pop),
+  .s2_valid     (s2_valid),
+  .s2_take_read (s2_take_read),
+  .rd_valid     (rd_valid),
+  .rd_addr      (rd_addr),
+  .rd_word      (rd_word)
+);

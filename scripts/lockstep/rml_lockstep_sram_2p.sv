@@ -15,7 +15,7 @@ module rml_lockstep_sram_2p (
 
   always @(posedge clk) begin
     if (rd_en)
-      rml_lockstep_pkg::note(scope, $sformatf("read %h", rd_addr));
+      rml_lockstep_pkg::note(scope, $sformatf("port_a_read %h", rd_addr));
     if (wr_en)
       rml_lockstep_pkg::note(scope, $sformatf("write %h %h", wr_addr, wr_data));
   end

@@ -54,3 +54,14 @@ bind rml_sram_2p rml_lockstep_sram_2p u_lockstep (
   .wr_addr (wr_addr),
   .wr_data (wr_data)
 );
+
+bind rml_bank rml_lockstep_bank u_lockstep_bank (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .pop          (pop),
+  .s2_valid     (s2_valid),
+  .s2_take_read (s2_take_read),
+  .rd_valid     (rd_valid),
+  .rd_addr      (rd_addr),
+  .rd_word      (rd_word)
+);
