@@ -7,6 +7,16 @@ flow_load_corners 5_route
 set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 set layout [ord::get_db_block]
 
+# Find the nets that the noise check would put over its threshold
+# They are repaired with the level's edits, once the wires have been timed,
+# since a larger cell leaves its old wires short of its pins.
+set ::eco_rewire {}
+set noisy {}
+if {[info exists ::noise_repair_threshold]} {
+    source flow/lib/noise_repair.tcl
+    set noisy [noise_repair_find]
+}
+
 # Time the routed wires
 # Sign-off's own parasitics are read where a run has left them, since the
 # flow's extraction reads each net a little differently.
@@ -51,6 +61,10 @@ foreach inst [$layout getInsts] {
 
 # Apply the level's edits
 global_route -start_incremental
+if {[llength $noisy]} {
+    noise_repair $noisy
+    repair_timing -setup -setup_margin 0
+}
 source flow/$::block/eco.tcl
 foreach inst $held {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -67,7 +81,7 @@ foreach net [$layout getNets] {
         continue
     }
     set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] || $name in $::eco_rewire} {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }

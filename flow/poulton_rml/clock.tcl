@@ -61,3 +61,11 @@ set ::boundary_antennas 0
 # The band carries the links of all four partitions from end to end, so the
 # top keeps less of Metal2 and Metal3 back for pin access than the partition.
 set ::global_route_adjustments {Metal2 0.5 Metal3 0.3 Metal4-TopMetal2 0.1}
+
+# Noise repair on the routed wires
+# The ECO stage judges the routed wires as the noise check does, on the
+# flow's extraction of every pair, and repairs the nets over 0.27 of the
+# supply, which leaves room for the change that their new routes make. The
+# partitions' pins end the trees, as in the noise check.
+set ::noise_repair_threshold 0.27
+set ::noise_block_pins {--macro-pin reset:rml_vote/rst_n --macro-pin scan_enable:rml_vote/scan_en --macro-pin clock:rml_vote/clk}

@@ -54,3 +54,10 @@ set ::boundary_antennas 1
 # Crowding Metal2 slows detailed routing at this size, so global routing
 # leaves most of Metal2 and half of Metal3 to pin access.
 set ::global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
+
+# Noise repair on the routed wires
+# The ECO stage judges the routed wires as the noise check does, on the
+# flow's extraction of every pair, and repairs the nets over 0.27 of the
+# supply, which leaves room for the change that their new routes make.
+set ::noise_repair_threshold 0.27
+set ::noise_block_pins {}

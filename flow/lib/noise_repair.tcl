@@ -1,0 +1,85 @@
+# Noise repair on the routed database
+
+# Judge the routed wires with the noise check's script
+# Returns the nets over ::noise_repair_threshold, worst first, as a list of
+# {net figure driver-cell}. The script's own exit status 1 only means that
+# nets are over; any other failure stops the stage.
+proc noise_repair_find {} {
+    set spef $::results/5_eco.pairs.spef
+    tool_extract_all_layers $::platform/rcx_patterns.rules $spef
+    set csv $::results/5_eco.noise.csv
+    set command [list python3 scripts/net_noise.py --level $::block --def $::results/5_route.def \
+        --threshold $::noise_repair_threshold \
+        --corner $spef [join [flow_liberty_files slow] ,] 1.12 \
+        --corner $spef [join [flow_liberty_files fast] ,] 0.88 \
+        {*}$::noise_block_pins --csv $csv]
+    if {[catch {exec {*}$command 2>@1} output options]} {
+        set status [lindex [dict get $options -errorcode] end]
+        if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || $status != 1} {
+            puts $output
+            puts "noise: the noise script could not judge the routed wires"
+            exit 1
+        }
+    }
+    puts [join [lrange [split $output \n] 0 8] \n]
+    set channel [open $csv]
+    gets $channel header
+    if {[lrange [split $header ,] 0 2] ne {net class figure}} {
+        puts "noise: $csv has an unknown header: $header"
+        exit 1
+    }
+    set found {}
+    while {[gets $channel line] >= 0} {
+        lassign [split $line ,] net class figure
+        if {![string is double -strict $figure]} {
+            puts "noise: cannot read $csv: $line"
+            exit 1
+        }
+        if {$figure > $::noise_repair_threshold} {
+            lappend found [list $net $figure]
+        }
+    }
+    close $channel
+    return $found
+}
+
+# Give each net over the threshold a larger driver and the double spacing
+# A buffer or inverter takes the next size up where the kit has one. Every
+# such net routes with the quiet rule, and its wires are taken off so that
+# the ECO's incremental route lays them again.
+proc noise_repair {nets} {
+    set layout [ord::get_db_block]
+    set db [ord::get_db]
+    if {[$layout findNonDefaultRule quiet_space] eq "NULL"} {
+        create_ndr -name quiet_space -spacing $::quiet_spacing
+    }
+    set resized 0
+    foreach entry $nets {
+        lassign $entry name figure
+        set net [$layout findNet $name]
+        if {$net eq "NULL"} {
+            puts "noise: net $name of the noise script is not in the database"
+            exit 1
+        }
+        set change "driver kept"
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$inst getMaster] getName] -> family size]} {
+                set larger ${family}_[expr {$size * 2}]
+                if {[$db findMaster $larger] ne "NULL"} {
+                    set touch [$inst isDoNotTouch]
+                    $inst setDoNotTouch 0
+                    replace_cell [$inst getName] $larger
+                    $inst setDoNotTouch $touch
+                    incr resized
+                    set change "[$inst getName] to $larger"
+                }
+            }
+        }
+        assign_ndr -ndr quiet_space -net $name
+        lappend ::eco_rewire $name
+        puts [format "noise: %s at %.3f, %s" $name $figure $change]
+    }
+    puts "noise: [llength $nets] nets over $::noise_repair_threshold, $resized drivers resized"
+    return [llength $nets]
+}
