@@ -159,7 +159,11 @@ Where requests meet
    requests                       outcome
    ============================== ===============================================
    two votes to one word in       the later one reads the earlier one's count by
-   flight in a bank               forwarding; both increments are kept
+   flight in a bank               forwarding; both increments are kept; the
+                                  bank does not read the macro for the later
+                                  one, so port A reads a word only when the
+                                  word is taken from the macro, and the write
+                                  on port B is the same as with a read
    two votes to one word waiting  may be merged into one entry whose lane
    in a bank queue                increments are the sums (at most 15 a lane),
                                   so the word is read and written once with the

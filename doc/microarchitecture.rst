@@ -130,7 +130,7 @@ Register groups that keep their value in most cycles are clocked through an
 ``rml_clock_gate`` of their own, by the rules in the specification's Power
 section. Valid bits, flags, counters and pointers stay on the free clock.
 
-.. table:: Register groups gated for power (release 1.3)
+.. table:: Register groups gated for power (release 1.4)
 
    ==================== ============================== ================================
    unit, group          enable                         why nothing else reads it
@@ -142,7 +142,10 @@ section. Valid bits, flags, counters and pointers stay on the free clock.
    bank, cycle 2        cycle 1 holds an operation     read only while cycle 2 holds
    (address,                                           an operation; the returned word
    increments, clears,                                 only with the report flag
-   selects, read word)
+   selects)
+   bank, read word      cycle 1 holds an operation     read only through the macro
+                        whose word no forwarding       select, which is registered from
+                        compare matches                the same compares
    bank, cycle 3        cycle 2 holds an operation     written and compared only while
    (address, new word)                                 cycle 3 holds an operation
    bank, first older    cycle 3 holds an operation     compared only while cycle 4 is

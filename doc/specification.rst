@@ -258,7 +258,10 @@ macro returns an undefined word when it reads a word at the same edge as it
 writes it. The word is therefore taken from the three pipeline slots ahead,
 counted in cycles with a valid bit for each, wherever their address matches,
 the newest match first, and from the macro only when none matches. An idle
-cycle between two operations to one word does not remove the hazard. A retire
+cycle between two operations to one word does not remove the hazard. The
+same compares are made a cycle earlier on the entry that leaves the queue,
+and port A reads only when none matches, so the macro reads exactly the
+words that the select takes from it. A retire
 entry returns the word after this select and before its clear.
 
 Windows and retirement
@@ -617,7 +620,7 @@ select stage will take from the macro:
 - The three compares are registered and become the select stage's choices in
   place of the compares that cycle 1 makes now. The sweep's steps enter
   cycle 1 through the same compares.
-- The read word register loads only in the cycle after a read.
+- The read word register loads only when the select will take it.
 
 The count that each write leaves, the word that each retire returns, the
 order of the writes and the vote loop stay as they are. Port B and the
