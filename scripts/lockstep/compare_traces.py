@@ -26,6 +26,7 @@ def check_reads_taken(lines):
     reads = {}
     taken = {}
     resets = {}
+    banks = set()
     for line in lines:
         parts = line.split(" ")
         if len(parts) == 4 and parts[2] == "port_a_read" and parts[1].endswith(".u_sram.u_lockstep"):
@@ -34,11 +35,13 @@ def check_reads_taken(lines):
         elif len(parts) == 3 and parts[2] == "macro_word" and parts[1].endswith(".u_lockstep_bank"):
             bank = parts[1][: -len(".u_lockstep_bank")]
             taken.setdefault(bank, set()).add(int(parts[0]))
+        elif len(parts) == 3 and parts[2] == "bank" and parts[1].endswith(".u_lockstep_bank"):
+            banks.add(parts[1][: -len(".u_lockstep_bank")])
         elif len(parts) == 3 and parts[2] == "reset" and parts[1].endswith(".u_lockstep_bank"):
             bank = parts[1][: -len(".u_lockstep_bank")]
             resets.setdefault(bank, set()).add(int(parts[0]))
-    if not taken:
-        return "cannot compare: the design trace holds no macro_word line, so the bank samplers were not bound"
+    if not banks:
+        return "cannot compare: the design trace names no bank, so the bank samplers were not bound"
     for bank in sorted(set(reads) | set(taken)):
         # a reset in the two cycles after a read ends its operation before the select
         cut = {cycle for cycle in reads.get(bank, set())
@@ -105,7 +108,7 @@ def main():
         problem = check_reads_taken(found)
         if problem:
             print(problem)
-            return 1
+            return 2 if problem.startswith("cannot compare") else 1
 
     # Then judge the ends
     common = min(len(expected), len(found))

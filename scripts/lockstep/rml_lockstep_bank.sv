@@ -14,11 +14,17 @@ module rml_lockstep_bank (
   string scope;
   logic  popped1 = 1'b0;
   logic  popped2 = 1'b0;
+  bit    announced = 1'b0;
 
   initial scope = $sformatf("%m");
 
-  // Note the entries whose select takes the macro's word, each returned word and the reset
+  // Note the bank once, then the entries whose select takes the macro's word,
+  // each returned word and the reset
   always @(posedge clk) begin
+    if (rml_lockstep_pkg::tracing && !announced) begin
+      rml_lockstep_pkg::note(scope, "bank");
+      announced = 1'b1;
+    end
     if (!rst_n)
       rml_lockstep_pkg::note(scope, "reset");
     if (s2_valid && s2_take_read && popped2)
