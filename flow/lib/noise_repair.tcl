@@ -30,14 +30,22 @@ proc noise_repair_find {} {
     }
     set found {}
     while {[gets $channel line] >= 0} {
-        lassign [split $line ,] net class figure
+        set fields [split $line ,]
+        lassign $fields net class figure
         if {![string is double -strict $figure]} {
             puts "noise: cannot read $csv: $line"
             exit 1
         }
-        if {$figure > $::noise_repair_threshold} {
-            lappend found [list $net $figure]
+        if {$figure <= $::noise_repair_threshold} {
+            continue
         }
+        # the worst neighbour, where it alone gives half of the figure
+        set neighbour ""
+        if {[regexp {^"?(\S+) ([0-9.]+) fF ([0-9.]+)} [lindex $fields end] -> name coupling share]
+            && $share >= $figure / 2.0} {
+            set neighbour $name
+        }
+        lappend found [list $net $figure $neighbour]
     }
     close $channel
     return $found
@@ -46,7 +54,9 @@ proc noise_repair_find {} {
 # Give each net over the threshold a larger driver and the double spacing
 # A buffer or inverter takes the next size up where the kit has one. Every
 # such net routes with the quiet rule, and its wires are taken off so that
-# the ECO's incremental route lays them again.
+# the ECO's incremental route lays them again. A neighbour that alone gives
+# half of the net's figure is spaced and routed again too, since the two can
+# run side by side on neighbouring layers, where spacing does not part them.
 proc noise_repair {nets} {
     set layout [ord::get_db_block]
     set db [ord::get_db]
@@ -55,7 +65,7 @@ proc noise_repair {nets} {
     }
     set resized 0
     foreach entry $nets {
-        lassign $entry name figure
+        lassign $entry name figure neighbour
         set net [$layout findNet $name]
         if {$net eq "NULL"} {
             puts "noise: net $name of the noise script is not in the database"
@@ -78,6 +88,11 @@ proc noise_repair {nets} {
         }
         assign_ndr -ndr quiet_space -net $name
         lappend ::eco_rewire $name
+        if {$neighbour ne "" && [$layout findNet $neighbour] ne "NULL"} {
+            assign_ndr -ndr quiet_space -net $neighbour
+            lappend ::eco_rewire $neighbour
+            append change ", neighbour $neighbour spaced too"
+        }
         puts [format "noise: %s at %.3f, %s" $name $figure $change]
     }
     puts "noise: [llength $nets] nets over $::noise_repair_threshold, $resized drivers resized"
