@@ -24,7 +24,9 @@ step are listed in ``tools/README.rst``.
                                            global route, repair on the global routes,
                                            antenna repair
    5_route        ``flow/lib/route.tcl``   fill, detailed route, antenna rounds
-   5_eco          ``flow/lib/eco.tcl``     the level's own edits from ``flow/BLOCK/eco.tcl``
+   5_eco          ``flow/lib/eco.tcl``     repair of the nets that the noise check would put
+                                           over 0.27 of the supply, then the level's own
+                                           edits from ``flow/BLOCK/eco.tcl``
    6_final        ``flow/lib/finish.tcl``  final database and DEF, SPEF, reports of every
                                            scene, the extraction of every pair of nets and
                                            the router's noise estimate
@@ -468,6 +470,29 @@ are routed again, and the rows are filled anew. When sign-off's parasitics
 are at hand, set ``SIGNOFF_PARASITICS`` to their folder, and the edits are
 timed on them instead of on the flow's own extraction.
 
+Before the level's edits, the stage repairs coupling noise
+(``flow/lib/noise_repair.tcl``). It extracts every pair of nets as the final
+stage does and runs the noise check's script on that extraction at the slow
+and fast scales, with ``::noise_repair_threshold`` (0.27 of the supply, in
+``flow/BLOCK/clock.tcl``) in place of the check's 0.30. Each net over it is
+repaired as follows:
+
+- A buffer or inverter that drives it takes the next size up, where the kit
+  has one. A clock gate or a buf_16 keeps its size.
+- The net takes the double spacing of the reset and scan enable trees.
+- Its worst neighbour takes the spacing too, where that neighbour alone gives
+  half of the net's figure, because the two can run side by side on
+  neighbouring layers, where spacing does not part them.
+- The wires of these nets are taken off, and the stage's incremental route
+  lays them again. Setup is repaired after a resize, since a larger clock
+  buffer moves its branch's arrival, and the level's edits then pad hold.
+
+The 0.03 below the check's threshold leaves room for the change that the new
+routes make. The clock nets over the threshold in release 1.3 were long
+nets of the tree run side by side on Metal5 and TopMetal1, and which ones
+cross 0.30 changes with every new layout (``runs/noise_repair.rst``), so the
+repair judges the routed wires instead of a rule on a class of nets.
+
 .. table:: rml_vote ECO edits
 
    ======================================= ==================================================
@@ -479,6 +504,10 @@ timed on them instead of on the flow's own extraction.
                                            go straight into the reset synchronizer's mux
    a delay cell on rst_n before each of    removal in shift mode, which the functional
    the reset synchronizer's two flops      constraints of the flow do not time
+   setup repair to a margin of 0.9 ns      sign-off's extraction gives the wires 3 to 6
+                                           times the flow's resistance, and its slow corner
+                                           read the paths from the rasterizer's pool into
+                                           the bank queues 0.16 to 0.21 ns behind the flow
    hold padding to 0.05 ns                 hold on extracted wires
    ======================================= ==================================================
 
