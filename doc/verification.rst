@@ -787,10 +787,10 @@ limit of 15 a lane, which no scenario reaches.
 Lockstep traces against a release
 ---------------------------------
 
-The clock gates of release 1.3 (see :doc:`microarchitecture`, section "Clock
-gates for power") must change no value that a level shows at its ports or at
-its SRAM macros. ``scripts/lockstep.sh`` checks this on every run of both level
-benches. It builds each level's bench twice in Verilator, with the options of
+A power change must change no value that a level shows at its ports, and no
+access that it makes to its SRAM macros beyond what the change allows.
+``scripts/lockstep.sh`` checks this on every run of both level benches,
+against release 1.3 (d7250ec) by default. It builds each level's bench twice in Verilator, with the options of
 ``tb/run_bench.sh``: once on the RTL of a reference commit, which it extracts
 into ``build/lockstep/ref``, and once on the working tree's ``rtl/``. The
 modules in ``scripts/lockstep/`` are bound into the level's top and into every
@@ -805,6 +805,9 @@ modules in ``scripts/lockstep/`` are bound into the level's top and into every
                     pslverr too)
    two-port macro   the read address in a cycle with port A enabled, the write address
                     and word in a cycle with port B enabled
+   bank             the bank's name once, each cycle whose select takes the macro's
+                    word for an entry from the queue, each returned word with its
+                    address, and each cycle in reset
    edge store macro the address in a cycle with the macro enabled, and on a write also
                     the data and the bit mask
    ================ ===================================================================
@@ -824,8 +827,15 @@ trace with no macro access in it.
    scripts/lockstep.sh rml_vote
    scripts/lockstep.sh --ref 82ac67d --dut-rtl build/lockstep/broken poulton_rml
 
-``--ref`` names the reference commit (default 2520fdf, release 1.2). A commit
+``--ref`` names the reference commit (default d7250ec, release 1.3). A commit
 that the repository does not hold stops the script with exit status 2.
+``--reads-may-drop`` lets the design leave out reads of a two-port macro
+that the reference makes. Every other line must still be the same, writes
+and returned words included. The design must then read in exactly the cycles
+two before its select takes the macro's word, except for an operation that a
+reset ends, and its trace must name its banks. ``make lockstep`` and ``make
+signoff`` pass this option, since release 1.4 skips a read whose word the
+select takes from the pipeline.
 ``--dut-rtl`` builds the design from another folder in place of ``rtl/``, and
 ``--jobs`` sets the runs at a time (4). Traces and logs are written to
 ``build/lockstep/LEVEL/ref`` and ``build/lockstep/LEVEL/dut``.
@@ -840,6 +850,31 @@ value that reaches a port or a macro pin after them can make a difference. A
 start value that reaches the same pins on both sides is not shown here. The
 four-state runs below cover it, because every run without a random start
 starts the design unknown there.
+
+Runs of the macro access change
+-------------------------------
+
+Release 1.4 reads a bank's macro only for a word that its select takes from
+the macro. ``scripts/lockstep.sh --reads-may-drop`` against release 1.3 passed
+24 of 24 runs on 8cd1ee2 in 173 s on 4 cores. In the workload run of the
+partition 800 reference reads were not made, and 12,041 cycles and 131,142
+lines were otherwise the same. Two broken copies of the bank in
+``build/lockstep/broken`` failed every partition run:
+
+.. table:: Broken copies of the bank against release 1.3
+
+   ============================== ========================================== ==============================
+   copy                           change                                     lockstep result
+   ============================== ========================================== ==============================
+   skips a needed read            port A is also off when the operation in   12 of 12 fail; the workload at
+                                  cycle 4 has the head's address, whose      cycle 900, where bank 2 writes
+                                  write the macro already holds              word 7e as 01000102 and
+                                                                             release 1.3 as 02020000
+   keeps an unneeded read         no compare with cycle 3                    12 of 12 fail; bank 0 reads a
+                                                                             word at cycle 606 that its
+                                                                             select does not take (102
+                                                                             reads in the workload)
+   ============================== ========================================== ==============================
 
 Runs of the clock gating change
 -------------------------------

@@ -247,6 +247,67 @@ scan hop into a gated collector register, whose clock sign-off's extraction
 put 0.1 ns later than the flow's; from M9 on, the top's hold repair keeps 0.2
 ns.
 
+Fourth attempt: macro reads on need (release 1.4)
+-------------------------------------------------
+
+The four accumulator macros took 14.26 mW of the partition's 32.09 mW in
+release 1.3, and no earlier attempt moved them. ``scripts/macro_power.py``
+splits each macro's figure by what its Liberty charges for, from sign-off's
+activity file, and checks the sum against sign-off's figure for that macro
+(it fails beyond 0.5%; the first version, which left out the bus pins, missed
+by 0.56% and failed). The check weighs an access by the product of its enable
+pins' shares of time at 1, so the reads, whose two enables are one signal,
+cost in proportion to the square of the read share.
+
+.. table:: Accumulator macros at the workload, four macros (S20 and K4)
+
+   ========================================== ========= =========
+   charge                                     S20       K4
+   ========================================== ========= =========
+   port A, reads                              5.955 mW  5.675 mW
+   port B, writes                             8.134 mW  8.134 mW
+   clock edges of a port that is not enabled  0.078 mW  0.079 mW
+   address, data and enable pin toggles       0.085 mW  0.085 mW
+   sum                                        14.252 mW 13.973 mW
+   sign-off's figure                          14.257 mW 13.978 mW
+   read share of the cycles, per bank         69.3% to  67.6% to
+                                              69.9%     68.3%
+   ========================================== ========= =========
+
+The pins of both ports already hold in cycles without an access, and the
+clock edges of a port that is not enabled are charged only for enable states
+(write enable high with the macro enable low) that the design never has, so
+the reads were the only charge to cut. From release 1.4 a bank does not read
+a word that the select stage will take from the pipeline, which is the 800
+reads (2.4%) that the access count above found. The plan was reviewed before
+the RTL changed (A1 to A10 in ``doc/design_review.rst``).
+
+The reads fell by 0.280 mW in sign-off's figure. The energy actually saved is
+2.4% of the reads, about 0.21 mW, since the check's product counts the
+shared enable twice. The partition as a whole fell by less, because other
+changes of this release cost power:
+
+.. table:: Partition power by part (sign-off's check)
+
+   ============= ========= ========= ========= =================================
+   part          S20       K2        K4        cause of the change
+   ============= ========= ========= ========= =================================
+   macros        14.257    13.978    13.978    reads on need
+   sequential    10.161    10.160    10.152
+   clock         5.180     5.279     5.283     a new tree from the new netlist,
+                                               four read word gates, two clock
+                                               buffers resized by the noise
+                                               repair
+   combinational 2.491     2.550     2.647     the head compares, then the setup
+                                               repair to 0.9 ns (K3 and K4)
+   total         32.089    31.967    32.060
+   ============= ========= ========= ========= =================================
+
+K2 (31.97 mW) was closest to the goal but left sign-off's setup at +0.400
+ns, 0.186 ns below release 1.3, so the release takes K4. The goal of 31.8 mW
+is missed by 0.26 mW and stays in ``signoff/pending``. Runs K1 to K4 are
+described in ``runs/noise_repair.rst``.
+
 Examined and not built
 ----------------------
 
@@ -257,8 +318,14 @@ Examined and not built
   group that the row never voted by matching each unchanged write against
   the row's counts. With those writes gone the check would have nothing to
   match, so the change would give up that test.
-- **Skipping forwarded reads.** 2.4% of the reads, at the cost of the
-  forwarding compares in the path into the macro's enable.
+- **Gating the macros' clocks.** The Liberty charges nothing for an edge of
+  a port whose enables are low, so a gate would save only the 0.08 mW that
+  the check charges for enable states the design never has, and it would
+  move the macros' clock arrival in the vote loop.
+- **Skipping the write of a word that the next operation overwrites.** 42
+  writes (0.1%). The locked model pairs each write with the oldest unanswered
+  read of its word, so the next operation's write would be paired with the
+  earlier read and counted as a 4-cycle loop.
 - **Line buffers addressed instead of shifted.** Writing only the entering
   pair and reading the pairs by index would clock an eighth of the flops, but
   needs 8-way multiplexers on 256 bits, about 2 points of starting

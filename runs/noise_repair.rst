@@ -1,0 +1,122 @@
+Noise repair in the ECO stage
+=============================
+
+Release 1.3 failed the noise check on three clock nets of the partition, at
+0.305 to 0.320 of the supply against the threshold of 0.30 (runs S19 and
+S20). Release 1.2 had none over. Release 1.4 repairs such nets in the ECO
+stage of both levels, where the noise check's own script judges the routed
+wires, and both levels pass the check (run S22).
+
+The three nets
+--------------
+
+The figures are from run S20's layout of the partition. The lengths by layer
+come from its DEF, and the couplings from the router's extraction of every
+pair, scaled by 1.12, which gave the worst figure of each net.
+
+.. table:: Clock nets over the threshold in release 1.3 (run S20)
+
+   ================================ =================== ====== ========== ===========================
+   net                              driver              span   wire       total, coupled, worst
+                                                                          neighbours
+   ================================ =================== ====== ========== ===========================
+   ``clknet_0_clock_gate_net12670`` buf_4 heading the   440 um 434 um M5, 81 fF, 40 fF coupled;
+                                    branch of bank 2's         15 um M4   ``clknet_0__00318_`` 8.0 fF,
+                                    cycle-3 gate, 6                       ``clknet_0_clock_gate_net``
+                                    buf_4 copies along                    ``12671`` 6.0 fF
+                                    the bank's channel
+   ``clknet_0_clock_gate_net12671`` buf_4 heading the   483 um 474 um M5, 90 fF, 47 fF coupled;
+                                    branch of bank 2's         16 um M4   ``clknet_6_9__f_clk``
+                                    cycle-5 gate, 7                       8.3 fF, the net above
+                                    copies along the                      6.0 fF
+                                    same channel
+   ``clknet_leaf_1_clk``            buf_16 of the free  1157   985 um     223 fF, 140 fF coupled;
+                                    tree, driving two   um     TopMetal1, ``clknet_leaf_0_clk``
+                                    trunk buffers and a        267 um M5  4.2 fF
+                                    gate along the
+                                    west side
+   ================================ =================== ====== ========== ===========================
+
+The two heads are over because a buf_4 (about 1.9 kOhm) holds 450 to 490 um
+of Metal5 that runs beside three other clock nets of the same channel, so
+half of their capacitance is coupling and their time constant (159 and 178
+ps) is longer than their neighbours' ramps. The builder stands each branch's
+root in the middle of its sinks, and bank 2's cycle-3 and cycle-5 groups
+spread along the whole channel. The trunk net is held well (281 ohm, 63 ps),
+but 63% of its capacitance couples to the parallel trunk net
+``clknet_leaf_0_clk`` on TopMetal1 and Metal5 and to the wires under it.
+
+Rules in the stages
+-------------------
+
+Run K1 tried a rule on each of the two kinds: a buf_8 on every clock net whose
+pins span 300 um or more (26 drivers), and double spacing on the clock nets
+of 800 um or more (the trunk nets). It cleared the two heads (0.278 for the
+first) but not the trunk net (0.307), and four other nets came out over,
+among them ``clknet_0__00326_`` (a buf_4 head of 49 fF with 64% coupled, at
+0.320) and a scan enable net at 0.315. The faster heads also moved the gated
+branches' arrivals, and the flow's setup at the slow corner fell from +0.709
+to +0.240 ns. Sign-off's power check read 32.15 mW, 0.06 mW more. Which nets
+cross 0.30 changed with every layout, as in runs M11 and M12 of release 1.3,
+so no rule on a class of nets was kept.
+
+Repair stage
+------------
+
+The ECO stage now extracts every pair of nets on the routed database, runs
+``scripts/net_noise.py`` at the slow and fast scales with a threshold of
+0.27, and repairs only the nets over it: the next larger driver where the
+kit has one, double spacing, the same spacing for a neighbour that alone
+gives half of the figure, and a new route. Setup is then repaired, and the
+level's edits pad hold. :doc:`../doc/flow` gives the rule. The stage runs in
+``make signoff`` like every other stage, and there is no ``eco/`` patch.
+
+.. code-block:: text
+
+   noise: clock_gate_net13564 at 0.308, driver kept
+   noise: clknet_0__00326_ at 0.287, clkbuf_0__00326_ to sg13g2_buf_8
+   noise: clknet_0_clock_gate_net13562 at 0.285, clkbuf_0_clock_gate_net13562 to sg13g2_buf_8
+   noise: net13441 at 0.281, driver kept
+   noise: 4 nets over 0.27, 2 drivers resized
+
+These are the partition's repairs in run K4. The first net runs from a clock
+gate (about 7 kOhm) to the buffer beside it, and came out at 0.293 after its
+new route. At the top the stage repaired three clock leaves of the gated
+trees and one reset trunk net.
+
+Setup
+-----
+
+The new RTL and the repaired layout gave the partition +0.400 ns of setup at
+sign-off (run K2), 0.186 ns below release 1.3. The worst paths run from the
+rasterizer's pool into the bank queues' entries, and sign-off read them 0.16
+ns behind the flow's extraction, whose wires have a third to a sixth of the
+resistance that sign-off's extraction gives (the median over 11,041 nets is
+4.9 times). The partition's ECO edits now repair setup on the extracted wires
+up to a margin of 0.9 ns.
+
+.. table:: Partition runs of this record, sign-off's checks of power, parasitics, slack, clocks and electrical
+
+   ===== ======== ==================================== ========= ========= =========== =========
+   run   commit   change                               setup     hold      power       worst
+                                                                                       noise
+   ===== ======== ==================================== ========= ========= =========== =========
+   S20   d7250ec  release 1.3                          +0.586 ns +0.087 ns 32.089 mW   0.320
+   K1    d7250ec+ buf_8 on clock nets of 300 um,       n/a (flow n/a        32.152 mW   0.320
+                  spacing on those of 800 um           +0.240)                         (pairs)
+   K2    93aa194+ skipped reads, noise repair stage    +0.400 ns +0.098 ns 31.967 mW   0.293
+   K3    1ce89f1+ and setup repair to 0.7 ns           +0.510 ns +0.098 ns 32.019 mW   0.293
+   K4    8cd1ee2  and setup repair to 0.9 ns           +0.685 ns +0.098 ns 32.060 mW   0.293
+   ===== ======== ==================================== ========= ========= =========== =========
+
+The noise figures of K1 to K4 are the worst of the router's extraction at
+both scales, and for K4 also of sign-off's SPEFs. The router's estimate
+flags no net in any of them.
+
+Not done
+--------
+
+- The noise script's figure ignores timing windows, so it counts clock nets
+  that switch with the victim at the same edge as aggressors.
+- The stage repairs what the flow's extraction shows; sign-off's own
+  parasitics are read only in the final check.
