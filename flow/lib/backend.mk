@@ -40,7 +40,7 @@ build/%/6_final.odb build/%/6_final.def: build/%/$$($$*_FINAL_SOURCE).odb build/
 	FINAL_SOURCE=$($*_FINAL_SOURCE) $(call pnr_stage,$*,flow/lib/finish.tcl,6_final)
 
 # GDS with the layouts of the cells, the macros and the hardened blocks
-build/%/6_final.gds: build/%/6_final.def build/%/inputs/gds.sha $$($$*_BLOCK_GDS)
+build/%/6_final.gds: build/%/6_final.odb build/%/inputs/gds.sha $$($$*_BLOCK_GDS)
 	$(KLAYOUT) -zz -r flow/lib/gds.py -rd design=$* -rd def_file=build/$*/6_final.def \
 	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
 	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$($*_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(call block_lefs,$*)" \
