@@ -100,7 +100,9 @@ if {[info exists ::clock_tap_nets]} {
 
 # Give each clock gate that drives its flops directly a buffer
 # The tree builder leaves a gated clock of a few sinks unbuffered, and such a
-# branch counts as a clock without a tree at sign-off.
+# branch counts as a clock without a tree at sign-off. The new nets take plain
+# names, since a name made from a gate's instance name kept an escaped
+# bracket that sign-off's extraction wrote into a SPEF it could not read.
 foreach inst [$layout getInsts] {
     if {![regexp {^sg13g2_slgcp_} [[$inst getMaster] getName]]} {
         continue
@@ -114,7 +116,7 @@ foreach inst [$layout getInsts] {
     }
     if {!$buffered} {
         insert_buffer -net [$net getName] -buffer_cell $::clock_leaf_buffer \
-            -buffer_name [$inst getName]_clkbuf -net_name [$inst getName]_gclk
+            -buffer_name clock_gate_leaf_buffer -net_name clock_gate_leaf_net
         puts "cts: buffered [$net getName]"
     }
 }
