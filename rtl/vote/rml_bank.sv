@@ -69,7 +69,6 @@ module rml_bank (
   logic       s5_clk;
   logic       s4_keep;
   logic       s4_word_clk;
-  logic       read_clk;
   logic       head_hit1;
   logic       head_hit2;
   logic       head_hit3;
@@ -80,6 +79,9 @@ module rml_bank (
   logic [7:0]      s1_addr;
   logic [3:0]      s1_clear;
   logic [3:0][3:0] s1_add;
+  logic            s1_hit1;
+  logic            s1_hit2;
+  logic            s1_hit3;
   logic            hit1;
   logic            hit2;
   logic            hit3;
@@ -299,9 +301,9 @@ module rml_bank (
   end
 
   // read only an entry whose word no operation ahead will forward
-  // These are the compares that cycle 1 makes a cycle later, made on the
-  // queue head, so a read is skipped exactly when the select stage would
-  // take another copy.
+  // The head is compared with the operations that will be in cycles 2 to 4
+  // when it reaches cycle 1, so a read is skipped exactly when the select
+  // stage takes another copy. The compares are registered for that select.
   assign head_hit1 = s1_valid && s1_addr == head_addr;
   assign head_hit2 = s2_valid && s2_addr == head_addr;
   assign head_hit3 = s3_valid && s3_addr == head_addr;
@@ -317,10 +319,17 @@ module rml_bank (
     .wr_data (s3_word)
   );
 
-  // compare with the three operations ahead, a cycle early
-  assign hit1 = s2_valid && s2_addr == s1_addr;
-  assign hit2 = s3_valid && s3_addr == s1_addr;
-  assign hit3 = s4_valid && s4_addr == s1_addr;
+  // keep the compares with cycle 1's operation
+  // Sweep addresses never repeat within the pipeline, so a sweep step has no match.
+  always_ff @(posedge s1_clk) begin
+    s1_hit1 <= clear_done & head_hit1;
+    s1_hit2 <= clear_done & head_hit2;
+    s1_hit3 <= clear_done & head_hit3;
+  end
+
+  assign hit1 = s1_valid && s1_hit1;
+  assign hit2 = s1_valid && s1_hit2;
+  assign hit3 = s1_valid && s1_hit3;
 
   // select the newest copy
   always_ff @(posedge clk or negedge rst_n) begin
@@ -348,17 +357,6 @@ module rml_bank (
     s2_take2 <= ~hit1 & hit2;
     s2_take3 <= ~hit1 & ~hit2 & hit3;
     s2_take_read <= ~hit1 & ~hit2 & ~hit3;
-  end
-
-  // load the read word only after a read
-  rml_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (s1_valid & ~hit1 & ~hit2 & ~hit3),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
     s2_read <= read_data;
   end
 
@@ -420,7 +418,7 @@ module rml_bank (
   // becomes the oldest copy for the head that may enter cycle 1 now, so it
   // loads only when one of those two has its address. Sweep addresses never
   // repeat within the pipeline, so the sweep needs no compare.
-  assign s4_keep = (s3_valid && s3_addr == s1_addr) || head_hit3;
+  assign s4_keep = hit2 || head_hit3;
 
   rml_clock_gate u_s4_word_gate (
     .clk         (clk),
