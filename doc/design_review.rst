@@ -245,11 +245,17 @@ a cycle later, since nothing stalls between cycle 0 and the write.
    === ======== ============================== ================================== ===============================
    #   severity failing case                   fix                                covered by
    === ======== ============================== ================================== ===============================
-   A1  high     Registering the cycle-0        The cycle-1 compares and their     Sign-off's power check on the
-                compares for the select stage  register stay. Three compares of   routed partition
-                adds 12 flops, and the plan's  the head's address feed only
-                figures then miss 31.8 mW.     port A's enable, so no flop is
-                                               added.
+   A1  high     Registering the cycle-0        First built as the reviewer        Sign-off's power check and the
+                compares for the select stage  proposed (runs K2 to K4): the      outline check on the routed
+                adds 12 flops, and the plan's  cycle-1 compares stayed and three  partition (runs K4, K5)
+                figures then miss 31.8 mW.     head compares fed port A only.
+                                               That raised the starting
+                                               utilization from 65.82% to
+                                               65.86%, above release 1.3's, so
+                                               the release registers the head
+                                               compares behind cycle 1's gate in
+                                               place of cycle 1's compares
+                                               (65.77%).
    A2  high     A monitor at the macro pins    The locked model pairs each write  The locked benches:
                 that pairs each write with a   with the oldest unanswered read of ``vote_loop_cycles`` stays 4 on
                 read would find no read, or a  its word and counts no write       every case
@@ -281,11 +287,12 @@ a cycle later, since nothing stalls between cycle 0 and the write.
                                                leaves no entry.
    A8  low      Unknown values from a compare  The compares are qualified by the  Four-state runs on the RTL and
                 or from the read word register valid bits of cycles 1 to 3, the   the routed netlists
-                that is no longer loaded.      read gate's enable comes from the
-                                               cycle-1 compares, and the word is
-                                               read only after it loads.
-   A9  low      A new gate built without its   The read word gate takes scan_en   The scan shift check on the
-                test enable would not shift.   as every other gate does.          routed netlists
+                that is no longer loaded.      registered matches load through
+                                               cycle 1's gate, which is open in
+                                               reset, and the read word is taken
+                                               only with the macro select.
+   A9  low      A new gate built without its   No gate was added; the registered  The scan shift check on the
+                test enable would not shift.   matches sit behind cycle 1's gate. routed netlists
    A10 medium   Same-word pairs at each        The bank testbench drives them     ``bank_forward_gap`` (distances
                 distance, vote and retire      directed, and the lockstep rule    1 to 4), ``bank_forward_newest``;
                 pairs and back-to-back entries checks read against select in      lockstep traces

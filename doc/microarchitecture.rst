@@ -137,15 +137,12 @@ section. Valid bits, flags, counters and pointers stay on the free clock.
    ==================== ============================== ================================
    bank, cycle 1        an entry leaves the queue or   its fields are read only while
    (address,            the clear sweep runs; a sweep  its valid bit is set, and a
-   increments, clears)  step sets the valid bit with   sweep step is an operation
-                        every lane cleared
+   increments, clears,  step sets the valid bit with   sweep step is an operation
+   forwarding matches)  every lane cleared
    bank, cycle 2        cycle 1 holds an operation     read only while cycle 2 holds
    (address,                                           an operation; the returned word
    increments, clears,                                 only with the report flag
-   selects)
-   bank, read word      cycle 1 holds an operation     read only through the macro
-                        whose word no forwarding       select, which is registered from
-                        compare matches                the same compares
+   selects, read word)
    bank, cycle 3        cycle 2 holds an operation     written and compared only while
    (address, new word)                                 cycle 3 holds an operation
    bank, first older    cycle 3 holds an operation     compared only while cycle 4 is

@@ -259,9 +259,9 @@ writes it. The word is therefore taken from the three pipeline slots ahead,
 counted in cycles with a valid bit for each, wherever their address matches,
 the newest match first, and from the macro only when none matches. An idle
 cycle between two operations to one word does not remove the hazard. The
-same compares are made a cycle earlier on the entry that leaves the queue,
-and port A reads only when none matches, so the macro reads exactly the
-words that the select takes from it. A retire
+compares are made on the entry as it leaves the queue and registered for the
+select, and port A reads only when none matches, so the macro reads exactly
+the words that the select takes from it. A retire
 entry returns the word after this select and before its clear.
 
 Windows and retirement
@@ -617,10 +617,10 @@ select stage will take from the macro:
   with those of the valid operations in cycles 1, 2 and 3, which are in
   cycles 2, 3 and 4 when the entry reaches cycle 1. On any match port A is
   not enabled.
-- The three compares are registered and become the select stage's choices in
-  place of the compares that cycle 1 makes now. The sweep's steps enter
-  cycle 1 through the same compares.
-- The read word register loads only when the select will take it.
+- The three compares are registered behind cycle 1's gate and become the
+  select stage's choices, in place of the compares that cycle 1 made. A
+  sweep step registers no match, since sweep addresses never repeat within
+  the pipeline.
 
 The count that each write leaves, the word that each retire returns, the
 order of the writes and the vote loop stay as they are. Port B and the
@@ -630,8 +630,7 @@ Gating a port's clock would save nothing either, since the macro charges no
 energy for an edge of a port whose enables are low.
 
 The change should take about 4.7% off the read power at the power check's
-weighting, about 0.28 mW a partition, and a little more from the read word
-register.
+weighting, about 0.28 mW a partition.
 
 What the change must show
 ~~~~~~~~~~~~~~~~~~~~~~~~~
