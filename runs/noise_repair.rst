@@ -5,7 +5,7 @@ Release 1.3 failed the noise check on three clock nets of the partition, at
 0.305 to 0.320 of the supply against the threshold of 0.30 (runs S19 and
 S20). Release 1.2 had none over. Release 1.4 repairs such nets in the ECO
 stage of both levels, where the noise check's own script judges the routed
-wires, and both levels pass the check (run S22).
+wires, and both levels pass the check (run S24).
 
 The three nets
 --------------
@@ -81,8 +81,9 @@ level's edits pad hold. :doc:`../doc/flow` gives the rule. The stage runs in
 
 These are the partition's repairs in run K4. The first net runs from a clock
 gate (about 7 kOhm) to the buffer beside it, and came out at 0.293 after its
-new route. At the top the stage repaired three clock leaves of the gated
-trees and one reset trunk net.
+new route. In the release layout the stage gave five buf_4 heads of gated
+branches a buf_8 (0.273 to 0.290 before), and at the top one clock leaf of
+the tree below the trunk (0.314).
 
 Setup
 -----
@@ -107,10 +108,13 @@ up to a margin of 0.9 ns.
    K2    93aa194+ skipped reads, noise repair stage    +0.400 ns +0.098 ns 31.967 mW   0.293
    K3    1ce89f1+ and setup repair to 0.7 ns           +0.510 ns +0.098 ns 32.019 mW   0.293
    K4    8cd1ee2  and setup repair to 0.9 ns           +0.685 ns +0.098 ns 32.060 mW   0.293
+   S23   faa8dc3+ head compares registered (release)   +0.709 ns +0.082 ns 31.579 mW   0.281
+                                                                                       (pairs)
    ===== ======== ==================================== ========= ========= =========== =========
 
-The noise figures of K1 to K4 are the worst of the router's extraction at
-both scales, and for K4 also of sign-off's SPEFs. The router's estimate
+The noise figures of K1 to K4 and S23 are the worst of the router's
+extraction at both scales, and for K4 also of sign-off's SPEFs; the noise
+check of run S24 gives the release's figures at all four corners. The router's estimate
 flags no net in any of them.
 
 Not done

@@ -284,29 +284,40 @@ the RTL changed (A1 to A10 in ``doc/design_review.rst``).
 
 The reads fell by 0.280 mW in sign-off's figure. The energy actually saved is
 2.4% of the reads, about 0.21 mW, since the check's product counts the
-shared enable twice. The partition as a whole fell by less, because other
-changes of this release cost power:
+shared enable twice. The other parts moved with the way the compares were
+built and with the setup and noise repairs:
 
 .. table:: Partition power by part (sign-off's check)
 
-   ============= ========= ========= ========= =================================
-   part          S20       K2        K4        cause of the change
-   ============= ========= ========= ========= =================================
-   macros        14.257    13.978    13.978    reads on need
-   sequential    10.161    10.160    10.152
-   clock         5.180     5.279     5.283     a new tree from the new netlist,
-                                               four read word gates, two clock
-                                               buffers resized by the noise
-                                               repair
-   combinational 2.491     2.550     2.647     the head compares, then the setup
-                                               repair to 0.9 ns (K3 and K4)
-   total         32.089    31.967    32.060
-   ============= ========= ========= ========= =================================
+   ============= ========= ========= ========= ========= ===============================
+   part          S20       K2        K4        S23       cause of the change
+   ============= ========= ========= ========= ========= ===============================
+   macros        14.257    13.978    13.978    13.978    reads on need
+   sequential    10.161    10.160    10.152    9.955     S23: cycle 4's address and
+                                                         valid bit go (below)
+   clock         5.180     5.279     5.283     5.116     K2 and K4: a new tree, four
+                                                         read word gates and the noise
+                                                         repair's larger heads; S23:
+                                                         two gates fewer a bank
+   combinational 2.491     2.550     2.647     2.529     the head compares, the setup
+                                                         repair to 0.9 ns
+   total         32.089    31.967    32.060    31.579
+   ============= ========= ========= ========= ========= ===============================
 
-K2 (31.97 mW) was closest to the goal but left sign-off's setup at +0.400
-ns, 0.186 ns below release 1.3, so the release takes K4. The goal of 31.8 mW
-is missed by 0.26 mW and stays in ``signoff/pending``. Runs K1 to K4 are
-described in ``runs/noise_repair.rst``.
+K2 to K4 kept release 1.3's forwarding compares in cycle 1 and added the
+three head compares beside them for port A only, as the review proposed, with
+a gate on the read word register. K2 (31.97 mW) left sign-off's setup at
++0.400 ns, 0.186 ns below release 1.3, and K4, with the setup repair that
+mends it, took 32.06 mW. The extra compares also raised the starting
+utilization from 65.82% to 65.86%, above release 1.3's.
+
+The release (S23, RTL of faa8dc3) registers the head compares behind cycle
+1's gate and drops cycle 1's compares and the read word gate. Cycle 4's
+address and valid bit then feed nothing, and synthesis removes them with the
+cycle-4 gate: 7,120 registers against 7,144, 229 clock gates against 233,
+and a starting utilization of 65.77%. The partition takes 31.58 mW, under
+the goal of 31.8 mW, with setup at +0.709 ns and hold at +0.082 ns. The power
+goal is met, so its row has left ``signoff/pending``.
 
 Examined and not built
 ----------------------
