@@ -9,8 +9,8 @@ macro from its LEF and time it from its Liberty views. The partition's views
 are delivered too, for a flat look or a re-timing of the block, but the chip
 never places ``rml_vote`` itself.
 
-Unless a row says otherwise, the figures on this page come from release 1.3:
-the release run S20 (``make signoff`` on a clean checkout of d7250ec) and the
+Unless a row says otherwise, the figures on this page come from release 1.4:
+the release run S24 (``make signoff`` on a clean checkout of 578f89a) and the
 views that ``make views`` wrote from the same layouts; the table in
 ``runs/`` lists the runs. Check each figure against the run that built your
 views.
@@ -83,10 +83,23 @@ register's own arrival by corner.
    poulton_rml pclk   69        1.101     0.687    0.454
    =========== ====== ========= ========= ======== =========
 
-Sign-off's slack in S20 is setup +0.586 ns at slow and hold +0.087 ns at
-fast for ``rml_vote``, and +0.912 ns and +0.133 ns for ``poulton_rml``, the
+Sign-off's slack in S24 is setup +0.709 ns at slow and hold +0.082 ns at
+fast for ``rml_vote``, and +0.732 ns and +0.144 ns for ``poulton_rml``, the
 worst of both modes. The views were not timed again against these figures
-for release 1.3.
+for release 1.4.
+
+Release 1.4: macro reads on need and noise repair
+-------------------------------------------------
+
+Release 1.4 is built from release 1.3's RTL with one change in the bank: it
+reads its accumulator macro only for a word that its select stage takes from
+the macro, and the forwarding compares are made on the queue head. The ports,
+the writes of every macro and the words that the banks return are the same
+as release 1.3's on every testbench run. The ECO stage of both levels now
+repairs the nets that the noise check would put over its threshold
+(``runs/noise_repair.rst``). For the chip every view is new again, and the
+ports, pin places, outline, supply straps and budgets stay as they were. The
+top's scan chains hold 31,805 flops.
 
 Release 1.3: clock gates and no ECO
 -----------------------------------
@@ -232,8 +245,8 @@ scan_out[i]. No chain ends on the first stage of a synchronizer.
    segment                 flops    per chain
    ======================= ======== =============================
    top's own flops         3,325    415 or 416
-   one partition           7,143    892 or 893
-   whole chain             31,897   3,983 to 3,988
+   one partition           7,120    890
+   whole chain             31,805   3,975 or 3,976
    ======================= ======== =============================
 
 The shift constraints give every scan and functional port a 10 ns budget
@@ -254,22 +267,22 @@ from above.
 
 The specification holds the static IR drop to 3% per rail and shares it out
 as 1.5% inside the partitions and 1.5% at the top, so the block's own budget
-takes all of it. The figures below come from run S19, the sign-off of
-release 1.3's layouts.
+takes all of it. The figures below come from run S24, the sign-off of
+release 1.4's layouts.
 
 .. table:: Power at the workload (typical corner, 1.2 V)
 
    ======================= ========== ========== ===================================
    item                    power      current    note
    ======================= ========== ========== ===================================
-   poulton_rml in all      144.3 mW   120 mA     estimate: the partitions' power is
+   poulton_rml in all      142.3 mW   119 mA     estimate: the partitions' power is
                                                  their own sign-off run's (release
-                                                 1.2: 171.1 mW)
-   one rml_vote            32.1 mW    27 mA      release 1.2: 37.4 mW
-   the top's own cells     15.9 mW    13 mA      with the edge store's macros
-   worst IR drop, summed   0.13%                 1.6 mV of 36 mV allowed
+                                                 1.3: 144.3 mW)
+   one rml_vote            31.6 mW    26 mA      release 1.3: 32.1 mW
+   the top's own cells     16.0 mW    13 mA      with the edge store's macros
+   worst IR drop, summed   0.12%                 1.5 mV of 36 mV allowed
    over both levels
-   worst DC current        9.6% of               Metal1 rail of VSS in a partition
+   worst DC current        10.9% of              Metal1 rail of VDD in a partition
    density                 the limit
    ======================= ========== ========== ===================================
 
@@ -364,18 +377,17 @@ Open items
                                               partition, and area recovery and the clock
                                               gates took back 1.0 point
                                               (``runs/area_recovery.rst``); routes clean
-   partition workload power                   32.09 mW against the goal of 31.8 mW
-   (``rml_vote:goals:power_mw`` in            (``runs/power_recovery.rst``); the top's
-   ``signoff/pending``)                       144.3 mW meets its goal of 145.4 mW
-   size                                       131,469 logic cells against the planned 77,000
+   top setup against release 1.3              +0.732 ns, 0.18 ns below release 1.3's,
+                                              on the top's own paths from the edge
+                                              store; met with margin
+   size                                       131,531 logic cells against the planned 77,000
    streams outside the three rate classes     a dotted line or dashes of a steep line run at 8
                                               cycles an edge or more, as the specification's
                                               Throughput section states
    DRC at the top                             the kit's main rules only; the extra rules were
                                               not run at the top
-   coupling noise (``noise_check`` in         three clock nets of the partition at 0.305 to
-   ``signoff/pending``)                       0.320 of the supply by the project's script
-                                              against its 0.30, none at the top, and none
+   coupling noise (project script)            no net over 0.30 of the supply (worst 0.281
+                                              in the partition, 0.236 at the top), none
                                               flagged by the router's estimate; the
                                               script takes no timing window, does not judge
                                               the nets that ties hold, and sees no coupling

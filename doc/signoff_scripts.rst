@@ -41,8 +41,8 @@ parsed all count as a failure to run, never as a pass.
                               scan enable and clock trees of both levels     own, and no net flagged by the
                               (``net_noise.py``), and the router's own       router's estimate
                               estimate
-   ``lockstep.sh``            port and SRAM-pin traces of every bench run    the same in every cycle
-                              against those of release 1.2's RTL
+   ``lockstep.sh``            port, SRAM-pin and bank return traces of every the same in every cycle; reads
+                              bench run against those of release 1.3's RTL   only where the select takes them
    ========================== ============================================== ===================================
 
 The limits are the specification's: the clock targets from "Clocks, resets

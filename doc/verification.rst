@@ -856,10 +856,12 @@ Runs of the macro access change
 
 Release 1.4 reads a bank's macro only for a word that its select takes from
 the macro. ``scripts/lockstep.sh --reads-may-drop`` against release 1.3 passed
-24 of 24 runs on 8cd1ee2 in 173 s on 4 cores. In the workload run of the
-partition 800 reference reads were not made, and 12,041 cycles and 131,142
-lines were otherwise the same. Two broken copies of the bank in
-``build/lockstep/broken`` failed every partition run:
+24 of 24 runs in run S24 (``make signoff`` on 578f89a) in 176 s. In the
+workload run of the partition 800 reference reads were not made, and 12,041
+cycles and 131,150 lines were otherwise the same; at the top 3,462 reads were
+not made and 28,369 cycles and 535,707 lines were the same. Two broken copies
+of the bank in ``build/lockstep/broken``, made from the RTL of 93aa194, which
+kept cycle 1's compares, failed every partition run:
 
 .. table:: Broken copies of the bank against release 1.3
 

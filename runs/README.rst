@@ -51,6 +51,13 @@ corner once a clock tree exists, and with ideal clocks before it.
    C5    rml_vote    d7250ec  landing checks    n/a      n/a     n/a      n/a      n/a   n/a
    S20   both        d7250ec  make signoff      +0.586   0       +0.087   0        0     8.157 (d)
    S21   both        d7250ec  release runs      +0.586   0       +0.087   0        0     8.157 (d)
+   K2    rml_vote    93aa194+ sign-off checks   +0.400   0       +0.098   n/a      n/a   1.497 (d)
+   K3    rml_vote    1ce89f1+ sign-off checks   +0.510   0       +0.098   n/a      n/a   1.497 (d)
+   K4    rml_vote    8cd1ee2  sign-off checks   +0.685   0       +0.098   n/a      n/a   1.497 (d)
+   S22   both        c8d8f9a  whole sign-off    +0.685   0       +0.098   0        0     8.157 (d)
+   S23   both        e54e170  whole sign-off    +0.709   0       +0.082   0        0     8.157 (d)
+   S24   both        578f89a  make signoff      +0.709     0       +0.082     0        0     8.157 (d)
+   S25   both        578f89a  release runs      +0.709     0       +0.082     0        0     8.157 (d)
    ===== =========== ======== ================= ======== ======= ======== ======== ===== ===========
 
 (a) rml_vote alone, cells and macros. (b) Ideal clocks, before the tree.
@@ -67,7 +74,8 @@ give the flow's final figures of the ECO'd layouts, whose cell area (mm2,
 cells and macros) is that of the flow's count. S12
 passed every check but ``record``, which still held release 1.0's figures
 (31,962 synthesized cells against 31,170); its figures were then recorded.
-S16 failed ``frozen`` on its first except list and ``levels`` and ``lvs``
+K2 to K4 ran only sign-off's power, parasitics, slack, clocks and
+electrical checks. S16 failed ``frozen`` on its first except list and ``levels`` and ``lvs``
 on a partition GDS streamed again after S15; :doc:`noise_eco` says why, and
 S17 passed all three.
 
@@ -117,6 +125,15 @@ Records
   against those needed, and each attempt to cut the power, with its figures.
 - :doc:`noise_flow` (L1 to L4, R8, N3 to N5, F3): the noise treatment built
   into the flow's own stages, and the top's shift-mode hold.
+- :doc:`noise_repair` (K1 to K4, S23): the three clock nets over the noise
+  threshold in release 1.3, the rules tried in the stages, and the noise
+  repair of the ECO stage. The fourth power attempt (macro reads on need) is
+  in :doc:`power_recovery`.
+- :doc:`release_1.4` (S22 to S25): release 1.4, ``make signoff`` on a clean
+  checkout of 578f89a and the release runs, with the verdicts, the figures
+  against release 1.3 and what the runs left out. S22 recorded the figures of
+  c8d8f9a, whose head compares were later registered; S23 recorded those of
+  e54e170, whose design the release keeps.
 
 Sign-off excerpts are in ``reports/``, and ``signoff.csv`` holds the figures
 that the sign-off command records for its ``record`` check.
@@ -125,8 +142,8 @@ Pictures
 --------
 
 ``rml_vote_placed.png`` and ``poulton_rml_placed.png`` are the partition and
-the top of release 1.3 after detailed placement, and ``rml_vote_routed.png``
-and ``poulton_rml_routed.png`` its final layouts (6_final, run S19). Each is
+the top of release 1.4 after detailed placement, and ``rml_vote_routed.png``
+and ``poulton_rml_routed.png`` its final layouts (6_final, run S24). Each is
 the flow's picture (``make -f flow/flow.mk BLOCK_picture`` and
 ``BLOCK_routed_picture``) reduced to a few hundred pixels.
 ``rml_vote_congestion.png`` is the partition's global route as a map of
