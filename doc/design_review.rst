@@ -262,7 +262,8 @@ a cycle later, since nothing stalls between cycle 0 and the write.
                 wrong one, for an entry whose  without one. A skipped entry's
                 read is skipped.               word was written one to three
                                                edges earlier by an entry that
-                                               read, so no pair is formed wrongly.
+                                               read, so no pair is formed
+                                               wrongly.
    A3  medium   A retire that took a stale     The lockstep check also compares   Lockstep traces against release
                 word would still write zeros,  each bank's returned words and the 1.3's RTL on every bench case
                 and the macro pins would not   cycles whose select takes the
@@ -293,8 +294,8 @@ a cycle later, since nothing stalls between cycle 0 and the write.
                                                only with the macro select.
    A9  low      A new gate built without its   No gate was added; the registered  The scan shift check on the
                 test enable would not shift.   matches sit behind cycle 1's gate. routed netlists
-   A10 medium   Same-word pairs at each        The bank testbench drives them     ``bank_forward_gap`` (distances
-                distance, vote and retire      directed, and the lockstep rule    1 to 4), ``bank_forward_newest``;
-                pairs and back-to-back entries checks read against select in      lockstep traces
-                could be left to chance.       every cycle of every case.
+   A10 medium   Same-word pairs at each        The bank testbench drives them     ``bank_forward_gap``
+                distance, vote and retire      directed, and the lockstep rule    (distances 1 to 4),
+                pairs and back-to-back entries checks read against select in      ``bank_forward_newest``,
+                could be left to chance.       every cycle of every case.         lockstep traces
    === ======== ============================== ================================== ===============================

@@ -56,8 +56,8 @@ corner once a clock tree exists, and with ideal clocks before it.
    K4    rml_vote    8cd1ee2  sign-off checks   +0.685   0       +0.098   n/a      n/a   1.497 (d)
    S22   both        c8d8f9a  whole sign-off    +0.685   0       +0.098   0        0     8.157 (d)
    S23   both        e54e170  whole sign-off    +0.709   0       +0.082   0        0     8.157 (d)
-   S24   both        578f89a  make signoff      +0.709     0       +0.082     0        0     8.157 (d)
-   S25   both        578f89a  release runs      +0.709     0       +0.082     0        0     8.157 (d)
+   S24   both        578f89a  make signoff      +0.709   0       +0.082   0        0     8.157 (d)
+   S25   both        578f89a  release runs      +0.709   0       +0.082   0        0     8.157 (d)
    ===== =========== ======== ================= ======== ======= ======== ======== ===== ===========
 
 (a) rml_vote alone, cells and macros. (b) Ideal clocks, before the tree.

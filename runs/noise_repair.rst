@@ -104,12 +104,11 @@ up to a margin of 0.9 ns.
    ===== ======== ==================================== ========= ========= =========== =========
    S20   d7250ec  release 1.3                          +0.586 ns +0.087 ns 32.089 mW   0.320
    K1    d7250ec+ buf_8 on clock nets of 300 um,       n/a (flow n/a        32.152 mW   0.320
-                  spacing on those of 800 um           +0.240)                         (pairs)
+                  spacing on those of 800 um           +0.240)
    K2    93aa194+ skipped reads, noise repair stage    +0.400 ns +0.098 ns 31.967 mW   0.293
    K3    1ce89f1+ and setup repair to 0.7 ns           +0.510 ns +0.098 ns 32.019 mW   0.293
    K4    8cd1ee2  and setup repair to 0.9 ns           +0.685 ns +0.098 ns 32.060 mW   0.293
-   S23   faa8dc3+ head compares registered (release)   +0.709 ns +0.082 ns 31.579 mW   0.281
-                                                                                       (pairs)
+   S23   faa8dc3  head compares registered (release)   +0.709 ns +0.082 ns 31.579 mW   0.281
    ===== ======== ==================================== ========= ========= =========== =========
 
 The noise figures of K1 to K4 and S23 are the worst of the router's
