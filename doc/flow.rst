@@ -526,12 +526,31 @@ not held by case analysis, so that the tree and the repairs already see them.
    a buffer of its own on each port that   timing repair after the tree takes out a few of
    meets logic                             the port buffers that placement put in (psel and
                                            pwdata[7] in the last run)
+   the slow scenes timed on a copy of the  sign-off's extraction gives the top's nets a
+   extraction with 3.8 times the           median of 3.8 times the flow's resistance (2.2
+   resistance and 1.08 times the           to 5.8 times from the tenth to the ninetieth
+   capacitance (``scripts/scale_spef.py``) percentile, 5,229 nets of run S26) and 1.08
+                                           times its capacitance, so long nets behind
+                                           small cells between the edge store and the
+                                           collector read 0.3 to 0.4 ns later there
    slew and load repair with the level's   sign-off's extraction reads a few long nets in
    margin of 15%                           the band up to 10% heavier than the flow's
+   setup repair to a margin of 0.95 ns     on the scaled wires, to keep the top's setup at
+                                           release 1.3's +0.912 ns or more; without the
+                                           scaled copy the flow read the worst of them at
+                                           +1.09 ns and repaired none (run T1)
    hold padding to 0.08 ns                 the store macros' data inputs read about 20 ps
                                            tighter at the fast corner in sign-off's
                                            extraction than in the flow's
    ======================================= ==================================================
+
+``scripts/scale_spef.py`` multiplies every resistor of the SPEF by one
+factor and every capacitance, to ground and coupling, by another, and stops
+the stage on a line that it cannot read (seen once on a resistor whose value
+was a word). The copy stands only for the repairs of the top's ECO edits;
+the stage's report after the new routes, the final stage and sign-off read
+their own extractions. Where a run leaves sign-off's SPEFs in
+``SIGNOFF_PARASITICS``, the stage reads those and scales nothing.
 
 A level without ``flow/BLOCK/eco.tcl`` goes from ``5_route`` straight to the
 final stage.

@@ -527,7 +527,7 @@ and the typical corner, on the routed netlist with its extracted parasitics.
 Each partition must take at most 31.8 mW and the top, with its four
 partitions, at most 145.4 mW. These are 15% below release 1.2 (37.4 and 171.1
 mW). Release 1.3 took 32.1 and 144.3 mW, and release 1.4 takes 31.6 and
-142.3 mW, within both targets (see ``runs/power_recovery.rst``).
+142.5 mW, within both targets (see ``runs/power_recovery.rst``).
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~

@@ -111,6 +111,42 @@ up to a margin of 0.9 ns.
    S23   faa8dc3  head compares registered (release)   +0.709 ns +0.082 ns 31.579 mW   0.281
    ===== ======== ==================================== ========= ========= =========== =========
 
+The top's setup fell from +0.912 ns in release 1.3 to +0.732 ns in run S24,
+with the same RTL and ECO edits: the partition's new abstract gave the top a
+new layout. Sign-off's five worst paths of the top ran from the edge store's
+write count into a store macro's clock gate enable (+0.732 ns) and from the
+store's read registers into collector lane 0 (+0.751 to +0.826 ns), with
+single-size cells driving 95 to 250 fF (an a22oi_1 took 2.08 ns on 122 fF).
+The flow's extraction read the same paths at +1.12 and +1.90 ns. Over the
+5,229 top nets of 50 ohm or more, sign-off's extraction of run S26 gives a
+median of 3.8 times the flow's resistance (2.2 to 5.8 from the tenth to the
+ninetieth percentile), with more segments and the cut resistances on each
+net, and 1.08 times its capacitance. The flow's own worst path, a macro's
+read data into the store's read registers (+1.09 ns), reads the same in
+both.
+
+.. table:: Top runs on the layout of run S26, sign-off's slack check
+
+   ===== ======== ======================================== ========= =========
+   run   commit   change                                   setup     hold
+   ===== ======== ======================================== ========= =========
+   S26   578f89a  release candidate, setup repair to 0.4   +0.732 ns +0.144 ns
+                  ns on the flow's wires
+   T1    578f89a+ setup repair to 1.3 ns on the flow's     +0.743 ns +0.143 ns
+                  wires: the macro paths at +1.09 ns stop
+                  it, and it changes no cell
+   T2    fd529f0  slow scenes on a copy of the extraction  +1.107 ns +0.142 ns
+                  scaled by the medians, setup repair to
+                  0.95 ns: 39 buffers from slew and load
+                  repair, 370 from setup repair
+   ===== ======== ======================================== ========= =========
+
+T2 became the top's ECO edit (the flow document gives it). On the scaled
+copy the flow read the worst path at +0.418 ns before the repairs, below
+sign-off's +0.732 ns, since the one scale is too large for some nets; the
+repair aims at 0.95 ns there. The partition keeps its margin of 0.9 ns on
+the flow's wires.
+
 The noise figures of K1 to K4 and S23 are the worst of the router's
 extraction at both scales, and for K4 also of sign-off's SPEFs; the noise
 check of run S24 gives the release's figures at all four corners. The router's estimate
