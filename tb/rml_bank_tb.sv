@@ -424,6 +424,33 @@ module rml_bank_tb;
     read_back();
   endtask
 
+  task automatic test_merge_limit();
+    int count;
+    $display("%0t: fill the queue with seven other words, then vote twice a cycle to row r of W", $realtime);
+    count = 0;
+    vote_two(8'h30, LANE_R, 8'h31, LANE_R, count);
+    count = 2;
+    for (int cycle_index = 1; cycle_index < 6; cycle_index++) begin
+      vote_two(8'h30 + 8'(2 * cycle_index), LANE_R, 8'h31 + 8'(2 * cycle_index), LANE_R, count);
+      count++;
+    end
+
+    // W enters as the eighth entry, behind seven others
+    vote_two(8'h3c, LANE_R, WORD_W, LANE_R, 7);
+    vote(WORD_W, LANE_R, 8);
+    for (int cycle_index = 0; cycle_index < 8; cycle_index++)
+      vote_two(WORD_W, LANE_R, WORD_W, LANE_R);
+    idle(8);
+
+    // every vote counts, with 18 votes to one lane in flight
+    foreach (write_addr[index])
+      if (write_addr[index] == WORD_W)
+        $display("W written with %s", lanes_text(write_word[index]));
+    expect_word("after the votes", WORD_W, lanes(18, 0, 0, 0));
+    check_memory("after the votes");
+    read_back();
+  endtask
+
   initial begin
     real watchdog_us;
     $timeformat(-9, 1, " ns", 0);
@@ -445,6 +472,7 @@ module rml_bank_tb;
       "bank_forward_newest": test_forward_newest();
       "bank_merge_head": test_merge_head();
       "bank_merge_barrier": test_merge_barrier();
+      "bank_merge_limit": test_merge_limit();
       default: fail({"unknown test ", test_name});
     endcase
     $display("%0d operations accepted, %0d retire words checked", accepted, returns_checked);
