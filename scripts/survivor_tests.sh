@@ -71,15 +71,14 @@ judge() {
   # shellcheck disable=SC2086
   (cd "$where" && timeout 1200 tb/run_bench.sh $option --jobs 4 "$bench" "$run") < /dev/null > "$log" 2>&1
   code=$?
-  run_log="$where/build/tb/$bench/$simulator/run1.log"
-  [ "$simulator" = two-state ] && run_log="$where/build/tb/$bench/verilator/run1.log"
+  run_log="$where/$(sed -n 's/^cpu time of all runs: .*, logs in //p' "$log" | tail -1)/run1.log"
   if [ "$code" = 124 ]; then
     echo "time-out"
   elif [ "$simulator" = two-state ] && ! grep -q '^built in' "$log"; then
     echo "build error"
   elif ! tail -1 "$log" | grep -qE '^[0-9]+ passed, [0-9]+ failed$'; then
     echo "no result line"
-  elif [ ! -f "$run_log" ]; then
+  elif [ ! -f "$run_log" ] || [ "$run_log" = "$where//run1.log" ]; then
     echo "no run log"
   elif [ "$code" = 0 ] && tail -1 "$log" | grep -q '^1 passed, 0 failed$' \
       && grep -q '^BENCH PASS$' "$run_log"; then
