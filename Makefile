@@ -42,7 +42,7 @@ model-test:
 	$(PYTHON) model/test_model.py
 
 # Testbenches
-bench: bench-vote bench-top bench-bank bench-order
+bench: bench-vote bench-top bench-bank bench-order bench-retire bench-raster
 
 bench-vote:
 	tb/run_bench.sh rml_vote
@@ -56,6 +56,17 @@ bench-bank:
 
 bench-order:
 	tb/run_bench.sh rml_vote_order
+
+.PHONY: bench-retire bench-raster survivor-tests
+bench-retire:
+	tb/run_bench.sh rml_retire
+
+bench-raster:
+	tb/run_bench.sh rml_raster
+
+# Tests of surviving mutants, each on the RTL and on a copy with the mutant
+survivor-tests:
+	scripts/survivor_tests.sh
 
 # Landing checks, in lanes side by side on CI_CORES cores (scripts/ci.sh)
 CI_CORES ?= $(shell nproc)
