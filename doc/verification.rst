@@ -648,6 +648,61 @@ rate, still survives. The mutated bench runs were made with sign-off's
 mutated RTL of the top (``mutants/bench0`` of a mutants run, with
 ``+test=rate +case=rate_west +signoff_mutant=24`` or ``28``).
 
+Tests of the partition's surviving mutants
+------------------------------------------
+
+Sign-off's draw of release 1.4 leaves four partition mutants that the level
+benches do not catch, besides the three old_pending ones (table above). Two
+unit benches now catch two of them, and ``scripts/survivor_tests.sh`` (``make
+survivor-tests``, and a step of ``make ci``) runs each of their runs on the
+RTL, where it must pass, and on a copy of the RTL with the mutant edited in,
+where it must fail on a check, in both the two-state and the four-state
+simulator. A missing file or run, an edit whose text is not found, a build
+error, a time-out or a result line that it cannot read fails the script; a
+copy whose edit named the wrong line stopped it with exit 2. Sign-off's draw
+runs only the level bench, so it still counts both as survivors.
+
+.. table:: Partition survivors of release 1.4 and their tests
+
+   ====== ======================================= ==============================================
+   mutant change                                  test
+   ====== ======================================= ==============================================
+   0      the report stage's lowest-flag test     caught: ``rml_retire_tb`` run
+          stuck at 1 for one place of a step      ``retire_step_peaks`` puts one peak in each
+                                                  step of a row at every place and wants the 8
+                                                  candidates on 8 consecutive cycles, since a
+                                                  row test takes 16 columns a cycle; the mutant
+                                                  spreads them over 15
+   25     ``two`` of the pool's slot pick         caught: ``rml_raster_tb`` run
+          stuck at 1                              ``raster_offer_places`` wants a half-edge with
+                                                  two updates for a bank with room for two to
+                                                  hand over both in one cycle, for every bank
+                                                  and pool place; it catches all 96 unrolled
+                                                  copies of the line (a copy of the RTL that
+                                                  mutates each in turn, not kept)
+   96     a bank's merge limit stuck at 1         none: a k-induction run on a copy of the bank
+                                                  with only its queue, the entry clock gates as
+                                                  enables and scan_en at 0, showed that every
+                                                  entry that can still merge has every lane at
+                                                  13 or less (a limit of 11 fails it); the run
+                                                  is not kept in the repository. A bank run,
+                                                  ``bank_merge_limit``, drives the entry to 14
+                                                  and checks every write and the final count
+   100    the zero-row take with pending_valid    none: the mutant acts only when no row waits
+          stuck at 1                              and the last row needed no test, when both
+                                                  line buffers are already flagged as zero; a
+                                                  k-induction run on a simplified copy closed at
+                                                  depth 4 but not at depth 1, which is no full
+                                                  proof
+   ====== ======================================= ==============================================
+
+The retire bench answers the unit's retire operations from its own model of
+the banks, with the data three cycles later, not from ``rml_bank``, and the
+rasterizer bench grants the window at once, so the interplay of old tags and
+retire operations is not exercised there. The retire test rests on the
+specification's row test rate and the rasterizer test on its two offers a
+bank a cycle.
+
 Directed tests from the protocol models
 ---------------------------------------
 
@@ -691,6 +746,9 @@ back through retire operations of both rows. W, X, Y and Z are words 21h,
    ``+test=bank_merge_barrier``     the vote behind Z and ahead of the retire stays  pass
                                     out of the retired word; the queue holds three
                                     entries in cycle 3
+   ``+test=bank_merge_limit``       two votes a cycle into one lane of an entry      pass
+                                    behind seven others take the lane to 14, and
+                                    every write and the final count of 18 are right
    ================================ ================================================ ======
 
 The partition bench sends edges in the directions 48, 64, 80 and 96 from bin
