@@ -93,21 +93,62 @@ global_route -end_incremental
 
 # Route again, with the antenna repairs that long new wires need
 # Fill goes back in before each detailed route, as in the routing stage.
-set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-set violations $::results/5_eco.drc.rpt
-set antennas 1
-for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp
-    detailed_placement
-    filler_placement $fill_cells
-    flow_global_connect
-    detailed_route -output_drc $violations -bottom_routing_layer $::min_routing_layer \
-        -top_routing_layer $::max_routing_layer -verbose 1
-    set antennas [check_antennas -report_file $::results/5_eco.antenna.rpt]
+proc eco_route {} {
+    set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+    set violations $::results/5_eco.drc.rpt
+    set antennas 1
+    for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+        remove_fillers
+        repair_antennas sg13g2_antennanp
+        detailed_placement
+        filler_placement $fill_cells
+        flow_global_connect
+        detailed_route -output_drc $violations -bottom_routing_layer $::min_routing_layer \
+            -top_routing_layer $::max_routing_layer -verbose 1
+        set antennas [check_antennas -report_file $::results/5_eco.antenna.rpt]
+    }
+    puts "eco: $antennas antenna violations"
+    check_placement -verbose
 }
-puts "eco: $antennas antenna violations"
-check_placement -verbose
+eco_route
+
+# Judge the new routes once more where the level asks for it
+# The top's setup repair adds a few hundred buffers after the first noise
+# repair, and their wires can run beside a clock leaf. The nets now over the
+# threshold get the same repair and are routed again.
+if {[info exists ::noise_repair_again] && $::noise_repair_again} {
+    write_def $::results/5_eco.routed.def
+    set noisy [noise_repair_find $::results/5_eco.routed.def]
+    if {[llength $noisy]} {
+        set before {}
+        foreach net [$layout getNets] {
+            if {![$net isSpecial]} {
+                dict set before [$net getName] [net_pins $net]
+            }
+        }
+        set ::eco_rewire {}
+        remove_fillers
+        global_route -start_incremental
+        noise_repair $noisy
+        detailed_placement
+        set rewired 0
+        foreach net [$layout getNets] {
+            set name [$net getName]
+            if {[$net isSpecial]} {
+                continue
+            }
+            if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] || $name in $::eco_rewire} {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                incr rewired
+            }
+        }
+        puts "eco: $rewired nets to route again after the second noise repair"
+        global_route -end_incremental
+        eco_route
+    }
+}
 flow_save 5_eco
 
 # Report on the new wires

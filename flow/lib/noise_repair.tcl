@@ -4,11 +4,14 @@
 # Returns the nets over ::noise_repair_threshold, worst first, as a list of
 # {net figure driver-cell}. The script's own exit status 1 only means that
 # nets are over; any other failure stops the stage.
-proc noise_repair_find {} {
+proc noise_repair_find {{def ""}} {
+    if {$def eq ""} {
+        set def $::results/5_route.def
+    }
     set spef $::results/5_eco.pairs.spef
     tool_extract_all_layers $::platform/rcx_patterns.rules $spef
     set csv $::results/5_eco.noise.csv
-    set command [list python3 scripts/net_noise.py --level $::block --def $::results/5_route.def \
+    set command [list python3 scripts/net_noise.py --level $::block --def $def \
         --threshold $::noise_repair_threshold \
         --corner $spef [join [flow_liberty_files slow] ,] 1.12 \
         --corner $spef [join [flow_liberty_files fast] ,] 0.88 \

@@ -68,4 +68,10 @@ set ::global_route_adjustments {Metal2 0.5 Metal3 0.3 Metal4-TopMetal2 0.1}
 # supply, which leaves room for the change that their new routes make. The
 # partitions' pins end the trees, as in the noise check.
 set ::noise_repair_threshold 0.27
+
+# Judge the routes again after the ECO edits
+# The setup repair on scaled wires adds a few hundred buffers after the first
+# noise repair, and in run S30 their wires put two clock leaves at 0.356 and
+# 0.377 of the supply.
+set ::noise_repair_again 1
 set ::noise_block_pins {--macro-pin reset:rml_vote/rst_n --macro-pin scan_enable:rml_vote/scan_en --macro-pin clock:rml_vote/clk}
