@@ -487,6 +487,11 @@ repaired as follows:
   lays them again. Setup is repaired after a resize, since a larger clock
   buffer moves its branch's arrival, and the level's edits then pad hold.
 
+At the top, whose setup repair adds a few hundred buffers after this
+repair, the stage judges the routes once more after the new detailed route
+(``::noise_repair_again`` in ``flow/poulton_rml/clock.tcl``), repairs the
+nets then over the threshold in the same way, and routes them again.
+
 The 0.03 below the check's threshold leaves room for the change that the new
 routes make. The clock nets over the threshold in release 1.3 were long
 nets of the tree run side by side on Metal5 and TopMetal1, and which ones

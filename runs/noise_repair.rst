@@ -139,9 +139,21 @@ both.
                   scaled by the medians, setup repair to
                   0.95 ns: 39 buffers from slew and load
                   repair, 370 from setup repair
+   T3    2a98e1e  and a second noise repair after the top's +1.107 ns +0.142 ns
+                  edits: two clock leaves resized, one
+                  neighbour spaced, four nets routed again
    ===== ======== ======================================== ========= =========
 
-T2 became the top's ECO edit (the flow document gives it). On the scaled
+T2 became the top's ECO edit (the flow document gives it). Its ``make
+signoff`` (run S30, on d937838) then failed the noise check at the top: two
+clock leaves driven by buf_2 cells, ``clknet_leaf_9__00579_`` and
+``clknet_leaf_3__00599_``, came out at 0.377 and 0.356 of the supply, with
+the net of a new repair buffer (``net9628``) as their worst neighbour. The
+noise repair had run before the edits. The top's ECO stage now judges its
+routes again after the edits and repairs the nets then over 0.27 in the same
+way (T3): both drivers became buf_4, the neighbour was spaced, and the
+worst net of the check is 0.282. The partition does not take the second
+pass, and its layout stays the same. On the scaled
 copy the flow read the worst path at +0.418 ns before the repairs, below
 sign-off's +0.732 ns, since the one scale is too large for some nets; the
 repair aims at 0.95 ns there. The partition keeps its margin of 0.9 ns on
