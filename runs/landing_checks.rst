@@ -156,3 +156,47 @@ top lane's to 152 s.
    synth_poulton_rml          flow     4      99       passed
    total                      all      15     610      passed
 
+
+Run C6: release 1.4's first candidate on 6 cores
+------------------------------------------------
+
+Commit 578f89a was cloned into an empty folder, and ``make ci CI_CORES=6``
+was run there with an empty environment but for PATH and an empty HOME,
+beside run S26 (``make signoff THREADS=8``), so that the two together used 14
+of the 15 cores. It passed all 15 steps in 1834 s, 30 min 34 s, held by the
+top's mutants on 2 cores, as in C4. The later commits change no step that
+these checks run but the top's ECO stage, which ``make ci`` does not reach.
+
+.. code-block:: text
+
+   step                       lane     cores  seconds  result
+   function_rml_vote          flow     4      268      passed
+   function_poulton_rml       top      2      182      passed
+   mutants_poulton_rml        mutants  2      1834     passed
+   flow_rml_vote              flow     4      55       passed
+   synth_poulton_rml          flow     4      151      passed
+   early_rml_vote             flow     4      37       passed
+   total                      all      6      1834     passed
+
+Run C7: release 1.4 on 6 cores
+------------------------------
+
+Commit 2a98e1e, release 1.4, was cloned into an empty folder, and ``make ci
+CI_CORES=6`` was run there with an empty environment but for PATH and an
+empty HOME, beside run S32 (``make signoff THREADS=8``). It passed all 16
+steps in 1806 s, 30 min 6 s, held by the top's mutants on 2 cores. The new
+step, the tests of the partition's surviving mutants, took 43 s in the top
+lane, which waits for the mutants lane in any case. No run on 15 cores was
+made for release 1.4; C5 measured 10 min 10 s there for release 1.3, whose
+steps the release keeps but for the new one.
+
+.. code-block:: text
+
+   step                       lane     cores  seconds  result
+   survivor_tests             top      2      43       passed
+   function_rml_vote          flow     4      253      passed
+   function_poulton_rml       top      2      149      passed
+   mutants_poulton_rml        mutants  2      1806     passed
+   flow_rml_vote              flow     4      48       passed
+   synth_poulton_rml          flow     4      125      passed
+   total                      all      6      1806     passed
