@@ -700,8 +700,8 @@ parasitics of another run, for example of ``signoff run signoff/LEVEL.toml
 The router's estimate flags no net at either level, where it flagged the
 top's ``reset_trunk_5_out`` in release 1.1. With the ECO stage's noise repair,
 release 1.4's worst figures are 0.281 (``clknet_0_clock_gate_net12656``, a
-buf_4 head of a gated branch) in the partition and 0.236 (a scan enable net)
-at the top, at all four corners of the check (run S24).
+buf_4 head of a gated branch) in the partition and 0.282 (a clock leaf
+driven by a buf_2) at the top, in the check of run S32.
 
 Landing checks
 --------------

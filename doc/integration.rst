@@ -10,7 +10,7 @@ are delivered too, for a flat look or a re-timing of the block, but the chip
 never places ``rml_vote`` itself.
 
 Unless a row says otherwise, the figures on this page come from release 1.4:
-the release run S24 (``make signoff`` on a clean checkout of 578f89a) and the
+the release run S32 (``make signoff`` on a clean checkout of 2a98e1e) and the
 views that ``make views`` wrote from the same layouts; the table in
 ``runs/`` lists the runs. Check each figure against the run that built your
 views.
@@ -83,8 +83,8 @@ register's own arrival by corner.
    poulton_rml pclk   69        1.101     0.687    0.454
    =========== ====== ========= ========= ======== =========
 
-Sign-off's slack in S24 is setup +0.709 ns at slow and hold +0.082 ns at
-fast for ``rml_vote``, and +0.732 ns and +0.144 ns for ``poulton_rml``, the
+Sign-off's slack in S32 is setup +0.709 ns at slow and hold +0.082 ns at
+fast for ``rml_vote``, and +1.107 ns and +0.142 ns for ``poulton_rml``, the
 worst of both modes. The views were not timed again against these figures
 for release 1.4.
 
@@ -97,7 +97,8 @@ the macro, and the forwarding compares are made on the queue head. The ports,
 the writes of every macro and the words that the banks return are the same
 as release 1.3's on every testbench run. The ECO stage of both levels now
 repairs the nets that the noise check would put over its threshold
-(``runs/noise_repair.rst``). For the chip every view is new again, and the
+(``runs/noise_repair.rst``), and the top's ECO stage repairs setup on
+slow-corner wires scaled to sign-off's extraction. For the chip every view is new again, and the
 ports, pin places, outline, supply straps and budgets stay as they were. The
 top's scan chains hold 31,805 flops.
 
@@ -267,7 +268,7 @@ from above.
 
 The specification holds the static IR drop to 3% per rail and shares it out
 as 1.5% inside the partitions and 1.5% at the top, so the block's own budget
-takes all of it. The figures below come from run S24, the sign-off of
+takes all of it. The figures below come from run S32, the sign-off of
 release 1.4's layouts.
 
 .. table:: Power at the workload (typical corner, 1.2 V)
@@ -275,11 +276,11 @@ release 1.4's layouts.
    ======================= ========== ========== ===================================
    item                    power      current    note
    ======================= ========== ========== ===================================
-   poulton_rml in all      142.3 mW   119 mA     estimate: the partitions' power is
+   poulton_rml in all      142.5 mW   119 mA     estimate: the partitions' power is
                                                  their own sign-off run's (release
                                                  1.3: 144.3 mW)
    one rml_vote            31.6 mW    26 mA      release 1.3: 32.1 mW
-   the top's own cells     16.0 mW    13 mA      with the edge store's macros
+   the top's own cells     16.1 mW    13 mA      with the edge store's macros
    worst IR drop, summed   0.12%                 1.5 mV of 36 mV allowed
    over both levels
    worst DC current        10.9% of              Metal1 rail of VDD in a partition
@@ -377,9 +378,6 @@ Open items
                                               partition, and area recovery and the clock
                                               gates took back 1.0 point
                                               (``runs/area_recovery.rst``); routes clean
-   top setup against release 1.3              +0.732 ns, 0.18 ns below release 1.3's,
-                                              on the top's own paths from the edge
-                                              store; met with margin
    size                                       131,531 logic cells against the planned 77,000
    streams outside the three rate classes     a dotted line or dashes of a steep line run at 8
                                               cycles an edge or more, as the specification's
@@ -387,7 +385,7 @@ Open items
    DRC at the top                             the kit's main rules only; the extra rules were
                                               not run at the top
    coupling noise (project script)            no net over 0.30 of the supply (worst 0.281
-                                              in the partition, 0.236 at the top), none
+                                              in the partition, 0.282 at the top), none
                                               flagged by the router's estimate; the
                                               script takes no timing window, does not judge
                                               the nets that ties hold, and sees no coupling

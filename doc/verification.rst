@@ -914,7 +914,7 @@ Runs of the macro access change
 
 Release 1.4 reads a bank's macro only for a word that its select takes from
 the macro. ``scripts/lockstep.sh --reads-may-drop`` against release 1.3 passed
-24 of 24 runs in run S24 (``make signoff`` on 578f89a) in 176 s. In the
+24 of 24 runs in run S32 (``make signoff`` on 2a98e1e) in 159 s. In the
 workload run of the partition 800 reference reads were not made, and 12,041
 cycles and 131,150 lines were otherwise the same; at the top 3,462 reads were
 not made and 28,369 cycles and 535,707 lines were the same. Two broken copies

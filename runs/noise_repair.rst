@@ -5,7 +5,7 @@ Release 1.3 failed the noise check on three clock nets of the partition, at
 0.305 to 0.320 of the supply against the threshold of 0.30 (runs S19 and
 S20). Release 1.2 had none over. Release 1.4 repairs such nets in the ECO
 stage of both levels, where the noise check's own script judges the routed
-wires, and both levels pass the check (run S24).
+wires, and both levels pass the check (run S32).
 
 The three nets
 --------------
@@ -161,7 +161,7 @@ the flow's wires.
 
 The noise figures of K1 to K4 and S23 are the worst of the router's
 extraction at both scales, and for K4 also of sign-off's SPEFs; the noise
-check of run S24 gives the release's figures at all four corners. The router's estimate
+check of run S32 gives the release's figures. The router's estimate
 flags no net in any of them.
 
 Not done
