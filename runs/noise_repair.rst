@@ -139,9 +139,10 @@ both.
                   scaled by the medians, setup repair to
                   0.95 ns: 39 buffers from slew and load
                   repair, 370 from setup repair
-   T3    2a98e1e  and a second noise repair after the top's +1.107 ns +0.142 ns
-                  edits: two clock leaves resized, one
-                  neighbour spaced, four nets routed again
+   T3    2a98e1e  and a second noise repair after the      +1.107 ns +0.142 ns
+                  top's edits: two clock leaves resized,
+                  one neighbour spaced, four nets routed
+                  again
    ===== ======== ======================================== ========= =========
 
 T2 became the top's ECO edit (the flow document gives it). Its ``make
