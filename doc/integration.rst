@@ -78,15 +78,15 @@ register's own arrival by corner.
    =========== ====== ========= ========= ======== =========
    level       clock  registers slow (ns) typ (ns) fast (ns)
    =========== ====== ========= ========= ======== =========
-   rml_vote    clk    7,144     1.854     1.148    0.745
-   poulton_rml clk    3,256     3.485     2.220    1.515
-   poulton_rml pclk   69        1.101     0.687    0.454
+   rml_vote    clk    7,120     1.759     1.093    0.711
+   poulton_rml clk    3,325     3.298     2.104    1.434
+   poulton_rml pclk   69        1.204     0.759    0.508
    =========== ====== ========= ========= ======== =========
 
 Sign-off's slack in S32 is setup +0.709 ns at slow and hold +0.082 ns at
 fast for ``rml_vote``, and +1.107 ns and +0.142 ns for ``poulton_rml``, the
-worst of both modes. The views were not timed again against these figures
-for release 1.4.
+worst of both modes. The handed-off SDC of the top gives +1.107 ns and
++0.142 ns on the views.
 
 Release 1.4: macro reads on need and noise repair
 -------------------------------------------------

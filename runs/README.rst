@@ -57,7 +57,19 @@ corner once a clock tree exists, and with ideal clocks before it.
    S22   both        c8d8f9a  whole sign-off    +0.685   0       +0.098   0        0     8.157 (d)
    S23   both        e54e170  whole sign-off    +0.709   0       +0.082   0        0     8.157 (d)
    S24   both        578f89a  make signoff      +0.709   0       +0.082   0        0     8.157 (d)
-   S25   both        578f89a  release runs      +0.709   0       +0.082   0        0     8.157 (d)
+   S25   both        578f89a  release runs      lost     n/a     n/a      n/a      n/a   n/a
+   S26   both        578f89a  make signoff      +0.709   0       +0.082   0        0     8.157 (d)
+   C6    both        578f89a  landing checks    n/a      n/a     n/a      n/a      n/a   n/a
+   S27   both        578f89a  release runs      +0.709   0       +0.082   0        0     8.157 (d)
+   T1    poulton_rml 578f89a+ sign-off slack    +0.743   0       +0.143   n/a      n/a   8.157 (d)
+   T2    poulton_rml fd529f0  sign-off slack    +1.107   0       +0.142   n/a      n/a   8.157 (d)
+   S28   poulton_rml fd529f0  whole sign-off    +1.107   0       +0.142   0        0     8.157 (d)
+   S29   both        fd529f0  whole sign-off    +0.709   0       +0.082   0        0     8.157 (d)
+   S30   both        d937838  make signoff      +0.709   0       +0.082   0        0     8.157 (d)
+   T3    poulton_rml 2a98e1e  sign-off slack    +1.107   0       +0.142   n/a      n/a   8.157 (d)
+   S32   both        2a98e1e  make signoff      +0.709   0       +0.082   0        0     8.157 (d)
+   C7    both        2a98e1e  landing checks    n/a      n/a     n/a      n/a      n/a   n/a
+   S33   both        2a98e1e  release runs      +0.709   0       +0.082   0        0     8.157 (d)
    ===== =========== ======== ================= ======== ======= ======== ======== ===== ===========
 
 (a) rml_vote alone, cells and macros. (b) Ideal clocks, before the tree.
@@ -78,6 +90,18 @@ K2 to K4 ran only sign-off's power, parasitics, slack, clocks and
 electrical checks. S16 failed ``frozen`` on its first except list and ``levels`` and ``lvs``
 on a partition GDS streamed again after S15; :doc:`noise_eco` says why, and
 S17 passed all three.
+S25, the release runs of 578f89a, and the ``make views`` after them were
+started on an earlier machine, which was replaced before they ended; their
+results were lost. S26 and S27 ran them again on the new machine, where S26
+gave the same figures as S24. T1 and T2 ran only sign-off's slack check of
+the top. S28 ran the top's whole sign-off with ``--record`` beside a copy of
+S26's partition run, which sign-off does not take as the partition's own run
+of that build: it failed ``levels`` and ``lvs`` on the partition and counted
+only the top's own power (16.14 mW), so its figures were not kept; S29 ran
+both levels in that build. S30 passed 11 of 12 steps and failed the noise
+check at the top, where two clock leaves came out at 0.356 and 0.377 of the
+supply beside buffers of the new setup repair; T3 added a second noise repair
+after the top's ECO edits (:doc:`noise_repair`, Setup).
 
 Records
 -------
@@ -125,15 +149,19 @@ Records
   against those needed, and each attempt to cut the power, with its figures.
 - :doc:`noise_flow` (L1 to L4, R8, N3 to N5, F3): the noise treatment built
   into the flow's own stages, and the top's shift-mode hold.
-- :doc:`noise_repair` (K1 to K4, S23): the three clock nets over the noise
+- :doc:`noise_repair` (K1 to K4, S23, T1 to T3): the three clock nets over the noise
   threshold in release 1.3, the rules tried in the stages, and the noise
-  repair of the ECO stage. The fourth power attempt (macro reads on need) is
+  repair of the ECO stage, and the top's setup repair on wires scaled to
+  sign-off's extraction. The fourth power attempt (macro reads on need) is
   in :doc:`power_recovery`.
-- :doc:`release_1.4` (S22 to S25): release 1.4, ``make signoff`` on a clean
-  checkout of 578f89a and the release runs, with the verdicts, the figures
+- :doc:`release_1.4` (S22 to S33, C6, C7): release 1.4, ``make signoff`` on a clean
+  checkout of 2a98e1e and the release runs, with the verdicts, the figures
   against release 1.3 and what the runs left out. S22 recorded the figures of
   c8d8f9a, whose head compares were later registered; S23 recorded those of
-  e54e170, whose design the release keeps.
+  e54e170, whose design the release keeps. S24 to S27 signed off 578f89a,
+  whose top missed release 1.3's setup by 0.18 ns; S29 recorded the figures
+  of fd529f0, whose top repairs setup on scaled wires, and 2a98e1e adds a
+  second noise repair after it.
 
 Sign-off excerpts are in ``reports/``, and ``signoff.csv`` holds the figures
 that the sign-off command records for its ``record`` check.
@@ -143,7 +171,9 @@ Pictures
 
 ``rml_vote_placed.png`` and ``poulton_rml_placed.png`` are the partition and
 the top of release 1.4 after detailed placement, and ``rml_vote_routed.png``
-and ``poulton_rml_routed.png`` its final layouts (6_final, run S24). Each is
+and ``poulton_rml_routed.png`` its final layouts (6_final of run S24 for
+the partition and the top's placement, and of run S32 for the top's routed
+layout, drawn from a working build of 2a98e1e whose final DEF equals S32's). Each is
 the flow's picture (``make -f flow/flow.mk BLOCK_picture`` and
 ``BLOCK_routed_picture``) reduced to a few hundred pixels.
 ``rml_vote_congestion.png`` is the partition's global route as a map of
