@@ -70,6 +70,7 @@ corner once a clock tree exists, and with ideal clocks before it.
    S32   both        2a98e1e  make signoff      +0.709   0       +0.082   0        0     8.157 (d)
    C7    both        2a98e1e  landing checks    n/a      n/a     n/a      n/a      n/a   n/a
    S33   both        2a98e1e  release runs      +0.709   0       +0.082   0        0     8.157 (d)
+   C8    both        bbe8508  landing checks    n/a      n/a     n/a      n/a      n/a   n/a
    ===== =========== ======== ================= ======== ======= ======== ======== ===== ===========
 
 (a) rml_vote alone, cells and macros. (b) Ideal clocks, before the tree.
@@ -154,7 +155,7 @@ Records
   repair of the ECO stage, and the top's setup repair on wires scaled to
   sign-off's extraction. The fourth power attempt (macro reads on need) is
   in :doc:`power_recovery`.
-- :doc:`release_1.4` (S22 to S33, C6, C7): release 1.4, ``make signoff`` on a clean
+- :doc:`release_1.4` (S22 to S33, C6 to C8): release 1.4, ``make signoff`` on a clean
   checkout of 2a98e1e and the release runs, with the verdicts, the figures
   against release 1.3 and what the runs left out. S22 recorded the figures of
   c8d8f9a, whose head compares were later registered; S23 recorded those of

@@ -200,3 +200,23 @@ steps the release keeps but for the new one.
    flow_rml_vote              flow     4      48       passed
    synth_poulton_rml          flow     4      125      passed
    total                      all      6      1806     passed
+
+Run C8: release 1.4 on 15 cores
+-------------------------------
+
+Commit bbe8508, whose changes after release 1.4's 2a98e1e are records and
+documents only, was cloned into an empty folder and ``.ci/run`` started there
+with an empty environment but for PATH and an empty HOME, with nothing else
+running on the machine. It passed all 16 steps in 605 s, 10 min 5 s, held by
+the top's mutants on 9 cores, as in C5.
+
+.. code-block:: text
+
+   step                       lane     cores  seconds  result
+   survivor_tests             top      2      27       passed
+   function_rml_vote          flow     4      251      passed
+   function_poulton_rml       top      2      137      passed
+   mutants_poulton_rml        mutants  9      605      passed
+   flow_rml_vote              flow     4      33       passed
+   synth_poulton_rml          flow     4      110      passed
+   total                      all      15     605      passed

@@ -144,9 +144,6 @@ Left out
   capacitance, the medians against sign-off's extraction, so it reads some
   nets too heavy (its worst path before repair, +0.418 ns, against
   sign-off's +0.732 ns) and some too light.
-- ``make ci`` was run for this release only on 6 cores beside a sign-off run
-  (C7, 30 min); its time on 15 cores was last measured for release 1.3 (C5,
-  10 min).
 - The bank's cycle-4 address, its valid bit and their gate stay in the RTL
   although nothing in the design reads them; synthesis removes them.
 - Four partition mutant survivors of this draw stay survivors in sign-off's

@@ -77,7 +77,7 @@ versions are listed in [tools/](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: tools present, lock, model self-tests, the tests of the partition's surviving mutants, each level's design, bench, coverage and mutants, the partition through global placement with two equivalence jobs and the floorplan checks, and the early constraint checks of both levels, in three lanes side by side on `CI_CORES` cores (default: all) with the flow pinned at 4 threads (10 minutes on 15 cores on release 1.3's d7250ec, run C5; run C7 on release 1.4's 2a98e1e passed its 16 steps in 30 minutes on 6 cores beside a sign-off run, in [landing_checks](runs/landing_checks.rst)) |
+| `make ci` | the test command: tools present, lock, model self-tests, the tests of the partition's surviving mutants, each level's design, bench, coverage and mutants, the partition through global placement with two equivalence jobs and the floorplan checks, and the early constraint checks of both levels, in three lanes side by side on `CI_CORES` cores (default: all) with the flow pinned at 4 threads (10 minutes on 15 cores for release 1.4, run C8 on bbe8508, and 30 minutes on 6 cores beside a sign-off run, run C7 on 2a98e1e, in [landing_checks](runs/landing_checks.rst)) |
 | `make signoff THREADS=8` | both levels from RTL to their final database and GDS, then the whole sign-off of each level and the project's own scripts |
 | `make views THREADS=8` | the hand-off views of both levels in `build/views/`, each read back once |
 | `make lockstep` | the port, SRAM-pin and bank return traces of every bench run against release 1.3's RTL, with reads allowed to drop where the select takes the pipeline's copy |
@@ -155,11 +155,10 @@ every open item with its figure.
   word's two rows an unchanged write retires, and matches it by a count
   within 400 ns, so a read of a group never voted shows only where no other
   row of that address was counted close to it in time.
-- **Landing checks on fewer cores.** `make ci` took 10 minutes on 15
-  cores for release 1.3 (run C5); release 1.4 was run only on 6 cores (run
-  C7, 30 minutes beside a sign-off run), held by the top's mutants on 2
-  cores, so its time on 15 cores is not measured. The 20-minute aim needs
-  about 10 cores.
+- **Landing checks on fewer cores.** `make ci` takes 10 minutes on 15
+  cores (run C8); with 6 cores given (run C7, beside a sign-off run) it took
+  30, held by the top's mutants on 2 cores. The 20-minute aim needs about 10
+  cores.
 - **Rate of other streams.** Streams outside the three specified classes (a
   dotted line, dashes of a steep line, frames of under 256 edges) run slower
   than 4 cycles an edge, as the specification's Throughput section states.
