@@ -1,7 +1,10 @@
 # poulton_rml functional mode
 
 # Core clock
-create_clock -name clk -period 8.474 [get_ports clk]
+# The speed grade sets the period in CORE_PERIOD, which each mode of the
+# sign-off configurations and the flow give.
+set core_period $::env(CORE_PERIOD)
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -60,17 +63,17 @@ set_output_delay {*}$core_clock 0.0 [get_ports {scan_out[*]}]
 # The chains carry data only in shift, whose constraints give the scan ports the
 # tester's budget. Here the ports carry nothing but still reach registers, so bound
 # their paths by one core period to keep them timed.
-set_max_delay 8.474 -from [get_ports {scan_in[*]}]
-set_max_delay 8.474 -to [get_ports {scan_out[*]}]
+set_max_delay $core_period -from [get_ports {scan_in[*]}]
+set_max_delay $core_period -to [get_ports {scan_out[*]}]
 
 # Clock crossings
 # The APB bridge and the registers meet only through two-flop synchronizers, and the
 # address and data buses are held until the request has passed them. One core period
 # bounds every crossing path in both directions, and hold is not checked between the
 # two unrelated clocks.
-set_max_delay 8.474 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 8.474 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # Asynchronous resets
@@ -84,5 +87,5 @@ set_input_delay -clock pclk 0.0 [get_ports presetn]
 # their port delay only starts the bound. Bound their spread to half a core period,
 # which leaves the partitions the other half of the reset budget, and skip hold, which
 # the synchronizers make safe.
-set_max_delay [expr {0.5 * 8.474}] -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay [expr {0.5 * $core_period}] -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -1,7 +1,10 @@
 # rml_vote functional mode
 
 # Core clock
-create_clock -name clk -period 8.474 [get_ports clk]
+# The speed grade sets the period in CORE_PERIOD, which each mode of the
+# sign-off configurations and the flow give.
+set core_period $::env(CORE_PERIOD)
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -28,7 +31,7 @@ set core_clock [at_mean_arrival clk]
 
 # Every port meets a register on both sides of the boundary, so the top gets
 # half of the period outside and the partition keeps the other half.
-set port_budget [expr {0.5 * 8.474}]
+set port_budget [expr {0.5 * $core_period}]
 
 # Broadcast link
 set broadcast_inputs [get_ports {bc_valid bc_flush bc_data[*]}]

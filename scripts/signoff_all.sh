@@ -4,6 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 THREADS="${THREADS:-8}"
+# The project's checks read the constraints at the 118 MHz grade
+export CORE_PERIOD=8.474
 OUT=build/signoff_all
 mkdir -p "$OUT"
 passed=0

@@ -31,6 +31,7 @@ lib = { slow = "build/rml_vote/rml_vote_slow.lib", typical = "build/rml_vote/rml
 [[mode]]
 name = "func"
 sdc = ["constraints/poulton_rml_func.sdc"]
+vars = { CORE_PERIOD = "8.474" }
 
 [[mode]]
 name = "shift"

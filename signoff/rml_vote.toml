@@ -37,6 +37,7 @@ load_ff = 10
 [[mode]]
 name = "func"
 sdc = ["constraints/rml_vote_func.sdc"]
+vars = { CORE_PERIOD = "8.474" }
 
 [[mode]]
 name = "shift"

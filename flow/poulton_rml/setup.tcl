@@ -5,6 +5,9 @@ set ::sdc_file constraints/poulton_rml_flow.sdc
 # Scan shift, timed beside it where hold is repaired
 set ::shift_sdc_file constraints/poulton_rml_shift.sdc
 
+# Speed grade that layout closes, read by the constraints
+set ::env(CORE_PERIOD) 8.474
+
 # Hard macros
 set ::partition_master rml_vote
 set ::store_master RM_IHPSG13_1P_512x64_c2_bm_bist

@@ -5,6 +5,9 @@ set ::sdc_file constraints/rml_vote_flow.sdc
 # Scan shift, timed beside it where hold is repaired
 set ::shift_sdc_file constraints/rml_vote_shift.sdc
 
+# Speed grade that layout closes, read by the constraints
+set ::env(CORE_PERIOD) 8.474
+
 # Macros and hardened blocks
 set ::macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist}
 set ::abstracts {}
