@@ -31,7 +31,7 @@ $(PLATFORM_STAMP): FORCE
 	$(PYTHON) techsetup/build_platform.py --out $(PLATFORM_DIR)
 
 # Stamps that change only with the content of a stage's inputs
-stage_inputs = flow/lib/common.tcl flow/$(1)/setup.tcl $(wildcard constraints/$(1)_*.sdc)
+stage_inputs = flow/lib/common.tcl tools/layout_hooks.tcl flow/$(1)/setup.tcl $(wildcard constraints/$(1)_*.sdc)
 synth_inputs = $($(1)_RTL) tools/synth.tcl tools/synth_options.tcl flow/$(1)/setup.tcl $(wildcard constraints/$(1)_*.sdc)
 floorplan_inputs = $(call stage_inputs,$(1)) flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl
 scan_inputs = $(call stage_inputs,$(1)) flow/lib/scan.tcl flow/lib/scan_swap.tcl

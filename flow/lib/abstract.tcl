@@ -20,6 +20,7 @@ read_sdc $::sdc_file
 rename set_driving_cell {}
 rename flow_set_driving_cell set_driving_cell
 source $::platform/setRC.tcl
+flow_via_resistance
 
 # Estimate the wires of a placed stage, extract those of a routed one
 # The timer takes the extracted wires only from a SPEF, so the parasitics
@@ -29,22 +30,9 @@ source $::platform/setRC.tcl
 # same scale in the SPEF's unit.
 if {$routed} {
     set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    set spef $::results/abstract_$corner.spef
-    write_spef $spef
-    set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
-    set channel [open $spef]
-    set text [read $channel]
-    close $channel
-    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
-        puts "abstract: $spef has no C_UNIT of 1 PF"
-        exit 1
-    }
-    set channel [open $spef w]
-    puts -nonewline $channel $text
-    close $channel
-    read_spef $spef
-    puts "abstract: $corner corner from the extraction times $scale in capacitance"
+    tool_extract_for_timing $::platform/rcx_patterns.rules $::results/abstract.spef
+    read_spef [flow_corner_spef abstract $corner]
+    puts "abstract: $corner corner from the extraction times [dict get {slow 1.12 typ 1 fast 0.88} $corner] in capacitance"
 } else {
     estimate_parasitics -placement
 }

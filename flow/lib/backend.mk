@@ -9,7 +9,7 @@ KLAYOUT ?= klayout
 # Inputs whose content reruns a stage
 cts_inputs = $(call stage_inputs,$(1)) flow/lib/cts.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/clock_trunk.tcl flow/$(1)/clock_balance.tcl)
 route_inputs = $(call stage_inputs,$(1)) flow/lib/route.tcl flow/lib/quiet_nets.tcl flow/$(1)/clock.tcl
-eco_inputs = $(call stage_inputs,$(1)) flow/lib/eco.tcl flow/lib/noise_repair.tcl scripts/net_noise.py scripts/scale_spef.py tools/layout_hooks.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl
+eco_inputs = $(call stage_inputs,$(1)) flow/lib/eco.tcl flow/lib/noise_repair.tcl scripts/net_noise.py tools/layout_hooks.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl
 finish_inputs = $(call stage_inputs,$(1)) flow/lib/finish.tcl tools/layout_hooks.tcl
 gds_inputs = flow/lib/gds.py $(PLATFORM_STAMP)
 routed_abstract_inputs = $(call stage_inputs,$(1)) flow/lib/abstract.tcl

@@ -58,6 +58,63 @@ proc flow_read_sdc {} {
         set_mode func
     }
     source $::platform/setRC.tcl
+    flow_via_resistance
+}
+
+# Give each cut layer the kit's resistance again
+# The platform's wire settings give every via a tenth of the resistance in
+# the kit's technology LEF, which sign-off's extraction takes, and they are
+# kept in the database. The flow's estimates and extraction then read a
+# net's vias at a tenth, which left sign-off's routed nets with a median of
+# 5.9 times the flow's resistance on the partition (run X1).
+proc flow_via_resistance {} {
+    set channel [open $::platform/lef/sg13g2_tech.lef]
+    set text [regsub -all -line {#.*$} [read $channel] {}]
+    close $channel
+    set count 0
+    foreach {match layer body} [regexp -all -inline {LAYER\s+(\S+)\s(.*?)END\s+\1\M} $text] {
+        if {[regexp {TYPE\s+CUT\s*;} $body] && [regexp {RESISTANCE\s+([0-9.eE+-]+)\s*;} $body -> ohms]} {
+            set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        puts "flow: no cut layer resistance found in the technology LEF"
+        exit 1
+    }
+}
+
+# Extract the routed wires and read them into every scene
+# Sign-off times the slow corner with 1.12 and the fast corner with 0.88
+# times the nominal capacitance of the kit's rules, so each corner reads a
+# copy of the nominal SPEF with that scale in its unit.
+proc flow_extract {name} {
+    tool_extract_for_timing $::platform/rcx_patterns.rules $::results/$name.spef
+    set written {}
+    foreach scene [flow_scenes] {
+        set corner [lindex [split $scene _] end]
+        if {![dict exists $written $corner]} {
+            dict set written $corner [flow_corner_spef $name $corner]
+        }
+        read_spef -corner $scene [dict get $written $corner]
+    }
+}
+
+# Copy of a nominal SPEF scaled to one corner's capacitance
+proc flow_corner_spef {name corner} {
+    set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+    set spef $::results/$name.$corner.spef
+    set channel [open $::results/$name.spef]
+    set text [read $channel]
+    close $channel
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+        puts "flow: $::results/$name.spef has no C_UNIT of 1 PF"
+        exit 1
+    }
+    set channel [open $spef w]
+    puts -nonewline $channel $text
+    close $channel
+    return $spef
 }
 
 proc flow_read_mode {mode file} {

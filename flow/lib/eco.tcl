@@ -26,9 +26,7 @@ if {[info exists ::env(SIGNOFF_PARASITICS)]} {
         read_spef -corner $scene $::env(SIGNOFF_PARASITICS)/$name.spef
     }
 } else {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $::results/5_eco.before.spef
-    read_spef $::results/5_eco.before.spef
+    flow_extract 5_eco.before
 }
 flow_report_corners "eco: before"
 
@@ -152,7 +150,5 @@ if {[info exists ::noise_repair_again] && $::noise_repair_again} {
 flow_save 5_eco
 
 # Report on the new wires
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-write_spef $::results/5_eco.spef
-read_spef $::results/5_eco.spef
+flow_extract 5_eco
 flow_report_corners "eco: after"

@@ -10,9 +10,7 @@ check_placement -verbose
 flow_save 6_final
 
 # Extract the wires
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-write_spef $::results/6_final.spef
-read_spef $::results/6_final.spef
+flow_extract 6_final
 
 # Report each scene
 foreach corner [flow_scenes] {
@@ -36,6 +34,17 @@ foreach corner [flow_scenes] {
         [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
 }
 flow_report_cells
+
+# Write the worst endpoints of setup at slow and hold at fast
+# scripts/correlation/slack_compare.py holds them against sign-off's.
+set channel [open $::results/6_final.endpoints.tsv w]
+foreach {scene delay check} {slow max setup fast min hold} {
+    foreach path [find_timing_paths -corner $scene -path_delay $delay -group_path_count 30 -endpoint_path_count 1 -sort_by_slack] {
+        puts $channel [join [list $scene $check [format %.4f [get_property $path slack]] \
+            [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]] \t]
+    }
+}
+close $channel
 
 # Extract the couplings of every pair of nets for the noise check
 tool_extract_all_layers $::platform/rcx_patterns.rules $::results/6_final.pairs.spef

@@ -18,11 +18,7 @@ foreach pin $reset_pins {
 puts "eco: delayed [llength $reset_pins] reset pins of the synchronizer"
 
 # Repair setup on the extracted wires
-# Sign-off's extraction gives the wires 3 to 6 times the flow's resistance,
-# and its slow corner read the paths from the rasterizer's pool into the
-# bank queues 0.16 to 0.21 ns behind the flow. Setup is therefore repaired
-# here up to a margin of 0.9 ns before hold is padded.
-repair_timing -setup -setup_margin 0.9
+repair_timing -setup -setup_margin 0.1
 
 # Pad the hold misses left on extracted wires
 repair_timing -hold -setup_margin 0 -hold_margin 0.05

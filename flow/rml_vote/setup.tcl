@@ -6,7 +6,8 @@ set ::sdc_file constraints/rml_vote_flow.sdc
 set ::shift_sdc_file constraints/rml_vote_shift.sdc
 
 # Speed grade that layout closes, read by the constraints
-set ::env(CORE_PERIOD) 8.474
+# The layout closes the 133 MHz grade and serves the 118 MHz grade as well.
+set ::env(CORE_PERIOD) 7.518
 
 # Macros and hardened blocks
 set ::macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist}
