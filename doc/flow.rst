@@ -253,6 +253,34 @@ no power.
                                                      +0.041 ns
    ================================== ============== ==============
 
+Lead of the store macros
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A store macro's clock to output takes up to 7.06 ns at the slow corner with
+the late derate, so at 133 MHz (7.518 ns) its read meets setup only while the
+macro's clock arrives ahead of the clock of its read registers. The clock tree
+check (``scripts/clock_tree_check.tcl``) reports the smallest and the mean
+lead of each store macro over its read registers at both corners, a figure
+that is the same at either speed grade, and fails when the smallest lead at
+the slow corner is below 0.10 ns (``MIN_STORE_LEAD``), as it does with a
+target of 0.25 ns on run S32's layout. In run S32 the read behind g_macro[0]
+meets setup at 7.518 ns down to a lead of 0.048 ns (0.330 ns less 0.282 ns of
+slack), and the target is that figure rounded up to 0.05 ns, with 0.05 ns of
+margin.
+
+.. table:: Store macro lead without derates and read slack at sign-off, slow corner unless named, run S32
+
+   ============ ============= ============= ============ ============ ===============
+   store macro  lead,         lead, fast,   read slack,  read slack,  smallest lead
+                smallest,     smallest,     8.474 ns     7.518 ns     less the slack
+                mean (ns)     mean (ns)                               at 7.518 ns
+   ============ ============= ============= ============ ============ ===============
+   g_macro[0]   0.330, 0.339  0.149, 0.156  +1.238 ns    +0.282 ns    0.048 ns
+   g_macro[1]   0.303, 0.312  0.157, 0.161  +1.305 ns    +0.349 ns    -0.045 ns
+   g_macro[2]   0.276, 0.286  0.126, 0.139  +1.260 ns    +0.304 ns    -0.028 ns
+   g_macro[3]   0.193, 0.206  0.088, 0.093  +1.107 ns    +0.151 ns    0.043 ns
+   ============ ============= ============= ============ ============ ===============
+
 Clock tree power estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
