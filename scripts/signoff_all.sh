@@ -4,8 +4,6 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 THREADS="${THREADS:-8}"
-# The project's checks read the constraints at the 118 MHz grade
-export CORE_PERIOD=8.474
 OUT=build/signoff_all
 mkdir -p "$OUT"
 passed=0
@@ -40,14 +38,31 @@ signoff_level() {
     "build/signoff/$level/report.json"
 }
 
-# Whole sign-off of each level, one at a time, the partition first
+# Whole sign-off of each configuration, one at a time, each partition first
+# One layout serves both speed grades, so the 133 MHz configurations judge
+# the same files at their own period and power goals.
 step signoff_rml_vote signoff_level rml_vote rml_vote
 step signoff_poulton_rml signoff_level poulton_rml poulton_rml
+step signoff_rml_vote_133 signoff_level rml_vote_133 rml_vote_133
+step signoff_poulton_rml_133 signoff_level poulton_rml_133 poulton_rml_133
 
-# Checks that the sign-off command does not make
-step flat_timing tclsh scripts/flat_timing.tcl
-step clock_tree tclsh scripts/clock_tree_check.tcl
-step ir_em python3 scripts/ir_em_check.py
+# Checks of each grade that the sign-off command does not make
+# Flat timing reads each grade's own sign-off netlists and parasitics, and
+# IR and EM each grade's power.
+for grade in 118 133; do
+  suffix=$([ $grade = 133 ] && echo _133)
+  period=$([ $grade = 133 ] && echo 7.518 || echo 8.474)
+  runs=build/signoff
+  step flat_timing_$grade env CORE_PERIOD=$period \
+    PARTITION_NETLIST=$runs/rml_vote$suffix/layout/final.v TOP_NETLIST=$runs/poulton_rml$suffix/layout/final.v \
+    PARTITION_SPEF=$runs/rml_vote$suffix/parasitics/CORNER.spef TOP_SPEF=$runs/poulton_rml$suffix/parasitics/CORNER.spef \
+    tclsh scripts/flat_timing.tcl
+  step clock_tree_$grade env CORE_PERIOD=$period tclsh scripts/clock_tree_check.tcl
+  step ir_em_$grade python3 scripts/ir_em_check.py --partition-run $runs/rml_vote$suffix --top-run $runs/poulton_rml$suffix
+done
+
+# Checks of the layout, which both grades share
+export CORE_PERIOD=8.474
 step scan_shift scripts/scan_shift_sim.sh
 step four_state scripts/xcheck_sim.sh
 step four_state_tied_reset scripts/xcheck_sim.sh --self-test-routed

@@ -12,6 +12,10 @@ gds = "build/poulton_rml/6_final.gds"
 figure = "power_mw"
 max = 163.8
 
+# the level bench's workload run, with the clock at this grade's period
+[power]
+workload = "+test=workload +period_ns=7.518"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
