@@ -31,15 +31,44 @@ proc reset_walk {net} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_buf_} $master]} {
                 lappend buffers $inst
                 lappend pending [[$inst findITerm X] getNet]
+                continue
+            }
+            # Synthesis for a short period can buffer the reset with a pair of inverters
+            set second [expr {[regexp {^sg13g2_inv_} $master] ? [reset_inverter_loads $inst] : {}}]
+            if {[llength $second]} {
+                lappend buffers $inst {*}$second
+                foreach inverter $second {
+                    lappend pending [[$inverter findITerm Y] getNet]
+                }
             } else {
                 lappend sinks $iterm
             }
         }
     }
     return [list $buffers $sinks]
+}
+
+# Inverters that are the only loads of an inverter, or none
+proc reset_inverter_loads {inst} {
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return {}
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {![regexp {^sg13g2_inv_} [[[$iterm getInst] getMaster] getName]]} {
+            return {}
+        }
+        lappend loads [$iterm getInst]
+    }
+    return $loads
 }
 
 # Take the buffers off a net and hang their loads on it directly
@@ -55,9 +84,13 @@ proc reset_strip {net} {
             $iterm connect $net
         }
     }
+    set outputs {}
     foreach inst $buffers {
-        set out [[$inst findITerm X] getNet]
+        set pin [expr {[regexp {^sg13g2_inv_} [[$inst getMaster] getName]] ? "Y" : "X"}]
+        lappend outputs [[$inst findITerm $pin] getNet]
         odb::dbInst_destroy $inst
+    }
+    foreach out [lsort -unique $outputs] {
         if {$out ne "NULL" && [llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
             odb::dbNet_destroy $out
         }
