@@ -35,6 +35,15 @@ set ::clock_balance_buffer sg13g2_buf_2
 set ::clock_balance_tolerance 0.05
 set ::clock_balance_steps 6
 
+# Store macros' clock lead
+# Each store macro's read registers are clocked at least this long after the
+# macro at the slow corner, as the tree estimates it before routing. The
+# clock check holds the routed lead to 0.10 ns, which leaves the macro's
+# read about 0.05 ns at the 133 MHz period.
+set ::store_clock_pin A_CLK
+set ::store_data_pins A_DOUT*
+set ::store_clock_lead 0.15
+
 # Skew bound
 # Port registers must stay within 300 ps of the mean arrival, so the tree may
 # not trade skew for slack beyond that.

@@ -59,3 +59,48 @@ foreach pin $partition_pins {
     puts [format "balance: %s arrives at %.3f ns, its registers %.3f ns from the top's mean, %d buffers" $name \
         [get_property $pin arrival_max_rise] [expr {[get_property $pin arrival_max_rise] + $inside - $own_mean}] $step]
 }
+
+# Hold each store macro's clock no later than its read registers'
+# The macro's clock to output takes up to 6.78 ns at the slow corner with the
+# late derate, so at the 133 MHz period its read meets setup only while the
+# registers beside it are clocked no earlier than the macro, the lead that
+# the clock check reports. Where the tree leaves the macro late, a buffer
+# before the registers' clock pins on each leaf net delays them, since no
+# sizing shortens the macro's own delay.
+foreach inst [flow_macros] {
+    if {[[$inst getMaster] getName] ne $::store_master} {
+        continue
+    }
+    set macro_pin [get_pins [$inst getName]/$::store_clock_pin]
+    set registers {}
+    foreach pin [all_fanout -from [get_pins [$inst getName]/$::store_data_pins] -endpoints_only -flat] {
+        set cell [$pin instance]
+        if {[regexp {^sg13g2_s?dfr} [get_property $cell ref_name]]} {
+            lappend registers [get_pins [get_full_name $cell]/CLK]
+        }
+    }
+    if {![llength $registers]} {
+        puts "balance: [$inst getName] reaches no read register"
+        exit 1
+    }
+    for {set step 0} {$step < $::clock_balance_steps} {incr step} {
+        set earliest [lindex [lsort -real [lmap pin $registers { get_property $pin arrival_max_rise }]] 0]
+        set lead [expr {$earliest - [get_property $macro_pin arrival_max_rise]}]
+        if {$lead >= $::store_clock_lead} {
+            break
+        }
+        set by_net {}
+        foreach pin $registers {
+            dict lappend by_net [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+        }
+        dict for {net pins} $by_net {
+            insert_buffer -load_pins $pins -buffer_cell $::clock_balance_buffer \
+                -buffer_name store_clock_delay -net_name store_clock_delay
+        }
+        estimate_parasitics -placement
+    }
+    set earliest [lindex [lsort -real [lmap pin $registers { get_property $pin arrival_max_rise }]] 0]
+    set lead [expr {$earliest - [get_property $macro_pin arrival_max_rise]}]
+    puts [format "balance: %s clock %.3f ns, %d read registers, lead %.3f ns after %d steps" [$inst getName] \
+        [get_property $macro_pin arrival_max_rise] [llength $registers] $lead $step]
+}
