@@ -19,7 +19,7 @@ help:
 	@echo "make survivors    rate cost of the top's rate-only surviving mutants"
 	@echo "make model        protocol models (outside CI)"
 	@echo "make signoff      every level from RTL to GDS, then sign-off"
-	@echo "make views        hand-off views of both levels, read back"
+	@echo "make views        hand-off views of both levels at both speed grades, read back"
 	@echo "make area         area breakdown of the partition by unit and cell class"
 	@echo "make lockstep     port, SRAM-pin and bank return traces against release 1.3's RTL"
 	@echo "make power        workload power by unit, cell class and register group"
@@ -78,12 +78,15 @@ signoff:
 	$(MAKE) -f flow/flow.mk THREADS=$(THREADS) rml_vote_gds rml_vote_routed_abstract poulton_rml_gds
 	scripts/signoff_all.sh
 
-# Hand-off views of both levels, each read back once
+# Hand-off views of both levels at every speed grade, each read back once
+# The first grade is the base one, whose sign-off configurations and SDC files
+# carry no suffix.
 VIEWS := build/views
+VIEW_GRADES := 118 133
 views:
 	$(MAKE) -f flow/flow.mk THREADS=$(THREADS) rml_vote_gds rml_vote_routed_abstract poulton_rml_gds poulton_rml_routed_abstract
-	VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) scripts/views/write_views.sh rml_vote poulton_rml
-	VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) scripts/views/check_views.sh rml_vote poulton_rml
+	GRADES="$(VIEW_GRADES)" VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) scripts/views/write_views.sh rml_vote poulton_rml
+	GRADES="$(VIEW_GRADES)" VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) scripts/views/check_views.sh rml_vote poulton_rml
 
 # Lockstep traces of every bench run against release 1.2's RTL
 .PHONY: lockstep power

@@ -6,6 +6,11 @@ set views $::env(VIEWS_DIR)
 set platform $::env(PLATFORM_DIR)
 source flow/$level/setup.tcl
 
+# Drop the flow's speed grade
+# The level's set-up gives CORE_PERIOD for layout. A view must carry its own
+# period, so a view that still reads the variable fails here.
+unset -nocomplain ::env(CORE_PERIOD)
+
 set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set macro_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 

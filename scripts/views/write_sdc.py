@@ -9,10 +9,15 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+import grades as speed_grades
+
 CORNERS = ("slow", "typ", "fast")
 SCRIPT_DIR = Path(__file__).resolve().parent
 BUDGET_LINE = re.compile(r"^set (\w+) \[at_mean_arrival (\w+)\]\s*$")
 SOURCE_LINE = re.compile(r"^\s*source\s+(\S+)")
+ENV_READ = speed_grades.ENV_READ
+ENV_SETTING = re.compile(r"^\s*set\s+(\w+)\s+\$::env\((\w+)\)\s*$")
+TCL_VARIABLE = re.compile(r"\$(\w+)\b")
 
 
 def fail(message, status=1):
@@ -43,6 +48,35 @@ def measure(args, corner, measure_sdc, clocks, work):
     return corner, table
 
 
+def with_values(lines, values, label):
+    """Source lines with each environment read written in as its value"""
+    output = []
+    settings = {}
+    for line in lines:
+        names = ENV_READ.findall(line)
+        if names and not line.lstrip().startswith("#"):
+            # Drop the comment that sends the reader to the environment
+            above = len(output)
+            while above and output[above - 1].lstrip().startswith("#"):
+                above -= 1
+            for index in range(above, len(output)):
+                if any(name in output[index] for name in names):
+                    del output[index:]
+                    break
+            output.append(f"# {label}")
+
+            # Write a variable set from the environment into every line that uses it
+            setting = ENV_SETTING.match(line)
+            if setting:
+                settings[setting.group(1)] = values[setting.group(2)]
+                continue
+            line = ENV_READ.sub(lambda match: values[match.group(1)], line)
+        if settings and not line.lstrip().startswith("#"):
+            line = TCL_VARIABLE.sub(lambda match: settings.get(match.group(1), match.group(0)), line)
+        output.append(line)
+    return output
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -50,16 +84,24 @@ def main():
     parser.add_argument("--views", default="build/views")
     parser.add_argument("--platform", default="build/platform")
     parser.add_argument("--constraints", default="constraints")
+    parser.add_argument("--configs", default="signoff")
+    parser.add_argument("--grades", required=True, help="speed grades in MHz, the base grade first")
     parser.add_argument("--timer", default="sta -no_init -no_splash -exit")
     args = parser.parse_args()
 
-    source_sdc = Path(args.constraints) / f"{args.level}_{args.mode}.sdc"
-    if not source_sdc.exists():
-        fail(f"cannot run: {source_sdc} is missing", 2)
+    # Find the files of the mode and the values that sign-off gives each grade
+    try:
+        source_sdc, files = speed_grades.view_files(args.level, args.mode, args.grades.split(),
+                                                    args.configs, args.constraints)
+    except speed_grades.GradeError as error:
+        fail(str(error), 2)
     lines = source_sdc.read_text().splitlines()
     work = Path(args.views) / args.level / "work"
     work.mkdir(parents=True, exist_ok=True)
     print(f"write_sdc: {args.level} {args.mode} from {source_sdc}")
+    for name, covered, values in files:
+        given = ", ".join(f"{variable} = {value}" for variable, value in values.items()) or "no variable"
+        print(f"write_sdc: {name} for {' and '.join(covered)} MHz, {given}")
 
     # Find the budgets that count from the mean clock arrival
     budgets = {}
@@ -70,8 +112,9 @@ def main():
     clocks = sorted(set(budgets.values()))
 
     # Measure the registers' arrival at each corner, one timer session each
+    # The arrivals do not depend on the period, so the first grade's values serve.
     measure_lines = []
-    for line in lines:
+    for line in with_values(lines, files[0][2], "measure"):
         match = BUDGET_LINE.match(line)
         if SOURCE_LINE.match(line):
             continue
@@ -101,7 +144,7 @@ def main():
         for corner in CORNERS:
             notes.append(f"#   {corner:4s}  mean arrival {means[corner]:.3f} ns, reference {arrivals[corner][clock][pin]:.3f} ns")
 
-    # Write the file with the budgets against the reference registers
+    # Write the budgets against the reference registers
     output = []
     for number, line in enumerate(lines):
         if SOURCE_LINE.match(line):
@@ -118,12 +161,17 @@ def main():
             if re.search(r"\$" + variable + r"\b", line):
                 fail(f"{source_sdc} line {number + 1} uses ${variable} other than as options", 2)
         output.append(line)
-    text = "\n".join(output) + "\n"
-    if re.search(r"^\s*source\b|at_mean_arrival", text, re.M):
-        fail(f"{source_sdc} still sources a file or calls a procedure that the views do not carry")
-    target = Path(args.views) / args.level / f"{args.level}_{args.mode}.sdc"
-    target.write_text(text)
-    print(f"write_sdc: wrote {target}")
+
+    # Write the values of each grade into a file of its own
+    for name, covered, values in files:
+        text = "\n".join(with_values(output, values, f"{' and '.join(covered)} MHz grade")) + "\n"
+        if re.search(r"^\s*source\b|at_mean_arrival", text, re.M):
+            fail(f"{source_sdc} still sources a file or calls a procedure that the views do not carry")
+        if "::env(" in text or re.search(r"\$env\(", text):
+            fail(f"{name} still reads the environment")
+        target = Path(args.views) / args.level / name
+        target.write_text(text)
+        print(f"write_sdc: wrote {target}")
 
 
 if __name__ == "__main__":

@@ -13,6 +13,13 @@ fail() {
     exit 1
 }
 
+# Take the speed grades in MHz, the base grade first
+# The list has no default, so that no view is written at a period that the
+# caller did not name.
+grades=${GRADES:-}
+[ -n "$grades" ] || fail "cannot run: GRADES names no speed grade"
+echo "views: speed grades $(echo $grades | sed 's/ /, /g') MHz"
+
 # Wire capacitance of each extraction corner against the kit's nominal rules
 # Sign-off times slow with maximum and fast with minimum RC, 12% of
 # capacitance either side of nominal, so the SPEF of each corner carries the
@@ -54,10 +61,10 @@ for level in $levels; do
     done
     rm "$out/$level.nominal.spef"
 
-    # Write the stand-alone constraints of each mode
+    # Write the stand-alone constraints of each mode, a file a grade where the mode reads it
     for mode in func shift; do
-        $python scripts/views/write_sdc.py --level $level --mode $mode --views "$views" --platform "$platform" \
-            || fail "no SDC for $level $mode"
+        $python scripts/views/write_sdc.py --level $level --mode $mode --grades "$grades" --views "$views" \
+            --platform "$platform" || fail "no SDC for $level $mode"
     done
     rm -rf "$out/work"
 done
