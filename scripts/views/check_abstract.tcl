@@ -5,6 +5,11 @@ set corner $::env(CORNER)
 set views $::env(VIEWS_DIR)
 set platform $::env(PLATFORM_DIR)
 set work $::env(WORK_DIR)
+if {![info exists ::env(CORE_PERIOD)]} {
+    puts "check_abstract: FAIL cannot run: CORE_PERIOD gives no period for clk"
+    exit 1
+}
+set core_period $::env(CORE_PERIOD)
 set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 
 proc fail {message} {
@@ -118,7 +123,7 @@ puts [format "check_abstract: placed u_block at (%.2f, %.2f) to (%.2f, %.2f)" [e
 # An ideal clock leaves out the clock tree path that the view carries inside
 # the block, so the arcs are taken with the clock propagated and the tree path
 # is the difference.
-create_clock -name clk -period 8.474 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_input_transition 0 [all_inputs]
 set_load 0 [all_outputs]
 
@@ -147,8 +152,8 @@ if {![dict size $propagated]} {
 set port [lindex [dict keys $propagated] 0]
 lassign [dict get $propagated $port] early late
 lassign [dict get $ideal $port] ideal_early ideal_late
-puts [format "check_abstract: %s: %d outputs timed from clk, clk to %s rise %.3f ns late, %.3f ns early" $corner \
-          [dict size $propagated] $port $late $early]
+puts [format "check_abstract: %s at %s ns: %d outputs timed from clk, clk to %s rise %.3f ns late, %.3f ns early" \
+          $corner $core_period [dict size $propagated] $port $late $early]
 puts [format "check_abstract: %s: clock tree path inside the view %.3f to %.3f ns" $corner \
           [expr {$early - $ideal_early}] [expr {$late - $ideal_late}]]
 puts [format "check_abstract: RESULT %s %s %.4f" $corner $port $late]
