@@ -26,6 +26,14 @@ Each level gets a folder ``build/views/LEVEL/``. The command writes the views
 and then reads every one of them back, as described under `Read-back`_, and
 stops on the first fault.
 
+The block comes in two speed grades from one RTL, 118 MHz (``clk`` at
+8.474 ns) and 133 MHz (7.518 ns), and ``make views`` writes both from the
+same layouts. Only the functional constraints depend on the grade, so each
+folder holds one functional SDC for each grade and a single copy of every
+other view. You take the functional SDC
+of the grade that your chip runs at, and the same GDS, LEF, Liberty,
+netlists, SPEF and shift SDC for either grade.
+
 .. table:: Views of each level
 
    ========================= ====================================================================
@@ -42,8 +50,9 @@ stops on the first fault.
    ``LEVEL_slow.spef``,      parasitics of the routed wires at maximum, nominal and minimum
    ``_typ.spef``,            capacitance
    ``_fast.spef``
-   ``LEVEL_func.sdc``,       constraints of the functional and the scan shift mode, with no
-   ``LEVEL_shift.sdc``       file sourced
+   ``LEVEL_func.sdc``        functional mode at 118 MHz, under the name it had in release 1.4
+   ``LEVEL_func_133.sdc``    functional mode at 133 MHz
+   ``LEVEL_shift.sdc``       scan shift mode at 25 MHz, the same for both grades
    ========================= ====================================================================
 
 Neither netlist holds the filler and decap cells, which have no signal pins.
@@ -60,6 +69,14 @@ for maximum and minimum RC. The flow's extraction is not sign-off's
 extractor; the two read the same kit rules, and the layout tool's reads
 about 4% more wire capacitance. In releases 1.0 and 1.1 every view took
 nominal RC.
+
+The timing views hold delays and check margins and no clock period, so one
+set serves both grades. The flow's abstract step, run on release 1.4's final
+layouts with the period at 8.474 ns and again at 7.518 ns, wrote the same
+slow and fast views of both levels, apart from one value in the partition's
+fast view that differs by 0.01 ps in its last digit. The read-back times
+each level's outputs from ``clk`` at both periods and stops if an arc
+differs.
 
 Constraints
 ~~~~~~~~~~~
@@ -83,10 +100,58 @@ register's own arrival by corner.
    poulton_rml pclk   69        1.204     0.759    0.508
    =========== ====== ========= ========= ======== =========
 
-Sign-off's slack in S32 is setup +0.709 ns at slow and hold +0.082 ns at
-fast for ``rml_vote``, and +1.107 ns and +0.142 ns for ``poulton_rml``, the
-worst of both modes. The handed-off SDC of the top gives +1.107 ns and
-+0.142 ns on the views.
+The two functional files of a level differ only in the core period, which is
+written in as a number wherever the constraints use it. At 133 MHz that is
+the clock itself, the partition's port budgets and reset bound of half a
+period (3.759 ns), and at the top the one-period bounds on the scan ports and
+the clock crossings and the half-period bound on the resets. The
+uncertainties, derates, the top's port budgets and the APB clock are the same
+in both files. The line above ``create_clock`` names the grade of the file.
+
+``make views`` takes each grade's period from the functional mode of that
+grade's sign-off configuration, where the constraints read it as
+``CORE_PERIOD``: ``rml_vote`` and ``poulton_rml`` for 118 MHz, and
+``rml_vote_133`` and ``poulton_rml_133`` for 133 MHz. The grades are listed
+in ``VIEW_GRADES`` in the Makefile, the base grade first, and only the other
+grades get a suffix. The command stops when a grade has no configuration,
+when a configuration sets no period, or when the period is more than 1 ps
+from the grade's frequency, so no view is ever written at a default period.
+A view session also drops the period that the flow's set-up gives, so an SDC
+that still reads ``CORE_PERIOD`` fails to read back.
+
+Slack at each grade
+~~~~~~~~~~~~~~~~~~~
+
+The read-back times every SDC against the routed netlist and the SPEF at the
+slow and fast corners, and stops if the clock of a file has another period
+than its grade (a 133 MHz file with ``clk`` at 8.474 ns stops with "gives clk
+a period of 8.474 ns, not 7.518 ns"). It reports the slack without judging
+it, because sign-off judges the timing of each configuration and the
+read-back only shows that every file links and times. The figures below come
+from ``make views THREADS=2`` at commit e753c79 on release 1.4's layouts.
+
+.. table:: Slack of the view SDC files on release 1.4's layouts
+
+   =========== ============================ ============ ========== ==========
+   level       file                         setup, slow  TNS, slow  hold, fast
+   =========== ============================ ============ ========== ==========
+   rml_vote    ``rml_vote_func.sdc``        +0.709 ns    0          +0.082 ns
+   rml_vote    ``rml_vote_func_133.sdc``    -0.247 ns    -25.766 ns +0.082 ns
+   rml_vote    ``rml_vote_shift.sdc``       +25.130 ns   0          +0.082 ns
+   poulton_rml ``poulton_rml_func.sdc``     +1.107 ns    0          +0.142 ns
+   poulton_rml ``poulton_rml_func_133.sdc`` +0.151 ns    0          +0.142 ns
+   poulton_rml ``poulton_rml_shift.sdc``    +24.745 ns   0          +0.142 ns
+   =========== ============================ ============ ========== ==========
+
+At 118 MHz the views give sign-off's slack of run S32, setup +0.709 ns at
+slow and hold +0.082 ns at fast for ``rml_vote``, and +1.107 ns and
++0.142 ns for ``poulton_rml``. Hold does not depend on the grade. At 133 MHz
+the partition misses setup by 0.247 ns on release 1.4's layout. A path
+report on the same views puts its failing endpoints at the bank queue entries
+and their clock gates in all four banks, with the worst path from
+``u_retire.queue_wr[0]`` into the clock gate of entry 7 of bank 0. Sign-off
+of ``rml_vote_133`` and ``poulton_rml_133`` was not run on these layouts, so
+take the 133 MHz views for planning only until a layout passes both.
 
 Release 1.4: macro reads on need and noise repair
 -------------------------------------------------
