@@ -55,8 +55,14 @@ export CORNERS="slow fast"
 PARTITION_SPEF=$cases/flat_timing/rml_vote.spef expect 0 flat_timing_good tclsh scripts/flat_timing.tcl
 PARTITION_SPEF=$cases/flat_timing/rml_vote_heavy_data.spef expect 1 flat_timing_bad tclsh scripts/flat_timing.tcl
 PARTITION_SPEF=$cases/flat_timing/no_such.spef expect 2 flat_timing_missing tclsh scripts/flat_timing.tcl
+
+# Clock tree and the lead of the top's one store macro
+# The store's clock leads its read registers by 0.157 ns at slow, so a target of 0.20 ns must fail.
+export STORE_COUNT=1
 PARTITION_SPEF=$cases/flat_timing/rml_vote.spef expect 0 clock_tree_good tclsh scripts/clock_tree_check.tcl
 PARTITION_SPEF=$cases/clock_tree_check/rml_vote_heavy_clock.spef expect 1 clock_tree_bad tclsh scripts/clock_tree_check.tcl
+PARTITION_SPEF=$cases/flat_timing/rml_vote.spef MIN_STORE_LEAD=0.20 expect 1 clock_tree_store_lead_bad tclsh scripts/clock_tree_check.tcl
+unset STORE_COUNT
 unset PARTITION_NETLIST TOP_NETLIST TOP_SPEF SDC MODES CORNERS
 
 # Coupling noise on a reset net: weakly held with a large coupling, and a SPEF line that is not understood
