@@ -24,9 +24,11 @@ parsed all count as a failure to run, never as a pass.
                               ``func`` and ``shift``, at the slow corner
                               with maximum RC and the fast one with minimum
                               RC
-   ``clock_tree_check.tcl``   insertion delay of ``clk`` from its port, and  5.1 ns and 0.7 ns
-                              skew, over every register and macro clock pin
-                              of both levels, at each corner
+   ``clock_tree_check.tcl``   insertion delay of ``clk`` from its port, and  5.1 ns and 0.7 ns, and a lead of
+                              skew, over every register and macro clock pin  at least 0.10 ns
+                              of both levels, at each corner, and the
+                              smallest lead of each store macro's clock over
+                              its read registers at the slow corner
    ``ir_em_check.py``         static IR drop of the partition and the top    3% of the supply, and the
                               added up on each rail, and DC current density  technology LEF's DC limits
                               of every supply segment and via
@@ -48,7 +50,9 @@ parsed all count as a failure to run, never as a pass.
 The limits are the specification's: the clock targets from "Clocks, resets
 and test" (section Clock tree), the IR budget and the channels from "Top
 floorplan", and the scan structure from "Clocks, resets and test" (section
-Scan).
+Scan). The store lead is the project's own target, set for the 133 MHz
+grade and derived from run S32's layout in "Layout flow" (section Lead of the
+store macros).
 
 Inputs
 ------
@@ -124,9 +128,44 @@ arrival, and the skew is the latest less the earliest. It runs each corner in
 its own session and takes the same environment settings, with ``CLOCK`` and
 ``MODE`` in addition.
 
+The same sessions measure the store lead. The read registers of a store macro
+are the registers whose D pin its ``A_DOUT`` pins reach, directly or through
+buffers and inverters. The lead over a register is the register's clock
+arrival less the macro's, and the script prints the smallest and the mean lead of each macro at
+each corner. Only the smallest lead at the slow corner is judged, because the
+read is longest there. The lead is a difference of arrivals, so it reads the
+same at 118 and at 133 MHz. The check cannot run, and exits with 2, when the
+number of store macros differs from ``STORE_COUNT``, when a macro has no read
+register or no single clock arrival, when a read register gets no arrival of
+``clk``, or when ``CORNERS`` leaves out the slow corner.
+
+.. table:: Store lead settings
+
+   ================== ==================================== ==============================================
+   variable           default                              meaning
+   ================== ==================================== ==============================================
+   ``STORE_MACRO``    ``RM_IHPSG13_1P_512x64_c2_bm_bist``  library cell of the store macros
+   ``STORE_COUNT``    4                                    number of store macros that the top must hold
+   ``MIN_STORE_LEAD`` 0.10                                 smallest lead allowed at the slow corner, in ns
+   ================== ==================================== ==============================================
+
+You can judge a layout against another target, as in the second line:
+
 .. code-block:: sh
 
    tclsh scripts/clock_tree_check.tcl
+   MIN_STORE_LEAD=0.15 tclsh scripts/clock_tree_check.tcl
+
+The script ends with a table of the leads. On the hand-made top of the script
+tests (case ``clock_tree_good``) it printed:
+
+.. code-block:: text
+
+   clock_tree_check: store lead in ns, the same at any core period, target 0.10 at slow
+   clock_tree_check: corner macro                                    registers    clock smallest     mean
+   clock_tree_check: slow  store                                            2    0.106    0.157    0.157  met
+   clock_tree_check: fast  store                                            2    0.048    0.065    0.065  reported
+   clock_tree_check: PASS insertion 0.396 ns (limit 5.1), skew 0.291 ns (limit 0.7) over 2 corners, store lead 0.157 ns (target 0.10 at slow)
 
 IR drop and current density
 ---------------------------
@@ -284,7 +323,9 @@ failed``. ``scan_shift_sim.sh`` and ``xcheck_sim.sh`` also take
    ir_em_check          a top whose drop at the partition adds up to 3.13%, and a rail and a via
                         over their DC limits
    flat_timing          a partition SPEF with a 9 pF net between two registers, in every copy
-   clock_tree_check     a partition SPEF with a 4 pF clock net, which puts its registers 5 ns late
+   clock_tree_check     a partition SPEF with a 4 pF clock net, which puts its registers 5 ns late,
+                        and the good case with a store lead target of 0.20 ns
+                        (``clock_tree_store_lead_bad``)
    scan_shift_sim       a partition whose chain 3 skips its first flop
    net_noise            a reset net held by a buf_1 with 60 of its 102 fF coupled to a flop's
                         output, and a SPEF line that the script does not understand
@@ -292,3 +333,9 @@ failed``. ``scan_shift_sim.sh`` and ``xcheck_sim.sh`` also take
                         (``--self-test-routed``, not in this suite) the routed partition with the
                         reset pin of ``u_link.cand_count[0]`` tied high
    ==================== ============================================================================
+
+The clock tree cases use the hand-made hierarchy of ``flat_timing``. Its top
+holds one store macro, so they run with ``STORE_COUNT=1``. The macro's
+``A_DOUT`` reaches two read registers, one of them through a ``sg13g2_buf_1``,
+and a ``sg13g2_buf_2`` clocks them behind the macro, which gives a lead of
+0.157 ns at the slow corner.
