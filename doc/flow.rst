@@ -488,6 +488,34 @@ filled, without decap cells, whose Metal1 breaks the kit's M1.b rule, and the
 design is routed in detail. Up to three rounds of antenna repair and routing
 follow.
 
+Parasitics
+----------
+
+The flow reads the routed wires as sign-off does, within 20 ps of its worst
+setup and hold slack at both levels (runs X1 and X2, ``runs/correlation.rst``).
+Three settings make that so:
+
+- Every session gives each cut layer the resistance of the kit's technology
+  LEF after the platform's wire settings, which set vias to a tenth of it
+  (``flow_via_resistance``).
+- Routed wires are extracted for timing with the router's older extraction
+  engine, whose capacitance lies within 2% of sign-off's extractor on the same
+  rules (``tool_extract_for_timing``).
+- Each corner reads a copy of the nominal SPEF with sign-off's capacitance
+  scale in its unit, 1.12 at slow and 0.88 at fast (``flow_extract``).
+  Resistance is not scaled.
+
+The final stage writes the worst setup endpoints at slow and hold endpoints
+at fast to ``6_final.endpoints.tsv``. Once sign-off has run on the same
+layout, ``scripts/correlation/slack_compare.py`` compares them with
+sign-off's slack and fails beyond 50 ps:
+
+.. code-block:: text
+
+   python3 scripts/correlation/slack_compare.py build/rml_vote/6_final.endpoints.tsv build/signoff/rml_vote
+
+``scripts/correlation/spef_compare.py`` compares two SPEF files net by net.
+
 ECO
 ---
 
@@ -537,10 +565,8 @@ repair judges the routed wires instead of a rule on a class of nets.
                                            go straight into the reset synchronizer's mux
    a delay cell on rst_n before each of    removal in shift mode, which the functional
    the reset synchronizer's two flops      constraints of the flow do not time
-   setup repair to a margin of 0.9 ns      sign-off's extraction gives the wires 3 to 6
-                                           times the flow's resistance, and its slow corner
-                                           read the paths from the rasterizer's pool into
-                                           the bank queues 0.16 to 0.21 ns behind the flow
+   setup repair to a margin of 0.1 ns      the flow's extraction reads the partition's
+                                           worst path within 20 ps of sign-off's (run X1)
    hold padding to 0.05 ns                 hold on extracted wires
    ======================================= ==================================================
 
@@ -559,31 +585,15 @@ not held by case analysis, so that the tree and the repairs already see them.
    a buffer of its own on each port that   timing repair after the tree takes out a few of
    meets logic                             the port buffers that placement put in (psel and
                                            pwdata[7] in the last run)
-   the slow scenes timed on a copy of the  sign-off's extraction gives the top's nets a
-   extraction with 3.8 times the           median of 3.8 times the flow's resistance (2.2
-   resistance and 1.08 times the           to 5.8 times from the tenth to the ninetieth
-   capacitance (``scripts/scale_spef.py``) percentile, 5,229 nets of run S26) and 1.08
-                                           times its capacitance, so long nets behind
-                                           small cells between the edge store and the
-                                           collector read 0.3 to 0.4 ns later there
    slew and load repair with the level's   sign-off's extraction reads a few long nets in
    margin of 15%                           the band up to 10% heavier than the flow's
-   setup repair to a margin of 0.95 ns     on the scaled wires, to keep the top's setup at
-                                           release 1.3's +0.912 ns or more; without the
-                                           scaled copy the flow read the worst of them at
-                                           +1.09 ns and repaired none (run T1)
+   setup repair to a margin of 0.2 ns      the partition's views moved the top's sign-off
+                                           slack by up to 0.18 ns between releases, which
+                                           the margin covers on the top's own paths
    hold padding to 0.08 ns                 the store macros' data inputs read about 20 ps
                                            tighter at the fast corner in sign-off's
                                            extraction than in the flow's
    ======================================= ==================================================
-
-``scripts/scale_spef.py`` multiplies every resistor of the SPEF by one
-factor and every capacitance, to ground and coupling, by another, and stops
-the stage on a line that it cannot read (seen once on a resistor whose value
-was a word). The copy stands only for the repairs of the top's ECO edits;
-the stage's report after the new routes, the final stage and sign-off read
-their own extractions. Where a run leaves sign-off's SPEFs in
-``SIGNOFF_PARASITICS``, the stage reads those and scales nothing.
 
 A level without ``flow/BLOCK/eco.tcl`` goes from ``5_route`` straight to the
 final stage.

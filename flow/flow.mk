@@ -46,7 +46,7 @@ build/%.sha: FORCE
 
 # Run one stage of layout: $(call pnr_stage,BLOCK,SCRIPT,STAGE)
 define pnr_stage
-	BLOCK=$(1) $(PNR_RUN) $(2) > build/$(1)/$(3).log 2>&1 || { tail -40 build/$(1)/$(3).log; exit 1; }
+	BLOCK=$(1) FLOW_STAGE=$(3) $(PNR_RUN) $(2) > build/$(1)/$(3).log 2>&1 || { tail -40 build/$(1)/$(3).log; exit 1; }
 	tail -5 build/$(1)/$(3).log
 	$(PYTHON) scripts/check_withdrawn.py build/$(1)/$(3).def
 endef

@@ -7,6 +7,13 @@ set ::corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set ::macro_corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 
 source flow/$::block/setup.tcl
+
+# Constrain the routed stages at the routing period
+foreach name {FLOW_STAGE STAGE} {
+    if {[info exists ::env($name)] && [regexp {^[56]_} $::env($name)]} {
+        set ::env(CORE_PERIOD) $::routing_period
+    }
+}
 set_thread_count $::env(THREADS)
 
 # Read the technology, cells, macros and hardened blocks

@@ -39,7 +39,7 @@ flow_report_cells
 # scripts/correlation/slack_compare.py holds them against sign-off's.
 set channel [open $::results/6_final.endpoints.tsv w]
 foreach {scene delay check} {slow max setup fast min hold} {
-    foreach path [find_timing_paths -corner $scene -path_delay $delay -group_path_count 30 -endpoint_path_count 1 -sort_by_slack] {
+    foreach path [find_timing_paths -corner $scene -path_delay $delay -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
         puts $channel [join [list $scene $check [format %.4f [get_property $path slack]] \
             [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]] \t]
     }

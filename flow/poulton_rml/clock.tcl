@@ -39,10 +39,11 @@ set ::clock_balance_steps 6
 # Each store macro's read registers are clocked at least this long after the
 # macro at the slow corner, as the tree estimates it before routing. The
 # clock check holds the routed lead to 0.10 ns, which leaves the macro's
-# read about 0.05 ns at the 133 MHz period.
+# read about 0.05 ns at the 133 MHz period, and routing took 0.17 ns of the
+# estimated lead from the macro with the longest clock wire (run T4).
 set ::store_clock_pin A_CLK
 set ::store_data_pins A_DOUT*
-set ::store_clock_lead 0.15
+set ::store_clock_lead 0.35
 
 # Skew bound
 # Port registers must stay within 300 ps of the mean arrival, so the tree may

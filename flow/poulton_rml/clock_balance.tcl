@@ -73,7 +73,7 @@ foreach inst [flow_macros] {
     }
     set macro_pin [get_pins [$inst getName]/$::store_clock_pin]
     set registers {}
-    foreach pin [all_fanout -from [get_pins [$inst getName]/$::store_data_pins] -endpoints_only -flat] {
+    foreach pin [get_fanout -from [get_pins [$inst getName]/$::store_data_pins] -endpoints_only -flat] {
         set cell [$pin instance]
         if {[regexp {^sg13g2_s?dfr} [get_property $cell ref_name]]} {
             lappend registers [get_pins [get_full_name $cell]/CLK]

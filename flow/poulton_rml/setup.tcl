@@ -5,9 +5,14 @@ set ::sdc_file constraints/poulton_rml_flow.sdc
 # Scan shift, timed beside it where hold is repaired
 set ::shift_sdc_file constraints/poulton_rml_shift.sdc
 
-# Speed grade that layout closes, read by the constraints
-# The layout closes the 133 MHz grade and serves the 118 MHz grade as well.
-set ::env(CORE_PERIOD) 7.518
+# Speed grades
+# Synthesis, placement and the clock tree take the 118 MHz period, and the
+# repairs on routed wires close the 133 MHz period, so that one layout serves
+# both grades. A partition placed and treed at 133 MHz took 0.3 mW more, most
+# of it in the clock tree, than both grades' power goals leave (runs T1, T7).
+set ::placement_period 8.474
+set ::routing_period 7.518
+set ::env(CORE_PERIOD) $::placement_period
 
 # Hard macros
 set ::partition_master rml_vote
