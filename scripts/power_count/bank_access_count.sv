@@ -12,9 +12,7 @@ module bank_access_count (
   input logic [7:0]  s2_addr,
   input logic        s3_valid,
   input logic [7:0]  s3_addr,
-  input logic [31:0] s3_word,
-  input logic        s4_valid,
-  input logic [7:0]  s4_addr
+  input logic [31:0] s3_word
 );
 
   longint cycles = 0;
@@ -52,6 +50,10 @@ module bank_access_count (
   logic       exposed1 = 1'b0;
   logic       exposed2 = 1'b0;
 
+  // the write of the cycle before, kept here since the bank keeps no copy
+  logic       last_write_valid = 1'b0;
+  logic [7:0] last_write_addr;
+
   assign overwrite_now = s3_valid && !sweep3 && s2_valid && s2_addr == s3_addr;
 
   logic [31:0]  shadow [256];
@@ -71,6 +73,7 @@ module bank_access_count (
       overwrite_before <= 1'b0;
       exposed1 <= 1'b0;
       exposed2 <= 1'b0;
+      last_write_valid <= 1'b0;
     end else begin
       sweep1 <= !clear_done;
       sweep2 <= sweep1;
@@ -84,6 +87,8 @@ module bank_access_count (
       exposed1 <= pop && ((overwrite_now && head_addr == s3_addr) ||
                           (overwrite_before && head_addr == overwrite_addr));
       exposed2 <= exposed1;
+      last_write_valid <= s3_valid;
+      last_write_addr <= s3_addr;
       if (clear_done && !done_before) begin
         sweeps <= sweeps + 1;
       end
@@ -130,7 +135,7 @@ module bank_access_count (
         end
         if (overwrite_now) begin
           writes_overwritten <= writes_overwritten + 1;
-        end else if (known[s3_addr] && shadow[s3_addr] == s3_word && !(s4_valid && s4_addr == s3_addr)) begin
+        end else if (known[s3_addr] && shadow[s3_addr] == s3_word && !(last_write_valid && last_write_addr == s3_addr)) begin
           writes_unchanged <= writes_unchanged + 1;
           if (retire3) begin
             retire_unchanged <= retire_unchanged + 1;
@@ -164,7 +169,5 @@ bind rml_bank bank_access_count u_access_count (
   .s2_addr      (s2_addr),
   .s3_valid     (s3_valid),
   .s3_addr      (s3_addr),
-  .s3_word      (s3_word),
-  .s4_valid     (s4_valid),
-  .s4_addr      (s4_addr)
+  .s3_word      (s3_word)
 );
