@@ -71,9 +71,13 @@ lane_flow() {
   step flow $c withdrawn python3 scripts/check_withdrawn.py build/rml_vote/1_synth.v build/rml_vote/3_1_place_gp.def
   step flow $c early_rml_vote signoff_partial "$OUT/early_rml_vote.out" \
     signoff/rml_vote.toml --early build/rml_vote/3_1_place_gp.def --out "$OUT/early/rml_vote" -j "$c"
+  step flow $c early_rml_vote_133 signoff_partial "$OUT/early_rml_vote_133.out" \
+    signoff/rml_vote_133.toml --early build/rml_vote/3_1_place_gp.def --out "$OUT/early/rml_vote_133" -j "$c"
   step flow $c synth_poulton_rml "${make_flow[@]}" build/poulton_rml/1_synth.v
   step flow $c early_poulton_rml signoff_partial "$OUT/early_poulton_rml.out" \
     signoff/poulton_rml.toml --early build/poulton_rml/1_synth.v --out "$OUT/early/poulton_rml" -j "$c"
+  step flow $c early_poulton_rml_133 signoff_partial "$OUT/early_poulton_rml_133.out" \
+    signoff/poulton_rml_133.toml --early build/poulton_rml/1_synth.v --out "$OUT/early/poulton_rml_133" -j "$c"
   step flow $c function_rml_vote signoff_partial "$OUT/function_rml_vote.out" \
     signoff/rml_vote.toml --only "$FUNCTION_CHECKS" --out "$OUT/signoff_rml_vote" -j "$c"
 }
@@ -97,7 +101,7 @@ lane_mutants() {
 STEPS=(tools lock model_selftest sweep survivor_tests
   function_rml_vote function_poulton_rml mutants_poulton_rml
   flow_rml_vote equivalence_rml_vote equivalence_rule_rml_vote floorplan_rml_vote withdrawn
-  early_rml_vote synth_poulton_rml early_poulton_rml)
+  early_rml_vote early_rml_vote_133 synth_poulton_rml early_poulton_rml early_poulton_rml_133)
 
 echo "ci: $CORES cores: flow $FLOW_THREADS, top $TOP_CORES, mutants $MUTANT_CORES"
 start=$SECONDS
