@@ -18,6 +18,9 @@ proc tool_global_route_short {log} {
     if {[regexp {GRT-9010\][^\n]*?(\d+) (?:have|has) more wires than free tracks} $log -> short]} {
         return $short
     }
+    if {[regexp {GRT-9016\] \d+ gcell edges exceed the adjusted capacity by \d+ tracks, and (\d+) (?:have|has) more wires than free tracks} $log -> short]} {
+        return $short
+    }
     if {[regexp {GRT-9010\]} $log]} {
         return -1
     }
