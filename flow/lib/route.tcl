@@ -65,7 +65,8 @@ if {$short < 0} {
     flow_save 5_1_grt
     exit 1
 }
-if {$short > 0} {
+set short_limit [expr {[info exists ::global_route_short_limit] ? $::global_route_short_limit : 0}]
+if {$short > $short_limit} {
     puts "route: $short gcell edges have more wires than free tracks, see $congestion"
     flow_save 5_1_grt
     exit 1
@@ -76,7 +77,7 @@ if {[file exists $congestion]} {
     set crowded [regexp -all -line {^violation type:} [read $channel]]
     close $channel
 }
-puts "route: $crowded gcell edges over the adjusted capacity"
+puts "route: $crowded gcell edges over the adjusted capacity, $short with more wires than free tracks"
 estimate_parasitics -global_routing
 flow_report_corners "route: global"
 

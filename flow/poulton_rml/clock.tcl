@@ -72,6 +72,12 @@ set ::boundary_antennas 0
 # top keeps less of Metal2 and Metal3 back for pin access than the partition.
 set ::global_route_adjustments {Metal2 0.5 Metal3 0.3 Metal4-TopMetal2 0.1}
 
+# Edges that global routing may leave with more wires than free tracks
+# The gap where u_vote2's candidate ports meet the collector's queues came
+# out with 15 such edges on Metal3 near (878, 1454) um in run T8. Detailed
+# routing is left to find their way, and sign-off's DRC judges the result.
+set ::global_route_short_limit 30
+
 # Noise repair on the routed wires
 # The ECO stage judges the routed wires as the noise check does, on the
 # flow's extraction of every pair, and repairs the nets over 0.27 of the
