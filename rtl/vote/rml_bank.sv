@@ -65,7 +65,6 @@ module rml_bank (
   logic       s1_clk;
   logic       s2_clk;
   logic       s3_clk;
-  logic       s4_clk;
   logic       s5_clk;
   logic       s4_keep;
   logic       s4_word_clk;
@@ -103,8 +102,6 @@ module rml_bank (
   logic        s3_valid;
   logic [7:0]  s3_addr;
   logic [31:0] s3_word;
-  logic        s4_valid;
-  logic [7:0]  s4_addr;
   logic [31:0] s4_word;
   logic [31:0] s5_word;
 
@@ -384,10 +381,8 @@ module rml_bank (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
-      s4_valid <= 1'b0;
     end else begin
       s3_valid <= s2_valid;
-      s4_valid <= s3_valid;
     end
   end
 
@@ -401,17 +396,6 @@ module rml_bank (
   always_ff @(posedge s3_clk) begin
     s3_addr <= s2_addr;
     s3_word <= s2_new;
-  end
-
-  rml_clock_gate u_s4_gate (
-    .clk         (clk),
-    .enable      (s3_valid),
-    .test_enable (scan_en),
-    .gated_clk   (s4_clk)
-  );
-
-  always_ff @(posedge s4_clk) begin
-    s4_addr <= s3_addr;
   end
 
   // The first older copy is read through s2_take2 in the next cycle, or
