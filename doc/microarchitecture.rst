@@ -130,7 +130,7 @@ Register groups that keep their value in most cycles are clocked through an
 ``rml_clock_gate`` of their own, by the rules in the specification's Power
 section. Valid bits, flags, counters and pointers stay on the free clock.
 
-.. table:: Register groups gated for power (release 1.4)
+.. table:: Register groups gated for power
 
    ==================== ============================== ================================
    unit, group          enable                         why nothing else reads it
@@ -145,8 +145,6 @@ section. Valid bits, flags, counters and pointers stay on the free clock.
    selects, read word)
    bank, cycle 3        cycle 2 holds an operation     written and compared only while
    (address, new word)                                 cycle 3 holds an operation
-   bank, first older    cycle 3 holds an operation     compared only while cycle 4 is
-   copy's address                                      valid
    bank, first older    cycle 3 holds an operation     read only through the second
    copy's word          whose address is that of       select in the next cycle, or
                         cycle 1 or of the queue head   as the oldest copy of the head

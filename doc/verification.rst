@@ -909,6 +909,83 @@ start value that reaches the same pins on both sides is not shown here. The
 four-state runs below cover it, because every run without a random start
 starts the design unknown there.
 
+Runs of the cycle-4 address removal
+-----------------------------------
+
+Release 1.4's bank held the address and valid bit of cycle 4 behind a clock
+gate of their own (``u_s4_gate``), although nothing read them. They have
+been removed from ``rml_bank``. Synthesis of release 1.4 had already dropped
+the two registers, but it kept the four gates with their gated clocks
+unconnected, so the synthesized partition now has 225 clock gates where it
+had 229. The first older copy's word (``s4_word``), its gate and ``s4_keep``
+stay, since the second select and the third copy read that word.
+
+Every run below used 3 threads. Each figure of release 1.4 comes from a build
+of its RTL (2a98e1e) with the same scripts and flow as the changed RTL.
+
+.. table:: Checks of the cycle-4 address removal
+
+   ============================================ ============================================ ========
+   check                                        result                                       time
+   ============================================ ============================================ ========
+   ``make bench`` (partition, top, bank,        38 of 38 runs pass; ``vote_loop_cycles`` 4,  130 s
+   order, retire and rasterizer benches)        ``edge_interval_x100`` 285,
+                                                ``worst_interval_x100`` 344, as in release
+                                                1.4
+   ``make survivor-tests``                      mutants 0 and 25 caught in both simulators   21 s
+   ``scripts/lockstep.sh --reads-may-drop``     24 of 24 runs pass; the workload runs leave  191 s
+   against release 1.3                          out 800 and 3,462 reference reads in 12,041
+                                                and 28,369 cycles, as in run S32
+   ``make rml_vote_equiv_synth``                equivalent, 1,978 compare points             12 s
+   the same netlist against release 1.4's RTL   equivalent, 1,978 compare points             15 s
+   the same job against release 1.4's RTL with  not equivalent (exit 1)                      45 s
+   ``s4_keep`` reduced to ``hit2``
+   synthesis of the partition                   30,831 cells, 7,120 registers, 962,865 um2   28 s
+                                                (release 1.4: 30,930, 7,120, 964,093 um2)
+   sign-off power check, 118 MHz                31.748 mW (release 1.4: 31.579 mW)           109 s
+   sign-off slack, electrical and clocks        pass; setup +0.732 ns, hold +0.089 ns        207 s
+                                                (release 1.4, run S32: +0.709, +0.082 ns)
+   bank access counts of the workload           every count of both levels equal to release  75 s
+   (``scripts/power_count/run.sh``)             1.4's
+   sign-off mutants, ``rml_vote``               27 of 30, 16 of 20 in control, the same      286 s
+                                                draw and verdicts as release 1.4's RTL
+                                                (267 s)
+   ============================================ ============================================ ========
+
+The second equivalence job runs the project's own job with release 1.4's
+sources in place of the snapshot of the changed RTL. Note that the reference
+that the check writes from each of the two sources is the same file, because
+the writer leaves out registers and gates whose outputs nothing reads, so
+this job cannot tell the two RTL versions apart by the removed registers.
+The broken copy shows that it does compare the netlist with release 1.4's
+text elsewhere in the bank.
+
+The power rises by 0.169 mW although four clock gates (0.015 mW) are gone.
+The rise is in the clock tree, whose buffers and inverters grow from 1,589
+to 1,645 and from 4.563 to 4.723 mW. Every other group of the breakdown
+(``make power``) moves by less than 0.03 mW. Synthesis maps the changed RTL
+differently (99 cells fewer, in the choice and size of logic cells), so
+placement and the tree builder take another path. The goal of 31.8 mW is
+still met, with 0.052 mW to spare where release 1.4 had 0.221 mW. The 133
+MHz configuration gave no figure, because its workload runs clk at 8.474 ns
+while its func mode is signed off at 7.518 ns. At the same energy a cycle
+the rise would be about 0.19 mW there (estimate).
+
+The top was not built on the new partition. Its detailed placement stops in
+the reset tree script, which refuses the inverter pair that synthesis of the
+top now puts after the core reset synchronizer (``u_core_reset.u_bypass``).
+The top's synthesis reads the partition's timing views, which changed with
+its layout. With release 1.4's partition views the same scripts pass that
+stage. The top's share of ``make power`` and its sign-off were therefore not
+run.
+
+The mutant draw is the one of release 1.4, mutant for mutant, with the
+line numbers of the bank moved. Its survivors are 0, 25 and 30 over all
+modules and 90, 96, 100 and 103 in control, which the table of surviving
+mutants above describes. As in earlier draws, a gate's test enable stuck
+at 0 (``u_retire.g_guard[23]``) was set aside because it shows only in scan
+mode.
+
 Runs of the macro access change
 -------------------------------
 
