@@ -4,9 +4,11 @@
 # The sinks are the flops and the four macros' clock pins. The builder
 # clusters the flops behind each clock gate apart from all others, and a
 # gated group spreads along a bank's pipeline channel, so a diameter of 60 um
-# left the leaves half full. At 100 um they hold 4.9 sinks on average.
+# left the leaves half full. The free tree's sinks are mostly the clock gates,
+# spread over the whole partition: at 100 um its leaves held 3.2 sinks on
+# average and took 0.3 mW more than at 200 um (runs T8, V2).
 set ::clock_cluster_size 8
-set ::clock_cluster_diameter 100
+set ::clock_cluster_diameter 200
 
 # Root buffer
 # The builder heads each tree that it builds with this cell, and every net
