@@ -40,7 +40,7 @@ set ::clock_balance_steps 6
 # macro at the slow corner, as the tree estimates it before routing. The
 # clock check holds the routed lead to 0.10 ns, which leaves the macro's
 # read about 0.05 ns at the 133 MHz period, and routing took 0.17 ns of the
-# estimated lead from the macro with the longest clock wire (run T4).
+# estimated lead from the macro with the longest clock wire (run G4).
 set ::store_clock_pin A_CLK
 set ::store_data_pins A_DOUT*
 set ::store_clock_lead 0.35
@@ -74,7 +74,7 @@ set ::global_route_adjustments {Metal2 0.5 Metal3 0.3 Metal4-TopMetal2 0.1}
 
 # Edges that global routing may leave with more wires than free tracks
 # The gap where u_vote2's candidate ports meet the collector's queues came
-# out with 15 such edges on Metal3 near (878, 1454) um in run T8. Detailed
+# out with 15 such edges on Metal3 near (878, 1454) um in run G9. Detailed
 # routing is left to find their way, and sign-off's DRC judges the result.
 set ::global_route_short_limit 30
 

@@ -6,7 +6,7 @@
 # gated group spreads along a bank's pipeline channel, so a diameter of 60 um
 # left the leaves half full. The free tree's sinks are mostly the clock gates,
 # spread over the whole partition: at 100 um its leaves held 3.2 sinks on
-# average and took 0.3 mW more than at 200 um (runs T8, V2).
+# average and took 0.3 mW more than at 200 um (runs G9, G11).
 set ::clock_cluster_size 8
 set ::clock_cluster_diameter 200
 

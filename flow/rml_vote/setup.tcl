@@ -9,7 +9,7 @@ set ::shift_sdc_file constraints/rml_vote_shift.sdc
 # Synthesis, placement and the clock tree take the 118 MHz period, and the
 # repairs on routed wires close the 133 MHz period, so that one layout serves
 # both grades. A partition placed and treed at 133 MHz took 0.3 mW more, most
-# of it in the clock tree, than both grades' power goals leave (runs T1, T7).
+# of it in the clock tree, than both grades' power goals leave (runs G1, G8).
 set ::placement_period 8.474
 set ::routing_period 7.518
 set ::env(CORE_PERIOD) $::placement_period
