@@ -71,12 +71,32 @@ corner once a clock tree exists, and with ideal clocks before it.
    C7    both        2a98e1e  landing checks    n/a      n/a     n/a      n/a      n/a   n/a
    S33   both        2a98e1e  release runs      +0.709   0       +0.082   0        0     8.157 (d)
    C8    both        bbe8508  landing checks    n/a      n/a     n/a      n/a      n/a   n/a
+   X1    rml_vote    2a98e1e  extraction (f)    +0.694   0       +0.089   n/a      n/a   1.497 (d)
+   X2    poulton_rml 2a98e1e  extraction (f)    +1.087   0       +0.146   n/a      n/a   8.157 (d)
+   G1    rml_vote    e375e49  routed, ECO, GDS  +0.302   0       +0.063   0 (e)    0 (c) 1.153
+   G2    rml_vote    e375e49+ routed, ECO, GDS  +0.170   0       +0.022   0 (e)    0 (c) 1.152
+   G3    rml_vote    e375e49+ routed, ECO, GDS  +0.242   0       +0.024   0 (e)    0 (c) 1.154
+   G4    poulton_rml e375e49+ routed, ECO, GDS  -0.069   -3.525  +0.161   0 (e)    0 (c) 7.001
+   G5    poulton_rml 811718e+ routed, ECO, GDS  +0.133   0       +0.165   0 (e)    0 (c) 7.001
+   G6    rml_vote    811718e+ routed, ECO, GDS  -0.275   n/a     +0.088   0 (e)    0 (c) 1.143
+   G7    rml_vote    811718e+ routed, ECO, GDS  +0.190   0       +0.091   0 (e)    0 (c) 1.152
+   G8    rml_vote    811718e+ routed, ECO, GDS  +0.127   0       +0.088   0 (e)    0 (c) 1.149
+   G9    both        4c32e48  routed, ECO, GDS  +0.118   0       +0.086   15 (g)   0 (c) 1.155
+   G10   rml_vote    4c32e48+ routed, ECO, GDS  +0.066   0       +0.042   0 (e)    0 (c) 1.151
+   G11   rml_vote    4c32e48+ routed, ECO, GDS  +0.095   0       +0.102   0 (e)    0 (c) 1.157
    ===== =========== ======== ================= ======== ======= ======== ======== ===== ===========
 
 (a) rml_vote alone, cells and macros. (b) Ideal clocks, before the tree.
 (c) Router violations; the kit's DRC deck was not run. (d) Die area.
 (e) Edges over the router's adjusted capacity that still had free tracks
-are left to detailed routing; no edge had more wires than tracks. Y2 to S8
+are left to detailed routing; no edge had more wires than tracks. (f) The
+flow's timing of run S32's routed database with the corrected extraction, at
+8.474 ns; sign-off gave +0.709 and +0.082 ns (partition) and +1.107 and
++0.142 ns (top). (g) Edges with more wires than free tracks at global route,
+left to detailed routing, which ended with none. G rows give sign-off's setup
+slack at the 133 MHz period (7.518 ns), its slack at 8.474 ns less 0.956 ns,
+or the flow's final slack where sign-off did not run (G4, G5); hold is
+sign-off's at the fast corner where it ran. Y2 to S8
 are the changed design of the rate closure; the flow's figures (R rows) come
 from its own extraction, and sign-off's (S rows) are 0.3 to 0.4 ns lower.
 ``7d453b5+`` marks runs on the working tree after that commit, while the

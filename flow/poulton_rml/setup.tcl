@@ -6,11 +6,12 @@ set ::sdc_file constraints/poulton_rml_flow.sdc
 set ::shift_sdc_file constraints/poulton_rml_shift.sdc
 
 # Speed grades
-# Synthesis, placement and the clock tree take the 118 MHz period, and the
-# repairs on routed wires close the 133 MHz period, so that one layout serves
-# both grades. A partition placed and treed at 133 MHz took 0.3 mW more, most
-# of it in the clock tree, than both grades' power goals leave (runs G1, G8).
-set ::placement_period 8.474
+# Every stage of the top takes the 133 MHz period, so that one layout serves
+# both grades. Placed at 118 MHz, its collector lanes missed setup by 0.29 ns
+# after the repair on the global routes (run G12), where a layout placed at
+# 133 MHz closed (run G5). The top has about 3 mW in hand against its 118 MHz
+# power goal, where the partition has 0.25 mW.
+set ::placement_period 7.518
 set ::routing_period 7.518
 set ::env(CORE_PERIOD) $::placement_period
 
