@@ -26,8 +26,10 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
+# the partition's own run at this grade, for its power and its verdict
 [[macro]]
 name = "rml_vote"
+report = "build/signoff/rml_vote_133/report.json"
 lef = "build/rml_vote/rml_vote.lef"
 gds = "build/rml_vote/6_final.gds"
 lib = { slow = "build/rml_vote/rml_vote_slow.lib", typical = "build/rml_vote/rml_vote_typ.lib", fast = "build/rml_vote/rml_vote_fast.lib" }
