@@ -299,3 +299,48 @@ a cycle later, since nothing stalls between cycle 0 and the write.
                 pairs and back-to-back entries checks read against select in      ``bank_forward_newest``,
                 could be left to chance.       every cycle of every case.         lockstep traces
    === ======== ============================== ================================== ===============================
+
+Review of the 133 MHz speed grade
+---------------------------------
+
+The plan of the 133 MHz grade (the specification's clocks at 7.518 ns, with
+every other limit as for 118 MHz) was reviewed before any work on it, by one
+reviewer who had the requirements, the plan's section on the grade, the
+grade's limits and release 1.4's records. The grade was then closed in layout,
+so no RTL change of the grade needed a review of its own. The one RTL change
+of the release, the removal of the bank's unused cycle-4 address registers,
+came from the review of release 1.4 and changes no behaviour (equivalence
+with release 1.4's RTL and the lockstep traces, on the verification page).
+
+.. table:: Findings of the review of the 133 MHz grade
+
+   === ======== ============================== ================================== ===============================
+   #   severity failing case                   fix                                covered by
+   === ======== ============================== ================================== ===============================
+   G1  high     One more pipeline stage of 64  No RTL change. The grade was       Sign-off's power goals of all
+                flops a bank costs about       closed in layout, and one layout   four configurations; the
+                1.3 mW and breaks both grades' serves both grades. A layout       grade's record (runs G1 to
+                power goals, which hold the    placed at 7.518 ns took 0.43 mW    G11)
+                same energy a cycle.           more than one placed at 8.474 ns,
+                                               so the partition is placed and
+                                               treed at 8.474 ns and repaired on
+                                               routed wires to 7.518 ns.
+   G2  medium   The store macro read keeps     The macros' lead over their read   The clock check's store lead
+                about 0.13 ns only while the   registers is a target of the       (at least 0.10 ns at slow);
+                tree clocks the macros before  top's tree: the tree stage delays  sign-off timing of
+                their read registers.          the registers' leaves until each   ``poulton_rml_133``
+                                               macro leads by 0.35 ns before
+                                               routing, and the clock check
+                                               fails a routed lead under 0.10 ns.
+   G3  medium   The partition's new views can  The top is built from the final    Sign-off timing of
+                take 0.18 ns from the top,     partition's views and repairs its  ``poulton_rml_133``; the
+                and the scaled-wire repair     own paths to 0.2 ns on wires that  flow-to-sign-off slack table
+                goes with the correlation.     agree with sign-off's within       of the extraction record
+                                               20 ps.
+   G4  medium   The spare loop cycle does not  The layout closed the paths from   Sign-off timing of
+                reach the failing paths from   the pool and the retire unit's     ``rml_vote_133``; the level
+                the pool into the bank queues, queue select into the queues, so   benches' rate and retire
+                and splitting the bank's loop  the offer stage and a new rate     checks
+                breaks on two retires of one   model run were not needed. The
+                word.                          bank's loop is unchanged.
+   === ======== ============================== ================================== ===============================
