@@ -30,20 +30,6 @@ proc tool_global_route_short {log} {
     return -1
 }
 
-# Extract the routed wires for timing, as sign-off's extractor reads them
-# The router's current extraction engine reads 4 to 7% more wire capacitance
-# than the extractor that sign-off runs on the same rules, which put the
-# partition's worst setup path 80 ps behind sign-off (run X1). The engine of
-# commit e6c046fa reads within 2% and put both levels within 20 ps (runs X1
-# and X2), so timing takes that engine. The pair extraction of the noise
-# check keeps the current one.
-proc tool_extract_for_timing {rules spef} {
-    set_extraction_version e6c046fa
-    extract_parasitics -ext_model_file $rules
-    write_spef $spef
-    set_extraction_version main
-}
-
 # Extract the routed wires with the couplings of every pair of nets
 # The router's extraction names the neighbour of each coupling on every
 # layer, crossings included, where the timer's own extraction keeps only the
