@@ -491,19 +491,24 @@ follow.
 Parasitics
 ----------
 
-The flow reads the routed wires as sign-off does, within 20 ps of its worst
-setup and hold slack at both levels (runs X1 and X2, ``runs/correlation.rst``).
-Three settings make that so:
+The flow reads the routed wires as sign-off does. On both levels of the
+release layout, its worst setup slack at the slow corner and hold slack at
+the fast corner lie within 1 ps of sign-off's, apart from the top's hold,
+which the flow reads 31 ps better (``runs/correlation.rst``). Three settings
+make that so:
 
 - Every session gives each cut layer the resistance of the kit's technology
   LEF after the platform's wire settings, which set vias to a tenth of it
-  (``flow_via_resistance``).
-- Routed wires are extracted for timing with the router's older extraction
-  engine, whose capacitance lies within 2% of sign-off's extractor on the same
-  rules (``tool_extract_for_timing``).
+  (``flow_via_resistance``), so that estimates before routing read vias as
+  extraction does.
+- Routed wires are extracted by OpenROAD from the stage's DEF with the kit's
+  rules (``flow_extract_nominal`` and ``flow/lib/extract.tcl``), the
+  extractor that sign-off runs. The layout tool's own extraction read 2 to 4%
+  more capacitance and put the top's worst path 0.10 ns behind sign-off.
 - Each corner reads a copy of the nominal SPEF with sign-off's capacitance
   scale in its unit, 1.12 at slow and 0.88 at fast (``flow_extract``).
-  Resistance is not scaled.
+  Resistance is not scaled. The partition's timing views take the same
+  extraction and scale.
 
 The final stage writes the worst setup endpoints at slow and hold endpoints
 at fast to ``6_final.endpoints.tsv``. Once sign-off has run on the same
@@ -566,7 +571,7 @@ repair judges the routed wires instead of a rule on a class of nets.
    a delay cell on rst_n before each of    removal in shift mode, which the functional
    the reset synchronizer's two flops      constraints of the flow do not time
    setup repair to a margin of 0.1 ns      the flow's extraction reads the partition's
-                                           worst path within 20 ps of sign-off's (run X1)
+                                           worst path as sign-off does
    hold padding to 0.05 ns                 hold on extracted wires
    ======================================= ==================================================
 

@@ -62,13 +62,15 @@ and fast files differ from the typical one only in their ``C_UNIT`` (1.12 and
 0.88 pF), which scales every ground and coupling capacitance by the 12% that
 sign-off takes for maximum and minimum RC.
 
-The timing views of both levels are written from the final layouts, each corner in a session of its own and from that corner's
-extraction: the flow's extraction, scaled to 1.12 times its capacitance for
-the slow view and 0.88 times for the fast one, as sign-off scales its own
-for maximum and minimum RC. The flow's extraction is not sign-off's
-extractor; the two read the same kit rules, and the layout tool's reads
-about 4% more wire capacitance. In releases 1.0 and 1.1 every view took
-nominal RC.
+The timing views of both levels are written from the final layouts, each
+corner in a session of its own and from that corner's extraction: the flow's
+extraction, scaled to 1.12 times its capacitance for the slow view and 0.88
+times for the fast one, as sign-off scales its own for maximum and minimum
+RC. Since release 1.5 the flow's extraction takes the kit's via resistance
+and reads capacitance within 2% of sign-off's extractor, and the flow's
+worst slack lies within 20 ps of sign-off's on the same layout
+(``runs/correlation.rst``). In releases 1.0 and 1.1 every view took nominal
+RC.
 
 The timing views hold delays and check margins and no clock period, so one
 set serves both grades. The flow's abstract step, run on release 1.4's final

@@ -7,7 +7,7 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 OPENROAD ?= openroad
 PLATFORM_DIR := build/platform
 PLATFORM_STAMP := $(PLATFORM_DIR)/inputs.sha256
-export PLATFORM_DIR THREADS
+export PLATFORM_DIR THREADS OPENROAD
 
 # RTL of a level: the design's file list, else the sources of its folders
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)

@@ -84,6 +84,9 @@ corner once a clock tree exists, and with ideal clocks before it.
    G9    both        4c32e48  routed, ECO, GDS  +0.118   0       +0.086   15 (g)   0 (c) 1.155
    G10   rml_vote    4c32e48+ routed, ECO, GDS  +0.066   0       +0.042   0 (e)    0 (c) 1.151
    G11   rml_vote    4c32e48+ routed, ECO, GDS  +0.095   0       +0.102   0 (e)    0 (c) 1.157
+   G12   both        30257d0+ routed, ECO, GDS  +0.095   0       +0.102   13 (g)   0 (c) 8.157 (d)
+   S34   both        30257d0+ SIGNOFF PASS x4   +0.095   0       +0.102   0        0     8.157 (d)
+   X3    both        30257d0+ extraction (h)    +0.094   0       +0.102   n/a      n/a   8.157 (d)
    ===== =========== ======== ================= ======== ======= ======== ======== ===== ===========
 
 (a) rml_vote alone, cells and macros. (b) Ideal clocks, before the tree.
@@ -96,7 +99,12 @@ flow's timing of run S32's routed database with the corrected extraction, at
 left to detailed routing, which ended with none. G rows give sign-off's setup
 slack at the 133 MHz period (7.518 ns), its slack at 8.474 ns less 0.956 ns,
 or the flow's final slack where sign-off did not run (G4, G5); hold is
-sign-off's at the fast corner where it ran. Y2 to S8
+sign-off's at the fast corner where it ran. G12 and S34 give the partition's
+figures; the top's are +0.282 and +0.113 ns at 7.518 ns, and +1.238 and
++0.113 ns at 8.474 ns. S34 is the whole sign-off of all four
+configurations, each SIGNOFF PASS, with the figures recorded. (h) The
+flow's timing of G12's databases with OpenROAD's extraction, at 7.518 ns;
+the top read +0.281 and +0.144 ns. Y2 to S8
 are the changed design of the rate closure; the flow's figures (R rows) come
 from its own extraction, and sign-off's (S rows) are 0.3 to 0.4 ns lower.
 ``7d453b5+`` marks runs on the working tree after that commit, while the

@@ -8,7 +8,8 @@ partition's nets a median of 5.9 times the flow's resistance and the top's
 flow reported. The ECO stages made up for it with setup margins of 0.9 and
 0.95 ns, and the top with a copy of its extraction scaled by one median
 factor. The flow now extracts as sign-off does, and both levels' worst setup
-and hold slacks on one routed database lie within 20 ps of sign-off's.
+and hold slacks on one routed database lie within 31 ps of sign-off's, most
+within 1 ps.
 
 Comparison
 ----------
@@ -82,6 +83,36 @@ The top's worst setup path agreed before the change only because the top's
 ECO had already repaired its long nets on the scaled copy, which left its
 worst paths in logic.
 
+Release layout
+--------------
+
+On the layouts of run G12, built with the fix above, the partition agreed
+within 47 ps and the top's worst setup path, which runs from a store read
+register into the collector's lane 0 over long nets, came out 0.100 ns
+behind sign-off (``slack_compare.py`` failed on it). The older engine still
+reads the top's nets 4.2% heavier at the median (2.0% in sum), and each net
+of that path a few femtofarads more. The flow therefore no longer extracts
+for timing with its own tool: OpenROAD's extractor, which sign-off runs,
+extracts the stage's DEF (run X3, the same databases read by a flow session).
+
+.. table:: Worst slack at 7.518 ns on run G12's layouts, ns
+
+   ================= ============ ================ ================= ============
+   figure            sign-off     flow, engine     flow, OpenROAD    sign-off's
+                     (run S34)    e6c046fa (G12)   extraction (X3)   SPEF
+   ================= ============ ================ ================= ============
+   partition setup   +0.095       +0.048           +0.094            not run
+   partition hold    +0.102       +0.103           +0.102            not run
+   top setup         +0.282       +0.182           +0.281            +0.281
+   top hold          +0.113       +0.137           +0.144            +0.144
+   ================= ============ ================ ================= ============
+
+The top's worst hold path in sign-off starts at the scan input
+``scan_in[4]``, whose budget counts from the mean clock arrival at the port
+registers. The flow's session computes that mean from its own multi-corner
+timing and reads the path 31 ps better; the same difference stands with
+sign-off's own SPEF, so it lies in the port's reference and not in the wires.
+
 Fix
 ---
 
@@ -89,17 +120,19 @@ Fix
   technology LEF after the platform's wire settings (``flow_via_resistance``
   in ``flow/lib/common.tcl``), so that estimates and extraction read the
   kit's vias.
-- Routed wires are extracted for timing with the older engine
-  (``tool_extract_for_timing`` in ``tools/layout_hooks.tcl``), written as a
-  nominal SPEF, and each corner reads a copy with sign-off's capacitance
-  scale in its unit (``flow_extract``). The partition's timing views take
-  the same extraction and scale. The noise check's extraction of every pair
-  of nets keeps the current engine, with which its threshold was set.
+- Routed wires are extracted by OpenROAD from each stage's DEF with the
+  kit's rules (``flow_extract_nominal``, ``flow/lib/extract.tcl``), written
+  as a nominal SPEF, and each corner reads a copy with sign-off's
+  capacitance scale in its unit (``flow_extract``). The partition's timing
+  views take the same extraction and scale. The noise check's extraction of
+  every pair of nets keeps the layout tool's, with which its threshold was
+  set.
 - The final stage writes the worst setup endpoints at slow and hold
   endpoints at fast (``BLOCK/6_final.endpoints.tsv``), and
   ``scripts/correlation/slack_compare.py`` holds them against sign-off's
   slack of the same endpoints, failing beyond 50 ps. It failed as meant on
-  a limit of 0.5 ps and on a line that it could not read.
+  a limit of 0.5 ps, on a line that it could not read, and on the top of
+  run G12.
 - The top's scaled copy (``scripts/scale_spef.py``) and the ECO stages'
   setup margins of 0.9 and 0.95 ns are gone. The partition's ECO repairs to
   0.1 ns and the top's to 0.2 ns, the margin that the top keeps against a

@@ -30,7 +30,7 @@ flow_via_resistance
 # same scale in the SPEF's unit.
 if {$routed} {
     set_propagated_clock [all_clocks]
-    tool_extract_for_timing $::platform/rcx_patterns.rules $::results/abstract.spef
+    flow_extract_nominal abstract
     read_spef [flow_corner_spef abstract $corner]
     puts "abstract: $corner corner from the extraction times [dict get {slow 1.12 typ 1 fast 0.88} $corner] in capacitance"
 } else {

@@ -91,12 +91,41 @@ proc flow_via_resistance {} {
     }
 }
 
+# Extract the routed wires as sign-off does
+# The router's own extraction read 2 to 4% more wire capacitance than
+# sign-off's extractor on the same rules and put the top's worst setup path
+# 0.10 ns behind sign-off (run G12), so OpenROAD extracts the saved DEF with
+# the kit's rules and the technology LEF's via resistance, as sign-off does.
+proc flow_extract_nominal {name} {
+    set def $::results/$name.extract.def
+    write_def $def
+    set lefs [list $::platform/lef/sg13g2_stdcell.lef]
+    foreach master $::macro_masters {
+        lappend lefs $::platform/lef/$master.lef
+    }
+    foreach block $::abstracts {
+        lappend lefs build/$block/$block.lef
+    }
+    set ::env(EXTRACT_TECH_LEF) $::platform/lef/sg13g2_tech.lef
+    set ::env(EXTRACT_LEFS) $lefs
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_RULES) $::platform/rcx_patterns.rules
+    set ::env(EXTRACT_SPEF) $::results/$name.spef
+    set extractor [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+    if {[catch {exec $extractor -no_splash -no_init -threads $::env(THREADS) -exit flow/lib/extract.tcl \
+            > $::results/$name.extract.log 2>@1} message] || ![file exists $::results/$name.spef]} {
+        puts "flow: the extraction of $name stopped, see $::results/$name.extract.log"
+        exit 1
+    }
+    file delete $def
+}
+
 # Extract the routed wires and read them into every scene
 # Sign-off times the slow corner with 1.12 and the fast corner with 0.88
 # times the nominal capacitance of the kit's rules, so each corner reads a
 # copy of the nominal SPEF with that scale in its unit.
 proc flow_extract {name} {
-    tool_extract_for_timing $::platform/rcx_patterns.rules $::results/$name.spef
+    flow_extract_nominal $name
     set written {}
     foreach scene [flow_scenes] {
         set corner [lindex [split $scene _] end]
