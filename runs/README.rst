@@ -87,6 +87,9 @@ corner once a clock tree exists, and with ideal clocks before it.
    G12   both        30257d0+ routed, ECO, GDS  +0.095   0       +0.102   13 (g)   0 (c) 8.157 (d)
    S34   both        30257d0+ SIGNOFF PASS x4   +0.095   0       +0.102   0        0     8.157 (d)
    X3    both        30257d0+ extraction (h)    +0.094   0       +0.102   n/a      n/a   8.157 (d)
+   G13   rml_vote    52dc090+ ECO, noise (i)    +0.085   0       +0.073   0 (e)    0 (c) 1.157
+   G14   rml_vote    52dc090+ ECO, noise (i)    stopped  n/a     n/a      n/a      n/a   n/a
+   G15   rml_vote    52dc090+ ECO, noise (i)    +0.092   0       +0.031   0 (e)    0 (c) 1.157
    ===== =========== ======== ================= ======== ======= ======== ======== ===== ===========
 
 (a) rml_vote alone, cells and macros. (b) Ideal clocks, before the tree.
@@ -104,7 +107,12 @@ figures; the top's are +0.282 and +0.113 ns at 7.518 ns, and +1.238 and
 +0.113 ns at 8.474 ns. S34 is the whole sign-off of all four
 configurations, each SIGNOFF PASS, with the figures recorded. (h) The
 flow's timing of G12's databases with OpenROAD's extraction, at 7.518 ns;
-the top read +0.281 and +0.144 ns. Y2 to S8
+the top read +0.281 and +0.144 ns. (i) Trials of a stronger noise repair in the
+partition's ECO on G12's routed database, none kept: a second pass with a
+split of nets whose driver has no larger size (G13: two nets over 0.30, at
+0.310 and 0.301), the same with a third pass, which stopped on a held load
+(G14), and a third pass with the clock nets widened instead of split, whose
+split of an inner clock net put it at 0.417 and hold at +0.031 ns (G15). Y2 to S8
 are the changed design of the rate closure; the flow's figures (R rows) come
 from its own extraction, and sign-off's (S rows) are 0.3 to 0.4 ns lower.
 ``7d453b5+`` marks runs on the working tree after that commit, while the
