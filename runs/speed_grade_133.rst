@@ -92,7 +92,10 @@ made the tree larger (G3).
 
 Building synthesis, placement and the tree at 8.474 ns and only the repairs
 on routed wires at 7.518 ns (G8) kept the cheap tree and still met 7.518 ns.
-The RTL change then moved the tree again (G9, 31.88 mW). There the free
+The RTL change then moved the tree again (G9, 31.88 mW, 0.37 mW over G8 at
+118 MHz and about 0.42 mW at 133 MHz at the same energy a cycle, all of it
+in the clock tree; with release 1.4's flow the same change cost 0.17 mW, as
+the verification page gives). There the free
 tree, whose sinks are mostly the 225 clock gates spread over the whole
 partition, had 179 leaf buffers for about 570 sinks. Leaf clusters of up to
 200 um instead of 100 um filled them (G11: 984 clock buffers, 31.56 mW).
