@@ -147,6 +147,45 @@ if {[info exists ::noise_repair_again] && $::noise_repair_again} {
         eco_route
     }
 }
+
+# Mend the load and slew limits that the new routes broke
+# A buffer from the slew repair came out 0.6 fF over its load limit of 300 fF
+# in sign-off on the routed wires of run S35, although the repair had kept
+# the level's margin on the estimated ones, so the routed wires are
+# extracted and judged once more.
+flow_extract 5_eco.limits
+with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+if {[regexp {max[ _](slew|capacitance)} $limits]} {
+    puts "eco: limits broken on the routed wires, repaired"
+    set before {}
+    foreach net [$layout getNets] {
+        if {![$net isSpecial]} {
+            dict set before [$net getName] [net_pins $net]
+        }
+    }
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin $::slew_margin -cap_margin $::slew_margin
+    detailed_placement
+    set rewired 0
+    foreach net [$layout getNets] {
+        set name [$net getName]
+        if {[$net isSpecial]} {
+            continue
+        }
+        if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr rewired
+        }
+    }
+    puts "eco: $rewired nets to route again after the limit repair"
+    global_route -end_incremental
+    eco_route
+} else {
+    puts "eco: no limit broken on the routed wires"
+}
 flow_save 5_eco
 
 # Report on the new wires
