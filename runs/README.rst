@@ -90,6 +90,8 @@ corner once a clock tree exists, and with ideal clocks before it.
    G13   rml_vote    52dc090+ ECO, noise (i)    +0.085   0       +0.073   0 (e)    0 (c) 1.157
    G14   rml_vote    52dc090+ ECO, noise (i)    stopped  n/a     n/a      n/a      n/a   n/a
    G15   rml_vote    52dc090+ ECO, noise (i)    +0.092   0       +0.031   0 (e)    0 (c) 1.157
+   S35   both        eb646db  make signoff (j)  +0.092   0       +0.102   0        0     8.157 (d)
+   S36   both        3628643  recorded (k)      see (k)  0       see (k)  0        0     8.157 (d)
    ===== =========== ======== ================= ======== ======= ======== ======== ===== ===========
 
 (a) rml_vote alone, cells and macros. (b) Ideal clocks, before the tree.
@@ -112,7 +114,14 @@ partition's ECO on G12's routed database, none kept: a second pass with a
 split of nets whose driver has no larger size (G13: two nets over 0.30, at
 0.310 and 0.301), the same with a third pass, which stopped on a held load
 (G14), and a third pass with the clock nets widened instead of split, whose
-split of an inner clock net put it at 0.417 and hold at +0.031 ns (G15). Y2 to S8
+split of an inner clock net put it at 0.417 and hold at +0.031 ns (G15). (j) Stopped after
+the flow and a record run of the timing, layout and power checks: the top's
+setup at 7.518 ns had moved from S34's +0.282 to +0.116 ns, beyond the record
+check's 2% of the period, and one buffer of the top was 0.6 fF over its load
+limit. The noise check found one net over 0.30 at each level. (k) The
+layouts of S35 with the ECO's limit repair at the top, each partition run
+whole and each top run for its timing, layout and power figures, all
+recorded. Y2 to S8
 are the changed design of the rate closure; the flow's figures (R rows) come
 from its own extraction, and sign-off's (S rows) are 0.3 to 0.4 ns lower.
 ``7d453b5+`` marks runs on the working tree after that commit, while the
