@@ -9,11 +9,13 @@ macro from its LEF and time it from its Liberty views. The partition's views
 are delivered too, for a flat look or a re-timing of the block, but the chip
 never places ``rml_vote`` itself.
 
-Unless a row says otherwise, the figures on this page come from release 1.4:
-the release run S32 (``make signoff`` on a clean checkout of 2a98e1e) and the
-views that ``make views`` wrote from the same layouts; the table in
-``runs/`` lists the runs. Check each figure against the run that built your
-views.
+The block comes in two speed grades from one RTL and one layout: 118 MHz
+(``clk`` at 8.474 ns) and 133 MHz (7.518 ns). The section on release 1.5
+gives its figures from its release run S37 (``make signoff`` on a clean
+checkout of 794ea2a). Other figures on this page come from release 1.4 (run
+S32 on 2a98e1e and its views) where they name no run, and describe
+properties that release 1.5 keeps; the table in ``runs/`` lists the runs.
+Check each figure against the run that built your views.
 
 Hand-off views
 --------------
@@ -154,6 +156,37 @@ and their clock gates in all four banks, with the worst path from
 ``u_retire.queue_wr[0]`` into the clock gate of entry 7 of bank 0. Sign-off
 of ``rml_vote_133`` and ``poulton_rml_133`` was not run on these layouts, so
 take the 133 MHz views for planning only until a layout passes both.
+
+Release 1.5: the 133 MHz grade
+------------------------------
+
+Release 1.5 keeps release 1.4's RTL, less the bank's unused cycle-4 address
+registers, and gives it a new layout that meets both grades. For the chip,
+every view is new, and the ports, pin places, outline, supply straps, the
+top's port budgets and the scan chains (31,805 flops at the top) stay as they
+were. Choose the functional SDC of your grade (``LEVEL_func.sdc`` or
+``LEVEL_func_133.sdc``). The GDS, LEF, Liberty, netlists, SPEF and shift SDC
+serve both grades.
+
+.. table:: Release 1.5 at each grade (run S37)
+
+   ============================== ====================== ======================
+   figure                         118 MHz                133 MHz
+   ============================== ====================== ======================
+   top setup, slow                +1.109 ns              +0.152 ns
+   top hold, fast                 +0.151 ns              +0.151 ns
+   partition setup, slow          +1.048 ns              +0.092 ns
+   partition hold, fast           +0.102 ns              +0.102 ns
+   workload power, typical        142.5 mW (goal 145.4)  160.6 mW (goal 163.8)
+   partition power                31.55 mW (goal 31.8)   35.56 mW (goal 35.8)
+   ============================== ====================== ======================
+
+At 133 MHz the worst top path runs from the collector's receive entries into
+its queues, and the worst partition path from the retire unit's queue write
+select into the bank queue entries. The store macros' reads into their
+registers, which bind at 133 MHz, keep at least 0.10 ns of clock lead as a
+target of the top's tree, which the project's clock check holds. The core
+clock insertion and skew are the same at both grades, since the layout is.
 
 Release 1.4: macro reads on need and noise repair
 -------------------------------------------------
