@@ -15,8 +15,8 @@ two speed grades, 118 MHz and 133 MHz.
 
 | grade | configurations | status | release | run |
 |---|---|---|---|---|
-| 118 MHz (8.474 ns) | `rml_vote`, `poulton_rml` | SIGNOFF PASS at both levels (run S36); the project's noise check is open | 1.5, candidate 794ea2a | S36, release run S37 under way |
-| 133 MHz (7.518 ns) | `rml_vote_133`, `poulton_rml_133` | SIGNOFF PASS at both levels (run S36); the project's noise check is open | 1.5, candidate 794ea2a | S36, release run S37 under way |
+| 118 MHz (8.474 ns) | `rml_vote`, `poulton_rml` | SIGNOFF PASS at both levels; the project's noise check is open | 1.5, commit 794ea2a | S37 |
+| 133 MHz (7.518 ns) | `rml_vote_133`, `poulton_rml_133` | SIGNOFF PASS at both levels; the project's noise check is open | 1.5, commit 794ea2a | S37 |
 
 The record of the release is [release_1.5](runs/release_1.5.rst). Release
 1.4 (2a98e1e, run S32) was signed off at 118 MHz only. Releases 1.0 to 1.4
@@ -25,7 +25,7 @@ stay buildable from their commits; their lock check now fails, because the
 
 ## Targets and results
 
-Figures come from run S36 (the sign-off of the layouts that commit 794ea2a builds) and the project's scripts on the same layouts. Timing is at the slow corner (1.08 V, 125 C)
+Figures come from run S37, `make signoff THREADS=8` on a clean checkout of 794ea2a (92 min 37 s), which gave SIGNOFF PASS for all four configurations and 16 of the project's 17 steps; the noise check failed. Timing is at the slow corner (1.08 V, 125 C)
 with 5% OCV for setup and at the fast corner for hold, both with 0.25 and
 0.05 ns uncertainty.
 
@@ -43,9 +43,10 @@ with 5% OCV for setup and at the fast corner for hold, both with 0.25 and
 | workload power, partition | 31.8 mW; 35.8 mW | 31.55 mW (release 1.4: 31.58) | 35.56 mW |
 | workload power, top | 145.4 mW; 163.8 mW | 142.5 mW (release 1.4: 142.5) | 160.6 mW |
 | coupling noise on the reset, scan enable and clock trees (project script) | at most 0.30 of the supply | **open**: 0.312 (partition) and 0.366 (top) | the same layout |
-| partition starting utilization (project script) | 54% | **open**: 65.8% | the same layout |
-| lockstep against release 1.3's RTL, DRC, LVS, scan, four-state, outlines, withdrawn shape | pass | pass (release run to confirm) | the same layout |
-| mutants caught (sign-off) | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 a partition; top as in release 1.4 | the same RTL |
+| partition starting utilization (project script) | 54% | **open**: 65.7% | the same layout |
+| IR drop, all levels, and DC current (project script) | 3% in all; the kit's limits | 0.12%, 10.3% of its limit | 0.13%, 11.6% of its limit |
+| lockstep against release 1.3's RTL, DRC, LVS, scan shift, four-state, outlines, withdrawn shape | pass | pass (24 of 24 lockstep runs) | the same layout |
+| mutants caught (sign-off) | 85% of 30, 70% of 20 in control | partition 27 of 30 and 16 of 20, top 26 of 30 and 19 of 20 | the same RTL |
 
 ## Using the repository
 
