@@ -92,6 +92,9 @@ corner once a clock tree exists, and with ideal clocks before it.
    G15   rml_vote    52dc090+ ECO, noise (i)    +0.092   0       +0.031   0 (e)    0 (c) 1.157
    S35   both        eb646db  make signoff (j)  +0.092   0       +0.102   0        0     8.157 (d)
    S36   both        3628643  recorded (k)      see (k)  0       see (k)  0        0     8.157 (d)
+   C9    both        eb646db  landing checks    n/a      n/a     n/a      n/a      n/a   n/a
+   S37   both        794ea2a  make signoff (l)  +0.092   0       +0.102   0        0     8.157 (d)
+   S38   both        794ea2a  release runs      +0.092   0       +0.102   0        0     8.157 (d)
    ===== =========== ======== ================= ======== ======= ======== ======== ===== ===========
 
 (a) rml_vote alone, cells and macros. (b) Ideal clocks, before the tree.
@@ -121,7 +124,10 @@ check's 2% of the period, and one buffer of the top was 0.6 fF over its load
 limit. The noise check found one net over 0.30 at each level. (k) The
 layouts of S35 with the ECO's limit repair at the top, each partition run
 whole and each top run for its timing, layout and power figures, all
-recorded. Y2 to S8
+recorded. (l) SIGNOFF PASS for all four
+configurations and 16 of 17 project steps; the noise check failed with one
+net over 0.30 at each level. The top gave +0.152 and +0.151 ns at 7.518 ns
+and +1.109 and +0.151 ns at 8.474 ns, the partition +1.048 ns at 8.474 ns. Y2 to S8
 are the changed design of the rate closure; the flow's figures (R rows) come
 from its own extraction, and sign-off's (S rows) are 0.3 to 0.4 ns lower.
 ``7d453b5+`` marks runs on the working tree after that commit, while the

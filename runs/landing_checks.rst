@@ -220,3 +220,28 @@ the top's mutants on 9 cores, as in C5.
    flow_rml_vote              flow     4      33       passed
    synth_poulton_rml          flow     4      110      passed
    total                      all      15     605      passed
+
+Run C9: release 1.5's candidate on 6 cores
+------------------------------------------
+
+The landing checks of release 1.5 add the early sign-off of both 133 MHz
+configurations to the flow lane, on the partition's placed DEF and the top's
+synthesized netlist (32 s and 11 s). ``make ci CI_CORES=6`` on a clean clone
+of eb646db, whose flow and checks are those of the release commit 794ea2a
+less the ECO's limit repair, passed all 18 steps in 1752 s, 29 min 12 s,
+beside the release candidate's ``make signoff`` (run S35), held by the top's
+mutants on 2 cores as in C7.
+
+.. code-block:: text
+
+   step                       lane     cores  seconds  result
+   survivor_tests             top      2      36       passed
+   function_rml_vote          flow     4      260      passed
+   function_poulton_rml       top      2      163      passed
+   mutants_poulton_rml        mutants  2      1752     passed
+   flow_rml_vote              flow     4      42       passed
+   early_rml_vote             flow     4      36       passed
+   early_rml_vote_133         flow     4      32       passed
+   synth_poulton_rml          flow     4      248      passed
+   early_poulton_rml_133      flow     4      11       passed
+   total                      all      6      1752     passed
