@@ -18,6 +18,7 @@ help:
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make survivors    rate cost of the top's rate-only surviving mutants"
 	@echo "make model        protocol models (outside CI)"
+	@echo "make proofs       proofs of the partition's mutant survivors 96 and 100 (outside CI)"
 	@echo "make signoff      every level from RTL to GDS, then sign-off"
 	@echo "make views        hand-off views of both levels, read back"
 	@echo "make area         area breakdown of the partition by unit and cell class"
@@ -67,6 +68,11 @@ bench-raster:
 # Tests of surviving mutants, each on the RTL and on a copy with the mutant
 survivor-tests:
 	scripts/survivor_tests.sh
+
+# Proofs of the surviving mutants that no test shows, outside the landing checks
+.PHONY: proofs
+proofs:
+	scripts/proofs/run.sh
 
 # Landing checks, in lanes side by side on CI_CORES cores (scripts/ci.sh)
 CI_CORES ?= $(shell nproc)
