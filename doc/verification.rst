@@ -680,21 +680,45 @@ runs only the level bench, so it still counts both as survivors.
                                                   and pool place; it catches all 96 unrolled
                                                   copies of the line (a copy of the RTL that
                                                   mutates each in turn, not kept)
-   96     a bank's merge limit stuck at 1         none: a k-induction run on a copy of the bank
-                                                  with only its queue, the entry clock gates as
-                                                  enables and scan_en at 0, showed that every
-                                                  entry that can still merge has every lane at
-                                                  13 or less (a limit of 11 fails it); the run
-                                                  is not kept in the repository. A bank run,
+   96     a bank's merge limit stuck at 1         not proved: ``make proofs`` (run on 5021b85)
+                                                  shows by a miter that the mutant's next state
+                                                  and outputs equal the RTL's wherever no
+                                                  mergeable entry has a lane above 13 (3 s), but
+                                                  its k-induction of that bound over the
+                                                  partition did not close at depth 1 within
+                                                  1,200 s, so the script fails. The claim rests
+                                                  on reasoning: an entry stays mergeable for at
+                                                  most 7 cycles, the pool holds 3 half-edges and
+                                                  takes in one a cycle, and a half adds at most
+                                                  1 to a lane of a word, so at most 10 halves
+                                                  add to one entry. A bank run,
                                                   ``bank_merge_limit``, drives the entry to 14
                                                   and checks every write and the final count
-   100    the zero-row take with pending_valid    none: the mutant acts only when no row waits
-          stuck at 1                              and the last row needed no test, when both
-                                                  line buffers are already flagged as zero; a
-                                                  k-induction run on a simplified copy closed at
-                                                  depth 4 but not at depth 1, which is no full
-                                                  proof
+   100    the zero-row take with pending_valid    proved unobservable by ``make proofs`` (run on
+          stuck at 1                              5021b85, 12 s): k-induction at depth 1 shows
+                                                  that while no row waits and the last row
+                                                  loaded needed no test, both line buffers are
+                                                  flagged as zero and no test runs, and a miter
+                                                  shows that the mutant's next state and outputs
+                                                  equal the RTL's in every such state
    ====== ======================================= ==============================================
+
+``scripts/proofs/run.sh`` edits each mutant into a copy in ``build/proofs``
+and runs three checks on the RTL files of ``rtl/``. The first proves the
+invariant by k-induction from a reset in the first cycle, with ``scan_en``
+and ``test_mode`` at 0, the clock gates read as enables and the RTL's own
+assertions left to the benches. For mutant 96 it covers the whole partition
+with the accumulator macros' read words and the retire unit's outputs left
+free, and the copy of ``rml_bank.sv`` mutates all four banks. The second
+check turns every register of the RTL unit and of the mutant into inputs and
+outputs and proves that both give the same next state and outputs from any
+one state that meets the invariant, so after a common start with a reset the
+mutant's trace equals the RTL's. The third check repeats it without the
+invariant and must find a difference, which shows that it sees the edit. A
+check that fails, gives no result or runs past its limit (1,200 s,
+``--timeout``) fails the script. With the zero-row take edited to
+``pending_valid && !test_active`` instead (``--edit``), the second check
+found a counterexample and the script failed.
 
 The retire bench answers the unit's retire operations from its own model of
 the banks, with the data three cycles later, not from ``rml_bank``, and the
