@@ -65,7 +65,7 @@ versions are listed in [tools/](tools/README.rst).
 | `make power` | workload power by unit, cell class and register group |
 | `make bench` | every testbench in the simulator |
 | `make survivor-tests` | the unit tests of the partition's surviving mutants |
-| `make proofs` | the induction runs for the partition's two untested mutant survivors (outside CI) |
+| `make proofs` | the induction proofs for the partition's two untested mutant survivors (outside CI; fails while mutant 96's proof does not close) |
 | `make rate`, `make model`, `make sweep` | the rate model, the protocol models and the bank-map sweep |
 
 Keep `THREADS=8` for layout runs, which repeat exactly only at a fixed thread
@@ -78,7 +78,7 @@ how to place, clock, reset, test and power the block at either grade.
 - **Coupling noise.** One net a level is over the project's 0.30 of the supply (signoff/pending); three stronger repairs were tried ([runs](runs/README.rst), G13 to G15).
 - **Partition starting utilization.** 65.8% at the floorplan against 54% in the locked outline (signoff/pending, outline check).
 - **Size.** About 131,000 logic cells over all levels against the planned 77,000.
-- **Mutant survivors.** Two partition survivors have no test (a bank's merge limit, the retire unit's zero take); the verification page says what their claim rests on.
+- **Mutant survivors.** Of the partition's two survivors without a test, the retire unit's zero take is proved unobservable (`make proofs`); the proof of a bank's merge limit does not close in 20 minutes, so `make proofs` fails and that claim rests on reasoning (verification page).
 - **Noise method.** Sign-off has no crosstalk check; the project's noise script stands in, without timing windows.
 - **DRC at the top** runs the kit's main rules only, and the block has no metal fill.
 - **Retire check and other streams.** The bench's retire check matches within 400 ns, and streams outside the three rate classes run slower than 4 cycles an edge.
