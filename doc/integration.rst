@@ -94,14 +94,14 @@ at each corner, and the file sources nothing. The comment above the
 budgets in each file names the register and lists the mean and the
 register's own arrival by corner.
 
-.. table:: Mean clock arrival at the registers, from the views
+.. table:: Mean clock arrival at the registers, from release 1.5's views (run S37)
 
    =========== ====== ========= ========= ======== =========
    level       clock  registers slow (ns) typ (ns) fast (ns)
    =========== ====== ========= ========= ======== =========
-   rml_vote    clk    7,120     1.759     1.093    0.711
-   poulton_rml clk    3,325     3.298     2.104    1.434
-   poulton_rml pclk   69        1.204     0.759    0.508
+   rml_vote    clk    7,120     1.798     1.119    0.738
+   poulton_rml clk    3,256     3.372     2.128    1.430
+   poulton_rml pclk   69        1.304     0.814    0.533
    =========== ====== ========= ========= ======== =========
 
 The two functional files of a level differ only in the core period, which is
@@ -132,30 +132,25 @@ than its grade (a 133 MHz file with ``clk`` at 8.474 ns stops with "gives clk
 a period of 8.474 ns, not 7.518 ns"). It reports the slack without judging
 it, because sign-off judges the timing of each configuration and the
 read-back only shows that every file links and times. The figures below come
-from ``make views THREADS=2`` at commit e753c79 on release 1.4's layouts.
+from ``make views THREADS=8`` on release 1.5's layouts after run S37.
 
-.. table:: Slack of the view SDC files on release 1.4's layouts
+.. table:: Slack of the view SDC files on release 1.5's layouts
 
    =========== ============================ ============ ========== ==========
    level       file                         setup, slow  TNS, slow  hold, fast
    =========== ============================ ============ ========== ==========
-   rml_vote    ``rml_vote_func.sdc``        +0.709 ns    0          +0.082 ns
-   rml_vote    ``rml_vote_func_133.sdc``    -0.247 ns    -25.766 ns +0.082 ns
-   rml_vote    ``rml_vote_shift.sdc``       +25.130 ns   0          +0.082 ns
-   poulton_rml ``poulton_rml_func.sdc``     +1.107 ns    0          +0.142 ns
-   poulton_rml ``poulton_rml_func_133.sdc`` +0.151 ns    0          +0.142 ns
-   poulton_rml ``poulton_rml_shift.sdc``    +24.745 ns   0          +0.142 ns
+   rml_vote    ``rml_vote_func.sdc``        +1.048 ns    0          +0.102 ns
+   rml_vote    ``rml_vote_func_133.sdc``    +0.092 ns    0          +0.102 ns
+   rml_vote    ``rml_vote_shift.sdc``       +24.373 ns   0          +0.102 ns
+   poulton_rml ``poulton_rml_func.sdc``     +1.108 ns    0          +0.151 ns
+   poulton_rml ``poulton_rml_func_133.sdc`` +0.152 ns    0          +0.151 ns
+   poulton_rml ``poulton_rml_shift.sdc``    +25.565 ns   0          +0.151 ns
    =========== ============================ ============ ========== ==========
 
-At 118 MHz the views give sign-off's slack of run S32, setup +0.709 ns at
-slow and hold +0.082 ns at fast for ``rml_vote``, and +1.107 ns and
-+0.142 ns for ``poulton_rml``. Hold does not depend on the grade. At 133 MHz
-the partition misses setup by 0.247 ns on release 1.4's layout. A path
-report on the same views puts its failing endpoints at the bank queue entries
-and their clock gates in all four banks, with the worst path from
-``u_retire.queue_wr[0]`` into the clock gate of entry 7 of bank 0. Sign-off
-of ``rml_vote_133`` and ``poulton_rml_133`` was not run on these layouts, so
-take the 133 MHz views for planning only until a layout passes both.
+The views give sign-off's slack of run S37 at both grades, within 1 ps.
+Hold does not depend on the grade. On release 1.4's layouts the same
+read-back gave -0.247 ns at 133 MHz for the partition (run G0), which is why
+release 1.4's views serve the 118 MHz grade only.
 
 Release 1.5: the 133 MHz grade
 ------------------------------

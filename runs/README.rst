@@ -71,6 +71,7 @@ corner once a clock tree exists, and with ideal clocks before it.
    C7    both        2a98e1e  landing checks    n/a      n/a     n/a      n/a      n/a   n/a
    S33   both        2a98e1e  release runs      +0.709   0       +0.082   0        0     8.157 (d)
    C8    both        bbe8508  landing checks    n/a      n/a     n/a      n/a      n/a   n/a
+   G0    both        2a98e1e  sign-off timing   -0.247   -25.77  +0.082   n/a      n/a   8.157 (d)
    X1    rml_vote    2a98e1e  extraction (f)    +0.694   0       +0.089   n/a      n/a   1.497 (d)
    X2    poulton_rml 2a98e1e  extraction (f)    +1.087   0       +0.146   n/a      n/a   8.157 (d)
    G1    rml_vote    e375e49  routed, ECO, GDS  +0.302   0       +0.063   0 (e)    0 (c) 1.153
@@ -214,6 +215,15 @@ Records
   whose top missed release 1.3's setup by 0.18 ns; S29 recorded the figures
   of fd529f0, whose top repairs setup on scaled wires, and 2a98e1e adds a
   second noise repair after it.
+- :doc:`correlation` (X1 to X3): the flow's and sign-off's extraction net by
+  net, the via resistance, corner scale and extraction engine that differed,
+  and the flow's slack against sign-off's on release 1.4's and 1.5's layouts.
+- :doc:`speed_grade_133` (G0 to G15): release 1.4 against 7.518 ns, the
+  partition's closure and power by run, the top's store macro lead, and the
+  noise repair trials.
+- :doc:`release_1.5` (S34 to S38, C9, C10): release 1.5, ``make signoff`` on a
+  clean checkout of 794ea2a, the release runs of all four configurations, the
+  views, and what failed or was not run.
 
 Sign-off excerpts are in ``reports/``, and ``signoff.csv`` holds the figures
 that the sign-off command records for its ``record`` check.

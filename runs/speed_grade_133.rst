@@ -117,3 +117,18 @@ Placing the top at 8.474 ns, as the partition is, left the collector's lane
 0 at -0.29 ns after the repair on global routes (G12), so the top takes
 7.518 ns at every stage. The top has about 3 mW in hand against its 118 MHz
 goal.
+
+Noise
+-----
+
+The noise check of the released layouts finds one net a level over the
+project's threshold of 0.30 of the supply (run S37): the partition's clock
+branch ``clknet_0__00362_`` at 0.312, which the ECO's repair had judged at
+0.278 on its own pair extraction and given a buf_8, and the top's scan enable
+net to the north partitions at 0.366, spaced behind a buf_16, the largest
+buffer. Three stronger repairs were tried on the partition of run G12, none
+kept. A second pass with a split of the nets whose driver has no larger size
+left a clock branch at 0.310 and the split scan enable net at 0.301 (G13). A
+third pass stopped on a held load of a split (G14). Widening the clock nets
+instead, with a third pass, put a split inner clock net at 0.417 and hold at
++0.031 ns (G15). The item stands open in ``signoff/pending``.
