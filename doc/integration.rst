@@ -467,7 +467,7 @@ Open items
    ========================================== =================================================
    item                                       figure
    ========================================== =================================================
-   partition starting utilization             65.8% at the floorplan against the
+   partition starting utilization             65.7% at the floorplan against the
    (``partition_starting_utilization`` in     specification's 54%; the outline was fixed at
    ``signoff/pending``)                       RTL freeze, the rate closure grew the
                                               partition, and area recovery and the clock
@@ -479,13 +479,21 @@ Open items
                                               Throughput section states
    DRC at the top                             the kit's main rules only; the extra rules were
                                               not run at the top
-   coupling noise (project script)            no net over 0.30 of the supply (worst 0.281
-                                              in the partition, 0.282 at the top), none
-                                              flagged by the router's estimate; the
-                                              script takes no timing window, does not judge
-                                              the nets that ties hold, and sees no coupling
-                                              between the top's wires and a partition's own
-                                              wires; sign-off has no crosstalk check
+   coupling noise (project script)            open (``coupling_noise`` in
+                                              ``signoff/pending``): one net a level over
+                                              0.30 of the supply, the partition's clock
+                                              branch ``clknet_0__00362_`` at 0.312 and the
+                                              top's scan enable net to the north partitions
+                                              at 0.366 (run S37); none flagged by the
+                                              router's estimate; the script takes no timing
+                                              window, does not judge the nets that ties
+                                              hold, and sees no coupling between the top's
+                                              wires and a partition's own wires; sign-off
+                                              has no crosstalk check
+   mutant survivors without a test            the retire unit's zero take is proved
+                                              unobservable (``make proofs``); the proof of a
+                                              bank's merge limit does not close in 1,200 s,
+                                              so that claim rests on reasoning
    metal density                              no metal fill in the GDS and the kit's density
                                               rules not run; the chip's fill covers the block
    ========================================== =================================================

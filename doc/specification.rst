@@ -8,7 +8,10 @@ of those votes, checks each maximum against the stored edges around it, and
 sends a 64-bit marker record for each ring marker that it decodes. Control is
 an APB3 slave on its own clock.
 
-The design is closed on IHP SG13G2 at 118 MHz (8.474 ns) as two levels. The
+The design is closed on IHP SG13G2 in two speed grades from one RTL and one
+layout, 118 MHz (8.474 ns) and 133 MHz (7.518 ns), as two levels. At 133 MHz
+the edge rate of 4 cycles an edge is 33.25 million edges a second, and every
+other limit is the same as at 118 MHz. The
 voting partition ``rml_vote`` is hardened once and placed four times
 (``u_vote0`` to ``u_vote3``). The top ``poulton_rml`` holds the normalizer,
 the broadcast, the edge store, the collector, the decoder, the output FIFO and
@@ -526,8 +529,10 @@ Power is judged at the marker workload (the ``workload`` case) at 118 MHz
 and the typical corner, on the routed netlist with its extracted parasitics.
 Each partition must take at most 31.8 mW and the top, with its four
 partitions, at most 145.4 mW. These are 15% below release 1.2 (37.4 and 171.1
-mW). Release 1.3 took 32.1 and 144.3 mW, and release 1.4 takes 31.6 and
-142.5 mW, within both targets (see ``runs/power_recovery.rst``).
+mW). Release 1.3 took 32.1 and 144.3 mW, and release 1.4 took 31.6 and
+142.5 mW (see ``runs/power_recovery.rst``). At 133 MHz the goals keep the
+energy a cycle, 35.8 mW a partition and 163.8 mW at the top. Release 1.5
+takes 31.6 and 142.5 mW at 118 MHz and 35.6 and 160.6 mW at 133 MHz.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
