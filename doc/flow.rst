@@ -281,6 +281,17 @@ margin.
    g_macro[3]   0.193, 0.206  0.088, 0.093  +1.107 ns    +0.151 ns    0.043 ns
    ============ ============= ============= ============ ============ ===============
 
+The top's tree stage holds that lead as a target. Once the tree is built and
+the partitions balanced, ``flow/poulton_rml/clock_balance.tcl`` finds each
+store macro's read registers from its data outputs and, while the earliest of
+them is clocked less than ``::store_clock_lead`` (0.35 ns, in
+``flow/poulton_rml/clock.tcl``) after the macro as the tree estimates it, puts
+a buffer before their clock pins on each leaf net. The estimate reads more
+lead than the routed wires give: routing took 0.17 ns of it from the macro
+with the longest clock wire in run G4, where the tree without the step left
+that macro's read 0.069 ns short at 7.518 ns. On release 1.5's layout the
+routed lead is 0.349 to 0.430 ns (run S37).
+
 Clock tree power estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
