@@ -94,6 +94,7 @@ corner once a clock tree exists, and with ideal clocks before it.
    S35   both        eb646db  make signoff (j)  +0.092   0       +0.102   0        0     8.157 (d)
    S36   both        3628643  recorded (k)      see (k)  0       see (k)  0        0     8.157 (d)
    C9    both        eb646db  landing checks    n/a      n/a     n/a      n/a      n/a   n/a
+   C10   both        b5d51f1  landing checks    n/a      n/a     n/a      n/a      n/a   n/a
    S37   both        794ea2a  make signoff (l)  +0.092   0       +0.102   0        0     8.157 (d)
    S38   both        794ea2a  release runs      +0.092   0       +0.102   0        0     8.157 (d)
    ===== =========== ======== ================= ======== ======= ======== ======== ===== ===========

@@ -245,3 +245,26 @@ mutants on 2 cores as in C7.
    synth_poulton_rml          flow     4      248      passed
    early_poulton_rml_133      flow     4      11       passed
    total                      all      6      1752     passed
+
+Run C10: release 1.5 on 15 cores
+--------------------------------
+
+Commit b5d51f1, whose changes after release 1.5's 794ea2a are records,
+documents and the proof scripts, was cloned into an empty folder and
+``.ci/run`` started there with an empty environment but for PATH and an empty
+HOME, with nothing else running on the machine. It passed all 18 steps in
+571 s, 9 min 31 s, held by the top's mutants on 9 cores. The early sign-off
+of the two 133 MHz configurations added 36 s to the flow lane, which does not
+hold the run.
+
+.. code-block:: text
+
+   step                       lane     cores  seconds  result
+   function_rml_vote          flow     4      235      passed
+   function_poulton_rml       top      2      135      passed
+   mutants_poulton_rml        mutants  9      571      passed
+   flow_rml_vote              flow     4      33       passed
+   early_rml_vote_133         flow     4      27       passed
+   synth_poulton_rml          flow     4      211      passed
+   early_poulton_rml_133      flow     4      9        passed
+   total                      all      15     571      passed
