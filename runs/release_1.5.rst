@@ -71,6 +71,11 @@ Verdicts
    check_withdrawn: 6 passed, 0 failed
    16 passed, 1 failed
 
+Flat timing, the clock check and IR and EM run for each grade, on that
+grade's sign-off output. The scan shift, four-state, outline, noise,
+lockstep and withdrawn-shape checks judge the layout and the RTL, which both
+grades share, and run once.
+
 All four configurations give SIGNOFF PASS, so both grades are signed off by
 the sign-off command. Of the project's 17 steps, the noise check fails: one
 net a level is over the project's threshold of 0.30 of the supply, a clock
