@@ -18,7 +18,11 @@ two speed grades, 118 MHz and 133 MHz.
 | 118 MHz (8.474 ns) | `rml_vote`, `poulton_rml` | SIGNOFF PASS at both levels; the project's noise check is open | 1.5, commit 794ea2a | S37 |
 | 133 MHz (7.518 ns) | `rml_vote_133`, `poulton_rml_133` | SIGNOFF PASS at both levels; the project's noise check is open | 1.5, commit 794ea2a | S37 |
 
-The record of the release is [release_1.5](runs/release_1.5.rst). Release
+The sign-off command passes every configuration, but the project's noise
+check fails at both levels, so by the project's own rule (SIGNOFF PASS and
+every project script) neither grade of release 1.5 is fully signed off; the
+item is open in `signoff/pending`. The record of the release is
+[release_1.5](runs/release_1.5.rst). Release
 1.4 (2a98e1e, run S32) was signed off at 118 MHz only. Releases 1.0 to 1.4
 stay buildable from their commits; their lock check now fails, because the
 133 MHz grade's locked limits did not exist then.
