@@ -36,32 +36,36 @@ module rml_apb_bridge (
   logic access_clean;
   logic [26:0] unused_bits;
 
-  // The acknowledge and the core-up flag are cleared by the core reset and
-  // never by presetn, so that the bridge still sees an acknowledge from
-  // before its own reset.
-  rml_sync u_ack_sync (
+  // The acknowledge and the core-in-reset level come into pclk through
+  // synchronizers that only presetn clears, so that every signal the
+  // handshake reads changes at pclk edges alone. After presetn the bridge
+  // takes the acknowledge as high and the core as down until their
+  // synchronizers show otherwise.
+  rml_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_ack_sync (
     .clk   (pclk),
-    .rst_n (core_rst_n),
+    .rst_n (rst_n),
     .d     (ack),
     .q     (ack_sync)
   );
 
   rml_sync u_core_up_sync (
     .clk   (pclk),
-    .rst_n (core_rst_n),
-    .d     (1'b1),
+    .rst_n (rst_n),
+    .d     (core_rst_n),
     .q     (core_up_sync)
   );
 
   // two more stages, so that the acknowledge of a reset core has fallen
   // before the flag is released
-  always_ff @(posedge pclk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
       core_up_delay <= 1'b0;
       core_up <= 1'b0;
     end else begin
       core_up_delay <= core_up_sync;
-      core_up <= core_up_delay;
+      core_up <= core_up_delay & core_up_sync;
     end
   end
 
