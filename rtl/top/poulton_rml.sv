@@ -99,6 +99,7 @@ module poulton_rml #(
   logic [31:0] rsp_rdata;
   logic        rsp_error;
   logic        soft_flush;
+  logic        flush_room;
   logic [7:0]  peak_threshold;
   logic [3:0]  dist_tol;
   logic [7:0]  ring_min;
@@ -155,6 +156,7 @@ module poulton_rml #(
     .scan_en    (scan_en),
     .enable     (sweep_done),
     .soft_flush (soft_flush),
+    .flush_room (flush_room),
     .edge_valid (edge_valid),
     .edge_ready (edge_ready),
     .edge_data  (edge_data),
@@ -344,6 +346,7 @@ module poulton_rml #(
     .rsp_rdata      (rsp_rdata),
     .rsp_error      (rsp_error),
     .soft_flush     (soft_flush),
+    .flush_room     (flush_room),
     .peak_threshold (peak_threshold),
     .dist_tol       (dist_tol),
     .ring_min       (ring_min),

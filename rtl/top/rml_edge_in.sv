@@ -6,6 +6,7 @@ module rml_edge_in (
   input  logic        scan_en,
   input  logic        enable,
   input  logic        soft_flush,
+  output logic        flush_room,
   input  logic        edge_valid,
   output logic        edge_ready,
   input  logic [47:0] edge_data,
@@ -36,13 +37,10 @@ module rml_edge_in (
   assign insert = (flush_waiting != 2'd0) & ~push & ((count != 2'd2) | pop);
   assign count_next = count + {1'b0, push | insert} - {1'b0, pop};
 
-  // up to three flushes wait while the buffer is full
-  always_comb begin
-    flush_waiting_next = flush_waiting - {1'b0, insert};
-    if (soft_flush && flush_waiting_next != 2'd3) begin
-      flush_waiting_next = flush_waiting_next + 2'd1;
-    end
-  end
+  // Up to three flushes wait while the buffer is full. A flush write holds
+  // its acknowledge until there is room, so none is lost.
+  assign flush_waiting_next = flush_waiting - {1'b0, insert} + {1'b0, soft_flush};
+  assign flush_room = flush_waiting_next != 2'd3;
 
   // entries load straight from the pins
   for (genvar index = 0; index < 2; index++) begin : g_entry

@@ -14,6 +14,7 @@ module rml_regs (
   output logic           rsp_error,
 
   output logic           soft_flush,
+  input  logic           flush_room,
   output logic [7:0]     peak_threshold,
   output logic [3:0]     dist_tol,
   output logic [7:0]     ring_min,
@@ -54,6 +55,10 @@ module rml_regs (
   logic        req_rise;
   logic        ack_pending;
   logic        write_access;
+  logic        flush_write;
+  logic        flush_held;
+  logic        flush_issue;
+  logic        access_done;
   logic [31:0] read_value;
   logic        known;
   logic        response_clk;
@@ -85,6 +90,13 @@ module rml_regs (
   assign req_rise = req_sync & ~req_seen;
   assign write_access = req_rise & req_write;
 
+  // A flush write waits while the input buffer holds three flushes, and is
+  // acknowledged once its flush is issued. It is dropped if the request
+  // falls first, which only presetn can cause.
+  assign flush_write = write_access & (req_addr == ADDR_CTRL) & req_wdata[0];
+  assign flush_issue = (flush_write | (flush_held & req_sync)) & flush_room;
+  assign access_done = (req_rise & ~flush_write) | flush_issue;
+
   // read data settles a cycle before the acknowledge rises
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -92,11 +104,13 @@ module rml_regs (
       ack_pending <= 1'b0;
       ack <= 1'b0;
       soft_flush <= 1'b0;
+      flush_held <= 1'b0;
     end else begin
       req_seen <= req_sync;
-      ack_pending <= req_rise;
+      ack_pending <= access_done;
       ack <= req_sync & (ack | ack_pending);
-      soft_flush <= write_access & (req_addr == ADDR_CTRL) & req_wdata[0];
+      soft_flush <= flush_issue;
+      flush_held <= req_sync & (flush_write | flush_held) & ~flush_room;
     end
   end
 
