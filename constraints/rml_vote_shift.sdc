@@ -9,9 +9,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 # Hold test_mode high so that rst_n bypasses the reset synchronizer and the
 # tester controls the register resets.
 set_case_analysis 1 [get_ports test_mode]
-# Hold scan_en high so that every flop takes its scan input and every clock gate
-# passes the clock. Capture cycles are timed by the functional mode.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free and is timed as a port with the tester's budget, so that
+# its tree to every scan select and clock gate test enable is checked, and the
+# capture paths through the functional inputs are timed at the shift period.
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -31,8 +31,8 @@ set core_clock [at_mean_arrival clk]
 # Every port is timed on clk in test mode, with the tester's budget.
 set tester_budget 10.0
 
-# Scan data
-set scan_inputs [get_ports {scan_in[*]}]
+# Scan enable and data
+set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core_clock -max $tester_budget $scan_inputs
 set_input_delay {*}$core_clock -min 0.0 $scan_inputs
 set_output_delay {*}$core_clock -max $tester_budget [get_ports {scan_out[*]}]
