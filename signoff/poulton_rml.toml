@@ -50,11 +50,12 @@ scheme = "synchroniser"
 from = ["u_apb_bridge.req", "u_regs.ack"]
 reason = "four-phase handshake between pclk and clk"
 
-# core-in-reset flag: set by the core's reset, released through pclk flops
+# core-in-reset level into the bridge's own synchronizer
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_core_reset.release_n"]
-reason = "the bridge sees the core reset through an asynchronously set flag released by a two-flop pclk synchronizer and two more pclk flops"
+to = ["u_apb_bridge.u_core_up_sync.meta"]
+reason = "the core's reset level reaches pclk only as data of a two-flop synchronizer that presetn alone clears"
 
 # access fields and responses, held while the handshake is in the other domain
 [[crossing]]
