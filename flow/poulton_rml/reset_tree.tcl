@@ -71,12 +71,36 @@ proc reset_inverter_loads {inst} {
     return $loads
 }
 
+# Whether an inverter drives a register clear or another inverter
+# An inverter that feeds only logic, such as a clock gate's enable, is an
+# ordinary load of the reset. One in front of clears would be a reset path
+# of the other polarity, which this tree does not build.
+proc reset_inverts_clears {inst} {
+    if {![regexp {^sg13g2_inv_} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        if {$pin in {RESET_B SET_B} || [regexp {^sg13g2_inv_} [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Take the buffers off a net and hang their loads on it directly
 proc reset_strip {net} {
     lassign [reset_walk $net] buffers sinks
     foreach iterm $sinks {
-        if {[[[$iterm getInst] getMaster] getName] in {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4}} {
-            puts "reset: [$net getName] passes an inverter, [[$iterm getInst] getName]"
+        if {[reset_inverts_clears [$iterm getInst]]} {
+            puts "reset: [$net getName] passes an inverter to register clears, [[$iterm getInst] getName]"
             exit 1
         }
         if {[$iterm getNet] ne $net} {
