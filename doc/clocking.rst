@@ -19,9 +19,11 @@ acknowledge handshake.
 
 Uncertainty is 0.25 ns for setup and 0.05 ns for hold in both modes, with 5%
 derates early and late on cells and nets. The mode ``func`` holds test_mode
-and scan_en at 0. The mode ``shift`` holds both at 1, so the clock mux
+and scan_en at 0. The mode ``shift`` holds test_mode at 1, so the clock mux
 ``rml_clock_mux`` gives the bridge clk and every scan chain shifts on one
-clock.
+clock. It leaves scan_en free as a port on clk with the tester's 10 ns budget,
+so its trees to every scan select and clock gate test enable are timed, and
+so are the capture paths at the shift period.
 
 Clock tree
 ----------
@@ -48,9 +50,11 @@ Crossings
    presetn                  pclk         reset synchronizer at the top
    APB request              clk          two-flop synchronizer; the core acts on its
                                          rising edge only
-   acknowledge              pclk         two-flop synchronizer
-   core-in-reset flag       pclk         asserted by rst_n, released by a two-flop
-                                         synchronizer, then two more pclk flops
+   acknowledge              pclk         two-flop synchronizer, cleared to 1 by
+                                         presetn
+   core-in-reset flag       pclk         the core's reset level through a two-flop
+                                         synchronizer and two more pclk flops, all
+                                         cleared by presetn alone
    write data, address,     clk, pclk    held stable from before the request (or the
    read data                             acknowledge) rises until it falls
    ======================== ============ ===========================================

@@ -328,8 +328,9 @@ Scan
 Every flop is a scan flop, and every clock gate takes scan_en on its test
 enable. Shift runs at 25 MHz (40 ns) with test_mode = 1 and scan_en = 1. In
 shift the clock mux clocks the APB side from clk, so every chain shifts on
-clk alone and pclk needs no clock. Capture cycles are timed by the functional
-mode.
+clk alone and pclk needs no clock. The shift mode leaves scan_en free, so it
+times the scan enable trees and the capture paths at 40 ns, and the
+functional mode times capture at speed.
 
 Chain i runs from scan_in[i] through the top's own flops and then through
 chain i of u_vote0, u_vote1, u_vote2 and u_vote3, in that order, to
@@ -345,8 +346,8 @@ scan_out[i]. No chain ends on the first stage of a synchronizer.
    whole chain             31,805   3,975 or 3,976
    ======================= ======== =============================
 
-The shift constraints give every scan and functional port a 10 ns budget
-against clk. The project's scan shift simulation shifted all 8 chains of the
+The shift constraints give every scan and functional port, scan_en
+included, a 10 ns budget against clk. The project's scan shift simulation shifted all 8 chains of the
 routed netlists of S20.
 
 Power

@@ -49,9 +49,11 @@ edge_ready is low while rst_n is low, until every partition has finished its
 clear sweep, and whenever the input skid buffer is full. It is also low while
 a held flush waits for the frame before last to complete, and while the next
 store write would overwrite a record that a queued candidate needs. These
-internal holds stop the input pipeline, and edge_ready falls when the input
-buffer is full, up to 9 edges after a hold begins. An edge whose gradient is
-zero is accepted and dropped.
+internal holds stop the input pipeline behind the held edge or flush, and
+edge_ready falls once the input buffer is full, after at most 9 further edges
+with a non-zero gradient have been accepted. An edge whose gradient is zero
+is accepted and dropped at the normalizer's input, so such edges can still be
+accepted during a hold.
 
 Marker records
 ~~~~~~~~~~~~~~
@@ -130,12 +132,12 @@ Unlisted addresses read as zero, ignore writes, and end with PSLVERR.
                                           from the centre, in pixels
    0x00C   RING_MIN          7:0  4       lowest count of an active radial bin
    0x010   MIN_RINGS         3:0  3       fewest boundaries of a valid marker
-   0x014   CODE_SPLIT        4:0  3       gap in bins above which a code bit
-                                          is 1
+   0x014   CODE_SPLIT        4:0  3       difference of radius bins above
+                                          which a code bit is 1
    0x020   STAT_EDGES        31:0 0       edges accepted, wrapping
    0x024   STAT_ZERO         31:0 0       zero-gradient edges dropped
    0x028   STAT_CANDIDATES   31:0 0       candidates checked
-   0x02C   STAT_MARKERS      31:0 0       marker records sent
+   0x02C   STAT_MARKERS      31:0 0       marker records taken at mark_ready
    0x030   STAT_REJECTED     31:0 0       candidates that gave no marker
    0x034   STAT_DROPPED      31:0 0       votes dropped by the window rule, the
                                           sum over the partitions; a drop in
@@ -146,9 +148,26 @@ Unlisted addresses read as zero, ignore writes, and end with PSLVERR.
    0x0FC   ID                31:0 fixed   reads 0x524D4C01
    ======= ================= ==== ======= =====================================
 
-Writes to the statistics, STATUS and ID are ignored without an error.
-Configuration is meant to change only between frames; a change while edges
-flow takes effect for the next candidate or row that reads it.
+Bits outside the listed ones read as 0, and writes to them are ignored. This
+includes every bit of CTRL except FLUSH. Writes to the statistics, STATUS and
+ID are ignored without an error.
+
+``STATUS`` bit 2 is set while a candidate waits in the collector's queue of 8,
+is scanned or is decoded, until its record has entered the output FIFO or it
+has been rejected. A candidate that is still in a partition or in a receive
+entry does not set it.
+
+Every write of 1 to ``CTRL.FLUSH`` ends one frame. The input buffer holds up
+to three flushes that wait for room while it is full. A flush write made while
+three flushes wait keeps pready low until one of them has entered the buffer,
+and then completes.
+
+Configuration is meant to change only between frames. Each unit reads its own
+registers when it uses them: the peak test reads ``PEAK_THRESHOLD`` as it
+tests a row, the collector reads ``DIST_TOL`` when a candidate's scan starts,
+and the decoder reads ``RING_MIN``, ``MIN_RINGS`` and ``CODE_SPLIT`` when it
+starts on a candidate. A write while edges flow can therefore give one
+candidate some settings from before the write and some from after it.
 
 Where requests meet
 -------------------
@@ -195,7 +214,9 @@ Where requests meet
                                   access starts only after the acknowledge from
                                   before the reset has fallen
    an APB access and presetn      the access is abandoned; the core completes the
-                                  handshake on its own and nothing else changes
+                                  handshake on its own and nothing else changes;
+                                  a flush write that still waits for room is
+                                  dropped
    a software flush and a drop    one flush
    of y
    a flush and candidates in      candidates of the old frame keep its parity
@@ -213,9 +234,10 @@ statistics are 0. After rst_n rises, edge_ready stays low for at least the
 256-cycle clear sweep plus the credit return. An edge offered in the first
 cycle that edge_ready is high is accepted.
 
-An access that is under way while rst_n is low ends with PSLVERR and has no
-effect, once the core-in-reset flag has reached the bridge (at most 5 pclk
-edges after rst_n falls). An access whose acknowledge reached the bridge
+An access is placed against rst_n by the first pclk edge at which psel is
+sampled high, not by the moment psel rises. An access that is under way while
+rst_n is low ends with PSLVERR and has no effect, once the core-in-reset flag
+has reached the bridge (at most 5 pclk edges after rst_n falls). An access whose acknowledge reached the bridge
 before that ends without an error, since the core performed it before the
 reset. An access that starts after rst_n rises waits for the flag to clear
 and completes normally.

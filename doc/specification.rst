@@ -359,6 +359,9 @@ candidate enters the queue it takes its scan range from the store:
   stored: ``min(previous count, 4096 - (wp - previous end))`` records ending
   at the previous end.
 
+Every record accepted before the edge or flush that triggers a row's test is
+written before that row's candidates take their ranges, except the oldest
+records of a frame of more than 4,096, which the ring no longer holds.
 The scan of a candidate of the current frame ends at ``wp`` as it stands
 when the scan starts, so it also sees edges written while it waited. If its
 frame has ended by then, the scan ends at that frame's end. The store
@@ -400,8 +403,8 @@ bin. The marker is valid when:
 - and there are at least ``MIN_RINGS`` boundaries.
 
 The ring count is the number of boundaries, saturating at 15. Code bit i
-(i = 0 to 7) is 1 when the gap between boundary i + 1 and boundary i is more
-than ``CODE_SPLIT`` bins; bits past the last boundary are 0. A valid marker
+(i = 0 to 7) is 1 when the radius bin of boundary i + 1 minus that of
+boundary i is more than ``CODE_SPLIT``, and bits past the last boundary are 0. A valid marker
 gives one marker record. An invalid one is counted in ``STAT_REJECTED``.
 
 Marker record
@@ -424,7 +427,9 @@ Marker record
    [63:58] zero
    ======= ================================================================
 
-Records leave through a FIFO of 4 on mark_valid and mark_ready.
+With ``MIN_RINGS`` at 0, a candidate with no boundary gives a record, and
+its bits [57:52] are then 0. Records leave through a FIFO of 4 on mark_valid
+and mark_ready.
 
 Throughput
 ----------
@@ -677,9 +682,12 @@ their own domain at each level. In test mode the synchronizers are bypassed.
               (60 ns)              registers and keeps running
    ========== ==================== ===========================================
 
-The rst_n length covers the pclk synchronizer and the two further pclk flops
-that carry the core-in-reset flag to the bridge, so the bridge always sees a
-reset that has been asserted. The core's request synchronizer and its edge
+The bridge reads the core's reset level through a two-flop pclk synchronizer
+and two further pclk flops, and the acknowledge through a two-flop
+synchronizer that reads as high after presetn. presetn alone clears these and
+every other flop of the bridge, so the handshake changes only at pclk edges.
+The rst_n length covers that path, so the bridge always sees a reset that has
+been asserted. The core's request synchronizer and its edge
 history both reset to 1, so a request held across a core reset of any length
 is never taken for a new one. With the synchronizer reset to 0, a request
 held across a reset shorter than one pclk cycle would be performed after the
