@@ -263,7 +263,30 @@ if {[info exists ::flat_timing_library]} {
     return
 }
 
+# Worst slack of the paths from one input port
+proc port_slack {port delay} {
+    set ports [get_ports -quiet $port]
+    if {![llength $ports]} {
+        fail "no port $port"
+    }
+    set worst ""
+    foreach path [find_timing_paths -from $ports -path_delay $delay -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        fail "no timed path from $port ($delay)"
+    }
+    return $worst
+}
+
 # One mode at one corner, in a session of its own
+# The scan enable is timed only in the shift mode, and its own worst slack
+# is reported beside the mode's.
+set scan_enable_port [setting SCAN_ENABLE_PORT scan_en]
+set scan_enable_mode [setting SCAN_ENABLE_MODE shift]
 if {[setting FLAT_SESSION ""] ne ""} {
     lassign $::env(FLAT_SESSION) mode corner
     flat_load $mode $corner
@@ -282,6 +305,11 @@ if {[setting FLAT_SESSION ""] ne ""} {
     if {$hold_wns < 0} {
         report_checks -path_delay min -fields {slew cap fanout} -digits 3
     }
+    if {$mode eq $scan_enable_mode} {
+        set enable_setup [port_slack $scan_enable_port max]
+        set enable_hold [port_slack $scan_enable_port min]
+        puts [format "flat_timing: ENABLE %s %s %.4f %.4f" $mode $corner $enable_setup $enable_hold]
+    }
     puts [format "flat_timing: RESULT %s %s %.4f %.4f %.4f %.4f" $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
     exit 0
 }
@@ -292,6 +320,7 @@ if {[setting FLAT_SESSION ""] ne ""} {
 set modes [setting MODES {func shift}]
 set corners [setting CORNERS {slow fast}]
 set results {}
+set enables {}
 set broken 0
 foreach mode $modes {
     foreach corner $corners {
@@ -301,6 +330,14 @@ foreach mode $modes {
             lappend results $line
         } else {
             incr broken
+            continue
+        }
+        if {$mode eq $scan_enable_mode} {
+            if {[regexp -line {^flat_timing: ENABLE (.*)$} $output -> line]} {
+                lappend enables $line
+            } else {
+                incr broken
+            }
         }
     }
 }
@@ -319,6 +356,10 @@ foreach line $results {
     if {$verdict eq "miss"} {
         incr misses
     }
+}
+foreach line $enables {
+    lassign $line mode corner enable_setup enable_hold
+    puts [format "flat_timing: %s in %s at %s: setup %.3f ns, hold %.3f ns" $scan_enable_port $mode $corner $enable_setup $enable_hold]
 }
 set worst_setup [tcl::mathfunc::min {*}[lmap line $results {lindex $line 2}]]
 set worst_hold [tcl::mathfunc::min {*}[lmap line $results {lindex $line 4}]]

@@ -55,6 +55,10 @@ export CORNERS="slow fast"
 PARTITION_SPEF=$cases/flat_timing/rml_vote.spef expect 0 flat_timing_good tclsh scripts/flat_timing.tcl
 PARTITION_SPEF=$cases/flat_timing/rml_vote_heavy_data.spef expect 1 flat_timing_bad tclsh scripts/flat_timing.tcl
 PARTITION_SPEF=$cases/flat_timing/no_such.spef expect 2 flat_timing_missing tclsh scripts/flat_timing.tcl
+export SCAN_ENABLE_MODE=func
+PARTITION_SPEF=$cases/flat_timing/rml_vote.spef SCAN_ENABLE_PORT=din expect 0 flat_timing_enable_good tclsh scripts/flat_timing.tcl
+PARTITION_SPEF=$cases/flat_timing/rml_vote.spef SCAN_ENABLE_PORT=dout expect 2 flat_timing_enable_untimed tclsh scripts/flat_timing.tcl
+unset SCAN_ENABLE_MODE
 
 # Clock tree and the lead of the top's one store macro
 # The store's clock leads its read registers by 0.157 ns at slow, so a target of 0.20 ns must fail.
