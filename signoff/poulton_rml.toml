@@ -75,6 +75,12 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset inputs, released through their own domain's reset synchronizers"
 
+# in test mode the tester drives rst_n straight to the clears and the bridge's synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers and clocks the bridge from clk, so rst_n is a tester input on clk that the shift constraints time with its 10 ns budget, and the tester holds it steady through shift and capture cycles"
 # scan chains and their ports are added in layout
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, "u_vote*/scan_in*" = 0 }
