@@ -148,6 +148,50 @@ if {[info exists ::noise_repair_again] && $::noise_repair_again} {
     }
 }
 
+# Repair setup again on the routed wires where the level asks for it
+# Detailed routing can make a net far longer than its global route, and
+# the edits' own buffers are timed on estimated wires, so the routed wires
+# are extracted and judged for up to the level's rounds. No cell is held
+# here, since the repair leaves a held cell at its size, and only the nets
+# whose pins changed or moved are routed again.
+if {[info exists ::eco_routed_setup_rounds]} {
+    for {set round 1} {$round <= $::eco_routed_setup_rounds} {incr round} {
+        flow_extract 5_eco.setup_$round
+        set worst [tcl::mathfunc::min {*}[lmap scene [flow_scenes] {worst_slack -max -scene $scene}]]
+        puts [format "eco: routed setup round %d: worst %.3f ns against a margin of %.3f ns" $round $worst $::eco_routed_setup_margin]
+        if {$worst >= $::eco_routed_setup_margin} {
+            break
+        }
+        set before {}
+        foreach net [$layout getNets] {
+            if {![$net isSpecial]} {
+                dict set before [$net getName] [net_pins $net]
+            }
+        }
+        remove_fillers
+        global_route -start_incremental
+        repair_timing -setup -setup_margin $::eco_routed_setup_margin
+        repair_timing -hold -setup_margin 0 -hold_margin $::eco_routed_hold_margin
+        detailed_placement
+        set rewired 0
+        foreach net [$layout getNets] {
+            set name [$net getName]
+            if {[$net isSpecial]} {
+                continue
+            }
+            if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                incr rewired
+            }
+        }
+        puts "eco: $rewired nets to route again after routed setup round $round"
+        global_route -end_incremental
+        eco_route
+    }
+}
+
 # Mend the load and slew limits that the new routes broke
 # A buffer from the slew repair came out 0.6 fF over its load limit of 300 fF
 # in sign-off on the routed wires of run S35, although the repair had kept

@@ -18,3 +18,13 @@ repair_timing -setup -setup_margin 0.2
 # The store macros' data inputs come out about 20 ps tighter at the fast
 # corner in sign-off's extraction than in the flow's.
 repair_timing -hold -setup_margin 0 -hold_margin 0.08
+
+# Setup repair on the routed wires, after these edits are routed
+# Detailed routing lengthened nets of the collector's queues so that paths
+# repaired to +0.32 ns on global routes came out at -0.99 ns, and these
+# edits left -0.34 ns once their own buffers were routed (run V1). The ECO
+# stage judges setup on its routed wires again and repairs it, keeping the
+# hold margin above.
+set ::eco_routed_setup_rounds 2
+set ::eco_routed_setup_margin 0.1
+set ::eco_routed_hold_margin 0.08
