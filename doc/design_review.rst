@@ -90,12 +90,16 @@ Second review
                 the parity of frame N, start   starts frame N + 2 waits until
                 while frame N's candidates     frame N is complete.
                 wait.
-   4   medium   The core-reset flag reaches    The flag passes two further pclk   ``reset_phases``
-                the bridge's flops             flops before the bridge uses it,   sign-off's crossings check
-                asynchronously, so part of the and rst_n lasts at least 6 pclk
-                bridge can miss it and hang    cycles. The bridge also samples
-                the APB master.                the rst_n pin only through a
-                                               synchronizer.
+   4   medium   The core-reset flag reaches    The core's reset level and the     The top bench's check that the
+                the bridge's flops             acknowledge enter pclk through     bridge's handshake inputs change
+                asynchronously, so part of the two-flop synchronizers that only   only at pclk edges (every run);
+                bridge can miss it and hang    presetn clears, so the handshake   ``reset_phases``; sign-off's
+                the APB master.                reads only signals that change at  crossings check, which fails on
+                                               pclk edges. The flag passes two    a bridge whose flops the core
+                                               further pclk flops, rst_n lasts at reset clears
+                                               least 6 pclk cycles, and the rst_n
+                                               pin reaches the bridge only
+                                               through a synchronizer.
    5   medium   One guard column is too few    Row r is tested when row r + 1     ``boundaries``
                 when a late vote lifts (r + 1, retires, with two line buffers, so  ``seams``
                 127) after (r, 128) was        all counts are final on both
