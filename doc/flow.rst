@@ -609,7 +609,17 @@ not held by case analysis, so that the tree and the repairs already see them.
    hold padding to 0.08 ns                 the store macros' data inputs read about 20 ps
                                            tighter at the fast corner in sign-off's
                                            extraction than in the flow's
+   up to two rounds of setup repair to     detailed routing lengthened nets of the
+   0.1 ns on the routed wires, after the   collector's queues so much that the edits,
+   edits are routed                        timed on the old wires and on estimates for
+                                           their own buffers, left -0.34 ns (run V1)
    ======================================= ==================================================
+
+A round of the last edit extracts the routed wires, repairs setup and pads
+hold with the edits' margin, and routes the nets whose pins changed or moved.
+No cell is locked in it, because the repair keeps a locked cell at its size,
+so the detailed placer may move a neighbour of a resized cell. The stage
+stops the rounds once every scene meets the margin (one round in run V2).
 
 A level without ``flow/BLOCK/eco.tcl`` goes from ``5_route`` straight to the
 final stage.
