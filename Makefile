@@ -43,13 +43,17 @@ model-test:
 	$(PYTHON) model/test_model.py
 
 # Testbenches
-bench: bench-vote bench-top bench-bank bench-order bench-retire bench-raster
+bench: bench-vote bench-top bench-control bench-bank bench-order bench-retire bench-raster
 
 bench-vote:
 	tb/run_bench.sh rml_vote
 
 bench-top:
 	tb/run_bench.sh poulton_rml
+
+.PHONY: bench-control
+bench-control:
+	tb/run_bench.sh poulton_rml_control
 
 .PHONY: bench-bank bench-order
 bench-bank:

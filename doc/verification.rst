@@ -184,6 +184,57 @@ starts the design from a random two-state state and passes with 192 of 192
 seams records and 12 of 12 guard_reuse records, and the four partition runs
 pass as well.
 
+Control runs
+------------
+
+A third top-level bench, ``tb/poulton_rml_control_tb.sv``
+(``make bench-control``, and a step of ``make ci``), checks the APB bridge
+against a core reset, flush writes behind a full input, and the stream rate
+of a long frame. Unlike the main bench it looks inside the design: a monitor
+bound into ``rml_apb_bridge`` fails every run in which a signal that the
+bridge's handshake flops read (``ack_sync``, the core-up flops,
+``pin_up_sync``, ``access_clean``, ``settle``, ``pending``, ``waiting``,
+``req``, pready) changes other than at a rising pclk edge while presetn is
+high. It runs on RTL only.
+
+.. table:: Control runs
+
+   ========================================= ============================================ ================== ============================
+   run                                       what it checks                               rule               result (V3)
+   ========================================= ============================================ ================== ============================
+   ``+test=reset_edges``                     rst_n of minimum length asserted 0.45 and    Resets at the      pass; fails on release
+                                             0.05 ns before each pclk edge of a write     ports, review 2.4  1.5's RTL (handshake
+                                             and a read, in every phase of the                               inputs changed 40 times
+                                             handshake: the access ends with PSLVERR,                        between pclk edges)
+                                             or OKAY after an acknowledge that came
+                                             before rst_n fell, none hangs, and the
+                                             next access reads ID and PEAK_THRESHOLD
+                                             right.
+   ``+test=flush_backlog``                   With every candidate giving a record, a      Frames and flush,  pass (the fourth write
+   ``+case=flush_backlog,flush_drop``        frame of 60 edges fills the input, then      Registers          held 111 and 460 pclk
+                                             six flush writes back to back each end                          cycles); fails on release
+                                             OKAY, then a frame of 5 edges and one                           1.5's RTL (STATUS 010 for
+                                             more write, and a drop of y followed by                         011, 24 records with the
+                                             four writes: exact records, parities and                        wrong parity)
+                                             STATUS. Then presetn during a held write
+                                             drops it, the next access completes, and
+                                             the write made again is counted once.
+   ``+test=long_frame +case=long_frame``     A frame of 11,000 edges with a candidate     Throughput         prints
+                                             every 1,100 edges: exact records, and                           ``long_frame_interval_x100``
+                                             ``long_frame_interval_x100`` and the                            505, 10 candidates
+                                             candidate count printed, with no rate
+                                             limit.
+   ========================================= ============================================ ================== ============================
+
+The control runs are thin in places. The monitor compares times exactly with
+the last pclk edge, so a change that lands on an edge for another reason is
+not seen, and it finds the bridge by its internal names. Each handshake phase
+meets rst_n at one pclk edge, with two lead times and no random start state.
+Only the fourth write of each case is held, and in flush_backlog every record
+has parity 0, so there only the exact records and STATUS show a lost flush.
+The presetn check depends on presetn coming about 90 pclk cycles before the
+input frees.
+
 Rate runs
 ---------
 

@@ -1140,10 +1140,104 @@ def case_line_counts():
     return case
 
 
+def lone_edges(count, first_row, rng):
+    """count edges whose votes stay apart: 34 bins between neighbours, 3 rows lower each."""
+    edges = []
+    for number in range(count):
+        column = 8 + 34 * (number % 15)
+        row = first_row + 3 * number
+        d = rng.randrange(128)
+        edges.append(line_edge(4 * column + rng.randrange(4), 4 * row + rng.randrange(4), d,
+                               rng.randrange(2), rng))
+    return edges
+
+
+def case_flush_backlog():
+    # With RING_MIN 255 and MIN_RINGS 0 every candidate gives a record
+    case = Case("flush_backlog", rml.Config(threshold=1, ring_min=255, min_rings=0), seed=1201)
+
+    # a busy frame, then five empty frames, each ended by a software flush
+    frame = case.new_frame("flush")
+    case.add_edges(frame, lone_edges(60, 20, case.rng))
+    for _ in range(5):
+        case.new_frame("flush")
+
+    # a short frame whose records show the parity after the six flushes
+    frame = case.new_frame("flush")
+    case.add_edges(frame, lone_edges(5, 40, case.rng))
+    case.build()
+
+    result = case.result
+    flushes = sum(flush for flush, _ in result.broadcast)
+    case.expect(flushes == 7, f"{flushes} flushes, not 7")
+    busy = [c for c in result.candidates if c.frame == 0]
+    last = [c for c in result.candidates if c.frame == 6]
+    case.expect(len(busy) >= 60, f"the busy frame gives {len(busy)} candidates")
+    case.expect(last and all(c.valid for c in result.candidates), "a candidate gives no record")
+    case.notes.append(f"{len(busy)} candidates in the busy frame, {len(last)} in the last, "
+                      f"last frame parity {result.frames[6].parity}")
+    return case
+
+
+def case_flush_drop():
+    case = Case("flush_drop", rml.Config(threshold=1, ring_min=255, min_rings=0), seed=1202)
+
+    # a busy frame ended by a drop of y, then four software flushes
+    frame = case.new_frame("drop")
+    case.add_edges(frame, lone_edges(60, 80, case.rng))
+    frame = case.new_frame("flush")
+    case.add_edges(frame, lone_edges(1, 20, case.rng))
+    for _ in range(3):
+        case.new_frame("flush")
+    frame = case.new_frame("flush")
+    case.add_edges(frame, lone_edges(5, 40, case.rng))
+    case.build()
+
+    result = case.result
+    flushes = sum(flush for flush, _ in result.broadcast)
+    case.expect(flushes == 6, f"{flushes} flushes, not 6")
+    case.expect(all(c.valid for c in result.candidates), "a candidate gives no record")
+    case.notes.append(f"{len(result.candidates)} candidates, last frame parity {result.frames[5].parity}")
+    return case
+
+
+def case_long_frame():
+    case = Case("long_frame", rml.Config(threshold=40), seed=1203)
+    frame = case.new_frame("flush")
+
+    # One marker and clutter in each band of 400 rows, about 1,100 edges a band
+    bands = 10
+    centres = []
+    for band in range(bands):
+        top = 20 + 400 * band
+        cx = bin_centre(200 + (band * 733) % 1600)
+        cy = bin_centre(top + 200)
+        case.add_marker(frame, cx, cy, (13, 25, 37), band & 1, target=200)
+        centres.append((cx, cy))
+    keep_out = [(cx, cy, 72) for cx, cy in centres]
+    for band in range(bands):
+        top = 20 + 400 * band
+        marker_edges_count = len(case.markers[band].edges)
+        case.add_edges(frame, clutter_edges(1100 - marker_edges_count, (0, 2048), (top, top + 400),
+                                            keep_out, case.rng))
+    case.build()
+    case.check_markers()
+    case.check_only_markers()
+
+    result = case.result
+    length = result.frames[0].end - result.frames[0].start
+    case.expect(length > 2 * rml.STORE_RECORDS, f"the frame holds {length} records")
+    whole = [c for c in result.candidates if c.trigger - PIPELINE_RECORDS > rml.STORE_RECORDS]
+    case.expect(len(whole) >= 6, f"{len(whole)} candidates come after the store is full")
+    case.notes.append(f"{length} records, {len(result.candidates)} candidates, "
+                      f"{len(whole)} of them with the whole store in range")
+    return case
+
+
 CASES = (case_workload, case_directions, case_boundaries, case_plateau, case_frames,
          case_ring64, case_crowded, case_seams, case_guard_slots, case_store_wrap, case_guard_reuse,
          case_rate_lines, case_rate_worst, case_rate_bars, case_rate_west, case_backlog, case_late_votes, case_map_marks,
-         case_line_counts)
+         case_line_counts, case_flush_backlog, case_flush_drop, case_long_frame)
 CASE_NAMES = [builder.__name__[5:] for builder in CASES]
 
 

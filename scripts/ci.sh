@@ -88,6 +88,7 @@ lane_top() {
   step top $TOP_CORES model_selftest python3 model/test_model.py
   step top $TOP_CORES sweep python3 model/sweep.py
   step top $TOP_CORES survivor_tests scripts/survivor_tests.sh
+  step top $TOP_CORES bench_control tb/run_bench.sh --jobs "$TOP_CORES" poulton_rml_control
   step top $TOP_CORES function_poulton_rml signoff_partial "$OUT/function_poulton_rml.out" \
     signoff/poulton_rml.toml --only "$TOP_CHECKS" --out "$OUT/signoff_poulton_rml" -j "$TOP_CORES"
 }
@@ -98,7 +99,7 @@ lane_mutants() {
 }
 
 # Every step, in the order of the summary
-STEPS=(tools lock model_selftest sweep survivor_tests
+STEPS=(tools lock model_selftest sweep survivor_tests bench_control
   function_rml_vote function_poulton_rml mutants_poulton_rml
   flow_rml_vote equivalence_rml_vote equivalence_rule_rml_vote floorplan_rml_vote withdrawn
   early_rml_vote early_rml_vote_133 synth_poulton_rml early_poulton_rml early_poulton_rml_133)
