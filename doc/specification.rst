@@ -444,9 +444,18 @@ largest of 4, 8 times the tested rows retired per edge, and the busiest bank's
 entries plus retire reads per edge. A stream that advances one bin row for
 every edge or two (a dotted line, or dashes of a steep line) therefore runs
 at 8 cycles an edge or more. The collector takes 4,096 cycles a candidate,
-and the partitions and the top hold 16 candidates in all, so more than one
-candidate for every 1,024 edges over a long stretch also slows the stream.
-edge_ready then falls, and no vote, edge or candidate is lost.
+and the partitions and the top hold 16 candidates in all, so in frames of up
+to 4,096 records more than one candidate for every 1,024 edges over a long
+stretch also slows the stream. edge_ready then falls, and no vote, edge or
+candidate is lost.
+
+In a frame of more than 4,096 records, every candidate's range is the whole
+store. The store then holds edge_ready low from the first write that would
+overwrite that range until the candidate's scan ends, so the 16 candidate
+places absorb none of the collector's time, and each candidate holds the
+stream for about its whole scan. A frame of 11,000 edges with one candidate
+for every 1,100 edges ran at 5.05 cycles an edge, with edge_ready low for up
+to 4,143 cycles at a time (control bench run ``long_frame``, run V3).
 
 The rate is stated for three stream classes, each offered back to back in
 raster order:
