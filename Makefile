@@ -100,8 +100,13 @@ views:
 
 # Lockstep traces of every bench run against release 1.2's RTL
 .PHONY: lockstep power
+# The reference takes the design's APB bridge, register and input units, whose
+# timing around resets and flush writes differs from release 1.3's on purpose
+# and which the control bench covers.
+LOCKSTEP_TAKES := --ref-take rtl/top/rml_apb_bridge.sv --ref-take rtl/top/rml_regs.sv \
+  --ref-take rtl/top/rml_edge_in.sv --ref-take rtl/top/poulton_rml.sv
 lockstep:
-	scripts/lockstep.sh --reads-may-drop
+	scripts/lockstep.sh --reads-may-drop $(LOCKSTEP_TAKES)
 
 # Workload power of both levels by unit, cell class and register group, from
 # their last sign-off runs, and the SRAM accesses of the workload

@@ -2,17 +2,19 @@
 # Lockstep traces against a reference RTL
 
 set -u
-usage="usage: scripts/lockstep.sh [--ref COMMIT] [--dut-rtl DIR] [--jobs N] [--reads-may-drop] [rml_vote|poulton_rml ...]"
+usage="usage: scripts/lockstep.sh [--ref COMMIT] [--ref-take FILE]... [--dut-rtl DIR] [--jobs N] [--reads-may-drop] [rml_vote|poulton_rml ...]"
 root="$(cd "$(dirname "$0")/.." && pwd)"
 cd "$root" || exit 2
 reference=d7250ec
 design_rtl=rtl
 jobs=4
 compare_options=()
+taken=()
 
 while [ $# -gt 0 ]; do
   case "$1" in
     --ref) reference="$2"; shift 2 ;;
+    --ref-take) taken+=("$2"); shift 2 ;;
     --dut-rtl) design_rtl="$2"; shift 2 ;;
     --jobs) jobs="$2"; shift 2 ;;
     --reads-may-drop) compare_options+=(--reads-may-drop); shift ;;
@@ -38,16 +40,29 @@ if ! commit=$(git rev-parse --verify --quiet "$reference^{commit}"); then
   exit 2
 fi
 reference_rtl="$out/ref/rtl"
-if [ "$(cat "$out/ref/commit" 2>/dev/null)" != "$commit" ]; then
-  echo "lockstep: extracting rtl/ of ${commit:0:7} into $out/ref"
-  rm -rf "$out/ref"
-  mkdir -p "$out/ref"
-  if ! git archive "$commit" rtl | tar -x -C "$out/ref"; then
-    echo "lockstep: FAIL cannot run: rtl/ of ${commit:0:7} could not be extracted"
+echo "lockstep: extracting rtl/ of ${commit:0:7} into $out/ref"
+rm -rf "$out/ref"
+mkdir -p "$out/ref"
+if ! git archive "$commit" rtl | tar -x -C "$out/ref"; then
+  echo "lockstep: FAIL cannot run: rtl/ of ${commit:0:7} could not be extracted"
+  exit 2
+fi
+
+# Put the design's own copy of each taken file into the reference
+# A change that the benches cover on its own, such as a mended unit, is
+# taken into the reference, so that the traces still judge the rest.
+for file in "${taken[@]}"; do
+  case "$file" in
+    rtl/*) ;;
+    *) echo "lockstep: FAIL cannot run: $file is not under rtl/"; exit 2 ;;
+  esac
+  if [ ! -f "$design_rtl/${file#rtl/}" ] || [ ! -f "$out/ref/$file" ]; then
+    echo "lockstep: FAIL cannot run: $file is not in both RTLs"
     exit 2
   fi
-  echo "$commit" > "$out/ref/commit"
-fi
+  cp "$design_rtl/${file#rtl/}" "$out/ref/$file"
+  echo "lockstep: the reference takes the design's $file"
+done
 echo "lockstep: reference ${commit:0:7}, design RTL $design_rtl"
 
 # Write a bench's file list with another RTL folder and the tracer

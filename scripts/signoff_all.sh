@@ -68,7 +68,7 @@ step four_state scripts/xcheck_sim.sh
 step four_state_tied_reset scripts/xcheck_sim.sh --self-test-routed
 step outline python3 scripts/check_outline.py
 step noise scripts/noise_check.sh
-step lockstep scripts/lockstep.sh --reads-may-drop
+step lockstep make --no-print-directory lockstep
 step withdrawn python3 scripts/check_withdrawn.py \
   build/rml_vote/1_synth.v build/rml_vote/6_final.def build/rml_vote/6_final.gds \
   build/poulton_rml/1_synth.v build/poulton_rml/6_final.def build/poulton_rml/6_final.gds
