@@ -341,9 +341,9 @@ scan_out[i]. No chain ends on the first stage of a synchronizer.
    ======================= ======== =============================
    segment                 flops    per chain
    ======================= ======== =============================
-   top's own flops         3,325    415 or 416
+   top's own flops         3,326    415 or 416
    one partition           7,120    890
-   whole chain             31,805   3,975 or 3,976
+   whole chain             31,806   3,975 or 3,976
    ======================= ======== =============================
 
 The shift constraints give every scan and functional port, scan_en
