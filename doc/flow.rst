@@ -617,8 +617,9 @@ not held by case analysis, so that the tree and the repairs already see them.
 
 A round of the last edit extracts the routed wires, repairs setup and pads
 hold with the edits' margin, and routes the nets whose pins changed or moved.
-No cell is locked in it, because the repair keeps a locked cell at its size,
-so the detailed placer may move a neighbour of a resized cell. The stage
+No cell is locked in it, since a round with every cell locked resized and
+added nothing (run V2), so the detailed placer may move a neighbour of a
+resized cell. The stage
 stops the rounds once every scene meets the margin (one round in run V2).
 
 A level without ``flow/BLOCK/eco.tcl`` goes from ``5_route`` straight to the
