@@ -55,6 +55,15 @@ signoff_partial() {
   [ $status -eq 0 ] && tail -1 "$log" | grep -q 'SIGNOFF PARTIAL'
 }
 
+# The lock comparison, which passes only on LOCK PASS
+# Without the locked files beside the checkout the command prints LOCK N/A
+# and exits 0, which must not count as a pass.
+lock_passes() {
+  local verdict
+  verdict=$(signoff lock | tee /dev/stderr | tail -1)
+  [ "$verdict" = "LOCK PASS" ]
+}
+
 # The tools of the flow, named in its make include
 tools_present() {
   command -v signoff && command -v verilator && command -v python3 \
@@ -84,7 +93,7 @@ lane_flow() {
 
 lane_top() {
   step top $TOP_CORES tools tools_present
-  step top $TOP_CORES lock signoff lock
+  step top $TOP_CORES lock lock_passes
   step top $TOP_CORES model_selftest python3 model/test_model.py
   step top $TOP_CORES sweep python3 model/sweep.py
   step top $TOP_CORES survivor_tests scripts/survivor_tests.sh
