@@ -10,11 +10,12 @@ are delivered too, for a flat look or a re-timing of the block, but the chip
 never places ``rml_vote`` itself.
 
 The block comes in two speed grades from one RTL and one layout: 118 MHz
-(``clk`` at 8.474 ns) and 133 MHz (7.518 ns). The section on release 1.5
-gives its figures from its release run S37 (``make signoff`` on a clean
-checkout of 794ea2a). Other figures on this page come from release 1.4 (run
-S32 on 2a98e1e and its views) where they name no run, and describe
-properties that release 1.5 keeps; the table in ``runs/`` lists the runs.
+(``clk`` at 8.474 ns) and 133 MHz (7.518 ns). The section on release 1.6
+gives its figures from its release run S40 (``make signoff`` on a clean
+checkout of 01fbea7), and the views' figures come from ``make views`` after
+it. Other figures on this page come from release 1.4 (run S32 on 2a98e1e and
+its views) where they name no run, and describe properties that release 1.6
+keeps; the table in ``runs/`` lists the runs.
 Check each figure against the run that built your views.
 
 Hand-off views
@@ -94,14 +95,14 @@ at each corner, and the file sources nothing. The comment above the
 budgets in each file names the register and lists the mean and the
 register's own arrival by corner.
 
-.. table:: Mean clock arrival at the registers, from release 1.5's views (run S37)
+.. table:: Mean clock arrival at the registers, from release 1.6's views (run S40)
 
    =========== ====== ========= ========= ======== =========
    level       clock  registers slow (ns) typ (ns) fast (ns)
    =========== ====== ========= ========= ======== =========
    rml_vote    clk    7,120     1.798     1.119    0.738
-   poulton_rml clk    3,256     3.372     2.128    1.430
-   poulton_rml pclk   69        1.304     0.814    0.533
+   poulton_rml clk    3,257     3.353     2.161    1.483
+   poulton_rml pclk   69        1.406     0.877    0.571
    =========== ====== ========= ========= ======== =========
 
 The two functional files of a level differ only in the core period, which is
@@ -132,9 +133,9 @@ than its grade (a 133 MHz file with ``clk`` at 8.474 ns stops with "gives clk
 a period of 8.474 ns, not 7.518 ns"). It reports the slack without judging
 it, because sign-off judges the timing of each configuration and the
 read-back only shows that every file links and times. The figures below come
-from ``make views THREADS=8`` on release 1.5's layouts after run S37.
+from ``make views THREADS=4`` on release 1.6's layouts after run S40.
 
-.. table:: Slack of the view SDC files on release 1.5's layouts
+.. table:: Slack of the view SDC files on release 1.6's layouts
 
    =========== ============================ ============ ========== ==========
    level       file                         setup, slow  TNS, slow  hold, fast
@@ -142,15 +143,49 @@ from ``make views THREADS=8`` on release 1.5's layouts after run S37.
    rml_vote    ``rml_vote_func.sdc``        +1.048 ns    0          +0.102 ns
    rml_vote    ``rml_vote_func_133.sdc``    +0.092 ns    0          +0.102 ns
    rml_vote    ``rml_vote_shift.sdc``       +24.373 ns   0          +0.102 ns
-   poulton_rml ``poulton_rml_func.sdc``     +1.108 ns    0          +0.151 ns
-   poulton_rml ``poulton_rml_func_133.sdc`` +0.152 ns    0          +0.151 ns
-   poulton_rml ``poulton_rml_shift.sdc``    +25.565 ns   0          +0.151 ns
+   poulton_rml ``poulton_rml_func.sdc``     +1.098 ns    0          +0.149 ns
+   poulton_rml ``poulton_rml_func_133.sdc`` +0.142 ns    0          +0.149 ns
+   poulton_rml ``poulton_rml_shift.sdc``    +25.574 ns   0          +0.149 ns
    =========== ============================ ============ ========== ==========
 
-The views give sign-off's slack of run S37 at both grades, within 1 ps.
+The views give sign-off's slack of run S40 at both grades, within 1 ps.
 Hold does not depend on the grade. On release 1.4's layouts the same
 read-back gave -0.247 ns at 133 MHz for the partition (run G0), which is why
 release 1.4's views serve the 118 MHz grade only.
+
+Release 1.6: bridge resets, flush writes and scan_en timing
+------------------------------------------------------------
+
+Release 1.6 changes the top's RTL in two places and the shift constraints
+of both levels. The APB bridge reads the core's reset level and the
+acknowledge through synchronizers that only presetn clears, so an access
+that meets a core reset always ends and the next one completes. A
+CTRL.FLUSH write made while three flushes wait for room in the input buffer
+keeps pready low until one of them has entered it, so every flush write
+ends a frame; allow for such a wait in your APB master's time-out. The
+shift SDC leaves scan_en free with the tester's 10 ns budget, so your shift
+timing at the chip level sees the scan enable trees.
+
+For the chip, the partition's RTL is unchanged and its rebuilt views give
+release 1.5's figures, and the top's GDS, LEF, Liberty, netlist and SPEF are
+new. The ports, pin places,
+outline and supply straps stay as they were, and the scan chains hold
+31,806 flops at the top (one more, the flush hold).
+
+.. table:: Release 1.6 at each grade (run S40)
+
+   ============================== ====================== ======================
+   figure                         118 MHz                133 MHz
+   ============================== ====================== ======================
+   top setup, slow                +1.098 ns              +0.142 ns
+   top hold, fast                 +0.149 ns              +0.149 ns
+   partition setup, slow          +1.048 ns              +0.092 ns
+   partition hold, fast           +0.102 ns              +0.102 ns
+   scan_en, shift, top            setup +26.014 ns,      the same
+                                  hold +0.282 ns
+   workload power, typical        142.6 mW (goal 145.4)  160.7 mW (goal 163.8)
+   partition power                31.55 mW (goal 31.8)   35.56 mW (goal 35.8)
+   ============================== ====================== ======================
 
 Release 1.5: the 133 MHz grade
 ------------------------------
@@ -476,16 +511,19 @@ Open items
                                               (``runs/area_recovery.rst``); routes clean
    size                                       131,531 logic cells against the planned 77,000
    streams outside the three rate classes     a dotted line or dashes of a steep line run at 8
-                                              cycles an edge or more, as the specification's
+                                              cycles an edge or more, and a frame of over
+                                              4,096 records with candidates at about 5
+                                              cycles an edge, as the specification's
                                               Throughput section states
    DRC at the top                             the kit's main rules only; the extra rules were
                                               not run at the top
    coupling noise (project script)            open (``coupling_noise`` in
-                                              ``signoff/pending``): one net a level over
-                                              0.30 of the supply, the partition's clock
-                                              branch ``clknet_0__00362_`` at 0.312 and the
-                                              top's scan enable net to the north partitions
-                                              at 0.366 (run S37); none flagged by the
+                                              ``signoff/pending``): the partition's clock
+                                              branch ``clknet_0__00362_`` at 0.312 and five
+                                              nets at the top, worst the clock branch
+                                              ``clknet_2_2__f__00578_`` at 0.384 and the
+                                              scan enable net to the north partitions at
+                                              0.337 (run S40); none flagged by the
                                               router's estimate; the script takes no timing
                                               window, does not judge the nets that ties
                                               hold, and sees no coupling between the top's

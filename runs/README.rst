@@ -97,6 +97,11 @@ corner once a clock tree exists, and with ideal clocks before it.
    C10   both        b5d51f1  landing checks    n/a      n/a     n/a      n/a      n/a   n/a
    S37   both        794ea2a  make signoff (l)  +0.092   0       +0.102   0        0     8.157 (d)
    S38   both        794ea2a  release runs      +0.092   0       +0.102   0        0     8.157 (d)
+   V1    both        b829619  routed, ECO, GDS  -0.344   -2.915  +0.149   0 (e)    0 (c) 8.157 (d)
+   V2    poulton_rml e989967  routed, ECO, GDS  +0.142   0       +0.149   0 (e)    0 (c) 8.157 (d)
+   V3    poulton_rml 09c0919  control bench     n/a      n/a     n/a      n/a      n/a   n/a
+   V4    poulton_rml ddb8ba7+ crossings (m)     n/a      n/a     n/a      n/a      n/a   n/a
+   S39   both        01fbea7  recorded (n)      +0.092   0       +0.102   0        0     8.157 (d)
    ===== =========== ======== ================= ======== ======= ======== ======== ===== ===========
 
 (a) rml_vote alone, cells and macros. (b) Ideal clocks, before the tree.
@@ -128,7 +133,14 @@ layouts of S35 with the ECO's limit repair at the top, each partition run
 whole and each top run for its timing, layout and power figures, all
 recorded. (l) SIGNOFF PASS for all four
 configurations and 16 of 17 project steps; the noise check failed with one
-net over 0.30 at each level. The top gave +0.152 and +0.151 ns at 7.518 ns
+net over 0.30 at each level. V rows are release 1.6: V1 and V2 give the
+top's flow figures at 7.518 ns, before and after the ECO's setup round on
+the routed wires, V3 the control bench on release 1.5's and 1.6's RTL.
+(m) Sign-off's crossings check with the narrowed entries on the placed top
+of release 1.5's bridge, which fails, and of the mended one, which passes.
+(n) The whole sign-off of all four configurations on V2's layouts with
+``--record``, each SIGNOFF PASS; the top gave +0.142 and +0.149 ns at
+7.518 ns and +1.098 ns at 8.474 ns. The top gave +0.152 and +0.151 ns at 7.518 ns
 and +1.109 and +0.151 ns at 8.474 ns, the partition +1.048 ns at 8.474 ns. Y2 to S8
 are the changed design of the rate closure; the flow's figures (R rows) come
 from its own extraction, and sign-off's (S rows) are 0.3 to 0.4 ns lower.
@@ -225,6 +237,10 @@ Records
 - :doc:`release_1.5` (S34 to S38, C9, C10): release 1.5, ``make signoff`` on a
   clean checkout of 794ea2a, the release runs of all four configurations, the
   views, and what failed or was not run.
+- :doc:`release_1.6` (V1 to V4, S39 to S41, C11): release 1.6, the mended
+  bridge and flush writes, scan_en in the shift mode, the top's setup round
+  on routed wires, ``make signoff`` on a clean checkout of 01fbea7 and the
+  release runs.
 
 Sign-off excerpts are in ``reports/``, and ``signoff.csv`` holds the figures
 that the sign-off command records for its ``record`` check.
@@ -233,12 +249,11 @@ Pictures
 --------
 
 ``rml_vote_placed.png`` and ``poulton_rml_placed.png`` are the partition and
-the top of release 1.4 after detailed placement, and ``rml_vote_routed.png``
-and ``poulton_rml_routed.png`` its final layouts (6_final of run S24 for
-the partition and the top's placement, and of run S32 for the top's routed
-layout, drawn from a working build of 2a98e1e whose final DEF equals S32's). Each is
+the top of release 1.4 after detailed placement. ``rml_vote_routed.png``
+and ``poulton_rml_routed.png`` are release 1.6's final layouts, drawn from a
+working build of 01fbea7 whose final DEFs equal those of run S40. Each is
 the flow's picture (``make -f flow/flow.mk BLOCK_picture`` and
-``BLOCK_routed_picture``) reduced to a few hundred pixels.
+``BLOCK_routed_picture``) reduced to a few hundred pixels and 64 colours.
 ``rml_vote_congestion.png`` is the partition's global route as a map of
 gcells (``make -f flow/flow.mk rml_vote_congestion_picture``), from blue at no
 use of the tracks through green at half and yellow at 80% to red at 100%.
