@@ -362,6 +362,14 @@ The following had to be decided or was found:
   needed at these reset lengths and this clock ratio. Both variants pass, and
   both waits are kept as margin.
 
+The model's bridge takes the core-in-reset flag as rst_n sets it, at once.
+The built bridge reads the core's reset level through a two-flop pclk
+synchronizer and two further flops, which only presetn clears, so the flag
+reaches its handshake up to 5 pclk edges after rst_n falls, and an access
+whose acknowledge came first ends without an error, as the interface allows.
+That bridge is not modelled. The control bench's ``reset_edges`` run and
+sign-off's crossings check cover it (see :doc:`verification`).
+
 The counterexample of ``apb_ackwins`` is an access that the core performs and
 acknowledges, followed by rst_n before the bridge's next pclk edge. The bridge
 sees the acknowledge and the flag together and must end the access with
