@@ -102,6 +102,10 @@ corner once a clock tree exists, and with ideal clocks before it.
    V3    poulton_rml 09c0919  control bench     n/a      n/a     n/a      n/a      n/a   n/a
    V4    poulton_rml ddb8ba7+ crossings (m)     n/a      n/a     n/a      n/a      n/a   n/a
    S39   both        01fbea7  recorded (n)      +0.092   0       +0.102   0        0     8.157 (d)
+   S40   both        01fbea7  make signoff (o)  +0.092   0       +0.102   0        0     8.157 (d)
+   C11   both        aee3bfa  landing checks    n/a      n/a     n/a      n/a      n/a   n/a
+   S41   both        01fbea7  release runs      +0.092   0       +0.102   0        0     8.157 (d)
+   C12   both        17dedd3  landing checks    n/a      n/a     n/a      n/a      n/a   n/a
    ===== =========== ======== ================= ======== ======= ======== ======== ===== ===========
 
 (a) rml_vote alone, cells and macros. (b) Ideal clocks, before the tree.
@@ -140,7 +144,10 @@ the routed wires, V3 the control bench on release 1.5's and 1.6's RTL.
 of release 1.5's bridge, which fails, and of the mended one, which passes.
 (n) The whole sign-off of all four configurations on V2's layouts with
 ``--record``, each SIGNOFF PASS; the top gave +0.142 and +0.149 ns at
-7.518 ns and +1.098 ns at 8.474 ns. The top gave +0.152 and +0.151 ns at 7.518 ns
+7.518 ns and +1.098 ns at 8.474 ns. (o) SIGNOFF PASS for all four
+configurations and 16 of 17 project steps; the noise check failed with one
+net over 0.30 in the partition and five at the top. The top gave the same
+figures as S39. The top gave +0.152 and +0.151 ns at 7.518 ns
 and +1.109 and +0.151 ns at 8.474 ns, the partition +1.048 ns at 8.474 ns. Y2 to S8
 are the changed design of the rate closure; the flow's figures (R rows) come
 from its own extraction, and sign-off's (S rows) are 0.3 to 0.4 ns lower.
@@ -237,7 +244,7 @@ Records
 - :doc:`release_1.5` (S34 to S38, C9, C10): release 1.5, ``make signoff`` on a
   clean checkout of 794ea2a, the release runs of all four configurations, the
   views, and what failed or was not run.
-- :doc:`release_1.6` (V1 to V4, S39 to S41, C11): release 1.6, the mended
+- :doc:`release_1.6` (V1 to V4, S39 to S41, C11, C12): release 1.6, the mended
   bridge and flush writes, scan_en in the shift mode, the top's setup round
   on routed wires, ``make signoff`` on a clean checkout of 01fbea7 and the
   release runs.

@@ -268,3 +268,30 @@ hold the run.
    synth_poulton_rml          flow     4      211      passed
    early_poulton_rml_133      flow     4      9        passed
    total                      all      15     571      passed
+
+Runs C11 and C12: release 1.6
+-----------------------------
+
+C11 ran ``make ci CI_CORES=6`` on a clean clone of aee3bfa beside run S40,
+with an empty HOME. It passed 19 of 19 steps in 1814 s, 30 min 14 s. The new
+step ``bench_control`` runs the control bench in the top lane (65 s). The
+clone had no locked files beside it, and the lock step passed on the
+command's LOCK N/A; the step now passes only on LOCK PASS, which it was
+seen to refuse without the locked files.
+
+C12 ran ``.ci/run`` on a clean clone of 17dedd3, beside the locked files,
+with an empty environment but for the tool paths and an empty HOME, on 15
+cores beside run S41. It passed 19 of 19 steps in 853 s, 14 min 13 s, held
+by the top's mutants on 9 cores.
+
+.. code-block:: text
+
+   step                       lane     cores  seconds  result
+   lock                       top      2      1        passed
+   bench_control              top      2      53       passed
+   function_rml_vote          flow     4      262      passed
+   function_poulton_rml       top      2      232      passed
+   mutants_poulton_rml        mutants  9      753      passed
+   synth_poulton_rml          flow     4      416      passed
+   early_poulton_rml_133      flow     4      14       passed
+   total                      all      15     853      passed

@@ -15,42 +15,45 @@ two speed grades, 118 MHz and 133 MHz.
 
 | grade | configurations | status | release | run |
 |---|---|---|---|---|
-| 118 MHz (8.474 ns) | `rml_vote`, `poulton_rml` | SIGNOFF PASS at both levels; the project's noise check is open | 1.5, commit 794ea2a | S37 |
-| 133 MHz (7.518 ns) | `rml_vote_133`, `poulton_rml_133` | SIGNOFF PASS at both levels; the project's noise check is open | 1.5, commit 794ea2a | S37 |
+| 118 MHz (8.474 ns) | `rml_vote`, `poulton_rml` | SIGNOFF PASS at both levels; the project's noise check is open | 1.6, commit 01fbea7 | S40 |
+| 133 MHz (7.518 ns) | `rml_vote_133`, `poulton_rml_133` | SIGNOFF PASS at both levels; the project's noise check is open | 1.6, commit 01fbea7 | S40 |
 
 The sign-off command passes every configuration, but the project's noise
 check fails at both levels, so by the project's own rule (SIGNOFF PASS and
-every project script) neither grade of release 1.5 is fully signed off; the
-item is open in `signoff/pending`. The record of the release is
-[release_1.5](runs/release_1.5.rst). Release
-1.4 (2a98e1e, run S32) was signed off at 118 MHz only. Releases 1.0 to 1.4
-stay buildable from their commits; their lock check now fails, because the
-133 MHz grade's locked limits did not exist then.
+every project script) neither grade of release 1.6 is fully signed off; the
+item is open in `signoff/pending`. Release 1.6 mends the APB bridge's view of
+a core reset and lost CTRL.FLUSH writes, and times scan_en in the shift mode
+([release_1.6](runs/release_1.6.rst)). Release 1.5 (794ea2a, run S37)
+was signed off by the command at both grades with the same open noise check.
+Releases 1.0 to 1.5 stay buildable from their commits; the lock check of 1.0
+to 1.4 fails, because the 133 MHz grade's locked limits did not exist then.
 
 ## Targets and results
 
-Figures come from run S37, `make signoff THREADS=8` on a clean checkout of 794ea2a (92 min 37 s), which gave SIGNOFF PASS for all four configurations and 16 of the project's 17 steps; the noise check failed. Timing is at the slow corner (1.08 V, 125 C)
+Figures come from run S40, `make signoff THREADS=8` on a clean checkout of 01fbea7 (114 min, beside other runs), which gave SIGNOFF PASS for all four configurations and 16 of the project's 17 steps; the noise check failed. Timing is at the slow corner (1.08 V, 125 C)
 with 5% OCV for setup and at the fast corner for hold, both with 0.25 and
 0.05 ns uncertainty.
 
 | target | limit | 118 MHz | 133 MHz |
 |---|---|---|---|
-| setup, partition | 0 ns, 0.25 ns uncertainty | +1.048 ns (release 1.4: +0.709) | +0.092 ns |
-| setup, top | 0 ns | +1.109 ns (release 1.4: +1.107) | +0.152 ns |
-| hold, partition and top | 0 ns, 0.05 ns uncertainty | +0.102 and +0.151 ns (release 1.4: +0.082, +0.142) | the same |
-| flat timing over both levels (project script) | met | setup +1.048 ns, hold +0.102 ns | setup +0.092 ns, hold +0.102 ns |
-| flow's slack against sign-off's, same layout | within 50 ps | 0 ps at both levels, setup and hold | the same |
-| core clock insertion and skew, flat (project script) | at most 5.1 and 0.7 ns | 3.724 and 0.487 ns | the same layout |
-| store macros' clock lead over their read registers (project script) | at least 0.10 ns | 0.349 ns | the same layout |
+| setup, partition | 0 ns, 0.25 ns uncertainty | +1.048 ns | +0.092 ns |
+| setup, top | 0 ns | +1.098 ns (release 1.5: +1.109) | +0.142 ns (release 1.5: +0.152) |
+| hold, partition and top | 0 ns, 0.05 ns uncertainty | +0.102 and +0.149 ns | the same |
+| scan_en in the shift mode, partition and top (10 ns tester budget) | met | setup +27.108 and +26.014 ns, hold +0.168 and +0.282 ns | the same mode |
+| flat timing over both levels (project script) | met | setup +1.016 ns, hold +0.102 ns; scan_en setup +25.704 ns, hold +0.358 ns | setup +0.060 ns, hold +0.102 ns |
+| flow's slack against sign-off's, same layout | within 50 ps | not compared (the flow times 7.518 ns) | within 1 ps at both levels, setup and hold |
+| core clock insertion and skew, flat (project script) | at most 5.1 and 0.7 ns | 3.758 and 0.628 ns | the same layout |
+| store macros' clock lead over their read registers (project script) | at least 0.10 ns | 0.318 ns | the same layout |
 | vote loop latency (`vote_loop_cycles`) | at most 5 cycles | 4 | 4 |
 | edge rate, workload and worst class (`edge_interval_x100`) | at most 400 | 285 and 344 | 285 and 344 |
-| workload power, partition | 31.8 mW; 35.8 mW | 31.55 mW (release 1.4: 31.58) | 35.56 mW |
-| workload power, top | 145.4 mW; 163.8 mW | 142.5 mW (release 1.4: 142.5) | 160.6 mW |
-| coupling noise on the reset, scan enable and clock trees (project script) | at most 0.30 of the supply | **open**: 0.312 (partition) and 0.366 (top) | the same layout |
+| workload power, partition | 31.8 mW; 35.8 mW | 31.55 mW | 35.56 mW |
+| workload power, top | 145.4 mW; 163.8 mW | 142.6 mW (release 1.5: 142.5) | 160.7 mW |
+| coupling noise on the reset, scan enable and clock trees (project script) | at most 0.30 of the supply | **open**: 0.312 (partition), five nets at the top, worst 0.384 | the same layout |
 | partition starting utilization (project script) | 54% | **open**: 65.7% | the same layout |
 | IR drop, all levels, and DC current (project script) | 3% in all; the kit's limits | 0.12%, 10.3% of its limit | 0.13%, 11.6% of its limit |
-| lockstep against release 1.3's RTL, DRC, LVS, scan shift, four-state, outlines, withdrawn shape | pass | pass (24 of 24 lockstep runs) | the same layout |
-| mutants caught (sign-off) | 85% of 30, 70% of 20 in control | partition 27 of 30 and 16 of 20, top 26 of 30 and 19 of 20 | the same RTL |
+| lockstep against release 1.3's RTL, DRC, LVS, scan shift, four-state, outlines, withdrawn shape | pass | pass (24 of 24 lockstep runs, with the mended bridge, registers and input taken into the reference) | the same layout |
+| control bench: core reset at the bridge, flush writes behind a full input | pass | pass (both fail on release 1.5's RTL, run V3) | the same RTL |
+| mutants caught (sign-off) | 85% of 30, 70% of 20 in control | partition 27 of 30 and 16 of 20, top 27 of 30 and 19 of 20 | the same RTL |
 
 ## Using the repository
 
@@ -62,12 +65,12 @@ versions are listed in [tools/](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the landing checks in three lanes on `CI_CORES` cores (default: all), including the early sign-off of all four configurations (9 min 31 s on 15 cores, run C10) |
+| `make ci` | the test command: the landing checks in three lanes on `CI_CORES` cores (default: all), including the early sign-off of all four configurations and the control bench (14 min 13 s on 15 cores, run C12) |
 | `make signoff THREADS=8` | both levels from RTL to GDS, the whole sign-off of all four configurations and the project's scripts for each grade |
 | `make views THREADS=8` | the hand-off views of both levels, with a functional SDC for each grade, each read back |
 | `make lockstep` | port, SRAM-pin and bank return traces of every bench run against release 1.3's RTL |
 | `make power` | workload power by unit, cell class and register group |
-| `make bench` | every testbench in the simulator |
+| `make bench` | every testbench in the simulator, the control bench included |
 | `make survivor-tests` | the unit tests of the partition's surviving mutants |
 | `make proofs` | the induction proofs for the partition's two untested mutant survivors (outside CI; fails while mutant 96's proof does not close) |
 | `make rate`, `make model`, `make sweep` | the rate model, the protocol models and the bank-map sweep |
@@ -79,13 +82,13 @@ how to place, clock, reset, test and power the block at either grade.
 
 ## Open items
 
-- **Coupling noise.** One net a level is over the project's 0.30 of the supply (signoff/pending); three stronger repairs were tried ([runs](runs/README.rst), G13 to G15).
+- **Coupling noise.** One net in the partition and five at the top are over the project's 0.30 of the supply (signoff/pending); three stronger repairs were tried on release 1.5 ([runs](runs/README.rst), G13 to G15).
 - **Partition starting utilization.** 65.8% at the floorplan against 54% in the locked outline (signoff/pending, outline check).
 - **Size.** About 131,000 logic cells over all levels against the planned 77,000.
 - **Mutant survivors.** Of the partition's two survivors without a test, the retire unit's zero take is proved unobservable (`make proofs`); the proof of a bank's merge limit does not close in 20 minutes, so `make proofs` fails and that claim rests on reasoning (verification page).
 - **Noise method.** Sign-off has no crosstalk check; the project's noise script stands in, without timing windows.
 - **DRC at the top** runs the kit's main rules only, and the block has no metal fill.
-- **Retire check and other streams.** The bench's retire check matches within 400 ns, and streams outside the three rate classes run slower than 4 cycles an edge.
+- **Retire check and other streams.** The bench's retire check matches within 400 ns, and streams outside the three rate classes run slower than 4 cycles an edge, among them long frames with candidates (5.05 cycles an edge for a frame of 11,000 edges with a candidate every 1,100, run V3).
 
 The [integration notes](doc/integration.rst) give each open item's figure and detail.
 
