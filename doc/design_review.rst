@@ -90,10 +90,10 @@ Second review
                 the parity of frame N, start   starts frame N + 2 waits until
                 while frame N's candidates     frame N is complete.
                 wait.
-   4   medium   The core-reset flag reaches    The core's reset level and the     The top bench's check that the
-                the bridge's flops             acknowledge enter pclk through     bridge's handshake inputs change
-                asynchronously, so part of the two-flop synchronizers that only   only at pclk edges (every run);
-                bridge can miss it and hang    presetn clears, so the handshake   ``reset_phases``; sign-off's
+   4   medium   The core-reset flag reaches    The core's reset level and the     The control bench's check that
+                the bridge's flops             acknowledge enter pclk through     the bridge's handshake inputs
+                asynchronously, so part of the two-flop synchronizers that only   change only at pclk edges, and
+                bridge can miss it and hang    presetn clears, so the handshake   ``reset_edges``; sign-off's
                 the APB master.                reads only signals that change at  crossings check, which fails on
                                                pclk edges. The flag passes two    a bridge whose flops the core
                                                further pclk flops, rst_n lasts at reset clears
