@@ -64,3 +64,25 @@ proc tool_router_noise_flags {rules} {
     }
     return $flags
 }
+
+# Route one net on a range of layers
+# The router keeps the net's runs on the range as far as it can, and the ways
+# into its pins leave it. Buffers that a repair puts on the net pass the
+# range on.
+proc tool_net_layers {net layers} {
+    set_net_routing -layers $layers $net
+}
+
+# Open a trial of edits, and end it, keeping them or taking them back
+# Taken back, the design, its wires, parasitics and constraints return to
+# what they were when the trial opened.
+proc tool_trial_begin {} {
+    begin_trial
+}
+proc tool_trial_end {keep} {
+    if {$keep} {
+        end_trial -keep
+    } else {
+        end_trial -undo
+    }
+}
