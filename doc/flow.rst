@@ -25,8 +25,10 @@ step are listed in ``tools/README.rst``.
                                            antenna repair
    5_route        ``flow/lib/route.tcl``   fill, detailed route, antenna rounds
    5_eco          ``flow/lib/eco.tcl``     repair of the nets that the noise check would put
-                                           over 0.27 of the supply, then the level's own
-                                           edits from ``flow/BLOCK/eco.tcl``
+                                           over 0.27 of the supply, the level's own edits
+                                           from ``flow/BLOCK/eco.tcl``, then closing rounds
+                                           that judge the routed wires for noise, setup,
+                                           hold and limits and repair them in that order
    6_final        ``flow/lib/finish.tcl``  final database and DEF, SPEF, reports of every
                                            scene, the extraction of every pair of nets and
                                            the router's noise estimate
@@ -551,7 +553,9 @@ repaired as follows:
 
 - A buffer or inverter that drives it takes the next size up, where the kit
   has one. A clock gate or a buf_16 keeps its size.
-- The net takes the double spacing of the reset and scan enable trees.
+- The net takes the double spacing of the reset and scan enable trees. On a
+  clock net this rule takes the place of the tree builder's, which spaces
+  Metal1 to Metal5 wider; the closing rounds below keep the wider rule.
 - Its worst neighbour takes the spacing too, where that neighbour alone gives
   half of the net's figure, because the two can run side by side on
   neighbouring layers, where spacing does not part them.
@@ -563,6 +567,58 @@ At the top, whose setup repair adds a few hundred buffers after this
 repair, the stage judges the routes once more after the new detailed route
 (``::noise_repair_again`` in ``flow/poulton_rml/clock.tcl``), repairs the
 nets then over the threshold in the same way, and routes them again.
+
+The stage then ends in closing rounds on the routed wires
+(``::eco_closing_rounds``, four at both levels), after every step that
+resizes a cell or routes a net again. Release 1.6's top left five nets over
+the check's 0.30 that its setup rounds on the routed wires, the last such
+step, had brought there and no step judged (run S40). A judgement runs the
+noise script on the routed wires as above and times setup, hold and the
+slew and load limits on their extraction. A round repairs the nets that the
+last judgement put over the threshold and routes them again; then, on the
+extraction of those wires, it repairs the limits with the level's slew
+margin, setup to ``::eco_routed_setup_margin`` and hold to
+``::eco_routed_hold_margin`` wherever they fall short, and routes again; then
+it judges the new wires. Setup comes after the noise repair's routes because
+a clock branch on other layers moves the arrivals of its registers.
+
+The closing rounds repair noise more strongly than the passes before them:
+
+- A buffer or inverter that drives the net takes the next size up, and the
+  driver is held, so that the later setup and hold repair does not shrink
+  it.
+- At the top, the net routes on TopMetal1 and TopMetal2
+  (``::noise_repair_layers`` in ``flow/poulton_rml/clock.tcl``) with a rule
+  that spaces Metal1 to Metal5 three times and the top metals at their own
+  spacing (``::noise_repair_spacing``). The nets over the threshold there are
+  long branches of the trees, mostly driven by a buf_16 already, whose
+  figure came from over 1,000 ohms of Metal4 and Metal5 wire; on the top
+  metals the same nets held about 200 ohms, and the nine over 0.27 on
+  release 1.6's layout fell from up to 0.38 to 0.23 and below (run Z1).
+- Elsewhere the net keeps the rule that it has, since the tree builder's rule
+  spaces Metal1 to Metal5 wider than the quiet rule, and a net without one
+  takes the quiet rule. The partition keeps the router's layers: its only
+  thick metal runs one way, and trials on the top metals there put its worst
+  clock branch from 0.312 to 0.434 or more (run Z2).
+- A net that a closing round mended is mended again only over the check's
+  0.30, since such a net under it came out of a second route as often worse
+  as better.
+- The antenna repair of each route frees the nets that have layers of their
+  own, since a held net takes no diode and the repair would route it on
+  other layers instead (run Z3).
+
+Each round is a trial of the router's own, and the stage keeps the wires
+that judged best: first by the count of setup, hold and limit misses, then
+by the worst noise figure, then by the count of nets over 0.30. A round that
+judges worse stays open, so that the next round can repair what it broke,
+and if no later round judges at least as well, every open round is taken
+back. No cell is locked in these rounds, since a repair leaves a locked cell
+at its size. The stage thus always ends on wires that were judged after the
+last change to them, and it prints each net that the last kept judgement
+leaves over the threshold. The passes before the closing rounds keep
+release 1.6's repair, which moved clock branches far less: applied from the
+first pass on, the closing repair left two to six nets over 0.30 and setup
+short after the edits' own routes (run Z4).
 
 The 0.03 below the check's threshold leaves room for the change that the new
 routes make. The clock nets over the threshold in release 1.3 were long
@@ -619,8 +675,11 @@ A round of the last edit extracts the routed wires, repairs setup and pads
 hold with the edits' margin, and routes the nets whose pins changed or moved.
 No cell is locked in it, since a round with every cell locked resized and
 added nothing (run V2), so the detailed placer may move a neighbour of a
-resized cell. The stage
-stops the rounds once every scene meets the margin (one round in run V2).
+resized cell. The stage stops the rounds once every scene meets the margin
+(one round in run V2). The closing rounds keep the same margins at the top.
+The partition's closing rounds repair setup only under 0.05 ns, half the
+margin of its edits, so that a round that only repairs noise does not
+rebuild paths that met on extracted wires, and pad hold to 0.05 ns.
 
 A level without ``flow/BLOCK/eco.tcl`` goes from ``5_route`` straight to the
 final stage.

@@ -1,5 +1,13 @@
 # Noise repair on the routed database
 
+# The noise check's limit, in parts of the supply
+set ::noise_limit 0.30
+
+# Nets that the closing rounds' repair mended, and those that it gave layers
+# of their own
+set ::noise_repaired {}
+set ::noise_layered {}
+
 # Judge the routed wires with the noise check's script
 # Returns the nets over ::noise_repair_threshold, worst first, as a list of
 # {net figure driver-cell}. The script's own exit status 1 only means that
@@ -55,11 +63,14 @@ proc noise_repair_find {{def ""}} {
 }
 
 # Give each net over the threshold a larger driver and the double spacing
-# A buffer or inverter takes the next size up where the kit has one. Every
-# such net routes with the quiet rule, and its wires are taken off so that
-# the ECO's incremental route lays them again. A neighbour that alone gives
-# half of the net's figure is spaced and routed again too, since the two can
-# run side by side on neighbouring layers, where spacing does not part them.
+# This is the repair before and after the level's edits. A buffer or
+# inverter takes the next size up where the kit has one. Every such net
+# routes with the quiet rule, which on a clock net takes the place of the
+# tree builder's rule, wider on Metal1 to Metal5, and its wires are taken
+# off so that the ECO's incremental route lays them again. A neighbour that
+# alone gives half of the net's figure is spaced and routed again too, since
+# the two can run side by side on neighbouring layers, where spacing does
+# not part them.
 proc noise_repair {nets} {
     set layout [ord::get_db_block]
     set db [ord::get_db]
@@ -100,4 +111,80 @@ proc noise_repair {nets} {
     }
     puts "noise: [llength $nets] nets over $::noise_repair_threshold, $resized drivers resized"
     return [llength $nets]
+}
+
+# Repair each net over the threshold in a closing round, and hold its driver
+# A buffer or inverter takes the next size up where the kit has one, and the
+# driver is then held, so that later repairs do not shrink it. Where the
+# level names layers for these nets, their long runs go there, with a rule
+# that spaces Metal1 to Metal5 at least as wide as the tree builder's: the
+# long nets over the threshold at the top were driven by the largest buffer
+# and held over 1,000 ohms of Metal4 and Metal5 wire, which the thick top
+# metals cut to about 200 (run Z1). Elsewhere a net keeps the rule that it
+# has, since the tree builder's rule spaces Metal1 to Metal5 wider than the
+# quiet rule, and a net without one takes the quiet rule. The net's wires
+# are taken off so that the ECO's incremental route lays them again. A
+# neighbour that alone gives half of the net's figure is spaced and routed
+# again too, since the two can run side by side on neighbouring layers,
+# where spacing does not part them.
+proc noise_repair_closing {nets} {
+    set layout [ord::get_db_block]
+    set db [ord::get_db]
+    if {[$layout findNonDefaultRule quiet_space] eq "NULL"} {
+        create_ndr -name quiet_space -spacing $::quiet_spacing
+    }
+    set resized 0
+    foreach entry $nets {
+        lassign $entry name figure neighbour
+        set net [$layout findNet $name]
+        if {$net eq "NULL"} {
+            puts "noise: net $name of the noise script is not in the database"
+            exit 1
+        }
+        set change "driver kept"
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            if {[regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$inst getMaster] getName] -> family size]} {
+                set larger ${family}_[expr {$size * 2}]
+                if {[$db findMaster $larger] ne "NULL"} {
+                    $inst setDoNotTouch 0
+                    replace_cell [$inst getName] $larger
+                    incr resized
+                    set change "[$inst getName] to $larger"
+                }
+            }
+            $inst setDoNotTouch 1
+        }
+        if {[info exists ::noise_repair_layers]} {
+            if {[$layout findNonDefaultRule quiet_layers] eq "NULL"} {
+                create_ndr -name quiet_layers -spacing $::noise_repair_spacing
+            }
+            assign_ndr -ndr quiet_layers -net $name
+            tool_net_layers $name $::noise_repair_layers
+            lappend ::noise_layered $name
+            append change ", on $::noise_repair_layers"
+        } else {
+            noise_repair_rule $net
+        }
+        lappend ::eco_rewire $name
+        lappend ::noise_repaired $name
+        if {$neighbour ne "" && [$layout findNet $neighbour] ne "NULL"} {
+            noise_repair_rule [$layout findNet $neighbour]
+            lappend ::eco_rewire $neighbour
+            append change ", neighbour $neighbour spaced too"
+        }
+        puts [format "noise: %s at %.3f, %s" $name $figure $change]
+    }
+    puts "noise: [llength $nets] nets over $::noise_repair_threshold, $resized drivers resized"
+    return [llength $nets]
+}
+
+# Give a net the quiet rule unless it has a rule already
+proc noise_repair_rule {net} {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        assign_ndr -ndr quiet_space -net [$net getName]
+    }
 }

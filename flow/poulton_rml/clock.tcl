@@ -90,4 +90,16 @@ set ::noise_repair_threshold 0.27
 # noise repair, and in run S30 their wires put two clock leaves at 0.356 and
 # 0.377 of the supply.
 set ::noise_repair_again 1
+
+# Layers and rule of the nets that the closing rounds' noise repair mends
+# The nets over the threshold at the top are long branches of the trees,
+# mostly driven by the largest buffer already, whose figure came from over
+# 1,000 ohms of Metal4 and Metal5 wire. On TopMetal1 and TopMetal2 the same
+# nets held about 200 ohms, and the nine over 0.27 fell from up to 0.38 of
+# the supply to 0.23 and below (run Z1). Their rule spaces Metal1 to Metal5
+# three times, at least as wide as the tree builder's, and leaves the top
+# metals at their own spacing, since the tree builder's rule doubles it
+# there and doubled spacing crowded TopMetal2 (run Z5).
+set ::noise_repair_layers TopMetal1-TopMetal2
+set ::noise_repair_spacing {Metal1:Metal5 *3 TopMetal1:TopMetal2 *1}
 set ::noise_block_pins {--macro-pin reset:rml_vote/rst_n --macro-pin scan_enable:rml_vote/scan_en --macro-pin clock:rml_vote/clk}

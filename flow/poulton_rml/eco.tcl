@@ -28,3 +28,9 @@ repair_timing -hold -setup_margin 0 -hold_margin 0.08
 set ::eco_routed_setup_rounds 2
 set ::eco_routed_setup_margin 0.1
 set ::eco_routed_hold_margin 0.08
+
+# Closing rounds on the routed wires
+# After the setup rounds above, the ECO stage judges noise, setup, hold and
+# the limits on the routed wires and repairs what misses, in up to four
+# rounds, with the margins above.
+set ::eco_closing_rounds 4

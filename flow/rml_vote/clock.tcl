@@ -63,3 +63,9 @@ set ::global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
 # supply, which leaves room for the change that their new routes make.
 set ::noise_repair_threshold 0.27
 set ::noise_block_pins {}
+
+# The nets that the noise repair mends keep the router's layers here. The
+# partition's only thick metal, TopMetal1, runs one way, so such a net's
+# other runs stay on Metal5; in a trial on TopMetal1, or on Metal5 and
+# TopMetal1, the worst clock branch rose from 0.312 to 0.495 or 0.434 of the
+# supply (run Z2).

@@ -22,3 +22,12 @@ repair_timing -setup -setup_margin 0.1
 
 # Pad the hold misses left on extracted wires
 repair_timing -hold -setup_margin 0 -hold_margin 0.05
+
+# Closing rounds on the routed wires
+# The ECO stage judges noise, setup, hold and the limits on the routed wires
+# after these edits, and repairs what misses. Setup is repaired there where
+# it falls under 0.05 ns, half the margin of the edits above, so that a round
+# that only repairs noise does not rebuild paths that met on extracted wires.
+set ::eco_closing_rounds 4
+set ::eco_routed_setup_margin 0.05
+set ::eco_routed_hold_margin 0.05
