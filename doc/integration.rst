@@ -153,6 +153,34 @@ Hold does not depend on the grade. On release 1.4's layouts the same
 read-back gave -0.247 ns at 133 MHz for the partition (run G0), which is why
 release 1.4's views serve the 118 MHz grade only.
 
+Release 1.7: coupling noise at the top
+--------------------------------------
+
+Release 1.7 keeps release 1.6's RTL, constraints and partition layout; the
+partition's views are the same. The flow's ECO stage now ends in closing
+rounds that judge the routed wires for coupling noise, setup, hold and the
+limits after the last change to them and repair what misses. At the top
+they moved nine long branches of the clock, reset and scan enable trees onto
+TopMetal1 and TopMetal2, which took the top from five nets over 0.30 of the
+supply to none (``runs/release_1.7.rst``). For the chip the top's GDS, LEF,
+Liberty, netlist and SPEF are new; the ports, pin places, outline, supply
+straps and scan chains stay as they were. The block now has routing on
+TopMetal1 and TopMetal2 over its channels, as its LEF shows.
+
+.. table:: Release 1.7 at each grade (run S42)
+
+   ============================== ====================== ======================
+   figure                         118 MHz                133 MHz
+   ============================== ====================== ======================
+   top setup, slow                +1.103 ns              +0.147 ns
+   top hold, fast                 +0.148 ns              +0.148 ns
+   partition setup, slow          +1.048 ns              +0.092 ns
+   partition hold, fast           +0.102 ns              +0.102 ns
+   flat clock insertion, skew     3.670 ns, 0.681 ns     the same
+   workload power, typical        142.6 mW (goal 145.4)  160.65 mW (goal 163.8)
+   partition power                31.55 mW (goal 31.8)   35.56 mW (goal 35.8)
+   ============================== ====================== ======================
+
 Release 1.6: bridge resets, flush writes and scan_en timing
 ------------------------------------------------------------
 
@@ -321,7 +349,9 @@ both levels.
 
 The first two rows are read from the Liberty views by the read-back. The
 flat figures come from the project's clock tree check in run S20, over
-31,868 sinks with sign-off's parasitics. The clock tree path
+31,868 sinks with sign-off's parasitics; in release 1.7 (run S42) the same
+check gives 3.670 ns of insertion and 0.681 ns of skew at slow, and 1.557
+and 0.297 ns at fast. The clock tree path
 of the top's views covers the top's own registers, which are the ones that
 meet its ports. The chip's clock tree ends at the clk pin, and the views add
 the block's own insertion to every path through its ports.
@@ -519,11 +549,9 @@ Open items
                                               not run at the top
    coupling noise (project script)            open (``coupling_noise`` in
                                               ``signoff/pending``): the partition's clock
-                                              branch ``clknet_0__00362_`` at 0.312 and five
-                                              nets at the top, worst the clock branch
-                                              ``clknet_2_2__f__00578_`` at 0.384 and the
-                                              scan enable net to the north partitions at
-                                              0.337 (run S40); none flagged by the
+                                              branch ``clknet_0__00362_`` at 0.312; none
+                                              over 0.30 at the top, worst 0.277 (run
+                                              S42); none flagged by the
                                               router's estimate; the script takes no timing
                                               window, does not judge the nets that ties
                                               hold, and sees no coupling between the top's

@@ -106,6 +106,16 @@ corner once a clock tree exists, and with ideal clocks before it.
    C11   both        aee3bfa  landing checks    n/a      n/a     n/a      n/a      n/a   n/a
    S41   both        01fbea7  release runs      +0.092   0       +0.102   0        0     8.157 (d)
    C12   both        17dedd3  landing checks    n/a      n/a     n/a      n/a      n/a   n/a
+   Z1    poulton_rml 0968109+ noise trials (p)  n/a      n/a     n/a      n/a      n/a   n/a
+   Z2    rml_vote    0968109+ noise trials (p)  n/a      n/a     n/a      n/a      n/a   n/a
+   Z3    poulton_rml 0968109+ noise trials (p)  n/a      n/a     n/a      n/a      n/a   n/a
+   Z4    poulton_rml 0968109+ ECO trials (p)    -0.142   n/a     n/a      0 (e)    n/a   8.157 (d)
+   Z5    poulton_rml 0968109+ ECO trial (p)     -0.349   n/a     +0.062   0 (e)    n/a   8.157 (d)
+   Z6    poulton_rml 0968109+ global route (p)  -3.699   -852.7  n/a      n/a      n/a   8.157 (d)
+   Z7    poulton_rml 0968109+ routed, ECO (p)   +0.147   0       +0.147   0 (e)    0 (c) 8.157 (d)
+   Z8    both        0968109+ routed, ECO (p)   +0.147   0       +0.147   0 (e)    0 (c) 8.157 (d)
+   S42   both        67ef20a  make signoff (q)  +0.092   0       +0.102   0        0     8.157 (d)
+   C13   both        67ef20a  landing checks    n/a      n/a     n/a      n/a      n/a   n/a
    ===== =========== ======== ================= ======== ======= ======== ======== ===== ===========
 
 (a) rml_vote alone, cells and macros. (b) Ideal clocks, before the tree.
@@ -147,7 +157,15 @@ of release 1.5's bridge, which fails, and of the mended one, which passes.
 7.518 ns and +1.098 ns at 8.474 ns. (o) SIGNOFF PASS for all four
 configurations and 16 of 17 project steps; the noise check failed with one
 net over 0.30 in the partition and five at the top. The top gave the same
-figures as S39. The top gave +0.152 and +0.151 ns at 7.518 ns
+figures as S39. Z rows are release 1.7's trials of the ECO stage's closing
+rounds (:doc:`release_1.7`); their slack is the flow's at 7.518 ns at the
+top: (p) Z1 to Z3 routed chosen nets again on release 1.6's databases and
+judged noise only; Z4 gives the worst first judgement of four whole ECO
+runs, Z5 its first judgement, Z6 global route; Z7 and Z8 the kept wires.
+(q) SIGNOFF PASS for all four configurations and 16 of 17 project steps;
+the noise check failed on the partition's one net at 0.312 and found none
+over 0.30 at the top. The top gave +0.147 and +0.148 ns at 7.518 ns and
++1.103 ns at 8.474 ns. The top gave +0.152 and +0.151 ns at 7.518 ns
 and +1.109 and +0.151 ns at 8.474 ns, the partition +1.048 ns at 8.474 ns. Y2 to S8
 are the changed design of the rate closure; the flow's figures (R rows) come
 from its own extraction, and sign-off's (S rows) are 0.3 to 0.4 ns lower.
@@ -248,6 +266,10 @@ Records
   bridge and flush writes, scan_en in the shift mode, the top's setup round
   on routed wires, ``make signoff`` on a clean checkout of 01fbea7 and the
   release runs.
+- :doc:`release_1.7` (Z1 to Z8, S42, C13): release 1.7, the ECO stage's
+  closing rounds that judge the routed wires for noise after the last
+  change, the trials that chose the top's noise repair, ``make signoff`` on
+  a clean checkout of 67ef20a, and the noise check before and after.
 
 Sign-off excerpts are in ``reports/``, and ``signoff.csv`` holds the figures
 that the sign-off command records for its ``record`` check.
@@ -257,8 +279,10 @@ Pictures
 
 ``rml_vote_placed.png`` and ``poulton_rml_placed.png`` are the partition and
 the top of release 1.4 after detailed placement. ``rml_vote_routed.png``
-and ``poulton_rml_routed.png`` are release 1.6's final layouts, drawn from a
-working build of 01fbea7 whose final DEFs equal those of run S40. Each is
+and ``poulton_rml_routed.png`` are the final layouts of release 1.7 (run
+S42 on 67ef20a); the partition's DEF is release 1.6's, and its picture was
+drawn from a working build of 01fbea7 whose final DEFs equal those of run
+S40. Each is
 the flow's picture (``make -f flow/flow.mk BLOCK_picture`` and
 ``BLOCK_routed_picture``) reduced to a few hundred pixels and 64 colours.
 ``rml_vote_congestion.png`` is the partition's global route as a map of

@@ -15,40 +15,45 @@ two speed grades, 118 MHz and 133 MHz.
 
 | grade | configurations | status | release | run |
 |---|---|---|---|---|
-| 118 MHz (8.474 ns) | `rml_vote`, `poulton_rml` | SIGNOFF PASS at both levels; the project's noise check is open | 1.6, commit 01fbea7 | S40 |
-| 133 MHz (7.518 ns) | `rml_vote_133`, `poulton_rml_133` | SIGNOFF PASS at both levels; the project's noise check is open | 1.6, commit 01fbea7 | S40 |
+| 118 MHz (8.474 ns) | `rml_vote`, `poulton_rml` | SIGNOFF PASS at both levels; the project's noise check is open in the partition | 1.7, commit 67ef20a | S42 |
+| 133 MHz (7.518 ns) | `rml_vote_133`, `poulton_rml_133` | SIGNOFF PASS at both levels; the project's noise check is open in the partition | 1.7, commit 67ef20a | S42 |
 
 The sign-off command passes every configuration, but the project's noise
-check fails at both levels, so by the project's own rule (SIGNOFF PASS and
-every project script) neither grade of release 1.6 is fully signed off; the
-item is open in `signoff/pending`. Release 1.6 mends the APB bridge's view of
-a core reset and lost CTRL.FLUSH writes, and times scan_en in the shift mode
-([release_1.6](runs/release_1.6.rst)). Release 1.5 (794ea2a, run S37)
-was signed off by the command at both grades with the same open noise check.
+check fails on one net of the partition, so by the project's own rule
+(SIGNOFF PASS and every project script) neither grade of release 1.7 is
+fully signed off; the item is open in `signoff/pending`. Release 1.7 ends the
+flow's ECO stage in closing rounds that judge the routed wires for noise,
+setup, hold and limits after the last change and repair them, which took the
+top from five nets over the noise limit to none
+([release_1.7](runs/release_1.7.rst)); RTL and constraints are release
+1.6's. Release 1.6 (01fbea7, run S40) mended the APB bridge's view of a core
+reset and lost CTRL.FLUSH writes, and timed scan_en in the shift mode, and
+release 1.5 (794ea2a, run S37) added the 133 MHz grade; both were signed off
+by the command with the noise check open.
 Releases 1.0 to 1.5 stay buildable from their commits; the lock check of 1.0
 to 1.4 fails, because the 133 MHz grade's locked limits did not exist then.
 
 ## Targets and results
 
-Figures come from run S40, `make signoff THREADS=8` on a clean checkout of 01fbea7 (114 min, beside other runs), which gave SIGNOFF PASS for all four configurations and 16 of the project's 17 steps; the noise check failed. Timing is at the slow corner (1.08 V, 125 C)
+Figures come from run S42, `make signoff THREADS=8` on a clean checkout of 67ef20a (122 min, beside the landing checks), which gave SIGNOFF PASS for all four configurations and 16 of the project's 17 steps; the noise check failed on the partition. Timing is at the slow corner (1.08 V, 125 C)
 with 5% OCV for setup and at the fast corner for hold, both with 0.25 and
 0.05 ns uncertainty.
 
 | target | limit | 118 MHz | 133 MHz |
 |---|---|---|---|
 | setup, partition | 0 ns, 0.25 ns uncertainty | +1.048 ns | +0.092 ns |
-| setup, top | 0 ns | +1.098 ns (release 1.5: +1.109) | +0.142 ns (release 1.5: +0.152) |
-| hold, partition and top | 0 ns, 0.05 ns uncertainty | +0.102 and +0.149 ns | the same |
-| scan_en in the shift mode, partition and top (10 ns tester budget) | met | setup +27.108 and +26.014 ns, hold +0.168 and +0.282 ns | the same mode |
-| flat timing over both levels (project script) | met | setup +1.016 ns, hold +0.102 ns; scan_en setup +25.704 ns, hold +0.358 ns | setup +0.060 ns, hold +0.102 ns |
+| setup, top | 0 ns | +1.103 ns (release 1.6: +1.098) | +0.147 ns (release 1.6: +0.142) |
+| hold, partition and top | 0 ns, 0.05 ns uncertainty | +0.102 and +0.148 ns | the same |
+| scan_en in the shift mode, partition and top (10 ns tester budget) | met | partition setup +27.108 ns, hold +0.168 ns (layout of release 1.6, S40); top met in sign-off's shift mode, not read out alone in S42 | the same mode |
+| flat timing over both levels (project script) | met | setup +1.014 ns, hold +0.102 ns; scan_en setup +25.765 ns, hold +0.402 ns | setup +0.058 ns, hold +0.102 ns |
 | flow's slack against sign-off's, same layout | within 50 ps | not compared (the flow times 7.518 ns) | within 1 ps at both levels, setup and hold |
-| core clock insertion and skew, flat (project script) | at most 5.1 and 0.7 ns | 3.758 and 0.628 ns | the same layout |
-| store macros' clock lead over their read registers (project script) | at least 0.10 ns | 0.318 ns | the same layout |
+| core clock insertion and skew, flat (project script) | at most 5.1 and 0.7 ns | 3.670 and 0.681 ns | the same layout |
+| store macros' clock lead over their read registers (project script) | at least 0.10 ns | 0.314 ns | the same layout |
 | vote loop latency (`vote_loop_cycles`) | at most 5 cycles | 4 | 4 |
 | edge rate, workload and worst class (`edge_interval_x100`) | at most 400 | 285 and 344 | 285 and 344 |
 | workload power, partition | 31.8 mW; 35.8 mW | 31.55 mW | 35.56 mW |
-| workload power, top | 145.4 mW; 163.8 mW | 142.6 mW (release 1.5: 142.5) | 160.7 mW |
-| coupling noise on the reset, scan enable and clock trees (project script) | at most 0.30 of the supply | **open**: 0.312 (partition), five nets at the top, worst 0.384 | the same layout |
+| workload power, top | 145.4 mW; 163.8 mW | 142.6 mW | 160.65 mW |
+| coupling noise on the reset, scan enable and clock trees (project script) | at most 0.30 of the supply | **open**: one net of the partition at 0.312; the top 0.277 (release 1.6: five nets, worst 0.384) | the same layout |
 | partition starting utilization (project script) | 54% | **open**: 65.7% | the same layout |
 | IR drop, all levels, and DC current (project script) | 3% in all; the kit's limits | 0.12%, 10.3% of its limit | 0.13%, 11.6% of its limit |
 | lockstep against release 1.3's RTL, DRC, LVS, scan shift, four-state, outlines, withdrawn shape | pass | pass (24 of 24 lockstep runs, with the mended bridge, registers and input taken into the reference) | the same layout |
@@ -82,7 +87,8 @@ how to place, clock, reset, test and power the block at either grade.
 
 ## Open items
 
-- **Coupling noise.** One net in the partition and five at the top are over the project's 0.30 of the supply (signoff/pending); three stronger repairs were tried on release 1.5 ([runs](runs/README.rst), G13 to G15).
+- **Coupling noise.** One clock branch of the partition is at 0.312 of the supply, over the project's 0.30 (signoff/pending); the top has none over. Every repair tried in the partition made it worse ([release_1.7](runs/release_1.7.rst), Z2 and S42; G13 to G15 on release 1.5).
+- **Clock skew.** The skew over all clock sinks is 0.681 ns of the 0.7 ns limit, up from 0.628 ns, since the lifted branch to the store macros brought their clocks earlier.
 - **Partition starting utilization.** 65.8% at the floorplan against 54% in the locked outline (signoff/pending, outline check).
 - **Size.** About 131,000 logic cells over all levels against the planned 77,000.
 - **Mutant survivors.** Of the partition's two survivors without a test, the retire unit's zero take is proved unobservable (`make proofs`); the proof of a bank's merge limit does not close in 20 minutes, so `make proofs` fails and that claim rests on reasoning (verification page).
