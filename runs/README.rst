@@ -116,6 +116,7 @@ corner once a clock tree exists, and with ideal clocks before it.
    Z8    both        0968109+ routed, ECO (p)   +0.147   0       +0.147   0 (e)    0 (c) 8.157 (d)
    S42   both        67ef20a  make signoff (q)  +0.092   0       +0.102   0        0     8.157 (d)
    C13   both        67ef20a  landing checks    n/a      n/a     n/a      n/a      n/a   n/a
+   C14   both        eb1604b  landing checks    n/a      n/a     n/a      n/a      n/a   n/a
    ===== =========== ======== ================= ======== ======= ======== ======== ===== ===========
 
 (a) rml_vote alone, cells and macros. (b) Ideal clocks, before the tree.
@@ -266,7 +267,7 @@ Records
   bridge and flush writes, scan_en in the shift mode, the top's setup round
   on routed wires, ``make signoff`` on a clean checkout of 01fbea7 and the
   release runs.
-- :doc:`release_1.7` (Z1 to Z8, S42, C13): release 1.7, the ECO stage's
+- :doc:`release_1.7` (Z1 to Z8, S42, C13, C14): release 1.7, the ECO stage's
   closing rounds that judge the routed wires for noise after the last
   change, the trials that chose the top's noise repair, ``make signoff`` on
   a clean checkout of 67ef20a, and the noise check before and after.

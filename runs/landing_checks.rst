@@ -296,12 +296,18 @@ by the top's mutants on 9 cores.
    early_poulton_rml_133      flow     4      14       passed
    total                      all      15     853      passed
 
-Run C13: release 1.7
---------------------
+Runs C13 and C14: release 1.7
+------------------------------
 
 C13 ran ``make ci CI_CORES=6`` on a clean clone of 67ef20a, beside the
 locked files and beside run S42, with an empty environment but for the tool
 paths and an empty HOME. It passed 19 of 19 steps in 1824 s, 30 min 24 s,
 held by the top's mutants on 2 cores (1824 s), with the lock step on LOCK
 PASS. The landing checks do not run the ECO stage that release 1.7 changed;
-run S42 ran it. ``.ci/run`` on 15 cores was not run for this release.
+run S42 ran it.
+
+C14 ran ``.ci/run`` on a clean clone of eb1604b, beside the locked files,
+with an empty environment but for the tool paths and an empty HOME, on 15
+cores with nothing else running. It passed 19 of 19 steps in 1058 s, 17 min
+38 s, with LOCK PASS; the flow lane ended last (synthesis of the top 597 s,
+then the partition's design, bench, coverage and mutants).

@@ -264,7 +264,8 @@ Open, weak or not run
 - The partition's starting utilization (65.7% against 54%) stays open, and
   ``make proofs`` still fails on mutant 96.
 - Landing checks C13 (``make ci CI_CORES=6`` on a clean clone of 67ef20a
-  beside the locked files, beside S42) passed 19 of 19 in 30 min 24 s, with
-  LOCK PASS.
+  beside the locked files, beside S42) passed 19 of 19 in 30 min 24 s, and
+  C14 (``.ci/run`` on eb1604b, 15 cores) in 17 min 38 s, both with LOCK
+  PASS (:doc:`landing_checks`).
 
 No locked limit misstates the requirements.

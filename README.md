@@ -70,7 +70,7 @@ versions are listed in [tools/](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the landing checks in three lanes on `CI_CORES` cores (default: all), including the early sign-off of all four configurations and the control bench (14 min 13 s on 15 cores, run C12) |
+| `make ci` | the test command: the landing checks in three lanes on `CI_CORES` cores (default: all), including the early sign-off of all four configurations and the control bench (17 min 38 s on 15 cores, run C14) |
 | `make signoff THREADS=8` | both levels from RTL to GDS, the whole sign-off of all four configurations and the project's scripts for each grade |
 | `make views THREADS=8` | the hand-off views of both levels, with a functional SDC for each grade, each read back |
 | `make lockstep` | port, SRAM-pin and bank return traces of every bench run against release 1.3's RTL |
